@@ -1,0 +1,450 @@
+Redondo-BurstAcq specification
+==============================
+
+Redondo-BurstAcq is the burst-mode acquisition front end of a coherent 100G PON OLT
+receiver, built on ASAP7. Upstream bursts arrive as dual-polarization QPSK at 28 GBd
+on four ADC lanes (XI, XQ, YI, YQ). Each lane runs at 45 GS/s and delivers 32 signed
+8-bit samples per cycle on its own forwarded clock. The design moves every lane into
+the core clock (core_clk, 1.40625 GHz, 711.1 ps), removes lane skew, DC offset, gain
+error and quadrature error, and sends 1,024 corrected bits per cycle to the 2x2
+equalizer on the east edge. It keeps a 1,664-bit record for each of 256 ONUs, so that
+a grant from the PON MAC seeds the corrections and the equalizer's taps before the
+burst arrives, and the refined values are written back after it.
+
+The design has two levels. The lane partition ``bacq_lane`` is hardened once and
+placed four times (``u_lane0`` to ``u_lane3``, lane order XI, XQ, YI, YQ). The top
+``bacq_top`` holds the partitions, the solver, the two quadrature correctors, burst
+control, the store with its 13 SRAMs, the AHB-Lite slave and the output staging.
+
+This document defines the behaviour that the RTL, the reference model and the
+testbench share. Port-level rules, the register map and the reset behaviour are in
+the interface document (Redondo-BurstAcq interface). Numbers are given once, here or
+there.
+
+Data flow
+---------
+
+Each cycle a lane partition takes one 256-bit word (samples 0 to 31, sample 0
+oldest, sample k in bits [8k+7:8k]) and passes it through these units:
+
+===================  ==================  ========================================
+unit                 module              function
+===================  ==================  ========================================
+capture              bacq_capture        falling-edge then rising-edge register
+elastic buffer       bacq_elastic        lane_clk to core_clk, repeat or skip
+deskew               bacq_deskew         delay of 0 to 63 samples
+correction           bacq_correct        (x - dc) * gain, round, saturate
+correlator           bacq_correlator     128 correlations against four templates
+peak search          bacq_peak           metric, recurrence, sign reversal
+accumulators         bacq_accumulate     window sums for the solver
+lane control         bacq_lane_ctrl      configuration chain, shadow and active
+===================  ==================  ========================================
+
+The top then applies the quadrature correction to the Q lanes
+(``bacq_quadrature``, one copy per polarization) and stages the four words to the
+east edge (``bacq_output``). ``bacq_solver`` turns the window sums of the four lanes
+into refined coefficients once per burst. ``bacq_burst`` decodes grants and runs the
+burst timeline. ``bacq_store`` keeps the records. ``bacq_ahb`` is the register port.
+
+Stream latency
+~~~~~~~~~~~~~~
+
+Latencies are counted in core cycles from the cycle in which a word is first held in
+the elastic buffer's read register (the read cycle of that word). They are exact, so
+that a testbench can align the output with the input.
+
+==========================================  =======
+point                                       cycles
+==========================================  =======
+elastic buffer read register                0
+deskew output register                      2
+correction output register                  5
+bacq_lane output port sample_data           6
+top boundary registers                      8
+quadrature corrector output                 10
+eq_sample_data                              12
+==========================================  =======
+
+The I lanes pass the quadrature corrector through registers of the same depth.
+
+Lane partition
+--------------
+
+Capture
+~~~~~~~
+
+``adc_data`` is sampled on the falling edge of ``lane_clk`` and then registered on
+the rising edge. The ADC data changes no earlier than 40 ps and is settled 285 ps after
+the rising edge at the pin, so the falling edge (355.6 ps) lies inside the stable
+window. With tree insertion I and data path d, setup needs
+285 + d <= 355.6 + I - 21 - t_su and hold needs 751 + d >= 355.6 + I + 8 + t_h. Both
+hold with no delay cells for every I from d up to about 380 ps, which is the lane
+tree's insertion limit.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer holds 8 words. The write side runs on ``lane_clk`` and writes one word
+every cycle once ``lane_rst_n`` has been released. The pointers are 4 bits wide and
+cross as Gray code through two-flop synchronizers (``bacq_sync``) each way. Only the
+low 3 bits address the storage.
+
+The read side computes the fill that it sees each cycle as
+``fill = wr_bin_sync - rd_ptr`` (mod 16), where ``wr_bin_sync`` is the synchronized
+write pointer converted to binary. It then acts as follows:
+
+=========================  =============================================
+condition                  read action
+=========================  =============================================
+not centred                ``rd_ptr <= wr_bin_sync - 1``; output invalid
+fill = 0 or fill >= 9      repeat: ``rd_ptr`` holds, the last word is read again
+fill from 1 to 3           normal: the word at ``rd_ptr`` is read, ``rd_ptr + 1``
+fill from 4 to 8           skip: the word at ``rd_ptr + 1`` is read, ``rd_ptr + 2``
+=========================  =============================================
+
+A repeat or a skip pulses ``slip_event`` for one cycle. The read side is not centred
+after its own reset (core_rst_n) and while the synchronized lane reset is asserted.
+It centres in the first cycle in which neither holds, and its output is valid from
+the next cycle. The write side restarts its pointer at 0 after lane_rst_n, so the
+read side always re-centres on the synchronized write pointer after either side's
+reset. With equal clock rates the seen fill stays at 2 and the true fill at 4 or 5
+words, so a slip marks a phase drift of more than one word, and the writer never
+overtakes the reader.
+
+While the output is invalid the word is all zeros and ``sample_valid`` is 0. A
+repeated word is valid.
+
+Deskew
+~~~~~~
+
+The deskew unit keeps the current word and the two before it as a 96-sample window
+``w[0..95]`` (``w[0]`` oldest: sample 0 of the word two cycles old). With active
+delay ``skew`` (0 to 63) the output sample k is ``w[64 + k - skew]``. It is a
+6-level shifter over 2 pipeline stages. A larger skew delays the lane by that many
+samples.
+
+Correction
+~~~~~~~~~~
+
+For each sample x (signed 8 bits), with active ``dc`` (signed 10 bits, 2 fraction
+bits) and ``gain`` (unsigned 10 bits, 7 fraction bits)::
+
+    p = (4 * x - dc) * gain                  (signed, 21 bits)
+    y = saturate_8(floor((p + 256) / 512))   (arithmetic shift by 9)
+
+``saturate_8`` clamps to -128 .. 127. The unit has 3 pipeline stages. Active gain
+and dc are copied per group of 8 samples so that no coefficient bit drives more than
+about 80 loads.
+
+Templates and the preamble
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The preamble is built from a pattern of 28 QPSK symbols, which lasts exactly 45
+samples at 45 GS/s. Template j (j = 0 XI, 1 XQ, 2 YI, 3 YQ) is a 45-bit value
+``tpl_j``; bit i set means +1 and clear means -1 for template phase i. A transmitted
+preamble is, in template periods of 45 samples:
+
+=========  ===========================  ===========================================
+periods    content                      purpose
+=========  ===========================  ===========================================
+6 or more  the pattern                  detection (three periods must recur)
+1          the pattern inverted         skew reference
+8          the pattern                  covers the detection pipeline
+32 K       the pattern                  estimation window, K = 1 to 4
+35 more    the pattern                  refinement latency, payload follows
+=========  ===========================  ===========================================
+
+Because each received lane carries an unknown mix of the four components, every
+lane correlates against all four templates.
+
+Correlator
+~~~~~~~~~~
+
+Let ``s[n]`` be +1 when the corrected sample n is at least 0 and -1 otherwise, and n
+the lane's sample index: ``n = 32 * c + k`` for offset k of core cycle c. The index
+counts deskewed words from the lane's core reset and is 16 bits wide, so it wraps
+every 2,048 cycles. For each offset the correlator forms, over the 45 samples that
+end at n::
+
+    C_j[n] = sum over i = 0..44 of s[n - 44 + i] * t_j[i]        (-45 .. 45)
+
+``t_j[i]`` is +1 where bit i of tpl_j is set. This is 2 * popcount(XNOR) - 45 over the
+sign bits. The correlator keeps the previous 44 sign bits, has 3 pipeline stages and
+is clock gated while no search is open. Its output is valid from the second word
+after the gate opens.
+
+Peak search and detection
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metric is ``M[n] = sum over j of C_j[n]^2`` (0 to 8,100). An offset hits when M
+is at least ``threshold``. The unit keeps a 2-bit hit counter for each of the 45
+phases ``n mod 45``: each sample increments its phase's counter (saturating at 3) on
+a hit and clears it otherwise. Every counter is cleared when the search opens.
+
+The lane detects in the first cycle in which a counter reaches 3; of the offsets that
+reach 3 in that cycle the one with the largest M is taken, the lowest offset on a
+tie. Its index is the detection index ``n_det``. A single noise sample that crosses
+the threshold therefore never detects.
+
+After detection the unit checks the samples ``n = n_det + 45 m`` (m = 1, 2, ...) for
+the sign reversal of the inverted preamble period. At each such n it forms
+``R = sum over j of C_j[n] * C_j[n - 45]``. The first n with R < 0 is the reversal
+index ``n_rev``; the lane then reports ``rev_valid`` for one cycle with
+``rev_pos = n_rev``, stops its correlator clock and starts its window. Sample n_rev
+has template phase 44, so sample m has template phase ``(m - n_rev - 1) mod 45``.
+
+A lane that misses one or more leading periods still detects on the later ones, and
+its reversal, which sets the skew, comes from the inverted period alone. A lane
+skew of one whole template period is therefore measured correctly, unlike a skew
+taken from the first detected peak.
+
+Accumulators
+~~~~~~~~~~~~
+
+The window is the ``1440 * K`` deskewed samples that follow sample
+``n_rev + 45 * WINDOW_GAP`` (WINDOW_GAP = 8 periods, which covers the correction,
+correlator and peak pipelines). It holds exactly 32 K template periods and starts at
+template phase 0. The accumulators take raw deskewed samples x (before correction) as
+they leave the deskew unit and form, over the window::
+
+    Sx    = sum of x                                        (signed 21 bits)
+    Sxt_j = sum of x * t_j[(m - n_rev - 1) mod 45]          (signed 21 bits)
+
+The window starts and ends inside a word. Once the word that holds the last window
+sample has passed the accumulator pipeline (3 stages), the lane sends the five sums on ``sum_data`` in five successive
+cycles with ``sum_valid`` high, in the order Sx, Sxt_0, Sxt_1, Sxt_2, Sxt_3. The
+accumulators are clock gated outside the window.
+
+Lane control
+~~~~~~~~~~~~
+
+The static configuration is a 195-bit chain, loaded 4 bits per ``cfg_valid`` beat in
+49 beats. Each beat shifts the chain right by 4 with ``cfg_data`` entering at the top,
+so beat i carries chain bits [4i+3:4i]. Bit 195 is padding.
+
+==========  =========================
+bits        field
+==========  =========================
+44:0        tpl_0
+89:45       tpl_1
+134:90      tpl_2
+179:135     tpl_3
+192:180     threshold
+194:193     window (K - 1)
+195         padding
+==========  =========================
+
+``coef_valid`` loads ``coef_dc``, ``coef_gain`` and ``coef_skew`` into the shadow
+registers. ``coef_swap`` in cycle t copies shadow to active for the word read from
+the elastic buffer in cycle t + 2 and every later word; that word leaves the
+partition with ``sample_swap`` set. The swap is carried down the pipeline with the
+word, so the word is deskewed and corrected with the new values, and the word before
+it with the old ones. ``search_open`` starts the search in the cycle it rises and
+ends everything of the estimator (detection, reversal search, window) in the cycle
+it falls.
+
+Every partition input is registered before use, and every output comes from a
+register. The core_rst_n input of the partition is synchronous to core_clk.
+
+Top
+---
+
+Burst control
+~~~~~~~~~~~~~
+
+The 64-bit grant has these fields:
+
+==========  ============  ==================================================
+bits        field         meaning
+==========  ============  ==================================================
+7:0         onu           ONU index, the row of its record
+23:8        lead          cycles from the grant's first valid cycle to the burst
+39:24       length        cycles from the burst's first word to its end
+51:40       search        cycles from the first word to the detection deadline
+52          defaults      seed default coefficients, whatever the record holds
+63:53       reserved      ignored
+==========  ============  ==================================================
+
+Burst control counts the cycles in which mac_grant_valid is high before it is
+accepted (the wait w). At acceptance in cycle g the remaining lead is
+``lead - w``. If it is below 9 the burst is closed as missed at once (no recall, no
+search, MISSED status), because its seeds could not be in effect in time.
+Otherwise:
+
+============================  =====================================================
+cycle                         event
+============================  =====================================================
+g                             grant accepted
+g + 1                         ONU compared with pending write-backs
+g + 2                         SRAM address and enable registered
+g + 3                         SRAM read data registered
+g + 4                         first tap beat offered on eq_tap_out
+g + 5 to g + 6                delivery registers to the lanes and the correctors
+g + 7                         seeds loaded into every shadow register
+S0 = g + lead - w             seed swap: burst word 0 is read from the elastic buffer
+S0 .. S0 + search             search open; every lane must report its reversal
+after the last window         sums in, solver runs, refined values to the shadows
+S1                            refined swap, shadows free
+S0 + length                   burst ends; a tap write-back is owed
+============================  =====================================================
+
+The first burst word leaves on eq_sample_data with ``eq_sample_burst`` set, 12
+cycles after S0. A grant is accepted only while ``shadow_free`` (a register) is 1,
+the store is initialised, grants are enabled, the write-back queue has a free entry,
+and no configuration commit is pending. ``shadow_free`` clears at acceptance and sets
+again in the cycle after the refined swap, or when the burst is closed as missed.
+
+A burst is missed when some lane has not reported its reversal by S0 + search. Then
+search closes on all lanes, the shadows are freed, the ONU's state valid bit is
+cleared by a commit of the default state, the MISSED status bit is set and the
+missed count increments. A missed burst owes no tap write-back.
+
+With ``defaults`` set, or when the record's state valid bit is 0, the seeds are the
+default coefficients: dc 0, gain 128 (1.0), skew 0, quadrature 0.
+
+Solver
+~~~~~~
+
+The window covers whole template periods, so the normal matrix of the fit
+``x = d + sum of a_j * t_j`` depends only on the templates and K. Its inverse is
+computed when the configuration is written and is loaded as 25 signed 24-bit
+entries ``Minv[i][j]`` with scale 2^-32 (value = Minv * 2^-32). The solver does the
+per-burst part. For each lane L, with ``b = (Sx, Sxt_0, Sxt_1, Sxt_2, Sxt_3)``::
+
+    acc_i  = sum over j of Minv[i][j] * b[j]                 (exact)
+    dc_L   = saturate_10(floor((acc_0 + 2^29) / 2^30))       (2 fraction bits)
+    a_L,j  = saturate_14(floor((acc_(j+1) + 2^27) / 2^28))  (4 fraction bits, j = 0..3)
+
+For each polarization P (X: I lane 0, Q lane 1; Y: I lane 2, Q lane 3), with exact
+integers::
+
+    nI = sum of a_I,j^2      nQ = sum of a_Q,j^2      p = sum of a_I,j * a_Q,j
+    D  = nI * nQ - p^2       (never negative)
+
+The outputs use one primitive, ``largest(A, B, N)``: the largest g in 0 .. 2^N - 1
+with ``g^2 * A <= B`` (2^N - 1 when A = 0). With the target amplitude T (7 bits)::
+
+    gain_I = largest(nI, T^2 * 2^22, 10)
+    gain_Q = largest(D,  T^2 * 2^22 * nI, 10)
+    |quad| = largest(D,  2^18 * p^2, 9),   quad = -|quad| when p < 0
+
+``gain_Q`` holds 1/cos(phi), so the corrector applies only ``Q' = Q - tan(phi) * I``.
+When nI is 0 the polarization keeps its seed gains and quadrature, since its I lane
+carried no preamble.
+
+The skew of lane L comes from the four reversal indices and the seeded skews s_L
+(the active skews during the burst)::
+
+    u_L    = s_L - signed16(rev_pos_L - rev_pos_0)
+    skew_L = min(63, u_L - min over all lanes of u)
+
+The refined state of the burst is (dc_L, gain_L, skew_L, quad_X, quad_Y) with state
+valid 1. The solver takes at most 32 cycles from the last sum to its result.
+
+Quadrature corrector
+~~~~~~~~~~~~~~~~~~~~
+
+For each sample pair (I, Q) of one polarization, with active ``quad`` (signed 10
+bits, 9 fraction bits)::
+
+    Q' = saturate_8(floor((512 * Q - quad * I + 256) / 512))
+
+I passes unchanged through registers of the same depth. The corrector has 2 stages
+and swaps its active quad with the word marked by sample_swap.
+
+Output
+~~~~~~
+
+eq_sample_data holds lane N in bits [256N+255:256N]: XI, XQ', YI, YQ'.
+``eq_sample_valid`` is the AND of the four lanes' sample_valid, taken with the
+same word. ``eq_sample_burst`` is high with the first word of each burst.
+
+Store
+~~~~~
+
+ONU n's record is row n of all 13 SRAMs, record bits [128m+127:128m] in SRAM m.
+SRAM 0 holds the corrector state, SRAMs 1 to 12 the 1,536 tap bits, so tap bit i is
+record bit 128 + i and tap beat k is tap bits [192k+191:192k].
+
+===========  ==========================
+SRAM 0 bits  field
+===========  ==========================
+26L+9:26L    dc of lane L
+26L+19:26L+10  gain of lane L
+26L+25:26L+20  skew of lane L
+113:104      quad of X
+123:114      quad of Y
+124          state valid
+127:125      zero
+===========  ==========================
+
+After core reset the store writes zero into every row of all 13 SRAMs (256 cycles,
+all SRAMs at once), so every record starts with zero taps and state valid 0. Grants,
+tap records and AHB record commands wait until this ends.
+
+The single port of each SRAM serves, in order of priority: recall, commit, AHB
+record access, one access a cycle. Commits are in burst order.
+
+*Recall.* A grant reads row n of all SRAMs. Each part of the record is taken from
+the newest complete source: the state from the state commit buffer if it holds an
+unwritten state of ONU n, else from SRAM 0; the taps from the tap commit buffer if it
+holds a complete unwritten record of ONU n, else from SRAMs 1 to 12.
+
+*State commit.* The refined state of a burst, or the default state with valid 0 of a
+missed burst, is written to SRAM 0 row n when it is ready.
+
+*Tap records.* The equalizer returns 8 beats of 192 bits with a constant ONU tag.
+Inbound beats travel west on one pipelined bus; commit stage k holds beat k beside
+the SRAMs of beat k. A record is complete when all 8 beats are in.
+
+*Write-back queue.* Each burst that ends without being missed enters the queue with
+its ONU and a deadline of ``tap_wait`` cycles. An entry is marked expired at its
+deadline, and is removed and counted as lost once it has been expired for another
+``tap_wait`` cycles. A complete record with tag n is matched with the oldest entry of
+ONU n:
+
+======================================================  ===============================
+case                                                    outcome
+======================================================  ===============================
+no entry of ONU n                                       dropped, DROPPED count
+oldest entry of n not expired                           committed, entry removed
+oldest entry of n expired, no newer entry of n          committed, entry removed
+oldest entry of n expired, a newer entry of n exists    dropped, entry removed, counted
+======================================================  ===============================
+
+A queue holds 4 entries. While it is full, grants are not accepted.
+
+*AHB record access.* A read or write of one SRAM row, ordered after every recall and
+commit accepted before it.
+
+Clocks and crossings
+--------------------
+
+=====================================  =====================================  ================
+crossing                               what                                   scheme
+=====================================  =====================================  ================
+lane_clk to core_clk                   elastic buffer write pointer, Gray     synchronizer
+core_clk to lane_clk                   elastic buffer read pointer, Gray      synchronizer
+lane_clk to core_clk                   elastic buffer words                   qualified
+lane_clk to core_clk                   lane reset                             synchronizer
+hclk to core_clk and back              request and acknowledge toggles        synchronizer
+hclk to core_clk and back              held configuration, commands, data     qualified
+hclk to core_clk and back              each domain's reset                    synchronizer
+outside pins                           core_rst_n, lane_rst_nN, hresetn       reset
+=====================================  =====================================  ================
+
+Every crossing is bounded by set_max_delay of 711 ps without clock latency and has
+set_false_path -hold. Each Gray pointer bus must land with its bits within 250 ps of
+each other.
+
+Toggle handshakes start from both ends at 0. Each domain's reset is synchronized into
+the other domain, and either reset clears both ends of every handshake, so that a
+reset of one end never creates or replays a request. No request starts until both
+ends are out of reset. A command caught by a core reset is answered with an AHB
+ERROR.
+
+Resets are active low and asynchronous. Each is synchronized in its own domain by
+``bacq_reset_sync``. core_rst_n is synchronized once in the top and sent to the four
+partitions through registers of equal depth, so every lane leaves reset in the same
+core cycle. All other flops reset synchronously from their domain's synchronized
+reset.
