@@ -1,0 +1,26 @@
+// Reset synchronizer
+
+module bacq_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // Assert at once and release two edges later. These are the only
+  // asynchronously reset flops of the design.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign rst_n_out = stage2_q;
+
+endmodule
