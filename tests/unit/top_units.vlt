@@ -1,0 +1,7 @@
+`verilator_config
+
+// Package constants serve every unit, so each unit leaves most of them unread
+lint_off -rule UNUSEDPARAM -file "*bacq_pkg.sv"
+
+// Rounding drops the low bits of each corrector sum by design
+lint_off -rule UNUSEDSIGNAL -file "*bacq_quadrature.sv" -match "*'sum'*"
