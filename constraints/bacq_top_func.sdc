@@ -1,0 +1,96 @@
+# Top, functional mode
+
+# Define the clocks
+create_clock -name core_clk -period 711.111 [get_ports core_clk]
+foreach lane {0 1 2 3} {
+  create_clock -name lane_clk$lane -period 711.111 [get_ports lane_clk$lane]
+}
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Select functional mode
+# Hold scan_mode low so that the clock muxes pass lane_clk0 to lane_clk3 and
+# hclk to their trees and the scan outputs stay at 0.
+set_case_analysis 0 [get_ports scan_mode]
+# Hold scan_en low so that every clock gate follows its functional enable and
+# every scan flop takes D.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Budget the ADC inputs
+# The ADC data sheet counts from each forwarded clock's rising edge at its pin,
+# so these delays take no reference pin.
+foreach lane {0 1 2 3} {
+  set_input_delay -clock lane_clk$lane -max 285 [get_ports adc_data$lane*]
+  set_input_delay -clock lane_clk$lane -min 40 [get_ports adc_data$lane*]
+}
+
+# Budget the equalizer ports
+set core_side [at_mean_arrival core_clk]
+set equalizer_inputs [get_ports eq_* -filter "direction == input"]
+set equalizer_outputs [get_ports eq_* -filter "direction == output"]
+set_input_delay {*}$core_side -max 285 $equalizer_inputs
+set_input_delay {*}$core_side -min 0 $equalizer_inputs
+set_output_delay {*}$core_side -max 285 $equalizer_outputs
+set_output_delay {*}$core_side -min 0 $equalizer_outputs
+
+# Budget the MAC ports
+set mac_inputs [get_ports mac_* -filter "direction == input"]
+set mac_outputs [get_ports mac_* -filter "direction == output"]
+set_input_delay {*}$core_side -max 355 $mac_inputs
+set_input_delay {*}$core_side -min 0 $mac_inputs
+set_output_delay {*}$core_side -max 355 $mac_outputs
+set_output_delay {*}$core_side -min 0 $mac_outputs
+
+# Budget the AHB ports
+set bus_side [at_mean_arrival hclk]
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$bus_side -max 1000 $ahb_inputs
+set_input_delay {*}$bus_side -min 0 $ahb_inputs
+set_output_delay {*}$bus_side -max 1000 $ahb_outputs
+set_output_delay {*}$bus_side -min 0 $ahb_outputs
+
+# Bound the asynchronous resets
+# core_rst_n, lane_rst_n0 to lane_rst_n3 and hresetn have no relation to any
+# clock and reach only reset synchronizers. Bound each wire to one core period
+# and drop the hold check, which has no edge to hold to.
+set reset_inputs [get_ports {core_rst_n lane_rst_n* hresetn}]
+set_max_delay 711 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Bound lane_clk and core_clk crossings
+# Inside each partition the elastic buffer's Gray pointers and the lane reset
+# pass two-flop synchronizers, and its words are read only once the
+# synchronized write pointer qualifies them. Bound each path to one core
+# period without clock latency and drop hold, since the clocks have no fixed
+# phase.
+foreach lane {0 1 2 3} {
+  set_max_delay 711 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  set_max_delay 711 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+  set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
+}
+
+# Bound hclk and core_clk crossings
+# The AHB request and acknowledge toggles and both resets pass two-flop
+# synchronizers, and the configuration, commands and read data are held
+# until a synchronized toggle qualifies them. Bound each path to one core
+# period without clock latency and drop hold, since the clocks have no fixed
+# phase.
+set_max_delay 711 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 711 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
