@@ -1,0 +1,204 @@
+Redondo-BurstAcq design review
+==============================
+
+The architecture of Redondo-BurstAcq was reviewed against its requirements before
+design work started. Each finding was shown with a concrete case that fails, and the
+plan was then changed. No requirement was eased. The fixes of that first review
+changed the architecture, so the changed plan was reviewed again, which gave six more
+cases. The tables below give every case, its severity, the fix that is now part of
+the specification (Redondo-BurstAcq specification) and the testbench run or layout
+run that must show it. The runs are those of the verification plan
+(Redondo-BurstAcq verification plan, Runs). None of them exists yet, so each is
+marked as planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each received polarization is an unknown rotation of X and Y with an unknown
+       carrier phase. With one template per polarization the correlation falls to
+       the noise floor near a 90 degree rotation, so no lane detects, and the fitted
+       amplitude follows cos(alpha), so the gain is twice too high at 60 degrees.
+     - serious
+     - Every lane correlates against all four templates and the metric sums over
+       them. The solver fits five unknowns per lane, takes the gain from the norm of
+       the fitted vector and the quadrature phase from the I and Q lanes' vectors.
+       The template length was later set by S1.
+     - planned: mixing
+   * - R2
+     - A granted ONU sends nothing. With no peak there is no window and no solver
+       run, the shadow registers are never freed, and mac_grant_ready stays low
+       until a core reset.
+     - serious
+     - Each grant carries a search limit. A burst whose lanes have not all found
+       their reversal by then is closed as missed on all lanes, the shadows are
+       freed and the MISSED status bit is set. What the missed burst commits was
+       later changed by S4.
+     - planned: missed
+   * - R3
+     - With 3-bit pointers a true fill of 8 (overwrite) or 1 reads as a value inside
+       the normal band, so no slip corrects it and the state persists. A lane reset
+       alone restarts the write pointer while the read pointer runs on, leaving any
+       fill at release.
+     - serious
+     - 4-bit Gray pointers, a stated band for the fill that the read side sees, a
+       one-word repeat or skip with a sticky SLIP bit, and re-centring of the read
+       pointer on the synchronized write pointer after either side's reset.
+     - planned: lane_reset, core_reset
+   * - R4
+     - After an AHB write both toggles read 1. A core reset alone clears the core's
+       synchronizer, which then sees a rising toggle and replays the old write over
+       a newer commit. hresetn alone drops the request toggle, and the core runs a
+       request built from reset values.
+     - serious
+     - The first fix loaded each end's outgoing toggle from the other side on
+       leaving reset. It still created requests (S5) and was replaced by the scheme
+       of S5. A command caught by a core reset ends with an AHB ERROR.
+     - planned: core_reset, ahb_reset
+   * - R5
+     - An ONU whose bursts are close together is held off until its previous
+       write-back has been committed, so its seeds arrive after the preamble. Holding
+       off by ONU also makes mac_grant_ready depend on mac_grant_data in the same
+       cycle, a path of about 731 ps against 711 ps.
+     - serious
+     - A grant is accepted on a registered condition (shadow_free). The recall takes
+       each part of the record from the newest complete source, the pending commit
+       or the SRAM, and commits stay in burst order.
+     - planned: store protocol models, writeback
+   * - R6
+     - Taps that come back after the write-back wait fill the commit buffer and are
+       written into the record of the next ONU, which shifts every later record by
+       one burst.
+     - serious
+     - The tap channel carries an ONU tag each way. A record is committed to its
+       tag's ONU, and a late record is committed only if no newer write-back of that
+       ONU is pending, else it is dropped and counted.
+     - planned: store protocol models, late_taps
+   * - R7
+     - A commit buffer filled from the east holds beat k in the opposite half of the
+       strip from the SRAMs of beat k, so all 1,536 write bits cross the middle of
+       the strip together with the sample bus, about 95% of the tracks there.
+     - serious
+     - Inbound beats travel west on one pipelined bus, and commit stage k takes beat
+       k beside recall stage k and the SRAMs of beat k.
+     - planned: global route of the top on the trial netlist, with the track count
+       per cut in the floorplan document
+   * - R8
+     - Near the east end about 1,420 east-bound nets meet about 1,350 usable
+       horizontal tracks in the strip.
+     - serious
+     - Each partition keeps M6 over its southern 30 um free of its own signals, and
+       the top routes about 400 east-bound nets there. Configuration reaches the
+       lanes over a 4-bit serial chain, and the window sums leave a lane over five
+       cycles.
+     - planned: global route of the top on the trial netlist with no overflow, and
+       the partition's route with the band blocked
+   * - R9
+     - eq_tap_out_ready arrives 285 ps after the clock and must enable 1,536 recall
+       flops up to 560 um away, which needs about 345 to 430 ps against the 385 ps
+       left.
+     - serious
+     - Both tap handshakes are registered at the east edge behind a two-entry skid
+       buffer, and the recall and commit stages shift on the registered enable.
+     - planned: placed timing at SS on the trial netlist, tap_handshake
+   * - R10
+     - The correlator clock stops just after burst A is detected and freezes A's
+       peak in the pipeline. When the gate opens for burst B the stale peak is
+       reported before B's preamble.
+     - minor
+     - The correlator output is valid only from the second word after its gate
+       opens, and every hit counter is cleared when the search opens.
+     - planned: workload
+   * - R11
+     - The area derivation left out taps and the core inset, and short rows beside
+       the SRAMs get no taps. The sign-off utilization of the top counts the
+       partitions and SRAMs as macros and reads about 79%.
+     - minor
+     - The derivation counts taps and the inset, short rows beside macros are
+       blocked, and the top's utilization is its own cells and taps plus the SRAMs
+       over the die less the partition outlines.
+     - planned: utilization check at each level
+
+Second review
+-------------
+
+The last column names the section of the specification (Redondo-BurstAcq
+specification) that settles the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 16 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - settled in
+     - covered by
+   * - S1
+     - A template of about 44 samples cannot repeat in step with a 28 GBd preamble,
+       because 28 symbols last exactly 45 samples at 45 GS/s. Its peaks drift from
+       period to period, and a window of 44-sample periods does not hold whole
+       preamble periods.
+     - serious
+     - The template period is 45 samples (CORRELATOR_TAPS = 45) and the window holds
+       whole periods (1440 K samples, 32 K periods). Test stimulus is made from
+       28 GBd symbols sampled at 45 GS/s.
+     - Templates and the preamble, Correlator, Accumulators
+     - planned: mixing, and every run through its stimulus
+   * - S2
+     - The sum of abs(C_j) depends on the polarization mix. At a threshold that every
+       mix reaches, noise alone crosses it at about 0.6% of offsets, so with 32
+       offsets a cycle a lane locks on noise within a few cycles.
+     - serious
+     - The metric is the sum of squares, which is the same for every mix, and a
+       peak detects only when it recurs at the same phase in three successive
+       periods.
+     - Peak search and detection
+     - planned: missed
+   * - S3
+     - The preamble repeats every template period. A lane that misses its first peak
+       detects one period later, so its skew is wrong by 45 samples, which the 0 to
+       63 range cannot reveal.
+     - serious
+     - One inverted period precedes the window, and each lane's skew is taken from
+       the sign reversal at that period.
+     - Templates and the preamble, Peak search and detection, Solver
+     - planned: skew
+   * - S4
+     - A bad stored record locks its ONU out. The SRAMs power up with random
+       contents and a set valid bit, a recalled dc can push every sample to one sign
+       and hide the preamble, and a missed burst committed nothing, so the record
+       stayed bad.
+     - serious
+     - Every record is cleared after core reset. Default coefficients are seeded
+       when state valid is 0 or the grant asks for them, and a missed burst clears
+       its ONU's state valid bit.
+     - Store, Burst control
+     - planned: core_reset, missed
+   * - S5
+     - Resetting the requesting end of a toggle handshake reloads its toggle from
+       the other side. With a request outstanding this flips the toggle, which the
+       other side takes as a new request.
+     - serious
+     - Each domain's reset is synchronized into the other, either reset clears both
+       ends to 0, and no request starts until both ends are out of reset.
+     - Clocks and crossings
+     - planned: core_reset, ahb_reset, reset_sweep
+   * - S6
+     - A grant's lead goes stale while the grant waits for mac_grant_ready, so after
+       a long wait its seeds would take effect after the burst has started.
+     - serious
+     - Lead is counted from the grant's first valid cycle, and a grant accepted with
+       fewer than 9 cycles of lead left is closed as missed at once.
+     - Burst control
+     - planned: control
