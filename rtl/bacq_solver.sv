@@ -23,11 +23,319 @@ module bacq_solver
   output logic [2*QUAD_BITS-1:0]         result_quad
 );
 
-  // Hold the outputs at rest until the solver datapath lands
-  assign result_valid = 1'b0;
-  assign result_dc    = '0;
-  assign result_gain  = '0;
-  assign result_skew  = '0;
-  assign result_quad  = '0;
+  localparam int COEF_BITS   = 14;
+  localparam int SQUARE_BITS = 2 * COEF_BITS;
+  localparam int NORM_BITS   = 29;
+  localparam int MIXED_BITS  = 30;
+  localparam int DET_BITS    = 57;
+  localparam int SPLIT       = 15;
+  localparam int LAST_PHASE  = 15;
+
+  logic                             solver_clk;
+  logic                             gate_enable;
+
+  logic                             rev_seen [LANES];
+  logic [POS_BITS-1:0]              rev_index [LANES];
+  logic                             release_burst;
+  logic                             fit_clear;
+
+  logic [1:0]                       fit_busy;
+  logic [1:0]                       fit_done;
+  logic [LANES*DC_BITS-1:0]         fit_dc;
+  logic [LANES*TEMPLATES*COEF_BITS-1:0] fit_coef;
+
+  logic                             lanes_in;
+  logic                             start;
+  logic                             running;
+  logic [3:0]                       phase;
+  logic [3:0]                       phase_now;
+  logic                             active;
+  logic                             second;
+
+  logic [2*TEMPLATES*COEF_BITS-1:0] pair_coef;
+  logic signed [SQUARE_BITS-1:0]    square_i [TEMPLATES];
+  logic signed [SQUARE_BITS-1:0]    square_q [TEMPLATES];
+  logic signed [SQUARE_BITS-1:0]    mixed [TEMPLATES];
+
+  logic [NORM_BITS-1:0]             norm_i;
+  logic [NORM_BITS-1:0]             norm_q;
+  logic signed [MIXED_BITS-1:0]     mixed_sum;
+
+  logic [2*TARGET_BITS-1:0]         target_square;
+  logic [NORM_BITS+13:0]            norm_high;
+  logic [NORM_BITS+14:0]            norm_low;
+  logic signed [MIXED_BITS+14:0]    mixed_high;
+  logic signed [MIXED_BITS+15:0]    mixed_low;
+  logic [NORM_BITS+2*TARGET_BITS-1:0] target_norm;
+  logic [NORM_BITS-1:0]             held_norm;
+  logic                             held_negative;
+  logic                             held_zero;
+
+  logic [DET_BITS:0]                norm_product;
+  logic [DET_BITS:0]                mixed_square;
+  logic [DET_BITS-1:0]              determinant;
+  logic [DET_BITS-1:0]              mixed_square_low;
+
+  logic                             pair_zero [2];
+  logic                             pair_negative [2];
+  logic [GAIN_BITS-1:0]             gain_i [2];
+  logic [GAIN_BITS-1:0]             gain_q [2];
+  logic [QUAD_BITS-2:0]             quad_magnitude [2];
+
+  logic [LANES*GAIN_BITS-1:0]       held_seed_gain;
+  logic [2*QUAD_BITS-1:0]           held_seed_quad;
+  logic signed [POS_BITS:0]         skew_u [LANES];
+  logic signed [POS_BITS:0]         skew_min;
+  logic [SKEW_BITS-1:0]             skew_out [LANES];
+
+  // Gate the clock while idle
+  assign gate_enable = !rst_n || clear || (|sum_valid) || (|rev_valid) || start || running
+                       || result_valid || (|fit_busy);
+
+  bacq_clock_gate u_clock_gate (
+    .clk         (core_clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (solver_clk)
+  );
+
+  // Capture the reversal indices
+  assign release_burst = running && phase == 4'(LAST_PHASE);
+  assign fit_clear     = clear || release_burst;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_reversal
+    always_ff @(posedge solver_clk) begin
+      if (!rst_n || fit_clear) begin
+        rev_seen[l] <= 1'b0;
+      end else if (rev_valid[l]) begin
+        rev_seen[l] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge solver_clk) begin
+      if (rev_valid[l]) begin
+        rev_index[l] <= rev_pos[POS_BITS*l +: POS_BITS];
+      end
+    end
+  end
+
+  // Fit each lane pair
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    bacq_fit u_fit (
+      .clk       (solver_clk),
+      .rst_n     (rst_n),
+      .clear     (fit_clear),
+      .sum_valid (sum_valid[2*p +: 2]),
+      .sum_data  (sum_data[2*SUM_BITS*p +: 2*SUM_BITS]),
+      .minv      (minv),
+      .busy      (fit_busy[p]),
+      .done      (fit_done[p]),
+      .fit_dc    (fit_dc[2*DC_BITS*p +: 2*DC_BITS]),
+      .fit_coef  (fit_coef[2*TEMPLATES*COEF_BITS*p +: 2*TEMPLATES*COEF_BITS])
+    );
+  end
+
+  // Sequence the shared pipeline, X one phase ahead of Y
+  assign lanes_in  = rev_seen[0] && rev_seen[1] && rev_seen[2] && rev_seen[3] && (&fit_done);
+  assign start     = lanes_in && !running && !result_valid;
+  assign active    = start || running;
+  assign phase_now = start ? 4'd0 : phase;
+
+  always_ff @(posedge solver_clk) begin
+    if (!rst_n || clear) begin
+      running      <= 1'b0;
+      phase        <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= release_burst;
+      if (start) begin
+        running <= 1'b1;
+        phase   <= 4'd1;
+      end else if (release_burst) begin
+        running <= 1'b0;
+        phase   <= '0;
+      end else if (running) begin
+        phase <= phase + 4'd1;
+      end
+    end
+  end
+
+  // Sample seeds and target
+  always_ff @(posedge solver_clk) begin
+    if (start) begin
+      held_seed_gain <= seed_gain;
+      held_seed_quad <= seed_quad;
+      target_square  <= target * target;
+    end
+  end
+
+  // Products of the coefficient vectors
+  assign second    = phase_now == 4'd1;
+  assign pair_coef = second ? fit_coef[2*TEMPLATES*COEF_BITS +: 2*TEMPLATES*COEF_BITS]
+                            : fit_coef[0 +: 2*TEMPLATES*COEF_BITS];
+
+  for (genvar j = 0; j < TEMPLATES; j++) begin : g_template
+    logic signed [COEF_BITS-1:0] coef_i;
+    logic signed [COEF_BITS-1:0] coef_q;
+
+    assign coef_i = pair_coef[COEF_BITS*j +: COEF_BITS];
+    assign coef_q = pair_coef[COEF_BITS*(TEMPLATES+j) +: COEF_BITS];
+
+    always_ff @(posedge solver_clk) begin
+      if (active && phase_now <= 4'd1) begin
+        square_i[j] <= SQUARE_BITS'(coef_i) * SQUARE_BITS'(coef_i);
+        square_q[j] <= SQUARE_BITS'(coef_q) * SQUARE_BITS'(coef_q);
+        mixed[j]    <= SQUARE_BITS'(coef_i) * SQUARE_BITS'(coef_q);
+      end
+    end
+  end
+
+  // Norms and mixed term
+  always_ff @(posedge solver_clk) begin
+    if (running && (phase == 4'd1 || phase == 4'd2)) begin
+      norm_i    <= NORM_BITS'(square_i[0]) + NORM_BITS'(square_i[1])
+                   + NORM_BITS'(square_i[2]) + NORM_BITS'(square_i[3]);
+      norm_q    <= NORM_BITS'(square_q[0]) + NORM_BITS'(square_q[1])
+                   + NORM_BITS'(square_q[2]) + NORM_BITS'(square_q[3]);
+      mixed_sum <= MIXED_BITS'(mixed[0]) + MIXED_BITS'(mixed[1])
+                   + MIXED_BITS'(mixed[2]) + MIXED_BITS'(mixed[3]);
+    end
+  end
+
+  // Split the wide products over two stages
+  always_ff @(posedge solver_clk) begin
+    if (running && (phase == 4'd2 || phase == 4'd3)) begin
+      norm_high     <= norm_i * norm_q[NORM_BITS-1:SPLIT];
+      norm_low      <= norm_i * norm_q[SPLIT-1:0];
+      mixed_high    <= (MIXED_BITS+15)'(mixed_sum) * (MIXED_BITS+15)'($signed(mixed_sum[MIXED_BITS-1:SPLIT]));
+      mixed_low     <= (MIXED_BITS+16)'(mixed_sum) * (MIXED_BITS+16)'($signed({1'b0, mixed_sum[SPLIT-1:0]}));
+      target_norm   <= target_square * norm_i;
+      held_norm     <= norm_i;
+      held_negative <= mixed_sum[MIXED_BITS-1];
+      held_zero     <= norm_i == '0;
+    end
+  end
+
+  // Determinant, never negative
+  assign norm_product     = ((DET_BITS+1)'(norm_high) << SPLIT) + (DET_BITS+1)'(norm_low);
+  assign mixed_square     = ((DET_BITS+1)'(mixed_high) << SPLIT) + (DET_BITS+1)'(mixed_low);
+  assign determinant      = DET_BITS'(norm_product - mixed_square);
+  assign mixed_square_low = DET_BITS'(mixed_square);
+
+  // Six searches, one set a pair
+  for (genvar p = 0; p < 2; p++) begin : g_search
+    logic load;
+    logic step_gain;
+    logic step_quad;
+
+    assign load      = running && phase == 4'(3 + p);
+    assign step_gain = running && phase >= 4'(4 + p) && phase <= 4'(13 + p);
+    assign step_quad = running && phase >= 4'(5 + p) && phase <= 4'(13 + p);
+
+    always_ff @(posedge solver_clk) begin
+      if (load) begin
+        pair_zero[p]     <= held_zero;
+        pair_negative[p] <= held_negative;
+      end
+    end
+
+    bacq_search #(
+      .A_BITS (NORM_BITS),
+      .B_BITS (2*TARGET_BITS + 22),
+      .STEPS  (GAIN_BITS)
+    ) u_gain_i (
+      .clk    (solver_clk),
+      .load   (load),
+      .step   (step_gain),
+      .a      (held_norm),
+      .b      ({target_square, 22'd0}),
+      .result (gain_i[p])
+    );
+
+    bacq_search #(
+      .A_BITS (DET_BITS),
+      .B_BITS (NORM_BITS + 2*TARGET_BITS + 22),
+      .STEPS  (GAIN_BITS)
+    ) u_gain_q (
+      .clk    (solver_clk),
+      .load   (load),
+      .step   (step_gain),
+      .a      (determinant),
+      .b      ({target_norm, 22'd0}),
+      .result (gain_q[p])
+    );
+
+    bacq_search #(
+      .A_BITS (DET_BITS),
+      .B_BITS (DET_BITS + 18),
+      .STEPS  (QUAD_BITS - 1)
+    ) u_quad (
+      .clk    (solver_clk),
+      .load   (load),
+      .step   (step_quad),
+      .a      (determinant),
+      .b      ({mixed_square_low, 18'd0}),
+      .result (quad_magnitude[p])
+    );
+  end
+
+  // Skew from the reversal indices
+  for (genvar l = 0; l < LANES; l++) begin : g_skew
+    always_ff @(posedge solver_clk) begin
+      if (start) begin
+        skew_u[l] <= $signed({11'd0, seed_skew[SKEW_BITS*l +: SKEW_BITS]})
+                     - (POS_BITS+1)'($signed(rev_index[l] - rev_index[0]));
+      end
+    end
+
+    // The spread can reach 2^16 + 63, one bit more than either operand holds
+    logic signed [POS_BITS+1:0] spread;
+
+    assign spread = (POS_BITS+2)'(skew_u[l]) - (POS_BITS+2)'(skew_min);
+
+    always_ff @(posedge solver_clk) begin
+      if (running && phase == 4'd2) begin
+        if (spread > (POS_BITS+2)'(MAX_SKEW)) begin
+          skew_out[l] <= SKEW_BITS'(MAX_SKEW);
+        end else begin
+          skew_out[l] <= SKEW_BITS'(spread);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge solver_clk) begin
+    if (running && phase == 4'd1) begin
+      skew_min <= minimum(minimum(skew_u[0], skew_u[1]), minimum(skew_u[2], skew_u[3]));
+    end
+  end
+
+  // Results, seeds kept where the I lane carried nothing
+  always_ff @(posedge solver_clk) begin
+    if (release_burst) begin
+      result_dc <= fit_dc;
+      for (int p = 0; p < 2; p++) begin
+        if (pair_zero[p]) begin
+          result_gain[2*GAIN_BITS*p +: 2*GAIN_BITS] <= held_seed_gain[2*GAIN_BITS*p +: 2*GAIN_BITS];
+          result_quad[QUAD_BITS*p +: QUAD_BITS]     <= held_seed_quad[QUAD_BITS*p +: QUAD_BITS];
+        end else begin
+          result_gain[2*GAIN_BITS*p +: 2*GAIN_BITS] <= {gain_q[p], gain_i[p]};
+          if (pair_negative[p]) begin
+            result_quad[QUAD_BITS*p +: QUAD_BITS] <= -{1'b0, quad_magnitude[p]};
+          end else begin
+            result_quad[QUAD_BITS*p +: QUAD_BITS] <= {1'b0, quad_magnitude[p]};
+          end
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        result_skew[SKEW_BITS*l +: SKEW_BITS] <= skew_out[l];
+      end
+    end
+  end
+
+  function automatic logic signed [POS_BITS:0] minimum(input logic signed [POS_BITS:0] first,
+                                                       input logic signed [POS_BITS:0] other);
+    return (other < first) ? other : first;
+  endfunction
 
 endmodule

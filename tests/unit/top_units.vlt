@@ -5,3 +5,6 @@ lint_off -rule UNUSEDPARAM -file "*bacq_pkg.sv"
 
 // Rounding drops the low bits of each corrector sum by design
 lint_off -rule UNUSEDSIGNAL -file "*bacq_quadrature.sv" -match "*'sum'*"
+
+// Rounding drops the fraction bits of each fitted sum by design
+lint_off -rule UNUSEDSIGNAL -file "*bacq_fit.sv" -match "*'value'*"
