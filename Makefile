@@ -1,0 +1,36 @@
+# Redondo-BurstAcq build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD ?= build
+THREADS ?= 4
+LEVELS := bacq_lane bacq_top
+
+export THREADS
+
+-include tools/tools.mk
+-include flow/lane.mk
+-include flow/top.mk
+
+.PHONY: help ci bench signoff-early model signoff views clean
+
+help:
+	@echo "make ci        checks that CI runs on every landing"
+	@echo "make bench     sign-off bench, design and lock checks at both levels"
+	@echo "make model     store protocol models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then full sign-off"
+	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+
+# Sign-off checks on the sources
+bench:
+	@for level in $(LEVELS); do \
+	  echo "== bench $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	done
+
+# Store protocol models
+model:
+	bash model/run_models.sh $(BUILD)/model
+
+clean:
+	rm -rf $(BUILD)/*
