@@ -1,0 +1,302 @@
+Redondo-BurstAcq verification plan
+==================================
+
+Redondo-BurstAcq is verified at the top. One self-checking testbench, ``bacq_tb``,
+drives ``bacq_top`` through its ports alone and compares every output with the
+reference model ``bacq_model_pkg``. Both are written from the specification and the
+interface (Redondo-BurstAcq specification, Redondo-BurstAcq interface) by an engineer
+other than the author of the RTL. The lane partition is tested where it stands, in
+its four copies inside the top. The layout is verified by the sign-off command at
+each level and by the project's own checks listed below.
+
+Testbench
+---------
+
+=============  ======================================================================
+part           what it does
+=============  ======================================================================
+ADC lanes      Build bursts from 28 GBd QPSK symbols sampled at 45 GS/s, with a
+               polarization rotation, a carrier phase, dc, gain and quadrature error
+               per lane, lane skew in samples and noise. Each lane is driven on its
+               own forwarded clock, with its own phase and, where the run asks for
+               it, a drift. The data changes only inside the window that the ADC
+               data sheet allows.
+MAC            Offers grants with lead, length, search and the defaults bit, and
+               holds each one until it is accepted.
+equalizer      Takes the seed beats and returns one converged record per burst with
+               its tag, with ready and valid patterns chosen by the run.
+AHB host       Programs the configuration and the matrix that the model computes,
+               and reads status, counts and records.
+scoreboard     Compares every output word with the model at its exact latency, every
+               seed beat with the recalled record, and every AHB response, record
+               and count with the model.
+=============  ======================================================================
+
+A run passes when its last line is BENCH PASS. It prints BENCH FAIL with the first
+mismatch, and a watchdog ends a run that stops making progress. The testbench
+reaches nothing inside the design, so that the same runs serve the RTL and every
+netlist. All runs together must finish within 40 seconds, because the sign-off
+repeats them for each netlist and for every mutant.
+
+Runs
+----
+
+Each run is one plusargs entry of the design description (``+test=NAME``). There are
+twelve, the most that the sign-off takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - run
+     - what it checks
+     - covers
+   * - workload
+     - Sustained back-to-back bursts of several ONUs with windows of K = 1 to 4. Every
+       output word, every refined coefficient and every tap record round trip are
+       checked, and no detection may come before its preamble. The run prints all
+       three figures below and gives the activity for the power check.
+     - R10, throughput
+   * - mixing
+     - Polarization rotations of 0, 45 and 90 degrees, each at several carrier phases,
+       with quadrature error and dc and gain on every lane. Every lane must detect, and
+       the refined dc, gain, quadrature and skew must equal the model's.
+     - R1, S1
+   * - missed
+     - A grant whose lanes carry noise alone at the working threshold, a single sample
+       above the threshold, a stored record whose dc hides the preamble, and a grant
+       with the defaults bit. No lane may detect on noise. The missed burst must free
+       the shadows, set MISSED, count and clear its ONU's state valid bit, and the
+       ONU's next grant must be seeded with defaults and detect. A normal grant that
+       follows a missed one is accepted and seeded in time.
+     - R2, S2, S4
+   * - skew
+     - Lane skews from 0 to 63 samples, among them exactly one template period, and a
+       lane whose leading periods are blanked so that it misses its first peaks. Every
+       refined skew must equal the model's.
+     - S3
+   * - lane_reset
+     - Each lane reset alone at its minimum length, in mid-traffic and in mid-burst, and
+       one lane clock drifting through a slip in each direction. Data order, repeats,
+       skips, the SLIP bits and re-centring are checked, and the other lanes must be
+       untouched.
+     - R3
+   * - core_reset
+     - The core reset alone at its minimum length, in mid-traffic and during an AHB
+       command. Every record must then read zero, the first grants must be seeded with
+       defaults and zero taps, the caught command must end with ERROR and the AHB
+       registers must keep their values. A grant is offered in the first cycle in which
+       mac_grant_ready is high.
+     - R3, R4, S4, S5
+   * - ahb_reset
+     - hresetn alone at its minimum length, in each cycle of a record write followed by
+       a configuration commit. No request may be created or replayed, the record must
+       hold the last completed write, and an AHB transfer in the first hclk cycle after
+       the reset is served.
+     - R4, S5
+   * - reset_sweep
+     - All three kinds of reset at their minimum lengths, alone and together, asserted
+       in each cycle of a toggle transfer and of a Gray pointer update, with clock
+       phases drawn from the seed. After each, the block must be in the state that the
+       interface gives for that reset.
+     - S5, the reset rules
+   * - writeback
+     - The same ONU granted 12 cycles before its next burst while its write-back is
+       pending, a recall and a commit in one cycle, an AHB record access behind a
+       recall, and a state commit with a tap commit in one cycle. Seeds and taps must
+       come from the newest complete source, and commits keep burst order.
+     - R5
+   * - late_taps
+     - An equalizer that stalls past TAP_WAIT and returns late, with and without a newer
+       write-back of the same ONU pending, a record that matches no entry, and an entry
+       that is never answered. Commits, drops, losses and the DROPPED and LOST counts
+       are checked.
+     - R6
+   * - tap_handshake
+     - eq_tap_out_ready and eq_tap_in_valid toggle at random. Every beat, its order and
+       its tag are checked, and grants must wait while seed beats are still to be
+       taken.
+     - R9
+   * - control
+     - The register map (reset values, read-only and unmapped addresses, a size other
+       than a word), a configuration commit during a burst, GRANT_ENABLE, and grants
+       that wait for mac_grant_ready. A grant accepted with 9 cycles of lead left must
+       be seeded in time, and one with 8 must be closed as missed at once.
+     - S6
+
+The store protocol is also model-checked outside CI (``make model``), with two ONUs in
+a model of the messages and a model of the store pipeline, cycle by cycle
+(Redondo-BurstAcq store protocol). Every counterexample becomes a case of the
+writeback or late_taps run.
+
+Figures
+-------
+
+Runs print their figures as ``FIGURE name value`` lines. The sign-off takes
+samples_per_cycle from the workload run and the worst value of each latency over all
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - figure
+     - measured as
+     - limit
+   * - samples_per_cycle
+     - Valid samples leaving on eq_sample_data per core cycle, from the first cycle in
+       which eq_sample_valid is high to the end of the workload run.
+     - 128 at least
+   * - refine_latency_cycles
+     - Cycles from the output word that holds the last window sample of the latest lane
+       to the first output word corrected with the refined values, for the worst of the
+       run's bursts.
+     - 48 at most
+   * - seed_latency_cycles
+     - The larger of the cycles from acceptance to the first seed beat offered and the
+       remaining lead of the tightest grant whose first burst word carried its seeds,
+       for the worst of the run's grants.
+     - 9 at most
+
+The testbench finds the first refined word by comparing the output with the model's
+output under the seeded and under the refined coefficients, so every burst that is
+measured must have refined values that differ from its seeds. Every run that sends
+grants includes one with exactly 9 cycles of lead left at acceptance, and fails if
+that burst's first word is not corrected with its seeds.
+
+Assertions
+----------
+
+The sign-off's crossing check proves the structure of each crossing but not Gray
+coding, data stability or reset behaviour between domains. Assertions in the RTL
+cover these, and fire in every run:
+
+- Each Gray pointer changes in at most one bit per cycle of its clock.
+- The held configuration, command and record data do not change while their request
+  toggle is outstanding.
+- The read data and status held for hclk do not change while the acknowledge toggle
+  is outstanding.
+
+Reset behaviour between domains is covered by the lane_reset, core_reset, ahb_reset
+and reset_sweep runs. No multicycle or false path inside one clock is planned. One
+that is added later needs an assertion here that proves it.
+
+Project checks
+--------------
+
+These checks cover what the sign-off command does not measure. Each fails when a
+report, file or section that it reads is missing or a line cannot be parsed, and each
+is seen to fail once on the bad input listed before it is trusted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - check
+     - what it shows
+     - bad input
+   * - scan shift
+     - On the final netlist of each level in shift, a pattern shifted into each of the
+       40 chains comes out unchanged after the chain's length, and no chain holds more
+       than 2,000 registers.
+     - a netlist with one chain hop cut
+   * - four-state simulation
+     - A short run from an unknown start on the RTL and the final netlist, with every
+       reset at its minimum length. No control output (mac_grant_ready,
+       eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid, eq_sample_burst,
+       ahb_hreadyout, ahb_hresp, scan_out) may be unknown after the resets end.
+     - an RTL copy with the reset of one control register removed
+   * - random start
+     - The reset_sweep run on the RTL from three random two-state start states.
+     - an RTL copy in which hresetn does not clear the core end of a handshake
+   * - flat timing
+     - The top's netlist linked with the four partition netlists, each partition's
+       parasitics read under its instance name, in func and shift at the slow and fast
+       corners. No setup or hold slack may be negative, boundary paths included.
+     - the same run with the core_clk period cut by a fifth
+   * - clock trees
+     - From the flat run, the insertion and skew of every tree and the arrival of the
+       port registers, against the targets (Redondo-BurstAcq clocking, Clock trees).
+     - a target set below the measured value
+   * - Gray buses
+     - For each of the eight Gray pointer buses, the spread of its bits' arrival and its
+       longest delay, against the bounds (Redondo-BurstAcq clocking, Crossings). The
+       report is also a hand-off view.
+     - a bus missing from the timing report
+   * - utilization
+     - A partition's cells and taps over its core, and the top's own cells and taps plus
+       the SRAMs over the die less the partition outlines, each at most 62%.
+     - a placed design with its outline shrunk
+   * - SLVT share
+     - SLVT cells are at most 28% of the cells of each level.
+     - a netlist mapped to SLVT alone
+   * - channels
+     - Plain channels between partitions are at most 10 um wide.
+     - a floorplan with one partition moved east
+   * - IR drop per level
+     - Each level's drop stays within its share (Redondo-BurstAcq integration, Power),
+       and the top's drop at a partition's supply pins plus the partition's own drop
+       stays within the block's limit.
+     - a drop report of one level left out
+   * - floorplan and scan settings
+     - On each placed design in CI: utilization, keep-outs, pin sides, macro
+       orientation, chains and routing layers against the floorplan document.
+     - a placed design with one SRAM turned the wrong way
+
+Sign-off checks
+---------------
+
+The sign-off command covers the rest at each level, the partition before the top.
+
+==========================================  ==================================================
+checks                                      what they cover in this design
+==========================================  ==================================================
+bench                                       the twelve runs on the RTL
+gatesim                                     the same runs on the synthesized and final
+                                            netlists, from three random starts and from all
+                                            ones. The random starts also fill the SRAMs,
+                                            which is the power-up case of S4.
+coverage, mutants                           90% of lines and branches over all runs, and the
+                                            share of planted faults that the runs catch
+equiv, rtl                                  the final netlist against the synthesized one and
+                                            against the RTL, with scan held off
+structure                                   no latch but the lockup latches, which are listed
+                                            with their reason, and no loop or floating net
+crossings                                   the scheme and structure of every crossing in the
+                                            clocking document
+corners, parasitics, slack                  setup and hold in func and shift at the slow and
+                                            fast corners, with extracted parasitics
+clocks, electrical, sdc                     built trees, port registers near the mean arrival,
+                                            slew and load limits, and constraints no easier
+                                            than the limits
+constrained, exceptions                     a bound on every crossing and asynchronous input,
+                                            and a written reason for every exception
+placement, macros, grid, routing, antenna   legal placement with taps, SRAMs and partitions on
+                                            the grid, supplies connected, clean routing
+power, ir                                   power on the workload run and the static drop of
+                                            each level within its share
+drc, lvs                                    the kit's rule deck and LVS on the GDS
+goals                                       the three figures above
+levels                                      the partition's own passing run before the top's
+==========================================  ==================================================
+
+The top's sign-off times each partition through its timing view, so paths inside a
+partition and the boundary paths with the partition's real clock tree are judged only
+by the flat timing check.
+
+Where the checks run
+--------------------
+
+On every landing, CI runs the sign-off's lock, design and bench checks at both levels,
+its early checks on each level's placed design, the flow at full size through
+detailed routing, the equivalence check of that flow's last netlist, and the floorplan
+and scan settings check. ``make signoff`` rebuilds every level from a clean checkout
+and runs the whole sign-off and the project checks, and ``make model`` runs the store
+protocol models. Both run outside CI.
+
+Status
+------
+
+None of the runs, assertions or project checks above exists yet. Each is planned,
+and the design review lists its covering runs as planned (Redondo-BurstAcq design
+review).
