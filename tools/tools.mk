@@ -5,12 +5,3 @@ run_synthesis = gatesyn tools/synth.tcl $(1) $(2) $(3)
 
 # Run one layout script on pinned threads: $(call run_layout,SCRIPT,LOG)
 run_layout = laypnr -threads 4 -no_splash -exit -log $(2) $(1)
-
-# Tool versions, for the run records
-tool_versions:
-	@gatesyn --version
-	@laypnr -version
-	@poppy --version
-	@eqcheck --version
-
-.PHONY: tool_versions
