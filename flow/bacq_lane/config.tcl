@@ -1,0 +1,35 @@
+# Lane partition settings
+
+set design  bacq_lane
+set netlist $::env(BUILD)/synth/bacq_lane/synth.v
+set folder  $::env(BUILD)/bacq_lane
+set sdc     constraints/bacq_lane_func.sdc
+
+# Floorplan
+set tap_master    TAPCELL_ASAP7_75t_L
+set tap_distance  25
+set pin_depth     0.4
+set south_pin_step [expr {8 * $m5_pitch}]
+set max_utilization 62.0
+
+# Power grid
+set rail_width   0.018
+set m5_width     0.12
+set m5_spacing   0.072
+set m5_pitch_pdn 10.8
+set m5_offset_pdn 2.0
+set m6_width     0.288
+set m6_spacing   0.096
+set m6_pitch_pdn 5.4
+set m6_offset_pdn 1.0
+
+# Placement
+set place_density 0.72
+
+# Scan
+set scan_chains       8
+set scan_chain_limit  2000
+set lockup_master     DLLx1_ASAP7_75t_L
+set scan_gate_master  AND2x2_ASAP7_75t_L
+set sync_first_stage  {*stage1_q*}
+set scan_band_height  5.4

@@ -1,0 +1,22 @@
+# Lane partition detailed placement
+
+source flow/plan.tcl
+source flow/bacq_lane/config.tcl
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/timing_report.tcl
+set_thread_count 4
+load_stage $folder scan_stitch $sdc
+
+# Repair slew, capacitance and fan-out
+# scan_en reaches every scan flop and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+
+report_stage $folder place
+save_stage $folder place

@@ -1,0 +1,20 @@
+# Placed timing and area reports
+
+# Write the reports of one stage
+proc report_stage {folder stage} {
+  set file $folder/reports/${stage}_timing.rpt
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1 > $file
+  report_tns -digits 1 >> $file
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts "flow: $stage $name worst setup path"
+    report_checks -path_delay max -group_path_count 1 -to [all_registers -clock $name] -digits 1 >> $file
+  }
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout cap slew} >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+  puts "flow: $stage worst setup slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
+  report_design_area
+}
