@@ -3,10 +3,11 @@
 LANE_BUILD  := $(BUILD)/bacq_lane
 SYNTH_BUILD := $(BUILD)/synth
 
-# Read each level's sources from its design description. Units that are not
-# committed yet are taken from stand-ins under $(SYNTH_BUILD)/stubs/LEVEL.
+# Read each level's sources from its design description. A unit that is not
+# committed yet is taken from a stand-in of the same file name under
+# $(SYNTH_BUILD)/stubs/LEVEL, and only while it is missing.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-level_sources = $(wildcard $(call design_files,$(1))) $(wildcard $(SYNTH_BUILD)/stubs/$(1)/*.sv)
+level_sources = $(foreach file,$(call design_files,$(1)),$(or $(wildcard $(file)),$(wildcard $(SYNTH_BUILD)/stubs/$(1)/$(notdir $(file)))))
 
 # Synthesize one level into $(SYNTH_BUILD)/LEVEL
 define synthesize_level
@@ -28,3 +29,30 @@ $(SYNTH_BUILD)/bacq_lane/synth.v: $(call level_sources,bacq_lane) constraints/ba
 
 $(SYNTH_BUILD)/bacq_top/synth.v: $(call level_sources,bacq_top) constraints/bacq_top_func.sdc tools/synth.tcl
 	$(call synthesize_level,bacq_top)
+
+# Lane partition layout stages, each from the database of the one before
+LANE_STAGES := floorplan grid scan_swap global scan_stitch place
+
+.PHONY: lane-floorplan lane-place lane-views
+
+lane-floorplan: $(LANE_BUILD)/grid.odb
+lane-place: $(LANE_BUILD)/place.odb
+
+$(LANE_BUILD)/floorplan.odb: $(SYNTH_BUILD)/bacq_lane/synth.v flow/plan.tcl flow/bacq_lane/config.tcl flow/bacq_lane/floorplan.tcl
+$(LANE_BUILD)/grid.odb: $(LANE_BUILD)/floorplan.odb flow/bacq_lane/grid.tcl
+$(LANE_BUILD)/scan_swap.odb: $(LANE_BUILD)/grid.odb flow/bacq_lane/scan_swap.tcl flow/common/scan_swap.tcl
+$(LANE_BUILD)/global.odb: $(LANE_BUILD)/scan_swap.odb flow/bacq_lane/global.tcl
+$(LANE_BUILD)/scan_stitch.odb: $(LANE_BUILD)/global.odb flow/bacq_lane/scan_stitch.tcl flow/common/scan_stitch.tcl
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/scan_stitch.odb flow/bacq_lane/place.tcl flow/common/timing_report.tcl
+
+$(addprefix $(LANE_BUILD)/,$(addsuffix .odb,$(LANE_STAGES))): $(LANE_BUILD)/%.odb:
+	@mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	@echo "== lane stage $*"
+	BUILD=$(BUILD) $(call run_layout,flow/bacq_lane/$*.tcl,$(LANE_BUILD)/logs/$*.log) > /dev/null 2>&1 \
+	  || (tail -n 30 $(LANE_BUILD)/logs/$*.log; exit 1)
+	@grep -E "^(flow|scan swap|scan stitch):" $(LANE_BUILD)/logs/$*.log || true
+
+# Leave the default goal to the main Makefile
+ifeq ($(.DEFAULT_GOAL),synth)
+.DEFAULT_GOAL :=
+endif
