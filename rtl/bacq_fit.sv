@@ -18,9 +18,8 @@ module bacq_fit
   localparam int ROWS       = SUM_WORDS;
   localparam int ACC_BITS   = 48;
   localparam int COEF_BITS  = 14;
-  localparam int SPLIT      = 11;
-  localparam int HIGH_BITS  = MINV_BITS + SUM_BITS - SPLIT;
-  localparam int LOW_BITS   = MINV_BITS + SPLIT + 1;
+  localparam int SLICE      = 7;
+  localparam int PART_BITS  = MINV_BITS + SLICE + 1;
 
   logic                        delivering [2];
   logic [2:0]                  words [2];
@@ -40,15 +39,14 @@ module bacq_fit
   logic                        select_first;
   logic                        select_last;
   logic                        select_lane_q;
-  logic signed [SUM_BITS-1:0]  select_sum;
+  logic signed [SUM_BITS-1:0]  select_sum [ROWS];
   logic signed [MINV_BITS-1:0] select_minv [ROWS];
 
   logic                        product_valid;
   logic                        product_first;
   logic                        product_last;
   logic                        product_lane;
-  logic signed [HIGH_BITS-1:0] product_high [ROWS];
-  logic signed [LOW_BITS-1:0]  product_low [ROWS];
+  logic signed [PART_BITS-1:0] product [ROWS][3];
 
   logic                        acc_last;
   logic                        acc_lane;
@@ -137,25 +135,22 @@ module bacq_fit
     acc_lane      <= product_lane;
   end
 
-  // Register the column and its matrix entries
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      select_sum <= sums[select_lane][select_column];
-    end
-  end
-
+  // Register the column and its matrix entries. The column is held once a
+  // row, because one shared copy fans out to all five multipliers.
   for (genvar i = 0; i < ROWS; i++) begin : g_row
     always_ff @(posedge clk) begin
       if (issue) begin
+        select_sum[i]  <= sums[select_lane][select_column];
         select_minv[i] <= minv[MINV_BITS*(5*i + int'(select_column)) +: MINV_BITS];
       end
     end
 
-    // Multiply in two halves to keep each stage short
+    // Multiply by three 7-bit slices of the sum to keep each stage short
     always_ff @(posedge clk) begin
       if (select_valid) begin
-        product_high[i] <= HIGH_BITS'(select_minv[i]) * HIGH_BITS'($signed(select_sum[SUM_BITS-1:SPLIT]));
-        product_low[i]  <= LOW_BITS'(select_minv[i]) * LOW_BITS'($signed({1'b0, select_sum[SPLIT-1:0]}));
+        product[i][2] <= PART_BITS'(select_minv[i]) * PART_BITS'($signed(select_sum[i][20:14]));
+        product[i][1] <= PART_BITS'(select_minv[i]) * PART_BITS'($signed({1'b0, select_sum[i][13:7]}));
+        product[i][0] <= PART_BITS'(select_minv[i]) * PART_BITS'($signed({1'b0, select_sum[i][6:0]}));
       end
     end
 
@@ -163,10 +158,11 @@ module bacq_fit
     always_ff @(posedge clk) begin
       if (product_valid) begin
         if (product_first) begin
-          acc[i] <= ((i == 0) ? ACC_BITS'(1 << 29) : ACC_BITS'(1 << 27))
-                    + (ACC_BITS'(product_high[i]) <<< SPLIT) + ACC_BITS'(product_low[i]);
+          acc[i] <= ((i == 0) ? ACC_BITS'(1 << 29) : ACC_BITS'(1 << 27)) + (ACC_BITS'(product[i][2]) <<< 14)
+                    + (ACC_BITS'(product[i][1]) <<< SLICE) + ACC_BITS'(product[i][0]);
         end else begin
-          acc[i] <= acc[i] + (ACC_BITS'(product_high[i]) <<< SPLIT) + ACC_BITS'(product_low[i]);
+          acc[i] <= acc[i] + (ACC_BITS'(product[i][2]) <<< 14) + (ACC_BITS'(product[i][1]) <<< SLICE)
+                    + ACC_BITS'(product[i][0]);
         end
       end
     end

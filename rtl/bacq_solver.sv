@@ -28,8 +28,9 @@ module bacq_solver
   localparam int NORM_BITS   = 29;
   localparam int MIXED_BITS  = 30;
   localparam int DET_BITS    = 57;
-  localparam int SPLIT       = 15;
-  localparam int LAST_PHASE  = 15;
+  localparam int PART_BITS   = 41;
+  localparam int WIDE_BITS   = 62;
+  localparam int LAST_PHASE  = 16;
 
   logic                             solver_clk;
   logic                             gate_enable;
@@ -47,10 +48,7 @@ module bacq_solver
   logic                             lanes_in;
   logic                             start;
   logic                             running;
-  logic [3:0]                       phase;
-  logic [3:0]                       phase_now;
-  logic                             active;
-  logic                             second;
+  logic [4:0]                       phase;
 
   logic [2*TEMPLATES*COEF_BITS-1:0] pair_coef;
   logic signed [SQUARE_BITS-1:0]    square_i [TEMPLATES];
@@ -62,19 +60,16 @@ module bacq_solver
   logic signed [MIXED_BITS-1:0]     mixed_sum;
 
   logic [2*TARGET_BITS-1:0]         target_square;
-  logic [NORM_BITS+13:0]            norm_high;
-  logic [NORM_BITS+14:0]            norm_low;
-  logic signed [MIXED_BITS+14:0]    mixed_high;
-  logic signed [MIXED_BITS+15:0]    mixed_low;
+  logic signed [PART_BITS-1:0]      norm_part [3];
+  logic signed [PART_BITS-1:0]      mixed_part [3];
+  logic [2*TARGET_BITS+14:0]        target_part [2];
   logic [NORM_BITS+2*TARGET_BITS-1:0] target_norm;
   logic [NORM_BITS-1:0]             held_norm;
   logic                             held_negative;
   logic                             held_zero;
 
-  logic [DET_BITS:0]                norm_product;
-  logic [DET_BITS:0]                mixed_square;
   logic [DET_BITS-1:0]              determinant;
-  logic [DET_BITS-1:0]              mixed_square_low;
+  logic [DET_BITS-1:0]              mixed_square;
 
   logic                             pair_zero [2];
   logic                             pair_negative [2];
@@ -100,7 +95,7 @@ module bacq_solver
   );
 
   // Capture the reversal indices
-  assign release_burst = running && phase == 4'(LAST_PHASE);
+  assign release_burst = running && phase == 5'(LAST_PHASE);
   assign fit_clear     = clear || release_burst;
 
   for (genvar l = 0; l < LANES; l++) begin : g_reversal
@@ -136,10 +131,8 @@ module bacq_solver
   end
 
   // Sequence the shared pipeline, X one phase ahead of Y
-  assign lanes_in  = rev_seen[0] && rev_seen[1] && rev_seen[2] && rev_seen[3] && (&fit_done);
-  assign start     = lanes_in && !running && !result_valid;
-  assign active    = start || running;
-  assign phase_now = start ? 4'd0 : phase;
+  assign lanes_in = rev_seen[0] && rev_seen[1] && rev_seen[2] && rev_seen[3] && (&fit_done);
+  assign start    = lanes_in && !running && !result_valid;
 
   always_ff @(posedge solver_clk) begin
     if (!rst_n || clear) begin
@@ -150,12 +143,12 @@ module bacq_solver
       result_valid <= release_burst;
       if (start) begin
         running <= 1'b1;
-        phase   <= 4'd1;
+        phase   <= 5'd1;
       end else if (release_burst) begin
         running <= 1'b0;
         phase   <= '0;
       end else if (running) begin
-        phase <= phase + 4'd1;
+        phase <= phase + 5'd1;
       end
     end
   end
@@ -169,11 +162,17 @@ module bacq_solver
     end
   end
 
-  // Products of the coefficient vectors
-  assign second    = phase_now == 4'd1;
-  assign pair_coef = second ? fit_coef[2*TEMPLATES*COEF_BITS +: 2*TEMPLATES*COEF_BITS]
-                            : fit_coef[0 +: 2*TEMPLATES*COEF_BITS];
+  // Take one pair at a time. The shared stages load every cycle, because only
+  // the phases that read them matter and the clock is gated when idle.
+  always_ff @(posedge solver_clk) begin
+    if (phase == 5'd1) begin
+      pair_coef <= fit_coef[2*TEMPLATES*COEF_BITS +: 2*TEMPLATES*COEF_BITS];
+    end else begin
+      pair_coef <= fit_coef[0 +: 2*TEMPLATES*COEF_BITS];
+    end
+  end
 
+  // Products of the coefficient vectors
   for (genvar j = 0; j < TEMPLATES; j++) begin : g_template
     logic signed [COEF_BITS-1:0] coef_i;
     logic signed [COEF_BITS-1:0] coef_q;
@@ -182,58 +181,70 @@ module bacq_solver
     assign coef_q = pair_coef[COEF_BITS*(TEMPLATES+j) +: COEF_BITS];
 
     always_ff @(posedge solver_clk) begin
-      if (active && phase_now <= 4'd1) begin
-        square_i[j] <= SQUARE_BITS'(coef_i) * SQUARE_BITS'(coef_i);
-        square_q[j] <= SQUARE_BITS'(coef_q) * SQUARE_BITS'(coef_q);
-        mixed[j]    <= SQUARE_BITS'(coef_i) * SQUARE_BITS'(coef_q);
-      end
+      square_i[j] <= SQUARE_BITS'(coef_i) * SQUARE_BITS'(coef_i);
+      square_q[j] <= SQUARE_BITS'(coef_q) * SQUARE_BITS'(coef_q);
+      mixed[j]    <= SQUARE_BITS'(coef_i) * SQUARE_BITS'(coef_q);
     end
   end
 
   // Norms and mixed term
   always_ff @(posedge solver_clk) begin
-    if (running && (phase == 4'd1 || phase == 4'd2)) begin
-      norm_i    <= NORM_BITS'(square_i[0]) + NORM_BITS'(square_i[1])
-                   + NORM_BITS'(square_i[2]) + NORM_BITS'(square_i[3]);
-      norm_q    <= NORM_BITS'(square_q[0]) + NORM_BITS'(square_q[1])
-                   + NORM_BITS'(square_q[2]) + NORM_BITS'(square_q[3]);
-      mixed_sum <= MIXED_BITS'(mixed[0]) + MIXED_BITS'(mixed[1])
-                   + MIXED_BITS'(mixed[2]) + MIXED_BITS'(mixed[3]);
-    end
+    norm_i    <= NORM_BITS'(square_i[0]) + NORM_BITS'(square_i[1])
+                 + NORM_BITS'(square_i[2]) + NORM_BITS'(square_i[3]);
+    norm_q    <= NORM_BITS'(square_q[0]) + NORM_BITS'(square_q[1])
+                 + NORM_BITS'(square_q[2]) + NORM_BITS'(square_q[3]);
+    mixed_sum <= MIXED_BITS'(mixed[0]) + MIXED_BITS'(mixed[1])
+                 + MIXED_BITS'(mixed[2]) + MIXED_BITS'(mixed[3]);
   end
 
-  // Split the wide products over two stages
+  // Partial products on 10-bit slices, summed in the next stage
   always_ff @(posedge solver_clk) begin
-    if (running && (phase == 4'd2 || phase == 4'd3)) begin
-      norm_high     <= norm_i * norm_q[NORM_BITS-1:SPLIT];
-      norm_low      <= norm_i * norm_q[SPLIT-1:0];
-      mixed_high    <= (MIXED_BITS+15)'(mixed_sum) * (MIXED_BITS+15)'($signed(mixed_sum[MIXED_BITS-1:SPLIT]));
-      mixed_low     <= (MIXED_BITS+16)'(mixed_sum) * (MIXED_BITS+16)'($signed({1'b0, mixed_sum[SPLIT-1:0]}));
-      target_norm   <= target_square * norm_i;
-      held_norm     <= norm_i;
-      held_negative <= mixed_sum[MIXED_BITS-1];
-      held_zero     <= norm_i == '0;
-    end
+    norm_part[0]  <= PART_BITS'(norm_i) * PART_BITS'(norm_q[28:20]);
+    norm_part[1]  <= PART_BITS'(norm_i) * PART_BITS'(norm_q[19:10]);
+    norm_part[2]  <= PART_BITS'(norm_i) * PART_BITS'(norm_q[9:0]);
+    mixed_part[0] <= PART_BITS'(mixed_sum) * PART_BITS'($signed(mixed_sum[29:20]));
+    mixed_part[1] <= PART_BITS'(mixed_sum) * PART_BITS'($signed({1'b0, mixed_sum[19:10]}));
+    mixed_part[2] <= PART_BITS'(mixed_sum) * PART_BITS'($signed({1'b0, mixed_sum[9:0]}));
+    target_part[0] <= target_square * norm_i[28:15];
+    target_part[1] <= target_square * norm_i[14:0];
+    held_norm     <= norm_i;
+    held_negative <= mixed_sum[MIXED_BITS-1];
+    held_zero     <= norm_i == '0;
   end
 
   // Determinant, never negative
-  assign norm_product     = ((DET_BITS+1)'(norm_high) << SPLIT) + (DET_BITS+1)'(norm_low);
-  assign mixed_square     = ((DET_BITS+1)'(mixed_high) << SPLIT) + (DET_BITS+1)'(mixed_low);
-  assign determinant      = DET_BITS'(norm_product - mixed_square);
-  assign mixed_square_low = DET_BITS'(mixed_square);
+  assign determinant = DET_BITS'((WIDE_BITS'(norm_part[0]) <<< 20) + (WIDE_BITS'(norm_part[1]) <<< 10)
+                                 + WIDE_BITS'(norm_part[2]) - (WIDE_BITS'(mixed_part[0]) <<< 20)
+                                 - (WIDE_BITS'(mixed_part[1]) <<< 10) - WIDE_BITS'(mixed_part[2]));
+  assign mixed_square = DET_BITS'((WIDE_BITS'(mixed_part[0]) <<< 20) + (WIDE_BITS'(mixed_part[1]) <<< 10)
+                                  + WIDE_BITS'(mixed_part[2]));
+  assign target_norm  = ((NORM_BITS+2*TARGET_BITS)'(target_part[0]) << 15)
+                        + (NORM_BITS+2*TARGET_BITS)'(target_part[1]);
 
-  // Six searches, one set a pair
+  // Six searches, one set a pair. Each search takes its own copy of the
+  // decoded phase one cycle early, since every flag drives some 200 flops.
   for (genvar p = 0; p < 2; p++) begin : g_search
-    logic load;
-    logic step_gain;
-    logic step_quad;
+    logic load [3];
+    logic step [3];
 
-    assign load      = running && phase == 4'(3 + p);
-    assign step_gain = running && phase >= 4'(4 + p) && phase <= 4'(13 + p);
-    assign step_quad = running && phase >= 4'(5 + p) && phase <= 4'(13 + p);
+    for (genvar k = 0; k < 3; k++) begin : g_flag
+      always_ff @(posedge solver_clk) begin
+        if (!rst_n || clear) begin
+          load[k] <= 1'b0;
+          step[k] <= 1'b0;
+        end else begin
+          load[k] <= running && phase == 5'(3 + p);
+          if (k == 2) begin
+            step[k] <= running && phase >= 5'(5 + p) && phase <= 5'(13 + p);
+          end else begin
+            step[k] <= running && phase >= 5'(4 + p) && phase <= 5'(13 + p);
+          end
+        end
+      end
+    end
 
     always_ff @(posedge solver_clk) begin
-      if (load) begin
+      if (load[0]) begin
         pair_zero[p]     <= held_zero;
         pair_negative[p] <= held_negative;
       end
@@ -245,8 +256,8 @@ module bacq_solver
       .STEPS  (GAIN_BITS)
     ) u_gain_i (
       .clk    (solver_clk),
-      .load   (load),
-      .step   (step_gain),
+      .load   (load[0]),
+      .step   (step[0]),
       .a      (held_norm),
       .b      ({target_square, 22'd0}),
       .result (gain_i[p])
@@ -258,8 +269,8 @@ module bacq_solver
       .STEPS  (GAIN_BITS)
     ) u_gain_q (
       .clk    (solver_clk),
-      .load   (load),
-      .step   (step_gain),
+      .load   (load[1]),
+      .step   (step[1]),
       .a      (determinant),
       .b      ({target_norm, 22'd0}),
       .result (gain_q[p])
@@ -271,10 +282,10 @@ module bacq_solver
       .STEPS  (QUAD_BITS - 1)
     ) u_quad (
       .clk    (solver_clk),
-      .load   (load),
-      .step   (step_quad),
+      .load   (load[2]),
+      .step   (step[2]),
       .a      (determinant),
-      .b      ({mixed_square_low, 18'd0}),
+      .b      ({mixed_square, 18'd0}),
       .result (quad_magnitude[p])
     );
   end
@@ -294,7 +305,7 @@ module bacq_solver
     assign spread = (POS_BITS+2)'(skew_u[l]) - (POS_BITS+2)'(skew_min);
 
     always_ff @(posedge solver_clk) begin
-      if (running && phase == 4'd2) begin
+      if (running && phase == 5'd2) begin
         if (spread > (POS_BITS+2)'(MAX_SKEW)) begin
           skew_out[l] <= SKEW_BITS'(MAX_SKEW);
         end else begin
@@ -305,7 +316,7 @@ module bacq_solver
   end
 
   always_ff @(posedge solver_clk) begin
-    if (running && phase == 4'd1) begin
+    if (running && phase == 5'd1) begin
       skew_min <= minimum(minimum(skew_u[0], skew_u[1]), minimum(skew_u[2], skew_u[3]));
     end
   end
