@@ -30,7 +30,7 @@ buffers and the configuration registers while they are idle. Their test enable i
 Clock trees
 -----------
 
-The trees must meet these targets at every corner:
+The trees must meet these targets:
 
 =================================  ==========================  ====================================
 tree                               insertion                   skew
@@ -169,16 +169,16 @@ the core's read data, status and counts are held while the acknowledge toggle
 returns. The status and counts are renewed in this way at least every 32 hclk cycles.
 
 Every crossing has ``set_max_delay`` of 711 ps without clock latency and
-``set_false_path -hold``. The reason is the same for all of them: the clocks have no
-fixed phase, so a hold check has no edge to refer to, while the bound keeps the data
-no more than one core period old when it is used. Each Gray pointer bus must also
+``set_false_path -hold``. They share one reason. The clocks have no fixed phase, so
+a hold check has no edge to refer to, and the bound keeps the data no more than one
+core period old when it is used. Each Gray pointer bus must also
 land with its bits within 250 ps of each other.
 
 The bounds give these margins:
 
-- A Gray pointer changes in one bit per lane cycle. With a bit spread of 250 ps, a
-  capturing edge can see at most one bit in transition, and 461 ps remain before the
-  next change.
+- The write pointer advances by one word per lane cycle, so its Gray code changes
+  in one bit at a time. With a bit spread of 250 ps, a capturing edge can see at most
+  one bit in transition, and 461 ps remain before the next change.
 - The read register takes a word no earlier than two core edges after the
   synchronizer's first stage has caught the write pointer that covers it. The word's
   path is bounded to one period, so it settles at least one full period before it

@@ -134,10 +134,10 @@ scan_in and scan_out bits           chains of
 ==================================  ================
 
 For lane N the bits are [8N+15:8N+8]. To shift, you first apply a functional reset
-with every clock running, so that each reset synchronizer has released, and then
-hold every reset pin high with scan_mode and scan_en at 1. scan_out is 0 whenever
-scan_mode is 0. Only shift is a timed mode. The capture cycle with scan_en low is
-not signed off, and no test patterns are delivered. The chain lengths are measured
+with every clock running, so that each reset synchronizer has released, and then hold
+every reset pin high with scan_mode and scan_en at 1. scan_out is 0 whenever
+scan_mode is 0. Shift is the only timed test mode. The capture cycle with scan_en low
+is not signed off, and no test patterns are delivered. The chain lengths are measured
 once the chains have been stitched.
 
 Equalizer

@@ -171,7 +171,8 @@ The sign-off's crossing check proves the structure of each crossing but not Gray
 coding, data stability or reset behaviour between domains. Assertions in the RTL
 cover these, and fire in every run:
 
-- Each Gray pointer changes in at most one bit per cycle of its clock.
+- The Gray write pointer changes in at most one bit per lane cycle, and the Gray read
+  pointer in at most one bit per core cycle outside skips and centring.
 - The held configuration, command and record data do not change while their request
   toggle is outstanding.
 - The read data and status held for hclk do not change while the acknowledge toggle
