@@ -153,23 +153,27 @@ runs.
        run's bursts.
      - 48 at most
    * - seed_latency_cycles
-     - The larger of the cycles from acceptance to the first seed beat offered and the
-       remaining lead of the tightest grant whose first burst word carried its seeds,
-       for the worst of the run's grants.
+     - The larger of the cycles from acceptance to the first seed beat offered and
+       the remaining lead of a tight grant (below) whose first burst word carried its
+       seeds, for the worst of the run's grants.
      - 9 at most
 
 The testbench finds the first refined word by comparing the output with the model's
 output under the seeded and under the refined coefficients, so every burst that is
-measured must have refined values that differ from its seeds. Every run that sends
-grants includes one with exactly 9 cycles of lead left at acceptance, and fails if
-that burst's first word is not corrected with its seeds.
+measured must have refined values that differ from its seeds.
+
+The seeds can be seen at the ports only in the burst's first word, and a grant with
+less lead left is closed by design, so the seed latency is measured with tight
+grants, accepted with exactly 9 cycles of lead left. The workload and control runs
+each send tight grants, and fail if such a burst's first word is not corrected with
+its seeds.
 
 Assertions
 ----------
 
 The sign-off's crossing check proves the structure of each crossing but not Gray
 coding, data stability or reset behaviour between domains. Assertions in the RTL
-cover these, and fire in every run:
+cover these, and are checked in every run:
 
 - The Gray write pointer changes in at most one bit per lane cycle, and the Gray read
   pointer in at most one bit per core cycle outside skips and centring.
