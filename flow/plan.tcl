@@ -33,7 +33,12 @@ set lane_m6_free 30.0
 set strip_height [nm {355 * $macro_grid_y}]
 set die_height   [nm {$strip_height + $lane_height + $lane_north_gap}]
 set die_width    [nm {1422 * $macro_grid_x}]
-set core_inset   [nm {4 * $row_height}]
+set core_side    [nm {20 * $site_width}]
+
+# Rows lie on the die's row grid, so the core's north edge is the first row
+# boundary above the partitions.
+set core_south   [nm {5 * $row_height}]
+set core_north   [nm {567 * $row_height}]
 
 # Partition origins, lane 0 at the west, all R0
 set lane_west_margin [nm {3 * $macro_grid_x}]
@@ -52,8 +57,8 @@ set sram_depth    16.72
 set sram_gap      [nm {42 * $m5_pitch}]
 set sram_pitch    [nm {$sram_length + $sram_gap}]
 set sram_west_x   [nm {24 * $m5_pitch}]
-set sram_south_y  $core_inset
-set sram_north_y  [nm {$core_inset + 107 * $row_height}]
+set sram_south_y  $core_south
+set sram_north_y  [nm {$core_south + 107 * $row_height}]
 set sram_channel  [nm {$sram_north_y - $sram_south_y - $sram_depth}]
 set logic_band_y  [nm {$sram_north_y + $sram_depth}]
 

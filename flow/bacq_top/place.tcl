@@ -1,0 +1,18 @@
+# Placement of bacq_top
+
+source [file join [file dirname [info script]] config.tcl]
+read_db [file join $results 2_floorplan.odb]
+if {$sdc_file ne ""} { read_sdc $sdc_file }
+
+# Spread the cells
+global_placement -routability_driven -density $placement_density
+write_db [file join $results 3_1_global_place.odb]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Save the placement
+write_db [file join $results 3_place.odb]
+write_def [file join $results 3_place.def]
+puts "place: saved to $results"

@@ -1,0 +1,20 @@
+# Global route of bacq_top
+
+source [file join [file dirname [info script]] config.tcl]
+read_db [file join $results 3_place.odb]
+if {$sdc_file ne ""} { read_sdc $sdc_file }
+
+# Set the layers and their capacity
+set_routing_layers -signal $top_min_layer-$top_top_layer -clock $top_min_layer-$top_top_layer
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and keep the guides
+global_route -guide_file [file join $results 4_route.guide] \
+  -congestion_report_file [file join $results 4_congestion.rpt] -verbose
+
+# Save the route
+write_db [file join $results 4_route.odb]
+write_def [file join $results 4_route.def]
+puts "route: saved to $results"
