@@ -8,8 +8,8 @@ changed the architecture, so the changed plan was reviewed again, which gave six
 cases. The tables below give every case, its severity, the fix that is now part of
 the specification (Redondo-BurstAcq specification) and the testbench run or layout
 run that must show it. The runs are those of the verification plan
-(Redondo-BurstAcq verification plan, Runs). None of them exists yet, so each is
-marked as planned.
+(Redondo-BurstAcq verification plan, Runs). A run that does not exist yet is marked
+as planned.
 
 First review
 ------------
@@ -73,7 +73,7 @@ First review
      - A grant is accepted on a registered condition (shadow_free). The recall takes
        each part of the record from the newest complete source, the pending commit
        or the SRAM, and commits stay in burst order.
-     - planned: store protocol models, writeback
+     - store protocol models (Redondo-BurstAcq store protocol), planned: writeback
    * - R6
      - Taps that come back after the write-back wait fill the commit buffer and are
        written into the record of the next ONU, which shifts every later record by
@@ -82,7 +82,7 @@ First review
      - The tap channel carries an ONU tag each way. A record is committed to its
        tag's ONU, and a late record is committed only if no newer write-back of that
        ONU is pending, else it is dropped and counted.
-     - planned: store protocol models, late_taps
+     - store protocol models (Redondo-BurstAcq store protocol), planned: late_taps
    * - R7
      - A commit buffer filled from the east holds beat k in the opposite half of the
        strip from the SRAMs of beat k, so all 1,536 write bits cross the middle of

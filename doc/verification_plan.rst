@@ -302,6 +302,8 @@ protocol models. Both run outside CI.
 Status
 ------
 
-None of the runs, assertions or project checks above exists yet. Each is planned,
-and the design review lists its covering runs as planned (Redondo-BurstAcq design
-review).
+The floorplan and scan settings checks of both levels and the message model of the
+store protocol have been written. None of the testbench runs, the assertions or the
+other project checks exists yet, and the design review lists the runs that cover its
+findings as planned (Redondo-BurstAcq design review). Unit testbenches of single
+modules, such as the solver, supplement the runs above.
