@@ -52,6 +52,16 @@ $(addprefix $(LANE_BUILD)/,$(addsuffix .odb,$(LANE_STAGES))): $(LANE_BUILD)/%.od
 	  || (tail -n 30 $(LANE_BUILD)/logs/$*.log; exit 1)
 	@grep -E "^(flow|scan swap|scan stitch):" $(LANE_BUILD)/logs/$*.log || true
 
+# Lane abstract for the top
+lane-views: $(LANE_BUILD)/views/bacq_lane.lef
+
+$(LANE_BUILD)/views/bacq_lane.lef: $(LANE_BUILD)/place.odb flow/bacq_lane/views.tcl
+	@mkdir -p $(LANE_BUILD)/logs $(@D)
+	@echo "== lane views"
+	BUILD=$(BUILD) $(call run_layout,flow/bacq_lane/views.tcl,$(LANE_BUILD)/logs/views.log) > /dev/null 2>&1 \
+	  || (tail -n 30 $(LANE_BUILD)/logs/views.log; exit 1)
+	@grep -E "^flow:" $(LANE_BUILD)/logs/views.log || true
+
 # Leave the default goal to the main Makefile
 ifeq ($(.DEFAULT_GOAL),synth)
 .DEFAULT_GOAL :=
