@@ -8,8 +8,10 @@ module bacq_burst
   input  logic                                 core_clk,
   input  logic                                 rst_n,
 
-  // MAC grants
+  // MAC grants, whose reserved bits 63:53 are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [GRANT_BITS-1:0]                mac_grant_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                 mac_grant_valid,
   output logic                                 mac_grant_ready,
 
@@ -72,40 +74,606 @@ module bacq_burst
   output logic                                 missed_event
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{rst_n, mac_grant_data, mac_grant_valid, cfg_grant_enable, cfg_templates,
-                    cfg_threshold, cfg_window, cmd_req, cmd_kind, store_busy, queue_count,
-                    recall_idle, recall_state_valid, recall_state, state_commit_ready, rev_valid,
-                    result_valid, result_dc, result_gain, result_skew, result_quad, core_clk};
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam int LEAD_BITS      = 16;
+  localparam int LENGTH_BITS    = 16;
+  localparam int SEARCH_BITS    = 12;
+  localparam int END_BITS       = LEAD_BITS + 2;
+  localparam int MIN_LEAD       = 9;
+  localparam int ENDS           = WRITEBACK_DEPTH;
+  localparam int TRAIL          = 13;
+  localparam int QUAD_DELAY     = 12;
+  localparam int REFINE_LIMIT   = 1023;
+  localparam int CHAIN_BITS     = 4 * 64;
+  localparam int VALID_BIT      = STATE_BITS - 1;
+  localparam int QUAD_BASE      = LANES * (DC_BITS + GAIN_BITS + SKEW_BITS);
 
-  assign mac_grant_ready    = 1'b0;
-  assign cfg_load           = 1'b0;
-  assign cmd_done           = 1'b0;
-  assign recall_req         = 1'b0;
-  assign recall_onu         = '0;
-  assign state_commit_valid = 1'b0;
-  assign state_commit_onu   = '0;
-  assign state_commit_data  = '0;
-  assign queue_enter        = 1'b0;
-  assign queue_onu          = '0;
-  assign lane_cfg_valid     = 1'b0;
-  assign lane_cfg_data      = '0;
-  assign lane_coef_valid    = 1'b0;
-  assign lane_coef_dc       = '0;
-  assign lane_coef_gain     = {LANES{DEFAULT_GAIN}};
-  assign lane_coef_skew     = '0;
-  assign lane_coef_swap     = 1'b0;
-  assign lane_search_open   = 1'b0;
-  assign quad_valid         = 1'b0;
-  assign quad_x             = '0;
-  assign quad_y             = '0;
-  assign solver_clear       = 1'b0;
-  assign seed_skew          = '0;
-  assign seed_gain          = {LANES{DEFAULT_GAIN}};
-  assign seed_quad          = '0;
-  assign sample_burst       = 1'b0;
-  assign missed_event       = 1'b0;
+  typedef enum logic [2:0] {
+    IDLE,
+    ARMED,
+    OPEN,
+    SEARCH,
+    REFINE,
+    REFINED,
+    CLOSE,
+    RELEASE
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    CFG_IDLE,
+    CFG_WAIT,
+    CFG_LOAD,
+    CFG_SETTLE,
+    CFG_SHIFT,
+    CFG_DONE,
+    CFG_DRAIN
+  } commit_t;
+
+  // Grant port registers
+  logic [52:0]              grant_data_q;
+  logic                     grant_valid_q;
+  logic                     ready_q;
+  logic                     accept;
+  logic [LEAD_BITS-1:0]     wait_count;
+
+  // Grant fields
+  logic [ONU_BITS-1:0]      grant_onu;
+  logic [LEAD_BITS-1:0]     grant_lead;
+  logic [LENGTH_BITS-1:0]   grant_length;
+  logic [SEARCH_BITS-1:0]   grant_search;
+  logic                     grant_defaults;
+  logic [LEAD_BITS:0]       remaining;
+  logic                     late;
+
+  // Burst state
+  phase_t                   phase;
+  logic                     shadow_free;
+  logic [ONU_BITS-1:0]      burst_onu;
+  logic                     burst_defaults;
+  logic [SEARCH_BITS-1:0]   burst_search;
+  logic [LEAD_BITS-1:0]     lead_count;
+  logic [SEARCH_BITS+2:0]   search_count;
+  logic [9:0]               refine_count;
+  logic [LANES-1:0]         rev_seen;
+  logic                     rev_all;
+  logic                     seed_load;
+  logic                     use_default;
+  logic [TRAIL-1:0]         swap_trail;
+  logic                     seed_swap;
+  logic                     refined_load;
+  logic                     miss;
+
+  // Seeds taken from the recalled state
+  logic [DC_BITS-1:0]       recalled_dc [LANES];
+  logic [GAIN_BITS-1:0]     recalled_gain [LANES];
+  logic [SKEW_BITS-1:0]     recalled_skew [LANES];
+  logic [QUAD_BITS-1:0]     recalled_quad [2];
+  logic [DC_BITS-1:0]       seed_dc_value [LANES];
+  logic [GAIN_BITS-1:0]     seed_gain_value [LANES];
+  logic [SKEW_BITS-1:0]     seed_skew_value [LANES];
+  logic [QUAD_BITS-1:0]     seed_quad_value [2];
+
+  // Quadrature delivery
+  logic [QUAD_DELAY-1:0]    quad_pending;
+  logic [2*QUAD_BITS-1:0]   quad_delay [QUAD_DELAY];
+  logic [2*QUAD_BITS-1:0]   quad_next;
+
+  // Pending burst ends
+  logic [ENDS-1:0]          end_valid;
+  logic [ENDS-1:0]          end_resolved;
+  logic [ONU_BITS-1:0]      end_onu [ENDS];
+  logic [END_BITS-1:0]      end_count [ENDS];
+  logic [$clog2(ENDS)-1:0]  current_end;
+  logic [$clog2(ENDS)-1:0]  free_end;
+  logic [ENDS-1:0]          end_due;
+  logic                     end_any_due;
+  logic [$clog2(ENDS)-1:0]  end_pick;
+  logic [2:0]               end_pending;
+  logic [3:0]               queue_used;
+  logic [END_BITS-1:0]      end_start;
+
+  // Configuration commit
+  commit_t                  commit;
+  logic                     commit_pending;
+  logic [5:0]               beat;
+  logic [CHAIN_BITS-1:0]    chain;
+  logic                     ready_next;
+
+  // Register the grant port
+  // The pins go straight into flops. The only exception is mac_grant_valid,
+  // which also clears the ready flop after a transfer so that a second grant
+  // is never taken in the cycle after the first.
+  always_ff @(posedge core_clk) begin
+    grant_data_q <= mac_grant_data[52:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= 1'b0;
+      ready_q       <= 1'b0;
+    end else begin
+      grant_valid_q <= mac_grant_valid;
+      ready_q       <= mac_grant_ready;
+    end
+  end
+
+  assign accept = grant_valid_q && ready_q;
+
+  // Count the wait
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || !grant_valid_q || accept) begin
+      wait_count <= '0;
+    end else if (wait_count != '1) begin
+      wait_count <= wait_count + 1'b1;
+    end
+  end
+
+  // Decode the grant
+  assign grant_onu      = grant_data_q[7:0];
+  assign grant_lead     = grant_data_q[23:8];
+  assign grant_length   = grant_data_q[39:24];
+  assign grant_search   = grant_data_q[51:40];
+  assign grant_defaults = grant_data_q[52];
+  assign remaining      = {1'b0, grant_lead} - {1'b0, wait_count};
+  assign late           = remaining[LEAD_BITS] || remaining < (LEAD_BITS+1)'(MIN_LEAD);
+
+  // Recall the record in the cycle after acceptance
+  assign recall_req = accept && !late;
+  assign recall_onu = grant_onu;
+
+  // Count the queue entries owed
+  always_comb begin
+    end_pending = '0;
+    for (int i = 0; i < ENDS; i++) begin
+      end_pending = end_pending + 3'(end_valid[i]);
+    end
+  end
+
+  assign queue_used = 4'(queue_count) + 4'(end_pending) + 4'(queue_enter);
+
+  // Decide whether the next cycle can take a grant
+  assign ready_next = cfg_grant_enable
+                      && shadow_free
+                      && !store_busy
+                      && recall_idle
+                      && !commit_pending
+                      && queue_used < 4'(WRITEBACK_DEPTH)
+                      && !accept
+                      && !(mac_grant_ready && mac_grant_valid);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      mac_grant_ready <= 1'b0;
+    end else begin
+      mac_grant_ready <= ready_next;
+    end
+  end
+
+  // Split the recalled state
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_recalled
+    localparam int BASE = lane * (DC_BITS + GAIN_BITS + SKEW_BITS);
+    assign recalled_dc[lane]   = recall_state[BASE +: DC_BITS];
+    assign recalled_gain[lane] = recall_state[BASE + DC_BITS +: GAIN_BITS];
+    assign recalled_skew[lane] = recall_state[BASE + DC_BITS + GAIN_BITS +: SKEW_BITS];
+  end
+
+  assign recalled_quad[0] = recall_state[QUAD_BASE +: QUAD_BITS];
+  assign recalled_quad[1] = recall_state[QUAD_BASE + QUAD_BITS +: QUAD_BITS];
+
+  // Choose the seeds
+  assign use_default = burst_defaults || !recall_state[VALID_BIT];
+  assign seed_load   = phase == ARMED && recall_state_valid;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      seed_dc_value[lane]   = use_default ? DEFAULT_DC : recalled_dc[lane];
+      seed_gain_value[lane] = use_default ? DEFAULT_GAIN : recalled_gain[lane];
+      seed_skew_value[lane] = use_default ? DEFAULT_SKEW : recalled_skew[lane];
+    end
+    for (int p = 0; p < 2; p++) begin
+      seed_quad_value[p] = use_default ? DEFAULT_QUAD : recalled_quad[p];
+    end
+  end
+
+  // Track the reversals
+  assign rev_all = &(rev_seen | rev_valid);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || accept) begin
+      rev_seen <= '0;
+    end else if (phase == SEARCH) begin
+      rev_seen <= rev_seen | rev_valid;
+    end
+  end
+
+  // Close a burst as missed
+  // A burst is missed when it is accepted too late, when a lane has not
+  // reported its reversal by the deadline, or when the solver has not answered
+  // REFINE_LIMIT cycles after the last reversal. The last case only follows a
+  // fault such as a lane reset inside the window, and keeps the shadows from
+  // being held for good.
+  assign miss = (accept && late)
+                || (phase == SEARCH && search_count == '0 && !rev_all)
+                || (phase == REFINE && refine_count == '0 && !result_valid);
+
+  assign refined_load = phase == REFINE && result_valid;
+
+  // Run the burst timeline
+  // lead_count reaches 0 five cycles before S0, so the swap flop is high at
+  // S0 - 4 and reaches the lanes' coef_swap at S0 - 2 through the two boundary
+  // registers. search_count covers the deadline at the lanes plus those two
+  // registers on the way back.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      phase       <= IDLE;
+      shadow_free <= 1'b1;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (accept) begin
+            shadow_free <= 1'b0;
+            phase       <= late ? CLOSE : ARMED;
+          end
+        end
+        ARMED: begin
+          if (lead_count == '0) begin
+            phase <= OPEN;
+          end
+        end
+        OPEN: begin
+          phase <= SEARCH;
+        end
+        SEARCH: begin
+          if (rev_all) begin
+            phase <= REFINE;
+          end else if (search_count == '0) begin
+            phase <= CLOSE;
+          end
+        end
+        REFINE: begin
+          if (result_valid) begin
+            phase <= REFINED;
+          end else if (refine_count == '0) begin
+            phase <= CLOSE;
+          end
+        end
+        REFINED: begin
+          phase <= RELEASE;
+        end
+        CLOSE: begin
+          phase <= RELEASE;
+        end
+        RELEASE: begin
+          if (!state_commit_valid || state_commit_ready) begin
+            shadow_free <= 1'b1;
+            phase       <= IDLE;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hold the burst fields
+  always_ff @(posedge core_clk) begin
+    if (phase == IDLE && accept) begin
+      burst_onu      <= grant_onu;
+      burst_defaults <= grant_defaults;
+      burst_search   <= grant_search;
+    end
+  end
+
+  // Count down the lead, the deadline and the solver limit
+  always_ff @(posedge core_clk) begin
+    if (phase == IDLE && accept) begin
+      lead_count <= remaining[LEAD_BITS-1:0] - LEAD_BITS'(7);
+    end else if (lead_count != '0) begin
+      lead_count <= lead_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase == OPEN) begin
+      search_count <= {3'b000, burst_search} + (SEARCH_BITS+3)'(5);
+    end else if (search_count != '0) begin
+      search_count <= search_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (phase == SEARCH) begin
+      refine_count <= 10'(REFINE_LIMIT);
+    end else if (refine_count != '0) begin
+      refine_count <= refine_count - 1'b1;
+    end
+  end
+
+  // Load the shadows
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_coef_valid <= 1'b0;
+    end else begin
+      lane_coef_valid <= seed_load || refined_load;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (seed_load) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_coef_dc[DC_BITS*lane +: DC_BITS]       <= seed_dc_value[lane];
+        lane_coef_gain[GAIN_BITS*lane +: GAIN_BITS] <= seed_gain_value[lane];
+        lane_coef_skew[SKEW_BITS*lane +: SKEW_BITS] <= seed_skew_value[lane];
+      end
+    end else if (refined_load) begin
+      lane_coef_dc   <= result_dc;
+      lane_coef_gain <= result_gain;
+      lane_coef_skew <= result_skew;
+    end
+  end
+
+  // Keep the seeds for the solver
+  always_ff @(posedge core_clk) begin
+    if (seed_load) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        seed_gain[GAIN_BITS*lane +: GAIN_BITS] <= seed_gain_value[lane];
+        seed_skew[SKEW_BITS*lane +: SKEW_BITS] <= seed_skew_value[lane];
+      end
+      seed_quad <= {seed_quad_value[1], seed_quad_value[0]};
+    end
+  end
+
+  // Swap all shadows at one word
+  assign seed_swap = phase == ARMED && lead_count == '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_coef_swap <= 1'b0;
+      swap_trail     <= '0;
+    end else begin
+      lane_coef_swap <= seed_swap || phase == REFINED;
+      swap_trail     <= {swap_trail[TRAIL-2:0], seed_swap};
+    end
+  end
+
+  // Mark the first burst word
+  // swap_trail[0] is high at S0 - 3, so the marker reaches the correctors'
+  // outputs at S0 + 10 together with the word read at S0.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      sample_burst <= 1'b0;
+    end else begin
+      sample_burst <= swap_trail[TRAIL-1];
+    end
+  end
+
+  // Open and close the search
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_search_open <= 1'b0;
+    end else if (swap_trail[0]) begin
+      lane_search_open <= 1'b1;
+    end else if (refined_load || miss) begin
+      lane_search_open <= 1'b0;
+    end
+  end
+
+  // Clear the solver for every new burst and after a miss
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      solver_clear <= 1'b1;
+    end else begin
+      solver_clear <= accept || miss;
+    end
+  end
+
+  // Report the miss
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      missed_event <= 1'b0;
+    end else begin
+      missed_event <= miss;
+    end
+  end
+
+  // Commit the state
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state_commit_valid <= 1'b0;
+    end else if (refined_load || miss) begin
+      state_commit_valid <= 1'b1;
+    end else if (state_commit_ready) begin
+      state_commit_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (refined_load) begin
+      state_commit_onu  <= burst_onu;
+      state_commit_data <= {1'b1, result_quad[QUAD_BITS +: QUAD_BITS], result_quad[0 +: QUAD_BITS],
+                            result_skew[SKEW_BITS*3 +: SKEW_BITS], result_gain[GAIN_BITS*3 +: GAIN_BITS],
+                            result_dc[DC_BITS*3 +: DC_BITS],
+                            result_skew[SKEW_BITS*2 +: SKEW_BITS], result_gain[GAIN_BITS*2 +: GAIN_BITS],
+                            result_dc[DC_BITS*2 +: DC_BITS],
+                            result_skew[SKEW_BITS*1 +: SKEW_BITS], result_gain[GAIN_BITS*1 +: GAIN_BITS],
+                            result_dc[DC_BITS*1 +: DC_BITS],
+                            result_skew[SKEW_BITS*0 +: SKEW_BITS], result_gain[GAIN_BITS*0 +: GAIN_BITS],
+                            result_dc[DC_BITS*0 +: DC_BITS]};
+    end else if (miss) begin
+      state_commit_onu  <= (phase == IDLE) ? grant_onu : burst_onu;
+      state_commit_data <= {1'b0, DEFAULT_QUAD, DEFAULT_QUAD,
+                            {LANES{DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_DC}}};
+    end
+  end
+
+  // Deliver the quadrature values to the correctors
+  // They reach the correctors 10 cycles after the lanes' coef_valid, which
+  // keeps every corrector shadow load between the swapped words that pass it
+  // at the same distance as in the lanes.
+  assign quad_next = seed_load ? {seed_quad_value[1], seed_quad_value[0]} : result_quad;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      quad_pending <= '0;
+    end else begin
+      quad_pending <= {quad_pending[QUAD_DELAY-2:0], seed_load || refined_load};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    quad_delay[0] <= quad_next;
+    for (int i = 1; i < QUAD_DELAY; i++) begin
+      quad_delay[i] <= quad_delay[i-1];
+    end
+  end
+
+  assign quad_valid = quad_pending[QUAD_DELAY-1];
+  assign quad_x     = quad_delay[QUAD_DELAY-1][0 +: QUAD_BITS];
+  assign quad_y     = quad_delay[QUAD_DELAY-1][QUAD_BITS +: QUAD_BITS];
+
+  // Pick the end slots
+  always_comb begin
+    free_end = '0;
+    for (int i = ENDS - 1; i >= 0; i--) begin
+      if (!end_valid[i]) begin
+        free_end = ($clog2(ENDS))'(i);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENDS; i++) begin : g_due
+    assign end_due[i] = end_valid[i] && end_resolved[i] && end_count[i] == '0;
+  end
+
+  assign end_any_due = |end_due;
+
+  always_comb begin
+    end_pick = '0;
+    for (int i = ENDS - 1; i >= 0; i--) begin
+      if (end_due[i]) begin
+        end_pick = ($clog2(ENDS))'(i);
+      end
+    end
+  end
+
+  // Time each burst to its end
+  // The slot is taken at acceptance, so a burst always finds a queue entry
+  // when it ends. end_start makes queue_enter rise at g + lead - w + length.
+  assign end_start = END_BITS'(remaining[LEAD_BITS-1:0]) + END_BITS'(grant_length) - END_BITS'(3);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      end_valid    <= '0;
+      end_resolved <= '0;
+      current_end  <= '0;
+    end else begin
+      if (phase == IDLE && accept && !late) begin
+        end_valid[free_end]    <= 1'b1;
+        end_resolved[free_end] <= 1'b0;
+        current_end            <= free_end;
+      end
+      if (refined_load) begin
+        end_resolved[current_end] <= 1'b1;
+      end
+      if (miss && phase != IDLE) begin
+        end_valid[current_end] <= 1'b0;
+      end
+      if (end_any_due) begin
+        end_valid[end_pick] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < ENDS; i++) begin
+      if (phase == IDLE && accept && !late && free_end == ($clog2(ENDS))'(i)) begin
+        end_onu[i]   <= grant_onu;
+        end_count[i] <= end_start;
+      end else if (end_count[i] != '0) begin
+        end_count[i] <= end_count[i] - 1'b1;
+      end
+    end
+  end
+
+  // Enter the write-back queue
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      queue_enter <= 1'b0;
+    end else begin
+      queue_enter <= end_any_due;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (end_any_due) begin
+      queue_onu <= end_onu[end_pick];
+    end
+  end
+
+  // Build the configuration chain
+  assign chain = {{(CHAIN_BITS-CFG_BITS){1'b0}}, cfg_window, cfg_threshold, cfg_templates};
+
+  // Run the configuration commit
+  // The commit waits until no burst holds the shadows and no grant is in
+  // flight, then loads the held configuration and shifts the chain into every
+  // lane before it answers.
+  assign commit_pending = commit != CFG_IDLE && commit != CFG_DRAIN;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      commit         <= CFG_IDLE;
+      beat           <= '0;
+      cfg_load       <= 1'b0;
+      cmd_done       <= 1'b0;
+      lane_cfg_valid <= 1'b0;
+    end else begin
+      cfg_load       <= 1'b0;
+      cmd_done       <= 1'b0;
+      lane_cfg_valid <= 1'b0;
+      case (commit)
+        CFG_IDLE: begin
+          if (cmd_req && cmd_kind == 2'd0) begin
+            commit <= CFG_WAIT;
+          end
+        end
+        CFG_WAIT: begin
+          if (shadow_free && !accept && !mac_grant_ready) begin
+            cfg_load <= 1'b1;
+            commit   <= CFG_LOAD;
+          end
+        end
+        CFG_LOAD: begin
+          commit <= CFG_SETTLE;
+        end
+        CFG_SETTLE: begin
+          beat   <= '0;
+          commit <= CFG_SHIFT;
+        end
+        CFG_SHIFT: begin
+          lane_cfg_valid <= 1'b1;
+          beat           <= beat + 1'b1;
+          if (beat == 6'(CFG_BEATS - 1)) begin
+            commit <= CFG_DONE;
+          end
+        end
+        CFG_DONE: begin
+          cmd_done <= 1'b1;
+          commit   <= CFG_DRAIN;
+        end
+        CFG_DRAIN: begin
+          if (!cmd_req) begin
+            commit <= CFG_IDLE;
+          end
+        end
+        default: begin
+          commit <= CFG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane_cfg_data <= chain[CFG_BEAT*beat +: CFG_BEAT];
+  end
 
 endmodule

@@ -53,27 +53,748 @@ module bacq_store
   output logic [SRAM_WIDTH-1:0]    cmd_rdata
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{core_clk, rst_n, scan_en, recall_req, recall_onu, state_commit_valid,
-                    state_commit_onu, state_commit_data, queue_enter, queue_onu, tap_wait,
-                    eq_tap_out_ready, eq_tap_in_data, eq_tap_in_onu, eq_tap_in_valid, cmd_req,
-                    cmd_kind, cmd_onu, cmd_sram, cmd_wdata};
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam int CHAIN      = TAP_BEATS - 1;
+  localparam int BUS_STAGES = TAP_BEATS / 2;
+  localparam int SLOTS      = WRITEBACK_DEPTH;
+  localparam int SLOT_BITS  = $clog2(SLOTS);
+  localparam int BEAT_BITS  = $clog2(TAP_BEATS);
 
-  assign store_busy         = 1'b1;
-  assign recall_state_valid = 1'b0;
-  assign recall_state       = '0;
-  assign recall_idle        = 1'b1;
-  assign state_commit_ready = 1'b0;
-  assign queue_count        = '0;
-  assign dropped_event      = 1'b0;
-  assign lost_event         = 1'b0;
-  assign eq_tap_out_data    = '0;
-  assign eq_tap_out_onu     = '0;
-  assign eq_tap_out_valid   = 1'b0;
-  assign eq_tap_in_ready    = 1'b0;
-  assign cmd_done           = 1'b0;
-  assign cmd_rdata          = '0;
+  typedef enum logic [1:0] {
+    TAP_FREE,
+    TAP_FILL,
+    TAP_DECIDE,
+    TAP_PENDING
+  } tap_t;
+
+  typedef enum logic [2:0] {
+    RECORD_IDLE,
+    RECORD_PENDING,
+    RECORD_ISSUED,
+    RECORD_DONE,
+    RECORD_DRAIN
+  } record_t;
+
+  // Initialisation
+  logic                     init_active;
+  logic [7:0]               init_row;
+
+  // SRAM ports
+  logic [SRAMS-1:0]         sram_enable;
+  logic [SRAMS-1:0]         sram_write;
+  logic [7:0]               sram_address [SRAMS];
+  logic [SRAMS-1:0]         sram_take_commit;
+  logic [SRAMS-1:0]         sram_take_record;
+  logic [SRAM_WIDTH-1:0]    sram_write_data [SRAMS];
+  logic [SRAM_WIDTH-1:0]    sram_read_data [SRAMS];
+  logic [TAP_BITS-1:0]      sram_taps;
+
+  // Arbiter
+  logic                     grant_init;
+  logic                     grant_recall;
+  logic                     grant_state;
+  logic                     grant_tap;
+  logic                     grant_record_state;
+  logic                     grant_record_tap;
+  logic                     record_wants_state;
+  logic                     record_wants_tap;
+  logic                     state_before_record;
+  logic                     tap_before_record;
+
+  // Recall
+  logic                     recall_stage1;
+  logic                     recall_stage2;
+  logic [ONU_BITS-1:0]      recall_onu_stage1;
+  logic [ONU_BITS-1:0]      recall_onu_stage2;
+  logic                     state_hit_stage1;
+  logic                     state_hit_stage2;
+  logic                     tap_hit_stage1;
+  logic                     tap_hit_stage2;
+  logic [TAP_BITS-1:0]      recalled_taps;
+
+  // Recall buffer and the outbound skid
+  logic [TAP_BEAT_BITS-1:0] chain_beat [CHAIN];
+  logic [2:0]               chain_count;
+  logic                     chain_shift;
+  logic                     chain_enable;
+  logic                     chain_clk;
+  logic                     out_taken;
+  logic                     out_free;
+  logic                     skid_out_valid;
+  logic [TAP_BEAT_BITS-1:0] skid_out_data;
+
+  // State commit buffer
+  logic                     state_pending;
+  logic [ONU_BITS-1:0]      state_onu;
+  logic [STATE_BITS-1:0]    state_data;
+  logic                     state_accept;
+  logic                     state_clk;
+
+  // Inbound skid at the east edge
+  logic                     in_valid_q;
+  logic [TAP_BEAT_BITS-1:0] in_data_q;
+  logic [ONU_BITS-1:0]      in_onu_q;
+  logic                     in_ready_q;
+  logic                     in_arrived;
+  logic [1:0]               in_count;
+  logic [1:0]               in_count_next;
+  logic [TAP_BEAT_BITS-1:0] in_skid_data [2];
+  logic [ONU_BITS-1:0]      in_skid_onu [2];
+  logic                     launch_allowed;
+  logic                     launch;
+  logic [BEAT_BITS-1:0]     launch_beat;
+  logic [TAP_BEAT_BITS-1:0] launch_data;
+  logic [ONU_BITS-1:0]      launch_onu;
+
+  // Westbound bus and the commit buffer
+  logic [BUS_STAGES-1:0]    bus_valid;
+  logic [BEAT_BITS-1:0]     bus_beat [BUS_STAGES];
+  logic [ONU_BITS-1:0]      bus_onu [BUS_STAGES];
+  logic [TAP_BEAT_BITS-1:0] bus_data [BUS_STAGES];
+  logic [BUS_STAGES-1:0]    bus_clk;
+  logic [TAP_BEATS-1:0]     commit_load;
+  logic [TAP_BEATS-1:0]     commit_clk;
+  logic [TAP_BITS-1:0]      commit_taps;
+  tap_t                     tap_state;
+  logic [ONU_BITS-1:0]      tap_onu;
+
+  // Write-back queue
+  logic [SLOTS-1:0]         slot_valid;
+  logic [SLOTS-1:0]         slot_expired;
+  logic [ONU_BITS-1:0]      slot_onu [SLOTS];
+  logic [15:0]              slot_timer [SLOTS];
+  logic [SLOTS-1:0]         slot_older [SLOTS];
+  logic [SLOT_BITS-1:0]     slot_free;
+  logic [SLOTS-1:0]         slot_match;
+  logic [SLOTS-1:0]         slot_oldest;
+  logic [SLOTS-1:0]         slot_lost;
+  logic [SLOTS-1:0]         slot_lost_pick;
+  logic [SLOTS-1:0]         slot_remove;
+  logic [2:0]               match_count;
+  logic                     decide_commit;
+  logic                     decide_drop;
+
+  // AHB record access
+  record_t                  record_state;
+  logic [1:0]               record_kind;
+  logic [ONU_BITS-1:0]      record_onu;
+  logic [3:0]               record_sram;
+  logic [SRAM_WIDTH-1:0]    record_data;
+  logic                     record_clk;
+  logic                     record_start;
+  logic                     record_valid_sram;
+  logic [1:0]               record_stage;
+  logic                     record_read;
+  logic [SRAMS-1:0]         record_select;
+  logic [SRAM_WIDTH-1:0]    record_gathered;
+
+  // Sweep every row after reset
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_row    <= '0;
+    end else if (init_active) begin
+      init_row <= init_row + 1'b1;
+      if (init_row == 8'hFF) begin
+        init_active <= 1'b0;
+      end
+    end
+  end
+
+  assign store_busy = init_active;
+
+  // Arbitrate the SRAM ports
+  // Recall goes first, then commits and AHB record accesses in the order in
+  // which they were accepted. A commit that was pending when the AHB command
+  // was taken is written before it, and a later one after it.
+  assign record_wants_state = record_state == RECORD_PENDING && record_valid_sram && record_sram == 4'd0;
+  assign record_wants_tap   = record_state == RECORD_PENDING && record_valid_sram && record_sram != 4'd0;
+
+  assign grant_init         = init_active;
+  assign grant_recall       = !init_active && recall_req;
+  assign grant_state        = !init_active && !recall_req && state_pending
+                              && (state_before_record || !record_wants_state);
+  assign grant_record_state = !init_active && !recall_req && record_wants_state
+                              && !(state_pending && state_before_record);
+  assign grant_tap          = !init_active && !recall_req && tap_state == TAP_PENDING
+                              && (tap_before_record || !record_wants_tap);
+  assign grant_record_tap   = !init_active && !recall_req && record_wants_tap
+                              && !(tap_state == TAP_PENDING && tap_before_record);
+
+  // Register the SRAM inputs beside each macro
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      sram_enable <= '0;
+    end else begin
+      for (int m = 0; m < SRAMS; m++) begin
+        if (m == 0) begin
+          sram_enable[m] <= grant_init || grant_recall || grant_state || grant_record_state;
+        end else begin
+          sram_enable[m] <= grant_init || grant_recall || grant_tap
+                            || (grant_record_tap && record_sram == 4'(m));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int m = 0; m < SRAMS; m++) begin
+      if (m == 0) begin
+        sram_write[m]       <= grant_init || grant_state || (grant_record_state && record_kind == 2'd2);
+        sram_take_commit[m] <= grant_state;
+        sram_take_record[m] <= grant_record_state;
+      end else begin
+        sram_write[m]       <= grant_init || grant_tap || (grant_record_tap && record_kind == 2'd2);
+        sram_take_commit[m] <= grant_tap;
+        sram_take_record[m] <= grant_record_tap && record_sram == 4'(m);
+      end
+      if (grant_init) begin
+        sram_address[m] <= init_row;
+      end else if (grant_recall) begin
+        sram_address[m] <= recall_onu;
+      end else if (m == 0) begin
+        sram_address[m] <= grant_state ? state_onu : record_onu;
+      end else begin
+        sram_address[m] <= grant_tap ? tap_onu : record_onu;
+      end
+    end
+  end
+
+  // Select the write data
+  // Both selects are low during the sweep, which writes zero.
+  assign sram_write_data[0] = ({SRAM_WIDTH{sram_take_commit[0]}} & SRAM_WIDTH'(state_data))
+                              | ({SRAM_WIDTH{sram_take_record[0]}} & record_data);
+
+  for (genvar m = 1; m < SRAMS; m++) begin : g_write_data
+    assign sram_write_data[m] = ({SRAM_WIDTH{sram_take_commit[m]}} & commit_taps[SRAM_WIDTH*(m-1) +: SRAM_WIDTH])
+                                | ({SRAM_WIDTH{sram_take_record[m]}} & record_data);
+  end
+
+  // SRAMs, row n of every macro holding ONU n
+  for (genvar m = 0; m < SRAMS; m++) begin : g_sram
+    bacq_sram u_sram (
+      .clk        (core_clk),
+      .enable     (sram_enable[m]),
+      .write      (sram_write[m]),
+      .address    (sram_address[m]),
+      .write_data (sram_write_data[m]),
+      .read_data  (sram_read_data[m])
+    );
+  end
+
+  for (genvar m = 1; m < SRAMS; m++) begin : g_taps
+    assign sram_taps[SRAM_WIDTH*(m-1) +: SRAM_WIDTH] = sram_read_data[m];
+  end
+
+  // Follow the recall
+  // The sources are chosen in the cycle of the request, so both commit
+  // buffers must hold their contents until the read data is registered two
+  // cycles later. Inbound beats are held back for that time.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      recall_stage1 <= 1'b0;
+      recall_stage2 <= 1'b0;
+    end else begin
+      recall_stage1 <= grant_recall;
+      recall_stage2 <= recall_stage1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    recall_onu_stage1 <= recall_onu;
+    recall_onu_stage2 <= recall_onu_stage1;
+    state_hit_stage1  <= state_pending && state_onu == recall_onu;
+    state_hit_stage2  <= state_hit_stage1;
+    tap_hit_stage1    <= (tap_state == TAP_PENDING || decide_commit) && tap_onu == recall_onu;
+    tap_hit_stage2    <= tap_hit_stage1;
+  end
+
+  // Take each part of the record from its newest complete source
+  assign recall_state_valid = recall_stage2;
+  assign recall_state       = state_hit_stage2 ? state_data : sram_read_data[0][STATE_BITS-1:0];
+  assign recalled_taps      = tap_hit_stage2 ? commit_taps : sram_taps;
+
+  // Shift the recall buffer east
+  // Beat 0 goes straight to the port register, and beats 1 to 7 wait in the
+  // chain. The chain moves only while the skid entry is empty, so its enable
+  // comes from registers and never from eq_tap_out_ready.
+  assign chain_shift  = !skid_out_valid && chain_count != '0;
+  assign chain_enable = recall_stage2 || chain_shift;
+
+  bacq_clock_gate u_chain_gate (
+    .clk         (core_clk),
+    .enable      (chain_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    for (int k = 0; k < CHAIN - 1; k++) begin
+      chain_beat[k] <= recall_stage2 ? recalled_taps[TAP_BEAT_BITS*(k+1) +: TAP_BEAT_BITS] : chain_beat[k+1];
+    end
+    chain_beat[CHAIN-1] <= recalled_taps[TAP_BEAT_BITS*CHAIN +: TAP_BEAT_BITS];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      chain_count <= '0;
+    end else if (recall_stage2) begin
+      chain_count <= 3'(CHAIN);
+    end else if (chain_shift) begin
+      chain_count <= chain_count - 1'b1;
+    end
+  end
+
+  // Offer the beats on the port
+  // eq_tap_out_ready enters only the load enables of the port and skid
+  // registers beside the east pins.
+  assign out_taken = eq_tap_out_valid && eq_tap_out_ready;
+  assign out_free  = !eq_tap_out_valid || out_taken;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      eq_tap_out_valid <= 1'b0;
+      skid_out_valid   <= 1'b0;
+    end else if (recall_stage2) begin
+      eq_tap_out_valid <= 1'b1;
+    end else if (out_free) begin
+      eq_tap_out_valid <= skid_out_valid || chain_shift;
+      skid_out_valid   <= 1'b0;
+    end else if (chain_shift) begin
+      skid_out_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (recall_stage2) begin
+      eq_tap_out_data <= recalled_taps[TAP_BEAT_BITS-1:0];
+      eq_tap_out_onu  <= recall_onu_stage2;
+    end else if (out_free) begin
+      eq_tap_out_data <= skid_out_valid ? skid_out_data : chain_beat[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!out_free && chain_shift) begin
+      skid_out_data <= chain_beat[0];
+    end
+  end
+
+  assign recall_idle = !recall_stage1 && !recall_stage2 && chain_count == '0
+                       && !skid_out_valid && !eq_tap_out_valid;
+
+  // Hold the state commit
+  assign state_commit_ready = !state_pending;
+  assign state_accept       = state_commit_valid && !state_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state_pending <= 1'b0;
+    end else if (state_accept) begin
+      state_pending <= 1'b1;
+    end else if (grant_state) begin
+      state_pending <= 1'b0;
+    end
+  end
+
+  bacq_clock_gate u_state_gate (
+    .clk         (core_clk),
+    .enable      (state_accept),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state_onu  <= state_commit_onu;
+    state_data <= state_commit_data;
+  end
+
+  // Register the inbound port
+  always_ff @(posedge core_clk) begin
+    in_data_q <= eq_tap_in_data;
+    in_onu_q  <= eq_tap_in_onu;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      in_ready_q <= 1'b0;
+    end else begin
+      in_valid_q <= eq_tap_in_valid;
+      in_ready_q <= eq_tap_in_ready;
+    end
+  end
+
+  assign in_arrived = in_valid_q && in_ready_q;
+
+  // Launch beats west
+  // A record starts only into a free commit buffer and never while a recall
+  // may still read that buffer.
+  assign launch_allowed = launch_beat != '0
+                          || (tap_state == TAP_FREE && !recall_stage1 && !recall_stage2);
+  assign launch         = launch_allowed && (in_count != '0 || in_arrived);
+  assign launch_data    = (in_count != '0) ? in_skid_data[0] : in_data_q;
+  assign launch_onu     = (in_count != '0) ? in_skid_onu[0] : in_onu_q;
+
+  always_comb begin
+    in_count_next = in_count;
+    if (in_arrived && !launch) begin
+      in_count_next = in_count + 1'b1;
+    end else if (!in_arrived && launch) begin
+      in_count_next = in_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_count <= '0;
+    end else begin
+      in_count <= in_count_next;
+    end
+  end
+
+  // Keep the skid entries in arrival order
+  always_ff @(posedge core_clk) begin
+    if (launch && in_count != '0) begin
+      in_skid_data[0] <= in_skid_data[1];
+      in_skid_onu[0]  <= in_skid_onu[1];
+      if (in_arrived) begin
+        if (in_count == 2'd1) begin
+          in_skid_data[0] <= in_data_q;
+          in_skid_onu[0]  <= in_onu_q;
+        end else begin
+          in_skid_data[1] <= in_data_q;
+          in_skid_onu[1]  <= in_onu_q;
+        end
+      end
+    end else if (in_arrived && !launch) begin
+      if (in_count == 2'd0) begin
+        in_skid_data[0] <= in_data_q;
+        in_skid_onu[0]  <= in_onu_q;
+      end else begin
+        in_skid_data[1] <= in_data_q;
+        in_skid_onu[1]  <= in_onu_q;
+      end
+    end
+  end
+
+  // Take a beat only when the skid can hold it
+  // The ready flop cannot see this cycle's eq_tap_in_valid, so it assumes a
+  // beat arrives in every cycle in which ready was high.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      eq_tap_in_ready <= 1'b0;
+    end else begin
+      eq_tap_in_ready <= !init_active && (3'(in_count_next) + 3'(eq_tap_in_ready)) <= 3'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      launch_beat <= '0;
+    end else if (launch) begin
+      launch_beat <= launch_beat + 1'b1;
+    end
+  end
+
+  // Carry the beats west
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      bus_valid <= '0;
+    end else begin
+      bus_valid <= {bus_valid[BUS_STAGES-2:0], launch};
+    end
+  end
+
+  for (genvar j = 0; j < BUS_STAGES; j++) begin : g_bus
+    bacq_clock_gate u_bus_gate (
+      .clk         (core_clk),
+      .enable      ((j == 0) ? launch : bus_valid[(j == 0) ? 0 : j-1]),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk[j])
+    );
+
+    logic [BEAT_BITS-1:0]     beat;
+    logic [ONU_BITS-1:0]      onu;
+    logic [TAP_BEAT_BITS-1:0] data;
+
+    if (j == 0) begin : g_first
+      always_ff @(posedge bus_clk[j]) begin
+        beat <= launch_beat;
+        onu  <= launch_onu;
+        data <= launch_data;
+      end
+    end else begin : g_next
+      always_ff @(posedge bus_clk[j]) begin
+        beat <= bus_beat[j-1];
+        onu  <= bus_onu[j-1];
+        data <= bus_data[j-1];
+      end
+    end
+
+    assign bus_beat[j] = beat;
+    assign bus_onu[j]  = onu;
+    assign bus_data[j] = data;
+  end
+
+  // Load commit stage k beside the SRAMs of beat k
+  for (genvar k = 0; k < TAP_BEATS; k++) begin : g_commit
+    assign commit_load[k] = bus_valid[k/2] && bus_beat[k/2] == BEAT_BITS'(k);
+
+    bacq_clock_gate u_commit_gate (
+      .clk         (core_clk),
+      .enable      (commit_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (commit_clk[k])
+    );
+
+    logic [TAP_BEAT_BITS-1:0] beat;
+
+    always_ff @(posedge commit_clk[k]) begin
+      beat <= bus_data[k/2];
+    end
+
+    assign commit_taps[TAP_BEAT_BITS*k +: TAP_BEAT_BITS] = beat;
+  end
+
+  // Follow the record through the commit buffer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tap_state <= TAP_FREE;
+    end else begin
+      case (tap_state)
+        TAP_FREE: begin
+          if (launch) begin
+            tap_state <= TAP_FILL;
+          end
+        end
+        TAP_FILL: begin
+          if (commit_load[TAP_BEATS-1]) begin
+            tap_state <= TAP_DECIDE;
+          end
+        end
+        TAP_DECIDE: begin
+          tap_state <= decide_commit ? TAP_PENDING : TAP_FREE;
+        end
+        TAP_PENDING: begin
+          if (grant_tap) begin
+            tap_state <= TAP_FREE;
+          end
+        end
+        default: begin
+          tap_state <= TAP_FREE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (commit_load[0]) begin
+      tap_onu <= bus_onu[0];
+    end
+  end
+
+  // Match a complete record with the oldest entry of its ONU
+  for (genvar i = 0; i < SLOTS; i++) begin : g_match
+    logic [SLOTS-1:0] ahead;
+
+    for (genvar j = 0; j < SLOTS; j++) begin : g_ahead
+      assign ahead[j] = slot_older[j][i];
+    end
+
+    assign slot_match[i]  = slot_valid[i] && slot_onu[i] == tap_onu;
+    assign slot_oldest[i] = slot_match[i] && !(|(slot_match & ahead));
+    assign slot_lost[i]   = slot_valid[i] && slot_expired[i] && slot_timer[i] == '0;
+  end
+
+  always_comb begin
+    match_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      match_count = match_count + 3'(slot_match[i]);
+    end
+  end
+
+  // An expired entry still takes its record unless a newer burst of the same
+  // ONU is also waiting, whose equalizer state the late record would overwrite.
+  assign decide_commit = tap_state == TAP_DECIDE && match_count != '0
+                         && (!(|(slot_oldest & slot_expired)) || match_count == 3'd1);
+  assign decide_drop   = tap_state == TAP_DECIDE && !decide_commit;
+
+  // Remove at most one lost entry a cycle
+  always_comb begin
+    slot_lost_pick = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_lost[i] && !(tap_state == TAP_DECIDE && slot_oldest[i])) begin
+        slot_lost_pick    = '0;
+        slot_lost_pick[i] = 1'b1;
+      end
+    end
+  end
+
+  assign slot_remove = slot_lost_pick | ((tap_state == TAP_DECIDE) ? slot_oldest : '0);
+
+  always_comb begin
+    slot_free = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        slot_free = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  // Keep the queue entries
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_valid & ~slot_remove;
+      if (queue_enter) begin
+        slot_valid[slot_free] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    always_ff @(posedge core_clk) begin
+      if (queue_enter && slot_free == SLOT_BITS'(i)) begin
+        slot_onu[i]     <= queue_onu;
+        slot_timer[i]   <= tap_wait;
+        slot_expired[i] <= 1'b0;
+        slot_older[i]   <= '0;
+      end else begin
+        if (!slot_valid[i]) begin
+          slot_timer[i] <= slot_timer[i];
+        end else if (slot_timer[i] != '0) begin
+          slot_timer[i] <= slot_timer[i] - 1'b1;
+        end else if (!slot_expired[i]) begin
+          slot_timer[i]   <= tap_wait;
+          slot_expired[i] <= 1'b1;
+        end
+        if (queue_enter) begin
+          slot_older[i][slot_free] <= slot_valid[i] && !slot_remove[i];
+        end
+      end
+    end
+  end
+
+  // Report the queue
+  always_comb begin
+    queue_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      queue_count = queue_count + 3'(slot_valid[i]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      dropped_event <= 1'b0;
+      lost_event    <= 1'b0;
+    end else begin
+      dropped_event <= decide_drop;
+      lost_event    <= |slot_lost_pick;
+    end
+  end
+
+  // Take an AHB record command
+  // Kinds 1 and 2 are served here and kind 0 by burst control. Any other kind
+  // or an SRAM number above 12 is answered without an access.
+  assign record_start      = record_state == RECORD_IDLE && cmd_req && cmd_kind != 2'd0 && !init_active;
+  assign record_valid_sram = record_sram < 4'(SRAMS) && record_kind != 2'd3;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      record_state        <= RECORD_IDLE;
+      record_stage        <= '0;
+      state_before_record <= 1'b0;
+      tap_before_record   <= 1'b0;
+      cmd_done            <= 1'b0;
+    end else begin
+      cmd_done     <= 1'b0;
+      record_stage <= {record_stage[0], grant_record_state || grant_record_tap};
+      if (grant_state) begin
+        state_before_record <= 1'b0;
+      end
+      if (grant_tap) begin
+        tap_before_record <= 1'b0;
+      end
+      case (record_state)
+        RECORD_IDLE: begin
+          if (record_start) begin
+            state_before_record <= (state_pending && !grant_state) || state_accept;
+            tap_before_record   <= (tap_state == TAP_PENDING && !grant_tap) || decide_commit;
+            record_state        <= RECORD_PENDING;
+          end
+        end
+        RECORD_PENDING: begin
+          if (!record_valid_sram) begin
+            record_state <= RECORD_DONE;
+          end else if (grant_record_state || grant_record_tap) begin
+            record_state <= RECORD_ISSUED;
+          end
+        end
+        RECORD_ISSUED: begin
+          if (record_stage[1]) begin
+            record_state <= RECORD_DONE;
+          end
+        end
+        RECORD_DONE: begin
+          cmd_done     <= 1'b1;
+          record_state <= RECORD_DRAIN;
+        end
+        RECORD_DRAIN: begin
+          if (!cmd_req) begin
+            record_state <= RECORD_IDLE;
+          end
+        end
+        default: begin
+          record_state <= RECORD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  bacq_clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (record_start),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_kind <= cmd_kind;
+    record_onu  <= cmd_onu;
+    record_sram <= cmd_sram;
+    record_data <= cmd_wdata;
+  end
+
+  // Gather the row that was read
+  always_ff @(posedge core_clk) begin
+    record_read <= record_kind == 2'd1;
+    for (int m = 0; m < SRAMS; m++) begin
+      record_select[m] <= sram_take_record[m];
+    end
+  end
+
+  always_comb begin
+    record_gathered = '0;
+    for (int m = 0; m < SRAMS; m++) begin
+      record_gathered = record_gathered | ({SRAM_WIDTH{record_select[m]}} & sram_read_data[m]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (record_state == RECORD_PENDING) begin
+      cmd_rdata <= '0;
+    end else if (record_stage[1] && record_read) begin
+      cmd_rdata <= record_gathered;
+    end
+  end
+
+  // Check the hand-offs that the timing of burst control guarantees
+  skid_in_bound : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(in_count == 2'd2 && in_arrived && !launch));
+  recall_after_commit : assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(recall_req && state_commit_valid));
+  recall_into_idle : assert property (@(posedge core_clk) disable iff (!rst_n)
+    recall_req |-> recall_idle);
 
 endmodule
