@@ -85,9 +85,10 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 The buffer holds 8 words. The write side runs on ``lane_clk`` and writes one word
-every cycle once ``lane_rst_n`` has been released. The pointers are 4 bits wide and
-cross as Gray code through two-flop synchronizers (``bacq_sync``) each way. Only the
-low 3 bits address the storage.
+every cycle once ``lane_rst_n`` has been released and never waits. The write pointer
+is 4 bits wide and crosses as Gray code through a two-flop synchronizer
+(``bacq_sync``); only its low 3 bits address the storage. Because the writer never
+waits, the read pointer does not cross back.
 
 The read side computes the fill that it sees each cycle as
 ``fill = wr_bin_sync - rd_ptr`` (mod 16), where ``wr_bin_sync`` is the synchronized
@@ -104,8 +105,10 @@ fill from 4 to 8           skip: the word at ``rd_ptr + 1`` is read, ``rd_ptr + 
 
 A repeat or a skip pulses ``slip_event`` for one cycle. The read side is not centred
 after its own reset (core_rst_n) and while the synchronized lane reset is asserted.
-It centres in the first cycle in which neither holds, and its output is valid from
-the next cycle. The write side restarts its pointer at 0 after lane_rst_n, so the
+It centres in the first cycle in which neither holds and the synchronized write
+pointer has advanced by exactly one in each of the two cycles before, so that it never
+centres on a writer that has not restarted yet. Its output is valid from the next
+cycle. The write side restarts its pointer at 0 after lane_rst_n, so the
 read side always re-centres on the synchronized write pointer after either side's
 reset. With equal clock rates the seen fill stays at 2 and the true fill at 4 or 5
 words, so a slip marks a phase drift of more than one word, and the writer never
@@ -161,24 +164,30 @@ Correlator
 ~~~~~~~~~~
 
 Let ``s[n]`` be +1 when the corrected sample n is at least 0 and -1 otherwise, and n
-the lane's sample index: ``n = 32 * c + k`` for offset k of core cycle c. The index
-counts deskewed words from the lane's core reset and is 16 bits wide, so it wraps
-every 2,048 cycles. For each offset the correlator forms, over the 45 samples that
-end at n::
+the lane's sample index: ``n = 32 * c + k`` for offset k of the deskewed word c. The
+index counts deskewed words from the lane's core reset and is 16 bits wide, so it
+wraps every 2,048 words; it is used only for differences between lanes, whose
+counters are equal. The phase of sample n is kept by a counter of its own,
+``phase(n) = (32 * c + k) mod 45`` without any wrap, which advances by 32 mod 45 every
+word. For each offset the correlator forms, over the 45 samples that end at n::
 
     C_j[n] = sum over i = 0..44 of s[n - 44 + i] * t_j[i]        (-45 .. 45)
 
 ``t_j[i]`` is +1 where bit i of tpl_j is set. This is 2 * popcount(XNOR) - 45 over the
 sign bits. The correlator keeps the previous 44 sign bits, has 3 pipeline stages and
-is clock gated while no search is open. Its output is valid from the second word
-after the gate opens.
+is clock gated while no search is open. The search is carried with the word stream
+like the swap: ``search_open`` rising in cycle t opens the search for the word read
+from the elastic buffer in cycle t + 2 (burst word 0 of a seed swap in the same
+cycle), and that word is the first one taken into the sign history. Correlations are
+valid from the third word taken, the first whose 32 spans lie wholly in words taken.
+Before that no offset hits.
 
 Peak search and detection
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The metric is ``M[n] = sum over j of C_j[n]^2`` (0 to 8,100). An offset hits when M
 is at least ``threshold``. The unit keeps a 2-bit hit counter for each of the 45
-phases ``n mod 45``: each sample increments its phase's counter (saturating at 3) on
+phases ``phase(n)``: each valid correlation increments its phase's counter (saturating at 3) on
 a hit and clears it otherwise. Every counter is cleared when the search opens.
 
 The lane detects in the first cycle in which a counter reaches 3; of the offsets that
@@ -186,7 +195,8 @@ reach 3 in that cycle the one with the largest M is taken, the lowest offset on 
 tie. Its index is the detection index ``n_det``. A single noise sample that crosses
 the threshold therefore never detects.
 
-After detection the unit checks the samples ``n = n_det + 45 m`` (m = 1, 2, ...) for
+After detection the unit checks every later sample of the same phase (the samples
+``n_det + 45 m``, m = 1, 2, ...) for
 the sign reversal of the inverted preamble period. At each such n it forms
 ``R = sum over j of C_j[n] * C_j[n - 45]``. The first n with R < 0 is the reversal
 index ``n_rev``; the lane then reports ``rev_valid`` for one cycle with
@@ -237,11 +247,12 @@ bits        field
 ``coef_valid`` loads ``coef_dc``, ``coef_gain`` and ``coef_skew`` into the shadow
 registers. ``coef_swap`` in cycle t copies shadow to active for the word read from
 the elastic buffer in cycle t + 2 and every later word; that word leaves the
-partition with ``sample_swap`` set. The swap is carried down the pipeline with the
+partition with ``sample_swap`` set. When coef_valid and coef_swap are high in the
+same cycle, the swap takes the values loaded in that cycle. The swap is carried down the pipeline with the
 word, so the word is deskewed and corrected with the new values, and the word before
-it with the old ones. ``search_open`` starts the search in the cycle it rises and
-ends everything of the estimator (detection, reversal search, window) in the cycle
-it falls.
+it with the old ones. ``search_open`` opens the search as the Correlator section
+states, and its fall ends everything of the estimator (detection, reversal search,
+window, sums not yet sent) in the cycle it is registered.
 
 Every partition input is registered before use, and every output comes from a
 register. The core_rst_n input of the partition is synchronous to core_clk.
@@ -267,8 +278,9 @@ bits        field         meaning
 
 Burst control counts the cycles in which mac_grant_valid is high before it is
 accepted (the wait w). At acceptance in cycle g the remaining lead is
-``lead - w``. If it is below 9 the burst is closed as missed at once (no recall, no
-search, MISSED status), because its seeds could not be in effect in time.
+``lead - w``. If it is below 9 the burst is closed as missed at once, because its
+seeds could not be in effect in time: MISSED is set and the missed count increments,
+but there is no recall, no tap record, no search, no commit and no write-back entry.
 Otherwise:
 
 ============================  =====================================================
@@ -290,8 +302,9 @@ S0 + length                   burst ends; a tap write-back is owed
 
 The first burst word leaves on eq_sample_data with ``eq_sample_burst`` set, 12
 cycles after S0. A grant is accepted only while ``shadow_free`` (a register) is 1,
-the store is initialised, grants are enabled, the write-back queue has a free entry,
-and no configuration commit is pending. ``shadow_free`` clears at acceptance and sets
+the store is initialised, grants are enabled, no configuration commit is pending,
+the recall buffer holds no beat still to be taken, and the write-back queue entries
+plus the accepted bursts that have not ended yet number fewer than 4. ``shadow_free`` clears at acceptance and sets
 again in the cycle after the refined swap, or when the burst is closed as missed.
 
 A burst is missed when some lane has not reported its reversal by S0 + search. Then
@@ -339,7 +352,28 @@ The skew of lane L comes from the four reversal indices and the seeded skews s_L
     skew_L = min(63, u_L - min over all lanes of u)
 
 The refined state of the burst is (dc_L, gain_L, skew_L, quad_X, quad_Y) with state
-valid 1. The solver takes at most 32 cycles from the last sum to its result.
+valid 1. The solver takes at most 28 cycles from the last sum word at its input to
+its result.
+
+Refine latency budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The refine latency runs from the deskew output of the word that holds the last window
+sample of the latest lane (cycle t) to the deskew output of the first refined word.
+Limit 48.
+
+=============================================  ======
+step                                           cycles
+=============================================  ======
+accumulator pipeline                           3
+five sum words through the lane port           1 + 5
+boundary registers to the solver               2
+solver                                         28 or fewer
+result to the lanes' shadow and swap ports     2
+swap to the first refined word read            2
+read to deskew output                          2
+total                                          45 or fewer
+=============================================  ======
 
 Quadrature corrector
 ~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +446,12 @@ oldest entry of n expired, no newer entry of n          committed, entry removed
 oldest entry of n expired, a newer entry of n exists    dropped, entry removed, counted
 ======================================================  ===============================
 
-A queue holds 4 entries. While it is full, grants are not accepted.
+A queue holds 4 entries. Grants are held off while the entries plus the accepted
+bursts that have not ended yet number 4, so the queue never overflows.
+
+*Tap handshakes.* eq_tap_out_ready and eq_tap_in_valid are registered at the east
+edge, and each channel has a two-entry skid buffer there, so that the shift enables
+of the recall and inbound stages come from registers.
 
 *AHB record access.* A read or write of one SRAM row, ordered after every recall and
 commit accepted before it.
