@@ -6,3 +6,16 @@ lint_off -rule DECLFILENAME -file "*kit_cells.sv"
 // Kit SRAM model carries timing placeholders that lint cannot read
 lint_off -rule SPECIFYIGN -file "*fakeram_256x128.v"
 lint_off -rule UNUSEDSIGNAL -file "*fakeram_256x128.v"
+
+// The shared package also serves the top
+lint_off -rule UNUSEDPARAM -file "*bacq_pkg.sv"
+
+// Scan chains are stitched after placement, so the RTL leaves these open
+lint_off -rule UNUSEDSIGNAL -file "*bacq_lane.sv" -match "*scan_mode*"
+lint_off -rule UNUSEDSIGNAL -file "*bacq_lane.sv" -match "*scan_in*"
+
+// The read pointer crossing into lane_clk has no consumer on the write side
+lint_off -rule UNUSEDSIGNAL -file "*bacq_elastic.sv" -match "*read_gray_lane*"
+
+// The last comparison of the detection tree needs only the offset
+lint_off -rule UNUSEDSIGNAL -file "*bacq_peak.sv" -match "*winner*"

@@ -1,0 +1,277 @@
+// Lane partition
+
+module bacq_lane
+  import bacq_pkg::*;
+(
+  // ADC side, north edge
+  input  logic                   lane_clk,
+  input  logic                   lane_rst_n,
+  input  logic [WORD_BITS-1:0]   adc_data,
+
+  // Core side, south edge
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+
+  // Scan
+  input  logic                   scan_en,
+  input  logic                   scan_mode,
+  input  logic [LANE_CHAINS-1:0] scan_in,
+  output logic [LANE_CHAINS-1:0] scan_out,
+
+  // Serial configuration
+  input  logic                   cfg_valid,
+  input  logic [CFG_BEAT-1:0]    cfg_data,
+
+  // Coefficients
+  input  logic                   coef_valid,
+  input  logic [DC_BITS-1:0]     coef_dc,
+  input  logic [GAIN_BITS-1:0]   coef_gain,
+  input  logic [SKEW_BITS-1:0]   coef_skew,
+  input  logic                   coef_swap,
+
+  // Burst control
+  input  logic                   search_open,
+
+  // Sample stream
+  output logic [WORD_BITS-1:0]   sample_data,
+  output logic                   sample_valid,
+  output logic                   sample_swap,
+
+  // Estimator results
+  output logic                   rev_valid,
+  output logic [POS_BITS-1:0]    rev_pos,
+  output logic                   sum_valid,
+  output logic [SUM_BITS-1:0]    sum_data,
+
+  // Status
+  output logic                   slip_event
+);
+
+  localparam int TEMPLATE_BITS = TEMPLATES * CORRELATOR_TAPS;
+
+  logic                     rst_n;
+  logic [10:0]              word_index;
+
+  logic [WORD_BITS-1:0]     capture_data;
+  logic [WORD_BITS-1:0]     read_data;
+  logic                     read_valid;
+
+  logic                     config_clk;
+  logic                     shadow_clk;
+  logic                     search_clk;
+  logic                     window_clk;
+  logic                     config_enable;
+  logic                     shadow_enable;
+  logic                     search_enable;
+  logic                     window_enable;
+
+  logic [TEMPLATE_BITS-1:0] templates;
+  logic [THRESHOLD_BITS-1:0] threshold;
+  logic [WINDOW_BITS-1:0]   window;
+  logic [DC_BITS-1:0]       active_dc;
+  logic [GAIN_BITS-1:0]     active_gain;
+  logic [SKEW_BITS-1:0]     active_skew;
+  logic                     read_swap;
+  logic                     search_active;
+
+  logic [WORD_BITS-1:0]     deskew_data;
+  logic                     deskew_valid;
+  logic                     deskew_swap;
+  logic                     deskew_stage_swap;
+
+  logic [WORD_BITS-1:0]     corrected_data;
+  logic                     corrected_valid;
+  logic                     corrected_swap;
+  logic [SAMPLES-1:0]       signs;
+
+  logic                     clear;
+  logic [OFFSETS*TEMPLATES*6-1:0] counts;
+  logic                     counts_valid;
+  logic [3*SAMPLES-1:0]     lagged_signs;
+  logic                     armed;
+  logic                     rev_event;
+  logic [4:0]               rev_offset;
+
+  // Register the core reset once more
+  always_ff @(posedge core_clk)
+    rst_n <= core_rst_n;
+
+  // Count words at the deskew output
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      word_index <= '0;
+    else
+      word_index <= word_index + 11'd1;
+  end
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+  // Clock gates
+  bacq_clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  bacq_clock_gate u_shadow_gate (
+    .clk         (core_clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  bacq_clock_gate u_search_gate (
+    .clk         (core_clk),
+    .enable      (search_enable),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  bacq_clock_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  // Capture and elastic buffer
+  bacq_capture u_capture (
+    .lane_clk     (lane_clk),
+    .adc_data     (adc_data),
+    .capture_data (capture_data)
+  );
+
+  bacq_elastic u_elastic (
+    .lane_clk   (lane_clk),
+    .lane_rst_n (lane_rst_n),
+    .write_data (capture_data),
+    .core_clk   (core_clk),
+    .core_rst_n (rst_n),
+    .read_data  (read_data),
+    .read_valid (read_valid),
+    .slip_event (slip_event)
+  );
+
+  // Configuration and coefficients
+  bacq_lane_ctrl u_ctrl (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .config_clk    (config_clk),
+    .shadow_clk    (shadow_clk),
+    .cfg_valid     (cfg_valid),
+    .cfg_data      (cfg_data),
+    .coef_valid    (coef_valid),
+    .coef_dc       (coef_dc),
+    .coef_gain     (coef_gain),
+    .coef_skew     (coef_skew),
+    .coef_swap     (coef_swap),
+    .search_open   (search_open),
+    .config_enable (config_enable),
+    .shadow_enable (shadow_enable),
+    .templates     (templates),
+    .threshold     (threshold),
+    .window        (window),
+    .active_dc     (active_dc),
+    .active_gain   (active_gain),
+    .active_skew   (active_skew),
+    .read_swap     (read_swap),
+    .search_active (search_active)
+  );
+
+  // Deskew and correction
+  bacq_deskew u_deskew (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .in_data    (read_data),
+    .in_valid   (read_valid),
+    .in_swap    (read_swap),
+    .skew       (active_skew),
+    .out_data   (deskew_data),
+    .out_valid  (deskew_valid),
+    .out_swap   (deskew_swap),
+    .stage_swap (deskew_stage_swap)
+  );
+
+  bacq_correct u_correct (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_data   (deskew_data),
+    .in_valid  (deskew_valid),
+    .in_swap   (deskew_swap),
+    .dc        (active_dc),
+    .gain      (active_gain),
+    .dc_load   (deskew_stage_swap),
+    .out_data  (corrected_data),
+    .out_valid (corrected_valid),
+    .out_swap  (corrected_swap)
+  );
+
+  // Drive the sample stream from its own registers
+  // Invalid words leave as zeros, whatever dc the correction applied.
+  always_ff @(posedge core_clk) begin
+    sample_data <= corrected_valid ? corrected_data : '0;
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_swap <= 1'b0;
+    end else begin
+      sample_valid <= corrected_valid;
+      sample_swap <= corrected_swap;
+    end
+  end
+
+  // Estimator
+  always_comb begin
+    for (int k = 0; k < SAMPLES; k++)
+      signs[k] = corrected_data[8*k + 7];
+  end
+
+  bacq_correlator u_correlator (
+    .clk          (search_clk),
+    .clear        (clear),
+    .signs        (signs),
+    .in_valid     (corrected_valid),
+    .templates    (templates),
+    .counts       (counts),
+    .counts_valid (counts_valid),
+    .lagged_signs (lagged_signs)
+  );
+
+  bacq_peak u_peak (
+    .clk           (core_clk),
+    .search_clk    (search_clk),
+    .rst_n         (rst_n),
+    .search_active (search_active),
+    .word_index    (word_index),
+    .counts        (counts),
+    .counts_valid  (counts_valid),
+    .lagged_signs  (lagged_signs),
+    .templates     (templates),
+    .threshold     (threshold),
+    .search_enable (search_enable),
+    .clear         (clear),
+    .armed         (armed),
+    .rev_event     (rev_event),
+    .rev_offset    (rev_offset),
+    .rev_valid     (rev_valid),
+    .rev_pos       (rev_pos)
+  );
+
+  bacq_accumulate u_accumulate (
+    .clk           (core_clk),
+    .window_clk    (window_clk),
+    .rst_n         (rst_n),
+    .search_active (search_active),
+    .armed         (armed),
+    .rev_event     (rev_event),
+    .rev_offset    (rev_offset),
+    .in_data       (deskew_data),
+    .templates     (templates),
+    .window        (window),
+    .window_enable (window_enable),
+    .sum_valid     (sum_valid),
+    .sum_data      (sum_data)
+  );
+
+endmodule
