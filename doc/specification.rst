@@ -463,7 +463,6 @@ Clocks and crossings
 crossing                               what                                   scheme
 =====================================  =====================================  ================
 lane_clk to core_clk                   elastic buffer write pointer, Gray     synchronizer
-core_clk to lane_clk                   elastic buffer read pointer, Gray      synchronizer
 lane_clk to core_clk                   elastic buffer words                   qualified
 lane_clk to core_clk                   lane reset                             synchronizer
 hclk to core_clk and back              request and acknowledge toggles        synchronizer
