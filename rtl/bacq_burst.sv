@@ -80,8 +80,8 @@ module bacq_burst
   localparam int END_BITS       = LEAD_BITS + 2;
   localparam int MIN_LEAD       = 9;
   localparam int ENDS           = WRITEBACK_DEPTH;
-  localparam int TRAIL          = 13;
-  localparam int QUAD_DELAY     = 12;
+  localparam int TRAIL          = 14;
+  localparam int QUAD_DELAY     = 13;
   localparam int REFINE_LIMIT   = 1023;
   localparam int CHAIN_BITS     = 4 * 64;
   localparam int VALID_BIT      = STATE_BITS - 1;
@@ -437,8 +437,8 @@ module bacq_burst
   end
 
   // Mark the first burst word
-  // swap_trail[0] is high at S0 - 3, so the marker reaches the correctors'
-  // outputs at S0 + 10 together with the word read at S0.
+  // swap_trail[k] is high at S0 - 4 + k, so the marker reaches the
+  // correctors' outputs at S0 + 10 together with the word read at S0.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sample_burst <= 1'b0;
@@ -451,7 +451,7 @@ module bacq_burst
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lane_search_open <= 1'b0;
-    end else if (swap_trail[0]) begin
+    end else if (swap_trail[1]) begin
       lane_search_open <= 1'b1;
     end else if (refined_load || miss) begin
       lane_search_open <= 1'b0;
