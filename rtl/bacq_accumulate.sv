@@ -57,6 +57,7 @@ module bacq_accumulate
   logic signed [20:0]   word_p [TEMPLATES];
 
   logic                 finish;
+  logic signed [20:0]   final_x;
   logic [2:0]           send_index;
   logic signed [20:0]   correlated;
 
@@ -181,22 +182,24 @@ module bacq_accumulate
     end
   end
 
+  assign final_x = (stage_first ? 21'sd0 : total_x) + word_x;
+
   always_ff @(posedge window_clk) begin
     if (stage_valid) begin
-      total_x <= (stage_first ? 21'sd0 : total_x) + word_x;
+      total_x <= final_x;
       for (int j = 0; j < TEMPLATES; j++)
         total_p[j] <= (stage_first ? 21'sd0 : total_p[j]) + word_p[j];
     end
   end
 
-  // Send Sx, then Sxt_0 to Sxt_3
+  // Send Sx with the last word, then Sxt_0 to Sxt_3
+  assign finish = stage_valid && stage_last;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      finish <= 1'b0;
+    if (!rst_n || !search_active) begin
       send_index <= '0;
       sum_valid <= 1'b0;
     end else begin
-      finish <= stage_valid && stage_last && search_active;
       if (finish) begin
         send_index <= 3'd1;
         sum_valid <= 1'b1;
@@ -220,7 +223,7 @@ module bacq_accumulate
 
   always_ff @(posedge clk) begin
     if (finish || send_index != '0)
-      sum_data <= finish ? total_x : correlated;
+      sum_data <= finish ? final_x : correlated;
   end
 
   // Turn a template so that bit q takes bit (q - amount) mod 45

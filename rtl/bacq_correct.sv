@@ -8,12 +8,14 @@ module bacq_correct
   input  logic [WORD_BITS-1:0] in_data,
   input  logic                 in_valid,
   input  logic                 in_swap,
+  input  logic                 in_open,
   input  logic [DC_BITS-1:0]   dc,
   input  logic [GAIN_BITS-1:0] gain,
   input  logic                 dc_load,
   output logic [WORD_BITS-1:0] out_data,
   output logic                 out_valid,
-  output logic                 out_swap
+  output logic                 out_swap,
+  output logic                 out_open
 );
 
   localparam int GROUPS = SAMPLES / 8;
@@ -25,6 +27,7 @@ module bacq_correct
   logic signed [15:0]          high_q [SAMPLES];
   logic [2:0]                  valid_q;
   logic [2:0]                  swap_q;
+  logic [2:0]                  open_q;
 
   // Load the active copies with the word that carries the swap
   // dc is used one stage before gain, so dc loads one cycle earlier.
@@ -73,18 +76,21 @@ module bacq_correct
       return rounded[7:0];
   endfunction
 
-  // Carry valid and swap with the word
+  // Carry the valid, swap and search marks with the word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       swap_q <= '0;
+      open_q <= '0;
     end else begin
       valid_q <= {valid_q[1:0], in_valid};
       swap_q <= {swap_q[1:0], in_swap};
+      open_q <= {open_q[1:0], in_open};
     end
   end
 
   assign out_valid = valid_q[2];
   assign out_swap = swap_q[2];
+  assign out_open = open_q[2];
 
 endmodule

@@ -23,6 +23,7 @@ module bacq_correlator
   logic [4:0]           low_q [OFFSETS][TEMPLATES];
   logic [4:0]           high_q [OFFSETS][TEMPLATES];
   logic                 partial_valid;
+  logic [1:0]           taken;
 
   // Keep the sign history
   // The first two words serve this correlator, words 6 to 8 feed the
@@ -55,12 +56,18 @@ module bacq_correlator
     end
   end
 
+  // Mark correlations valid from the third word taken
+  // clear comes with the first word of the search, which enters the history
+  // at the same edge.
   always_ff @(posedge clk) begin
     if (clear) begin
+      taken <= 2'd1;
       partial_valid <= 1'b0;
       counts_valid <= 1'b0;
     end else begin
-      partial_valid <= in_valid;
+      if (taken != 2'd2)
+        taken <= taken + 2'd1;
+      partial_valid <= in_valid && taken == 2'd2;
       counts_valid <= partial_valid;
     end
   end

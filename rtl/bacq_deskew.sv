@@ -8,10 +8,12 @@ module bacq_deskew
   input  logic [WORD_BITS-1:0] in_data,
   input  logic                 in_valid,
   input  logic                 in_swap,
+  input  logic                 in_open,
   input  logic [SKEW_BITS-1:0] skew,
   output logic [WORD_BITS-1:0] out_data,
   output logic                 out_valid,
   output logic                 out_swap,
+  output logic                 out_open,
   output logic                 stage_swap
 );
 
@@ -24,6 +26,7 @@ module bacq_deskew
   logic [MIDDLE*8-1:0]    middle_q;
   logic [2:0]             fine_q;
   logic                   stage_valid;
+  logic                   stage_open;
   logic [WORD_BITS-1:0]   shifted;
 
   // Keep the two previous words
@@ -61,18 +64,22 @@ module bacq_deskew
   always_ff @(posedge clk)
     out_data <= shifted;
 
-  // Carry valid and swap with the word
+  // Carry the valid, swap and search marks with the word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_swap <= 1'b0;
+      stage_open <= 1'b0;
       out_valid <= 1'b0;
       out_swap <= 1'b0;
+      out_open <= 1'b0;
     end else begin
       stage_valid <= in_valid;
       stage_swap <= in_swap;
+      stage_open <= in_open;
       out_valid <= stage_valid;
       out_swap <= stage_swap;
+      out_open <= stage_open;
     end
   end
 

@@ -21,16 +21,15 @@ module bacq_elastic
   logic                 lane_sync_rst_n;
   logic [3:0]           write_pointer;
   logic [3:0]           write_gray;
-  logic                 write_ready;
   logic [WORD_BITS-1:0] storage [DEPTH];
-  logic [3:0]           read_gray_lane;
 
   logic                 lane_core_rst_n;
-  logic                 write_ready_core;
+  logic [3:0]           write_history1;
+  logic [3:0]           write_history2;
+  logic                 writer_running;
   logic [3:0]           write_gray_core;
   logic [3:0]           write_binary_core;
   logic [3:0]           read_pointer;
-  logic [3:0]           read_gray;
   logic [DEPTH-1:0]     normal_select;
   logic [DEPTH-1:0]     skip_select;
   logic                 centred;
@@ -50,17 +49,13 @@ module bacq_elastic
   );
 
   // Advance the write pointer
-  // write_ready rises once words 0 and 1 are stored, so the read side can
-  // never centre on a slot left over from before the lane reset.
   always_ff @(posedge lane_clk) begin
     if (!lane_sync_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-      write_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 4'd1;
       write_gray <= (write_pointer + 4'd1) ^ ((write_pointer + 4'd1) >> 1);
-      write_ready <= write_ready | (write_pointer == 4'd1);
     end
   end
 
@@ -72,26 +67,11 @@ module bacq_elastic
     end
   end
 
-  // Bring the read pointer into the lane domain
-  bacq_sync #(.WIDTH(4)) u_read_pointer_sync (
-    .clk   (lane_clk),
-    .rst_n (lane_sync_rst_n),
-    .d     (read_gray),
-    .q     (read_gray_lane)
-  );
-
-  // Bring the lane reset, write readiness and write pointer into core_clk
+  // Bring the lane reset and the write pointer into core_clk
   bacq_reset_sync u_lane_reset_core_sync (
     .clk       (core_clk),
     .rst_n_in  (lane_rst_n),
     .rst_n_out (lane_core_rst_n)
-  );
-
-  bacq_sync #(.WIDTH(1)) u_write_ready_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (write_ready),
-    .q     (write_ready_core)
   );
 
   bacq_sync #(.WIDTH(4)) u_write_pointer_sync (
@@ -109,8 +89,23 @@ module bacq_elastic
     write_binary_core[0] = write_binary_core[1] ^ write_gray_core[0];
   end
 
+  // Wait for a running writer
+  // Centring needs two single steps of the synchronized pointer in a row, so
+  // it never lands on a writer that is still held in reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_history1 <= '0;
+      write_history2 <= '0;
+    end else begin
+      write_history1 <= write_binary_core;
+      write_history2 <= write_history1;
+    end
+  end
+
+  assign writer_running = (write_binary_core == write_history1 + 4'd1) && (write_history1 == write_history2 + 4'd1);
+
   // Classify the seen fill
-  assign read_enable = core_rst_n && lane_core_rst_n && write_ready_core;
+  assign read_enable = core_rst_n && lane_core_rst_n;
   assign fill = write_binary_core - read_pointer;
   assign repeat_word = (fill == 4'd0) || (fill >= 4'd9);
   assign skip_word = (fill >= 4'd4) && (fill <= 4'd8);
@@ -144,7 +139,7 @@ module bacq_elastic
       read_data <= '0;
       slip_event <= 1'b0;
     end else if (!centred) begin
-      centred <= 1'b1;
+      centred <= writer_running;
       read_valid <= 1'b0;
       read_data <= '0;
       slip_event <= 1'b0;
@@ -158,16 +153,14 @@ module bacq_elastic
     end
   end
 
-  // Keep the pointer, its Gray copy and the decoded slots together
+  // Keep the pointer and its decoded slots together
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_pointer <= '0;
-      read_gray <= '0;
       normal_select <= '0;
       skip_select <= '0;
     end else begin
       read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       for (int i = 0; i < DEPTH; i++) begin
         normal_select[i] <= read_pointer_next[2:0] == i[2:0];
         skip_select[i] <= read_pointer_next[2:0] + 3'd1 == i[2:0];
@@ -176,11 +169,11 @@ module bacq_elastic
   end
 
   // Check the write pointer crossing
-  // The read pointer steps by two on a skip and jumps on centring, so only
-  // the write pointer is held to a one-bit change per cycle.
+  // The Gray code is checked where it is made, because a faster lane clock
+  // can step the synchronized copy twice in one core cycle.
   property write_gray_one_step;
-    @(posedge core_clk) disable iff (!core_rst_n)
-      $onehot0(write_gray_core ^ $past(write_gray_core));
+    @(posedge lane_clk) disable iff (!lane_sync_rst_n)
+      $onehot0(write_gray ^ $past(write_gray));
   endproperty
 
   assert property (write_gray_one_step);

@@ -72,16 +72,19 @@ module bacq_lane
   logic [GAIN_BITS-1:0]     active_gain;
   logic [SKEW_BITS-1:0]     active_skew;
   logic                     read_swap;
+  logic                     read_open;
   logic                     search_active;
 
   logic [WORD_BITS-1:0]     deskew_data;
   logic                     deskew_valid;
   logic                     deskew_swap;
+  logic                     deskew_open;
   logic                     deskew_stage_swap;
 
   logic [WORD_BITS-1:0]     corrected_data;
   logic                     corrected_valid;
   logic                     corrected_swap;
+  logic                     corrected_open;
   logic [SAMPLES-1:0]       signs;
 
   logic                     clear;
@@ -177,6 +180,7 @@ module bacq_lane
     .active_gain   (active_gain),
     .active_skew   (active_skew),
     .read_swap     (read_swap),
+    .read_open     (read_open),
     .search_active (search_active)
   );
 
@@ -187,10 +191,12 @@ module bacq_lane
     .in_data    (read_data),
     .in_valid   (read_valid),
     .in_swap    (read_swap),
+    .in_open    (read_open),
     .skew       (active_skew),
     .out_data   (deskew_data),
     .out_valid  (deskew_valid),
     .out_swap   (deskew_swap),
+    .out_open   (deskew_open),
     .stage_swap (deskew_stage_swap)
   );
 
@@ -200,12 +206,14 @@ module bacq_lane
     .in_data   (deskew_data),
     .in_valid  (deskew_valid),
     .in_swap   (deskew_swap),
+    .in_open   (deskew_open),
     .dc        (active_dc),
     .gain      (active_gain),
     .dc_load   (deskew_stage_swap),
     .out_data  (corrected_data),
     .out_valid (corrected_valid),
-    .out_swap  (corrected_swap)
+    .out_swap  (corrected_swap),
+    .out_open  (corrected_open)
   );
 
   // Drive the sample stream from its own registers
@@ -243,6 +251,7 @@ module bacq_lane
     .search_clk    (search_clk),
     .rst_n         (rst_n),
     .search_active (search_active),
+    .search_open_mark (corrected_open),
     .word_index    (word_index),
     .counts        (counts),
     .counts_valid  (counts_valid),

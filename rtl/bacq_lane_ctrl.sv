@@ -32,6 +32,7 @@ module bacq_lane_ctrl
   output logic [GAIN_BITS-1:0]                 active_gain,
   output logic [SKEW_BITS-1:0]                 active_skew,
   output logic                                 read_swap,
+  output logic                                 read_open,
   output logic                                 search_active
 );
 
@@ -46,6 +47,7 @@ module bacq_lane_ctrl
   logic [GAIN_BITS-1:0] coef_gain_q;
   logic [SKEW_BITS-1:0] coef_skew_q;
   logic                 coef_swap_q;
+  logic                 search_previous;
   logic [CHAIN_BITS-1:0] chain;
   logic [DC_BITS-1:0]   shadow_dc;
   logic [GAIN_BITS-1:0] shadow_gain;
@@ -58,11 +60,13 @@ module bacq_lane_ctrl
       coef_valid_q <= 1'b0;
       coef_swap_q <= 1'b0;
       search_active <= 1'b0;
+      search_previous <= 1'b0;
     end else begin
       cfg_valid_q <= cfg_valid;
       coef_valid_q <= coef_valid;
       coef_swap_q <= coef_swap;
       search_active <= search_open;
+      search_previous <= search_active;
     end
   end
 
@@ -104,21 +108,29 @@ module bacq_lane_ctrl
   end
 
   // Copy shadow to active for the word read in the next cycle
-  // The correction takes its own copies of dc and gain as the marked word
-  // reaches it, so two swaps must be at least 4 cycles apart.
+  // A load in the same cycle goes straight through. The correction takes its
+  // own copies of dc and gain as the marked word reaches it, so two swaps
+  // must be at least 4 cycles apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_dc <= DEFAULT_DC;
       active_gain <= DEFAULT_GAIN;
       active_skew <= DEFAULT_SKEW;
+    end else if (coef_swap_q) begin
+      active_dc <= coef_valid_q ? coef_dc_q : shadow_dc;
+      active_gain <= coef_valid_q ? coef_gain_q : shadow_gain;
+      active_skew <= coef_valid_q ? coef_skew_q : shadow_skew;
+    end
+  end
+
+  // Mark the word read in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_swap <= 1'b0;
+      read_open <= 1'b0;
     end else begin
       read_swap <= coef_swap_q;
-      if (coef_swap_q) begin
-        active_dc <= shadow_dc;
-        active_gain <= shadow_gain;
-        active_skew <= shadow_skew;
-      end
+      read_open <= search_active && !search_previous;
     end
   end
 

@@ -7,6 +7,7 @@ module bacq_peak
   input  logic                                 search_clk,
   input  logic                                 rst_n,
   input  logic                                 search_active,
+  input  logic                                 search_open_mark,
   input  logic [10:0]                          word_index,
   input  logic [OFFSETS*TEMPLATES*6-1:0]       counts,
   input  logic                                 counts_valid,
@@ -36,6 +37,7 @@ module bacq_peak
   } candidate_t;
 
   logic        enable_q;
+  logic        running;
   logic        detected;
   logic        rev_found;
 
@@ -76,22 +78,26 @@ module bacq_peak
   logic signed [15:0] reversal;
   logic        rev_hit;
 
-  // Run the search clock until the reversal is found
-  assign search_enable = search_active && !rev_found;
-  assign clear = search_enable && !enable_q;
+  // Run the search clock from the marked word until the reversal is found
+  // The gate opens in the cycle the first search word leaves the correction,
+  // so that word enters the sign history at the clearing edge.
+  assign clear = search_active && search_open_mark;
+  assign search_enable = clear || (search_active && running && !rev_found);
   assign armed = detected && !rev_found;
-  assign rev_event = enable_q && search_active && detected && !rev_found && rev_hit;
+  assign rev_event = enable_q && running && detected && !rev_found && rev_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
+      running <= 1'b0;
       detected <= 1'b0;
       rev_found <= 1'b0;
       rev_valid <= 1'b0;
     end else begin
       enable_q <= search_enable;
       rev_valid <= rev_event;
-      if (!search_active) begin
+      if (!search_active || clear) begin
+        running <= clear;
         detected <= 1'b0;
         rev_found <= 1'b0;
       end else begin
@@ -136,9 +142,9 @@ module bacq_peak
   // array turns by 32 places every word and needs no phase arithmetic.
   always_comb begin
     for (int q = 0; q < TAPS; q++) begin
-      if (q >= OFFSETS)
+      if (q >= OFFSETS || !score_valid)
         counter_update[q] = counter[q];
-      else if (!(score_valid && hit_q[q]))
+      else if (!hit_q[q])
         counter_update[q] = 2'd0;
       else if (counter[q] == 2'd3)
         counter_update[q] = 2'd3;

@@ -14,8 +14,5 @@ lint_off -rule UNUSEDPARAM -file "*bacq_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*bacq_lane.sv" -match "*scan_mode*"
 lint_off -rule UNUSEDSIGNAL -file "*bacq_lane.sv" -match "*scan_in*"
 
-// The read pointer crossing into lane_clk has no consumer on the write side
-lint_off -rule UNUSEDSIGNAL -file "*bacq_elastic.sv" -match "*read_gray_lane*"
-
 // The last comparison of the detection tree needs only the offset
 lint_off -rule UNUSEDSIGNAL -file "*bacq_peak.sv" -match "*winner*"
