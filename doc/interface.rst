@@ -97,7 +97,13 @@ record; a grant is not accepted while its record would overwrite beats not yet t
 seeded with. eq_tap_in_ready is low during core reset and the store's
 initialisation, and otherwise high whenever the inbound stage can take a beat.
 Beats of one record must be sent in order and without another record's beats between
-them. The outcome of a complete record follows the write-back queue rules in the
+them. A core reset ends both channels: the equalizer must discard a record that it was
+sending and the seeds it was taking, because the inbound stage has no first-beat marker
+and takes the next beat after reset as beat 0.
+
+With the minimum remaining lead of 9 cycles the first seed beat is offered before the
+burst's first word, but the last of the 8 beats can follow it (at g + 11 at the
+earliest), so the equalizer must be able to take its seeds while the burst starts. The outcome of a complete record follows the write-back queue rules in the
 specification.
 
 AHB-Lite slave

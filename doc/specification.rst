@@ -453,8 +453,19 @@ bursts that have not ended yet number 4, so the queue never overflows.
 edge, and each channel has a two-entry skid buffer there, so that the shift enables
 of the recall and inbound stages come from registers.
 
-*AHB record access.* A read or write of one SRAM row, ordered after every recall and
-commit accepted before it.
+*AHB record access.* A read or write of one SRAM row. It counts as accepted in the
+cycle the arbiter serves it, and it is served only in a cycle in which no commit is
+waiting and no recall is in its compare or read stage (g + 1, g + 2). So it is ordered
+after every recall and commit accepted before it, and a recall never sees a later AHB
+write.
+
+*Recall view.* A recall sees the record as it stands at g + 1. A tap record that
+completes at g + 1 or later is committed after the recall and is not part of it.
+
+*Limits of the tag.* An ONU tag cannot tell two bursts of one ONU apart. A record that
+returns after its entry was removed as lost is matched with the next unexpired entry of
+that ONU, which is then removed as committed, and that burst's own record is later
+dropped. The SRAM never goes back in time, but the counts then credit the wrong burst.
 
 Clocks and crossings
 --------------------
