@@ -11,9 +11,11 @@ set_thread_count 4
 
 # Read the SS libraries
 # LVT comes first because its time and capacitance units (ps, fF) set the
-# units of the whole run and of the SDC.
+# units of the whole run and of the SDC. RVT is left out: with it the lane
+# missed the clock by 240 ps at the estimate, and by 58 ps without it, for
+# 3.5% more area.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {LVT RVT SLVT} {
+foreach vt {LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
@@ -24,7 +26,7 @@ if {$level eq "bacq_top"} {
 
 # Read the LEF for wire estimates
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
+foreach vt {L SL} {
   read_lef -library $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 if {$level eq "bacq_top"} {
@@ -73,7 +75,9 @@ read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 set_layout_estimate -figures {leak_price 0.2}
 
 # Build
-synthesize -effort medium -stages $out/stages
+# High effort met the lane's clock within 19 ps of the estimate, against
+# 58 ps at medium, for a minute of run time.
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
 write_netlist $out/synth.v
