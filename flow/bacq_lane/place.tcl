@@ -13,6 +13,9 @@ load_stage $folder scan_stitch $sdc
 estimate_parasitics -placement
 repair_design
 
+# Repair setup
+repair_timing -setup
+
 # Legalize
 detailed_placement
 optimize_mirroring
