@@ -612,7 +612,8 @@ module bacq_ahb
     end
   end
 
-  // Answer each status request with a snapshot
+  // Answer each status request with a snapshot. The counts go in as they
+  // stood a cycle earlier, which keeps the increment out of this path.
   always_ff @(posedge core_clk) begin
     if (!handshake_rst_c) begin
       status_ack_c <= 1'b0;
@@ -625,7 +626,7 @@ module bacq_ahb
     if (!core_rst_n) begin
       snapshot_c <= '0;
     end else if (status_request) begin
-      snapshot_c <= {lost_next, dropped_next, missed_next, sticky_next, command_active, store_busy};
+      snapshot_c <= {lost_count, dropped_count, missed_count, sticky_next, command_active, store_busy};
     end
   end
 
