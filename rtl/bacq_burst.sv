@@ -33,6 +33,7 @@ module bacq_burst
   input  logic                                 recall_idle,
   output logic                                 recall_req,
   output logic [ONU_BITS-1:0]                  recall_onu,
+  output logic                                 recall_cancel,
   input  logic                                 recall_state_valid,
   input  logic [STATE_BITS-1:0]                recall_state,
   output logic                                 state_commit_valid,
@@ -74,23 +75,23 @@ module bacq_burst
   output logic                                 missed_event
 );
 
-  localparam int LEAD_BITS      = 16;
-  localparam int LENGTH_BITS    = 16;
-  localparam int SEARCH_BITS    = 12;
-  localparam int END_BITS       = LEAD_BITS + 2;
-  localparam int MIN_LEAD       = 9;
-  localparam int ENDS           = WRITEBACK_DEPTH;
-  localparam int TRAIL          = 14;
-  localparam int QUAD_DELAY     = 13;
-  localparam int REFINE_LIMIT   = 1023;
-  localparam int CHAIN_BITS     = 4 * 64;
-  localparam int VALID_BIT      = STATE_BITS - 1;
-  localparam int QUAD_BASE      = LANES * (DC_BITS + GAIN_BITS + SKEW_BITS);
+  localparam int LEAD_BITS    = 16;
+  localparam int LENGTH_BITS  = 16;
+  localparam int SEARCH_BITS  = 12;
+  localparam int MIN_LEAD     = 9;
+  localparam int SWAP_AHEAD   = 7;
+  localparam int ENDS         = WRITEBACK_DEPTH;
+  localparam int TRAIL        = 14;
+  localparam int QUAD_DELAY   = 13;
+  localparam int REFINE_LIMIT = 1023;
+  localparam int CHAIN_BITS   = 4 * 64;
+  localparam int VALID_BIT    = STATE_BITS - 1;
+  localparam int QUAD_BASE    = LANES * (DC_BITS + GAIN_BITS + SKEW_BITS);
 
   typedef enum logic [2:0] {
     IDLE,
     ARMED,
-    OPEN,
+    SWAPPED,
     SEARCH,
     REFINE,
     REFINED,
@@ -113,7 +114,8 @@ module bacq_burst
   logic                     grant_valid_q;
   logic                     ready_q;
   logic                     accept;
-  logic [LEAD_BITS-1:0]     wait_count;
+  logic                     grant_seen;
+  logic                     first;
 
   // Grant fields
   logic [ONU_BITS-1:0]      grant_onu;
@@ -121,7 +123,8 @@ module bacq_burst
   logic [LENGTH_BITS-1:0]   grant_length;
   logic [SEARCH_BITS-1:0]   grant_search;
   logic                     grant_defaults;
-  logic [LEAD_BITS:0]       remaining;
+  logic [LEAD_BITS-1:0]     lead_left;
+  logic [LEAD_BITS-1:0]     lead_left_stepped;
   logic                     late;
 
   // Burst state
@@ -130,9 +133,10 @@ module bacq_burst
   logic [ONU_BITS-1:0]      burst_onu;
   logic                     burst_defaults;
   logic [SEARCH_BITS-1:0]   burst_search;
-  logic [LEAD_BITS-1:0]     lead_count;
-  logic [SEARCH_BITS+2:0]   search_count;
-  logic [9:0]               refine_count;
+  logic [LENGTH_BITS-1:0]   burst_length;
+  logic [LEAD_BITS-1:0]     timeline;
+  logic                     search_zero;
+  logic                     refine_zero;
   logic [LANES-1:0]         rev_seen;
   logic                     rev_all;
   logic                     seed_load;
@@ -159,9 +163,11 @@ module bacq_burst
 
   // Pending burst ends
   logic [ENDS-1:0]          end_valid;
+  logic [ENDS-1:0]          end_timed;
   logic [ENDS-1:0]          end_resolved;
+  logic [ENDS-1:0]          end_zero;
+  logic [ENDS-1:0]          end_load;
   logic [ONU_BITS-1:0]      end_onu [ENDS];
-  logic [END_BITS-1:0]      end_count [ENDS];
   logic [$clog2(ENDS)-1:0]  current_end;
   logic [$clog2(ENDS)-1:0]  free_end;
   logic [ENDS-1:0]          end_due;
@@ -169,7 +175,6 @@ module bacq_burst
   logic [$clog2(ENDS)-1:0]  end_pick;
   logic [2:0]               end_pending;
   logic [3:0]               queue_used;
-  logic [END_BITS-1:0]      end_start;
 
   // Configuration commit
   commit_t                  commit;
@@ -177,6 +182,9 @@ module bacq_burst
   logic [5:0]               beat;
   logic [CHAIN_BITS-1:0]    chain;
   logic                     ready_next;
+
+  // Countdowns leave the outputs that a use does not need open
+  /* verilator lint_off PINCONNECTEMPTY */
 
   // Register the grant port
   // The pins go straight into flops. The only exception is mac_grant_valid,
@@ -198,27 +206,55 @@ module bacq_burst
 
   assign accept = grant_valid_q && ready_q;
 
-  // Count the wait
-  always_ff @(posedge core_clk) begin
-    if (!rst_n || !grant_valid_q || accept) begin
-      wait_count <= '0;
-    end else if (wait_count != '1) begin
-      wait_count <= wait_count + 1'b1;
-    end
-  end
-
   // Decode the grant
   assign grant_onu      = grant_data_q[7:0];
   assign grant_lead     = grant_data_q[23:8];
   assign grant_length   = grant_data_q[39:24];
   assign grant_search   = grant_data_q[51:40];
   assign grant_defaults = grant_data_q[52];
-  assign remaining      = {1'b0, grant_lead} - {1'b0, wait_count};
-  assign late           = remaining[LEAD_BITS] || remaining < (LEAD_BITS+1)'(MIN_LEAD);
+
+  // Count down the lead while the grant waits
+  // lead_left is loaded with lead at the end of the first cycle in which the
+  // grant is seen, one cycle after it was first offered at the pins, so it
+  // holds S0 - t + 2 in every later cycle t.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || !grant_valid_q || accept) begin
+      grant_seen <= 1'b0;
+    end else begin
+      grant_seen <= 1'b1;
+    end
+  end
+
+  assign first = grant_valid_q && !grant_seen;
+
+  bacq_countdown #(
+    .WIDTH (LEAD_BITS)
+  ) u_lead_left (
+    .clk     (core_clk),
+    .load    (first),
+    .value   (grant_lead),
+    .step    (grant_seen),
+    .count   (lead_left),
+    .stepped (lead_left_stepped),
+    .zero    ()
+  );
+
+  // Close a grant whose remaining lead is below MIN_LEAD
+  assign late = first ? grant_lead < LEAD_BITS'(MIN_LEAD) : lead_left < LEAD_BITS'(MIN_LEAD + 1);
 
   // Recall the record in the cycle after acceptance
-  assign recall_req = accept && !late;
+  // The recall starts before the lead is checked, so that the SRAM address
+  // path sees only the accept flop. A late grant cancels it a cycle later.
+  assign recall_req = accept;
   assign recall_onu = grant_onu;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      recall_cancel <= 1'b0;
+    end else begin
+      recall_cancel <= accept && late;
+    end
+  end
 
   // Count the queue entries owed
   always_comb begin
@@ -280,7 +316,7 @@ module bacq_burst
   always_ff @(posedge core_clk) begin
     if (!rst_n || accept) begin
       rev_seen <= '0;
-    end else if (phase == SEARCH) begin
+    end else if (phase == SWAPPED || phase == SEARCH) begin
       rev_seen <= rev_seen | rev_valid;
     end
   end
@@ -292,16 +328,12 @@ module bacq_burst
   // fault such as a lane reset inside the window, and keeps the shadows from
   // being held for good.
   assign miss = (accept && late)
-                || (phase == SEARCH && search_count == '0 && !rev_all)
-                || (phase == REFINE && refine_count == '0 && !result_valid);
+                || (phase == SEARCH && search_zero && !rev_all)
+                || (phase == REFINE && refine_zero && !result_valid);
 
   assign refined_load = phase == REFINE && result_valid;
 
   // Run the burst timeline
-  // lead_count reaches 0 five cycles before S0, so the swap flop is high at
-  // S0 - 4 and reaches the lanes' coef_swap at S0 - 2 through the two boundary
-  // registers. search_count covers the deadline at the lanes plus those two
-  // registers on the way back.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       phase       <= IDLE;
@@ -315,24 +347,26 @@ module bacq_burst
           end
         end
         ARMED: begin
-          if (lead_count == '0) begin
-            phase <= OPEN;
+          if (seed_swap) begin
+            phase <= SWAPPED;
           end
         end
-        OPEN: begin
-          phase <= SEARCH;
+        SWAPPED: begin
+          if (swap_trail[5]) begin
+            phase <= SEARCH;
+          end
         end
         SEARCH: begin
           if (rev_all) begin
             phase <= REFINE;
-          end else if (search_count == '0) begin
+          end else if (search_zero) begin
             phase <= CLOSE;
           end
         end
         REFINE: begin
           if (result_valid) begin
             phase <= REFINED;
-          end else if (refine_count == '0) begin
+          end else if (refine_zero) begin
             phase <= CLOSE;
           end
         end
@@ -361,33 +395,54 @@ module bacq_burst
       burst_onu      <= grant_onu;
       burst_defaults <= grant_defaults;
       burst_search   <= grant_search;
+      burst_length   <= grant_length;
     end
   end
 
-  // Count down the lead, the deadline and the solver limit
-  always_ff @(posedge core_clk) begin
-    if (phase == IDLE && accept) begin
-      lead_count <= remaining[LEAD_BITS-1:0] - LEAD_BITS'(7);
-    end else if (lead_count != '0) begin
-      lead_count <= lead_count - 1'b1;
-    end
-  end
+  // Count down to S0
+  // timeline holds S0 - t + 2 from g + 2 on, taken over from lead_left, so the
+  // swap flop is high at S0 - 4 and reaches the lanes' coef_swap at S0 - 2
+  // through the two boundary registers.
+  bacq_countdown #(
+    .WIDTH (LEAD_BITS)
+  ) u_timeline (
+    .clk     (core_clk),
+    .load    (accept),
+    .value   (first ? grant_lead : lead_left_stepped),
+    .step    (1'b1),
+    .count   (timeline),
+    .stepped (),
+    .zero    ()
+  );
 
-  always_ff @(posedge core_clk) begin
-    if (phase == OPEN) begin
-      search_count <= {3'b000, burst_search} + (SEARCH_BITS+3)'(5);
-    end else if (search_count != '0) begin
-      search_count <= search_count - 1'b1;
-    end
-  end
+  assign seed_swap = phase == ARMED && timeline == LEAD_BITS'(SWAP_AHEAD);
 
-  always_ff @(posedge core_clk) begin
-    if (phase == SEARCH) begin
-      refine_count <= 10'(REFINE_LIMIT);
-    end else if (refine_count != '0) begin
-      refine_count <= refine_count - 1'b1;
-    end
-  end
+  // Count down the deadline
+  // Loaded at S0 + 1, search_left reaches 0 at S0 + search + 2, the last cycle
+  // in which a reversal reported at the lanes by S0 + search can arrive.
+  bacq_countdown #(
+    .WIDTH (SEARCH_BITS)
+  ) u_search_left (
+    .clk     (core_clk),
+    .load    (swap_trail[5]),
+    .value   (burst_search),
+    .step    (1'b1),
+    .count   (),
+    .stepped (),
+    .zero    (search_zero)
+  );
+
+  bacq_countdown #(
+    .WIDTH (12)
+  ) u_refine_left (
+    .clk     (core_clk),
+    .load    (phase == SEARCH),
+    .value   (12'(REFINE_LIMIT)),
+    .step    (1'b1),
+    .count   (),
+    .stepped (),
+    .zero    (refine_zero)
+  );
 
   // Load the shadows
   always_ff @(posedge core_clk) begin
@@ -424,8 +479,6 @@ module bacq_burst
   end
 
   // Swap all shadows at one word
-  assign seed_swap = phase == ARMED && lead_count == '0;
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lane_coef_swap <= 1'b0;
@@ -507,9 +560,9 @@ module bacq_burst
   end
 
   // Deliver the quadrature values to the correctors
-  // They reach the correctors 10 cycles after the lanes' coef_valid, which
-  // keeps every corrector shadow load between the swapped words that pass it
-  // at the same distance as in the lanes.
+  // They reach the correctors 12 cycles after the lanes' coef_valid leaves
+  // here, 10 cycles after it reaches the lanes. Every corrector shadow load
+  // then falls between the same two swapped words as in the lanes.
   assign quad_next = seed_load ? {seed_quad_value[1], seed_quad_value[0]} : result_quad;
 
   always_ff @(posedge core_clk) begin
@@ -541,9 +594,7 @@ module bacq_burst
     end
   end
 
-  for (genvar i = 0; i < ENDS; i++) begin : g_due
-    assign end_due[i] = end_valid[i] && end_resolved[i] && end_count[i] == '0;
-  end
+  assign end_due = end_valid & end_timed & end_resolved & end_zero;
 
   assign end_any_due = |end_due;
 
@@ -558,19 +609,23 @@ module bacq_burst
 
   // Time each burst to its end
   // The slot is taken at acceptance, so a burst always finds a queue entry
-  // when it ends. end_start makes queue_enter rise at g + lead - w + length.
-  assign end_start = END_BITS'(remaining[LEAD_BITS-1:0]) + END_BITS'(grant_length) - END_BITS'(3);
-
+  // when it ends. Its timer starts at S0 - 2, which makes queue_enter rise at
+  // S0 + length.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       end_valid    <= '0;
+      end_timed    <= '0;
       end_resolved <= '0;
       current_end  <= '0;
     end else begin
       if (phase == IDLE && accept && !late) begin
         end_valid[free_end]    <= 1'b1;
+        end_timed[free_end]    <= 1'b0;
         end_resolved[free_end] <= 1'b0;
         current_end            <= free_end;
+      end
+      if (swap_trail[2]) begin
+        end_timed[current_end] <= 1'b1;
       end
       if (refined_load) begin
         end_resolved[current_end] <= 1'b1;
@@ -584,15 +639,28 @@ module bacq_burst
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < ENDS; i++) begin
-      if (phase == IDLE && accept && !late && free_end == ($clog2(ENDS))'(i)) begin
-        end_onu[i]   <= grant_onu;
-        end_count[i] <= end_start;
-      end else if (end_count[i] != '0) begin
-        end_count[i] <= end_count[i] - 1'b1;
+  for (genvar i = 0; i < ENDS; i++) begin : g_end
+    always_ff @(posedge core_clk) begin
+      end_load[i] <= swap_trail[1] && current_end == ($clog2(ENDS))'(i);
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (phase == IDLE && accept && free_end == ($clog2(ENDS))'(i)) begin
+        end_onu[i] <= grant_onu;
       end
     end
+
+    bacq_countdown #(
+      .WIDTH (LENGTH_BITS)
+    ) u_end_left (
+      .clk     (core_clk),
+      .load    (end_load[i]),
+      .value   (burst_length),
+      .step    (1'b1),
+      .count   (),
+      .stepped (),
+      .zero    (end_zero[i])
+    );
   end
 
   // Enter the write-back queue
@@ -675,5 +743,7 @@ module bacq_burst
   always_ff @(posedge core_clk) begin
     lane_cfg_data <= chain[CFG_BEAT*beat +: CFG_BEAT];
   end
+
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -13,6 +13,7 @@ module bacq_store
   // Recall
   input  logic                     recall_req,
   input  logic [ONU_BITS-1:0]      recall_onu,
+  input  logic                     recall_cancel,
   output logic                     recall_state_valid,
   output logic [STATE_BITS-1:0]    recall_state,
   output logic                     recall_idle,
@@ -59,9 +60,10 @@ module bacq_store
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int BEAT_BITS  = $clog2(TAP_BEATS);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     TAP_FREE,
     TAP_FILL,
+    TAP_MATCH,
     TAP_DECIDE,
     TAP_PENDING
   } tap_t;
@@ -137,8 +139,12 @@ module bacq_store
   logic                     in_arrived;
   logic [1:0]               in_count;
   logic [1:0]               in_count_next;
-  logic [TAP_BEAT_BITS-1:0] in_skid_data [2];
-  logic [ONU_BITS-1:0]      in_skid_onu [2];
+  logic [TAP_BEAT_BITS-1:0] skid_first_data;
+  logic [ONU_BITS-1:0]      skid_first_onu;
+  logic [TAP_BEAT_BITS-1:0] skid_second_data;
+  logic [ONU_BITS-1:0]      skid_second_onu;
+  logic [1:0]               skid_load;
+  logic [1:0]               skid_clk;
   logic                     launch_allowed;
   logic                     launch;
   logic [BEAT_BITS-1:0]     launch_beat;
@@ -158,10 +164,12 @@ module bacq_store
   logic [ONU_BITS-1:0]      tap_onu;
 
   // Write-back queue
+  // Timers leave the counts open, since only their zero flags are used
+  /* verilator lint_off PINCONNECTEMPTY */
   logic [SLOTS-1:0]         slot_valid;
   logic [SLOTS-1:0]         slot_expired;
   logic [ONU_BITS-1:0]      slot_onu [SLOTS];
-  logic [15:0]              slot_timer [SLOTS];
+  logic [SLOTS-1:0]         slot_timeout;
   logic [SLOTS-1:0]         slot_older [SLOTS];
   logic [SLOT_BITS-1:0]     slot_free;
   logic [SLOTS-1:0]         slot_match;
@@ -170,6 +178,10 @@ module bacq_store
   logic [SLOTS-1:0]         slot_lost_pick;
   logic [SLOTS-1:0]         slot_remove;
   logic [2:0]               match_count;
+  logic [SLOTS-1:0]         matched_oldest;
+  logic                     matched_any;
+  logic                     matched_expired;
+  logic                     matched_newer;
   logic                     decide_commit;
   logic                     decide_drop;
 
@@ -295,7 +307,7 @@ module bacq_store
       recall_stage2 <= 1'b0;
     end else begin
       recall_stage1 <= grant_recall;
-      recall_stage2 <= recall_stage1;
+      recall_stage2 <= recall_stage1 && !recall_cancel;
     end
   end
 
@@ -432,8 +444,8 @@ module bacq_store
   assign launch_allowed = launch_beat != '0
                           || (tap_state == TAP_FREE && !recall_stage1 && !recall_stage2);
   assign launch         = launch_allowed && (in_count != '0 || in_arrived);
-  assign launch_data    = (in_count != '0) ? in_skid_data[0] : in_data_q;
-  assign launch_onu     = (in_count != '0) ? in_skid_onu[0] : in_onu_q;
+  assign launch_data    = (in_count != '0) ? skid_first_data : in_data_q;
+  assign launch_onu     = (in_count != '0) ? skid_first_onu : in_onu_q;
 
   always_comb begin
     in_count_next = in_count;
@@ -453,28 +465,29 @@ module bacq_store
   end
 
   // Keep the skid entries in arrival order
-  always_ff @(posedge core_clk) begin
-    if (launch && in_count != '0) begin
-      in_skid_data[0] <= in_skid_data[1];
-      in_skid_onu[0]  <= in_skid_onu[1];
-      if (in_arrived) begin
-        if (in_count == 2'd1) begin
-          in_skid_data[0] <= in_data_q;
-          in_skid_onu[0]  <= in_onu_q;
-        end else begin
-          in_skid_data[1] <= in_data_q;
-          in_skid_onu[1]  <= in_onu_q;
-        end
-      end
-    end else if (in_arrived && !launch) begin
-      if (in_count == 2'd0) begin
-        in_skid_data[0] <= in_data_q;
-        in_skid_onu[0]  <= in_onu_q;
-      end else begin
-        in_skid_data[1] <= in_data_q;
-        in_skid_onu[1]  <= in_onu_q;
-      end
-    end
+  // Entry 0 takes entry 1 only when both are full, otherwise the new beat, so
+  // the data selects come from in_count and launch reaches only the two gates.
+  assign skid_load[0] = launch && in_count != '0 ? (in_count == 2'd2 || in_arrived)
+                                                 : (in_arrived && !launch && in_count == 2'd0);
+  assign skid_load[1] = in_arrived && ((launch && in_count == 2'd2) || (!launch && in_count == 2'd1));
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid_in
+    bacq_clock_gate u_skid_gate (
+      .clk         (core_clk),
+      .enable      (skid_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[e])
+    );
+  end
+
+  always_ff @(posedge skid_clk[0]) begin
+    skid_first_data <= (in_count == 2'd2) ? skid_second_data : in_data_q;
+    skid_first_onu  <= (in_count == 2'd2) ? skid_second_onu : in_onu_q;
+  end
+
+  always_ff @(posedge skid_clk[1]) begin
+    skid_second_data <= in_data_q;
+    skid_second_onu  <= in_onu_q;
   end
 
   // Take a beat only when the skid can hold it
@@ -569,8 +582,11 @@ module bacq_store
         end
         TAP_FILL: begin
           if (commit_load[TAP_BEATS-1]) begin
-            tap_state <= TAP_DECIDE;
+            tap_state <= TAP_MATCH;
           end
+        end
+        TAP_MATCH: begin
+          tap_state <= TAP_DECIDE;
         end
         TAP_DECIDE: begin
           tap_state <= decide_commit ? TAP_PENDING : TAP_FREE;
@@ -603,7 +619,7 @@ module bacq_store
 
     assign slot_match[i]  = slot_valid[i] && slot_onu[i] == tap_onu;
     assign slot_oldest[i] = slot_match[i] && !(|(slot_match & ahead));
-    assign slot_lost[i]   = slot_valid[i] && slot_expired[i] && slot_timer[i] == '0;
+    assign slot_lost[i]   = slot_valid[i] && slot_expired[i] && slot_timeout[i];
   end
 
   always_comb begin
@@ -613,24 +629,36 @@ module bacq_store
     end
   end
 
+  // Register the match
+  // The queue is read once, in TAP_MATCH. Entries that enter or expire in that
+  // cycle do not change the outcome, and no entry is removed as lost until the
+  // outcome has been applied.
+  always_ff @(posedge core_clk) begin
+    if (tap_state == TAP_MATCH) begin
+      matched_oldest  <= slot_oldest;
+      matched_any     <= match_count != '0;
+      matched_expired <= |(slot_oldest & slot_expired);
+      matched_newer   <= match_count > 3'd1;
+    end
+  end
+
   // An expired entry still takes its record unless a newer burst of the same
   // ONU is also waiting, whose equalizer state the late record would overwrite.
-  assign decide_commit = tap_state == TAP_DECIDE && match_count != '0
-                         && (!(|(slot_oldest & slot_expired)) || match_count == 3'd1);
+  assign decide_commit = tap_state == TAP_DECIDE && matched_any && (!matched_expired || !matched_newer);
   assign decide_drop   = tap_state == TAP_DECIDE && !decide_commit;
 
   // Remove at most one lost entry a cycle
   always_comb begin
     slot_lost_pick = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (slot_lost[i] && !(tap_state == TAP_DECIDE && slot_oldest[i])) begin
+      if (slot_lost[i] && tap_state != TAP_MATCH && tap_state != TAP_DECIDE) begin
         slot_lost_pick    = '0;
         slot_lost_pick[i] = 1'b1;
       end
     end
   end
 
-  assign slot_remove = slot_lost_pick | ((tap_state == TAP_DECIDE) ? slot_oldest : '0);
+  assign slot_remove = slot_lost_pick | ((tap_state == TAP_DECIDE) ? matched_oldest : '0);
 
   always_comb begin
     slot_free = '0;
@@ -654,19 +682,19 @@ module bacq_store
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic entering;
+    logic expiring;
+
+    assign entering = queue_enter && slot_free == SLOT_BITS'(i);
+    assign expiring = slot_valid[i] && slot_timeout[i] && !slot_expired[i];
+
     always_ff @(posedge core_clk) begin
-      if (queue_enter && slot_free == SLOT_BITS'(i)) begin
+      if (entering) begin
         slot_onu[i]     <= queue_onu;
-        slot_timer[i]   <= tap_wait;
         slot_expired[i] <= 1'b0;
         slot_older[i]   <= '0;
       end else begin
-        if (!slot_valid[i]) begin
-          slot_timer[i] <= slot_timer[i];
-        end else if (slot_timer[i] != '0) begin
-          slot_timer[i] <= slot_timer[i] - 1'b1;
-        end else if (!slot_expired[i]) begin
-          slot_timer[i]   <= tap_wait;
+        if (expiring) begin
           slot_expired[i] <= 1'b1;
         end
         if (queue_enter) begin
@@ -674,7 +702,22 @@ module bacq_store
         end
       end
     end
+
+    // Time the wait, then the time after expiry
+    bacq_countdown #(
+      .WIDTH (16)
+    ) u_timer (
+      .clk     (core_clk),
+      .load    (entering || expiring),
+      .value   (tap_wait),
+      .step    (slot_valid[i]),
+      .count   (),
+      .stepped (),
+      .zero    (slot_timeout[i])
+    );
   end
+
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Report the queue
   always_comb begin

@@ -160,6 +160,7 @@ module bacq_top
   logic                   store_busy;
   logic                   recall_req;
   logic [ONU_BITS-1:0]    recall_onu;
+  logic                   recall_cancel;
   logic                   recall_state_valid;
   logic [STATE_BITS-1:0]  recall_state;
   logic                   recall_idle;
@@ -510,6 +511,7 @@ module bacq_top
     .recall_idle        (recall_idle),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
     .state_commit_valid (state_commit_valid),
@@ -551,6 +553,7 @@ module bacq_top
     .store_busy         (store_busy),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
     .recall_idle        (recall_idle),

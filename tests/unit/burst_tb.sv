@@ -23,6 +23,7 @@ module burst_tb;
   logic                                 recall_idle;
   logic                                 recall_req;
   logic [ONU_BITS-1:0]                  recall_onu;
+  logic                                 recall_cancel;
   logic                                 recall_state_valid;
   logic [STATE_BITS-1:0]                recall_state;
   logic                                 state_commit_valid;
@@ -104,6 +105,7 @@ module burst_tb;
     .recall_idle        (recall_idle),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
     .state_commit_valid (state_commit_valid),
@@ -207,7 +209,7 @@ module burst_tb;
   logic [1:0]            recall_pipe = '0;
 
   always @(posedge clk) begin
-    recall_pipe <= {recall_pipe[0], recall_req};
+    recall_pipe <= {recall_pipe[0] && !recall_cancel, recall_req};
   end
 
   assign recall_state_valid = recall_pipe[1];
@@ -439,7 +441,7 @@ module burst_tb;
     stored_state = seeded;
     offer(grant(36, 8, 100, 50, 1'b0), v);
     wait_cycles(6);
-    check(recall_cycles.size() == 0, "late grant recalled its record");
+    check(coef_cycles.size() == 0, "late grant seeded the lanes");
     check(missed_cycles.size() == 1 && missed_cycles[0] == v + 2, "late grant not missed at once");
     check(commit_cycles.size() == 1 && committed_onu == 8'd36 && committed_state == defaults,
           "late grant did not commit the default state");

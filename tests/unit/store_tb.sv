@@ -11,6 +11,7 @@ module store_tb;
   logic                     store_busy;
   logic                     recall_req;
   logic [ONU_BITS-1:0]      recall_onu;
+  logic                     recall_cancel;
   logic                     recall_state_valid;
   logic [STATE_BITS-1:0]    recall_state;
   logic                     recall_idle;
@@ -63,6 +64,7 @@ module store_tb;
     .store_busy         (store_busy),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
     .recall_idle        (recall_idle),
@@ -108,6 +110,15 @@ module store_tb;
     end
     if (rst_n && lost_event) begin
       lost++;
+    end
+  end
+
+  // Note how far the inbound skid fills
+  int skid_peak = 0;
+
+  always @(posedge clk) begin
+    if (int'(u_store.in_count) > skid_peak) begin
+      skid_peak = int'(u_store.in_count);
     end
   end
 
@@ -280,6 +291,7 @@ module store_tb;
 
     recall_req         = 1'b0;
     recall_onu         = '0;
+    recall_cancel      = 1'b0;
     state_commit_valid = 1'b0;
     state_commit_onu   = '0;
     state_commit_data  = '0;
@@ -417,7 +429,7 @@ module store_tb;
     fork
       send_record(8'd21, taps);
       begin
-        while (int'(u_store.tap_state) != 2) begin
+        while (int'(u_store.tap_state) != 3) begin
           @(negedge clk);
         end
         seen_beats.delete();
@@ -437,6 +449,23 @@ module store_tb;
     settle();
     expected_taps[21] = taps;
     expect_record(8'd21, "record from the buffer");
+
+    // Cancelled recall
+    $display("store: cancelled recall offers nothing");
+    seen_beats.delete();
+    @(negedge clk);
+    recall_req = 1'b1;
+    recall_onu = 8'd10;
+    @(negedge clk);
+    recall_req    = 1'b0;
+    recall_cancel = 1'b1;
+    @(negedge clk);
+    recall_cancel = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      check(!recall_state_valid && !eq_tap_out_valid, "cancelled recall offered its record");
+      @(negedge clk);
+    end
+    check(recall_idle, "store not idle after a cancelled recall");
 
     // State commit and AHB order
     $display("store: AHB write after a state commit wins");
@@ -462,6 +491,8 @@ module store_tb;
     for (int round = 0; round < 6; round++) begin
       expect_record(8'(40 + round), "record under stalls");
     end
+
+    check(skid_peak == 2, $sformatf("inbound skid filled to %0d entries only", skid_peak));
 
     if (failures == 0) begin
       $display("store: %0d passed, 0 failed", checks);
