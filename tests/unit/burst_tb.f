@@ -1,0 +1,4 @@
+rtl/bacq_pkg.sv
+rtl/bacq_countdown.sv
+rtl/bacq_burst.sv
+tests/unit/burst_tb.sv
