@@ -15,11 +15,18 @@ module bacq_fit
   output logic [2*TEMPLATES*14-1:0]    fit_coef
 );
 
-  localparam int ROWS       = SUM_WORDS;
-  localparam int ACC_BITS   = 48;
-  localparam int COEF_BITS  = 14;
-  localparam int SLICE      = 7;
-  localparam int PART_BITS  = MINV_BITS + SLICE + 1;
+  localparam int ROWS      = SUM_WORDS;
+  localparam int ACC_BITS  = 48;
+  localparam int COEF_BITS = 14;
+  localparam int DIGITS    = (SUM_BITS + 1) / 2;
+  localparam int PP_BITS   = MINV_BITS + 2;
+
+  // Each partial product is kept as an unsigned row with its top bit flipped,
+  // which adds 2^(25+2k) to row k. The sum of those offsets over the five
+  // products of a lane is taken back in the starting value with the rounding.
+  localparam logic [ACC_BITS-1:0] ROW_OFFSETS = offsets();
+  localparam logic [ACC_BITS-1:0] START_DC    = ACC_BITS'(1 << 29) - 5 * ROW_OFFSETS;
+  localparam logic [ACC_BITS-1:0] START_COEF  = ACC_BITS'(1 << 27) - 5 * ROW_OFFSETS;
 
   logic                        delivering [2];
   logic [2:0]                  words [2];
@@ -34,23 +41,26 @@ module bacq_fit
   logic                        select_lane;
   logic [2:0]                  select_column;
   logic                        issue;
+  logic [SUM_BITS:0]           issue_sum;
+  logic [DIGITS-1:0]           issue_one;
+  logic [DIGITS-1:0]           issue_two;
+  logic [DIGITS-1:0]           issue_negative;
 
   logic                        select_valid;
   logic                        select_first;
   logic                        select_last;
   logic                        select_lane_q;
-  logic signed [SUM_BITS-1:0]  select_sum [ROWS];
-  logic signed [MINV_BITS-1:0] select_minv [ROWS];
-
-  logic                        product_valid;
-  logic                        product_first;
-  logic                        product_last;
-  logic                        product_lane;
-  logic signed [PART_BITS-1:0] product [ROWS][3];
+  logic [DIGITS-1:0]           digit_one [ROWS];
+  logic [DIGITS-1:0]           digit_two [ROWS];
+  logic [DIGITS-1:0]           digit_negative [ROWS];
+  logic [MINV_BITS-1:0]        multiple [ROWS];
+  logic [MINV_BITS:0]          multiple_negative [ROWS];
 
   logic                        acc_last;
   logic                        acc_lane;
-  logic signed [ACC_BITS-1:0]  acc [ROWS];
+  logic [ACC_BITS-1:0]         acc_sum [ROWS];
+  logic [ACC_BITS-1:0]         acc_carry [ROWS];
+  logic [ACC_BITS-1:0]         resolved [ROWS];
   logic [DC_BITS-1:0]          lane_dc [2];
   logic [COEF_BITS-1:0]        lane_coef [2][TEMPLATES];
 
@@ -111,14 +121,12 @@ module bacq_fit
   // Pipeline qualifiers
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      select_valid  <= 1'b0;
-      product_valid <= 1'b0;
-      acc_last      <= 1'b0;
-      fitted        <= '0;
+      select_valid <= 1'b0;
+      acc_last     <= 1'b0;
+      fitted       <= '0;
     end else begin
-      select_valid  <= issue;
-      product_valid <= select_valid;
-      acc_last      <= product_valid && product_last;
+      select_valid <= issue;
+      acc_last     <= select_valid && select_last;
       if (acc_last) begin
         fitted[acc_lane] <= 1'b1;
       end
@@ -129,52 +137,111 @@ module bacq_fit
     select_first  <= select_column == 3'd0;
     select_last   <= select_column == 3'd4;
     select_lane_q <= select_lane;
-    product_first <= select_first;
-    product_last  <= select_last;
-    product_lane  <= select_lane_q;
-    acc_lane      <= product_lane;
+    acc_lane      <= select_lane_q;
   end
 
-  // Register the column and its matrix entries. The column is held once a
-  // row, because one shared copy fans out to all five multipliers.
+  // Recode the column into radix-4 digits
+  assign issue_sum = {sums[select_lane][select_column], 1'b0};
+
+  for (genvar k = 0; k < DIGITS; k++) begin : g_digit
+    logic high;
+    logic middle;
+    logic low;
+
+    assign high   = (2*k + 2 > SUM_BITS) ? issue_sum[SUM_BITS] : issue_sum[2*k + 2];
+    assign middle = issue_sum[2*k + 1];
+    assign low    = issue_sum[2*k];
+
+    assign issue_one[k]      = middle ^ low;
+    assign issue_two[k]      = (high && !middle && !low) || (!high && middle && low);
+    assign issue_negative[k] = high;
+  end
+
+  // Register the digits once a row, and each row's matrix entry with its
+  // negative, because one shared copy would fan out to all five rows.
   for (genvar i = 0; i < ROWS; i++) begin : g_row
+    logic [MINV_BITS-1:0] entry;
+    logic [(DIGITS+2)*ACC_BITS-1:0] rows;
+    logic [ACC_BITS-1:0]  total_sum;
+    logic [ACC_BITS-1:0]  total_carry;
+
+    always_comb begin
+      case (select_column)
+        3'd0:    entry = minv[MINV_BITS*(5*i)     +: MINV_BITS];
+        3'd1:    entry = minv[MINV_BITS*(5*i + 1) +: MINV_BITS];
+        3'd2:    entry = minv[MINV_BITS*(5*i + 2) +: MINV_BITS];
+        3'd3:    entry = minv[MINV_BITS*(5*i + 3) +: MINV_BITS];
+        default: entry = minv[MINV_BITS*(5*i + 4) +: MINV_BITS];
+      endcase
+    end
+
     always_ff @(posedge clk) begin
       if (issue) begin
-        select_sum[i]  <= sums[select_lane][select_column];
-        select_minv[i] <= minv[MINV_BITS*(5*i + int'(select_column)) +: MINV_BITS];
+        digit_one[i]         <= issue_one;
+        digit_two[i]         <= issue_two;
+        digit_negative[i]    <= issue_negative;
+        multiple[i]          <= entry;
+        multiple_negative[i] <= -{entry[MINV_BITS-1], entry};
       end
     end
 
-    // Multiply by three 7-bit slices of the sum to keep each stage short
+    // Partial products, one row a digit
+    for (genvar k = 0; k < DIGITS; k++) begin : g_partial
+      logic [PP_BITS-1:0] product;
+
+      always_comb begin
+        if (digit_one[i][k]) begin
+          if (digit_negative[i][k]) begin
+            product = {multiple_negative[i][MINV_BITS], multiple_negative[i]};
+          end else begin
+            product = {{2{multiple[i][MINV_BITS-1]}}, multiple[i]};
+          end
+        end else if (digit_two[i][k]) begin
+          if (digit_negative[i][k]) begin
+            product = {multiple_negative[i], 1'b0};
+          end else begin
+            product = {multiple[i][MINV_BITS-1], multiple[i], 1'b0};
+          end
+        end else begin
+          product = '0;
+        end
+      end
+
+      assign rows[ACC_BITS*k +: ACC_BITS] = ACC_BITS'({!product[PP_BITS-1], product[PP_BITS-2:0]}) << (2*k);
+    end
+
+    // Accumulate in carry-save form
+    assign rows[ACC_BITS*DIGITS +: ACC_BITS]       = select_first ? ((i == 0) ? START_DC : START_COEF) : acc_sum[i];
+    assign rows[ACC_BITS*(DIGITS + 1) +: ACC_BITS] = select_first ? '0 : acc_carry[i];
+
+    bacq_compress #(
+      .WIDTH (ACC_BITS),
+      .ROWS  (DIGITS + 2)
+    ) u_compress (
+      .rows  (rows),
+      .sum   (total_sum),
+      .carry (total_carry)
+    );
+
     always_ff @(posedge clk) begin
       if (select_valid) begin
-        product[i][2] <= PART_BITS'(select_minv[i]) * PART_BITS'($signed(select_sum[i][20:14]));
-        product[i][1] <= PART_BITS'(select_minv[i]) * PART_BITS'($signed({1'b0, select_sum[i][13:7]}));
-        product[i][0] <= PART_BITS'(select_minv[i]) * PART_BITS'($signed({1'b0, select_sum[i][6:0]}));
-      end
-    end
-
-    // Accumulate, starting from the rounding offset of the row
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        if (product_first) begin
-          acc[i] <= ((i == 0) ? ACC_BITS'(1 << 29) : ACC_BITS'(1 << 27)) + (ACC_BITS'(product[i][2]) <<< 14)
-                    + (ACC_BITS'(product[i][1]) <<< SLICE) + ACC_BITS'(product[i][0]);
-        end else begin
-          acc[i] <= acc[i] + (ACC_BITS'(product[i][2]) <<< 14) + (ACC_BITS'(product[i][1]) <<< SLICE)
-                    + ACC_BITS'(product[i][0]);
-        end
+        acc_sum[i]   <= total_sum;
+        acc_carry[i] <= total_carry;
       end
     end
   end
 
-  // Round and saturate the finished lane
+  // Resolve, round and saturate the finished lane
+  for (genvar i = 0; i < ROWS; i++) begin : g_resolve
+    assign resolved[i] = acc_sum[i] + acc_carry[i];
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_result
     always_ff @(posedge clk) begin
       if (acc_last && acc_lane == 1'(l)) begin
-        lane_dc[l] <= saturate_dc(acc[0]);
+        lane_dc[l] <= saturate_dc(resolved[0]);
         for (int j = 0; j < TEMPLATES; j++) begin
-          lane_coef[l][j] <= saturate_coef(acc[j+1]);
+          lane_coef[l][j] <= saturate_coef(resolved[j+1]);
         end
       end
     end
@@ -187,7 +254,16 @@ module bacq_fit
   end
 
   assign done = &fitted;
-  assign busy = issue || select_valid || product_valid || acc_last;
+  assign busy = issue || select_valid || acc_last;
+
+  function automatic logic [ACC_BITS-1:0] offsets();
+    logic [ACC_BITS-1:0] total;
+    total = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      total = total + (ACC_BITS'(1) << (PP_BITS - 1 + 2*k));
+    end
+    return total;
+  endfunction
 
   function automatic logic [DC_BITS-1:0] saturate_dc(input logic signed [ACC_BITS-1:0] value);
     logic signed [ACC_BITS-31:0] scaled;

@@ -3,7 +3,7 @@
 module solver_tb;
   import bacq_pkg::*;
 
-  localparam int MAX_LATENCY = 32;
+  localparam int MAX_LATENCY = 28;
 
   logic                       core_clk = 1'b0;
   logic                       rst_n;
@@ -42,11 +42,17 @@ module solver_tb;
   int cycle = 0;
   int result_count = 0;
   int result_cycle = 0;
+  int last_sum_cycle = 0;
 
   always #5 core_clk = ~core_clk;
 
+  // Count cycles at the edges, so a word on the input in cycle n and a result
+  // flop high in cycle m give a latency of m - n
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    if (|sum_valid) begin
+      last_sum_cycle <= cycle;
+    end
     if (result_valid) begin
       result_count <= result_count + 1;
       result_cycle <= cycle;
@@ -189,7 +195,6 @@ module solver_tb;
   // Drive one burst, lane by lane at their own cycles
   task automatic drive_burst(input int clear_at);
     int last_sum;
-    int first;
     int latency;
     int seen;
     last_sum = 0;
@@ -199,7 +204,6 @@ module solver_tb;
       end
     end
     apply_matrix();
-    first = cycle;
     seen = result_count;
     for (int c = 0; c <= last_sum + MAX_LATENCY + 4; c++) begin
       @(posedge core_clk);
@@ -225,8 +229,7 @@ module solver_tb;
       errors++;
       return;
     end
-    // The first driven cycle registers at edge first + 1
-    latency = result_cycle - (first + 1 + last_sum);
+    latency = result_cycle - last_sum_cycle;
     if (latency > worst_latency) begin
       worst_latency = latency;
     end

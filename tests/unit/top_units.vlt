@@ -15,3 +15,6 @@ lint_off -rule UNUSEDSIGNAL -file "*bacq_ahb.sv" -match "*'ahb_haddr'*"
 lint_off -rule UNUSEDSIGNAL -file "*bacq_ahb.sv" -match "*'ahb_htrans'*"
 lint_off -rule UNUSEDSIGNAL -file "*bacq_ahb.sv" -match "*'ahb_hburst'*"
 lint_off -rule UNUSEDSIGNAL -file "*bacq_ahb.sv" -match "*'ahb_hprot'*"
+
+// The levels of the adder tree share one array, which lint takes for a loop
+lint_off -rule UNOPTFLAT -file "*bacq_compress.sv"
