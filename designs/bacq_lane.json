@@ -10,6 +10,7 @@
     "rtl/bacq_elastic.sv",
     "rtl/bacq_deskew.sv",
     "rtl/bacq_correct.sv",
+    "rtl/bacq_compress.sv",
     "rtl/bacq_correlator.sv",
     "rtl/bacq_peak.sv",
     "rtl/bacq_accumulate.sv",
@@ -45,6 +46,9 @@
     "top": "bacq_tb",
     "files": [
       "rtl/bacq_sram.sv",
+      "rtl/bacq_fit.sv",
+      "rtl/bacq_search.sv",
+      "rtl/bacq_countdown.sv",
       "rtl/bacq_quadrature.sv",
       "rtl/bacq_solver.sv",
       "rtl/bacq_burst.sv",
@@ -54,6 +58,7 @@
       "rtl/bacq_top.sv",
       "tb/fakeram_256x128.sv",
       "tb/bacq_model_pkg.sv",
+      "tb/bacq_stimulus_pkg.sv",
       "tb/bacq_tb.sv"
     ],
     "inc": [],

@@ -11,11 +11,15 @@
     "rtl/bacq_elastic.sv",
     "rtl/bacq_deskew.sv",
     "rtl/bacq_correct.sv",
+    "rtl/bacq_compress.sv",
     "rtl/bacq_correlator.sv",
     "rtl/bacq_peak.sv",
     "rtl/bacq_accumulate.sv",
     "rtl/bacq_lane_ctrl.sv",
     "rtl/bacq_lane.sv",
+    "rtl/bacq_fit.sv",
+    "rtl/bacq_search.sv",
+    "rtl/bacq_countdown.sv",
     "rtl/bacq_quadrature.sv",
     "rtl/bacq_solver.sv",
     "rtl/bacq_burst.sv",
@@ -26,34 +30,102 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.711111, "target_ns": 0.711111},
-    {"port": "lane_clk0", "period_ns": 0.711111, "target_ns": 0.711111},
-    {"port": "lane_clk1", "period_ns": 0.711111, "target_ns": 0.711111},
-    {"port": "lane_clk2", "period_ns": 0.711111, "target_ns": 0.711111},
-    {"port": "lane_clk3", "period_ns": 0.711111, "target_ns": 0.711111},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.711111,
+      "target_ns": 0.711111
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 0.711111,
+      "target_ns": 0.711111
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 0.711111,
+      "target_ns": 0.711111
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 0.711111,
+      "target_ns": 0.711111
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 0.711111,
+      "target_ns": 0.711111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane_rst_n0", "active": "low", "sync": false},
-    {"port": "lane_rst_n1", "active": "low", "sync": false},
-    {"port": "lane_rst_n2", "active": "low", "sync": false},
-    {"port": "lane_rst_n3", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bacq_tb",
-    "files": ["tb/fakeram_256x128.sv", "tb/bacq_model_pkg.sv", "tb/bacq_tb.sv"],
+    "files": [
+      "tb/fakeram_256x128.sv",
+      "tb/bacq_model_pkg.sv",
+      "tb/bacq_stimulus_pkg.sv",
+      "tb/bacq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bacq_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bacq_top/config.tcl", "sdc": ["constraints/bacq_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bacq_top/config.tcl",
+    "sdc": [
+      "constraints/bacq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
