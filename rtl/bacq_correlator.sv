@@ -8,20 +8,19 @@ module bacq_correlator
   input  logic [SAMPLES-1:0]                   signs,
   input  logic                                 in_valid,
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
-  output logic [OFFSETS*TEMPLATES*6-1:0]       counts,
-  output logic                                 counts_valid,
+  output logic [OFFSETS*TEMPLATES*9-1:0]       terms,
+  output logic                                 terms_valid,
   output logic [3*SAMPLES-1:0]                 lagged_signs
 );
 
   localparam int TAPS = CORRELATOR_TAPS;
-  localparam int LOW_TAPS = 23;
-  localparam int HIGH_TAPS = TAPS - LOW_TAPS;
+  localparam int PART = 15;
+  localparam int PARTS = TAPS / PART;
   localparam int HISTORY_WORDS = 8;
 
   logic [SAMPLES-1:0]   history [HISTORY_WORDS];
   logic [3*SAMPLES-1:0] window;
-  logic [4:0]           low_q [OFFSETS][TEMPLATES];
-  logic [4:0]           high_q [OFFSETS][TEMPLATES];
+  logic [3:0]           part_q [OFFSETS][TEMPLATES][PARTS];
   logic                 partial_valid;
   logic [1:0]           taken;
 
@@ -37,22 +36,24 @@ module bacq_correlator
   assign window = {signs, history[0], history[1]};
   assign lagged_signs = {history[5], history[6], history[7]};
 
-  // Match each template and count the two halves
+  // Match each template and count the three parts
   // Offset k ends at window sample 64 + k, so its taps start at 20 + k.
   always_ff @(posedge clk) begin
     for (int k = 0; k < OFFSETS; k++) begin
       for (int j = 0; j < TEMPLATES; j++) begin
-        low_q[k][j] <= count_ones(24'(window[20 + k +: LOW_TAPS] ^ templates[TAPS*j +: LOW_TAPS]));
-        high_q[k][j] <= count_ones(24'(window[20 + k + LOW_TAPS +: HIGH_TAPS] ^ templates[TAPS*j + LOW_TAPS +: HIGH_TAPS]));
+        for (int i = 0; i < PARTS; i++)
+          part_q[k][j][i] <= count_ones(window[20 + k + PART*i +: PART] ^ templates[TAPS*j + PART*i +: PART]);
       end
     end
   end
 
-  // Add the halves
+  // Add the parts and form the metric term
+  // The term is h * (h + 1) with h = (|C| - 1) / 2, so that the metric is
+  // 4 * (sum of terms) + 4 and needs no squares further on.
   always_ff @(posedge clk) begin
     for (int k = 0; k < OFFSETS; k++) begin
       for (int j = 0; j < TEMPLATES; j++)
-        counts[6*(TEMPLATES*k + j) +: 6] <= 6'(low_q[k][j]) + 6'(high_q[k][j]);
+        terms[9*(TEMPLATES*k + j) +: 9] <= metric_term(6'(part_q[k][j][0]) + 6'(part_q[k][j][1]) + 6'(part_q[k][j][2]));
     end
   end
 
@@ -63,28 +64,39 @@ module bacq_correlator
     if (clear) begin
       taken <= 2'd1;
       partial_valid <= 1'b0;
-      counts_valid <= 1'b0;
+      terms_valid <= 1'b0;
     end else begin
       if (taken != 2'd2)
         taken <= taken + 2'd1;
       partial_valid <= in_valid && taken == 2'd2;
-      counts_valid <= partial_valid;
+      terms_valid <= partial_valid;
     end
   end
 
-  // Count ones in full-adder groups of three, then add the group counts in
-  // a balanced tree to keep the depth at about five adders.
-  function automatic logic [4:0] count_ones(input logic [23:0] bits);
-    logic [1:0] triples [8];
-    logic [2:0] pairs [4];
-    logic [3:0] quads [2];
-    for (int i = 0; i < 8; i++)
-      triples[i] = 2'(bits[3*i]) + 2'(bits[3*i+1]) + 2'(bits[3*i+2]);
-    for (int i = 0; i < 4; i++)
-      pairs[i] = 3'(triples[2*i]) + 3'(triples[2*i+1]);
-    for (int i = 0; i < 2; i++)
-      quads[i] = 4'(pairs[2*i]) + 4'(pairs[2*i+1]);
-    return 5'(quads[0]) + 5'(quads[1]);
+  // Count ones in full-adder groups of three
+  function automatic logic [3:0] count_ones(input logic [PART-1:0] bits);
+    logic [1:0] triples [5];
+    triples[0] = 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
+    triples[1] = 2'(bits[3]) + 2'(bits[4]) + 2'(bits[5]);
+    triples[2] = 2'(bits[6]) + 2'(bits[7]) + 2'(bits[8]);
+    triples[3] = 2'(bits[9]) + 2'(bits[10]) + 2'(bits[11]);
+    triples[4] = 2'(bits[12]) + 2'(bits[13]) + 2'(bits[14]);
+    return (4'(triples[0]) + 4'(triples[1])) + (4'(triples[2]) + 4'(triples[3])) + 4'(triples[4]);
+  endfunction
+
+  // Look the term up by count, which the synthesis reduces to a table
+  function automatic logic [8:0] metric_term(input logic [5:0] count);
+    logic [8:0] result;
+    result = '0;
+    for (int c = 0; c <= TAPS; c++) begin
+      if (count == 6'(c))
+        result = 9'(half_width(c) * (half_width(c) + 1));
+    end
+    return result;
+  endfunction
+
+  function automatic int half_width(input int count);
+    return (count >= 23) ? count - 23 : 22 - count;
   endfunction
 
 endmodule

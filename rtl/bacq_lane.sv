@@ -88,8 +88,8 @@ module bacq_lane
   logic [SAMPLES-1:0]       signs;
 
   logic                     clear;
-  logic [OFFSETS*TEMPLATES*6-1:0] counts;
-  logic                     counts_valid;
+  logic [OFFSETS*TEMPLATES*9-1:0] terms;
+  logic                     terms_valid;
   logic [3*SAMPLES-1:0]     lagged_signs;
   logic                     armed;
   logic                     rev_event;
@@ -241,8 +241,8 @@ module bacq_lane
     .signs        (signs),
     .in_valid     (corrected_valid),
     .templates    (templates),
-    .counts       (counts),
-    .counts_valid (counts_valid),
+    .terms        (terms),
+    .terms_valid  (terms_valid),
     .lagged_signs (lagged_signs)
   );
 
@@ -253,8 +253,8 @@ module bacq_lane
     .search_active (search_active),
     .search_open_mark (corrected_open),
     .word_index    (word_index),
-    .counts        (counts),
-    .counts_valid  (counts_valid),
+    .terms         (terms),
+    .terms_valid   (terms_valid),
     .lagged_signs  (lagged_signs),
     .templates     (templates),
     .threshold     (threshold),

@@ -9,8 +9,8 @@ module bacq_peak
   input  logic                                 search_active,
   input  logic                                 search_open_mark,
   input  logic [10:0]                          word_index,
-  input  logic [OFFSETS*TEMPLATES*6-1:0]       counts,
-  input  logic                                 counts_valid,
+  input  logic [OFFSETS*TEMPLATES*9-1:0]       terms,
+  input  logic                                 terms_valid,
   input  logic [3*SAMPLES-1:0]                 lagged_signs,
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
   input  logic [THRESHOLD_BITS-1:0]            threshold,
@@ -24,11 +24,11 @@ module bacq_peak
 );
 
   localparam int TAPS = CORRELATOR_TAPS;
-  localparam int LOW_TAPS = 23;
-  localparam int HIGH_TAPS = TAPS - LOW_TAPS;
+  localparam int PART = 9;
+  localparam int PARTS = TAPS / PART;
 
   // Cycles from the deskew output of a word to its reversal decision
-  localparam int REV_LATENCY = 12;
+  localparam int REV_LATENCY = 13;
 
   typedef struct packed {
     logic       reached;
@@ -56,16 +56,19 @@ module bacq_peak
   candidate_t  winner;
   logic        detect_q;
   logic [4:0]  detect_offset_q;
+  logic [OFFSETS-1:0] detect_select_q;
   logic        already_detected;
 
   logic        track_armed;
   logic [1:0]  track_wait;
   logic [4:0]  track_offset;
+  logic [OFFSETS-1:0] track_select;
   logic        check_now;
   logic [4:0]  check_offset;
+  logic [4:0]  next_offset;
+  logic [OFFSETS-1:0] check_select;
   logic [TAPS-1:0] check_window;
-  logic [4:0]  check_low_q [TEMPLATES];
-  logic [4:0]  check_high_q [TEMPLATES];
+  logic [3:0]  check_part_q [TEMPLATES][PARTS];
   logic        check1_valid;
   logic        check1_first;
   logic [4:0]  check1_offset;
@@ -73,8 +76,14 @@ module bacq_peak
   logic        check2_valid;
   logic        check2_first;
   logic [4:0]  check2_offset;
+  logic        check3_valid;
+  logic        check3_first;
+  logic [4:0]  check3_offset;
   logic signed [6:0]  reference [TEMPLATES];
+  logic signed [13:0] reference_sum;
   logic signed [6:0]  correlation [TEMPLATES];
+  logic signed [14:0] pair_q [2];
+  logic signed [13:0] pair_reference_sum;
   logic signed [15:0] reversal;
   logic        rev_hit;
 
@@ -114,9 +123,8 @@ module bacq_peak
       rev_pos <= {word_index - 11'(REV_LATENCY), rev_offset};
   end
 
-  // Form the metric as a score
-  // With h = (|C| - 1) / 2 the metric is 4 * sum(h * (h + 1)) + 4, so the
-  // 11-bit score ranks offsets like M and the threshold is scaled to match.
+  // Sum the metric terms into a score
+  // The metric is 4 * score + 4, so the threshold is scaled to the score.
   assign score_threshold = (threshold == '0) ? '0 : 11'((threshold - 13'd1) >> 2);
 
   always_ff @(posedge search_clk) begin
@@ -124,7 +132,7 @@ module bacq_peak
       logic [10:0] sum;
       sum = '0;
       for (int j = 0; j < TEMPLATES; j++)
-        sum = sum + 11'(half_square(counts[6*(TEMPLATES*k + j) +: 6]));
+        sum = sum + 11'(terms[9*(TEMPLATES*k + j) +: 9]);
       score_q[k] <= sum;
       hit_q[k] <= sum >= score_threshold;
     end
@@ -134,7 +142,7 @@ module bacq_peak
     if (clear)
       score_valid <= 1'b0;
     else
-      score_valid <= counts_valid;
+      score_valid <= terms_valid;
   end
 
   // Count hits per template phase
@@ -198,6 +206,8 @@ module bacq_peak
   // Keep only the first detection
   always_ff @(posedge search_clk) begin
     detect_offset_q <= winner.offset;
+    for (int o = 0; o < OFFSETS; o++)
+      detect_select_q[o] <= winner.offset == 5'(o);
     if (clear) begin
       detect_q <= 1'b0;
       already_detected <= 1'b0;
@@ -209,51 +219,58 @@ module bacq_peak
 
   // Track the check positions n_det + 45 m
   // The lagged sign words line up with detect_q, so the first check is the
-  // detected offset itself, which only stores its correlations.
+  // detected offset itself, which only stores its correlations. The check
+  // offset is also kept one-hot to shorten the window mux.
   assign check_now = detect_q || (track_armed && track_wait == 2'd1);
   assign check_offset = detect_q ? detect_offset_q : track_offset;
+  assign check_select = detect_q ? detect_select_q : track_select;
+  assign next_offset = (check_offset < 5'd19) ? check_offset + 5'd13 : check_offset - 5'd19;
 
   always_ff @(posedge search_clk) begin
     if (clear) begin
       track_armed <= 1'b0;
       track_wait <= 2'd0;
-      track_offset <= '0;
     end else if (check_now) begin
       track_armed <= 1'b1;
-      if (check_offset < 5'd19) begin
-        track_wait <= 2'd1;
-        track_offset <= check_offset + 5'd13;
-      end else begin
-        track_wait <= 2'd2;
-        track_offset <= check_offset - 5'd19;
-      end
+      track_wait <= (check_offset < 5'd19) ? 2'd1 : 2'd2;
     end else if (track_armed) begin
       track_wait <= track_wait - 2'd1;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    if (check_now) begin
+      track_offset <= next_offset;
+      for (int o = 0; o < OFFSETS; o++)
+        track_select[o] <= next_offset == 5'(o);
     end
   end
 
   // Cut the 45-sample window at the check position
   always_comb begin
     check_window = '0;
-    for (int o = 0; o < OFFSETS; o++) begin
-      if (check_offset == o[4:0])
-        check_window = lagged_signs[20 + o +: TAPS];
-    end
+    for (int o = 0; o < OFFSETS; o++)
+      check_window = check_window | (lagged_signs[20 + o +: TAPS] & {TAPS{check_select[o]}});
   end
 
-  // Correlate the check window
+  // Correlate the check window in three parts
   always_ff @(posedge search_clk) begin
     for (int j = 0; j < TEMPLATES; j++) begin
-      check_low_q[j] <= count_ones(24'(check_window[LOW_TAPS-1:0] ^ templates[TAPS*j +: LOW_TAPS]));
-      check_high_q[j] <= count_ones(24'(check_window[TAPS-1:LOW_TAPS] ^ templates[TAPS*j + LOW_TAPS +: HIGH_TAPS]));
+      for (int i = 0; i < PARTS; i++)
+        check_part_q[j][i] <= count_ones(check_window[PART*i +: PART] ^ templates[TAPS*j + PART*i +: PART]);
     end
     check1_first <= detect_q;
     check1_offset <= check_offset;
   end
 
   always_ff @(posedge search_clk) begin
-    for (int j = 0; j < TEMPLATES; j++)
-      check_count_q[j] <= 6'(check_low_q[j]) + 6'(check_high_q[j]);
+    for (int j = 0; j < TEMPLATES; j++) begin
+      logic [5:0] count;
+      count = '0;
+      for (int i = 0; i < PARTS; i++)
+        count = count + 6'(check_part_q[j][i]);
+      check_count_q[j] <= count;
+    end
     check2_first <= check1_first;
     check2_offset <= check1_offset;
   end
@@ -262,31 +279,45 @@ module bacq_peak
     if (clear) begin
       check1_valid <= 1'b0;
       check2_valid <= 1'b0;
+      check3_valid <= 1'b0;
     end else begin
       check1_valid <= check_now;
       check2_valid <= check1_valid;
+      check3_valid <= check2_valid;
     end
   end
 
-  // Test the sign of R against the previous check
+  // Multiply by the previous check's correlations in pairs
+  // R = sum of C_j * C_j[n - 45] is tested one stage later. The previous
+  // values are kept with 45 times their sum, so that R needs no square of
+  // the new counts: C_j * P_j = 2 * count_j * P_j - 45 * P_j.
   always_comb begin
-    reversal = '0;
-    for (int j = 0; j < TEMPLATES; j++) begin
+    for (int j = 0; j < TEMPLATES; j++)
       correlation[j] = 7'(check_count_q[j]) * 7'sd2 - 7'sd45;
-      reversal = reversal + 16'(correlation[j] * reference[j]);
-    end
   end
 
   always_ff @(posedge search_clk) begin
+    for (int i = 0; i < 2; i++)
+      pair_q[i] <= 15'(signed'({1'b0, check_count_q[2*i]}) * reference[2*i]) + 15'(signed'({1'b0, check_count_q[2*i + 1]}) * reference[2*i + 1]);
+    pair_reference_sum <= reference_sum;
     if (check2_valid) begin
       for (int j = 0; j < TEMPLATES; j++)
         reference[j] <= correlation[j];
+      reference_sum <= 14'(correlation[0]) + 14'(correlation[1]) + 14'(correlation[2]) + 14'(correlation[3]);
     end
-    rev_offset <= check2_offset;
+    check3_first <= check2_first;
+    check3_offset <= check2_offset;
+  end
+
+  // Test the sign of R against the previous check
+  assign reversal = 16'(pair_q[0]) * 16'sd2 + 16'(pair_q[1]) * 16'sd2 - 16'(pair_reference_sum) * 16'sd45;
+
+  always_ff @(posedge search_clk) begin
+    rev_offset <= check3_offset;
     if (clear)
       rev_hit <= 1'b0;
     else
-      rev_hit <= check2_valid && !check2_first && reversal < 0;
+      rev_hit <= check3_valid && !check3_first && reversal < 0;
   end
 
   // Offer offset q to the detection tree
@@ -306,27 +337,13 @@ module bacq_peak
       return second;
   endfunction
 
-  // Return h * (h + 1) for a 45-tap count, where h = (|2 * count - 45| - 1) / 2
-  function automatic logic [8:0] half_square(input logic [5:0] count);
-    logic [4:0] h;
-    if (count >= 6'd23)
-      h = 5'(count - 6'd23);
-    else
-      h = 5'(6'd22 - count);
-    return 9'(h) * 9'(h + 5'd1);
-  endfunction
-
-  function automatic logic [4:0] count_ones(input logic [23:0] bits);
-    logic [1:0] triples [8];
-    logic [2:0] pairs [4];
-    logic [3:0] quads [2];
-    for (int i = 0; i < 8; i++)
-      triples[i] = 2'(bits[3*i]) + 2'(bits[3*i+1]) + 2'(bits[3*i+2]);
-    for (int i = 0; i < 4; i++)
-      pairs[i] = 3'(triples[2*i]) + 3'(triples[2*i+1]);
-    for (int i = 0; i < 2; i++)
-      quads[i] = 4'(pairs[2*i]) + 4'(pairs[2*i+1]);
-    return 5'(quads[0]) + 5'(quads[1]);
+  // Count ones in full-adder groups of three
+  function automatic logic [3:0] count_ones(input logic [PART-1:0] bits);
+    logic [1:0] triples [3];
+    triples[0] = 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
+    triples[1] = 2'(bits[3]) + 2'(bits[4]) + 2'(bits[5]);
+    triples[2] = 2'(bits[6]) + 2'(bits[7]) + 2'(bits[8]);
+    return 4'(triples[0]) + 4'(triples[1]) + 4'(triples[2]);
   endfunction
 
 endmodule
