@@ -406,7 +406,7 @@ package bacq_model_pkg;
   class lane_search;
     config_t cfg;
     bit      open;
-    bit      first_word;
+    int      words_taken;
     bit      detected;
     bit      reversed;
     bit      window_done;
@@ -430,7 +430,7 @@ package bacq_model_pkg;
     endfunction
 
     function void clear();
-      first_word  = 1;
+      words_taken = 0;
       detected    = 0;
       reversed    = 0;
       window_done = 0;
@@ -444,7 +444,8 @@ package bacq_model_pkg;
       window_end_cycle = -1;
     endfunction
 
-    // The correlator output is not valid for the word the gate opens on
+    // The search opens with the word read in the swap cycle; correlations are valid
+    // from the third word taken, the first whose spans lie wholly in taken words.
     function void open_search(config_t search_cfg);
       cfg  = search_cfg;
       open = 1;
@@ -483,7 +484,7 @@ package bacq_model_pkg;
         if (!open) continue;
 
         // Correlate and search until the reversal
-        if (!first_word && !reversed) begin
+        if (words_taken >= 2 && !reversed) begin
           metric = 0;
           for (int j = 0; j < TEMPLATES; j++) begin
             c[j] = 2 * $countones(~(history ^ cfg.templates[j])) - CORRELATOR_TAPS;
@@ -539,7 +540,7 @@ package bacq_model_pkg;
         n_det = best_n;
         metric_det = best_metric;
       end
-      first_word = 0;
+      if (open) words_taken++;
     endfunction
 
     function logic [SUM_WORDS-1:0][SUM_BITS-1:0] sums();

@@ -1,0 +1,245 @@
+// Burst stimulus
+
+package bacq_stimulus_pkg;
+
+  import bacq_pkg::*;
+  import bacq_model_pkg::*;
+
+  localparam int  SYMBOLS_PER_PERIOD = 28;
+  localparam real SAMPLE_PHASE       = 0.2;
+  localparam real PI                 = 3.14159265358979;
+
+  // Random numbers that repeat in every simulator
+  class random_source;
+    logic [63:0] state;
+
+    function new(longint seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ seed;
+      if (state == 0) state = 1;
+    endfunction
+
+    function logic [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function real uniform();
+      return real'(next()) / 4294967296.0;
+    endfunction
+
+    // Approximately normal, unit variance
+    function real normal();
+      return (uniform() + uniform() + uniform() + uniform() - 2.0) * 1.7320508;
+    endfunction
+
+    function int sign();
+      return next() & 1 ? 1 : -1;
+    endfunction
+  endclass
+
+  // One transmitted burst
+  class tx_burst;
+    longint start;
+    int     lead_periods;
+    int     k_periods;
+    int     payload_symbols;
+    bit     present;
+    real    alpha;
+    real    theta;
+    real    amplitude;
+    int     blank_lane;
+    int     blank_periods;
+    int     symbols [4][$];
+    real    mixing [4][4];
+    longint samples;
+
+    function longint preamble_periods();
+      return lead_periods + 1 + WINDOW_GAP + 32 * k_periods + 35;
+    endfunction
+
+    // Last sample of the inverted period, relative to the burst start
+    function longint reversal_offset();
+      return CORRELATOR_TAPS * (lead_periods + 1) - 1;
+    endfunction
+  endclass
+
+  // ADC lanes carrying dual-polarization QPSK at 45 samples per 28 symbols
+  class signal_source;
+    random_source random;
+    int     pattern [4][SYMBOLS_PER_PERIOD];
+    real    lane_dc [LANES];
+    real    lane_gain [LANES];
+    real    quad_phase [2];
+    int     lane_skew [LANES];
+    real    noise_sigma;
+    tx_burst bursts [$];
+    int     cursor [LANES];
+
+    function new(longint seed);
+      random = new(seed);
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < SYMBOLS_PER_PERIOD; i++) begin
+          pattern[c][i] = random.sign();
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_dc[lane]   = 0.0;
+        lane_gain[lane] = 1.0;
+        lane_skew[lane] = 0;
+        cursor[lane]    = 0;
+      end
+      quad_phase[0] = 0.0;
+      quad_phase[1] = 0.0;
+      noise_sigma   = 4.0;
+    endfunction
+
+    // Impairments of each lane
+    function void randomize_lanes(int max_skew);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_dc[lane]   = real'(random.range(-120, 120)) / 10.0;
+        lane_gain[lane] = 0.8 + 0.4 * random.uniform();
+        lane_skew[lane] = random.range(0, max_skew);
+      end
+      quad_phase[0] = (random.uniform() - 0.5) * 0.3;
+      quad_phase[1] = (random.uniform() - 0.5) * 0.3;
+    endfunction
+
+    // Piecewise-linear waveform through the symbol centres
+    function real component_value(tx_burst burst, int c, longint r);
+      real tau;
+      longint q;
+      real f;
+      real a;
+      real b;
+      tau = (real'(r) + SAMPLE_PHASE) * real'(SYMBOLS_PER_PERIOD) / real'(CORRELATOR_TAPS) - 0.5;
+      q = longint'($floor(tau));
+      f = tau - real'(q);
+      a = (q >= 0 && q < burst.symbols[c].size()) ? real'(burst.symbols[c][q]) : 0.0;
+      b = (q + 1 >= 0 && q + 1 < burst.symbols[c].size()) ? real'(burst.symbols[c][q+1]) : 0.0;
+      return (1.0 - f) * a + f * b;
+    endfunction
+
+    // Templates: signs of the steady pattern, sampled like the signal
+    function logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] templates();
+      logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] result;
+      tx_burst steady;
+      steady = new();
+      for (int c = 0; c < 4; c++) begin
+        steady.symbols[c].delete();
+        for (int p = 0; p < 5; p++) begin
+          for (int i = 0; i < SYMBOLS_PER_PERIOD; i++) begin
+            steady.symbols[c].push_back(pattern[c][i]);
+          end
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+          result[c][i] = component_value(steady, c, 2 * CORRELATOR_TAPS + i) > 0.0;
+        end
+      end
+      return result;
+    endfunction
+
+    // Queue a burst: preamble, inverted period, the rest of the preamble, payload
+    function tx_burst add_burst(longint start, int lead_periods, int k_periods, int payload_symbols,
+                                real alpha_degrees, real theta_degrees, real amplitude);
+      tx_burst burst;
+      real ca;
+      real sa;
+      real ct;
+      real st;
+      longint periods;
+      burst = new();
+      burst.start = start;
+      burst.lead_periods = lead_periods;
+      burst.k_periods = k_periods;
+      burst.payload_symbols = payload_symbols;
+      burst.present = 1;
+      burst.alpha = alpha_degrees * PI / 180.0;
+      burst.theta = theta_degrees * PI / 180.0;
+      burst.amplitude = amplitude;
+      burst.blank_lane = -1;
+      burst.blank_periods = 0;
+      periods = burst.preamble_periods();
+      for (int c = 0; c < 4; c++) begin
+        for (longint p = 0; p < periods; p++) begin
+          for (int i = 0; i < SYMBOLS_PER_PERIOD; i++) begin
+            burst.symbols[c].push_back(p == lead_periods ? -pattern[c][i] : pattern[c][i]);
+          end
+        end
+        for (int i = 0; i < payload_symbols; i++) begin
+          burst.symbols[c].push_back(random.sign());
+        end
+      end
+      burst.samples = periods * CORRELATOR_TAPS
+                    + (longint'(payload_symbols) * CORRELATOR_TAPS) / SYMBOLS_PER_PERIOD;
+
+      // Rotate the polarizations by alpha, then the carrier by theta
+      ca = $cos(burst.alpha);
+      sa = $sin(burst.alpha);
+      ct = $cos(burst.theta);
+      st = $sin(burst.theta);
+      burst.mixing[0] = '{ct * ca, -st * ca, -ct * sa,  st * sa};
+      burst.mixing[1] = '{st * ca,  ct * ca, -st * sa, -ct * sa};
+      burst.mixing[2] = '{ct * sa, -st * sa,  ct * ca, -st * ca};
+      burst.mixing[3] = '{st * sa,  ct * sa,  st * ca,  ct * ca};
+      bursts.push_back(burst);
+      return burst;
+    endfunction
+
+    // Noiseless lane value before the ADC gain and offset
+    function real lane_signal(int lane, longint m);
+      tx_burst burst;
+      longint r;
+      real value [4];
+      real mixed [4];
+      while (cursor[lane] < bursts.size() &&
+             bursts[cursor[lane]].start + bursts[cursor[lane]].samples <= m) begin
+        cursor[lane]++;
+      end
+      if (cursor[lane] >= bursts.size()) return 0.0;
+      burst = bursts[cursor[lane]];
+      if (m < burst.start || !burst.present) return 0.0;
+      r = m - burst.start;
+      if (lane == burst.blank_lane && r < CORRELATOR_TAPS * burst.blank_periods) return 0.0;
+      for (int c = 0; c < 4; c++) begin
+        value[c] = component_value(burst, c, r);
+      end
+      for (int out = 0; out < 4; out++) begin
+        mixed[out] = 0.0;
+        for (int c = 0; c < 4; c++) begin
+          mixed[out] += burst.mixing[out][c] * value[c];
+        end
+      end
+      if (lane % 2 == 1) begin
+        return burst.amplitude * ($cos(quad_phase[lane/2]) * mixed[lane]
+                                + $sin(quad_phase[lane/2]) * mixed[lane-1]);
+      end
+      return burst.amplitude * mixed[lane];
+    endfunction
+
+    // ADC word w of a lane: 32 samples, skewed, offset, scaled, noisy, saturated
+    function word_t lane_word(int lane, longint w);
+      word_t word;
+      real value;
+      longint m;
+      longint level;
+      for (int k = 0; k < SAMPLES; k++) begin
+        m = 32 * w + k - lane_skew[lane];
+        value = lane_gain[lane] * lane_signal(lane, m) + lane_dc[lane] + noise_sigma * random.normal();
+        level = longint'($floor(value + 0.5));
+        if (level > 127) level = 127;
+        if (level < -128) level = -128;
+        word[8*k +: 8] = 8'(level);
+      end
+      return word;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1530 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module bacq_tb;
+
+  import bacq_pkg::*;
+  import bacq_model_pkg::*;
+  import bacq_stimulus_pkg::*;
+
+  localparam int HISTORY        = 4096;
+  localparam int RESOLVE_DEPTH  = 3;
+  localparam int MAX_ERRORS     = 12;
+  localparam int STREAM_LATENCY = 12;
+  localparam int ZERO_WORD      = -1;
+  localparam int UNKNOWN_WORD   = -2;
+
+  // AHB register offsets
+  localparam logic [15:0] REG_ID            = 16'h000;
+  localparam logic [15:0] REG_CONTROL       = 16'h004;
+  localparam logic [15:0] REG_STATUS        = 16'h008;
+  localparam logic [15:0] REG_STATUS_CLEAR  = 16'h00C;
+  localparam logic [15:0] REG_MISSED_COUNT  = 16'h010;
+  localparam logic [15:0] REG_DROPPED_COUNT = 16'h014;
+  localparam logic [15:0] REG_LOST_COUNT    = 16'h018;
+  localparam logic [15:0] REG_THRESHOLD     = 16'h020;
+  localparam logic [15:0] REG_WINDOW        = 16'h024;
+  localparam logic [15:0] REG_TARGET        = 16'h028;
+  localparam logic [15:0] REG_TAP_WAIT      = 16'h02C;
+  localparam logic [15:0] REG_TEMPLATE      = 16'h040;
+  localparam logic [15:0] REG_MINV          = 16'h080;
+  localparam logic [15:0] REG_CONFIG_COMMIT = 16'h100;
+  localparam logic [15:0] REG_RECORD_ONU    = 16'h110;
+  localparam logic [15:0] REG_RECORD_SRAM   = 16'h114;
+  localparam logic [15:0] REG_RECORD_CMD    = 16'h118;
+  localparam logic [15:0] REG_RECORD_DATA   = 16'h120;
+
+  // Ports
+  logic                       core_clk;
+  logic                       core_rst_n;
+  logic                       lane_clk0, lane_clk1, lane_clk2, lane_clk3;
+  logic                       lane_rst_n0, lane_rst_n1, lane_rst_n2, lane_rst_n3;
+  word_t                      adc_data0, adc_data1, adc_data2, adc_data3;
+  logic [LANES*WORD_BITS-1:0] eq_sample_data;
+  logic                       eq_sample_valid;
+  logic                       eq_sample_burst;
+  logic [TAP_BEAT_BITS-1:0]   eq_tap_out_data;
+  logic [ONU_BITS-1:0]        eq_tap_out_onu;
+  logic                       eq_tap_out_valid;
+  logic                       eq_tap_out_ready;
+  logic [TAP_BEAT_BITS-1:0]   eq_tap_in_data;
+  logic [ONU_BITS-1:0]        eq_tap_in_onu;
+  logic                       eq_tap_in_valid;
+  logic                       eq_tap_in_ready;
+  logic [GRANT_BITS-1:0]      mac_grant_data;
+  logic                       mac_grant_valid;
+  logic                       mac_grant_ready;
+  logic                       hclk;
+  logic                       hresetn;
+  logic                       ahb_hsel;
+  logic [15:0]                ahb_haddr;
+  logic [1:0]                 ahb_htrans;
+  logic                       ahb_hwrite;
+  logic [2:0]                 ahb_hsize;
+  logic [2:0]                 ahb_hburst;
+  logic [3:0]                 ahb_hprot;
+  logic [31:0]                ahb_hwdata;
+  logic [31:0]                ahb_hrdata;
+  logic                       ahb_hreadyout;
+  logic                       ahb_hresp;
+  logic                       scan_en;
+  logic                       scan_mode;
+  logic [SCAN_PORTS-1:0]      scan_in;
+  logic [SCAN_PORTS-1:0]      scan_out;
+
+  bacq_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .lane_clk0        (lane_clk0),
+    .lane_clk1        (lane_clk1),
+    .lane_clk2        (lane_clk2),
+    .lane_clk3        (lane_clk3),
+    .lane_rst_n0      (lane_rst_n0),
+    .lane_rst_n1      (lane_rst_n1),
+    .lane_rst_n2      (lane_rst_n2),
+    .lane_rst_n3      (lane_rst_n3),
+    .adc_data0        (adc_data0),
+    .adc_data1        (adc_data1),
+    .adc_data2        (adc_data2),
+    .adc_data3        (adc_data3),
+    .eq_sample_data   (eq_sample_data),
+    .eq_sample_valid  (eq_sample_valid),
+    .eq_sample_burst  (eq_sample_burst),
+    .eq_tap_out_data  (eq_tap_out_data),
+    .eq_tap_out_onu   (eq_tap_out_onu),
+    .eq_tap_out_valid (eq_tap_out_valid),
+    .eq_tap_out_ready (eq_tap_out_ready),
+    .eq_tap_in_data   (eq_tap_in_data),
+    .eq_tap_in_onu    (eq_tap_in_onu),
+    .eq_tap_in_valid  (eq_tap_in_valid),
+    .eq_tap_in_ready  (eq_tap_in_ready),
+    .mac_grant_data   (mac_grant_data),
+    .mac_grant_valid  (mac_grant_valid),
+    .mac_grant_ready  (mac_grant_ready),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hburst       (ahb_hburst),
+    .ahb_hprot        (ahb_hprot),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Bursts as the bench follows them
+  class burst_record;
+    int               id;
+    int               onu;
+    logic [GRANT_BITS-1:0] grant;
+    int               lead;
+    int               length;
+    int               search;
+    bit               use_defaults;
+    bit               wait_for_ready;
+    longint           offer_at;
+    longint           offered;
+    longint           accepted;
+    longint           remaining;
+    bit               lead_missed;
+    longint           swap_read;
+    bit               seeds_known;
+    state_t           seeds;
+    bit               refined_known;
+    state_t           refined;
+    bit               deadline_missed;
+    bit               closed;
+    longint           refined_swap;
+    longint           window_end;
+    longint           reversal_latest;
+    bit               undetermined;
+    bit               returns_taps;
+    int               tap_delay;
+    taps_t            converged;
+    tx_burst          tx;
+    bit               abandoned;
+    positions_t       positions;
+
+    function new(int burst_id);
+      id = burst_id;
+      offered = -1;
+      accepted = -1;
+      swap_read = -1;
+      refined_swap = -1;
+      window_end = -1;
+      reversal_latest = -1;
+      seeds_known = 0;
+      refined_known = 0;
+      deadline_missed = 0;
+      lead_missed = 0;
+      closed = 0;
+      undetermined = 0;
+      returns_taps = 1;
+      tap_delay = 16;
+      abandoned = 0;
+      wait_for_ready = 0;
+    endfunction
+  endclass
+
+  // Tap records on the way out and in
+  class tap_record;
+    int     onu;
+    taps_t  taps;
+    taps_t  alternative;
+    bit     has_alternative;
+    longint accepted;
+    longint start;
+    int     beat;
+    burst_record burst;
+  endclass
+
+  // Alignment hypothesis: read indices of the last four read cycles, newest first
+  typedef struct packed {
+    int r0;
+    int r1;
+    int r2;
+    int r3;
+    int option;
+  } hypothesis_t;
+
+  localparam int OPTION_ACTIVE  = 0;
+  localparam int OPTION_REFINED = 1;
+
+  // Bench state
+  string        test_name;
+  int           seed;
+  real          core_period;
+  real          lane_half [LANES];
+  real          lane_phase [LANES];
+  real          hclk_half;
+  longint       cycle;
+  longint       hcycle;
+  int           errors;
+  bit           finished;
+  bit           powered;
+
+  signal_source source;
+  random_source random;
+  store_model   store;
+  lane_search   search [LANES];
+  config_t      cfg_written;
+  config_t      cfg_core;
+  bit           core_configured;
+  bit           commit_started;
+
+  word_t        lane_history [LANES][HISTORY];
+  longint       lane_written [LANES][HISTORY];
+  longint       lane_words [LANES];
+
+  hypothesis_t  hypotheses [LANES][$];
+  int           resolved [LANES][64];
+  longint       resolved_upto [LANES];
+  longint       last_read [LANES];
+  longint       last_read_cycle [LANES];
+  bit           lane_reacquire [LANES];
+  longint       lane_release [LANES];
+  bit           slips_allowed [LANES];
+  int           slips_seen [LANES];
+  int           repeats_seen [LANES];
+
+  burst_record  bursts [$];
+  burst_record  grant_queue [$];
+  burst_record  offering;
+  int           burst_count;
+  state_t       base_state;
+  int           current_burst;
+
+  tap_record    tap_out_expected [$];
+  tap_record    tap_in_pending [$];
+  tap_record    tap_in_sending;
+  bit           tap_out_busy;
+  real          tap_out_ready_rate;
+  real          tap_in_valid_rate;
+  longint       taps_committed_at [ONUS];
+  taps_t        taps_before [ONUS];
+
+  int           expected_missed;
+  int           expected_dropped;
+  int           expected_lost;
+  bit           expect_slip [LANES];
+
+  longint       valid_cycles;
+  longint       measured_cycles;
+  longint       measure_from;
+  bit           measuring;
+  int           worst_refine;
+  int           worst_tap_offer;
+  int           verified_lead_nine;
+  int           bursts_refined;
+  int           bursts_checked;
+  int           words_checked;
+  longint       ready_blocked_until;
+
+  // Report and count a failure
+  function void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL too many errors, stopping");
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    lane_clk0 = 1'b0;
+    #(lane_phase[0]);
+    forever #(lane_half[0]) lane_clk0 = ~lane_clk0;
+  end
+
+  initial begin
+    lane_clk1 = 1'b0;
+    #(lane_phase[1]);
+    forever #(lane_half[1]) lane_clk1 = ~lane_clk1;
+  end
+
+  initial begin
+    lane_clk2 = 1'b0;
+    #(lane_phase[2]);
+    forever #(lane_half[2]) lane_clk2 = ~lane_clk2;
+  end
+
+  initial begin
+    lane_clk3 = 1'b0;
+    #(lane_phase[3]);
+    forever #(lane_half[3]) lane_clk3 = ~lane_clk3;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.25;
+    forever #(hclk_half) hclk = ~hclk;
+  end
+
+  // ADC words, settled 150 ps after the forwarded clock
+  task automatic drive_lane(int lane);
+    word_t  word;
+    longint index;
+    #0.15;
+    index = lane_words[lane];
+    word = source.lane_word(lane, index);
+    lane_history[lane][index % HISTORY] = word;
+    lane_written[lane][index % HISTORY] = cycle;
+    lane_words[lane] = index + 1;
+    case (lane)
+      0: adc_data0 = word;
+      1: adc_data1 = word;
+      2: adc_data2 = word;
+      default: adc_data3 = word;
+    endcase
+  endtask
+
+  always @(posedge lane_clk0) drive_lane(0);
+  always @(posedge lane_clk1) drive_lane(1);
+  always @(posedge lane_clk2) drive_lane(2);
+  always @(posedge lane_clk3) drive_lane(3);
+
+  always @(posedge hclk) hcycle++;
+
+  // AHB-Lite master: one single transfer
+  task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data,
+                              output logic error, output bit aborted);
+    bit first_error_cycle;
+    error = 1'b0;
+    aborted = 0;
+    read_data = '0;
+    first_error_cycle = 0;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+    do @(posedge hclk); while (!ahb_hreadyout && hresetn);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= write ? data : 32'h0;
+    do begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1;
+        break;
+      end
+      if (ahb_hresp && !ahb_hreadyout) first_error_cycle = 1;
+    end while (!ahb_hreadyout);
+    if (!aborted) begin
+      read_data = ahb_hrdata;
+      error = ahb_hresp;
+      if (error && !first_error_cycle) fail($sformatf("AHB ERROR at 0x%03h without its first cycle", address));
+    end
+    ahb_hwdata <= 32'h0;
+  endtask
+
+  task automatic ahb_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    bit aborted;
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error, aborted);
+    if (error) fail($sformatf("AHB write 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic ahb_read(logic [15:0] address, output logic [31:0] data);
+    logic error;
+    bit aborted;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, data, error, aborted);
+    if (error) fail($sformatf("AHB read 0x%03h answered ERROR", address));
+  endtask
+
+  task automatic ahb_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h (mask 0x%08h)", what, data, address,
+                     value, mask));
+    end
+  endtask
+
+  task automatic hclk_wait(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic core_wait(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Write the configuration registers
+  task automatic write_configuration(config_t cfg, bit enable);
+    for (int j = 0; j < TEMPLATES; j++) begin
+      ahb_write(REG_TEMPLATE + 16'(8 * j), cfg.templates[j][31:0]);
+      ahb_write(REG_TEMPLATE + 16'(8 * j + 4), 32'(cfg.templates[j][44:32]));
+    end
+    ahb_write(REG_THRESHOLD, 32'(cfg.threshold));
+    ahb_write(REG_WINDOW, 32'(cfg.window));
+    ahb_write(REG_TARGET, 32'(cfg.target));
+    ahb_write(REG_TAP_WAIT, 32'(cfg.tap_wait));
+    for (int i = 0; i < 25; i++) begin
+      ahb_write(REG_MINV + 16'(4 * i), 32'($signed(cfg.minv[i])));
+    end
+    ahb_write(REG_CONTROL, 32'(enable));
+    cfg_written = cfg;
+  endtask
+
+  // Commit, retrying while the core answers ERROR after its reset
+  task automatic commit_configuration();
+    logic [31:0] unused;
+    logic error;
+    bit aborted;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      commit_started = 1;
+      ahb_transfer(1'b1, REG_CONFIG_COMMIT, 32'h1, 3'd2, unused, error, aborted);
+      if (!error && !aborted) begin
+        cfg_core = cfg_written;
+        store.tap_wait = longint'(cfg_core.tap_wait);
+        core_configured = 1;
+        $display("[%0d] configuration committed (threshold %0d, K %0d, target %0d, tap wait %0d)",
+                 cycle, cfg_core.threshold, cfg_core.window + 1, cfg_core.target, cfg_core.tap_wait);
+        return;
+      end
+      hclk_wait(16);
+    end
+    fail("CONFIG_COMMIT never completed");
+  endtask
+
+  function config_t make_configuration(int threshold, int k_periods, int target, int tap_wait);
+    config_t cfg;
+    logic fits;
+    cfg.templates = source.templates();
+    cfg.threshold = THRESHOLD_BITS'(threshold);
+    cfg.window    = WINDOW_BITS'(k_periods - 1);
+    cfg.target    = TARGET_BITS'(target);
+    cfg.tap_wait  = 16'(tap_wait);
+    cfg.minv      = normal_inverse(cfg.templates, k_periods, fits);
+    if (!fits) fail("normal matrix inverse does not fit 24 bits; the pattern is badly conditioned");
+    return cfg;
+  endfunction
+
+  // Indirect record access
+  task automatic record_command(int onu, int sram, int command, output logic error);
+    logic [31:0] unused;
+    bit aborted;
+    ahb_write(REG_RECORD_ONU, 32'(onu));
+    ahb_write(REG_RECORD_SRAM, 32'(sram));
+    ahb_transfer(1'b1, REG_RECORD_CMD, 32'(command), 3'd2, unused, error, aborted);
+  endtask
+
+  task automatic record_read(int onu, int sram, output row_t row);
+    logic [31:0] word;
+    logic error;
+    record_command(onu, sram, 1, error);
+    if (error) fail($sformatf("record read of ONU %0d SRAM %0d answered ERROR", onu, sram));
+    for (int i = 0; i < 4; i++) begin
+      ahb_read(REG_RECORD_DATA + 16'(4 * i), word);
+      row[32*i +: 32] = word;
+    end
+  endtask
+
+  task automatic record_write(int onu, int sram, row_t row);
+    logic error;
+    for (int i = 0; i < 4; i++) begin
+      ahb_write(REG_RECORD_DATA + 16'(4 * i), row[32*i +: 32]);
+    end
+    record_command(onu, sram, 2, error);
+    if (error) fail($sformatf("record write of ONU %0d SRAM %0d answered ERROR", onu, sram));
+    store.write_row(onu, sram, row);
+  endtask
+
+  task automatic check_record(int onu, int sram, string what);
+    row_t row;
+    record_read(onu, sram, row);
+    if (row !== store.sram_row(onu, sram)) begin
+      fail($sformatf("%s: ONU %0d SRAM %0d reads %h, model %h", what, onu, sram, row,
+                     store.sram_row(onu, sram)));
+    end
+  endtask
+
+  // Counts and sticky status, after the copy interval
+  task automatic check_counts(string what);
+    logic [31:0] status;
+    hclk_wait(40);
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), {what, ": MISSED_COUNT"});
+    ahb_expect(REG_DROPPED_COUNT, 32'hFFFF, 32'(expected_dropped), {what, ": DROPPED_COUNT"});
+    ahb_expect(REG_LOST_COUNT, 32'hFFFF, 32'(expected_lost), {what, ": LOST_COUNT"});
+    ahb_read(REG_STATUS, status);
+    if (status[8] !== (expected_missed > 0)) fail($sformatf("%s: STATUS.MISSED %0b", what, status[8]));
+    if (status[9] !== (expected_dropped > 0)) fail($sformatf("%s: STATUS.DROPPED %0b", what, status[9]));
+    if (status[10] !== (expected_lost > 0)) fail($sformatf("%s: STATUS.LOST %0b", what, status[10]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (status[4 + lane] !== expect_slip[lane]) begin
+        fail($sformatf("%s: STATUS.SLIP of lane %0d is %0b", what, lane, status[4 + lane]));
+      end
+    end
+    $display("[%0d] %s: counts missed %0d dropped %0d lost %0d, status 0x%03h", cycle, what,
+             expected_missed, expected_dropped, expected_lost, status[10:0]);
+  endtask
+
+  // Prediction of one lane word from three read indices
+  function automatic word_t read_word(int lane, int index);
+    if (index < 0) return '0;
+    return lane_history[lane][index % HISTORY];
+  endfunction
+
+  function automatic logic [SAMPLES-1:0] predict_lane(int lane, hypothesis_t h, state_t st,
+                                                      word_t observed_i, output word_t predicted);
+    word_t raw_words [3];
+    int    indices [3];
+    logic [SAMPLES-1:0] known;
+    int source_position;
+    int skew;
+    logic signed [7:0] raw;
+    logic signed [7:0] corrected;
+    indices[0] = h.r2;
+    indices[1] = h.r1;
+    indices[2] = h.r0;
+    for (int i = 0; i < 3; i++) raw_words[i] = read_word(lane, indices[i]);
+    skew = int'(st.skew[lane]);
+    for (int k = 0; k < SAMPLES; k++) begin
+      source_position = 64 + k - skew;
+      known[k] = indices[source_position / 32] != UNKNOWN_WORD;
+      raw = sample_of(raw_words[source_position / 32], source_position % 32);
+      corrected = correct_sample(raw, st.dc[lane], st.gain[lane]);
+      if (lane % 2 == 1) begin
+        corrected = quad_sample(sample_of(observed_i, k), corrected, st.quad[lane / 2]);
+      end
+      predicted[8*k +: 8] = corrected;
+    end
+    return known;
+  endfunction
+
+  // Active coefficients for a read cycle and option
+  function automatic burst_record burst_at(longint read_cycle);
+    burst_record found;
+    found = null;
+    foreach (bursts[i]) begin
+      if (!bursts[i].lead_missed && !bursts[i].abandoned && bursts[i].accepted >= 0 &&
+          bursts[i].swap_read <= read_cycle) begin
+        found = bursts[i];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic state_t state_for(burst_record burst, longint read_cycle, int option);
+    if (burst == null) return base_state;
+    if (!burst.seeds_known) begin
+      burst.seeds = store.recall_seeds(burst.onu, burst.use_defaults);
+      burst.seeds_known = 1;
+    end
+    if (option == OPTION_REFINED) return burst.refined;
+    if (burst.refined_swap >= 0 && read_cycle >= burst.refined_swap) return burst.refined;
+    return burst.seeds;
+  endfunction
+
+  function automatic bit refine_open(burst_record burst);
+    return burst != null && burst.refined_known && burst.refined_swap < 0 && !burst.deadline_missed;
+  endfunction
+
+  // Candidate first words after a re-centre
+  function automatic void acquire(int lane, longint read_cycle);
+    hypothesis_t h;
+    hypotheses[lane].delete();
+    for (longint w = lane_words[lane] - 1; w >= 0 && w >= lane_words[lane] - 40; w--) begin
+      if (lane_written[lane][w % HISTORY] <= read_cycle &&
+          lane_written[lane][w % HISTORY] >= read_cycle - 16 &&
+          lane_written[lane][w % HISTORY] >= lane_release[lane]) begin
+        h.r0 = int'(w);
+        h.r1 = UNKNOWN_WORD;
+        h.r2 = UNKNOWN_WORD;
+        h.r3 = UNKNOWN_WORD;
+        h.option = -1;
+        hypotheses[lane].push_back(h);
+      end
+    end
+  endfunction
+
+  // Follow every lane's read sequence and check each output word
+  task automatic check_output();
+    longint read_cycle;
+    burst_record burst;
+    bit     pending;
+    hypothesis_t next [LANES][$];
+    bit     match_active [LANES];
+    bit     match_refined [LANES];
+    word_t  observed [LANES];
+    word_t  predicted;
+    logic [SAMPLES-1:0] known;
+    hypothesis_t h;
+    hypothesis_t candidate;
+    int     deltas;
+    bit     ok;
+    bit     any_refined_only;
+    bit     any_active_only;
+    bit     keep;
+    state_t st;
+    int     option_count;
+    bit     expected_burst;
+
+    read_cycle = cycle - STREAM_LATENCY;
+    for (int lane = 0; lane < LANES; lane++) begin
+      observed[lane] = eq_sample_data[WORD_BITS*lane +: WORD_BITS];
+    end
+
+    if (!eq_sample_valid) begin
+      if (eq_sample_data !== '0) fail("eq_sample_data is not zero while eq_sample_valid is low");
+      if (eq_sample_burst !== 1'b0) fail("eq_sample_burst high while eq_sample_valid is low");
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (hypotheses[lane].size() > 0) begin
+          last_read[lane] = resolved_upto[lane] >= 0 ? resolved[lane][resolved_upto[lane] % 64] : -1;
+          last_read_cycle[lane] = resolved_upto[lane];
+        end
+        hypotheses[lane].delete();
+      end
+      feed_estimators(read_cycle, 0);
+      return;
+    end
+
+    if (measuring) valid_cycles++;
+    words_checked++;
+    burst = burst_at(read_cycle);
+    pending = refine_open(burst);
+    expected_burst = 0;
+    foreach (bursts[i]) begin
+      if (!bursts[i].lead_missed && !bursts[i].abandoned && bursts[i].accepted >= 0 &&
+          bursts[i].swap_read == read_cycle) expected_burst = 1;
+    end
+    if (eq_sample_burst !== expected_burst) begin
+      fail($sformatf("eq_sample_burst is %0b for the word read in cycle %0d, expected %0b",
+                     eq_sample_burst, read_cycle, expected_burst));
+    end
+
+    // Extend every hypothesis by one read and keep the ones that match
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (hypotheses[lane].size() == 0) acquire(lane, read_cycle);
+      next[lane].delete();
+      match_active[lane] = 0;
+      match_refined[lane] = 0;
+      option_count = pending ? 2 : 1;
+      for (int i = 0; i < hypotheses[lane].size(); i++) begin
+        h = hypotheses[lane][i];
+        // A fresh candidate is tested as it stands before it is extended
+        for (int delta = 0; delta < 3; delta++) begin
+          if (h.r1 == UNKNOWN_WORD && h.r2 == UNKNOWN_WORD && h.r3 == UNKNOWN_WORD && h.option < 0) begin
+            if (delta > 0) continue;
+            candidate = h;
+          end else begin
+            candidate.r3 = h.r2;
+            candidate.r2 = h.r1;
+            candidate.r1 = h.r0;
+            candidate.r0 = h.r0 + delta;
+          end
+          if (candidate.r0 >= lane_words[lane]) continue;
+          for (int option = 0; option < option_count; option++) begin
+            st = state_for(burst, read_cycle, option);
+            known = predict_lane(lane, candidate, st, observed[lane & ~1], predicted);
+            ok = 1;
+            for (int k = 0; k < SAMPLES; k++) begin
+              if (known[k] && predicted[8*k +: 8] !== observed[lane][8*k +: 8]) ok = 0;
+            end
+            if (ok) begin
+              candidate.option = option;
+              next[lane].push_back(candidate);
+              if (option == OPTION_REFINED) match_refined[lane] = 1;
+              else match_active[lane] = 1;
+            end
+          end
+        end
+      end
+    end
+
+    // Decide the refined swap, which must fall on one word on all lanes
+    if (pending) begin
+      any_refined_only = 0;
+      any_active_only = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (match_refined[lane] && !match_active[lane]) any_refined_only = 1;
+        if (match_active[lane] && !match_refined[lane]) any_active_only = 1;
+      end
+      if (any_refined_only && any_active_only) begin
+        fail($sformatf("refined swap not at one word boundary (read cycle %0d)", read_cycle));
+      end
+      if (any_refined_only) begin
+        burst.refined_swap = read_cycle;
+        refined_swap_seen(burst);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < next[lane].size(); i++) begin
+          keep = any_refined_only ? next[lane][i].option == OPTION_REFINED
+               : any_active_only ? next[lane][i].option == OPTION_ACTIVE : 1;
+          if (!keep) begin
+            next[lane].delete(i);
+            i--;
+          end
+        end
+      end
+    end
+
+    // Report lanes that no hypothesis explains
+    for (int lane = 0; lane < LANES; lane++) begin
+      dedupe(next[lane]);
+      if (next[lane].size() == 0) begin
+        report_mismatch(lane, read_cycle, burst, observed[lane], observed[lane & ~1]);
+        lane_release[lane] = 0;
+      end
+      hypotheses[lane] = next[lane];
+    end
+
+    // A seeded first word of a grant with exactly 9 cycles of lead left
+    if (expected_burst && burst != null && burst.remaining == 9 && next[0].size() > 0 &&
+        next[1].size() > 0 && next[2].size() > 0 && next[3].size() > 0) begin
+      verified_lead_nine = 9;
+      $display("[%0d] burst %0d: seeds in effect with 9 cycles of lead", cycle, burst.id);
+    end
+
+    resolve(read_cycle);
+    feed_estimators(read_cycle, 1);
+  endtask
+
+  function automatic void dedupe(ref hypothesis_t list [$]);
+    for (int i = 0; i < list.size(); i++) begin
+      for (int j = i + 1; j < list.size(); j++) begin
+        if (list[j].r0 == list[i].r0 && list[j].r1 == list[i].r1 &&
+            list[j].r2 == list[i].r2 && list[j].r3 == list[i].r3) begin
+          list.delete(j);
+          j--;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void report_mismatch(int lane, longint read_cycle, burst_record burst,
+                                          word_t observed, word_t observed_i);
+    hypothesis_t h;
+    word_t predicted;
+    logic [SAMPLES-1:0] known;
+    state_t st;
+    string detail;
+    h.r0 = resolved_upto[lane] >= 0 ? resolved[lane][resolved_upto[lane] % 64] + RESOLVE_DEPTH + 1 : -2;
+    h.r1 = h.r0 - 1;
+    h.r2 = h.r0 - 2;
+    h.r3 = h.r0 - 3;
+    h.option = 0;
+    st = state_for(burst, read_cycle, OPTION_ACTIVE);
+    known = predict_lane(lane, h, st, observed_i, predicted);
+    detail = "";
+    for (int k = 0; k < SAMPLES; k++) begin
+      if (known[k] && predicted[8*k +: 8] !== observed[8*k +: 8]) begin
+        detail = $sformatf("sample %0d is %0d, expected %0d", k, $signed(observed[8*k +: 8]),
+                           $signed(predicted[8*k +: 8]));
+        break;
+      end
+    end
+    fail($sformatf("eq_sample_data lane %0d, word read in cycle %0d: no read order explains it (dc %0d gain %0d skew %0d quad %0d, burst %0d); %s",
+                   lane, read_cycle, $signed(st.dc[lane]), st.gain[lane], st.skew[lane],
+                   $signed(st.quad[lane / 2]), burst == null ? -1 : burst.id, detail));
+  endfunction
+
+  // Settle read cycles that every hypothesis agrees on, and check the order
+  function automatic void resolve(longint read_cycle);
+    int agreed;
+    int previous;
+    longint settled;
+    settled = read_cycle - RESOLVE_DEPTH;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (hypotheses[lane].size() == 0) continue;
+      agreed = hypotheses[lane][0].r3;
+      for (int i = 0; i < hypotheses[lane].size(); i++) begin
+        if (hypotheses[lane][i].r3 != agreed) agreed = UNKNOWN_WORD;
+      end
+      if (agreed == UNKNOWN_WORD) continue;
+      previous = resolved_upto[lane] == settled - 1 ? resolved[lane][(settled - 1) % 64] : UNKNOWN_WORD;
+      resolved[lane][settled % 64] = agreed;
+      if (previous >= 0 && agreed >= 0 && agreed != previous + 1) begin
+        if (!slips_allowed[lane]) begin
+          fail($sformatf("lane %0d read word %0d after word %0d without a clock drift", lane, agreed,
+                         previous));
+        end else if (agreed == previous) begin
+          repeats_seen[lane]++;
+          slips_seen[lane]++;
+        end else begin
+          slips_seen[lane]++;
+        end
+        if (agreed != previous && agreed != previous + 2) begin
+          fail($sformatf("lane %0d jumped from word %0d to %0d", lane, previous, agreed));
+        end
+        if (agreed == previous || agreed == previous + 2) begin
+          $display("[%0d] lane %0d slipped: word %0d after %0d", cycle, lane, agreed, previous);
+        end
+      end
+      if (previous == UNKNOWN_WORD && resolved_upto[lane] != settled - 1 && agreed >= 0) begin
+        if (!lane_reacquire[lane] && last_read_cycle[lane] >= 0 && last_read[lane] >= 0 &&
+            !slips_allowed[lane] &&
+            agreed != last_read[lane] + (settled - last_read_cycle[lane])) begin
+          fail($sformatf("lane %0d resumed at word %0d, expected %0d after the gap", lane, agreed,
+                         last_read[lane] + (settled - last_read_cycle[lane])));
+        end
+        lane_reacquire[lane] = 0;
+        $display("[%0d] lane %0d aligned: word %0d read in cycle %0d (written in cycle %0d)", cycle,
+                 lane, agreed, settled, lane_written[lane][agreed % HISTORY]);
+      end
+      resolved_upto[lane] = settled;
+    end
+  endfunction
+
+  // Run the lane estimators on settled words
+  task automatic feed_estimators(longint read_cycle, bit valid);
+    longint settled;
+    word_t  raw;
+    word_t  corrected;
+    word_t  window_words [3];
+    burst_record burst;
+    state_t st;
+    bit     all_known;
+    settled = read_cycle - RESOLVE_DEPTH;
+    burst = burst_at(settled);
+    if (burst == null || burst.closed || burst.undetermined) return;
+
+    if (settled == burst.swap_read) begin
+      for (int lane = 0; lane < LANES; lane++) search[lane].open_search(cfg_core);
+    end
+    if (settled < burst.swap_read) return;
+
+    all_known = valid;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (resolved_upto[lane] < settled ||
+            resolved[lane][(settled - 2 + i) % 64] == UNKNOWN_WORD) all_known = 0;
+      end
+    end
+    if (!all_known) begin
+      burst.undetermined = 1;
+      $display("[%0d] burst %0d: stream not followed during its search, estimator left out", cycle,
+               burst.id);
+      return;
+    end
+
+    // Deadline: every lane must have reversed
+    if (settled == burst.swap_read + burst.search) begin
+      close_burst(burst);
+      return;
+    end
+
+    st = state_for(burst, settled, OPTION_ACTIVE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 3; i++) begin
+        window_words[i] = read_word(lane, resolved[lane][(settled - 2 + i) % 64]);
+      end
+      raw = deskew_word(window_words[0], window_words[1], window_words[2], int'(st.skew[lane]));
+      corrected = correct_word(raw, st.dc[lane], st.gain[lane]);
+      search[lane].take_word(settled, raw, corrected);
+      if (search[lane].reversal_cycle == settled) begin
+        burst.positions[lane] = POS_BITS'(search[lane].n_rev);
+        if (settled > burst.reversal_latest) burst.reversal_latest = settled;
+        $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), reversal at n %0d", cycle,
+                 burst.id, lane, search[lane].n_det, search[lane].metric_det, search[lane].n_rev);
+      end
+    end
+
+    if (!burst.refined_known && search[0].window_done && search[1].window_done &&
+        search[2].window_done && search[3].window_done) begin
+      solve_model(burst);
+    end
+  endtask
+
+  function automatic void solve_model(burst_record burst);
+    sums_t sums;
+    burst.window_end = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sums[lane] = search[lane].sums();
+      if (search[lane].window_end_cycle > burst.window_end) burst.window_end = search[lane].window_end_cycle;
+    end
+    burst.refined = solve_burst(cfg_core, sums, burst.seeds, burst.positions);
+    burst.refined_known = 1;
+    store.write_row(burst.onu, 0, pack_state(burst.refined));
+    $display("[%0d] burst %0d: model refined dc %0d %0d %0d %0d gain %0d %0d %0d %0d skew %0d %0d %0d %0d quad %0d %0d",
+             cycle, burst.id, $signed(burst.refined.dc[0]), $signed(burst.refined.dc[1]),
+             $signed(burst.refined.dc[2]), $signed(burst.refined.dc[3]), burst.refined.gain[0],
+             burst.refined.gain[1], burst.refined.gain[2], burst.refined.gain[3],
+             burst.refined.skew[0], burst.refined.skew[1], burst.refined.skew[2], burst.refined.skew[3],
+             $signed(burst.refined.quad[0]), $signed(burst.refined.quad[1]));
+  endfunction
+
+  // Close a burst at its deadline
+  function automatic void close_burst(burst_record burst);
+    bit all_reversed;
+    all_reversed = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!search[lane].reversed) all_reversed = 0;
+      search[lane].close_search();
+    end
+    if (all_reversed && !(search[0].window_done && search[1].window_done && search[2].window_done &&
+                          search[3].window_done)) begin
+      fail($sformatf("burst %0d: its search ends before the estimation window", burst.id));
+    end
+    if (all_reversed && burst.reversal_latest > burst.swap_read + burst.search - 16) begin
+      fail($sformatf("burst %0d reversed too close to its deadline to predict", burst.id));
+    end
+    if (!all_reversed) begin
+      burst.deadline_missed = 1;
+      burst.closed = 1;
+      burst.returns_taps = 0;
+      expected_missed++;
+      store.write_row(burst.onu, 0, pack_state(default_state()));
+      $display("[%0d] burst %0d (ONU %0d) missed at its deadline, read cycle %0d", cycle, burst.id,
+               burst.onu, burst.swap_read + burst.search);
+    end
+  endfunction
+
+  function automatic void refined_swap_seen(burst_record burst);
+    int latency;
+    latency = int'(burst.refined_swap - burst.window_end);
+    burst.closed = 1;
+    bursts_refined++;
+    if (latency > worst_refine) worst_refine = latency;
+    $display("[%0d] burst %0d: refined swap on the word read in cycle %0d, %0d cycles after the window",
+             cycle, burst.id, burst.refined_swap, latency);
+    if (latency > 48) fail($sformatf("burst %0d refine latency %0d cycles", burst.id, latency));
+    foreach (bursts[i]) begin
+      if (bursts[i].id > burst.id && bursts[i].accepted >= 0 && !bursts[i].abandoned &&
+          bursts[i].accepted < burst.refined_swap - 1) begin
+        fail($sformatf("grant of burst %0d accepted in cycle %0d while burst %0d held the shadows until %0d",
+                       bursts[i].id, bursts[i].accepted, burst.id, burst.refined_swap - 2));
+      end
+    end
+  endfunction
+
+  // MAC grants
+  task automatic drive_grant();
+    burst_record b;
+    if (mac_grant_valid && mac_grant_ready && offering != null) begin
+      b = offering;
+      b.accepted = cycle;
+      b.remaining = remaining_lead(b.grant, cycle - b.offered);
+      b.lead_missed = grant_missed(b.grant, cycle - b.offered);
+      b.swap_read = seed_swap_cycle(b.grant, cycle, cycle - b.offered);
+      offering = null;
+      bursts.push_back(b);
+      if (b.lead_missed) begin
+        expected_missed++;
+        $display("[%0d] grant %0d (ONU %0d) accepted with %0d cycles of lead left: missed", cycle, b.id,
+                 b.onu, b.remaining);
+      end else begin
+        $display("[%0d] grant %0d (ONU %0d) accepted after waiting %0d, lead left %0d, burst read from %0d",
+                 cycle, b.id, b.onu, cycle - b.offered, b.remaining, b.swap_read);
+        expect_seed_taps(b);
+        if (b.returns_taps) schedule_taps(b);
+      end
+    end
+    if (offering == null && grant_queue.size() > 0 && cycle + 1 >= grant_queue[0].offer_at &&
+        (!grant_queue[0].wait_for_ready || mac_grant_ready)) begin
+      offering = grant_queue.pop_front();
+      if (offering.wait_for_ready) begin
+        offering.lead = int'(longint'(offering.lead) - (cycle + 1));
+        offering.grant[23:8] = 16'(offering.lead);
+      end
+      offering.offered = cycle + 1;
+    end
+    if (offering != null) begin
+      mac_grant_valid <= 1'b1;
+      mac_grant_data  <= offering.grant;
+    end else begin
+      mac_grant_valid <= 1'b0;
+      mac_grant_data  <= {$urandom, $urandom};
+    end
+  endtask
+
+  // Seed record expected on eq_tap_out
+  function automatic void expect_seed_taps(burst_record b);
+    tap_record r;
+    r = new();
+    r.onu = b.onu;
+    r.taps = store.tap_rows[b.onu];
+    r.has_alternative = 0;
+    if (taps_committed_at[b.onu] >= 0 && taps_committed_at[b.onu] > b.accepted - 16) begin
+      r.alternative = taps_before[b.onu];
+      r.has_alternative = 1;
+    end
+    r.accepted = b.accepted;
+    r.beat = 0;
+    r.burst = b;
+    tap_out_expected.push_back(r);
+  endfunction
+
+  function automatic void schedule_taps(burst_record b);
+    tap_record r;
+    r = new();
+    r.onu = b.onu;
+    for (int i = 0; i < TAP_BITS / 32; i++) r.taps[32*i +: 32] = random.next();
+    b.converged = r.taps;
+    r.start = b.swap_read + b.length + b.tap_delay;
+    r.beat = 0;
+    r.burst = b;
+    tap_in_pending.push_back(r);
+  endfunction
+
+  // Seed taps out: every beat against the recalled record
+  task automatic check_tap_out();
+    tap_record r;
+    if (tap_out_expected.size() > 0) begin
+      r = tap_out_expected[0];
+      if (r.beat == 0 && !tap_out_busy) begin
+        if (cycle == r.accepted + 4 && !eq_tap_out_valid) begin
+          fail($sformatf("first seed beat of ONU %0d not offered 4 cycles after acceptance", r.onu));
+        end
+        if (eq_tap_out_valid && cycle - r.accepted > worst_tap_offer) worst_tap_offer = int'(cycle - r.accepted);
+        if (eq_tap_out_valid && cycle < r.accepted + 4) begin
+          fail($sformatf("seed beat of ONU %0d offered %0d cycles after acceptance", r.onu, cycle - r.accepted));
+        end
+      end
+      if (eq_tap_out_valid) tap_out_busy = 1;
+    end
+    if (eq_tap_out_valid && eq_tap_out_ready) begin
+      if (tap_out_expected.size() == 0) begin
+        fail("seed beat offered with no recall outstanding");
+      end else begin
+        r = tap_out_expected[0];
+        if (eq_tap_out_onu !== 8'(r.onu)) begin
+          fail($sformatf("seed beat %0d carries ONU %0d, expected %0d", r.beat, eq_tap_out_onu, r.onu));
+        end
+        if (eq_tap_out_data !== r.taps[TAP_BEAT_BITS*r.beat +: TAP_BEAT_BITS] &&
+            !(r.has_alternative && eq_tap_out_data === r.alternative[TAP_BEAT_BITS*r.beat +: TAP_BEAT_BITS])) begin
+          fail($sformatf("seed beat %0d of ONU %0d is %h, expected %h", r.beat, r.onu, eq_tap_out_data,
+                         r.taps[TAP_BEAT_BITS*r.beat +: TAP_BEAT_BITS]));
+        end
+        if (r.has_alternative && r.beat == 0) begin
+          r.has_alternative = 0;
+          if (eq_tap_out_data === r.alternative[0 +: TAP_BEAT_BITS] &&
+              eq_tap_out_data !== r.taps[0 +: TAP_BEAT_BITS]) r.taps = r.alternative;
+        end
+        r.beat++;
+        if (r.beat == TAP_BEATS) begin
+          void'(tap_out_expected.pop_front());
+          tap_out_busy = 0;
+        end
+      end
+    end else if (tap_out_busy && !eq_tap_out_valid && core_rst_n) begin
+      fail("eq_tap_out_valid dropped inside a record");
+    end
+    eq_tap_out_ready <= random.uniform() < tap_out_ready_rate;
+  endtask
+
+  // Converged taps in, with random gaps
+  task automatic drive_tap_in();
+    tap_record r;
+    record_outcome_t outcome;
+    if (eq_tap_in_valid && eq_tap_in_ready && tap_in_sending != null) begin
+      r = tap_in_sending;
+      r.beat++;
+      if (r.beat == TAP_BEATS) begin
+        taps_before[r.onu] = store.tap_rows[r.onu];
+        outcome = store.record_in(r.onu, r.taps, cycle, 12);
+        case (outcome)
+          RECORD_COMMITTED: begin
+            taps_committed_at[r.onu] = cycle;
+            $display("[%0d] tap record of ONU %0d in: committed", cycle, r.onu);
+          end
+          RECORD_TOO_CLOSE: fail($sformatf("tap record of ONU %0d came too close to a deadline to predict", r.onu));
+          default: begin
+            expected_dropped++;
+            $display("[%0d] tap record of ONU %0d in: dropped", cycle, r.onu);
+          end
+        endcase
+        tap_in_sending = null;
+      end
+    end
+    if (tap_in_sending == null && tap_in_pending.size() > 0 && cycle + 1 >= tap_in_pending[0].start) begin
+      tap_in_sending = tap_in_pending.pop_front();
+      if (tap_in_sending.burst != null && !tap_in_sending.burst.returns_taps) tap_in_sending = null;
+    end
+    // Hold an offered beat until it is taken
+    if (tap_in_sending != null) begin
+      if (!(eq_tap_in_valid && !eq_tap_in_ready)) begin
+        eq_tap_in_valid <= random.uniform() < tap_in_valid_rate;
+      end
+      eq_tap_in_onu  <= 8'(tap_in_sending.onu);
+      eq_tap_in_data <= tap_in_sending.taps[TAP_BEAT_BITS*tap_in_sending.beat +: TAP_BEAT_BITS];
+    end else begin
+      eq_tap_in_valid <= 1'b0;
+    end
+  endtask
+
+  // Model bookkeeping per core cycle
+  task automatic model_cycle();
+    int lost_before;
+    foreach (bursts[i]) begin
+      if (!bursts[i].lead_missed && !bursts[i].abandoned && !bursts[i].deadline_missed &&
+          bursts[i].accepted >= 0 && bursts[i].swap_read + bursts[i].length == cycle) begin
+        store.burst_end(bursts[i].onu, cycle);
+      end
+    end
+    lost_before = store.lost;
+    store.tick(cycle);
+    expected_lost += store.lost - lost_before;
+  endtask
+
+  // Ports held low during core reset
+  task automatic check_reset_ports();
+    if (mac_grant_ready !== 1'b0) fail($sformatf("mac_grant_ready is %b during core reset", mac_grant_ready));
+    if (eq_tap_in_ready !== 1'b0) fail($sformatf("eq_tap_in_ready is %b during core reset", eq_tap_in_ready));
+    if (eq_tap_out_valid !== 1'b0) fail($sformatf("eq_tap_out_valid is %b during core reset", eq_tap_out_valid));
+    if (eq_sample_valid !== 1'b0) fail($sformatf("eq_sample_valid is %b during core reset", eq_sample_valid));
+    if (eq_sample_burst !== 1'b0) fail($sformatf("eq_sample_burst is %b during core reset", eq_sample_burst));
+  endtask
+
+  // No control output may be unknown once the resets have ended
+  task automatic check_known_controls();
+    if ($isunknown({mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid, eq_sample_burst,
+                    ahb_hreadyout, ahb_hresp, scan_out})) begin
+      fail($sformatf("control outputs unknown after the resets: ready %b tap_in_ready %b tap_out_valid %b sample_valid %b burst %b hreadyout %b hresp %b scan_out %h",
+                     mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid, eq_sample_burst,
+                     ahb_hreadyout, ahb_hresp, scan_out));
+    end
+  endtask
+
+  longint core_reset_edges;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    // The power-up reset starts from an unknown state, so it is judged when it ends
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 2 && powered) check_reset_ports();
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (!commit_started) begin
+      if (mac_grant_ready === 1'b1) fail("mac_grant_ready high before grants are enabled");
+    end
+    if (core_rst_n && cycle > 4) begin
+      model_cycle();
+      drive_grant();
+      check_tap_out();
+      drive_tap_in();
+      check_output();
+      if (measuring) measured_cycles++;
+    end
+  end
+
+  // Reset handling in the bench model
+  function automatic void forget_core();
+    foreach (bursts[i]) bursts[i].abandoned = 1;
+    bursts.delete();
+    foreach (grant_queue[i]) grant_queue[i].abandoned = 1;
+    grant_queue.delete();
+    offering = null;
+    tap_out_expected.delete();
+    tap_in_pending.delete();
+    tap_in_sending = null;
+    tap_out_busy = 0;
+    store.clear();
+    base_state = default_state();
+    core_configured = 0;
+    commit_started = 0;
+    expected_missed = 0;
+    expected_dropped = 0;
+    expected_lost = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      search[lane].close_search();
+      expect_slip[lane] = 0;
+      lane_reacquire[lane] = 1;
+    end
+    for (int onu = 0; onu < ONUS; onu++) taps_committed_at[onu] = -1;
+  endfunction
+
+  // Reset pulses: asserted at once, released on a falling edge after their count
+  int core_hold;
+  int lane_hold [LANES];
+  int ahb_hold;
+
+  function automatic void set_lane_reset(int lane, logic value);
+    case (lane)
+      0: lane_rst_n0 = value;
+      1: lane_rst_n1 = value;
+      2: lane_rst_n2 = value;
+      default: lane_rst_n3 = value;
+    endcase
+  endfunction
+
+  function automatic void assert_core_reset(int cycles);
+    core_rst_n = 1'b0;
+    core_hold = cycles;
+    forget_core();
+  endfunction
+
+  function automatic void assert_lane_reset(int lane, int cycles);
+    set_lane_reset(lane, 1'b0);
+    lane_hold[lane] = cycles;
+    lane_reacquire[lane] = 1;
+  endfunction
+
+  function automatic void assert_ahb_reset(int cycles);
+    hresetn = 1'b0;
+    ahb_hold = cycles;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_hold > 0) begin
+      core_hold--;
+      if (core_hold == 0) begin
+        core_rst_n = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) lane_release[lane] = cycle;
+        $display("[%0d] core reset released", cycle);
+      end
+    end
+  end
+
+  task automatic lane_release_edge(int lane);
+    if (lane_hold[lane] > 0) begin
+      lane_hold[lane]--;
+      if (lane_hold[lane] == 0) begin
+        set_lane_reset(lane, 1'b1);
+        lane_release[lane] = cycle;
+        $display("[%0d] lane %0d reset released", cycle, lane);
+      end
+    end
+  endtask
+
+  always @(negedge lane_clk0) lane_release_edge(0);
+  always @(negedge lane_clk1) lane_release_edge(1);
+  always @(negedge lane_clk2) lane_release_edge(2);
+  always @(negedge lane_clk3) lane_release_edge(3);
+
+  always @(negedge hclk) begin
+    if (ahb_hold > 0) begin
+      ahb_hold--;
+      if (ahb_hold == 2 && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low during hresetn");
+      if (ahb_hold == 0) begin
+        hresetn = 1'b1;
+        $display("[%0d] AHB reset released", cycle);
+      end
+    end
+  end
+
+  task automatic wait_resets_released();
+    while (core_hold > 0 || ahb_hold > 0 || lane_hold[0] > 0 || lane_hold[1] > 0 ||
+           lane_hold[2] > 0 || lane_hold[3] > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Start-up: every reset at its minimum length, together
+  task automatic power_up();
+    @(negedge core_clk);
+    assert_core_reset(16);
+    for (int lane = 0; lane < LANES; lane++) assert_lane_reset(lane, 16);
+    assert_ahb_reset(16);
+    wait_resets_released();
+    @(posedge core_clk);
+    check_known_controls();
+    powered = 1;
+    $display("[%0d] resets released", cycle);
+  endtask
+
+  // Wait for the stream to be followed on every lane
+  task automatic wait_aligned();
+    int count;
+    count = 0;
+    while (count < 8) begin
+      @(posedge core_clk);
+      count = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (hypotheses[lane].size() == 1 && resolved_upto[lane] >= cycle - STREAM_LATENCY - RESOLVE_DEPTH - 1) count += 2;
+      end
+    end
+    core_wait(4);
+  endtask
+
+  // Bring-up: identity, store initialisation, configuration
+  task automatic bring_up(config_t cfg);
+    logic [31:0] status;
+    int polls;
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID in the first cycle after hresetn");
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID");
+    polls = 0;
+    do begin
+      hclk_wait(32);
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while ((status[0] || status[1]) && polls < 40);
+    if (status[0] || status[1]) fail("store initialisation never ended");
+    write_configuration(cfg, 1'b1);
+    commit_configuration();
+    wait_aligned();
+  endtask
+
+  // Read cycle at which a lane first reads global sample m, plus the deskew
+  function automatic longint lane_latency(int lane);
+    longint settled;
+    settled = resolved_upto[lane];
+    return settled - longint'(resolved[lane][settled % 64]);
+  endfunction
+
+  // Queue a burst and its grant; the preamble reaches every lane 4 words after S0
+  function automatic burst_record plan_burst(longint swap_read, int onu, int length, int search_cycles,
+                                             int k_periods, int lead_periods, int payload_symbols,
+                                             real alpha, real theta, real amplitude);
+    burst_record b;
+    longint start;
+    longint lane_start;
+    b = new(burst_count++);
+    b.onu = onu;
+    b.length = length;
+    b.search = search_cycles;
+    b.use_defaults = 0;
+    start = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_start = 32 * (swap_read + 4 - lane_latency(lane)) - source.lane_skew[lane];
+      if (lane == 0 || lane_start > start) start = lane_start;
+    end
+    b.tx = source.add_burst(start, lead_periods, k_periods, payload_symbols, alpha, theta, amplitude);
+    b.swap_read = swap_read;
+    return b;
+  endfunction
+
+  // Payload symbols that fill a burst of the given length
+  function automatic int payload_for(int length, int k_periods, int lead_periods);
+    longint samples;
+    samples = 32 * longint'(length) - 45 * longint'(lead_periods + 1 + WINDOW_GAP + 32 * k_periods + 35) - 200;
+    return samples > 0 ? int'((samples * 28) / 45) : 0;
+  endfunction
+
+  function automatic void offer_grant(burst_record b, longint offer_at, bit wait_for_ready);
+    b.offer_at = offer_at;
+    b.wait_for_ready = wait_for_ready;
+    if (wait_for_ready) begin
+      b.lead = int'(b.swap_read);
+    end else begin
+      b.lead = int'(b.swap_read - offer_at);
+    end
+    b.grant = make_grant(b.onu, b.lead, b.length, b.search, b.use_defaults);
+    grant_queue.push_back(b);
+  endfunction
+
+  task automatic wait_bursts_done(int limit);
+    bit busy;
+    int waited;
+    waited = 0;
+    do begin
+      core_wait(16);
+      waited += 16;
+      busy = grant_queue.size() > 0 || offering != null || tap_out_expected.size() > 0 ||
+             tap_in_pending.size() > 0 || tap_in_sending != null;
+      foreach (bursts[i]) begin
+        if (!bursts[i].closed && !bursts[i].lead_missed && !bursts[i].abandoned) busy = 1;
+      end
+    end while (busy && waited < limit);
+    if (busy) fail("bursts still open at the end of the wait");
+  endtask
+
+  // Workload: back-to-back bursts on all four lanes
+  task automatic test_workload();
+    burst_record b;
+    longint s0;
+    int onus [6];
+    real alphas [6];
+    real thetas [6];
+    config_t cfg;
+    onus = '{3, 17, 42, 17, 200, 3};
+    alphas = '{0.0, 10.0, 90.0, 5.0, 80.0, 15.0};
+    thetas = '{0.0, 30.0, 60.0, 120.0, 200.0, 300.0};
+    source.randomize_lanes(30);
+    cfg = make_configuration(560, 1, 64, 1024);
+    bring_up(cfg);
+    measuring = 1;
+    measure_from = cycle;
+    s0 = cycle + 40;
+    for (int i = 0; i < 6; i++) begin
+      b = plan_burst(s0, onus[i], 200, 130, 1, 6, payload_for(200, 1, 6), alphas[i], thetas[i], 56.0);
+      if (i == 0) offer_grant(b, s0 - 30, 0);
+      else if (i == 3) offer_grant(b, s0 - 9, 1);
+      else offer_grant(b, s0 - 120, 0);
+      s0 += 200;
+    end
+    wait_bursts_done(4000);
+    measuring = 0;
+    check_record(17, 0, "state of ONU 17");
+    check_record(42, 0, "state of ONU 42");
+    check_record(3, 0, "state of ONU 3");
+    check_record(42, 5, "taps of ONU 42");
+    check_counts("workload");
+  endtask
+
+  // Plusargs, defaults and the run
+  initial begin
+    errors = 0;
+    cycle = 0;
+    hcycle = 0;
+    finished = 0;
+    powered = 0;
+    burst_count = 0;
+    offering = null;
+    tap_in_sending = null;
+    tap_out_busy = 0;
+    measuring = 0;
+    valid_cycles = 0;
+    measured_cycles = 0;
+    worst_refine = 0;
+    worst_tap_offer = 0;
+    verified_lead_nine = 0;
+    bursts_refined = 0;
+    words_checked = 0;
+    core_reset_edges = 0;
+    core_configured = 0;
+    commit_started = 0;
+    expected_missed = 0;
+    expected_dropped = 0;
+    expected_lost = 0;
+    tap_out_ready_rate = 0.8;
+    tap_in_valid_rate = 0.7;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.711111;
+    hclk_half = 1.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_half[lane] = core_period / 2.0;
+      lane_phase[lane] = core_period * (0.13 + 0.24 * lane);
+      lane_words[lane] = 0;
+      resolved_upto[lane] = -1;
+      last_read[lane] = -1;
+      last_read_cycle[lane] = -1;
+      lane_reacquire[lane] = 1;
+      lane_release[lane] = 0;
+      slips_allowed[lane] = 0;
+      slips_seen[lane] = 0;
+      repeats_seen[lane] = 0;
+      expect_slip[lane] = 0;
+      search[lane] = new();
+    end
+    for (int onu = 0; onu < ONUS; onu++) taps_committed_at[onu] = -1;
+    source = new(seed);
+    random = new(seed + 1000);
+    store = new();
+    base_state = default_state();
+
+    // Idle inputs
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'd3;
+    ahb_hwdata = '0;
+    mac_grant_valid = 1'b0;
+    mac_grant_data = '0;
+    eq_tap_out_ready = 1'b0;
+    eq_tap_in_valid = 1'b0;
+    eq_tap_in_data = '0;
+    eq_tap_in_onu = '0;
+    adc_data0 = '0;
+    adc_data1 = '0;
+    adc_data2 = '0;
+    adc_data3 = '0;
+
+    core_hold = 0;
+    ahb_hold = 0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_hold[lane] = 0;
+      set_lane_reset(lane, 1'b0);
+    end
+
+    $display("[0] bench test %s seed %0d, core period %0.6f ns", test_name, seed, core_period);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finished = 1;
+    report();
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #30000;
+    fail("watchdog: the test did not finish in 30 us");
+    report();
+    $finish;
+  end
+
+  // Figures and verdict
+  function automatic void report();
+    $display("[%0d] %0d output words checked, %0d bursts refined", cycle, words_checked, bursts_refined);
+    if (test_name == "workload") begin
+      if (measured_cycles > 0) begin
+        if (valid_cycles == measured_cycles) begin
+          $display("FIGURE samples_per_cycle 128");
+        end else begin
+          $display("FIGURE samples_per_cycle %0.3f", 128.0 * real'(valid_cycles) / real'(measured_cycles));
+        end
+      end
+      $display("FIGURE refine_latency_cycles %0d", worst_refine);
+      $display("FIGURE seed_latency_cycles %0d", worst_tap_offer > verified_lead_nine ? worst_tap_offer
+                                                                                     : verified_lead_nine);
+    end
+    if (!finished) errors++;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
+  endfunction
+
+endmodule
