@@ -71,7 +71,8 @@ module output_tb;
       @(negedge core_clk);
     end
 
-    $display("%0d words checked, %0d passed, %0d failed", checked, checked - errors, errors);
+    $display("%0d words checked", checked);
+    $display("%0d passed, %0d failed", checked - errors, errors);
     if (errors != 0 || checked != WORDS) begin
       $fatal(1, "output bench failed");
     end

@@ -117,7 +117,8 @@ module quadrature_tb;
     coef_valid <= 1'b0;
     repeat (4) @(posedge core_clk);
 
-    $display("%0d words checked, %0d passed, %0d failed", checked, checked - errors, errors);
+    $display("%0d words checked", checked);
+    $display("%0d passed, %0d failed", checked - errors, errors);
     if (errors != 0 || checked != WORDS) begin
       $fatal(1, "quadrature bench failed");
     end

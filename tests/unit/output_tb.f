@@ -1,0 +1,3 @@
+rtl/bacq_pkg.sv
+rtl/bacq_output.sv
+tests/unit/output_tb.sv
