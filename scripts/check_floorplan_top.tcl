@@ -149,6 +149,7 @@ foreach inst $lanes {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
   set name [$bterm getName]
   set box [$bterm getBBox]
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced $name; continue }

@@ -29,7 +29,7 @@ set_thread_count 4
 set site_name    asap7sc7p5t
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set macro_halo   {0.54 0.54}
+set macro_halo   {0.54 1.08}
 
 # Pins
 set east_regions {
@@ -49,4 +49,4 @@ set south_regions {
 set placement_density 0.62
 
 # Global route
-set route_adjustment {M1 0.5 M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_adjustment {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

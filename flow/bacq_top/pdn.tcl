@@ -6,21 +6,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the rows
-define_pdn_grid -name core -voltage_domains CORE
+# The rails reach M6 through M3 straps rather than M5 ones. Their via stacks
+# then stop below M4, which keeps the strip's M4 tracks for the east-bound nets.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M3 -width 0.09 -pitch 10.8 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 21.6 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
 # Space the M6 to M7 cuts wider than the default, which breaks the kit's via spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # M6 macro grid over the turned SRAMs
+# One strap of each net crosses every SRAM, which leaves most of the M6 tracks
+# over the rows to the east-bound nets.
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 8.36 -offset 1.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 16.72 -offset 4.0
 add_pdn_connect -grid sram -layers {M4 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
@@ -29,3 +33,7 @@ define_pdn_grid -name lanes -macro -cells bacq_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Check that every cell and macro reaches the supply pins
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -11,10 +11,20 @@ foreach {layer adjustment} $route_adjustment {
 }
 
 # Route and keep the guides
-global_route -guide_file [file join $results 4_route.guide] \
-  -congestion_report_file [file join $results 4_congestion.rpt] -verbose
+set congestion_file [file join $results 4_congestion.rpt]
+file delete $congestion_file
+global_route -guide_file [file join $results 4_route.guide] -congestion_report_file $congestion_file -verbose
 
 # Save the route
 write_db [file join $results 4_route.odb]
 write_def [file join $results 4_route.def]
 puts "route: saved to $results"
+
+# Count the gcells over their adjusted capacity
+set overflow 0
+if {[file exists $congestion_file]} {
+  set handle [open $congestion_file]
+  set overflow [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $overflow gcells over capacity"

@@ -34,34 +34,23 @@ proc bits {name width} {
   return $result
 }
 
-# Order the south edge
-# Coefficient and configuration inputs at the west end, the sample stream on
-# both sides of the clock and scan group, and the estimator results east.
-set north_names [lrange $lane_north_pins 0 end]
-set groups {west {} stream_low {} middle {} stream_high {} east {}}
-foreach port $ports {
-  lassign $port name direction width
-  set names [bits $name $width]
-  if {[lsearch -exact {adc_data lane_clk lane_rst_n} $name] >= 0} { continue }
-  switch -glob -- $name {
-    coef_* - cfg_* - search_open { dict lappend groups west {*}$names }
-    core_* - scan_* { dict lappend groups middle {*}$names }
-    sample_data {
-      dict lappend groups stream_low {*}[lrange $names 0 127]
-      dict lappend groups stream_high {*}[lrange $names 128 end]
-    }
-    default { dict lappend groups east {*}$names }
-  }
-}
-set south_names [concat {*}[dict values $groups]]
-set south_step [nm {6 * $m5_pitch}]
-set south_first [nm {$m5_offset + $m5_pitch * \
-  round(($lane_width - [llength $south_names] * $south_step) / 2.0 / $m5_pitch)}]
+# Order the south edge as the partition's floorplan does
+set south_names [concat [bits sample_data 128] sample_valid sample_swap rev_valid \
+  [bits rev_pos 16] sum_valid [bits sum_data 21] \
+  core_clk core_rst_n scan_mode scan_en [bits scan_in 8] [bits scan_out 8] \
+  [lrange [bits sample_data 256] 128 end] slip_event search_open cfg_valid [bits cfg_data 4] \
+  coef_valid coef_swap [bits coef_dc 10] [bits coef_gain 10] [bits coef_skew 6]]
+set south_step [nm {8 * $m5_pitch}]
+set clock_index [lsearch -exact $south_names core_clk]
+set middle [nm {$m5_offset + $m5_pitch * round(($lane_width / 2 - $m5_offset) / $m5_pitch)}]
 
 array set direction_of {}
 foreach port $ports {
   lassign $port name direction width
   foreach bit [bits $name $width] { set direction_of($bit) [string toupper $direction] }
+}
+foreach bit [array names direction_of] {
+  if {$bit ni $lane_north_pins && $bit ni $south_names} { error "port $bit has no place on an edge" }
 }
 
 proc pin_block {name direction layer x y0 y1} {
@@ -77,7 +66,7 @@ set handle [open $output w]
 puts $handle "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $handle "MACRO bacq_lane\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN bacq_lane 0 0 ;"
 puts $handle [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" $lane_width $lane_height]
-set pin_length [nm {4 * $m5_pitch}]
+set pin_length 0.4
 set index 0
 foreach name $lane_north_pins {
   puts -nonewline $handle [pin_block $name $direction_of($name) $lane_pin_layer [lane_north_pin_x $index] \
@@ -87,16 +76,19 @@ foreach name $lane_north_pins {
 set index 0
 foreach name $south_names {
   puts -nonewline $handle [pin_block $name $direction_of($name) $lane_pin_layer \
-    [nm {$south_first + $index * $south_step}] 0.0 $pin_length]
+    [nm {$middle + ($index - $clock_index) * $south_step}] 0.0 $pin_length]
   incr index
 }
 
-# Supply straps on M6, one pair every 10.8 um, across the whole outline
-set strap_width 0.288
-foreach {net use offset} {VDD POWER 1.08 VSS GROUND 6.48} {
+# Supply straps on M6 as the partition's grid draws them
+if {![info exists ::env(BUILD)]} { set ::env(BUILD) [file join $root build] }
+source [file join $root flow bacq_lane config.tcl]
+set power_offset $m6_offset_pdn
+set ground_offset [nm {$m6_offset_pdn + $m6_width + $m6_spacing}]
+foreach {net use offset} [list VDD POWER $power_offset VSS GROUND $ground_offset] {
   puts $handle "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
-  for {set y $offset} {$y + $strap_width < $lane_height} {set y [nm {$y + 10.8}]} {
-    puts $handle [format "        RECT 0.000 %.3f %.3f %.3f ;" $y $lane_width [expr {$y + $strap_width}]]
+  for {set y $offset} {$y + $m6_width < $lane_height} {set y [nm {$y + $m6_pitch_pdn}]} {
+    puts $handle [format "        RECT 0.000 %.3f %.3f %.3f ;" $y $lane_width [expr {$y + $m6_width}]]
   }
   puts $handle "    END\n  END $net"
 }

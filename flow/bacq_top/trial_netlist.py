@@ -23,6 +23,21 @@ CELL = {
 }
 LEAF_FANOUT = 24
 
+# Hierarchy of the RTL that each group of trial cells stands for
+UNIT_OF = [
+    ("quadrature0", "u_quad_x"), ("quadrature1", "u_quad_y"), ("output", "u_output"),
+    ("solver", "u_solver"), ("state_commit", "u_solver"), ("burst", "u_burst"),
+    ("ahb", "u_ahb"), ("config", "u_ahb"), ("store", "u_store"), ("recall", "u_store"),
+    ("commit", "u_store"), ("tap_", "u_store"), ("delivery", "u_store"),
+]
+
+
+def unit_path(group):
+    for prefix, unit in UNIT_OF:
+        if group.startswith(prefix):
+            return f"{unit}/{group}"
+    return group
+
 
 def escape(name):
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?", name):
@@ -61,13 +76,13 @@ class Netlist:
         output = self.net(group)
         pins = dict(zip(input_pins, inputs))
         pins[output_pin] = output
-        self.instance(master, f"{group}/g{self.count}", pins)
+        self.instance(master, f"{unit_path(group)}/g{self.count}", pins)
         return output
 
     def flop(self, group, data, clock="core_clk"):
         master, _, _ = CELL["flop"]
         output = self.net(group)
-        name = f"{group}/r{self.count}"
+        name = f"{unit_path(group)}/r{self.count}"
         self.clock_sinks.setdefault((clock, group), []).append(name)
         self.lines.append(None)
         self.pending.append((len(self.lines) - 1, master, name, data, output, clock, group))
@@ -269,10 +284,20 @@ def build():
     seeds = net.register("delivery", seeds)
     quad = {0: seeds[104:114], 1: seeds[114:124]}
 
+    # Scan clock muxes in front of the lane trees
+    lane_tree = []
+    for lane in range(4):
+        select_n = net.net(f"lane_clock_select{lane}")
+        net.instance("INVx1_ASAP7_75t_R", f"u_lane_clock_mux{lane}/u_select_inv", {"A": scan_select, "Y": select_n})
+        clock = net.net(f"lane_clock_tree{lane}")
+        net.instance("AO22x1_ASAP7_75t_R", f"u_lane_clock_mux{lane}/u_mux",
+                     {"A1": lane_clk[lane], "A2": select_n, "B1": core_clk, "B2": scan_select, "Y": clock})
+        lane_tree.append(clock)
+
     # Partitions
     for lane in range(4):
         outputs = lane_outputs[lane]
-        pins = {"lane_clk": lane_clk[lane], "lane_rst_n": lane_rst_n[lane], "core_clk": core_clk,
+        pins = {"lane_clk": lane_tree[lane], "lane_rst_n": lane_rst_n[lane], "core_clk": core_clk,
                 "core_rst_n": net.flop("reset_tree", net.flop("reset_tree", reset)),
                 "scan_en": scan_enable, "scan_mode": scan_select,
                 "cfg_valid": net.flop("config", config[200 + lane]),
