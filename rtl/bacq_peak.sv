@@ -93,7 +93,7 @@ module bacq_peak
   assign clear = search_active && search_open_mark;
   assign search_enable = clear || (search_active && running && !rev_found);
   assign armed = detected && !rev_found;
-  assign rev_event = enable_q && running && detected && !rev_found && rev_hit;
+  assign rev_event = enable_q && search_active && running && detected && !rev_found && rev_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
