@@ -14,8 +14,9 @@ module bacq_quadrature
   output logic [WORD_BITS-1:0] out_q
 );
 
-  // Each active copy serves 8 samples, about 64 multiplier loads a bit
-  localparam int GROUP_SAMPLES = 8;
+  // Each active copy serves 4 samples, so a quad bit drives some 40 loads
+  // and its nets stay short across the 256-bit word
+  localparam int GROUP_SAMPLES = 4;
   localparam int GROUPS        = SAMPLES / GROUP_SAMPLES;
   localparam int SUM_BITS_Q    = 19;
 
