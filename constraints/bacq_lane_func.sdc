@@ -34,8 +34,10 @@ set_input_delay -clock lane_clk -min 40 [get_ports adc_data*]
 # Budget the core-side ports
 # The top drives every core-side input from a register in the band under the
 # partition and takes every output into one, so each side gets half the period.
+# scan_in reaches only the chain inputs, which scan_en holds unused here, and
+# takes the same budget.
 set core_side [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n cfg_valid cfg_data* coef_* search_open}]
+set core_inputs [get_ports {core_rst_n cfg_valid cfg_data* coef_* search_open scan_in*}]
 set core_outputs [get_ports {sample_* rev_* sum_* slip_event}]
 set_input_delay {*}$core_side -max 355 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs

@@ -54,6 +54,13 @@ set_input_delay {*}$core_side -min 0 $mac_inputs
 set_output_delay {*}$core_side -max 355 $mac_outputs
 set_output_delay {*}$core_side -min 0 $mac_outputs
 
+# Budget the scan inputs
+# scan_in reaches only chain inputs, which scan_en holds unused here. It gets
+# the budget of the MAC ports beside it on the south edge.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_side -max 355 $scan_inputs
+set_input_delay {*}$core_side -min 0 $scan_inputs
+
 # Budget the AHB ports
 set bus_side [at_mean_arrival hclk]
 set ahb_inputs [get_ports ahb_* -filter "direction == input"]
