@@ -84,19 +84,13 @@ module bacq_correlator
     return (4'(triples[0]) + 4'(triples[1])) + (4'(triples[2]) + 4'(triples[3])) + 4'(triples[4]);
   endfunction
 
-  // Look the term up by count, which the synthesis reduces to a table
   function automatic logic [8:0] metric_term(input logic [5:0] count);
-    logic [8:0] result;
-    result = '0;
-    for (int c = 0; c <= TAPS; c++) begin
-      if (count == 6'(c))
-        result = 9'(half_width(c) * (half_width(c) + 1));
-    end
-    return result;
-  endfunction
-
-  function automatic int half_width(input int count);
-    return (count >= 23) ? count - 23 : 22 - count;
+    logic [4:0] h;
+    if (count >= 6'd23)
+      h = 5'(count - 6'd23);
+    else
+      h = 5'(6'd22 - count);
+    return 9'(h) * 9'(h + 5'd1);
   endfunction
 
 endmodule
