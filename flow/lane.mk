@@ -52,10 +52,10 @@ $(addprefix $(LANE_BUILD)/,$(addsuffix .odb,$(LANE_STAGES))): $(LANE_BUILD)/%.od
 	  || (tail -n 30 $(LANE_BUILD)/logs/$*.log; exit 1)
 	@grep -E "^(flow|scan swap|scan stitch):" $(LANE_BUILD)/logs/$*.log || true
 
-# Lane abstract for the top
+# Lane abstract and SS timing view for the top
 lane-views: $(LANE_BUILD)/views/bacq_lane.lef
 
-$(LANE_BUILD)/views/bacq_lane.lef: $(LANE_BUILD)/place.odb flow/bacq_lane/views.tcl
+$(LANE_BUILD)/views/bacq_lane.lef: $(LANE_BUILD)/place.odb flow/bacq_lane/views.tcl constraints/bacq_lane_func.sdc
 	@mkdir -p $(LANE_BUILD)/logs $(@D)
 	@echo "== lane views"
 	BUILD=$(BUILD) $(call run_layout,flow/bacq_lane/views.tcl,$(LANE_BUILD)/logs/views.log) > /dev/null 2>&1 \
