@@ -100,6 +100,8 @@ module lane_tb;
   int                   skew_next = 0;
 
   int                   rev_seen = -1;
+  int                   rev_cycle_seen = -1;
+  int                   sum_cycle_seen = -1;
   int                   sums_seen [SUM_WORDS];
   int                   sum_count = 0;
 
@@ -207,8 +209,11 @@ module lane_tb;
       if (rev_seen >= 0)
         fail("second rev_valid in one search");
       rev_seen = rev_pos;
+      rev_cycle_seen = cycle;
     end
     if (sum_valid) begin
+      if (sum_count == 0)
+        sum_cycle_seen = cycle;
       if (sum_count < SUM_WORDS)
         sums_seen[sum_count] = int'(signed'(sum_data));
       sum_count++;
@@ -239,7 +244,7 @@ module lane_tb;
     return sum;
   endfunction
 
-  task automatic reference(input int window_k, output int expected_rev, output int expected_sums [SUM_WORDS], output int rev_cycle);
+  task automatic reference(input int window_k, output int expected_rev, output int expected_sums [SUM_WORDS], output int rev_cycle, output int last_cycle);
     int counter [TAPS];
     int det_t;
     int det_k;
@@ -309,6 +314,7 @@ module lane_tb;
 
     expected_rev = -1;
     rev_cycle = rev_t;
+    last_cycle = -1;
     for (int i = 0; i < SUM_WORDS; i++)
       expected_sums[i] = 0;
     if (rev_t < 0)
@@ -318,6 +324,7 @@ module lane_tb;
 
     // Sum the window
     n_rev = SAMPLES * rev_t + rev_k;
+    last_cycle = (n_rev + 360 + 1440 * window_k) / SAMPLES;
     for (int m = n_rev + 361; m <= n_rev + 360 + 1440 * window_k; m++) begin
       int x;
       int phase;
@@ -378,6 +385,7 @@ module lane_tb;
     int expected_rev;
     int expected_sums [SUM_WORDS];
     int rev_cycle;
+    int last_cycle;
     int wait_cycles;
     $display("lane_tb: burst %s", name);
     load_config(window_code);
@@ -404,7 +412,9 @@ module lane_tb;
     repeat (wait_cycles) next_cycle();
     search_open <= 1'b0;
     preamble_start = -1;
-    reference(window_code + 1, expected_rev, expected_sums, rev_cycle);
+    reference(window_code + 1, expected_rev, expected_sums, rev_cycle, last_cycle);
+    if (rev_cycle >= 0)
+      $display("lane_tb: rev_valid %0d cycles and the first sum %0d cycles after the deskew output of their words", rev_cycle_seen - rev_cycle - 2, sum_cycle_seen - last_cycle - 2);
     checks++;
     if (expected_rev < 0)
       fail($sformatf("%s: the reference found no reversal", name));
@@ -453,6 +463,7 @@ module lane_tb;
     swap_to(4, 128, 21, 1'b0);
     repeat (10) next_cycle();
     run_burst("skewed", 0, 28, 1, 1'b0);
+    run_burst("longest window", 3, 30, 2, 1'b0);
     run_burst("closed early", 0, 11, 0, 1'b1);
 
     if (errors == 0)
