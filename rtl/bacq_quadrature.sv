@@ -36,11 +36,14 @@ module bacq_quadrature
   end
 
   // Swap with the word registered in the same edge, so that word is the first
-  // one computed with the new value in the second stage.
+  // one computed with the new value in the second stage. A load in the same
+  // cycle goes straight to the active copies, as it does in the lanes.
   for (genvar g = 0; g < GROUPS; g++) begin : g_active
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         active_quad[g] <= DEFAULT_QUAD;
+      end else if (in_swap && coef_valid) begin
+        active_quad[g] <= coef_quad;
       end else if (in_swap) begin
         active_quad[g] <= shadow_quad;
       end

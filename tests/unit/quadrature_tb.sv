@@ -87,12 +87,13 @@ module quadrature_tb;
       logic swap;
       logic [QUAD_BITS-1:0] next_quad;
       @(posedge core_clk);
-      load      = (w % 6 == 1) || ($urandom_range(0, 9) == 0);
-      swap      = (w % 6 == 3) || ($urandom_range(0, 9) == 0);
+      load      = (w % 6 == 1) || (w % 12 == 9) || ($urandom_range(0, 9) == 0);
+      swap      = (w % 6 == 3) || (w % 12 == 9) || ($urandom_range(0, 9) == 0);
       next_quad = (w < 36) ? corner_quads[(w / 6) % 6] : QUAD_BITS'($urandom);
-      // The word that comes with the swap already uses the shadow value
+      // The word that comes with the swap already uses the shadow value, or
+      // the value loaded in the same cycle
       if (swap) begin
-        active = shadow;
+        active = load ? next_quad : shadow;
       end
       for (int k = 0; k < SAMPLES; k++) begin
         sent_i[w][8*k +: 8] = pick_sample(w, k);
