@@ -62,6 +62,11 @@ $(LANE_BUILD)/views/bacq_lane.lef: $(LANE_BUILD)/place.odb flow/bacq_lane/views.
 	  || (tail -n 30 $(LANE_BUILD)/logs/views.log; exit 1)
 	@grep -E "^flow:" $(LANE_BUILD)/logs/views.log || true
 
+# Hold the placed lane to the floorplan and scan targets
+.PHONY: lane-check
+lane-check: $(LANE_BUILD)/place.odb
+	python3 scripts/check_floorplan.py $(LANE_BUILD)/place.def
+
 # Leave the default goal to the main Makefile
 ifeq ($(.DEFAULT_GOAL),synth)
 .DEFAULT_GOAL :=
