@@ -10,7 +10,6 @@
     "rtl/bacq_elastic.sv",
     "rtl/bacq_deskew.sv",
     "rtl/bacq_correct.sv",
-    "rtl/bacq_compress.sv",
     "rtl/bacq_correlator.sv",
     "rtl/bacq_peak.sv",
     "rtl/bacq_accumulate.sv",
@@ -46,6 +45,7 @@
     "top": "bacq_tb",
     "files": [
       "rtl/bacq_sram.sv",
+      "rtl/bacq_compress.sv",
       "rtl/bacq_fit.sv",
       "rtl/bacq_search.sv",
       "rtl/bacq_countdown.sv",

@@ -11,12 +11,12 @@
     "rtl/bacq_elastic.sv",
     "rtl/bacq_deskew.sv",
     "rtl/bacq_correct.sv",
-    "rtl/bacq_compress.sv",
     "rtl/bacq_correlator.sv",
     "rtl/bacq_peak.sv",
     "rtl/bacq_accumulate.sv",
     "rtl/bacq_lane_ctrl.sv",
     "rtl/bacq_lane.sv",
+    "rtl/bacq_compress.sv",
     "rtl/bacq_fit.sv",
     "rtl/bacq_search.sv",
     "rtl/bacq_countdown.sv",
