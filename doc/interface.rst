@@ -183,9 +183,12 @@ hresetn        16 hclk cycles  Resets the AHB registers to their reset values. A
 
 The lengths cover each reset's synchronizer in its own domain and in every domain it is
 synchronized into, and the deepest pipeline it clears. A reset may be asserted at any
-time, also in the middle of a transfer between clocks. The first access after each
-reset ends is served normally: an AHB transfer in the first hclk cycle after hresetn
-rises, or a grant in the first cycle in which mac_grant_ready is high.
+time, also in the middle of a transfer between clocks. Each reset ends for the logic
+behind a port when its synchronizer releases, on the second rising edge of the
+domain's clock after the pin rises. The first access after each reset ends is served
+normally: an AHB transfer whose address phase starts on that second edge of hclk
+(the system releases the bus master from the same synchronized reset, so it can't
+start earlier), or a grant in the first cycle in which mac_grant_ready is high.
 
 Where requests meet
 -------------------
