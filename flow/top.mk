@@ -17,7 +17,7 @@ top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(
   TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF))
 top_scripts = $(TOP_FLOW)/config.tcl flow/plan.tcl
 
-.PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest top-trial
+.PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest top-trial top-sram-trial
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -83,3 +83,21 @@ $(TOP_TRIAL)/bacq_lane.lef: $(TOP_FLOW)/trial_lane_abstract.tcl flow/plan.tcl fl
 top-trial: $(TOP_TRIAL)/bacq_top.v $(TOP_TRIAL)/bacq_lane.lef
 	$(MAKE) TOP_RESULTS=$(TOP_TRIAL) TOP_NETLIST=$(TOP_TRIAL)/bacq_top.v TOP_LANE_LEF=$(TOP_TRIAL)/bacq_lane.lef \
 	  top-check top-check-selftest top-tracks top-picture top-route-check
+
+# Routed trial of the south SRAM row, which must leave no router violation
+TOP_SRAM_TRIAL := $(BUILD)/bacq_top/sram_trial
+
+$(TOP_SRAM_TRIAL)/sram_trial.v: $(TOP_FLOW)/sram_trial_netlist.py
+	@mkdir -p $(TOP_SRAM_TRIAL)
+	python3 $(TOP_FLOW)/sram_trial_netlist.py $@
+
+$(TOP_SRAM_TRIAL)/sram_trial.def: $(TOP_SRAM_TRIAL)/sram_trial.v $(TOP_FLOW)/sram_trial.tcl $(TOP_FLOW)/sram_place.tcl \
+  $(TOP_FLOW)/pdn.tcl $(top_scripts)
+	@echo "== SRAM row trial"
+	TOP_RESULTS=$(abspath $(TOP_SRAM_TRIAL)) $(call run_layout,$(TOP_FLOW)/sram_trial.tcl,$(TOP_SRAM_TRIAL)/sram_trial.log) > /dev/null
+	TOP_RESULTS=$(abspath $(TOP_SRAM_TRIAL)) PICTURE_DEF=$(abspath $@) PICTURE_AREA="0 14 30 22" \
+	  $(TOP_PICTURE) $(TOP_FLOW)/picture.tcl
+
+top-sram-trial: $(TOP_SRAM_TRIAL)/sram_trial.def
+	@grep -E "^sram trial: 0 router violations" $(TOP_SRAM_TRIAL)/sram_trial.log \
+	  || (grep -E "^sram trial:" $(TOP_SRAM_TRIAL)/sram_trial.log; exit 1)

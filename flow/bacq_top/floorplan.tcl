@@ -28,32 +28,10 @@ foreach cell $partitions {
 }
 
 # Place the SRAMs
-# Each is first set at its column, then moved west by the part of an M5
-# pitch that its first pin centre lies off the track grid.
+source [file join [file dirname [info script]] sram_place.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pitch_dbu [expr {round($m5_pitch * $dbu)}]
-set offset_dbu [expr {round($m5_offset * $dbu)}]
-set srams [get_cells -filter "ref_name == $sram_master"]
-if {[llength $srams] != 13} { error "expected 13 SRAMs, found [llength $srams]" }
-foreach cell $srams {
-  set name [get_full_name $cell]
-  if {![regexp {u_store\D*(\d+)} $name -> index]} { error "SRAM $name has no index" }
-  lassign $sram_slot($index) column row
-  set x [nm {$sram_west_x + $column * $sram_pitch}]
-  set y [expr {$row eq "south" ? $sram_south_y : $sram_north_y}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $sram_orient($row) -exact
-  set inst [$block findInst $name]
-  set pin_box [[$inst findITerm {rd_out[0]}] getBBox]
-  set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set error_dbu [expr {($centre - $offset_dbu) % $pitch_dbu}]
-  if {$error_dbu != 0} {
-    set x [nm {$x - double($error_dbu) / $dbu}]
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name $name -location [list $x $y] -orientation $sram_orient($row) -exact
-  }
-  puts "floorplan: SRAM $index ($name) at $x $y $sram_orient($row)"
-}
+place_srams 13
 
 # Cut the rows and place the taps
 # Pieces narrower than the short-row limit are dropped with their taps,

@@ -29,8 +29,10 @@ add_pdn_connect -grid sram -layers {M4 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions join M7 at their M6 supply pins
-define_pdn_grid -name lanes -macro -cells bacq_lane -voltage_domains CORE
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+if {[llength [get_cells -quiet -filter "ref_name == bacq_lane"]] > 0} {
+  define_pdn_grid -name lanes -macro -cells bacq_lane -voltage_domains CORE
+  add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
 
 pdngen
 

@@ -6,8 +6,12 @@ set png_file [setting PICTURE_PNG [file rootname $def_file].png]
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_lef $lane_lef
+if {[file exists $lane_lef]} { read_lef $lane_lef }
 read_def $def_file
 
-save_image -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png_file
+# Draw the cells and macros without the supply nets
+set options [list -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+set area [setting PICTURE_AREA ""]
+if {$area ne ""} { lappend options -area $area }
+save_image {*}$options $png_file
 puts "picture: $def_file drawn to $png_file"
