@@ -18,6 +18,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# Derate the SRAMs by 10% each way, because fakeram_256x128 has a typical
+# view only and stands in for every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
