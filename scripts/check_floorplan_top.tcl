@@ -63,8 +63,9 @@ verdict "east column at least 25 um wide" [expr {[$die xMax] - $east_edge >= [db
   "[um [expr {[$die xMax] - $east_edge}]] um"
 
 # Check the SRAMs
-set pitch [dbu $m5_pitch]
-set offset [dbu $m5_offset]
+set tech [[ord::get_db] getTech]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] offset - pitch
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_offset - m4_pitch
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
@@ -81,7 +82,7 @@ foreach inst $srams {
   set x [dbu [nm {$sram_west_x + $column * $sram_pitch}]]
   set y [dbu [expr {$row eq "south" ? $sram_south_y : $sram_north_y}]]
   verdict "SRAM $index in column $column of the $row row, $sram_orient($row)" \
-    [expr {abs([$box xMin] - $x) < $pitch && [$box yMin] == $y && [$inst getOrient] eq $sram_orient($row)}] \
+    [expr {abs([$box xMin] - $x) < $pitch && abs([$box yMin] - $y) < $m4_pitch && [$inst getOrient] eq $sram_orient($row)}] \
     "[box_text $box] [$inst getOrient]"
   set off_track {}
   set wrong_edge {}
@@ -90,10 +91,13 @@ foreach inst $srams {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
     set pin [$iterm getBBox]
     set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {($centre - $offset) % $pitch != 0} { lappend off_track [[$iterm getMTerm] getName] }
+    set middle [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {($centre - $offset) % $pitch != 0 || ($middle - $m4_offset) % $m4_pitch != 0} {
+      lappend off_track [[$iterm getMTerm] getName]
+    }
     if {[$pin yMin] != $pin_edge && [$pin yMax] != $pin_edge} { lappend wrong_edge [[$iterm getMTerm] getName] }
   }
-  verdict "SRAM $index pin centres on M5 tracks" [expr {$off_track eq {}}] \
+  verdict "SRAM $index pin centres on M5 and M4 tracks" [expr {$off_track eq {}}] \
     "[llength $off_track] off, first [lindex $off_track 0]"
   verdict "SRAM $index pins face the channel" [expr {$wrong_edge eq {}}] \
     "[llength $wrong_edge] elsewhere, first [lindex $wrong_edge 0]"
