@@ -60,7 +60,8 @@ link_design
 
 # Keep the clock gates
 # An always-enabled clock gate would otherwise be folded into its clock net.
-set clock_gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+# Every gate is the cell u_icg inside a bacq_clock_gate wrapper.
+set clock_gates [get_cells *u_icg]
 puts "synth: [llength $clock_gates] clock gates kept"
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
