@@ -8,7 +8,6 @@ proc report_stage {folder stage} {
   report_tns -digits 1 >> $file
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts "flow: $stage $name worst setup path"
     report_checks -path_delay max -group_path_count 1 -to [all_registers -clock $name] -digits 1 >> $file
   }
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $file
