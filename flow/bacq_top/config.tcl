@@ -17,11 +17,12 @@ set results      [setting TOP_RESULTS [file join $flow_root build bacq_top]]
 file mkdir $results
 
 set tech_lef  [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set sram_lef  [setting TOP_SRAM_LEF [file join $platform_dir lef fakeram_256x128.lef]]
 set cell_lefs [list \
   [file join $platform_dir lef asap7sc7p5t_28_R_1x_220121a.lef] \
   [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef] \
   [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef] \
-  [file join $platform_dir lef fakeram_256x128.lef]]
+  $sram_lef]
 
 set_thread_count 4
 
