@@ -32,4 +32,5 @@ set scan_chain_limit  2000
 set lockup_master     DLLx1_ASAP7_75t_L
 set scan_gate_master  AND2x2_ASAP7_75t_L
 set sync_first_stage  {*stage1_q*}
+set scan_clock_root   core_clk
 set scan_band_height  5.4

@@ -41,25 +41,30 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Collect the scan flops with domain, edge and place
-# Falling-edge flops go first in each domain, so that every edge change in a
-# chain is a fall followed by a rise, which needs no lockup.
+# Collect the scan flops with tree, edge and place
+# Falling-edge flops go first in each tree, so that every edge change in a
+# chain is a fall followed by a rise, which needs no lockup. The core_clk tree
+# comes last, so that every change of tree is a rising-edge flop into a
+# rising-edge flop, which a lockup latch open while the clock is low covers.
+# A lockup in front of a falling-edge flop would race it instead.
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDF* $master]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
+  set last [expr {$root eq $scan_clock_root}]
   set edge [expr {[string match SDFL* $master] ? 0 : 1}]
   lassign [$inst getLocation] x y
   set band [expr {int($y / ($scan_band_height * $dbu))}]
   set sweep [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $root $edge $band $sweep $inst]
+  lappend flops [list $root $edge $band $sweep $inst $last]
 }
 # Tcl sorts are stable, so the last sort decides first.
 set flops [lsort -integer -index 3 $flops]
 set flops [lsort -integer -index 2 $flops]
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -index 0 $flops]
+set flops [lsort -integer -index 5 $flops]
 set total [llength $flops]
 set length [expr {($total + $scan_chains - 1) / $scan_chains}]
 puts "scan stitch: $total flops in $scan_chains chains of at most $length"
