@@ -259,7 +259,7 @@ def check_scan(check, design, directions, chains, limit, first_stage):
     for chain in range(chains):
         port = "scan_in[%d]" % chain
         net = design["pins"].get(port, {}).get("net")
-        members, lockups, previous = [], 0, None
+        members, lockups, previous, after_lockup = [], 0, None, False
         while net is not None:
             following = next_element(net)
             if len(following) != 1:
@@ -277,14 +277,18 @@ def check_scan(check, design, directions, chains, limit, first_stage):
                 lockups += 1
                 net = pin_net.get((element, "Q"))
                 previous = None
+                after_lockup = True
                 continue
             if element in stitched or element in members:
                 problems.append("chain %d: %s met twice" % (chain, element))
                 break
             if previous is not None and clock_root(previous) != clock_root(element):
                 problems.append("chain %d: %s to %s changes tree without a lockup" % (chain, previous, element))
+            if after_lockup and not components[element][0].startswith("SDFH"):
+                problems.append("chain %d: a lockup feeds the falling-edge flop %s" % (chain, element))
             members.append(element)
             previous = element
+            after_lockup = False
             net = pin_net.get((element, "QN"))
         else:
             problems.append("chain %d: no net on %s" % (chain, port))
