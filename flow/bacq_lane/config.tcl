@@ -6,22 +6,22 @@ set folder  $::env(BUILD)/bacq_lane
 set sdc     constraints/bacq_lane_func.sdc
 
 # Floorplan
-set tap_master    TAPCELL_ASAP7_75t_L
-set tap_distance  25
-set pin_depth     0.4
-set south_pin_step [expr {8 * $m5_pitch}]
-set max_utilization 62.0
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+set pin_depth        0.4
+set south_pin_step   [expr {8 * $m5_pitch}]
+set max_utilization  62.0
 
 # Power grid
-set rail_width   0.018
-set m5_width     0.12
-set m5_spacing   0.072
-set m5_pitch_pdn 10.8
-set m5_offset_pdn 2.0
-set m6_width     0.288
-set m6_spacing   0.096
-set m6_pitch_pdn 5.4
-set m6_offset_pdn 1.0
+set rail_width        0.018
+set m5_strap_width    0.12
+set m5_strap_spacing  0.072
+set m5_strap_pitch    10.8
+set m5_strap_offset   2.0
+set m6_strap_width    0.288
+set m6_strap_spacing  0.096
+set m6_strap_pitch    5.4
+set m6_strap_offset   1.0
 
 # Placement
 set place_density 0.72

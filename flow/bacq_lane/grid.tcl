@@ -20,10 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins $lane_top_layer
 add_pdn_stripe -grid lane -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid lane -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid lane -layer M5 -width $m5_width -spacing $m5_spacing \
-  -pitch $m5_pitch_pdn -offset $m5_offset_pdn
-add_pdn_stripe -grid lane -layer M6 -width $m6_width -spacing $m6_spacing \
-  -pitch $m6_pitch_pdn -offset $m6_offset_pdn
+add_pdn_stripe -grid lane -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid lane -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
