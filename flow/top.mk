@@ -10,7 +10,7 @@ TOP_RESULTS  ?= $(BUILD)/bacq_top
 TOP_NETLIST  ?= $(BUILD)/synth/bacq_top/synth.v
 TOP_LANE_LEF ?= $(BUILD)/bacq_lane/views/bacq_lane.lef
 TOP_SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-TOP_ADJUST   ?= M2 0.5 M4 0.25 M6 0.25
+TOP_ADJUST   ?= M2 0.25 M4 0.25 M6 0.25
 TOP_TRIAL    := $(BUILD)/bacq_top/trial
 TOP_PICTURE  := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 

@@ -83,12 +83,12 @@ foreach name $south_names {
 # Supply straps on M6 as the partition's grid draws them
 if {![info exists ::env(BUILD)]} { set ::env(BUILD) [file join $root build] }
 source [file join $root flow bacq_lane config.tcl]
-set power_offset $m6_offset_pdn
-set ground_offset [nm {$m6_offset_pdn + $m6_width + $m6_spacing}]
+set power_offset $m6_strap_offset
+set ground_offset [nm {$m6_strap_offset + $m6_strap_width + $m6_strap_spacing}]
 foreach {net use offset} [list VDD POWER $power_offset VSS GROUND $ground_offset] {
   puts $handle "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
-  for {set y $offset} {$y + $m6_width < $lane_height} {set y [nm {$y + $m6_pitch_pdn}]} {
-    puts $handle [format "        RECT 0.000 %.3f %.3f %.3f ;" $y $lane_width [expr {$y + $m6_width}]]
+  for {set y $offset} {$y + $m6_strap_width < $lane_height} {set y [nm {$y + $m6_strap_pitch}]} {
+    puts $handle [format "        RECT 0.000 %.3f %.3f %.3f ;" $y $lane_width [expr {$y + $m6_strap_width}]]
   }
   puts $handle "    END\n  END $net"
 }
