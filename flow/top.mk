@@ -49,7 +49,8 @@ top-route-check: $(TOP_RESULTS)/4_route.odb
 # Track count at every cut of the strip
 $(TOP_RESULTS)/4_tracks.tsv: $(TOP_RESULTS)/4_route.odb scripts/count_tracks.tcl
 	COUNT_DB=$(TOP_RESULTS)/4_route.odb COUNT_GUIDES=$(TOP_RESULTS)/4_route.guide COUNT_REPORT=$@ \
-	  COUNT_ADJUST="$(TOP_ADJUST)" $(call run_layout,scripts/count_tracks.tcl,$(TOP_RESULTS)/4_tracks.log) > /dev/null
+	  COUNT_ADJUST="$(TOP_ADJUST)" $(call run_layout,scripts/count_tracks.tcl,$(TOP_RESULTS)/4_tracks.log) > /dev/null \
+	  || (grep -E "count_tracks:" $(TOP_RESULTS)/4_tracks.log; mv $@ $@.failed; exit 1)
 	@grep -E "^count_tracks:" $(TOP_RESULTS)/4_tracks.log
 
 # Picture of the placed top
