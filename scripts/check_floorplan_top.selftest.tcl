@@ -3,13 +3,16 @@
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Move one SRAM off its tracks and turn one partition
+# Move one SRAM off its tracks, turn another the wrong way and one partition
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {g_sram\\?\[3\\?\]} $name]} {
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 24}] $y
+  } elseif {[regexp {g_sram\\?\[5\\?\]} $name]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
   } elseif {$name eq "u_lane2"} {
     $inst setPlacementStatus PLACED
     $inst setOrient MY

@@ -58,7 +58,17 @@ foreach inst $lanes {
     [expr {[$die yMax] - [$box yMax] == [dbu $lane_north_gap]}] [box_text $box]
 }
 set east_edge 0
-foreach inst $lanes { set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}] }
+set wide_channels {}
+set previous ""
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes] {
+  set box [$inst getBBox]
+  if {$previous ne "" && [$box xMin] - [$previous xMax] > [dbu 10.0]} {
+    lappend wide_channels "[um [expr {[$box xMin] - [$previous xMax]}]] um west of [$inst getName]"
+  }
+  set previous $box
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+}
+verdict "channels between partitions at most 10 um" [expr {$wide_channels eq {}}] [lindex $wide_channels 0]
 verdict "east column at least 25 um wide" [expr {[$die xMax] - $east_edge >= [dbu 25.0]}] \
   "[um [expr {[$die xMax] - $east_edge}]] um"
 
