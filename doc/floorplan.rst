@@ -309,8 +309,24 @@ least margin at a cut             above 0     -257 at x = 390 um
 Thirteen cuts between x = 300 and 470 um have fewer usable tracks than nets that
 must cross, up to 2,486 nets against 2,229 tracks. At x = 380 um, 449 of the
 crossing nets are SRAM read data, which the placer takes to registers far from their
-SRAMs, and 617 are lane outputs. The strip would need about 12 um more height to
-carry this netlist at 62%, which makes the die about 614 x 166 um.
+SRAMs, and 617 are lane outputs.
+
+A taller strip was tried on the same netlist, with the partitions, SRAM rows and
+pins unchanged and only the logic band grown.
+
+==========  =================  ===========  =============================  ================
+strip (um)  die (um)           utilization  tracks over adjusted capacity  least cut margin
+==========  =================  ===========  =============================  ================
+68.16       614.304 x 153.94   69.2%        148,343                        -257
+80.256      614.304 x 166.036  59.7%        1,121                          338
+86.016      614.304 x 171.796  56.1%        173                            667
+92.16       614.304 x 177.94   52.6%        5,066                          855
+==========  =================  ===========  =============================  ================
+
+Twelve more micrometres of strip bring this netlist under 62% and give every cut a
+margin. What is left over then sits in small areas by the partitions' south pins
+and in the SRAM channel, and it does not fall steadily with more height, so it needs
+placement work on the real netlist rather than a larger die.
 
 Open points
 -----------
