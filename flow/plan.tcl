@@ -66,8 +66,9 @@ set logic_band_y  [nm {$sram_north_y + $sram_depth}]
 set sram_orient(south) R270
 set sram_orient(north) R90
 
-# SRAM index to column and row. SRAM 0 sits in the middle of the south row,
-# and the tap SRAMs follow the beats from the east end.
+# SRAM slots by index
+# SRAM 0 sits in the middle of the south row, and the tap SRAMs follow the
+# beats from the east end.
 set sram_slot(0)  {3 south}
 set sram_slot(1)  {6 south}
 set sram_slot(2)  {6 north}
@@ -82,7 +83,7 @@ set sram_slot(10) {1 south}
 set sram_slot(11) {1 north}
 set sram_slot(12) {0 south}
 
-# Rows beside a macro shorter than this are blocked
+# Shortest row kept beside a macro
 set short_row_limit 14.0
 
 # Partition north pins
@@ -108,4 +109,4 @@ set top_min_layer      M1
 set top_top_layer      M7
 set lane_pin_layer     M5
 set east_pin_layers    {M4 M6}
-set south_pin_layers   {M5 M7}
+set south_pin_layer    M5

@@ -24,6 +24,7 @@ set cell_lefs [list \
   [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef] \
   $sram_lef]
 
+# Threads
 set_thread_count 4
 
 # Floorplan

@@ -29,8 +29,6 @@ foreach cell $partitions {
 
 # Place the SRAMs
 source [file join [file dirname [info script]] sram_place.tcl]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 place_srams 13
 
 # Cut the rows and place the taps
@@ -59,7 +57,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Place the clock and reset at the southwest corner
 set corner_x [nm {$m5_offset + 62 * $m5_pitch}]
 foreach port {core_clk core_rst_n} {
-  place_pin -pin_name $port -layer M5 -pin_size [list 0.024 $pin_length] \
+  place_pin -pin_name $port -layer $south_pin_layer -pin_size [list 0.024 $pin_length] \
     -location [list $corner_x [nm {$pin_length / 2}]]
   set corner_x [nm {$corner_x + 10 * $m5_pitch}]
 }
@@ -85,7 +83,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set origin_x [lindex $lane_origin($lane) 0]
   constrain_pins $chains [list bottom [nm {$origin_x + 80.0}] [nm {$origin_x + 140.0}]]
 }
-place_pins -hor_layers $east_pin_layers -ver_layers [lindex $south_pin_layers 0]
+place_pins -hor_layers $east_pin_layers -ver_layers $south_pin_layer
 
 # Save the floorplan
 write_db [file join $results 2_floorplan.odb]
