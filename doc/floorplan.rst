@@ -62,7 +62,8 @@ u_lane3   (448.416, 68.16)  R0           YQ
 ========  ================  ===========  ====
 
 Each partition keeps its southern 30 um of M6 free of its own signals, apart from
-its M6 supply straps. The top routes east-bound nets there.
+its M6 supply straps. The top routes east-bound nets there, so the partition's
+abstract must show that band open on M6 except for the straps.
 
 SRAMs
 -----
