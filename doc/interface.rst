@@ -252,6 +252,6 @@ Scan
 ----
 
 In shift mode scan_mode and scan_en are 1 and every flop but the reset synchronizers'
-is clocked from the core_clk pin through a clock mux in front of each lane tree and
-the hclk tree. scan_in[7:0] and scan_out[7:0] serve the top's chains and
+is clocked from the core_clk pin through a clock mux in front of each lane tree (inside
+the partition, which has the core_clk pin beside it) and the hclk tree (in the top). scan_in[7:0] and scan_out[7:0] serve the top's chains and
 [8N+15:8N+8] serve lane N. Each chain holds at most 2,000 flops.

@@ -52,6 +52,7 @@ module bacq_lane
   logic                     rst_n;
   logic [10:0]              word_index;
 
+  logic                     lane_clock;
   logic [WORD_BITS-1:0]     capture_data;
   logic [WORD_BITS-1:0]     read_data;
   logic                     read_valid;
@@ -139,15 +140,23 @@ module bacq_lane
     .gated_clk   (window_clk)
   );
 
+  // Select the scan clock for the lane tree
+  bacq_clock_mux u_lane_clock_mux (
+    .clk0    (lane_clk),
+    .clk1    (core_clk),
+    .select  (scan_mode),
+    .clk_out (lane_clock)
+  );
+
   // Capture and elastic buffer
   bacq_capture u_capture (
-    .lane_clk     (lane_clk),
+    .lane_clk     (lane_clock),
     .adc_data     (adc_data),
     .capture_data (capture_data)
   );
 
   bacq_elastic u_elastic (
-    .lane_clk   (lane_clk),
+    .lane_clk   (lane_clock),
     .lane_rst_n (lane_rst_n),
     .write_data (capture_data),
     .core_clk   (core_clk),

@@ -79,7 +79,6 @@ module bacq_top
 
   // Clocks
   logic [LANES-1:0]       lane_clk_pin;
-  logic [LANES-1:0]       lane_clk_tree;
   logic [LANES-1:0]       lane_rst_pin;
   logic [WORD_BITS-1:0]   adc_data_pin [LANES];
   logic                   hclk_tree;
@@ -219,35 +218,7 @@ module bacq_top
   assign adc_data_pin[2] = adc_data2;
   assign adc_data_pin[3] = adc_data3;
 
-  // Select the scan clock
-  bacq_clock_mux u_lane_clock_mux0 (
-    .clk0    (lane_clk_pin[0]),
-    .clk1    (core_clk),
-    .select  (scan_mode),
-    .clk_out (lane_clk_tree[0])
-  );
-
-  bacq_clock_mux u_lane_clock_mux1 (
-    .clk0    (lane_clk_pin[1]),
-    .clk1    (core_clk),
-    .select  (scan_mode),
-    .clk_out (lane_clk_tree[1])
-  );
-
-  bacq_clock_mux u_lane_clock_mux2 (
-    .clk0    (lane_clk_pin[2]),
-    .clk1    (core_clk),
-    .select  (scan_mode),
-    .clk_out (lane_clk_tree[2])
-  );
-
-  bacq_clock_mux u_lane_clock_mux3 (
-    .clk0    (lane_clk_pin[3]),
-    .clk1    (core_clk),
-    .select  (scan_mode),
-    .clk_out (lane_clk_tree[3])
-  );
-
+  // Select the scan clock of the AHB tree
   bacq_clock_mux u_hclk_mux (
     .clk0    (hclk),
     .clk1    (core_clk),
@@ -257,7 +228,7 @@ module bacq_top
 
   // Lane partitions
   bacq_lane u_lane0 (
-    .lane_clk     (lane_clk_tree[0]),
+    .lane_clk     (lane_clk_pin[0]),
     .lane_rst_n   (lane_rst_pin[0]),
     .adc_data     (adc_data_pin[0]),
     .core_clk     (core_clk),
@@ -285,7 +256,7 @@ module bacq_top
   );
 
   bacq_lane u_lane1 (
-    .lane_clk     (lane_clk_tree[1]),
+    .lane_clk     (lane_clk_pin[1]),
     .lane_rst_n   (lane_rst_pin[1]),
     .adc_data     (adc_data_pin[1]),
     .core_clk     (core_clk),
@@ -313,7 +284,7 @@ module bacq_top
   );
 
   bacq_lane u_lane2 (
-    .lane_clk     (lane_clk_tree[2]),
+    .lane_clk     (lane_clk_pin[2]),
     .lane_rst_n   (lane_rst_pin[2]),
     .adc_data     (adc_data_pin[2]),
     .core_clk     (core_clk),
@@ -341,7 +312,7 @@ module bacq_top
   );
 
   bacq_lane u_lane3 (
-    .lane_clk     (lane_clk_tree[3]),
+    .lane_clk     (lane_clk_pin[3]),
     .lane_rst_n   (lane_rst_pin[3]),
     .adc_data     (adc_data_pin[3]),
     .core_clk     (core_clk),
