@@ -30,6 +30,12 @@ $(SYNTH_BUILD)/bacq_lane/synth.v: $(call level_sources,bacq_lane) constraints/ba
 $(SYNTH_BUILD)/bacq_top/synth.v: $(call level_sources,bacq_top) constraints/bacq_top_func.sdc tools/synth.tcl
 	$(call synthesize_level,bacq_top)
 
+# Prove the synthesized lane equal to its RTL
+.PHONY: prove-lane
+
+prove-lane: $(SYNTH_BUILD)/bacq_lane/synth.v
+	$(call run_proof,bacq_lane,$(SYNTH_BUILD)/bacq_lane,$(call level_sources,bacq_lane))
+
 # Lane partition layout stages, each from the database of the one before
 LANE_STAGES := floorplan grid scan_swap global scan_stitch place
 
