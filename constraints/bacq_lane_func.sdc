@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Select functional mode
-# Hold scan_mode low so that the scan outputs stay at 0.
+# Hold scan_mode low so that the clock mux in front of the lane tree passes
+# lane_clk and the scan outputs stay at 0.
 set_case_analysis 0 [get_ports scan_mode]
 # Hold scan_en low so that every clock gate follows its functional enable and
 # every scan flop takes D.

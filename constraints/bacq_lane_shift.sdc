@@ -1,15 +1,14 @@
 # Lane partition, scan shift mode
 
 # Define the shift clock
-# In shift the top's clock mux feeds core_clk to the partition's lane_clk pin
-# as well, so one clock starts at both pins and the chain hops between the
-# two trees are timed as the synchronous paths they are.
-create_clock -name core_clk -period 5000 [get_ports {core_clk lane_clk}]
+create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Select scan shift mode
-# Hold scan_mode high so that the scan outputs pass the chain ends.
+# Hold scan_mode high so that the clock mux in front of the lane tree passes
+# core_clk, every flop of the partition shifts on it, and the scan outputs
+# pass the chain ends.
 set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high so that every clock gate is open and every scan flop
 # takes SI.
@@ -28,8 +27,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Budget every timed port
+# lane_clk reaches only the deselected side of the clock mux in shift, so it
+# is budgeted as a plain input.
 set shift_side [at_mean_arrival core_clk]
-set shift_inputs [get_ports {adc_data* core_rst_n scan_in* cfg_valid cfg_data* coef_* search_open}]
+set shift_inputs [get_ports {lane_clk adc_data* core_rst_n scan_in* cfg_valid cfg_data* coef_* search_open}]
 set shift_outputs [all_outputs]
 set_input_delay {*}$shift_side -max 1500 $shift_inputs
 set_input_delay {*}$shift_side -min 0 $shift_inputs
