@@ -24,7 +24,10 @@ set m6_strap_pitch    5.4
 set m6_strap_offset   1.0
 
 # Placement
-set place_density 0.72
+# Keep the cells packed in the larger outline. At 59% utilization a target
+# density of 0.72 spread the datapath and placed WNS read -47 ps, against
+# -9 to -11 ps at 0.85 to 0.95.
+set place_density 0.90
 
 # Scan
 set scan_chains       8
