@@ -8,6 +8,8 @@ LEVELS := bacq_lane bacq_top
 
 export THREADS
 
+.DEFAULT_GOAL := help
+
 -include tools/tools.mk
 -include flow/lane.mk
 -include flow/top.mk

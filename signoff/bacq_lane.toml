@@ -15,3 +15,27 @@ sdc = ["constraints/bacq_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bacq_lane_shift.sdc"]
+
+# Port budgets: the core-side ports share the period evenly with the top's boundary registers
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["func"]
+input_ns = [0.040, 0.285]
+against = "pin"
+
+[[timing.port]]
+name = ["core_rst_n", "cfg_*", "coef_*", "search_open", "scan_in*", "sample_*", "rev_*", "sum_*", "slip_event"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]

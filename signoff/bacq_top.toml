@@ -19,3 +19,16 @@ sdc = ["constraints/bacq_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+# Lane partition, hardened once and placed four times
+[[macro]]
+name = "bacq_lane"
+lef = "build/bacq_lane/views/bacq_lane.lef"
+gds = "build/bacq_lane/final.gds"
+lib = { slow = "build/bacq_lane/views/bacq_lane_ss.lib", typical = "build/bacq_lane/views/bacq_lane_tt.lib", fast = "build/bacq_lane/views/bacq_lane_ff.lib" }
+
+# Scan inputs reach the chain heads in functional mode too
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
