@@ -36,3 +36,19 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Checks that CI runs on every landing
+CI_STEPS := \
+  "bench_lane signoff run signoff/bacq_lane.toml --only lock,design,bench --out $(BUILD)/signoff/bacq_lane.bench" \
+  "bench_top signoff run signoff/bacq_top.toml --only lock,design,bench --out $(BUILD)/signoff/bacq_top.bench" \
+  "synthesis $(MAKE) synth" \
+  "prove_lane $(MAKE) prove-lane" \
+  "lane_layout $(MAKE) lane-place" \
+  "lane_floorplan_check $(MAKE) lane-check" \
+  "early_lane signoff run signoff/bacq_lane.toml --early $(BUILD)/bacq_lane/place.def --out $(BUILD)/signoff/bacq_lane.early" \
+  "top_layout $(MAKE) top-place" \
+  "top_floorplan_check $(MAKE) top-check" \
+  "early_top signoff run signoff/bacq_top.toml --early $(BUILD)/bacq_top/3_place.def --out $(BUILD)/signoff/bacq_top.early"
+
+ci:
+	BUILD=$(BUILD) bash scripts/ci.sh $(CI_STEPS)
