@@ -65,9 +65,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": [
-      "+test=workload"
-    ]
+    "plusargs": ["+test=workload", "+test=mixing", "+test=missed", "+test=skew", "+test=lane_reset", "+test=core_reset", "+test=ahb_reset", "+test=reset_sweep +seed=3", "+test=writeback", "+test=late_taps", "+test=tap_handshake", "+test=control"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bacq_model_pkg.sv",

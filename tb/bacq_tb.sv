@@ -269,6 +269,9 @@ module bacq_tb;
   int           bursts_checked;
   int           words_checked;
   longint       ready_blocked_until;
+  longint       close_cycle;
+  int           close_id;
+  bit           strict_ready;
 
   // Report and count a failure
   function void fail(string message);
@@ -341,38 +344,66 @@ module bacq_tb;
 
   always @(posedge hclk) hcycle++;
 
-  // AHB-Lite master: one single transfer
+  // AHB-Lite master: one process performs every single transfer that is asked for
+  logic        ahb_request;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [2:0]  request_size;
+  logic [31:0] reply_data;
+  logic        reply_error;
+  bit          reply_aborted;
+
+  initial begin
+    bit first_error_cycle;
+    ahb_request = 1'b0;
+    forever begin
+      wait (ahb_request);
+      reply_error = 1'b0;
+      reply_aborted = 0;
+      reply_data = '0;
+      first_error_cycle = 0;
+      ahb_hsel   <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_haddr  <= request_address;
+      ahb_hwrite <= request_write;
+      ahb_hsize  <= request_size;
+      do @(posedge hclk); while (!ahb_hreadyout && hresetn);
+      ahb_hsel   <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwdata <= request_write ? request_data : 32'h0;
+      do begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          reply_aborted = 1;
+          break;
+        end
+        if (ahb_hresp && !ahb_hreadyout) first_error_cycle = 1;
+      end while (!ahb_hreadyout);
+      if (!reply_aborted) begin
+        reply_data = ahb_hrdata;
+        reply_error = ahb_hresp;
+        if (reply_error && !first_error_cycle) begin
+          fail($sformatf("AHB ERROR at 0x%03h without its first cycle", request_address));
+        end
+      end
+      ahb_hwdata <= 32'h0;
+      ahb_request = 1'b0;
+    end
+  end
+
   task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data,
                               output logic error, output bit aborted);
-    bit first_error_cycle;
-    error = 1'b0;
-    aborted = 0;
-    read_data = '0;
-    first_error_cycle = 0;
-    ahb_hsel   <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr  <= address;
-    ahb_hwrite <= write;
-    ahb_hsize  <= size;
-    do @(posedge hclk); while (!ahb_hreadyout && hresetn);
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= write ? data : 32'h0;
-    do begin
-      @(posedge hclk);
-      if (!hresetn) begin
-        aborted = 1;
-        break;
-      end
-      if (ahb_hresp && !ahb_hreadyout) first_error_cycle = 1;
-    end while (!ahb_hreadyout);
-    if (!aborted) begin
-      read_data = ahb_hrdata;
-      error = ahb_hresp;
-      if (error && !first_error_cycle) fail($sformatf("AHB ERROR at 0x%03h without its first cycle", address));
-    end
-    ahb_hwdata <= 32'h0;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_size = size;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+    read_data = reply_data;
+    error = reply_error;
+    aborted = reply_aborted;
   endtask
 
   task automatic ahb_write(logic [15:0] address, logic [31:0] data);
@@ -408,7 +439,7 @@ module bacq_tb;
   endtask
 
   // Write the configuration registers
-  task automatic write_configuration(config_t cfg, bit enable);
+  task automatic do_write_configuration(config_t cfg, bit enable);
     for (int j = 0; j < TEMPLATES; j++) begin
       ahb_write(REG_TEMPLATE + 16'(8 * j), cfg.templates[j][31:0]);
       ahb_write(REG_TEMPLATE + 16'(8 * j + 4), 32'(cfg.templates[j][44:32]));
@@ -425,7 +456,7 @@ module bacq_tb;
   endtask
 
   // Commit, retrying while the core answers ERROR after its reset
-  task automatic commit_configuration();
+  task automatic do_commit_configuration();
     logic [31:0] unused;
     logic error;
     bit aborted;
@@ -445,7 +476,7 @@ module bacq_tb;
     fail("CONFIG_COMMIT never completed");
   endtask
 
-  function config_t make_configuration(int threshold, int k_periods, int target, int tap_wait);
+  function config_t build_configuration(int threshold, int k_periods, int target, int tap_wait);
     config_t cfg;
     logic fits;
     cfg.templates = source.templates();
@@ -467,7 +498,7 @@ module bacq_tb;
     ahb_transfer(1'b1, REG_RECORD_CMD, 32'(command), 3'd2, unused, error, aborted);
   endtask
 
-  task automatic record_read(int onu, int sram, output row_t row);
+  task automatic do_record_read(int onu, int sram, output row_t row);
     logic [31:0] word;
     logic error;
     record_command(onu, sram, 1, error);
@@ -478,7 +509,7 @@ module bacq_tb;
     end
   endtask
 
-  task automatic record_write(int onu, int sram, row_t row);
+  task automatic do_record_write(int onu, int sram, row_t row);
     logic error;
     for (int i = 0; i < 4; i++) begin
       ahb_write(REG_RECORD_DATA + 16'(4 * i), row[32*i +: 32]);
@@ -488,9 +519,9 @@ module bacq_tb;
     store.write_row(onu, sram, row);
   endtask
 
-  task automatic check_record(int onu, int sram, string what);
+  task automatic do_check_record(int onu, int sram, string what);
     row_t row;
-    record_read(onu, sram, row);
+    do_record_read(onu, sram, row);
     if (row !== store.sram_row(onu, sram)) begin
       fail($sformatf("%s: ONU %0d SRAM %0d reads %h, model %h", what, onu, sram, row,
                      store.sram_row(onu, sram)));
@@ -498,7 +529,7 @@ module bacq_tb;
   endtask
 
   // Counts and sticky status, after the copy interval
-  task automatic check_counts(string what);
+  task automatic do_check_counts(string what);
     logic [31:0] status;
     hclk_wait(40);
     ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), {what, ": MISSED_COUNT"});
@@ -515,6 +546,102 @@ module bacq_tb;
     end
     $display("[%0d] %s: counts missed %0d dropped %0d lost %0d, status 0x%03h", cycle, what,
              expected_missed, expected_dropped, expected_lost, status[10:0]);
+  endtask
+
+  // Register-level operations run in one process, so that each is built once
+  typedef enum int {
+    OP_WRITE_CONFIGURATION,
+    OP_COMMIT_CONFIGURATION,
+    OP_RECORD_READ,
+    OP_RECORD_WRITE,
+    OP_CHECK_RECORD,
+    OP_CHECK_COUNTS,
+    OP_WAIT_STORE_READY,
+    OP_MAKE_CONFIGURATION
+  } operation_t;
+
+  bit          operation_pending;
+  operation_t  operation;
+  config_t     operation_cfg;
+  bit          operation_enable;
+  int          operation_onu;
+  int          operation_sram;
+  row_t        operation_row;
+  string       operation_text;
+
+  initial begin
+    operation_pending = 0;
+    forever begin
+      wait (operation_pending);
+      case (operation)
+        OP_WRITE_CONFIGURATION: do_write_configuration(operation_cfg, operation_enable);
+        OP_COMMIT_CONFIGURATION: do_commit_configuration();
+        OP_RECORD_READ: do_record_read(operation_onu, operation_sram, operation_row);
+        OP_RECORD_WRITE: do_record_write(operation_onu, operation_sram, operation_row);
+        OP_CHECK_RECORD: do_check_record(operation_onu, operation_sram, operation_text);
+        OP_CHECK_COUNTS: do_check_counts(operation_text);
+        OP_MAKE_CONFIGURATION: operation_cfg = build_configuration(operation_onu, operation_sram,
+                                                                    int'(operation_row[31:0]),
+                                                                    int'(operation_row[63:32]));
+        default: do_wait_store_ready();
+      endcase
+      operation_pending = 0;
+    end
+  end
+
+  task automatic run_operation(operation_t op);
+    operation = op;
+    operation_pending = 1;
+    wait (!operation_pending);
+  endtask
+
+  task automatic write_configuration(config_t cfg, bit enable);
+    operation_cfg = cfg;
+    operation_enable = enable;
+    run_operation(OP_WRITE_CONFIGURATION);
+  endtask
+
+  task automatic commit_configuration();
+    run_operation(OP_COMMIT_CONFIGURATION);
+  endtask
+
+  task automatic record_read(int onu, int sram, output row_t row);
+    operation_onu = onu;
+    operation_sram = sram;
+    run_operation(OP_RECORD_READ);
+    row = operation_row;
+  endtask
+
+  task automatic record_write(int onu, int sram, row_t row);
+    operation_onu = onu;
+    operation_sram = sram;
+    operation_row = row;
+    run_operation(OP_RECORD_WRITE);
+  endtask
+
+  task automatic check_record(int onu, int sram, string what);
+    operation_onu = onu;
+    operation_sram = sram;
+    operation_text = what;
+    run_operation(OP_CHECK_RECORD);
+  endtask
+
+  task automatic check_counts(string what);
+    operation_text = what;
+    run_operation(OP_CHECK_COUNTS);
+  endtask
+
+  task automatic wait_store_ready();
+    run_operation(OP_WAIT_STORE_READY);
+  endtask
+
+  task automatic make_configuration(int threshold, int k_periods, int target, int tap_wait,
+                                    output config_t cfg);
+    operation_onu = threshold;
+    operation_sram = k_periods;
+    operation_row = {64'h0, 32'(tap_wait), 32'(target)};
+    run_operation(OP_MAKE_CONFIGURATION);
+    cfg = operation_cfg;
   endtask
 
   // Prediction of one lane word from three read indices
@@ -925,7 +1052,36 @@ module bacq_tb;
       store.write_row(burst.onu, 0, pack_state(default_state()));
       $display("[%0d] burst %0d (ONU %0d) missed at its deadline, read cycle %0d", cycle, burst.id,
                burst.onu, burst.swap_read + burst.search);
+      check_after_close(burst, burst.swap_read + burst.search, 2);
     end
+  endfunction
+
+  // The next grant may not come before the shadows are free, and a waiting one must
+  // be taken soon after. The deadline of a missed burst is known to within two cycles.
+  function automatic void check_after_close(burst_record burst, longint free_cycle, int slack);
+    foreach (bursts[i]) begin
+      if (bursts[i].id > burst.id && bursts[i].accepted >= 0 && !bursts[i].abandoned) begin
+        if (bursts[i].accepted < free_cycle - slack) begin
+          fail($sformatf("grant of burst %0d accepted in cycle %0d while burst %0d held the shadows until %0d",
+                         bursts[i].id, bursts[i].accepted, burst.id, free_cycle - 1));
+        end
+      end
+    end
+    if (strict_ready) begin
+      foreach (bursts[i]) begin
+        if (bursts[i].id > burst.id && bursts[i].accepted > free_cycle + 8 &&
+            bursts[i].offered <= free_cycle) begin
+          fail($sformatf("grant of burst %0d waited until cycle %0d, the shadows were free from %0d",
+                         bursts[i].id, bursts[i].accepted, free_cycle));
+        end
+      end
+      if (offering != null && offering.offered >= 0 && offering.offered <= free_cycle) begin
+        fail($sformatf("grant of burst %0d still waits, the shadows were free from %0d", offering.id,
+                       free_cycle));
+      end
+    end
+    close_cycle = free_cycle;
+    close_id = burst.id;
   endfunction
 
   function automatic void refined_swap_seen(burst_record burst);
@@ -937,20 +1093,18 @@ module bacq_tb;
     $display("[%0d] burst %0d: refined swap on the word read in cycle %0d, %0d cycles after the window",
              cycle, burst.id, burst.refined_swap, latency);
     if (latency > 48) fail($sformatf("burst %0d refine latency %0d cycles", burst.id, latency));
-    foreach (bursts[i]) begin
-      if (bursts[i].id > burst.id && bursts[i].accepted >= 0 && !bursts[i].abandoned &&
-          bursts[i].accepted < burst.refined_swap - 1) begin
-        fail($sformatf("grant of burst %0d accepted in cycle %0d while burst %0d held the shadows until %0d",
-                       bursts[i].id, bursts[i].accepted, burst.id, burst.refined_swap - 2));
-      end
-    end
+    check_after_close(burst, burst.refined_swap - 1, 0);
   endfunction
 
   // MAC grants
   task automatic drive_grant();
     burst_record b;
+    int untaken;
     if (mac_grant_valid && mac_grant_ready && offering != null) begin
       b = offering;
+      untaken = 0;
+      foreach (tap_out_expected[i]) untaken += TAP_BEATS - tap_out_expected[i].beat;
+      if (untaken > 2) fail($sformatf("grant %0d accepted with %0d seed beats still to be taken", b.id, untaken));
       b.accepted = cycle;
       b.remaining = remaining_lead(b.grant, cycle - b.offered);
       b.lead_missed = grant_missed(b.grant, cycle - b.offered);
@@ -1255,9 +1409,104 @@ module bacq_tb;
     end
   end
 
+  // Resets requested from the test thread, asserted after a delay in ns
+  bit  core_reset_request;
+  real core_reset_delay;
+  int  core_reset_length;
+  bit  lane_reset_request [LANES];
+  real lane_reset_delay [LANES];
+  bit  ahb_reset_request;
+  real ahb_reset_delay;
+
+  initial begin
+    core_reset_request = 0;
+    forever begin
+      wait (core_reset_request);
+      #(core_reset_delay);
+      assert_core_reset(core_reset_length);
+      $display("[%0d] core reset asserted for %0d cycles", cycle, core_reset_length);
+      core_reset_request = 0;
+    end
+  end
+
+  initial begin
+    lane_reset_request[0] = 0;
+    forever begin
+      wait (lane_reset_request[0]);
+      #(lane_reset_delay[0]);
+      assert_lane_reset(0, 16);
+      lane_reset_request[0] = 0;
+    end
+  end
+
+  initial begin
+    lane_reset_request[1] = 0;
+    forever begin
+      wait (lane_reset_request[1]);
+      #(lane_reset_delay[1]);
+      assert_lane_reset(1, 16);
+      lane_reset_request[1] = 0;
+    end
+  end
+
+  initial begin
+    lane_reset_request[2] = 0;
+    forever begin
+      wait (lane_reset_request[2]);
+      #(lane_reset_delay[2]);
+      assert_lane_reset(2, 16);
+      lane_reset_request[2] = 0;
+    end
+  end
+
+  initial begin
+    lane_reset_request[3] = 0;
+    forever begin
+      wait (lane_reset_request[3]);
+      #(lane_reset_delay[3]);
+      assert_lane_reset(3, 16);
+      lane_reset_request[3] = 0;
+    end
+  end
+
+  initial begin
+    ahb_reset_request = 0;
+    forever begin
+      wait (ahb_reset_request);
+      #(ahb_reset_delay);
+      assert_ahb_reset(16);
+      $display("[%0d] AHB reset asserted", cycle);
+      ahb_reset_request = 0;
+    end
+  end
+
+  function automatic void request_core_reset(real delay, int length);
+    core_reset_delay = delay;
+    core_reset_length = length;
+    core_reset_request = 1;
+  endfunction
+
+  function automatic void request_lane_reset(int lane, real delay);
+    lane_reset_delay[lane] = delay;
+    lane_reset_request[lane] = 1;
+    $display("[%0d] lane %0d reset requested in %0.3f ns", cycle, lane, delay);
+  endfunction
+
+  function automatic void request_ahb_reset(real delay);
+    ahb_reset_delay = delay;
+    ahb_reset_request = 1;
+  endfunction
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
   task automatic wait_resets_released();
+    @(posedge core_clk);
     while (core_hold > 0 || ahb_hold > 0 || lane_hold[0] > 0 || lane_hold[1] > 0 ||
-           lane_hold[2] > 0 || lane_hold[3] > 0) begin
+           lane_hold[2] > 0 || lane_hold[3] > 0 || core_reset_request || ahb_reset_request ||
+           lane_reset_request[0] || lane_reset_request[1] || lane_reset_request[2] ||
+           lane_reset_request[3]) begin
       @(posedge core_clk);
     end
   endtask
@@ -1383,7 +1632,7 @@ module bacq_tb;
     alphas = '{0.0, 10.0, 90.0, 5.0, 80.0, 15.0};
     thetas = '{0.0, 30.0, 60.0, 120.0, 200.0, 300.0};
     source.randomize_lanes(30);
-    cfg = make_configuration(560, 1, 64, 1024);
+    make_configuration(560, 1, 64, 1024, cfg);
     bring_up(cfg);
     measuring = 1;
     measure_from = cycle;
@@ -1404,6 +1653,566 @@ module bacq_tb;
     check_counts("workload");
   endtask
 
+
+  // Grant of a burst that never arrives
+  function automatic burst_record plan_silent(longint swap_read, int onu, int length, int search_cycles);
+    burst_record b;
+    b = new(burst_count++);
+    b.onu = onu;
+    b.length = length;
+    b.search = search_cycles;
+    b.use_defaults = 0;
+    b.tx = null;
+    b.swap_read = swap_read;
+    return b;
+  endfunction
+
+  // Back-to-back bursts with waiting grants, K = 1
+  task automatic traffic(int count, longint first_s0, int spacing, int onu_base, int search_cycles);
+    burst_record b;
+    longint s0;
+    s0 = first_s0;
+    for (int i = 0; i < count; i++) begin
+      b = plan_burst(s0, onu_base + i, spacing, search_cycles, 1, 6, payload_for(spacing, 1, 6),
+                     real'(random.range(0, 12)), real'(random.range(0, 359)), 56.0);
+      offer_grant(b, s0 - spacing + 60 > cycle + 2 ? s0 - spacing + 60 : cycle + 2, 0);
+      s0 += spacing;
+    end
+  endtask
+
+  function automatic row_t state_row(int dc, int gain, int skew, int quad, bit valid);
+    state_t st;
+    for (int lane = 0; lane < LANES; lane++) begin
+      st.dc[lane] = DC_BITS'(dc);
+      st.gain[lane] = GAIN_BITS'(gain);
+      st.skew[lane] = SKEW_BITS'(skew);
+    end
+    st.quad[0] = QUAD_BITS'(quad);
+    st.quad[1] = QUAD_BITS'(quad);
+    st.valid = valid;
+    return pack_state(st);
+  endfunction
+
+  // R1: polarization rotation and carrier phase
+  task automatic test_mixing();
+    burst_record b;
+    longint s0;
+    real alphas [3];
+    real thetas [3];
+    config_t cfg;
+    int n;
+    alphas = '{0.0, 45.0, 90.0};
+    thetas = '{0.0, 35.0, 70.0};
+    source.randomize_lanes(20);
+    make_configuration(560, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    s0 = cycle + 40;
+    n = 0;
+    for (int a = 0; a < 3; a++) begin
+      for (int t = 0; t < 3; t++) begin
+        b = plan_burst(s0, 60 + n, 180, 120, 1, 6, payload_for(180, 1, 6), alphas[a], thetas[t], 60.0);
+        offer_grant(b, s0 - 120, 0);
+        s0 += 180;
+        n++;
+      end
+    end
+    wait_bursts_done(3000);
+    foreach (bursts[i]) begin
+      if (bursts[i].deadline_missed) begin
+        fail($sformatf("burst %0d at alpha %0.0f theta %0.0f was not detected on every lane", bursts[i].id,
+                       bursts[i].tx.alpha * 180.0 / PI, bursts[i].tx.theta * 180.0 / PI));
+      end
+    end
+    for (int i = 0; i < 9; i += 4) check_record(60 + i, 0, "refined state");
+    check_counts("mixing");
+  endtask
+
+  // R2 and the cases of missed bursts, noise and defaults
+  task automatic test_missed();
+    burst_record b;
+    longint s0;
+    config_t cfg;
+    source.randomize_lanes(20);
+    make_configuration(900, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    strict_ready = 1;
+
+    // Noise alone for a long search
+    s0 = cycle + 40;
+    b = plan_silent(s0, 30, 1560, 1500);
+    offer_grant(b, s0 - 30, 0);
+
+    // A normal grant waiting behind it
+    s0 += 1560;
+    b = plan_burst(s0, 32, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 20.0, 60.0);
+    offer_grant(b, s0 - 400, 0);
+    wait_bursts_done(4000);
+    check_record(30, 0, "state of the missed ONU 30");
+
+    // A stored dc that hides the preamble
+    record_write(31, 0, state_row(511, 128, 0, 0, 1));
+    s0 = cycle + 60;
+    b = plan_burst(s0, 31, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 50.0, 60.0);
+    offer_grant(b, s0 - 40, 0);
+    s0 += 200;
+    b = plan_burst(s0, 31, 200, 130, 1, 6, payload_for(200, 1, 6), 90.0, 10.0, 60.0);
+    offer_grant(b, s0 - 150, 0);
+
+    // The defaults bit over a valid record
+    s0 += 200;
+    b = plan_burst(s0, 31, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 100.0, 60.0);
+    b.use_defaults = 1;
+    offer_grant(b, s0 - 150, 0);
+    wait_bursts_done(3000);
+    if (bursts.size() < 5 || !bursts[2].deadline_missed || bursts[3].deadline_missed) begin
+      fail("the hidden preamble was detected or the default seeds did not detect");
+    end
+    check_record(31, 0, "state of ONU 31");
+    check_counts("missed");
+  endtask
+
+  // S3: lane skews up to 63 samples, one of a whole period, and a blanked lane
+  task automatic test_skew();
+    burst_record b;
+    longint s0;
+    config_t cfg;
+    longint expected;
+    longint first;
+    source.randomize_lanes(0);
+    source.lane_skew[0] = 0;
+    source.lane_skew[1] = 45;
+    source.lane_skew[2] = 63;
+    source.lane_skew[3] = 17;
+    make_configuration(700, 2, 64, 1024, cfg);
+    bring_up(cfg);
+    s0 = cycle + 40;
+    for (int i = 0; i < 3; i++) begin
+      b = plan_burst(s0, 90, 260, 230, 2, 6, payload_for(260, 2, 6), 0.0, 25.0 * i, 60.0);
+      if (i == 1) begin
+        b.tx.blank_lane = 2;
+        b.tx.blank_periods = 2;
+      end
+      offer_grant(b, s0 - 150, 0);
+      s0 += 260;
+    end
+    wait_bursts_done(3000);
+
+    // Reversals must sit where the inverted period reached each lane
+    foreach (bursts[i]) begin
+      if (bursts[i].refined_swap < 0) begin
+        fail($sformatf("burst %0d was not refined", bursts[i].id));
+        continue;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected = arrival(lane, bursts[i].tx.start + bursts[i].tx.reversal_offset(), bursts[i].seeds.skew[lane]);
+        if (lane == 0) first = expected;
+        if ($signed(POS_BITS'(bursts[i].positions[lane] - POS_BITS'(expected))) > 1 ||
+            $signed(POS_BITS'(bursts[i].positions[lane] - POS_BITS'(expected))) < -1) begin
+          fail($sformatf("burst %0d lane %0d reversal at %0d, the inverted period ends at %0d", bursts[i].id,
+                         lane, bursts[i].positions[lane], POS_BITS'(expected)));
+        end
+      end
+      $display("[%0d] burst %0d: skews %0d %0d %0d %0d", cycle, bursts[i].id, bursts[i].refined.skew[0],
+               bursts[i].refined.skew[1], bursts[i].refined.skew[2], bursts[i].refined.skew[3]);
+    end
+    check_record(90, 0, "state of ONU 90");
+    check_counts("skew");
+  endtask
+
+  // Deskewed index at which a lane carries global sample m
+  function automatic longint arrival(int lane, longint m, int skew);
+    longint w;
+    longint k;
+    w = (m + source.lane_skew[lane]) / 32;
+    k = (m + source.lane_skew[lane]) % 32;
+    return 32 * (w + lane_latency(lane)) + k + skew;
+  endfunction
+
+  // R3: each lane reset alone, then lane clocks drifting through slips
+  task automatic test_lane_reset();
+    config_t cfg;
+    logic [31:0] status;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    traffic(4, cycle + 40, 200, 40, 130);
+
+    // Lane L resets in the payload of burst L
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (grant_queue.size() > 3 - lane || offering != null) @(posedge core_clk);
+      wait_until(bursts[bursts.size() - 1].swap_read + 150);
+      request_lane_reset(lane, real'(lane) * 0.19);
+      wait_resets_released();
+      core_wait(30);
+    end
+    wait_bursts_done(2000);
+    check_counts("lane resets");
+
+    // Lane 1 slower and lane 3 faster than the core
+    $display("[%0d] lane 1 slows and lane 3 speeds up", cycle);
+    slips_allowed[1] = 1;
+    slips_allowed[3] = 1;
+    lane_half[1] = core_period / 2.0 + 0.001;
+    lane_half[3] = core_period / 2.0 - 0.001;
+    core_wait(1100);
+    lane_half[1] = core_period / 2.0;
+    lane_half[3] = core_period / 2.0;
+    core_wait(40);
+    $display("[%0d] slips seen: lane 1 %0d (%0d repeats), lane 3 %0d (%0d repeats)", cycle, slips_seen[1],
+             repeats_seen[1], slips_seen[3], repeats_seen[3]);
+    if (repeats_seen[1] == 0) fail("the slower lane 1 never repeated a word");
+    if (slips_seen[3] == 0 || slips_seen[3] == repeats_seen[3]) fail("the faster lane 3 never skipped a word");
+    for (int lane = 0; lane < LANES; lane++) expect_slip[lane] = slips_seen[lane] > 0;
+    check_counts("after the drift");
+    ahb_write(REG_STATUS_CLEAR, 32'h0F0);
+    for (int lane = 0; lane < LANES; lane++) expect_slip[lane] = 0;
+    check_counts("after STATUS_CLEAR");
+  endtask
+
+  // Core reset alone: in traffic, catching a command, and a command during reset
+  task automatic test_core_reset();
+    config_t cfg;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    burst_record b;
+    longint s0;
+    row_t sentinel;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    traffic(3, cycle + 40, 200, 5, 130);
+    wait_bursts_done(2000);
+    record_write(5, 0, state_row(17, 140, 3, 9, 1));
+    commit_configuration();
+
+    // A core reset of minimum length in traffic, catching a record command
+    traffic(2, cycle + 40, 200, 8, 130);
+    wait_until(bursts[bursts.size() - 1].swap_read + 60);
+    ahb_write(REG_RECORD_ONU, 32'd6);
+    ahb_write(REG_RECORD_SRAM, 32'd0);
+    request_core_reset(3.0, 16);
+    ahb_transfer(1'b1, REG_RECORD_CMD, 32'd1, 3'd2, data, error, aborted);
+    if (!error) fail("a record command caught by a core reset did not end with ERROR");
+    wait_resets_released();
+
+    // A command issued while the core is held in reset
+    request_core_reset(0.0, 64);
+    hclk_wait(3);
+    ahb_transfer(1'b1, REG_CONFIG_COMMIT, 32'd1, 3'd2, data, error, aborted);
+    if (!error) fail("CONFIG_COMMIT issued during core reset did not end with ERROR");
+    wait_resets_released();
+
+    // Registers keep their values, records read zero
+    ahb_expect(REG_THRESHOLD, 32'h1FFF, 32'(cfg.threshold), "THRESHOLD after core reset");
+    ahb_expect(REG_TAP_WAIT, 32'hFFFF, 32'(cfg.tap_wait), "TAP_WAIT after core reset");
+    ahb_expect(REG_MINV + 16'd12, 32'h00FF_FFFF, 32'(cfg.minv[3]), "MINV(0, 3) after core reset");
+    wait_store_ready();
+    check_record(5, 0, "state of ONU 5 after core reset");
+    check_record(6, 3, "taps of ONU 6 after core reset");
+    check_counts("after core reset");
+
+    // First grant in the first cycle of ready: defaults and zero taps
+    commit_configuration();
+    wait_aligned();
+    s0 = cycle + 60;
+    b = plan_burst(s0, 5, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 40.0, 56.0);
+    offer_grant(b, cycle + 1, 1);
+    wait_bursts_done(1500);
+    if (bursts.size() > 0 && bursts[0].seeds !== default_state()) fail("first grant after core reset not seeded with defaults");
+    check_record(5, 0, "state of ONU 5");
+    check_counts("core reset");
+  endtask
+
+  task automatic do_wait_store_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      hclk_wait(32);
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while ((status[0] || status[1]) && polls < 40);
+    if (status[0] || status[1]) fail("store initialisation never ended");
+  endtask
+
+  // R4 and S5: hresetn alone in each cycle of a record write and a commit
+  task automatic test_ahb_reset();
+    config_t cfg;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    row_t sentinel;
+    row_t written;
+    row_t previous_row;
+    row_t row;
+    bit completed;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    sentinel = {4{32'h5A5A_0F0F}};
+    record_write(0, 0, sentinel);
+
+    for (int offset = 0; offset < 20; offset++) begin
+      previous_row = store.sram_row(9, 1);
+      written = {random.next(), random.next(), random.next(), random.next()};
+      for (int i = 0; i < 4; i++) ahb_write(REG_RECORD_DATA + 16'(4 * i), written[32*i +: 32]);
+      ahb_write(REG_RECORD_ONU, 32'd9);
+      ahb_write(REG_RECORD_SRAM, 32'd1);
+      request_ahb_reset(2.0 * real'(offset) + 1.0);
+      completed = 0;
+      ahb_transfer(1'b1, REG_RECORD_CMD, 32'd2, 3'd2, data, error, aborted);
+      if (!aborted && !error) begin
+        completed = 1;
+        ahb_transfer(1'b1, REG_CONFIG_COMMIT, 32'd1, 3'd2, data, error, aborted);
+      end
+      while (hresetn && ahb_reset_request) @(posedge hclk);
+      while (!hresetn) @(posedge hclk);
+
+      // The first transfer after the reset is served
+      ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, $sformatf("ID right after hresetn (offset %0d)", offset));
+      hclk_wait(40);
+      record_read(9, 1, row);
+      if (completed && row !== written) fail($sformatf("offset %0d: completed record write lost", offset));
+      if (row !== written && row !== previous_row) begin
+        fail($sformatf("offset %0d: record holds %h, neither the old nor the written row", offset, row));
+      end
+      store.write_row(9, 1, row);
+      check_record(0, 0, $sformatf("sentinel after hresetn at offset %0d", offset));
+    end
+
+    // Configuration and grants work again
+    write_configuration(cfg, 1'b1);
+    commit_configuration();
+    traffic(1, cycle + 40, 200, 70, 130);
+    wait_bursts_done(1500);
+    check_counts("AHB resets");
+  endtask
+
+  // S5: every reset at minimum length across crossings, alone and together
+  task automatic test_reset_sweep();
+    config_t cfg;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    for (int lane = 0; lane < LANES; lane++) lane_phase[lane] = core_period * random.uniform();
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+
+    // Core reset across a record command
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_write(REG_RECORD_ONU, 32'd12);
+      ahb_write(REG_RECORD_SRAM, 32'd2);
+      ahb_write(REG_RECORD_DATA, 32'h1234_0000 + 32'(offset));
+      request_core_reset(0.711 * real'(offset) + 0.2, 16);
+      ahb_transfer(1'b1, REG_RECORD_CMD, 32'd2, 3'd2, data, error, aborted);
+      $display("[%0d] core reset at offset %0d: command ended with %s", cycle, offset, error ? "ERROR" : "OKAY");
+      wait_resets_released();
+      wait_store_ready();
+      check_record(12, 2, $sformatf("record after core reset at offset %0d", offset));
+    end
+
+    // Lane resets across a pointer update
+    for (int offset = 0; offset < 8; offset++) begin
+      request_lane_reset(offset % LANES, 0.089 * real'(offset));
+      wait_resets_released();
+      core_wait(24);
+    end
+
+    // hresetn across a command
+    for (int offset = 0; offset < 8; offset++) begin
+      request_ahb_reset(1.3 * real'(offset) + 0.5);
+      ahb_transfer(1'b1, REG_RECORD_CMD, 32'd1, 3'd2, data, error, aborted);
+      while (hresetn && ahb_reset_request) @(posedge hclk);
+      while (!hresetn) @(posedge hclk);
+      ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID right after hresetn");
+    end
+
+    // All together
+    for (int offset = 0; offset < 3; offset++) begin
+      request_core_reset(0.37 * real'(offset), 16);
+      for (int lane = 0; lane < LANES; lane++) request_lane_reset(lane, 0.23 * real'(offset + lane));
+      request_ahb_reset(0.5 * real'(offset));
+      wait_resets_released();
+      hclk_wait(2);
+      ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID after all resets");
+      wait_store_ready();
+    end
+
+    // Full service afterwards
+    write_configuration(cfg, 1'b1);
+    commit_configuration();
+    wait_aligned();
+    traffic(1, cycle + 40, 200, 80, 130);
+    wait_bursts_done(1500);
+    check_counts("reset sweep");
+  endtask
+
+  // R5: same ONU again while its write-back is pending, and meeting requests
+  task automatic test_writeback();
+    config_t cfg;
+    burst_record b;
+    longint s0;
+    row_t row;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+
+    // ONU 21 twice, the second grant 12 cycles before its burst, taps still out
+    s0 = cycle + 40;
+    b = plan_burst(s0, 21, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 30.0, 56.0);
+    b.tap_delay = 90;
+    offer_grant(b, s0 - 30, 0);
+    s0 += 200;
+    b = plan_burst(s0, 21, 200, 130, 1, 6, payload_for(200, 1, 6), 5.0, 60.0, 56.0);
+    offer_grant(b, s0 - 12, 1);
+
+    // ONU 22 recalled while its taps come in, at several offsets
+    for (int offset = -3; offset <= 3; offset++) begin
+      s0 += 200;
+      b = plan_burst(s0, 22, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 30.0 * (offset + 3), 56.0);
+      b.tap_delay = 200 - 200 + 9 + offset;
+      offer_grant(b, s0 - 150, 0);
+    end
+    wait_bursts_done(4000);
+    if (bursts.size() > 1 && bursts[1].remaining != 12) fail("the second grant of ONU 21 did not have 12 cycles of lead left");
+    check_record(21, 0, "state of ONU 21");
+    for (int sram = 1; sram < SRAMS; sram += 5) check_record(21, sram, "taps of ONU 21");
+    check_record(22, 0, "state of ONU 22");
+    check_record(22, 12, "taps of ONU 22");
+    check_counts("write-back");
+  endtask
+
+  // R6: late taps, with and without a newer entry, unmatched and unanswered
+  task automatic test_late_taps();
+    config_t cfg;
+    burst_record b;
+    tap_record r;
+    longint s0;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 300, cfg);
+    bring_up(cfg);
+    s0 = cycle + 40;
+    b = plan_burst(s0, 5, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 10.0, 56.0);
+    b.tap_delay = 420;
+    offer_grant(b, s0 - 30, 0);
+    s0 += 300;
+    b = plan_burst(s0, 9, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 70.0, 56.0);
+    offer_grant(b, s0 - 250, 0);
+    s0 += 300;
+    b = plan_burst(s0, 5, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 140.0, 56.0);
+    b.tap_delay = 380;
+    offer_grant(b, s0 - 250, 0);
+    s0 += 300;
+    b = plan_burst(s0, 5, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 210.0, 56.0);
+    offer_grant(b, s0 - 250, 0);
+    s0 += 300;
+    b = plan_burst(s0, 11, 200, 130, 1, 6, payload_for(200, 1, 6), 90.0, 20.0, 56.0);
+    b.returns_taps = 0;
+    offer_grant(b, s0 - 250, 0);
+
+    // A record that no entry waits for
+    r = new();
+    r.onu = 77;
+    for (int i = 0; i < TAP_BITS / 32; i++) r.taps[32*i +: 32] = random.next();
+    r.start = s0 + 100;
+    r.beat = 0;
+    r.burst = null;
+    wait_until(s0 + 20);
+    tap_in_pending.push_back(r);
+    wait_bursts_done(3000);
+    wait_until(s0 + 200 + 640);
+    check_record(5, 1, "taps of ONU 5");
+    check_record(9, 1, "taps of ONU 9");
+    check_record(11, 1, "taps of ONU 11");
+    check_record(77, 1, "taps of ONU 77");
+    check_counts("late taps");
+  endtask
+
+  // R9: both tap handshakes toggling at random
+  task automatic test_tap_handshake();
+    config_t cfg;
+    tap_out_ready_rate = 0.35;
+    tap_in_valid_rate = 0.35;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    traffic(5, cycle + 40, 180, 100, 120);
+    wait_bursts_done(3000);
+    for (int onu = 100; onu < 105; onu += 2) check_record(onu, 7, "taps");
+    check_counts("tap handshakes");
+  endtask
+
+  // S6: register map, enable, commits during a burst, waiting and tight grants
+  task automatic test_control();
+    config_t cfg;
+    burst_record b;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    longint s0;
+
+    // Reset values and the map
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID in the first cycle after hresetn");
+    ahb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reset value");
+    ahb_expect(REG_THRESHOLD, 32'hFFFF_FFFF, 32'h1FFF, "THRESHOLD reset value");
+    ahb_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'h0, "WINDOW reset value");
+    ahb_expect(REG_TARGET, 32'hFFFF_FFFF, 32'd64, "TARGET reset value");
+    ahb_expect(REG_TAP_WAIT, 32'hFFFF_FFFF, 32'd1024, "TAP_WAIT reset value");
+    ahb_expect(REG_TEMPLATE + 16'd4, 32'hFFFF_FFFF, 32'h0, "TEMPLATE_HI(0) reset value");
+    ahb_expect(REG_MINV + 16'd96, 32'hFFFF_FFFF, 32'h0, "MINV(4, 4) reset value");
+    ahb_expect(REG_RECORD_ONU, 32'hFFFF_FFFF, 32'h0, "RECORD_ONU reset value");
+    ahb_expect(REG_RECORD_DATA + 16'd12, 32'hFFFF_FFFF, 32'h0, "RECORD_DATA(3) reset value");
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID after a write");
+    ahb_write(16'h200, 32'hFFFF_FFFF);
+    ahb_expect(16'h200, 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    ahb_expect(16'h03C, 32'hFFFF_FFFF, 32'h0, "unmapped address in the register block");
+    ahb_transfer(1'b1, REG_THRESHOLD, 32'h123, 3'd1, data, error, aborted);
+    if (!error) fail("a halfword write did not end with ERROR");
+    ahb_expect(REG_THRESHOLD, 32'hFFFF_FFFF, 32'h1FFF, "THRESHOLD after a halfword write");
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'd0, data, error, aborted);
+    if (!error) fail("a byte read did not end with ERROR");
+
+    // Grants disabled: a waiting grant runs out of lead
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    wait_store_ready();
+    write_configuration(cfg, 1'b0);
+    commit_configuration();
+    wait_aligned();
+    b = plan_silent(cycle + 30, 50, 200, 130);
+    offer_grant(b, cycle + 2, 0);
+    core_wait(60);
+    if (bursts.size() != 0) fail("a grant was accepted while GRANT_ENABLE was 0");
+    ahb_write(REG_CONTROL, 32'h1);
+    commit_configuration();
+    core_wait(40);
+    if (bursts.size() != 1 || !bursts[0].lead_missed) fail("the grant that outwaited its lead was not closed as missed");
+
+    // Tight grants: 9 cycles of lead left is served, 8 is missed at once
+    s0 = cycle + 40;
+    b = plan_burst(s0, 51, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 15.0, 56.0);
+    offer_grant(b, s0 - 9, 1);
+    s0 += 200;
+    b = plan_silent(s0, 52, 200, 130);
+    offer_grant(b, s0 - 8, 1);
+
+    // A commit during a burst waits for the shadows
+    s0 += 100;
+    b = plan_burst(s0, 53, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 75.0, 56.0);
+    offer_grant(b, s0 - 60, 0);
+    wait_until(s0 + 30);
+    cfg.threshold = 13'd820;
+    cfg_written = cfg;
+    ahb_write(REG_THRESHOLD, 32'd820);
+    commit_configuration();
+    if (!bursts[bursts.size() - 1].closed) fail("CONFIG_COMMIT completed while a burst held the shadows");
+    wait_bursts_done(1500);
+    check_counts("control");
+  endtask
+
   // Plusargs, defaults and the run
   initial begin
     errors = 0;
@@ -1411,6 +2220,9 @@ module bacq_tb;
     hcycle = 0;
     finished = 0;
     powered = 0;
+    close_cycle = -1;
+    close_id = -1;
+    strict_ready = 0;
     burst_count = 0;
     offering = null;
     tap_in_sending = null;
@@ -1492,6 +2304,17 @@ module bacq_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
+      "mixing": test_mixing();
+      "missed": test_missed();
+      "skew": test_skew();
+      "lane_reset": test_lane_reset();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "reset_sweep": test_reset_sweep();
+      "writeback": test_writeback();
+      "late_taps": test_late_taps();
+      "tap_handshake": test_tap_handshake();
+      "control": test_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;
