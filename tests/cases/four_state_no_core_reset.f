@@ -1,0 +1,1 @@
++skip_reset=core_rst_n
