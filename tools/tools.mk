@@ -8,3 +8,9 @@ run_layout = laypnr -threads 4 -no_splash -exit -log $(2) $(1)
 
 # Prove a synthesized level equal to its RTL: $(call run_proof,LEVEL,SYNTHESIS_FOLDER,SOURCES)
 run_proof = bash tools/prove_synthesis.sh $(1) $(2) $(3)
+
+# Write a partition's GDS from its final database: $(call run_gds,FOLDER,LOG)
+run_gds = LAYOUT_FOLDER=$(1) laypnr -threads 4 -no_splash -exit -log $(2) tools/write_gds.tcl
+
+# Stream a level's final database to GDS: $(call run_gds,LAYOUT_FOLDER,LOG)
+run_gds = LAYOUT_FOLDER=$(1) laypnr -threads 4 -no_splash -exit -log $(2) tools/write_gds.tcl
