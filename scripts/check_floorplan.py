@@ -107,8 +107,13 @@ def read_def(path):
 
     design["nets"] = {}
     design["net_layers"] = set()
+    design["m6_wires"] = []
     for statement in statements(text, "NETS"):
         name = unescape(statement.split()[1])
+        for layer, points, via in re.findall(r"(?:ROUTED|NEW) (\S+)((?:\s*\( [^)]*\))+)\s*(\w*)", statement):
+            ys = [int(y) for y in re.findall(r"\(\s*-?\d+\s+(-?\d+)", points)]
+            if layer == "M6" or via.startswith("VIA56"):
+                design["m6_wires"].append((name, min(ys)))
         connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
                        if not re.match(r"-?\d+$", inst)]
         design["nets"][name] = connections
@@ -150,6 +155,16 @@ def check_keepout(check, design, free_height):
                   for layer, x1, y1, x2, y2 in design["blockages"])
     check.result("keepout", covered, "M6 signal blockage over the southern %.1f um %s" % (
         free_height, "present" if covered else "missing"))
+
+
+def check_band(check, design, free_height):
+    dbu = design["dbu"]
+    wanted = round(free_height * dbu)
+    inside = sorted({name for name, y in design["m6_wires"] if y < wanted})
+    check.result("m6 band", bool(design["m6_wires"]) and not inside,
+                 "%d M6 wire pieces, %d nets on M6 below %.1f um%s" % (
+                     len(design["m6_wires"]), len(inside), free_height,
+                     (": " + ", ".join(inside[:5])) if inside else ""))
 
 
 def check_pins(check, design, plan):
@@ -312,6 +327,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF of the lane partition")
     parser.add_argument("--flow", default="flow", help="folder of plan.tcl and bacq_lane/config.tcl")
+    parser.add_argument("--routed", action="store_true",
+                        help="judge a routed and filled DEF: M6 wires in place of the blockage, no utilization")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -329,8 +346,11 @@ def main():
     check = Check()
     check.result("settings", settings.get("lane_top_layer") == "M6",
                  "lane_top_layer is %s" % settings.get("lane_top_layer"))
-    check_utilization(check, design, sizes, float(settings["max_utilization"]))
-    check_keepout(check, design, float(settings["lane_m6_free"]))
+    if arguments.routed:
+        check_band(check, design, float(settings["lane_m6_free"]))
+    else:
+        check_utilization(check, design, sizes, float(settings["max_utilization"]))
+        check_keepout(check, design, float(settings["lane_m6_free"]))
     check_pins(check, design, north)
     check_layers(check, design)
     check_scan(check, design, directions, int(settings["scan_chains"]), int(settings["scan_chain_limit"]),

@@ -37,3 +37,20 @@ set scan_gate_master  AND2x2_ASAP7_75t_L
 set sync_first_stage  {*stage1_q*}
 set scan_clock_root   core_clk
 set scan_band_height  5.4
+
+# Clock trees
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_skew_aim     45
+set setup_margin       5
+
+# Hold
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, so the repair keeps that much in hand.
+set shift_sdc    constraints/bacq_lane_shift.sdc
+set hold_margin  6
+set eco_hold_margin  2
+
+# Fill
+# Each threshold needs fillers of its own implant.
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -2,38 +2,22 @@
 
 source flow/plan.tcl
 source flow/bacq_lane/config.tcl
+set corner $::env(LANE_CORNER)
+set mode $::env(LANE_MODE)
+set kit_corners [string toupper $corner]
 source flow/common/kit.tcl
 set_thread_count 4
-read_db $folder/place.odb
+read_db $folder/final.odb
 file mkdir $folder/views
-
-# Write the abstract with every used layer closed
-set lef $folder/views/$design.lef
-write_abstract_lef -bloat_occupied_layers $lef
-
-# Open M6 over the southern strip
-# The top routes its east-bound nets on M6 there, between the partition's M6
-# supply straps, which stay in the abstract as pin shapes.
-set handle [open $lef]
-set text [read $handle]
-close $handle
-set closed [format "LAYER M6 ;\n     RECT  0 0 %s %s ;" $lane_width $lane_height]
-set opened [format "LAYER M6 ;\n     RECT  0 %s %s %s ;" $lane_m6_free $lane_width $lane_height]
-if {[string first $closed $text] < 0} {
-  error "views: no whole-die M6 obstruction in $lef"
-}
-set handle [open $lef w]
-puts -nonewline $handle [string map [list $closed $opened] $text]
-close $handle
-puts "flow: wrote $lef with M6 open below $lane_m6_free um"
 
 # Copy the constraints without the port drivers
 # The timing model would count the driving cell into every arc from an input,
 # which the top then adds a second time.
-set handle [open $sdc]
+set mode_sdc [dict get [dict create func $sdc shift $shift_sdc] $mode]
+set handle [open $mode_sdc]
 set lines [split [read $handle] "\n"]
 close $handle
-set view_sdc $folder/views/${design}_view.sdc
+set view_sdc $folder/views/${design}_${mode}_view.sdc
 set handle [open $view_sdc w]
 foreach line $lines {
   if {![string match "set_driving_cell*" $line]} {
@@ -42,12 +26,50 @@ foreach line $lines {
 }
 close $handle
 
-# Write the SS timing view
-# The clocks are still ideal at this stage, so the view carries no tree
-# latency until it is written again from the routed partition.
+# Time the routed lane from extracted wires
+# The clocks are propagated through the built trees, so the view carries the
+# real insertion delay.
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
-set lib $folder/views/${design}_ss.lib
-write_timing_model -library_name ${design}_ss -cell_name $design $lib
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Write the SPEF for flat timing
+# The kit has one set of extraction rules, so every corner's file holds the
+# same wires. Each is written from its own session all the same.
+if {$mode eq "func"} {
+  set spef $folder/final_$corner.spef
+  write_spef $spef
+  puts "flow: wrote $spef"
+}
+
+# Write the timing view of this corner and mode
+# The functional view keeps the plain names the top's configuration reads.
+set stem [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set lib $folder/views/$stem.lib
+write_timing_model -library_name $stem -cell_name $design $lib
 puts "flow: wrote $lib"
+
+# Write the abstract once, from the SS functional session
+if {$corner eq "ss" && $mode eq "func"} {
+  # Close every used layer
+  set lef $folder/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Open M6 over the southern strip
+  # The top routes its east-bound nets on M6 there, between the partition's M6
+  # supply straps, which stay in the abstract as pin shapes.
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set closed [format "LAYER M6 ;\n     RECT  0 0 %s %s ;" $lane_width $lane_height]
+  set opened [format "LAYER M6 ;\n     RECT  0 %s %s %s ;" $lane_m6_free $lane_width $lane_height]
+  if {[string first $closed $text] < 0} {
+    error "views: no whole-die M6 obstruction in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [string map [list $closed $opened] $text]
+  close $handle
+  puts "flow: wrote $lef with M6 open below $lane_m6_free um"
+}

@@ -2,10 +2,27 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Read the SS libraries of every threshold
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# List one corner's libraries of every threshold
+# The FF corner ships two SIMPLE RVT libraries. The older one is taken,
+# as in the kit's own lists.
+proc kit_libraries {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      set found [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+      lappend files [lindex $found 0]
+    }
+  }
+  return $files
+}
+
+# Read the corners the stage asks for, SS by default
+if {![info exists kit_corners]} {
+  set kit_corners SS
+}
+foreach kit_corner $kit_corners {
+  foreach file [kit_libraries $kit_corner] {
+    read_liberty $file
   }
 }
 

@@ -38,3 +38,20 @@ proc report_stage {folder stage} {
   puts "flow: $stage worst setup slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
   report_design_area
 }
+
+# Print the worst hold slack of every scene
+proc report_hold_by_scene {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "flow: hold %s %s worst %.1f ps" $label $name [worst_slack -min -scene $name]]
+  }
+}
+
+# Print the worst setup slack of every scene
+proc report_setup_by_scene {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "flow: setup %s %s worst %.1f ps, total %.1f ps" $label $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name]]
+  }
+}

@@ -1,0 +1,47 @@
+# Lane partition routed ECO
+
+source flow/plan.tcl
+source flow/bacq_lane/config.tcl
+set kit_corners {SS FF}
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+source flow/common/timing_report.tcl
+set_thread_count 4
+
+# Time the routed lane from extracted wires
+load_scenes $folder route [dict create func $sdc shift $shift_sdc] $kit_corners
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_hold_by_scene routed
+report_setup_by_scene routed
+
+# Repair what the wires broke, if anything
+# Setup is judged at SS and hold in every scene. The touched nets are routed
+# again incrementally, so the rest of the wiring stays.
+set setup_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {worst_slack -max -scene [$scene name]}]]
+set hold_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {worst_slack -min -scene [$scene name]}]]
+if {$setup_worst < 0 || $hold_worst < 0} {
+  global_route -start_incremental
+  if {$setup_worst < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  if {$hold_worst < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  report_hold_by_scene eco
+  report_setup_by_scene eco
+} else {
+  puts "flow: eco nothing to repair"
+}
+
+# Count the router's violations and antennas
+set violations [detailed_route -check_only]
+puts "flow: eco $violations routing violations"
+set antennas [check_antennas -report_file $folder/reports/eco_antenna.rpt]
+puts "flow: eco $antennas antenna violations"
+
+save_stage $folder eco
