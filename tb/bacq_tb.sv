@@ -354,11 +354,26 @@ module bacq_tb;
   logic        reply_error;
   bit          reply_aborted;
 
+  // Count hclk edges since hresetn rose
+  int hclk_released;
+
+  always @(posedge hclk) begin
+    if (!hresetn) hclk_released <= 0;
+    else if (hclk_released < 3) hclk_released <= hclk_released + 1;
+  end
+
   initial begin
     bit first_error_cycle;
     ahb_request = 1'b0;
     forever begin
       wait (ahb_request);
+
+      // Start no earlier than the second edge after hresetn, where the slave's reset releases.
+      // The counter is read before its update at the edge, so it holds 1 on that edge.
+      if (hclk_released < 2) begin
+        do @(posedge hclk); while (hclk_released < 1);
+      end
+
       reply_error = 1'b0;
       reply_aborted = 0;
       reply_data = '0;
