@@ -130,6 +130,7 @@ module bacq_burst
   // Burst state
   phase_t                   phase;
   logic                     shadow_free;
+  logic                     shadow_release;
   logic [ONU_BITS-1:0]      burst_onu;
   logic                     burst_defaults;
   logic [SEARCH_BITS-1:0]   burst_search;
@@ -333,12 +334,26 @@ module bacq_burst
 
   assign refined_load = phase == REFINE && result_valid;
 
+  // Free the shadows a cycle after the release
+  // The release cycle is the one in which the refined swap leaves for the
+  // lanes, and a grant taken in that cycle would overlap it.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      shadow_release <= 1'b0;
+    end else begin
+      shadow_release <= phase == RELEASE && (!state_commit_valid || state_commit_ready);
+    end
+  end
+
   // Run the burst timeline
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       phase       <= IDLE;
       shadow_free <= 1'b1;
     end else begin
+      if (shadow_release) begin
+        shadow_free <= 1'b1;
+      end
       case (phase)
         IDLE: begin
           if (accept) begin
@@ -378,8 +393,7 @@ module bacq_burst
         end
         RELEASE: begin
           if (!state_commit_valid || state_commit_ready) begin
-            shadow_free <= 1'b1;
-            phase       <= IDLE;
+            phase <= IDLE;
           end
         end
         default: begin
