@@ -18,9 +18,11 @@ module bacq_output
   logic                       stage_burst;
 
   // Data stages
+  // Zero the whole word while the stream is invalid, also the lanes that are
+  // still centred, because the equalizer sees all four lanes as one stream.
   always_ff @(posedge core_clk) begin
     stage_data     <= in_data;
-    eq_sample_data <= stage_data;
+    eq_sample_data <= stage_valid ? stage_data : '0;
   end
 
   // Qualifier stages

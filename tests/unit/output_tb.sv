@@ -15,6 +15,7 @@ module output_tb;
   logic                       eq_sample_burst;
 
   logic [LANES*WORD_BITS+1:0] sent [WORDS];
+  logic [LANES*WORD_BITS+1:0] expected [WORDS];
   int errors = 0;
   int checked = 0;
 
@@ -54,6 +55,10 @@ module output_tb;
           sent[w][32*k +: 32] = $urandom;
         end
         sent[w][LANES*WORD_BITS +: 2] = 2'($urandom);
+
+        // Expect a zero word while the stream is invalid
+        if (!sent[w][LANES*WORD_BITS]) expected[w] = {sent[w][LANES*WORD_BITS +: 2], {LANES*WORD_BITS{1'b0}}};
+        else expected[w] = sent[w];
         in_data  = sent[w][LANES*WORD_BITS-1:0];
         in_valid = sent[w][LANES*WORD_BITS];
         in_burst = sent[w][LANES*WORD_BITS+1];
@@ -63,7 +68,7 @@ module output_tb;
       // Word w - 1 entered one edge earlier, so it is out after this edge
       if (w >= 1 && w - 1 < WORDS) begin
         checked++;
-        if ({eq_sample_burst, eq_sample_valid, eq_sample_data} !== sent[w - 1]) begin
+        if ({eq_sample_burst, eq_sample_valid, eq_sample_data} !== expected[w - 1]) begin
           errors++;
           $error("word %0d does not leave after two stages", w - 1);
         end
