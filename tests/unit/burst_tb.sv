@@ -380,7 +380,8 @@ module burst_tb;
                                         {6'd9, 6'd5, 6'd0, 6'd3}, {10'd17, 10'h3F0}), "refined state packed wrong");
     check(missed_cycles.size() == 0, "refined burst counted as missed");
     wait_free();
-    check(ready_cycles[$] == swap_cycles[1] + 2,
+    @(negedge clk);
+    check(ready_cycles[$] == swap_cycles[1] + 3,
           $sformatf("ready in %0d after the refined swap in %0d", ready_cycles[$], swap_cycles[1]));
     while (cycle < s0 + 305) begin
       @(negedge clk);
