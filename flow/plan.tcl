@@ -18,10 +18,10 @@ set macro_grid_x 0.432
 set macro_grid_y 0.192
 
 # Partition outline
-set lane_width       [nm {326 * $macro_grid_x}]
-set lane_height      [nm {314 * $row_height}]
+set lane_width       [nm {455 * $macro_grid_x}]
+set lane_height      [nm {355 * $row_height}]
 set lane_core_inset  [nm {2 * $row_height}]
-set lane_channel     [nm {19 * $macro_grid_x}]
+set lane_channel     [nm {18 * $macro_grid_x}]
 set lane_pitch       [nm {$lane_width + $lane_channel}]
 set lane_north_gap   1.0
 
@@ -30,15 +30,15 @@ set lane_north_gap   1.0
 set lane_m6_free 30.0
 
 # Die
-set strip_height [nm {355 * $macro_grid_y}]
+set strip_height [nm {584 * $macro_grid_y}]
 set die_height   [nm {$strip_height + $lane_height + $lane_north_gap}]
-set die_width    [nm {1422 * $macro_grid_x}]
-set core_side    [nm {20 * $site_width}]
+set die_width    [nm {1935 * $macro_grid_x}]
+set core_edge_inset [nm {20 * $site_width}]
 
 # Rows lie on the die's row grid, so the core's north edge is the first row
 # boundary above the partitions.
 set core_south   [nm {5 * $row_height}]
-set core_north   [nm {567 * $row_height}]
+set core_north   [nm {$row_height * ceil(($strip_height + $lane_height) / $row_height)}]
 
 # Partition origins, lane 0 at the west, all R0
 set lane_west_margin [nm {3 * $macro_grid_x}]
@@ -48,40 +48,43 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set east_column_x     [nm {$lane_west_margin + 3 * $lane_pitch + $lane_width}]
 set east_column_width [nm {$die_width - $east_column_x}]
 
-# SRAM rows
-# The SRAMs are turned a quarter, so the 84 um side lies along x. Columns are
-# spaced on the M5 pitch to keep every pin centre on an M5 track.
+# SRAM block
+# The SRAMs stand upright with their pins on the west edge (R0) or, mirrored,
+# on the east edge (MY). Each pair faces a shared pin channel, which is wide
+# enough for rows of the short-row limit after the macro halos.
 set sram_master   fakeram_256x128
-set sram_length   84.0
-set sram_depth    16.72
-set sram_gap      [nm {42 * $m5_pitch}]
-set sram_pitch    [nm {$sram_length + $sram_gap}]
-set sram_west_x   [nm {24 * $m5_pitch}]
+set sram_width    16.72
+set sram_height   84.0
+set sram_channel  [nm {38 * $macro_grid_x}]
+set sram_gap      [nm {5 * $macro_grid_x}]
 set sram_south_y  $core_south
-set sram_north_y  [nm {$core_south + 107 * $row_height}]
-set sram_channel  [nm {$sram_north_y - $sram_south_y - $sram_depth}]
-set logic_band_y  [nm {$sram_north_y + $sram_depth}]
 
-# The south row faces north (R270) and the north row faces south (R90).
-set sram_orient(south) R270
-set sram_orient(north) R90
+# Units from west to east, each a mirrored pair or SRAM 0 alone in the
+# middle. Beat 0 lies at the east end, nearest the tap pins, and the three
+# SRAMs of each beat pair sit side by side.
+set sram_units {{12 11} {10 9} {8 7} {0} {6 5} {4 3} {2 1}}
 
-# SRAM slots by index
-# SRAM 0 sits in the middle of the south row, and the tap SRAMs follow the
-# beats from the east end.
-set sram_slot(0)  {3 south}
-set sram_slot(1)  {6 south}
-set sram_slot(2)  {6 north}
-set sram_slot(3)  {5 south}
-set sram_slot(4)  {5 north}
-set sram_slot(5)  {4 south}
-set sram_slot(6)  {4 north}
-set sram_slot(7)  {3 north}
-set sram_slot(8)  {2 south}
-set sram_slot(9)  {2 north}
-set sram_slot(10) {1 south}
-set sram_slot(11) {1 north}
-set sram_slot(12) {0 south}
+set sram_block_width [nm {-$sram_gap}]
+foreach unit $sram_units {
+  set sram_block_width [nm {$sram_block_width + [llength $unit] * $sram_width + $sram_channel + $sram_gap}]
+}
+set sram_block_west [nm {$macro_grid_x * round(($die_width - $sram_block_width) / 2 / $macro_grid_x)}]
+set sram_block_east [nm {$sram_block_west + $sram_block_width}]
+
+# Slot of every SRAM: west edge, orientation and its channel's west edge
+set x $sram_block_west
+foreach unit $sram_units {
+  if {[llength $unit] == 2} {
+    lassign $unit west east
+    set sram_slot($west) [list $x MY [nm {$x + $sram_width}]]
+    set sram_slot($east) [list [nm {$x + $sram_width + $sram_channel}] R0 [nm {$x + $sram_width}]]
+    set x [nm {$x + 2 * $sram_width + $sram_channel + $sram_gap}]
+  } else {
+    set sram_slot($unit) [list [nm {$x + $sram_channel}] R0 $x]
+    set x [nm {$x + $sram_width + $sram_channel + $sram_gap}]
+  }
+}
+unset x
 
 # Shortest row kept beside a macro
 set short_row_limit 14.0

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x + 24}] $y
   } elseif {[regexp {g_sram\\?\[5\\?\]} $name]} {
     $inst setPlacementStatus PLACED
-    $inst setOrient R90
+    $inst setOrient MX
   } elseif {$name eq "u_lane2"} {
     $inst setPlacementStatus PLACED
     $inst setOrient MY

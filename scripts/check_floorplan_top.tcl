@@ -34,7 +34,7 @@ verdict "die $die_width x $die_height" \
   [box_text $die]
 set core [$block getCoreArea]
 verdict "core inside the plan's margins" \
-  [expr {[$core xMin] >= [dbu $core_side] && [$core yMin] >= [dbu $core_south] && [$core yMax] <= [dbu $core_north]}] \
+  [expr {[$core xMin] >= [dbu $core_edge_inset] && [$core yMin] >= [dbu $core_south] && [$core yMax] <= [dbu $core_north]}] \
   [box_text $core]
 
 # Check the partitions
@@ -87,16 +87,15 @@ foreach inst $srams {
     verdict "SRAM $name has a slot" 0 "no index"
     continue
   }
-  lassign $sram_slot($index) column row
+  lassign $sram_slot($index) slot_x orient channel_x
   set box [$inst getBBox]
-  set x [dbu [nm {$sram_west_x + $column * $sram_pitch}]]
-  set y [dbu [expr {$row eq "south" ? $sram_south_y : $sram_north_y}]]
-  verdict "SRAM $index in column $column of the $row row, $sram_orient($row)" \
-    [expr {abs([$box xMin] - $x) < $pitch && abs([$box yMin] - $y) < $m4_pitch && [$inst getOrient] eq $sram_orient($row)}] \
+  verdict "SRAM $index upright in its slot, $orient" \
+    [expr {abs([$box xMin] - [dbu $slot_x]) < $pitch && abs([$box yMin] - [dbu $sram_south_y]) < $m4_pitch && [$inst getOrient] eq $orient}] \
     "[box_text $box] [$inst getOrient]"
   set off_track {}
   set wrong_edge {}
-  set pin_edge [expr {$row eq "south" ? [$box yMax] : [$box yMin]}]
+  set pin_edge [expr {$orient eq "R0" ? [$box xMin] : [$box xMax]}]
+  set channel_edge [dbu [expr {$orient eq "R0" ? $channel_x + $sram_channel : $channel_x}]]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
     set pin [$iterm getBBox]
@@ -105,12 +104,13 @@ foreach inst $srams {
     if {($centre - $offset) % $pitch != 0 || ($middle - $m4_offset) % $m4_pitch != 0} {
       lappend off_track [[$iterm getMTerm] getName]
     }
-    if {[$pin yMin] != $pin_edge && [$pin yMax] != $pin_edge} { lappend wrong_edge [[$iterm getMTerm] getName] }
+    if {[$pin xMin] != $pin_edge && [$pin xMax] != $pin_edge} { lappend wrong_edge [[$iterm getMTerm] getName] }
   }
   verdict "SRAM $index pin centres on M5 and M4 tracks" [expr {$off_track eq {}}] \
     "[llength $off_track] off, first [lindex $off_track 0]"
-  verdict "SRAM $index pins face the channel" [expr {$wrong_edge eq {}}] \
-    "[llength $wrong_edge] elsewhere, first [lindex $wrong_edge 0]"
+  verdict "SRAM $index pins face its channel" \
+    [expr {$wrong_edge eq {} && abs($pin_edge - $channel_edge) < $pitch}] \
+    "[llength $wrong_edge] elsewhere, first [lindex $wrong_edge 0], pin edge [um $pin_edge]"
 }
 
 # Check that no two macros overlap

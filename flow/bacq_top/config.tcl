@@ -12,7 +12,8 @@ proc setting {name default} {
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set netlist      [setting TOP_NETLIST [file join $flow_root build synth bacq_top synth.v]]
 set lane_lef     [setting TOP_LANE_LEF [file join $flow_root build bacq_lane views bacq_lane.lef]]
-set sdc_file     [setting TOP_SDC ""]
+set sdc_file     [setting TOP_SDC [file join $flow_root constraints bacq_top_func.sdc]]
+set lane_lib     [setting TOP_LANE_LIB [file join $flow_root build bacq_lane views bacq_lane_ss.lib]]
 set results      [setting TOP_RESULTS [file join $flow_root build bacq_top]]
 file mkdir $results
 
@@ -31,24 +32,71 @@ set_thread_count 4
 set site_name    asap7sc7p5t
 set tap_master   TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set macro_halo   {0.54 1.08}
+set macro_halo   {1.08 1.08}
 
 # Pins
+# The tap ports take the east edge beside the strip and the sample ports the
+# rest, beside lane 3 and the east column.
 set east_regions {
-  eq_tap_*    {right 2.0 46.0}
-  eq_sample_* {right 48.0 152.0}
+  eq_tap_*    {right 2.0 110.0}
+  eq_sample_* {right 114.0 207.0}
 }
 set south_regions {
   hclk        {bottom 6.0 60.0}
   hresetn     {bottom 6.0 60.0}
   ahb_*       {bottom 6.0 60.0}
-  mac_*       {bottom 295.0 345.0}
+  mac_*       {bottom 120.0 180.0}
   scan_en     {bottom 62.0 80.0}
   scan_mode   {bottom 62.0 80.0}
 }
 
+# Each lane's chain pins sit under the partition's own, which lie just east
+# of the middle of its south edge.
+set lane_chain_pins {95.0 115.0}
+
 # Placement
-set placement_density 0.62
+set placement_density 0.40
+set placement_seed    [setting TOP_PLACE_SEED 2]
 
 # Global route
-set route_adjustment {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 keeps 10% in reserve, not the kit's 25%. It carries the long east-bound
+# wires straight over the SRAM block, where they have no pins and few vias.
+set route_adjustment {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
+
+# Timing views
+# The partition enters by its SS view, and the SRAMs by their only view. The
+# constraints set globals of their own (core_side, bus_side, lane), so no
+# setting of the flow may share those names.
+proc read_timing {} {
+  global flow_root platform_dir lane_lib sdc_file
+  source [file join $flow_root flow common kit.tcl]
+  read_liberty [file join $platform_dir lib NLDM fakeram_256x128.lib]
+  read_liberty $lane_lib
+  read_sdc $sdc_file
+  source [file join $platform_dir setRC.tcl]
+}
+
+# Stage results
+proc save_top_stage {stage} {
+  global results
+  write_db [file join $results $stage.odb]
+  write_def [file join $results $stage.def]
+  puts "top: saved $stage to $results"
+}
+
+proc report_top_stage {stage} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} { continue }
+    incr cells
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set area [expr {$area / $dbu / $dbu}]
+  puts [format "top: %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, %d cells, %.0f um2 of cells and taps" \
+    $stage [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] $cells $area]
+}

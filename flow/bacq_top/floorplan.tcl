@@ -8,13 +8,19 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $lane_lef
 read_verilog $netlist
 link_design bacq_top
-if {$sdc_file ne ""} { read_sdc $sdc_file }
 puts "floorplan: netlist $netlist, partition abstract $lane_lef"
+
+# Stop on an abstract drawn for another outline
+set lane_master [[ord::get_db] findMaster bacq_lane]
+set abstract_size [list [nm {[$lane_master getWidth] / 1000.0}] [nm {[$lane_master getHeight] / 1000.0}]]
+if {$abstract_size ne [list $lane_width $lane_height]} {
+  error "partition abstract is [join $abstract_size { x }] um, the plan's outline is $lane_width x $lane_height um"
+}
 
 # Make the die, the rows and the tracks
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_side $core_south [nm {$die_width - $core_side}] $core_north]
+  -core_area [list $core_edge_inset $core_south [nm {$die_width - $core_edge_inset}] $core_north]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 # Place the partitions
@@ -81,7 +87,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend chains "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
   set origin_x [lindex $lane_origin($lane) 0]
-  constrain_pins $chains [list bottom [nm {$origin_x + 80.0}] [nm {$origin_x + 140.0}]]
+  lassign $lane_chain_pins from to
+  constrain_pins $chains [list bottom [nm {$origin_x + $from}] [nm {$origin_x + $to}]]
 }
 place_pins -hor_layers $east_pin_layers -ver_layers $south_pin_layer
 

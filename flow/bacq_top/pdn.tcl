@@ -20,12 +20,15 @@ add_pdn_connect -grid core -layers {M3 M6}
 # Space the M6 to M7 cuts wider than the default, which breaks the kit's via spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# M6 macro grid over the turned SRAMs
-# One strap of each net crosses every SRAM, which leaves most of the M6 tracks
-# over the rows to the east-bound nets.
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 16.72 -offset 4.0
-add_pdn_connect -grid sram -layers {M4 M6}
+# Macro grid over the SRAMs
+# The SRAMs' M4 supply pins run east-west, so M5 straps cross them and carry
+# the supply up to a few M6 straps. The M6 straps are kept sparse because the
+# east-bound nets cross the SRAM block on M6.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 8.36 -offset 2.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.0 -offset 4.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions join M7 at their M6 supply pins

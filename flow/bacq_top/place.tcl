@@ -2,24 +2,138 @@
 
 source [file join [file dirname [info script]] config.tcl]
 read_db [file join $results 2_floorplan.odb]
-source [file join $flow_root flow common kit.tcl]
-read_liberty [file join $platform_dir lib NLDM fakeram_256x128.lib]
-if {$sdc_file ne ""} { read_sdc $sdc_file }
-source [file join $platform_dir setRC.tcl]
+read_timing
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parts of the strip
+# The SRAM channels and the row band over the SRAM block stay free for the
+# store and for buffers, apart from a thin band of boundary registers under
+# each partition.
+set strip_top   [nm {$strip_height - 1.08}]
+set lane_band   [nm {$strip_top - 8 * $row_height}]
+set core_east   [nm {$die_width - $core_edge_inset}]
+set part(west) [list [list $core_edge_inset $core_south [nm {$sram_block_west - 0.54}] $lane_band]]
+set part(east) [list [list [nm {$sram_block_east + 0.54}] $core_south $core_east $lane_band] \
+  [list [nm {$east_column_x + 0.54}] $strip_top $core_east $core_north]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set x [lindex $lane_origin($lane) 0]
+  set part(band$lane) [list [list $x $lane_band [nm {$x + $lane_width}] $strip_top]]
+}
+
+# Registers by part, first match first
+# The first boundary registers sit in the row band under their own
+# partition. The whole store stays free, its tap port registers too, because
+# the two tap buses then cross the east end of the SRAM block once each.
+set boundary {(sample_data|sample_valid|sample_swap|rev_valid|rev_pos|sum_valid|sum_data|slip_event|cfg_valid|cfg_data|coef_valid|coef|coef_swap|search_open|lane_reset)_hop}
+set lane_inputs {lane_(cfg_valid|cfg_data|coef_valid|coef_dc|coef_gain|coef_skew|coef_swap|search_open|core_rst_n)}
+set register_parts {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend register_parts "^(($boundary|$lane_inputs)\\\[$lane\\\]|u_lane_clock_mux$lane\\.)" band$lane
+}
+lappend register_parts \
+  {^u_store\.} free \
+  {^u_ahb\.(held_wdata|cmd_wdata|read_data_c|record_data_h)} free \
+  {^(u_ahb\.|u_hclk_mux\.|u_core_reset_sync\.|u_burst\.|u_solver\.)} west \
+  {^(sum_data|sum_valid|rev_pos|rev_valid|slip_event)_top} west \
+  {^[a-z_]} east
+
+# Give the unnamed logic the part of most of its neighbours
+# Only registers keep their unit's name after synthesis. Each pass hands a
+# cell the part that most cells on its nets already have, and nets of more
+# than 32 pins take no part in the vote.
+proc assign_parts {block rules passes} {
+  set unnamed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {BLOCK CORE_WELLTAP ENDCAP}} { continue }
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} { continue }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match _* $name] || ![regexp {\$_|\.|\[} $name]} {
+      lappend unnamed $inst
+      continue
+    }
+    foreach {pattern target} $rules {
+      if {[regexp $pattern $name]} { set ::part_of($inst) $target; break }
+    }
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set given {}
+    set left {}
+    foreach inst $unnamed {
+      array unset votes
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        set pins [$net getITerms]
+        if {[llength $pins] > 32} { continue }
+        foreach pin $pins {
+          set other [$pin getInst]
+          if {[info exists ::part_of($other)]} { incr votes($::part_of($other)) }
+        }
+      }
+      set best ""
+      set most 0
+      foreach {target count} [array get votes] {
+        if {$count > $most} { set best $target; set most $count }
+      }
+      if {$best eq ""} { lappend left $inst } else { lappend given $inst $best }
+    }
+    foreach {inst target} $given { set ::part_of($inst) $target }
+    set unnamed $left
+    puts "place: pass $pass gave [expr {[llength $given] / 2}] unnamed cells a part, [llength $left] left"
+  }
+}
+assign_parts $block $register_parts 12
+
+# Hold every part's cells in its region
+# A region is closed to every cell outside it, so cells of no part go to the
+# SRAM channels and the row band over the SRAM block.
+foreach name [array names part] {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $part($name) {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set held($name) 0
+  set area($name) 0.0
+  set region_of($name) $region
+}
+foreach {inst name} [array get part_of] {
+  if {$name eq "free"} { continue }
+  $region_of($name) addInst $inst
+  incr held($name)
+  set master [$inst getMaster]
+  set area($name) [expr {$area($name) + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+foreach name [lsort [array names part]] {
+  puts [format "place: %-6s %6d cells, %7.0f um2" $name $held($name) $area($name)]
+}
 
 # Spread the cells
-global_placement -routability_driven -density $placement_density
-write_db [file join $results 3_1_global_place.odb]
+global_placement -timing_driven -routability_driven -density $placement_density -random_seed $placement_seed
+save_top_stage 3_1_global_place
 
-# Buffer long and heavily loaded nets
+# Open the regions again
+# Buffers that the repairs add belong to no region, and closed regions would
+# leave them the channels alone. The cells keep their places.
+foreach name [array names region_of] {
+  foreach inst [$region_of($name) getRegionInsts] { $region_of($name) removeInst $inst }
+  odb::dbRegion_destroy $region_of($name)
+}
+
+# Repair slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design
 
+# Repair setup
+repair_timing -setup
+
 # Legalize
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 
-# Save the placement
-write_db [file join $results 3_place.odb]
-write_def [file join $results 3_place.def]
-puts "place: saved to $results"
+estimate_parasitics -placement
+report_top_stage place
+save_top_stage 3_place

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 read_db [file join $results 3_place.odb]
-if {$sdc_file ne ""} { read_sdc $sdc_file }
+read_timing
 
 # Set the layers and their capacity
 set_routing_layers -signal $top_min_layer-$top_top_layer -clock $top_min_layer-$top_top_layer
@@ -13,7 +13,11 @@ foreach {layer adjustment} $route_adjustment {
 # Route and keep the guides
 set congestion_file [file join $results 4_congestion.rpt]
 file delete $congestion_file
-global_route -guide_file [file join $results 4_route.guide] -congestion_report_file $congestion_file -verbose
+global_route -guide_file [file join $results 4_route.guide] -congestion_report_file $congestion_file -congestion_iterations 150 -verbose -allow_congestion
+
+# Time the routed wires
+estimate_parasitics -global_routing
+report_top_stage global_route
 
 # Save the route
 write_db [file join $results 4_route.odb]
