@@ -9,8 +9,8 @@ foreach vt {L R SL} {
 read_def $folder/final.def
 
 # Draw the signal wiring without fill and supplies
-save_image -width 1200 \
+save_image -width 700 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   runs/bacq_lane_layout.png
 puts "flow: drew $folder/final.def to runs/bacq_lane_layout.png"
