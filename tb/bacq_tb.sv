@@ -402,6 +402,8 @@ module bacq_tb;
           fail($sformatf("AHB ERROR at 0x%03h without its first cycle", request_address));
         end
       end
+      // Drop the write data half a cycle after the data phase, so that no sampling edge can see it change
+      @(negedge hclk);
       ahb_hwdata <= 32'h0;
       ahb_request = 1'b0;
     end
@@ -1314,7 +1316,8 @@ module bacq_tb;
     end else begin
       core_reset_edges = 0;
     end
-    if (!commit_started) begin
+    // Skip the first edge of a core reset, which still samples the cycle the reset arrived in
+    if (!commit_started && (core_rst_n || core_reset_edges >= 2)) begin
       if (mac_grant_ready === 1'b1) fail("mac_grant_ready high before grants are enabled");
     end
     if (core_rst_n && cycle > 4) begin
