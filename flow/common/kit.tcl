@@ -1,6 +1,6 @@
 # ASAP7 timing views
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+set ::platform $::env(FLOW_HOME)/platforms/asap7
 
 # List one corner's libraries of every threshold
 # The FF corner ships two SIMPLE RVT libraries. The older one is taken,
@@ -17,10 +17,10 @@ proc kit_libraries {corner} {
 }
 
 # Read the corners the stage asks for, SS by default
-if {![info exists kit_corners]} {
-  set kit_corners SS
+if {![info exists ::kit_corners]} {
+  set ::kit_corners SS
 }
-foreach kit_corner $kit_corners {
+foreach kit_corner $::kit_corners {
   foreach file [kit_libraries $kit_corner] {
     read_liberty $file
   }
