@@ -39,3 +39,27 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
+
+# Scan lockup latches where a chain leaves the lane tree for the core tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch where a scan chain changes clock tree"
+
+# Elastic buffer crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.write_gray"]
+reason = "Gray-coded write pointer: one bit changes per lane clock cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.storage"]
+to = ["u_elastic.read_data"]
+reason = "buffer words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+modes = ["func"]
+reason = "asynchronous lane reset, taken only by its reset synchronizers in lane_clk and core_clk"
