@@ -14,3 +14,6 @@ run_gds = LAYOUT_FOLDER=$(1) laypnr -threads 4 -no_splash -exit -log $(2) tools/
 
 # Stream a level's final database to GDS: $(call run_gds,LAYOUT_FOLDER,LOG)
 run_gds = LAYOUT_FOLDER=$(1) laypnr -threads 4 -no_splash -exit -log $(2) tools/write_gds.tcl
+
+# Run a simulation from a file list: $(call run_sim,FILE_LIST,TOP)
+run_sim = poppy sim -f $(1) --top $(2) --threads 4 --build-threads 4
