@@ -13,6 +13,7 @@ export THREADS
 -include tools/tools.mk
 -include flow/lane.mk
 -include flow/top.mk
+-include scripts/checks.mk
 
 .PHONY: help ci bench signoff-early model signoff views clean
 
@@ -45,6 +46,8 @@ CI_STEPS := \
   "prove_lane $(MAKE) prove-lane" \
   "lane_layout $(MAKE) lane-place" \
   "lane_floorplan_check $(MAKE) lane-check" \
+  "lane_route $(MAKE) lane-final" \
+  "lane_routed_check $(MAKE) lane-check-final" \
   "early_lane signoff run signoff/bacq_lane.toml --early $(BUILD)/bacq_lane/place.def --out $(BUILD)/signoff/bacq_lane.early" \
   "top_layout $(MAKE) top-place" \
   "top_floorplan_check $(MAKE) top-check" \
