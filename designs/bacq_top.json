@@ -104,12 +104,26 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=mixing", "+test=missed", "+test=skew", "+test=lane_reset", "+test=core_reset", "+test=ahb_reset", "+test=reset_sweep +seed=3", "+test=writeback", "+test=late_taps", "+test=tap_handshake", "+test=control"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mixing",
+      "+test=missed",
+      "+test=skew",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=reset_sweep +seed=3",
+      "+test=writeback",
+      "+test=late_taps",
+      "+test=tap_handshake",
+      "+test=control"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bacq_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "bacq_lane"
   ],
   "platform": "asap7",
   "flow": {
