@@ -1,96 +1,96 @@
 Redondo-BurstAcq floorplan
 ==========================
 
-The top ``bacq_top`` is a 4:1 rectangle of 614.304 x 153.94 um. The four lane
+The top ``bacq_top`` is a 4:1 rectangle of 835.92 x 208.978 um. The four lane
 partitions sit side by side along its north edge in lane order, lane 0 at the west,
-all in R0 orientation. An east column between lane 3 and the east edge holds the
-output registers and gives the 1,430 east pins the whole edge. Below the partitions
-a southern strip runs the full width of the die. It holds the 13 SRAMs in two rows
-along the south edge, the 12 um channel between the rows and the logic band under
-the partitions.
+all in R0 orientation, with their north edges 1 um below the die edge. An east column
+of 25.056 um between lane 3 and the east edge holds the output registers and gives
+the east pins the whole edge. Below the partitions a southern strip of 112.128 um
+runs the full width of the die. The 13 SRAMs stand upright in one row along its
+south edge, in mirrored pairs whose pin edges face a shared channel, and the strip's
+logic lies west and east of the SRAM block and in a row band above it.
 
 Every size lives in ``flow/plan.tcl``, which the lane's flow and the top's flow both
-read. You change the geometry there and nowhere else.
+read. You change the geometry there and nowhere else. The figures below come from
+the lane placed at commit 1158f6f and the top placed at commit 4eeb3be or later
+(run records under ``runs/``).
 
 Main sizes
 ----------
 
-The outline follows from the areas of both levels at 62% utilization, with taps and
-the core inset counted. A partition's utilization is its cells and taps over its
-core. The top's utilization is its own cells and taps plus the SRAMs over the die
-less the partition outlines.
+The outline follows from the measured areas at 62% utilization, with taps and the
+core inset counted. A partition's utilization is its cells and taps over its core.
+The top's utilization is its own cells and taps plus the SRAMs over the die less the
+partition outlines.
 
 =====================  ===================================================  ===================
 quantity               derivation                                           result
 =====================  ===================================================  ===================
-partition cells        60,000 cells at 0.12 um2, plus about 45 um2 of taps  7,245 um2
-partition core         139.752 x 83.70 um (310 rows)                        11,697 um2
-partition utilization  7,245 / 11,697                                       61.9%
-partition outline      core plus 0.54 um (two rows) on every side           140.832 x 84.78 um
-top cells              75,000 cells at 0.136 um2, plus 71 um2 of taps       10,271 um2
-SRAMs                  13 x 16.72 x 84 um                                   18,258 um2
-top area at 62%        (10,271 + 18,258) / 0.62                             46,015 um2
-die at 4:1             4 x 11,940 + 46,015 um2                              612.4 x 153.1 um
-die on the grids       partition row and strip, below                       614.304 x 153.94 um
-top utilization        28,529 / (94,566 - 4 x 11,940)                       60.9%
+lane cells             72,903 placed cells, 11,337 um2 with taps            11,337 um2
+partition outline      455 x 0.432 um by 355 rows of 0.27 um                196.56 x 95.85 um
+partition utilization  11,337 um2 over its core (placement report)          61.2%
+strip height           SRAM height 84 um, halos and a row band above        112.128 um
+die height             strip, partition and 1 um north gap                  208.978 um
+die width              1.296 margin, 4 x 196.56, 3 x 7.776, 25.056 column   835.92 um
+aspect                 835.92 / 208.978                                     4.00
 =====================  ===================================================  ===================
 
-The die width is the partition row, 1.296 um of west margin, four outlines of
-140.832 um, three channels of 8.208 um and an east column of 25.056 um. The height is
-the strip (68.16 um), a partition (84.78 um) and 1 um between the partitions' north
-edges and the die edge.
+The plan's figures (141 x 82 um partitions on a 614 x 154 um die) assumed 60,000
+cells a partition and 57,000 at the top. Synthesis gave 69,258 cells a lane (72,903
+placed) and 96,797 at the top, so every size above was derived again from those
+counts. The placed top reads 65.5% in the placer's own measure, which counts the
+partitions and SRAMs; the project's utilization check applies the plan's measure.
 
 Grids
 -----
 
 Partition origins lie on a grid of 0.432 um in x and 0.192 um in y. The partition's
 sites (0.054 um) and its M1, M3 and M5 tracks then line up with the top's, and so
-do its M4 and M6 tracks. The top's rows lie on the die's 0.27 um row grid, so the
-core runs from y = 1.35 um to y = 153.09 um, just above the partitions' north edges.
-The core is 1.08 um in from the west and east edges.
+do its M4 and M6 tracks. The top's rows lie on the die's 0.27 um row grid. The core
+is 1.08 um in from the west and east edges.
 
 Partitions
 ----------
 
-========  ================  ===========  ====
-instance  origin (um)       orientation  lane
-========  ================  ===========  ====
-u_lane0   (1.296, 68.16)    R0           XI
-u_lane1   (150.336, 68.16)  R0           XQ
-u_lane2   (299.376, 68.16)  R0           YI
-u_lane3   (448.416, 68.16)  R0           YQ
-========  ================  ===========  ====
+========  ==================  ===========  ====
+instance  origin (um)         orientation  lane
+========  ==================  ===========  ====
+u_lane0   (1.296, 112.128)    R0           XI
+u_lane1   (205.632, 112.128)  R0           XQ
+u_lane2   (409.968, 112.128)  R0           YI
+u_lane3   (614.304, 112.128)  R0           YQ
+========  ==================  ===========  ====
 
-Each partition keeps its southern 30 um of M6 free of its own signals, apart from
-its M6 supply straps. The top routes east-bound nets there, so the partition's
-abstract must show that band open on M6 except for the straps.
+The channels between partitions are 7.776 um. Each partition keeps its southern
+30 um of M6 free of its own signals, apart from its M6 supply straps. The top routes
+east-bound nets there, so the partition's abstract shows that band open on M6.
 
 SRAMs
 -----
 
-The SRAMs are turned a quarter, so each lies 84 um wide and 16.72 um tall. The south
-row (R270) has its pins on its north edge and the north row (R90) on its south edge,
-so both face the channel. Columns are 86.016 um apart from x = 1.152 um. Each SRAM is
-then moved by less than one track pitch so that its pin centres fall on M5 tracks in
-x and on M4 tracks in y. The placer cannot snap a turned macro by itself.
+The kit's SRAM abstract has its pins as 24 nm M4 squares on the west edge, under an
+M4 obstruction over the whole macro. Turned a quarter, as the first plan had it, no
+pin can be reached (see SRAM row below), so every SRAM keeps its pin edge vertical:
+R0 with its pins on the west edge, or MY with them on the east edge. The SRAMs form
+one row of mirrored pairs along the south edge, each pair facing a 16.416 um pin
+channel that holds the read registers and the write hold buffers. The block spans
+x = 245.376 to 590.608 um, centred on the die, with SRAM 0 alone in the middle.
 
-======  ======  =====  ===========  ================================
-SRAM    column  row    orientation  content
-======  ======  =====  ===========  ================================
-0       3       south  R270         corrector state
-1, 2    6       both   R270, R90    tap beat 0 and a third of beat 1
-3, 4    5       both   R270, R90    beats 1 and 2
-5, 6    4       both   R270, R90    beats 2 and 3
-7       3       north  R90          beat 4
-8, 9    2       both   R270, R90    beats 4 and 5
-10, 11  1       both   R270, R90    beats 6 and 7
-12      0       south  R270         beat 7
-======  ======  =====  ===========  ================================
+======  ===============  ===========  ================================
+SRAM    west edge (um)   orientation  content
+======  ===============  ===========  ================================
+12, 11  245.376 278.512  MY, R0       tap beats 7 and 6
+10, 9   297.392 330.528  MY, R0       tap beats 6 and 5
+8, 7    349.408 382.544  MY, R0       tap beats 5 and 4
+0       417.840          R0           corrector state
+6, 5    436.720 469.856  MY, R0       tap beats 3 and 2
+4, 3    488.736 521.872  MY, R0       tap beats 2 and 1
+2, 1    540.752 573.888  MY, R0       tap beats 1 and 0
+======  ===============  ===========  ================================
 
-Beat 0 is at the east end, nearest the tap pins. Column 0 of the north row is left
-free for the AHB slave beside its south pins. The south row starts at y = 1.352 um,
-the north row at y = 30.24 um, and the logic band runs from y = 46.96 um to the
-partitions.
+Beat 0 lies at the east end of the block, nearest the tap pins. East-bound nets from
+the west part of the strip cross the block on M6, which the SRAMs leave open, and in
+the partitions' M6 band.
 
 Pins
 ----
@@ -212,8 +212,11 @@ takes off the router's reserve. It counts the nets whose pins lie on both sides 
 the cut, and the nets whose route guides cross it on each layer. It fails when a cut
 has fewer usable tracks than nets that must cross.
 
-Trial results
--------------
+Trial results of the first floorplan
+------------------------------------
+
+The results below were taken on the first floorplan, with the SRAMs turned a quarter
+in two rows on a 614.304 x 153.94 um die. They decided the present floorplan.
 
 Track count
 ~~~~~~~~~~~
@@ -332,16 +335,11 @@ placement work on the real netlist rather than a larger die.
 Open points
 -----------
 
-- The turned SRAMs need an abstract with their signal pins on M5 (or another
-  abstract whose pins can be reached on an edge that runs along M4).
-- The top's lane clock muxes (``u_lane_clock_mux0`` to ``3``) have no row near their
-  lane pins, because the 1 um north gap and the 8 um channels hold none. The placer
-  puts three of them under their partitions, so those lane clocks run about 85 um
-  down over the partition on M7 and back up. A mux inside the partition, or rows at
-  the north end of the channels, would remove the detour.
-- The partitions' M6 supply straps, one pair every 5.4 um, take about a quarter of
-  the M6 tracks in the free band.
-- The correctors are not held under their lane pairs yet. A region the size of the
-  band under a lane pair leaves too little room to the rest of the top.
-- The flow has no clock tree, and placement is not timing driven until the top's
-  constraints are read.
+- The placed top misses setup by 152 ps at SS (worst path from
+  ``u_quad_y.shadow_quad`` to ``u_quad_y.active_quad``), against the -36 ps aimed at
+  for placement; the correctors are not yet held under their lane pairs.
+- The top's global route, track count and clock tree have not been run on this
+  floorplan; the figures under Trial results and First synthesized top belong to
+  the earlier turned-SRAM floorplan and are kept as its record.
+- The top still places with the provisional partition abstract; the routed lane's
+  abstract exists (``build/bacq_lane/views/bacq_lane.lef``) and must replace it.
