@@ -1,0 +1,15 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,commit,note
+lane_synth_first,2026-12-23,bacq_lane,synthesis,,,,,,63654,,7b450e3,first synthesis; burst control and store still placeholders at the top
+lane_synth,2026-12-23,bacq_lane,synthesis,,,,,,69258,,c4f2f3d,LVT and SLVT only; RVT missed the clock by 240 ps at the estimate
+top_synth,2026-12-23,bacq_top,synthesis,,,,,,96797,,7265367,lanes as black boxes; solver 44.7k cells against 10k planned
+lane_place_d072,2026-12-23,bacq_lane,place,-47,,,,,,,65eeb2a,target density 0.72 spread the cells
+lane_place,2026-12-23,bacq_lane,place,-10.3,-287.1,,,,72903,11337,70f4469,target density 0.90; ideal clocks; 61.2% utilization
+lane_cts,2026-12-23,bacq_lane,cts,18.0,0.0,,,,,,aeff9f6,core_clk skew 16.6 ps (mean 216 ps); lane_clk skew 13.2 ps (mean 186 ps)
+lane_hold,2026-12-23,bacq_lane,hold,6.1,0.0,6.1,,,,,aeff9f6,hold repaired at SS and FF in func and shift
+lane_route,2026-12-23,bacq_lane,route,10.6,0.0,4.6,0,0,,,aeff9f6,extracted; worst hold at FF; no router or antenna violation
+lane_signoff_1,2026-12-23,bacq_lane,signoff,,,,,,,,58314fc,slack passed in every mode and corner; see lane_signoff_1.rst
+top_trial_turned,2026-12-23,bacq_top,global route,,,,41,,,,7265367,trial netlist on the turned-SRAM floorplan
+top_first_synth_turned,2026-12-23,bacq_top,global route,,,,148343,,96797,,7265367,first synthesized top on the turned-SRAM floorplan
+sram_row_turned,2026-12-23,bacq_top,detailed route,,,,,3754,,,305e731,seven SRAMs turned a quarter with the kit's abstract
+sram_row_upright,2026-12-23,bacq_top,detailed route,,,,,4,,,305e731,the same row upright; supply vias only
+top_place_upright,2026-12-23,bacq_top,place,-151.6,,,,,,,4eeb3be,upright SRAM row on the 835.92 x 208.978 um die; provisional lane abstract
