@@ -9,7 +9,7 @@ cases. The tables below give every case, its severity, the fix that is now part 
 the specification (Redondo-BurstAcq specification) and the testbench run or layout
 run that must show it. The runs are those of the verification plan
 (Redondo-BurstAcq verification plan, Runs). A run that does not exist yet is marked
-as planned.
+as planned, and a run that still fails is marked so; those misses are listed open in sign-off.
 
 First review
 ------------
@@ -33,7 +33,7 @@ First review
        them. The solver fits five unknowns per lane, takes the gain from the norm of
        the fitted vector and the quadrature phase from the I and Q lanes' vectors.
        The template length was later set by S1.
-     - planned: mixing
+     - mixing (fails, listed open)
    * - R2
      - A granted ONU sends nothing. With no peak there is no window and no solver
        run, the shadow registers are never freed, and mac_grant_ready stays low
@@ -43,7 +43,7 @@ First review
        their reversal by then is closed as missed on all lanes, the shadows are
        freed and the MISSED status bit is set. What the missed burst commits was
        later changed by S4.
-     - planned: missed
+     - missed
    * - R3
      - With 3-bit pointers a true fill of 8 (overwrite) or 1 reads as a value inside
        the normal band, so no slip corrects it and the state persists. A lane reset
@@ -53,7 +53,7 @@ First review
      - 4-bit Gray pointers, a stated band for the fill that the read side sees, a
        one-word repeat or skip with a sticky SLIP bit, and re-centring of the read
        pointer on the synchronized write pointer after either side's reset.
-     - planned: lane_reset, core_reset
+     - lane_reset, core_reset
    * - R4
      - After an AHB write both toggles read 1. A core reset alone clears the core's
        synchronizer, which then sees a rising toggle and replays the old write over
@@ -63,7 +63,7 @@ First review
      - The first fix loaded each end's outgoing toggle from the other side on
        leaving reset. It still created requests (S5) and was replaced by the scheme
        of S5. A command caught by a core reset ends with an AHB ERROR.
-     - planned: core_reset, ahb_reset
+     - core_reset, ahb_reset
    * - R5
      - An ONU whose bursts are close together is held off until its previous
        write-back has been committed, so its seeds arrive after the preamble. Holding
@@ -73,7 +73,7 @@ First review
      - A grant is accepted on a registered condition (shadow_free). The recall takes
        each part of the record from the newest complete source, the pending commit
        or the SRAM, and commits stay in burst order.
-     - store protocol models (Redondo-BurstAcq store protocol), planned: writeback
+     - store protocol models (Redondo-BurstAcq store protocol), writeback
    * - R6
      - Taps that come back after the write-back wait fill the commit buffer and are
        written into the record of the next ONU, which shifts every later record by
@@ -82,7 +82,7 @@ First review
      - The tap channel carries an ONU tag each way. A record is committed to its
        tag's ONU, and a late record is committed only if no newer write-back of that
        ONU is pending, else it is dropped and counted.
-     - store protocol models (Redondo-BurstAcq store protocol), planned: late_taps
+     - store protocol models (Redondo-BurstAcq store protocol), late_taps
    * - R7
      - A commit buffer filled from the east holds beat k in the opposite half of the
        strip from the SRAMs of beat k, so all 1,536 write bits cross the middle of
@@ -90,7 +90,7 @@ First review
      - serious
      - Inbound beats travel west on one pipelined bus, and commit stage k takes beat
        k beside recall stage k and the SRAMs of beat k.
-     - planned: global route of the top on the trial netlist, with the track count
+     - global route of the top on the trial netlist, with the track count
        per cut in the floorplan document
    * - R8
      - Near the east end about 1,420 east-bound nets meet about 1,350 usable
@@ -100,7 +100,7 @@ First review
        the top routes about 400 east-bound nets there. Configuration reaches the
        lanes over a 4-bit serial chain, and the window sums leave a lane over five
        cycles.
-     - planned: global route of the top on the trial netlist with no overflow, and
+     - global route of the top on the trial netlist with no overflow, and
        the partition's route with the band blocked
    * - R9
      - eq_tap_out_ready arrives 285 ps after the clock and must enable 1,536 recall
@@ -109,7 +109,7 @@ First review
      - serious
      - Both tap handshakes are registered at the east edge behind a two-entry skid
        buffer, and the recall and commit stages shift on the registered enable.
-     - planned: placed timing at SS on the trial netlist, tap_handshake
+     - placed timing at SS on the trial netlist, tap_handshake
    * - R10
      - The correlator clock stops just after burst A is detected and freezes A's
        peak in the pipeline. When the gate opens for burst B the stale peak is
@@ -117,7 +117,7 @@ First review
      - minor
      - The correlator output is valid only from the second word after its gate
        opens, and every hit counter is cleared when the search opens.
-     - planned: workload
+     - workload
    * - R11
      - The area derivation left out taps and the core inset, and short rows beside
        the SRAMs get no taps. The sign-off utilization of the top counts the
@@ -126,7 +126,7 @@ First review
      - The derivation counts taps and the inset, short rows beside macros are
        blocked, and the top's utilization is its own cells and taps plus the SRAMs
        over the die less the partition outlines.
-     - planned: utilization check at each level
+     - utilization check at each level
 
 Second review
 -------------
@@ -154,7 +154,7 @@ specification) that settles the case.
        whole periods (1440 K samples, 32 K periods). Test stimulus is made from
        28 GBd symbols sampled at 45 GS/s.
      - Templates and the preamble, Correlator, Accumulators
-     - planned: mixing, and every run through its stimulus
+     - every run through its stimulus; mixing fails and is listed open
    * - S2
      - The sum of abs(C_j) depends on the polarization mix. At a threshold that every
        mix reaches, noise alone crosses it at about 0.6% of offsets, so with 32
@@ -164,7 +164,7 @@ specification) that settles the case.
        peak detects only when it recurs at the same phase in three successive
        periods.
      - Peak search and detection
-     - planned: missed
+     - missed
    * - S3
      - The preamble repeats every template period. A lane that misses its first peak
        detects one period later, so its skew is wrong by 45 samples, which the 0 to
@@ -173,7 +173,7 @@ specification) that settles the case.
      - One inverted period precedes the window, and each lane's skew is taken from
        the sign reversal at that period.
      - Templates and the preamble, Peak search and detection, Solver
-     - planned: skew
+     - skew (fails, listed open)
    * - S4
      - A bad stored record locks its ONU out. The SRAMs power up with random
        contents and a set valid bit, a recalled dc can push every sample to one sign
@@ -184,7 +184,7 @@ specification) that settles the case.
        when state valid is 0 or the grant asks for them, and a missed burst clears
        its ONU's state valid bit.
      - Store, Burst control
-     - planned: core_reset, missed
+     - core_reset, missed
    * - S5
      - Resetting the requesting end of a toggle handshake reloads its toggle from
        the other side. With a request outstanding this flips the toggle, which the
@@ -193,7 +193,7 @@ specification) that settles the case.
      - Each domain's reset is synchronized into the other, either reset clears both
        ends to 0, and no request starts until both ends are out of reset.
      - Clocks and crossings
-     - planned: core_reset, ahb_reset, reset_sweep
+     - core_reset, ahb_reset, reset_sweep
    * - S6
      - A grant's lead goes stale while the grant waits for mac_grant_ready, so after
        a long wait its seeds would take effect after the burst has started.
@@ -201,4 +201,63 @@ specification) that settles the case.
      - Lead is counted from the grant's first valid cycle, and a grant accepted with
        fewer than 9 cycles of lead left is closed as missed at once.
      - Burst control
-     - planned: control
+     - control
+
+Implementation findings
+-----------------------
+
+These cases came up while the design was built, and changed the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - The plan turns the SRAMs a quarter. The kit's abstract has its pins as M4
+       squares on one edge under an M4 obstruction over the whole macro, so turned,
+       every pin needs a via whose M4 enclosure lies in the obstruction. A routed row
+       of seven turned SRAMs left 3,754 router violations; upright it left 4.
+     - serious
+     - The SRAMs stand upright in one row of mirrored pairs along the south edge,
+       each pair facing a shared pin channel, and the strip is as tall as the SRAMs.
+       An abstract with the pins moved to M5 was rejected, because it would no
+       longer describe the macro.
+     - the SRAM row trial (Redondo-BurstAcq floorplan, SRAM row)
+   * - R13
+     - Synthesis gave 69,258 cells a lane and 96,797 at the top against 60,000 and
+       57,000. On the planned 614 x 154 um die the top sat at 69% utilization and its
+       global route was 148,343 tracks over capacity.
+     - serious
+     - The partition and die were derived again from the measured areas at 62%
+       (196.56 x 95.85 um partitions on an 835.92 x 208.978 um die). The size stays
+       over the plan's 315,000 placed cells and is listed open.
+     - the top's placement and the utilization check
+   * - R14
+     - The lanes' scan clock muxes stood in the top, where no rows lie near the lane
+       pins, so the placer put them under the partitions and each lane clock ran
+       about 85 um down and back up.
+     - minor
+     - Each lane's clock mux sits inside the partition beside its core_clk pin.
+     - the lane's clock tree report
+   * - R15
+     - A burst past its refined swap frees the shadows before it ends, so the next
+       grant can be taken while the first still owes a write-back entry. Both then
+       end into one free slot and the queue overflows (found by the store's message
+       model).
+     - serious
+     - A grant is accepted only while queue entries plus accepted bursts that have
+       not ended number fewer than 4.
+     - the store models, writeback
+   * - R16
+     - The index n wraps every 2,048 words, and 65,536 is no multiple of 45, so a
+       phase taken as n mod 45 jumps at the wrap and breaks the three-period
+       recurrence of a preamble that spans it.
+     - minor
+     - The sample phase is kept by a counter of its own that advances by 32 mod 45
+       every word.
+     - workload
