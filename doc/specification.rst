@@ -174,7 +174,7 @@ word. For each offset the correlator forms, over the 45 samples that end at n::
     C_j[n] = sum over i = 0..44 of s[n - 44 + i] * t_j[i]        (-45 .. 45)
 
 ``t_j[i]`` is +1 where bit i of tpl_j is set. This is 2 * popcount(XNOR) - 45 over the
-sign bits. The correlator keeps the previous 44 sign bits, has 3 pipeline stages and
+sign bits. The correlator keeps the previous 44 sign bits, has 2 pipeline stages and
 is clock gated while no search is open. The search is carried with the word stream
 like the swap: ``search_open`` rising in cycle t opens the search for the word read
 from the elastic buffer in cycle t + 2 (burst word 0 of a seed swap in the same
@@ -256,6 +256,17 @@ window, sums not yet sent) in the cycle it is registered.
 
 Every partition input is registered before use, and every output comes from a
 register. The core_rst_n input of the partition is synchronous to core_clk.
+
+Size
+~~~~
+
+CORRELATOR_TAPS is 45, one whole template period, since 45 samples carry exactly 28
+symbols. A correlator shorter than the period would still peak once a period, but
+with fewer samples it loses processing gain (16 taps give up 4.5 dB), and detection
+at burst-mode SNR is what the preamble is for, so the length is not traded for area.
+At 45 taps synthesis gives 69,258 cells a lane (72,903 placed) and 96,797 at the top,
+about 397,000 placed cells in all against the 315,000 of the first plan. The largest
+units are the correlator (about 30,000 cells a lane) and the solver (about 45,000).
 
 Top
 ---
