@@ -55,3 +55,13 @@ CI_STEPS := \
 
 ci:
 	BUILD=$(BUILD) bash scripts/ci.sh $(CI_STEPS)
+
+# Every level to its final layout, then the full sign-off and the project checks
+signoff: lane-final lane-views top-place
+	signoff run signoff/bacq_lane.toml -j 4 --out $(BUILD)/signoff/bacq_lane
+	signoff run signoff/bacq_top.toml -j 4 --out $(BUILD)/signoff/bacq_top
+	$(MAKE) checks
+
+# Hand-off views that exist so far: the lane's GDS, LEF, Liberty, netlist and SPEF
+views: lane-final lane-views
+	@ls -l $(BUILD)/bacq_lane/final.gds $(BUILD)/bacq_lane/final.v $(BUILD)/bacq_lane/views
