@@ -10,6 +10,15 @@ export THREADS
 
 .DEFAULT_GOAL := help
 
+# Stages rerun when an input's content changes, not its checkout date: every
+# unmodified source takes the date of the commit that last changed it.
+RESTAMP ?= 1
+ifeq ($(RESTAMP),1)
+ifeq ($(MAKELEVEL),0)
+$(info $(shell python3 scripts/restamp.py))
+endif
+endif
+
 -include tools/tools.mk
 -include flow/lane.mk
 -include flow/top.mk
