@@ -63,3 +63,10 @@ scheme = "reset"
 from = ["lane_rst_n"]
 modes = ["func"]
 reason = "asynchronous lane reset, taken only by its reset synchronizers in lane_clk and core_clk"
+
+# Scan chains are stitched after placement, so functional comparison holds them off
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan; scan_out is gated by scan_mode"
