@@ -15,13 +15,13 @@ The picture is the routed lane partition (196.56 x 95.85 um) of run `lane_route`
 
 ## Targets and results
 
-Figures are from commit `4eeb3be` and the runs named (`runs/runs.csv`). A figure
+Figures are from commit `4eeb3be` (design) and `58314fc` (lane sign-off configuration) and the runs named (`runs/runs.csv`). A figure
 marked *placed* or *flow* comes from the layout flow, not from sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 128 samples/cycle | 128 | bench workload |
-| refine latency | 48 cycles | 44 | bench workload |
+| refine latency | 48 cycles | 46 | bench workload (lane_signoff_1) |
 | seed latency | 9 cycles | 9 | bench workload |
 | lane setup and hold, SS and FF, both modes | >= 0 | met (sign-off slack, 36 items) | lane_signoff_1 |
 | lane clocks (tree, clock slew, port skew) | sign-off bars | met (sign-off clocks) | lane_signoff_1 |
@@ -29,12 +29,13 @@ marked *placed* or *flow* comes from the layout flow, not from sign-off.
 | lane clock skew / insertion | 60 ps / 380 ps | 13.2 ps / 195 ps at the pin (flow) | lane_cts |
 | core_clk insertion from the corner pin, skew across the hierarchy | 650 ps, 120 ps | not measured: no top clock tree | open |
 | top setup at SS | >= 0 | -151.6 ps *placed* | top_place_upright |
-| lane router DRC, LVS | 0 | 0 violations, LVS passes | lane_route, lane_signoff_1 |
+| lane router DRC, DRC deck, LVS | 0 | 0, pass, pass | lane_route, lane_signoff_1 |
+| lane power at the workload | | 31.3 mW | lane_signoff_1 |
 | utilization, lane | 62% | 61.2% | lane_place |
 | channels between partitions | 10 um | 7.776 um | top_place_upright |
 | SLVT share | 28% of cells | 15.2% lane, 5.1% top, 12.6% design *placed* | checks on placed data |
 | Gray bus bit spread and delay | 250 ps, 711 ps | 4.3 ps, 113 ps *placed, ideal clocks* | checks on placed data |
-| static IR drop | 0.8% lane, 1.2% top | see `runs/lane_signoff_1.rst` | lane_signoff_1 |
+| static IR drop | 0.8% lane, 1.2% top | 0.93% VDD, 0.98% VSS lane (missed); top not run | lane_signoff_1 |
 | placed cells in all | about 315,000 | about 397,000 (72,903 a lane, top estimated) | lane_place, top_synth |
 
 ## What is closed and what is open
@@ -52,9 +53,10 @@ Open, and listed in `signoff/pending` where sign-off judges them:
 - The top misses setup by 152 ps at placement; its clock tree, routing, GDS, views
   and sign-off have not been run. So neither level is signed off, and the RTL is not
   frozen.
-- The lane's sign-off run fails equivalence and the RTL match on the scan chains
-  (no `[[inserted]]` entry yet), buffers at the ADC inputs (electrical), and the
-  bench-based checks above; see `runs/lane_signoff_1.rst`.
+- The lane's sign-off run misses the 0.8% IR drop share (0.93% and 0.98%), has no
+  buffers at 269 ports (electrical), fails gate simulation from an all-ones start,
+  and failed equivalence, structure and crossings on settings that have been added
+  since; see `runs/lane_signoff_1.rst`.
 - The size is about 26% over the first plan's 315,000 placed cells, because
   CORRELATOR_TAPS stays at one template period (45) and the solver came to about
   45,000 cells.
