@@ -47,3 +47,12 @@ Causes and what followed:
   bench, not the layout (the assertion fires before reset has acted). They stay open.
 
 Not checked: the record of figures (``runs/signoff.csv`` is not written yet).
+
+Follow-up run of the logic checks
+---------------------------------
+
+With the settings added, ``--only structure,crossings,equiv,rtl`` on the same layout
+(configuration at ced4e67) passed all four::
+
+    PASS  structure, crossings (5 of 5), equiv, rtl (6 of 6)
+    note: not a full proof: 207 of 35417 compare points rest on 20000 random cycles
