@@ -13,3 +13,4 @@ top_first_synth_turned,2026-12-23,bacq_top,global route,,,,148343,,96797,,726536
 sram_row_turned,2026-12-23,bacq_top,detailed route,,,,,3754,,,305e731,seven SRAMs turned a quarter with the kit's abstract
 sram_row_upright,2026-12-23,bacq_top,detailed route,,,,,4,,,305e731,the same row upright; supply vias only
 top_place_upright,2026-12-23,bacq_top,place,-151.6,,,,,,,4eeb3be,upright SRAM row on the 835.92 x 208.978 um die; provisional lane abstract
+lane_signoff_logic,2026-12-23,bacq_lane,signoff,,,,,,,,ced4e67,structure crossings equiv rtl pass after the settings were added
