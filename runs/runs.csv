@@ -14,6 +14,6 @@ sram_row_turned,2026-12-23,bacq_top,detailed route,,,,,3754,,,305e731,seven SRAM
 sram_row_upright,2026-12-23,bacq_top,detailed route,,,,,4,,,305e731,the same row upright; supply vias only
 top_place_upright,2026-12-23,bacq_top,place,-151.6,,,,,,,4eeb3be,upright SRAM row on the 835.92 x 208.978 um die; provisional lane abstract
 lane_signoff_logic,2026-12-23,bacq_lane,signoff,,,,,,,,ced4e67,structure crossings equiv rtl pass after the settings were added
-top_upright_first,2026-12-23,bacq_top,global route,-124,,,209580,,96797,,7a7a6c5,strip 89.664 um; no regions; 2600 nets across the SRAM block
+top_upright_first,2026-12-23,bacq_top,global route,-124,,,332531,,96797,,7a7a6c5,strip 89.664 um; no regions; 2600 nets across the SRAM block
 top_upright_regions,2026-12-23,bacq_top,global route,-179,-30827,-6.2,15766,,96797,,7a7a6c5,strip 112.128 um; regions by part; X corrector east
 top_upright_m6,2026-12-23,bacq_top,global route,-394,-81356,-13.6,4,,96797,18837,7a7a6c5,M6 reserve 10%; SRAM halo 1.08 um; seed 2; all over tracks free

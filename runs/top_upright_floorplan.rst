@@ -45,8 +45,8 @@ Results
 run                             strip (um)      least margin   WNS     overflow
 ==============================  ==============  =============  ======  ==========
 turned rows, old plan           68.16           -257           none    148,343
-upright, no regions             89.664          -959           -124    over 200k
-regions, X corrector west       100.032         -1,338         -406    209,580
+upright, no regions             89.664          -959           -124    332,531
+regions, X corrector west       100.032         -1,338         -834    not kept
 regions, X corrector east       112.128         133            -179    15,766
 M6 reserve 15%                  112.128         366            -179    4,273
 density 0.40, store free        112.128         366            -199    292
