@@ -30,7 +30,7 @@ die height             strip, partition, 1 um north gap                        2
 die width              4 x 208.978, on the 0.432 um grid                       835.92 um
 width budget           1.296 margin, 4 partitions, 3 x 7.776 channels, column  25.056 um east column
 top cells at placement 156,185 cells with taps, after repair                   18,837 um2
-top utilization        (18,837 + 13 x 1,404.5) / (174,689 - 4 x 18,840)        38.3%
+top utilization        (18,837 + 13 x 1,404.5) / (174,688 - 4 x 18,840)        37.3%
 =====================  ======================================================  ====================
 
 The strip is taller than the SRAMs need because the row band over the SRAM block
@@ -65,13 +65,13 @@ of its own on its west side and sits at the middle of the die.
 =====================  ===============================  =============================
 order, west to east    orientation                      content
 =====================  ===============================  =============================
-12, 11                 MY, R0                           tap beats 6 and 7
-10, 9                  MY, R0                           beats 6 (10), 5 and 4 (9)
-8, 7                   MY, R0                           beats 4 and 5
+12, 11                 MY, R0                           beat 7 (12), beats 6 and 7 (11)
+10, 9                  MY, R0                           beat 6 (10), beat 5 (9)
+8, 7                   MY, R0                           beats 4 and 5 (8), beat 4 (7)
 0                      R0, channel to the west          corrector state
-6, 5                   MY, R0                           beats 2 and 3
-4, 3                   MY, R0                           beats 2 (4), 0 and 1 (3)
-2, 1                   MY, R0                           beats 0 and 1, nearest the tap pins
+6, 5                   MY, R0                           beat 3 (6), beats 2 and 3 (5)
+4, 3                   MY, R0                           beat 2 (4), beat 1 (3)
+2, 1                   MY, R0                           beats 0 and 1 (2), beat 0 (1)
 =====================  ===============================  =============================
 
 SRAM m (1 to 12) holds tap bits [128m-1:128m-128], so SRAMs 3k+1 to 3k+3 hold beats
@@ -110,7 +110,7 @@ part                       contents
 =========================  ==============================================================
 band under partition N     first boundary registers of lane N and its input registers
 west (x < 244.8 um)        AHB, burst control, solver, the window-sum registers
-east (x > 581.1 um)        both correctors, sample registers, output staging, east column
+east (x > 591.1 um)        both correctors, sample registers, output staging, east column
 free                       the store, the AHB record registers and new buffers
 =========================  ==============================================================
 
