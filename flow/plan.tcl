@@ -108,7 +108,7 @@ proc lane_north_pin_x {index} {
 
 # Routing layers
 set lane_top_layer     M6
-set top_min_layer      M1
+set top_min_layer      M2
 set top_top_layer      M7
 set lane_pin_layer     M5
 set east_pin_layers    {M4 M6}

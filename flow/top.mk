@@ -8,22 +8,30 @@ endif
 TOP_FLOW     := flow/bacq_top
 TOP_RESULTS  ?= $(BUILD)/bacq_top
 TOP_NETLIST  ?= $(BUILD)/synth/bacq_top/synth.v
-TOP_LANE_LEF ?= $(BUILD)/bacq_top/lane_abstract/bacq_lane.lef
+TOP_LANE_LEF ?= $(BUILD)/bacq_lane/views/bacq_lane.lef
+TOP_LANE_GDS ?= $(BUILD)/bacq_lane/final.gds
+TOP_LANE_LIB ?= $(BUILD)/bacq_lane/views/bacq_lane_ss.lib
 TOP_SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 TOP_ADJUST   ?= M2 0.25 M4 0.25 M6 0.10
 TOP_PICTURE  := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 
 top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
-  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_SRAM_LEF=$(abspath $(TOP_SRAM_LEF))
+  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_SRAM_LEF=$(abspath $(TOP_SRAM_LEF)) \
+  TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB))
 top_scripts = $(TOP_FLOW)/config.tcl flow/plan.tcl
 
-.PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest
+.PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest \
+  top-cts top-hold top-detail-route top-final
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-route: $(TOP_RESULTS)/4_route.odb
 top-tracks: $(TOP_RESULTS)/4_tracks.tsv
 top-picture: $(TOP_RESULTS)/3_place.png
+top-cts: $(TOP_RESULTS)/5_cts.odb
+top-hold: $(TOP_RESULTS)/5_hold.odb
+top-detail-route: $(TOP_RESULTS)/6_route.odb
+top-final: $(TOP_RESULTS)/final.gds
 
 # Provisional partition abstract at the plan's outline
 # Once the partition's own views are drawn at this outline, pass
@@ -32,6 +40,9 @@ $(BUILD)/bacq_top/lane_abstract/bacq_lane.lef: $(TOP_FLOW)/trial_lane_abstract.t
   doc/ports/bacq_lane_ports.svh rtl/bacq_pkg.sv
 	@mkdir -p $(@D)
 	tclsh $(TOP_FLOW)/trial_lane_abstract.tcl $@
+
+# The partition's views come from its routed layout
+$(BUILD)/bacq_lane/views/bacq_lane_ss.lib: $(BUILD)/bacq_lane/views/bacq_lane.lef
 
 # Floorplan, placement and global route
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(top_scripts)
@@ -78,3 +89,34 @@ top-check-selftest: $(TOP_RESULTS)/2_floorplan.odb scripts/check_floorplan_top.s
 	  echo "check_floorplan_top self-test: FAIL, the faulty floorplan passed"; exit 1; fi
 	@grep -E "FAIL" $(TOP_RESULTS)/check_bad.log
 	@echo "check_floorplan_top self-test: pass, the faulty floorplan failed"
+
+# Clock trees, hold repair, routing and fill
+$(TOP_RESULTS)/5_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl flow/common/clock_report.tcl $(top_scripts)
+	@echo "== top stage clock trees"
+	$(top_environment) $(call run_layout,$(TOP_FLOW)/cts.tcl,$(TOP_RESULTS)/5_cts.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/5_cts.log; exit 1; }
+	@grep -E "^(top|flow):" $(TOP_RESULTS)/5_cts.log
+
+$(TOP_RESULTS)/5_hold.odb: $(TOP_RESULTS)/5_cts.odb $(TOP_FLOW)/hold.tcl $(top_scripts) constraints/bacq_top_shift.sdc
+	@echo "== top stage hold"
+	$(top_environment) $(call run_layout,$(TOP_FLOW)/hold.tcl,$(TOP_RESULTS)/5_hold.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/5_hold.log; exit 1; }
+	@grep -E "^(top|flow):" $(TOP_RESULTS)/5_hold.log
+
+$(TOP_RESULTS)/6_route.odb: $(TOP_RESULTS)/5_hold.odb $(TOP_FLOW)/detail_route.tcl $(top_scripts)
+	@echo "== top stage routing"
+	$(top_environment) $(call run_layout,$(TOP_FLOW)/detail_route.tcl,$(TOP_RESULTS)/6_route.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/6_route.log; exit 1; }
+	@grep -E "^(top|route):" $(TOP_RESULTS)/6_route.log
+
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_route.odb $(TOP_FLOW)/finish.tcl $(top_scripts)
+	@echo "== top stage fill"
+	$(top_environment) $(call run_layout,$(TOP_FLOW)/finish.tcl,$(TOP_RESULTS)/7_finish.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }
+	@grep -E "^finish:" $(TOP_RESULTS)/7_finish.log
+
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.odb $(TOP_LANE_GDS) tools/write_gds.tcl
+	@echo "== top GDS"
+	GDS_BLOCKS="$(abspath $(TOP_LANE_GDS))" GDS_ALLOW_EMPTY="fakeram.*" \
+	  $(call run_gds,$(TOP_RESULTS),$(TOP_RESULTS)/7_gds.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/7_gds.log; exit 1; }

@@ -61,7 +61,7 @@ set placement_seed    [setting TOP_PLACE_SEED 2]
 # Global route
 # M6 keeps 10% in reserve, not the kit's 25%. It carries the long east-bound
 # wires straight over the SRAM block, where they have no pins and few vias.
-set route_adjustment {M1 0.5 M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
 
 # Timing views
 # The partition enters by its SS view, and the SRAMs by their only view. The
@@ -99,4 +99,66 @@ proc report_top_stage {stage} {
   puts [format "top: %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, %d cells, %.0f um2 of cells and taps" \
     $stage [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}] $cells $area]
+}
+
+# Scan
+# The partitions keep the plan's 2,000 flops a chain. The top's 20,695 flops
+# need about 2,590 a chain on its eight ports, so the stitch takes up to 2,700
+# here and the chain check holds the plan's figure as an open miss.
+set scan_chains       8
+set scan_chain_limit  2700
+set scan_plan_limit   2000
+set lockup_master     DLLx1_ASAP7_75t_L
+set scan_gate_master  AND2x2_ASAP7_75t_L
+set sync_first_stage  {*_sync.stage1_q*}
+set scan_clock_root   core_clk
+set scan_band_height  5.4
+
+# Clock trees
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
+set clock_skew_aim     60
+set setup_margin       5
+
+# Hold
+# Flat timing reads hold at the partition boundary a few picoseconds worse
+# than the top alone, so the repair keeps that much in hand.
+set shift_sdc    [setting TOP_SHIFT_SDC [file join $flow_root constraints bacq_top_shift.sdc]]
+set hold_margin  6
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Partition timing views by corner and mode
+proc lane_view {corner mode} {
+  global lane_lib
+  set stem [expr {$mode eq "func" ? "bacq_lane_$corner" : "bacq_lane_${mode}_$corner"}]
+  return [file join [file dirname $lane_lib] $stem.lib]
+}
+
+# Time both modes at SS and FF, each scene with its own partition view
+# The SRAMs have one view, which serves both corners.
+proc read_scenes {} {
+  global flow_root platform_dir sdc_file shift_sdc
+  set ::kit_corners {SS FF}
+  source [file join $flow_root flow common kit.tcl]
+  set sram_lib [file join $platform_dir lib NLDM fakeram_256x128.lib]
+  read_liberty $sram_lib
+  foreach corner {ss ff} {
+    foreach mode {func shift} {
+      read_liberty [lane_view $corner $mode]
+    }
+  }
+  set ::clock_tree_built 1
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift $shift_sdc
+  foreach corner {SS FF} {
+    foreach mode {func shift} {
+      set libraries [concat [kit_libraries $corner] [list $sram_lib [lane_view [string tolower $corner] $mode]]]
+      define_scene [string tolower $corner]_$mode -mode $mode -liberty $libraries
+    }
+  }
+  source [file join $platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
 }

@@ -92,6 +92,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 place_pins -hor_layers $east_pin_layers -ver_layers $south_pin_layer
 
+# Swap the flops for their scan twins
+source [file join $flow_root flow common scan_swap.tcl]
+
 # Save the floorplan
 write_db [file join $results 2_floorplan.odb]
 write_def [file join $results 2_floorplan.def]

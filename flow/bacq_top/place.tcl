@@ -114,6 +114,11 @@ foreach name [lsort [array names part]] {
 global_placement -timing_driven -routability_driven -density $placement_density -random_seed $placement_seed
 save_top_stage 3_1_global_place
 
+# Stitch the scan chains by location
+set folder $results
+file mkdir [file join $results reports]
+source [file join $flow_root flow common scan_stitch.tcl]
+
 # Open the regions again
 # Buffers that the repairs add belong to no region, and closed regions would
 # leave them the channels alone. The cells keep their places.

@@ -1,0 +1,29 @@
+# Fill and final database of bacq_top
+
+source [file join [file dirname [info script]] config.tcl]
+read_db [file join $results 6_route.odb]
+set block [ord::get_db_block]
+file mkdir [file join $results reports]
+
+# Fill the rows and tie every supply pin
+filler_placement $filler_masters
+global_connect
+check_placement
+
+# Check the rules and the wiring
+set report [file join $results reports final_drc.rpt]
+drt::check_drc -output_file $report
+set handle [open $report]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set faults [check_wiring]
+puts "finish: $violations rule violations, $faults wiring faults"
+
+# Write the final database, DEF and netlist
+write_db [file join $results final.odb]
+write_def [file join $results final.def]
+write_verilog [file join $results final.v]
+puts "finish: saved final.odb, final.def and final.v to $results"
+if {$violations > 0 || $faults > 0} {
+  error "finish: the final layout has $violations rule violations and $faults wiring faults"
+}
