@@ -64,6 +64,11 @@ set_output_delay {*}$core_side -min 0 $mac_outputs
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core_side -max 355 $scan_inputs
 set_input_delay {*}$core_side -min 0 $scan_inputs
+# Drop the scan_in paths in this mode. scan_en holds every scan flop on D, so
+# nothing that scan_in drives is captured. The chains are stitched by place,
+# so most chain heads lie far from the south-edge scan ports, and the heads of
+# the partitions' chains are on the lane_clk trees.
+set_false_path -from $scan_inputs
 
 # Budget the AHB ports
 set bus_side [at_mean_arrival hclk]

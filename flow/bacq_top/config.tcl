@@ -112,12 +112,16 @@ set lockup_master     DLLx1_ASAP7_75t_L
 set scan_gate_master  AND2x2_ASAP7_75t_L
 set sync_first_stage  {*_sync.stage1_q*}
 set scan_clock_root   core_clk
+set scan_root_first   1
 set scan_band_height  5.4
 
 # Clock trees
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set sram_clock_buffer  BUFx8_ASAP7_75t_L
+set sram_buffer_delay  20
+set sram_clock_lead    80
+set sram_clock_reach   60
 set clock_skew_aim     60
 set setup_margin       5
 

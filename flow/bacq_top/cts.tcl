@@ -32,9 +32,42 @@ puts "cts: [llength $srams] SRAM clock pins held back"
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -max_skew $clock_skew_aim -apply_ndr root_only
 
-# Hang each SRAM on the nearest leaf of the register tree
-# A buffer of its own keeps the leaf's slew, and the SRAM is then clocked
-# one buffer after the registers it serves.
+# Keep the forwarded lane clocks unbuffered
+# Each lane clock pin lies right over its partition's pin, and the ADC
+# budgets count from the clock at the pin, so a buffer would only shift the
+# capture window.
+set dbu [$block getDbUnitsPerMicron]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set port_net [[$block findBTerm lane_clk$lane] getNet]
+  set pin [[$block findInst u_lane$lane] findITerm lane_clk]
+  set net [$pin getNet]
+  set removed 0
+  while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: lane_clk$lane reaches its partition through [expr {$driver eq {} ? {no driver} : [$driver getName]}]"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $pin connect $upstream
+    set net $upstream
+    incr removed
+  }
+  puts "cts: lane_clk$lane drives its partition straight, $removed buffers taken out"
+}
+
+# Hang each SRAM on the register tree ahead of its registers
+# The read data travel far, and the address and write data come from
+# registers beside the SRAM, so each SRAM is clocked about sram_clock_lead
+# before the mean register. It takes the tree net near it whose latency comes
+# nearest that aim, behind a buffer of its own that keeps the net's slew.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -47,43 +80,49 @@ proc tree_root {net} {
     set net [[$inst findITerm A] getNet]
   }
 }
-proc leaf_nets {block root} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set flops 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-      if {[[[$iterm getInst] getMaster] isSequential]} { incr flops }
-    }
-    if {$driver eq "" || $flops == 0} { continue }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
-    if {[tree_root $net] ne $root} { continue }
-    lappend leaves [list $net {*}[$inst getLocation]]
-  }
-  return $leaves
+set latencies {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  lappend latencies [get_property $pin arrival_max_rise]
 }
-set leaves [leaf_nets $block core_clk]
-if {[llength $leaves] == 0} { error "cts: no leaf of the core_clk register tree found" }
-set dbu [$block getDbUnitsPerMicron]
+set mean_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set aim [expr {$mean_latency - $sram_clock_lead - $sram_buffer_delay}]
+puts [format "cts: mean register latency %.1f ps, SRAM tap aim %.1f ps" $mean_latency $aim]
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { continue }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+  if {[tree_root $net] ne "core_clk"} { continue }
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { continue }
+  lappend taps [list $net $arrival {*}[$inst getLocation]]
+}
+if {[llength $taps] == 0} { error "cts: no net of the core_clk tree to tap" }
+set reach [expr {$sram_clock_reach * $dbu}]
 foreach sram $srams {
   set pin [$sram findITerm clk]
   set box [$sram getBBox]
   set x [expr {[$sram getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  set nearest 1e18
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest} { set nearest $distance; set best $net }
+  set best_error 1e18
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} { continue }
+    set error [expr {abs($arrival - $aim)}]
+    if {$error < $best_error} { set best_error $error; set best $tap }
   }
-  $pin connect $best
+  if {$best eq ""} { error "cts: no core_clk tree net within $sram_clock_reach um of [$sram getName]" }
+  lassign $best net arrival
+  $pin connect $net
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [$sram getName]/clk]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
-  puts [format "cts: %s on %s, %.1f um away" [$sram getName] [$best getName] [expr {$nearest / double($dbu)}]]
+  puts [format "cts: %s on %s at %.1f ps" [$sram getName] [$net getName] $arrival]
 }
 
 # Re-apply the port budgets against the built trees

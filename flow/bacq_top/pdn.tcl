@@ -22,22 +22,58 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Macro grid over the SRAMs
 # The SRAMs' M4 supply pins run east-west, so M5 straps cross them and carry
-# the supply up to a few M6 straps. The M6 straps are kept sparse because the
-# east-bound nets cross the SRAM block on M6.
+# the supply up to the core grid's M6 straps, which pass over the SRAM block.
+# A second set of M6 straps in the macro grid would put a second via array
+# on every M6 to M7 crossing, and the two arrays break the V6 spacing rule.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 8.36 -offset 2.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.0 -offset 4.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions join M7 at their M6 supply pins
+# The grid spans the supply pins alone, so that the core grid's M6 straps
+# through each partition's free band keep their one via array a crossing.
 if {[llength [get_cells -quiet -filter "ref_name == bacq_lane"]] > 0} {
-  define_pdn_grid -name lanes -macro -cells bacq_lane -voltage_domains CORE
+  define_pdn_grid -name lanes -macro -cells bacq_lane -grid_over_pg_pins -voltage_domains CORE
   add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
 pdngen
+
+# Remove the partition grid's second vias on the core grid's M6 straps
+# Where a core M6 strap crosses M7 over a partition, the partition grid adds
+# one-row via arrays at both edges of the strap beside the core grid's own
+# array, and the cuts of the two break the V6 spacing rule.
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    set full {}
+    set single {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { continue }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { continue }
+      if {[[$via getBottomLayer] getName] ne "M6"} { continue }
+      if {[$via getName] ne "" && [regexp {_1_2_} [$via getName]]} {
+        lappend single $box
+      } else {
+        lappend full $box
+      }
+    }
+    foreach box $single {
+      foreach other $full {
+        if {[$box xMin] >= [$other xMin] && [$box xMax] <= [$other xMax] &&
+            [$box yMin] >= [$other yMin] && [$box yMax] <= [$other yMax]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: removed $removed repeated M6 to M7 vias"
 
 # Check that every cell and macro reaches the supply pins
 check_power_grid -net VDD

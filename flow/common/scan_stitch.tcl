@@ -46,13 +46,18 @@ proc output_net {inst pin} {
 # chain is a fall followed by a rise, which needs no lockup. The core_clk tree
 # comes last, so that every change of tree is a rising-edge flop into a
 # rising-edge flop, which a lockup latch open while the clock is low covers.
-# A lockup in front of a falling-edge flop would race it instead.
+# A lockup in front of a falling-edge flop would race it instead. A level
+# with rising-edge flops alone may put the core_clk tree first
+# (scan_root_first), so that every chain starts on it beside its scan_in port.
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDF* $master]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   set last [expr {$root eq $scan_clock_root}]
+  if {[info exists scan_root_first] && $scan_root_first} {
+    set last [expr {!$last}]
+  }
   set edge [expr {[string match SDFL* $master] ? 0 : 1}]
   lassign [$inst getLocation] x y
   set band [expr {int($y / ($scan_band_height * $dbu))}]
