@@ -1141,12 +1141,12 @@ module bacq_tb;
     end
     if (offering == null && grant_queue.size() > 0 && cycle + 1 >= grant_queue[0].offer_at &&
         (!grant_queue[0].wait_for_ready || mac_grant_ready)) begin
+      // Count the lead from the cycle the grant is really offered, so that it still
+      // points at its planned burst when an earlier grant held the port
       offering = grant_queue.pop_front();
-      if (offering.wait_for_ready) begin
-        offering.lead = int'(longint'(offering.lead) - (cycle + 1));
-        offering.grant[23:8] = 16'(offering.lead);
-      end
       offering.offered = cycle + 1;
+      offering.lead = offering.swap_read > offering.offered ? int'(offering.swap_read - offering.offered) : 0;
+      offering.grant[23:8] = 16'(offering.lead);
     end
     if (offering != null) begin
       mac_grant_valid <= 1'b1;
@@ -1613,11 +1613,7 @@ module bacq_tb;
   function automatic void offer_grant(burst_record b, longint offer_at, bit wait_for_ready);
     b.offer_at = offer_at;
     b.wait_for_ready = wait_for_ready;
-    if (wait_for_ready) begin
-      b.lead = int'(b.swap_read);
-    end else begin
-      b.lead = int'(b.swap_read - offer_at);
-    end
+    b.lead = int'(b.swap_read - offer_at);
     b.grant = make_grant(b.onu, b.lead, b.length, b.search, b.use_defaults);
     grant_queue.push_back(b);
   endfunction
@@ -1722,7 +1718,12 @@ module bacq_tb;
     alphas = '{0.0, 45.0, 90.0};
     thetas = '{0.0, 35.0, 70.0};
     source.randomize_lanes(20);
-    make_configuration(560, 1, 64, 1024, cfg);
+
+    // Detect at 400: a balanced mix of the four components under the default dc
+    // lowers the sign correlator's peak metric to about 700, against 2,000 to 2,500
+    // for one component, while noise alone reaches 400 three periods running at one
+    // phase with a probability of about 2.5e-4.
+    make_configuration(400, 1, 64, 1024, cfg);
     bring_up(cfg);
     s0 = cycle + 40;
     n = 0;
@@ -1801,7 +1802,11 @@ module bacq_tb;
     source.lane_skew[1] = 45;
     source.lane_skew[2] = 63;
     source.lane_skew[3] = 17;
-    make_configuration(700, 2, 64, 1024, cfg);
+
+    // Detect above the largest sidelobe of one component (about 880) and well below
+    // its peak (about 2,000), so that every lane detects at its peak phase and its
+    // reversal marks the end of the inverted period.
+    make_configuration(1000, 2, 64, 1024, cfg);
     bring_up(cfg);
     s0 = cycle + 40;
     for (int i = 0; i < 3; i++) begin
@@ -2216,6 +2221,7 @@ module bacq_tb;
     s0 += 200;
     b = plan_silent(s0, 52, 200, 130);
     offer_grant(b, s0 - 8, 1);
+    record_write(52, 0, state_row(-20, 150, 5, 11, 1));
 
     // A commit during a burst waits for the shadows
     s0 += 100;
@@ -2228,6 +2234,9 @@ module bacq_tb;
     commit_configuration();
     if (!bursts[bursts.size() - 1].closed) fail("CONFIG_COMMIT completed while a burst held the shadows");
     wait_bursts_done(1500);
+
+    // A grant closed at acceptance commits nothing
+    check_record(52, 0, "state of ONU 52 after its grant with 8 cycles of lead left");
     check_counts("control");
   endtask
 
