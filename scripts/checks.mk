@@ -158,3 +158,38 @@ checks-selftest: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE_SPEF_SS) $(TOP_SPEF_SS) $
 	$(call selftest_fails,bash scripts/four_state/run.sh $(CHECKS)/selftest/four_state '$(simulate)' \
 	  -f tests/cases/four_state_no_core_reset.f,four_state) \
 	test $$bad -eq 0
+
+# Routed level gates
+# Each routed level is timed from extracted wires at SS and FF in both modes
+# and fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro, an open supply, an unrouted net, a router violation or
+# negative slack that signoff/pending does not list.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+GATE_LANE_VIEWS ?= $(BUILD)/bacq_lane/views
+GATE_TOP_RESULTS ?= $(BUILD)/bacq_top
+.PHONY: gate-lane gate-top gate-selftest
+gate-lane: $(BUILD)/bacq_lane/final.odb
+	@mkdir -p $(CHECKS)/gate_lane
+	GATE_DB=$(BUILD)/bacq_lane/final.odb GATE_SDC_FUNC=constraints/bacq_lane_func.sdc \
+	  GATE_SDC_SHIFT=constraints/bacq_lane_shift.sdc GATE_FOLDER=$(CHECKS)/gate_lane \
+	  $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_lane/gate.log) > /dev/null 2>&1 || true
+	python3 scripts/route_gate.py $(CHECKS)/gate_lane/gate.log --level bacq_lane --drc $(BUILD)/bacq_lane/reports/final_drc.rpt
+
+gate-top: $(GATE_TOP_RESULTS)/final.odb
+	@mkdir -p $(CHECKS)/gate_top
+	GATE_DB=$(GATE_TOP_RESULTS)/final.odb GATE_SDC_FUNC=constraints/bacq_top_func.sdc \
+	  GATE_SDC_SHIFT=constraints/bacq_top_shift.sdc GATE_FOLDER=$(CHECKS)/gate_top \
+	  GATE_LIBS_FUNC_SS="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_ss.lib" \
+	  GATE_LIBS_SHIFT_SS="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_shift_ss.lib" \
+	  GATE_LIBS_FUNC_FF="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_ff.lib" \
+	  GATE_LIBS_SHIFT_FF="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_shift_ff.lib" \
+	  $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_top/gate.log) > /dev/null 2>&1 || true
+	python3 scripts/route_gate.py $(CHECKS)/gate_top/gate.log --level bacq_top --drc $(GATE_TOP_RESULTS)/reports/final_drc.rpt
+
+# The judge must fail a gate log with negative slack and a router violation
+# that the pending list does not name
+gate-selftest:
+	@if python3 scripts/route_gate.py tests/cases/route_gate_negative_slack.log --level bacq_top \
+	  --drc tests/cases/route_gate_one_violation.rpt --pending tests/cases/route_gate_pending_empty; then \
+	  echo "gate self-test: FAIL, the bad gate log passed"; exit 1; fi
+	@echo "gate self-test: pass, the bad gate log failed"

@@ -116,9 +116,11 @@ set scan_root_first   1
 set scan_band_height  5.4
 
 # Clock trees
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set sram_clock_buffer  BUFx8_ASAP7_75t_L
+# SLVT buffers keep core_clk within its 650 ps insertion from the corner pin
+# across the 836 um strip; LVT ones gave 700 ps at the top registers.
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer  BUFx8_ASAP7_75t_SL
 set sram_buffer_delay  20
 set sram_clock_lead    80
 set sram_clock_reach   60

@@ -75,6 +75,44 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: removed $removed repeated M6 to M7 vias"
 
+# Clear the SRAM edges of strap vias
+# A core M3 strap that lands within a few tens of nanometres of an SRAM edge
+# gets M4 and M5 pads on its via stack up to M6 right beside the SRAM's M4
+# pins, and the routes into those pins short against them. Those stacks are
+# taken out beside each SRAM. The strap keeps its vias to the rails, and the
+# stacks beyond the SRAM.
+set edge_gap [expr {round(0.3 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set cleared 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} { continue }
+  set box [$inst getBBox]
+  set bands [list [list [expr {[$box xMin] - $edge_gap}] [$box xMin]] [list [$box xMax] [expr {[$box xMax] + $edge_gap}]]]
+  foreach net_name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape yMin] > [$box yMax] || [$shape yMax] < [$box yMin]} { continue }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getBlockVia] }
+          if {[[$via getBottomLayer] getName] ni {M3 M4 M5}} { continue }
+        } elseif {[$shape getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+        foreach band $bands {
+          lassign $band low high
+          if {[$shape xMax] > $low && [$shape xMin] < $high} {
+            odb::dbSBox_destroy $shape
+            incr cleared
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn: cleared $cleared strap vias beside SRAM edges"
+
 # Check that every cell and macro reaches the supply pins
 check_power_grid -net VDD
 check_power_grid -net VSS

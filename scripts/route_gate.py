@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Routed level gate: judge the lines of route_gate.tcl against signoff/pending."""
+
+import argparse
+import re
+import sys
+
+
+def pending_items(path, level):
+    items = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0].startswith(level + ":"):
+                items.add(fields[0].split(":")[1])
+    return items
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--drc", required=True, help="router DRC report of the final stage")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    listed = pending_items(args.pending, args.level)
+    faults = []
+    print(f"route_gate: {args.level}, pending items {sorted(listed) or 'none'}")
+
+    # Read the gate's own lines and the warnings of the constraints
+    lines = open(args.log, errors="replace").read().splitlines()
+    values = {}
+    slacks = []
+    unmatched = []
+    in_sdc = False
+    finished = False
+    for line in lines:
+        if line.startswith("route_gate: reading "):
+            in_sdc = True
+            continue
+        if line.startswith("route_gate: read "):
+            in_sdc = False
+            continue
+        if in_sdc and "WARNING" in line and re.search(r"not found|match", line):
+            unmatched.append(line)
+        match = re.match(r"route_gate: (unconstrained \w+|macros \d+ illegal|open supply|unrouted|wiring faults) (-?\d+)$", line)
+        if match:
+            values[match.group(1)] = int(match.group(2))
+        match = re.match(r"route_gate: slack (\S+) setup (\S+) hold (\S+)$", line)
+        if match:
+            slacks.append((match.group(1), float(match.group(2)), float(match.group(3))))
+        if line.startswith("route_gate: error"):
+            faults.append(line[len("route_gate: "):])
+        if line == "route_gate: done":
+            finished = True
+    if not finished:
+        faults.append("the gate did not run to its end")
+
+    # Judge the constraints, the macros, the supply and the wiring
+    for key in ("unconstrained func", "unconstrained shift", "open supply", "unrouted", "wiring faults"):
+        if key not in values:
+            faults.append(f"no count of {key}")
+        elif values[key] != 0:
+            faults.append(f"{key}: {values[key]}")
+    illegal = [key for key in values if key.startswith("macros ")]
+    if not illegal:
+        faults.append("no count of illegal macros")
+    elif values[illegal[0]] != 0:
+        faults.append(f"{values[illegal[0]]} illegal macros")
+    if unmatched:
+        faults.append(f"{len(unmatched)} constraint objects match nothing, first: {unmatched[0].strip()}")
+
+    # Judge the router's rule violations
+    try:
+        violations = sum(1 for line in open(args.drc) if line.startswith("violation type:"))
+    except OSError as error:
+        faults.append(f"no router DRC report: {error}")
+        violations = None
+    if violations:
+        if "routing" in listed:
+            print(f"route_gate: {violations} router violations, listed in pending")
+        else:
+            faults.append(f"{violations} router violations not listed in pending")
+
+    # Judge the slack of every scene
+    if len(slacks) != 4:
+        faults.append(f"{len(slacks)} scenes timed, expected 4")
+    for scene, setup, hold in slacks:
+        print(f"route_gate: {scene} setup {setup:.1f} ps, hold {hold:.1f} ps")
+        if min(setup, hold) < 0:
+            if "slack" in listed:
+                print(f"route_gate: negative slack in {scene}, listed in pending")
+            else:
+                faults.append(f"negative slack in {scene} not listed in pending")
+
+    for fault in faults:
+        print(f"route_gate: FAIL, {fault}")
+    if faults:
+        return 1
+    print("route_gate: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
