@@ -544,10 +544,12 @@ module bacq_burst
   end
 
   // Commit the state
+  // A grant closed at acceptance commits nothing and leaves its record as it
+  // was, since its burst never started.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state_commit_valid <= 1'b0;
-    end else if (refined_load || miss) begin
+    end else if (refined_load || (miss && phase != IDLE)) begin
       state_commit_valid <= 1'b1;
     end else if (state_commit_ready) begin
       state_commit_valid <= 1'b0;
@@ -567,7 +569,7 @@ module bacq_burst
                             result_skew[SKEW_BITS*0 +: SKEW_BITS], result_gain[GAIN_BITS*0 +: GAIN_BITS],
                             result_dc[DC_BITS*0 +: DC_BITS]};
     end else if (miss) begin
-      state_commit_onu  <= (phase == IDLE) ? grant_onu : burst_onu;
+      state_commit_onu  <= burst_onu;
       state_commit_data <= {1'b0, DEFAULT_QUAD, DEFAULT_QUAD,
                             {LANES{DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_DC}}};
     end

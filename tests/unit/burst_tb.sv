@@ -444,8 +444,7 @@ module burst_tb;
     wait_cycles(6);
     check(coef_cycles.size() == 0, "late grant seeded the lanes");
     check(missed_cycles.size() == 1 && missed_cycles[0] == v + 2, "late grant not missed at once");
-    check(commit_cycles.size() == 1 && committed_onu == 8'd36 && committed_state == defaults,
-          "late grant did not commit the default state");
+    check(commit_cycles.size() == 0, "late grant committed a state");
     wait_free();
     clear_log();
     offer(grant(37, 9, 100, 50, 1'b0), v);
