@@ -51,7 +51,7 @@ $(LANE_BUILD)/grid.odb: $(LANE_BUILD)/floorplan.odb flow/bacq_lane/grid.tcl
 $(LANE_BUILD)/scan_swap.odb: $(LANE_BUILD)/grid.odb flow/bacq_lane/scan_swap.tcl flow/common/scan_swap.tcl
 $(LANE_BUILD)/global.odb: $(LANE_BUILD)/scan_swap.odb flow/bacq_lane/global.tcl
 $(LANE_BUILD)/scan_stitch.odb: $(LANE_BUILD)/global.odb flow/bacq_lane/scan_stitch.tcl flow/common/scan_stitch.tcl
-$(LANE_BUILD)/place.odb: $(LANE_BUILD)/scan_stitch.odb flow/bacq_lane/place.tcl flow/common/timing_report.tcl
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/scan_stitch.odb flow/bacq_lane/place.tcl flow/common/timing_report.tcl flow/common/port_buffers.tcl
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/place.odb flow/bacq_lane/cts.tcl flow/common/clock_report.tcl constraints/bacq_lane_func.sdc
 $(LANE_BUILD)/hold.odb: $(LANE_BUILD)/cts.odb flow/bacq_lane/hold.tcl constraints/bacq_lane_func.sdc constraints/bacq_lane_shift.sdc
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/hold.odb flow/bacq_lane/route.tcl
@@ -72,7 +72,7 @@ LANE_MODES   := func shift
 
 lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final_ss.spef
 
-$(LANE_BUILD)/final.odb: $(LANE_BUILD)/eco.odb flow/bacq_lane/finish.tcl
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/eco.odb flow/bacq_lane/finish.tcl flow/common/port_buffers.tcl
 	@echo "== lane fill and final database"
 	BUILD=$(BUILD) $(call run_layout,flow/bacq_lane/finish.tcl,$(LANE_BUILD)/logs/finish.log) > /dev/null 2>&1 \
 	  || (tail -n 30 $(LANE_BUILD)/logs/finish.log; exit 1)

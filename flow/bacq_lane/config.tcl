@@ -16,12 +16,18 @@ set max_utilization  62.0
 set rail_width        0.018
 set m5_strap_width    0.12
 set m5_strap_spacing  0.072
-set m5_strap_pitch    10.8
+# Each net gets an M5 strap every 112 tracks. At 10.8 um the rails between
+# the straps and the via stacks under them left 0.93% of static drop against
+# the partition's 0.8% share.
+set m5_strap_pitch    5.376
 set m5_strap_offset   2.0
 set m6_strap_width    0.288
 set m6_strap_spacing  0.096
 set m6_strap_pitch    5.4
 set m6_strap_offset   1.0
+
+# Port buffers
+set port_buffer  BUFx2_ASAP7_75t_L
 
 # Placement
 # Keep the cells packed in the larger outline. At 59% utilization a target
@@ -50,6 +56,9 @@ set setup_margin       5
 set shift_sdc    constraints/bacq_lane_shift.sdc
 set hold_margin  6
 set eco_hold_margin  2
+# The routed repair keeps 5% of each slew limit in hand, because placed
+# estimates left nets of the scan_en tree 3% over the limit once extracted.
+set eco_slew_margin  5
 
 # Fill
 # Each threshold needs fillers of its own implant.

@@ -20,8 +20,14 @@ report_setup_by_scene routed
 # again incrementally, so the rest of the wiring stays.
 set setup_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {worst_slack -max -scene [$scene name]}]]
 set hold_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {worst_slack -min -scene [$scene name]}]]
-if {$setup_worst < 0 || $hold_worst < 0} {
+set slew_in_hand [sta::max_slew_check_slack_limit]
+puts [format "flow: eco %.1f%% of the tightest slew limit in hand" [expr {100 * $slew_in_hand}]]
+set slew_short [expr {$slew_in_hand < $eco_slew_margin / 100.0}]
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_short} {
   global_route -start_incremental
+  if {$slew_short} {
+    repair_design -slew_margin $eco_slew_margin
+  }
   if {$setup_worst < 0} {
     repair_timing -setup -skip_pin_swap
   }
@@ -34,6 +40,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   report_hold_by_scene eco
   report_setup_by_scene eco
+  puts [format "flow: eco %.1f%% of the tightest slew limit in hand after repair" [expr {100 * [sta::max_slew_check_slack_limit]}]]
 } else {
   puts "flow: eco nothing to repair"
 }
