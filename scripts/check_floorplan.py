@@ -269,6 +269,29 @@ def check_scan(check, design, directions, chains, limit, first_stage):
                         todo.append(out)
         return found
 
+    # Ports reached from a net through port buffers
+    def ports_after(net):
+        ports = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                ports.append(pin)
+            elif components[inst][0].startswith("BUF") and pin == "A":
+                ports.extend(ports_after(pin_net.get((inst, "Y"))))
+        return ports
+
+    # Port that drives a net through port buffers
+    def port_before(net):
+        for _ in range(8):
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            if not components[source[0]][0].startswith("BUF"):
+                return None
+            net = pin_net.get((source[0], "A"))
+        return None
+
     scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
     stitched, problems, lengths = set(), [], []
     for chain in range(chains):
@@ -282,9 +305,8 @@ def check_scan(check, design, directions, chains, limit, first_stage):
                 break
             element = following[0]
             if element.startswith("scan_out_gate"):
-                out = pin_net.get((element, "Y"))
-                ends = [pin for inst, pin in design["nets"].get(out, []) if inst == "PIN"]
-                gated = pin_net.get((element, "B")) == design["pins"].get("scan_mode", {}).get("net")
+                ends = ports_after(pin_net.get((element, "Y")))
+                gated = port_before(pin_net.get((element, "B"))) == "scan_mode"
                 if ends != ["scan_out[%d]" % chain] or not gated:
                     problems.append("chain %d: ends on %s, gated by scan_mode: %s" % (chain, ends, gated))
                 break
