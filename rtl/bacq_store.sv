@@ -832,12 +832,25 @@ module bacq_store
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks once reset has acted
+  // Gate-level benches start every flop at 1, and the state before the first
+  // reset is no state that burst control can reach.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the hand-offs that the timing of burst control guarantees
-  skid_in_bound : assert property (@(posedge core_clk) disable iff (!rst_n)
+  skid_in_bound : assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     !(in_count == 2'd2 && in_arrived && !launch));
-  recall_after_commit : assert property (@(posedge core_clk) disable iff (!rst_n)
+  recall_after_commit : assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     !(recall_req && state_commit_valid));
-  recall_into_idle : assert property (@(posedge core_clk) disable iff (!rst_n)
+  recall_into_idle : assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     recall_req |-> recall_idle);
+`endif
 
 endmodule
