@@ -33,6 +33,7 @@ module bacq_burst
   input  logic                                 recall_idle,
   output logic                                 recall_req,
   output logic [ONU_BITS-1:0]                  recall_onu,
+  output logic                                 recall_defaults,
   output logic                                 recall_cancel,
   input  logic                                 recall_state_valid,
   input  logic [STATE_BITS-1:0]                recall_state,
@@ -43,15 +44,15 @@ module bacq_burst
   output logic                                 queue_enter,
   output logic [ONU_BITS-1:0]                  queue_onu,
 
-  // Lanes, ahead of the boundary registers
-  output logic                                 lane_cfg_valid,
-  output logic [CFG_BEAT-1:0]                  lane_cfg_data,
-  output logic                                 lane_coef_valid,
+  // Lanes, ahead of the boundary registers, one register for each lane
+  output logic [LANES-1:0]                     lane_cfg_valid,
+  output logic [LANES*CFG_BEAT-1:0]            lane_cfg_data,
+  output logic [LANES-1:0]                     lane_coef_valid,
   output logic [LANES*DC_BITS-1:0]             lane_coef_dc,
   output logic [LANES*GAIN_BITS-1:0]           lane_coef_gain,
   output logic [LANES*SKEW_BITS-1:0]           lane_coef_skew,
-  output logic                                 lane_coef_swap,
-  output logic                                 lane_search_open,
+  output logic [LANES-1:0]                     lane_coef_swap,
+  output logic [LANES-1:0]                     lane_search_open,
   input  logic [LANES-1:0]                     rev_valid,
 
   // Quadrature correctors
@@ -82,10 +83,9 @@ module bacq_burst
   localparam int SWAP_AHEAD   = 7;
   localparam int ENDS         = WRITEBACK_DEPTH;
   localparam int TRAIL        = 14;
-  localparam int QUAD_DELAY   = 13;
+  localparam int QUAD_DELAY   = 10;
   localparam int REFINE_LIMIT = 1023;
-  localparam int CHAIN_BITS   = 4 * 64;
-  localparam int VALID_BIT    = STATE_BITS - 1;
+  localparam int CHAIN_BITS   = CFG_BEAT * CFG_BEATS;
   localparam int QUAD_BASE    = LANES * (DC_BITS + GAIN_BITS + SKEW_BITS);
 
   typedef enum logic [2:0] {
@@ -132,7 +132,6 @@ module bacq_burst
   logic                     shadow_free;
   logic                     shadow_release;
   logic [ONU_BITS-1:0]      burst_onu;
-  logic                     burst_defaults;
   logic [SEARCH_BITS-1:0]   burst_search;
   logic [LENGTH_BITS-1:0]   burst_length;
   logic [LEAD_BITS-1:0]     timeline;
@@ -141,21 +140,16 @@ module bacq_burst
   logic [LANES-1:0]         rev_seen;
   logic                     rev_all;
   logic                     seed_load;
-  logic                     use_default;
   logic [TRAIL-1:0]         swap_trail;
   logic                     seed_swap;
   logic                     refined_load;
   logic                     miss;
 
-  // Seeds taken from the recalled state
+  // Seeds as the store recalled them, defaults already applied
   logic [DC_BITS-1:0]       recalled_dc [LANES];
   logic [GAIN_BITS-1:0]     recalled_gain [LANES];
   logic [SKEW_BITS-1:0]     recalled_skew [LANES];
   logic [QUAD_BITS-1:0]     recalled_quad [2];
-  logic [DC_BITS-1:0]       seed_dc_value [LANES];
-  logic [GAIN_BITS-1:0]     seed_gain_value [LANES];
-  logic [SKEW_BITS-1:0]     seed_skew_value [LANES];
-  logic [QUAD_BITS-1:0]     seed_quad_value [2];
 
   // Quadrature delivery
   logic [QUAD_DELAY-1:0]    quad_pending;
@@ -246,8 +240,9 @@ module bacq_burst
   // Recall the record in the cycle after acceptance
   // The recall starts before the lead is checked, so that the SRAM address
   // path sees only the accept flop. A late grant cancels it a cycle later.
-  assign recall_req = accept;
-  assign recall_onu = grant_onu;
+  assign recall_req      = accept;
+  assign recall_onu      = grant_onu;
+  assign recall_defaults = grant_defaults;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -296,20 +291,8 @@ module bacq_burst
   assign recalled_quad[0] = recall_state[QUAD_BASE +: QUAD_BITS];
   assign recalled_quad[1] = recall_state[QUAD_BASE + QUAD_BITS +: QUAD_BITS];
 
-  // Choose the seeds
-  assign use_default = burst_defaults || !recall_state[VALID_BIT];
-  assign seed_load   = phase == ARMED && recall_state_valid;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      seed_dc_value[lane]   = use_default ? DEFAULT_DC : recalled_dc[lane];
-      seed_gain_value[lane] = use_default ? DEFAULT_GAIN : recalled_gain[lane];
-      seed_skew_value[lane] = use_default ? DEFAULT_SKEW : recalled_skew[lane];
-    end
-    for (int p = 0; p < 2; p++) begin
-      seed_quad_value[p] = use_default ? DEFAULT_QUAD : recalled_quad[p];
-    end
-  end
+  // Take the seeds in g + 4
+  assign seed_load = phase == ARMED && recall_state_valid;
 
   // Track the reversals
   assign rev_all = &(rev_seen | rev_valid);
@@ -406,10 +389,9 @@ module bacq_burst
   // Hold the burst fields
   always_ff @(posedge core_clk) begin
     if (phase == IDLE && accept) begin
-      burst_onu      <= grant_onu;
-      burst_defaults <= grant_defaults;
-      burst_search   <= grant_search;
-      burst_length   <= grant_length;
+      burst_onu    <= grant_onu;
+      burst_search <= grant_search;
+      burst_length <= grant_length;
     end
   end
 
@@ -459,25 +441,32 @@ module bacq_burst
   );
 
   // Load the shadows
+  // The seeds come in g + 4, one cycle after the SRAM, and the lanes take
+  // them through one boundary register, so they still reach the shadows in
+  // g + 7. Every lane has its own copy of each control register.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      lane_coef_valid <= 1'b0;
+      lane_coef_valid <= '0;
     end else begin
-      lane_coef_valid <= seed_load || refined_load;
+      lane_coef_valid <= {LANES{seed_load || refined_load}};
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (seed_load) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_coef_dc[DC_BITS*lane +: DC_BITS]       <= seed_dc_value[lane];
-        lane_coef_gain[GAIN_BITS*lane +: GAIN_BITS] <= seed_gain_value[lane];
-        lane_coef_skew[SKEW_BITS*lane +: SKEW_BITS] <= seed_skew_value[lane];
+  // Choose the refined values while the search is open
+  // The registers load in every cycle and the lanes take them only with
+  // coef_valid, so no load enable spans the die. Seeds are loaded before the
+  // search opens and the refined values before it closes.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_coef
+    always_ff @(posedge core_clk) begin
+      if (lane_search_open[lane]) begin
+        lane_coef_dc[DC_BITS*lane +: DC_BITS]       <= result_dc[DC_BITS*lane +: DC_BITS];
+        lane_coef_gain[GAIN_BITS*lane +: GAIN_BITS] <= result_gain[GAIN_BITS*lane +: GAIN_BITS];
+        lane_coef_skew[SKEW_BITS*lane +: SKEW_BITS] <= result_skew[SKEW_BITS*lane +: SKEW_BITS];
+      end else begin
+        lane_coef_dc[DC_BITS*lane +: DC_BITS]       <= recalled_dc[lane];
+        lane_coef_gain[GAIN_BITS*lane +: GAIN_BITS] <= recalled_gain[lane];
+        lane_coef_skew[SKEW_BITS*lane +: SKEW_BITS] <= recalled_skew[lane];
       end
-    end else if (refined_load) begin
-      lane_coef_dc   <= result_dc;
-      lane_coef_gain <= result_gain;
-      lane_coef_skew <= result_skew;
     end
   end
 
@@ -485,20 +474,20 @@ module bacq_burst
   always_ff @(posedge core_clk) begin
     if (seed_load) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        seed_gain[GAIN_BITS*lane +: GAIN_BITS] <= seed_gain_value[lane];
-        seed_skew[SKEW_BITS*lane +: SKEW_BITS] <= seed_skew_value[lane];
+        seed_gain[GAIN_BITS*lane +: GAIN_BITS] <= recalled_gain[lane];
+        seed_skew[SKEW_BITS*lane +: SKEW_BITS] <= recalled_skew[lane];
       end
-      seed_quad <= {seed_quad_value[1], seed_quad_value[0]};
+      seed_quad <= {recalled_quad[1], recalled_quad[0]};
     end
   end
 
   // Swap all shadows at one word
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      lane_coef_swap <= 1'b0;
+      lane_coef_swap <= '0;
       swap_trail     <= '0;
     end else begin
-      lane_coef_swap <= seed_swap || phase == REFINED;
+      lane_coef_swap <= {LANES{seed_swap || phase == REFINED}};
       swap_trail     <= {swap_trail[TRAIL-2:0], seed_swap};
     end
   end
@@ -517,11 +506,11 @@ module bacq_burst
   // Open and close the search
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      lane_search_open <= 1'b0;
+      lane_search_open <= '0;
     end else if (swap_trail[1]) begin
-      lane_search_open <= 1'b1;
+      lane_search_open <= '1;
     end else if (refined_load || miss) begin
-      lane_search_open <= 1'b0;
+      lane_search_open <= '0;
     end
   end
 
@@ -576,10 +565,11 @@ module bacq_burst
   end
 
   // Deliver the quadrature values to the correctors
-  // They reach the correctors 12 cycles after the lanes' coef_valid leaves
-  // here, 10 cycles after it reaches the lanes. Every corrector shadow load
-  // then falls between the same two swapped words as in the lanes.
-  assign quad_next = seed_load ? {seed_quad_value[1], seed_quad_value[0]} : result_quad;
+  // They leave here 9 cycles after the lanes' coef_valid, and the corrector
+  // registers them twice more, so its shadow loads 10 cycles after the lanes'
+  // coef_valid reaches them. Every corrector shadow load then falls between
+  // the same two swapped words as in the lanes.
+  assign quad_next = seed_load ? {recalled_quad[1], recalled_quad[0]} : result_quad;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -709,11 +699,11 @@ module bacq_burst
       beat           <= '0;
       cfg_load       <= 1'b0;
       cmd_done       <= 1'b0;
-      lane_cfg_valid <= 1'b0;
+      lane_cfg_valid <= '0;
     end else begin
       cfg_load       <= 1'b0;
       cmd_done       <= 1'b0;
-      lane_cfg_valid <= 1'b0;
+      lane_cfg_valid <= '0;
       case (commit)
         CFG_IDLE: begin
           if (cmd_req && cmd_kind == 2'd0) begin
@@ -734,7 +724,7 @@ module bacq_burst
           commit <= CFG_SHIFT;
         end
         CFG_SHIFT: begin
-          lane_cfg_valid <= 1'b1;
+          lane_cfg_valid <= '1;
           beat           <= beat + 1'b1;
           if (beat == 6'(CFG_BEATS - 1)) begin
             commit <= CFG_DONE;
@@ -757,7 +747,7 @@ module bacq_burst
   end
 
   always_ff @(posedge core_clk) begin
-    lane_cfg_data <= chain[CFG_BEAT*beat +: CFG_BEAT];
+    lane_cfg_data <= {LANES{chain[CFG_BEAT*beat +: CFG_BEAT]}};
   end
 
   /* verilator lint_on PINCONNECTEMPTY */

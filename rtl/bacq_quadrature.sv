@@ -9,7 +9,7 @@ module bacq_quadrature
   input  logic [QUAD_BITS-1:0] coef_quad,
   input  logic [WORD_BITS-1:0] in_i,
   input  logic [WORD_BITS-1:0] in_q,
-  input  logic                 in_swap,
+  input  logic                 swap_ahead,
   output logic [WORD_BITS-1:0] out_i,
   output logic [WORD_BITS-1:0] out_q
 );
@@ -20,32 +20,57 @@ module bacq_quadrature
   localparam int GROUPS        = SAMPLES / GROUP_SAMPLES;
   localparam int SUM_BITS_Q    = 19;
 
-  logic [QUAD_BITS-1:0] shadow_quad;
+  logic                 load_ahead;
+  logic [QUAD_BITS-1:0] quad_ahead;
+  logic [GROUPS-1:0]    group_rst_n;
+  logic [GROUPS-1:0]    swap;
+  logic [QUAD_BITS-1:0] shadow_quad [GROUPS];
   logic [QUAD_BITS-1:0] active_quad [GROUPS];
   logic [WORD_BITS-1:0] stage_i;
   logic [WORD_BITS-1:0] stage_q;
   logic [WORD_BITS-1:0] corrected_q;
 
-  // Shadow and active copies
+  // Register the load beside the corrector
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      shadow_quad <= DEFAULT_QUAD;
-    end else if (coef_valid) begin
-      shadow_quad <= coef_quad;
+      load_ahead <= 1'b0;
+    end else begin
+      load_ahead <= coef_valid;
     end
   end
 
-  // Swap with the word registered in the same edge, so that word is the first
-  // one computed with the new value in the second stage. A load in the same
-  // cycle goes straight to the active copies, as it does in the lanes.
+  always_ff @(posedge core_clk) begin
+    quad_ahead <= coef_quad;
+  end
+
+  // Give every group its own shadow, swap flag and reset
+  // The load comes two cycles ahead, so each shadow copy already holds the
+  // value that a load in the swap cycle brings, as in the lanes. The swap
+  // mark comes one cycle ahead and is registered beside each group. The
+  // reset of the copies is registered once more, because the synchronized
+  // reset arrives from the west edge and nothing is swapped in the first
+  // cycles after reset.
   for (genvar g = 0; g < GROUPS; g++) begin : g_active
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      group_rst_n[g] <= rst_n;
+      swap[g]        <= swap_ahead;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!group_rst_n[g]) begin
+        shadow_quad[g] <= DEFAULT_QUAD;
+      end else if (load_ahead) begin
+        shadow_quad[g] <= quad_ahead;
+      end
+    end
+
+    // Swap with the word registered in the same edge, so that word is the
+    // first one computed with the new value in the second stage
+    always_ff @(posedge core_clk) begin
+      if (!group_rst_n[g]) begin
         active_quad[g] <= DEFAULT_QUAD;
-      end else if (in_swap && coef_valid) begin
-        active_quad[g] <= coef_quad;
-      end else if (in_swap) begin
-        active_quad[g] <= shadow_quad;
+      end else if (swap[g]) begin
+        active_quad[g] <= shadow_quad[g];
       end
     end
   end

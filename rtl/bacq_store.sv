@@ -13,6 +13,7 @@ module bacq_store
   // Recall
   input  logic                     recall_req,
   input  logic [ONU_BITS-1:0]      recall_onu,
+  input  logic                     recall_defaults,
   input  logic                     recall_cancel,
   output logic                     recall_state_valid,
   output logic [STATE_BITS-1:0]    recall_state,
@@ -59,6 +60,10 @@ module bacq_store
   localparam int SLOTS      = WRITEBACK_DEPTH;
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int BEAT_BITS  = $clog2(TAP_BEATS);
+  localparam int VALID_BIT  = STATE_BITS - 1;
+
+  localparam logic [STATE_BITS-1:0] DEFAULT_STATE = {1'b0, DEFAULT_QUAD, DEFAULT_QUAD,
+                                                     {LANES{DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_DC}}};
 
   typedef enum logic [2:0] {
     TAP_FREE,
@@ -105,12 +110,16 @@ module bacq_store
   // Recall
   logic                     recall_stage1;
   logic                     recall_stage2;
+  logic                     defaults_stage1;
+  logic                     defaults_stage2;
+  logic [STATE_BITS-1:0]    recall_source;
   logic [ONU_BITS-1:0]      recall_onu_stage1;
   logic [ONU_BITS-1:0]      recall_onu_stage2;
   logic                     state_hit_stage1;
   logic                     state_hit_stage2;
   logic                     tap_hit_stage1;
-  logic                     tap_hit_stage2;
+  logic [TAP_BEATS-1:0]     tap_hit_stage2;
+  logic [TAP_BEATS-1:0]     recall_take;
   logic [TAP_BITS-1:0]      recalled_taps;
 
   // Recall buffer and the outbound skid
@@ -305,25 +314,50 @@ module bacq_store
     if (!rst_n) begin
       recall_stage1 <= 1'b0;
       recall_stage2 <= 1'b0;
+      recall_take   <= '0;
     end else begin
       recall_stage1 <= grant_recall;
       recall_stage2 <= recall_stage1 && !recall_cancel;
+      recall_take   <= {TAP_BEATS{recall_stage1 && !recall_cancel}};
     end
   end
 
   always_ff @(posedge core_clk) begin
     recall_onu_stage1 <= recall_onu;
     recall_onu_stage2 <= recall_onu_stage1;
+    defaults_stage1   <= recall_defaults;
+    defaults_stage2   <= defaults_stage1;
     state_hit_stage1  <= state_pending && state_onu == recall_onu;
     state_hit_stage2  <= state_hit_stage1;
     tap_hit_stage1    <= (tap_state == TAP_PENDING || decide_commit) && tap_onu == recall_onu;
-    tap_hit_stage2    <= tap_hit_stage1;
+    tap_hit_stage2    <= {TAP_BEATS{tap_hit_stage1}};
   end
 
   // Take each part of the record from its newest complete source
-  assign recall_state_valid = recall_stage2;
-  assign recall_state       = state_hit_stage2 ? state_data : sram_read_data[0][STATE_BITS-1:0];
-  assign recalled_taps      = tap_hit_stage2 ? commit_taps : sram_taps;
+  // Every beat has its own copies of the recall and hit flags, so that no
+  // select spans the SRAM block.
+  assign recall_source = state_hit_stage2 ? state_data : sram_read_data[0][STATE_BITS-1:0];
+
+  for (genvar k = 0; k < TAP_BEATS; k++) begin : g_recalled
+    assign recalled_taps[TAP_BEAT_BITS*k +: TAP_BEAT_BITS] =
+      tap_hit_stage2[k] ? commit_taps[TAP_BEAT_BITS*k +: TAP_BEAT_BITS] : sram_taps[TAP_BEAT_BITS*k +: TAP_BEAT_BITS];
+  end
+
+  // Register the seeds beside SRAM 0
+  // The defaults replace a state that is not valid or that the grant set
+  // aside, so burst control takes the seeds straight from this register in
+  // g + 4.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      recall_state_valid <= 1'b0;
+    end else begin
+      recall_state_valid <= recall_stage2;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    recall_state <= (defaults_stage2 || !recall_source[VALID_BIT]) ? DEFAULT_STATE : recall_source;
+  end
 
   // Shift the recall buffer east
   // Beat 0 goes straight to the port register, and beats 1 to 7 wait in the
@@ -341,7 +375,7 @@ module bacq_store
 
   always_ff @(posedge chain_clk) begin
     for (int k = 0; k < CHAIN - 1; k++) begin
-      chain_beat[k] <= recall_stage2 ? recalled_taps[TAP_BEAT_BITS*(k+1) +: TAP_BEAT_BITS] : chain_beat[k+1];
+      chain_beat[k] <= recall_take[k+1] ? recalled_taps[TAP_BEAT_BITS*(k+1) +: TAP_BEAT_BITS] : chain_beat[k+1];
     end
     chain_beat[CHAIN-1] <= recalled_taps[TAP_BEAT_BITS*CHAIN +: TAP_BEAT_BITS];
   end
@@ -377,7 +411,7 @@ module bacq_store
   end
 
   always_ff @(posedge core_clk) begin
-    if (recall_stage2) begin
+    if (recall_take[0]) begin
       eq_tap_out_data <= recalled_taps[TAP_BEAT_BITS-1:0];
       eq_tap_out_onu  <= recall_onu_stage2;
     end else if (out_free) begin

@@ -69,8 +69,7 @@ module bacq_top
   output logic [SCAN_PORTS-1:0]  scan_out
 );
 
-  localparam int COEF_BITS  = DC_BITS + GAIN_BITS + SKEW_BITS;
-  localparam int STATE_BITS = LANES * COEF_BITS + 2 * QUAD_BITS + 1;
+  localparam int STATE_BITS = LANES * (DC_BITS + GAIN_BITS + SKEW_BITS) + 2 * QUAD_BITS + 1;
 
   // Reset
   logic                   core_sync_rst_n;
@@ -108,7 +107,6 @@ module bacq_top
   logic [LANES-1:0]       sample_valid_hop;
   logic [LANES-1:0]       sample_valid_top;
   logic [LANES-1:0]       sample_swap_hop;
-  logic [LANES-1:0]       sample_swap_top;
   logic [LANES-1:0]       rev_valid_hop;
   logic [LANES-1:0]       rev_valid_top;
   logic [POS_BITS-1:0]    rev_pos_hop [LANES];
@@ -123,20 +121,18 @@ module bacq_top
   // Boundary registers, strip to the partitions
   logic [LANES-1:0]       cfg_valid_hop;
   logic [CFG_BEAT-1:0]    cfg_data_hop [LANES];
-  logic [LANES-1:0]       coef_valid_hop;
-  logic [COEF_BITS-1:0]   coef_hop [LANES];
   logic [LANES-1:0]       coef_swap_hop;
   logic [LANES-1:0]       search_open_hop;
 
   // Burst control
-  logic                   burst_cfg_valid;
-  logic [CFG_BEAT-1:0]    burst_cfg_data;
-  logic                   burst_coef_valid;
+  logic [LANES-1:0]       burst_cfg_valid;
+  logic [LANES*CFG_BEAT-1:0] burst_cfg_data;
+  logic [LANES-1:0]       burst_coef_valid;
   logic [LANES*DC_BITS-1:0]   burst_coef_dc;
   logic [LANES*GAIN_BITS-1:0] burst_coef_gain;
   logic [LANES*SKEW_BITS-1:0] burst_coef_skew;
-  logic                   burst_coef_swap;
-  logic                   burst_search_open;
+  logic [LANES-1:0]       burst_coef_swap;
+  logic [LANES-1:0]       burst_search_open;
   logic                   quad_valid;
   logic [QUAD_BITS-1:0]   quad_x;
   logic [QUAD_BITS-1:0]   quad_y;
@@ -159,6 +155,7 @@ module bacq_top
   logic                   store_busy;
   logic                   recall_req;
   logic [ONU_BITS-1:0]    recall_onu;
+  logic                   recall_defaults;
   logic                   recall_cancel;
   logic                   recall_state_valid;
   logic [STATE_BITS-1:0]  recall_state;
@@ -361,7 +358,6 @@ module bacq_top
     always_ff @(posedge core_clk) begin
       sample_data_top[lane]                      <= sample_data_hop[lane];
       sample_valid_top[lane]                     <= sample_valid_hop[lane];
-      sample_swap_top[lane]                      <= sample_swap_hop[lane];
       rev_valid_top[lane]                        <= rev_valid_hop[lane];
       rev_pos_top[POS_BITS*lane +: POS_BITS]     <= rev_pos_hop[lane];
       sum_valid_top[lane]                        <= sum_valid_hop[lane];
@@ -370,24 +366,23 @@ module bacq_top
     end
 
     // Register the partition inputs twice
+    // The coefficients and their load pass one register, because burst
+    // control takes the seeds a cycle after the SRAM read. They still reach
+    // the lanes in g + 6.
     always_ff @(posedge core_clk) begin
-      cfg_valid_hop[lane]   <= burst_cfg_valid;
-      cfg_data_hop[lane]    <= burst_cfg_data;
-      coef_valid_hop[lane]  <= burst_coef_valid;
-      coef_hop[lane]        <= {burst_coef_skew[SKEW_BITS*lane +: SKEW_BITS],
-                                burst_coef_gain[GAIN_BITS*lane +: GAIN_BITS],
-                                burst_coef_dc[DC_BITS*lane +: DC_BITS]};
-      coef_swap_hop[lane]   <= burst_coef_swap;
-      search_open_hop[lane] <= burst_search_open;
+      cfg_valid_hop[lane]   <= burst_cfg_valid[lane];
+      cfg_data_hop[lane]    <= burst_cfg_data[CFG_BEAT*lane +: CFG_BEAT];
+      coef_swap_hop[lane]   <= burst_coef_swap[lane];
+      search_open_hop[lane] <= burst_search_open[lane];
     end
 
     always_ff @(posedge core_clk) begin
       lane_cfg_valid[lane]   <= cfg_valid_hop[lane];
       lane_cfg_data[lane]    <= cfg_data_hop[lane];
-      lane_coef_valid[lane]  <= coef_valid_hop[lane];
-      lane_coef_dc[lane]     <= coef_hop[lane][DC_BITS-1:0];
-      lane_coef_gain[lane]   <= coef_hop[lane][DC_BITS +: GAIN_BITS];
-      lane_coef_skew[lane]   <= coef_hop[lane][DC_BITS+GAIN_BITS +: SKEW_BITS];
+      lane_coef_valid[lane]  <= burst_coef_valid[lane];
+      lane_coef_dc[lane]     <= burst_coef_dc[DC_BITS*lane +: DC_BITS];
+      lane_coef_gain[lane]   <= burst_coef_gain[GAIN_BITS*lane +: GAIN_BITS];
+      lane_coef_skew[lane]   <= burst_coef_skew[SKEW_BITS*lane +: SKEW_BITS];
       lane_coef_swap[lane]   <= coef_swap_hop[lane];
       lane_search_open[lane] <= search_open_hop[lane];
     end
@@ -395,7 +390,7 @@ module bacq_top
 
   // Check that the lanes swap on one word
   swap_aligned : assert property (@(posedge core_clk) disable iff (!core_sync_rst_n)
-    sample_valid_top == '1 |-> (sample_swap_top == '0 || sample_swap_top == '1));
+    sample_valid_hop == '1 |-> (sample_swap_hop == '0 || sample_swap_hop == '1));
 
   // Quadrature correction, X under lanes 0 and 1, Y under lanes 2 and 3
   bacq_quadrature u_quad_x (
@@ -405,7 +400,7 @@ module bacq_top
     .coef_quad  (quad_x),
     .in_i       (sample_data_top[0]),
     .in_q       (sample_data_top[1]),
-    .in_swap    (sample_swap_top[1]),
+    .swap_ahead (sample_swap_hop[1]),
     .out_i      (corrected[0]),
     .out_q      (corrected[1])
   );
@@ -417,7 +412,7 @@ module bacq_top
     .coef_quad  (quad_y),
     .in_i       (sample_data_top[2]),
     .in_q       (sample_data_top[3]),
-    .in_swap    (sample_swap_top[3]),
+    .swap_ahead (sample_swap_hop[3]),
     .out_i      (corrected[2]),
     .out_q      (corrected[3])
   );
@@ -482,6 +477,7 @@ module bacq_top
     .recall_idle        (recall_idle),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_defaults    (recall_defaults),
     .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
@@ -524,6 +520,7 @@ module bacq_top
     .store_busy         (store_busy),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_defaults    (recall_defaults),
     .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),

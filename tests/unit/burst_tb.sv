@@ -23,6 +23,7 @@ module burst_tb;
   logic                                 recall_idle;
   logic                                 recall_req;
   logic [ONU_BITS-1:0]                  recall_onu;
+  logic                                 recall_defaults;
   logic                                 recall_cancel;
   logic                                 recall_state_valid;
   logic [STATE_BITS-1:0]                recall_state;
@@ -32,14 +33,14 @@ module burst_tb;
   logic [STATE_BITS-1:0]                state_commit_data;
   logic                                 queue_enter;
   logic [ONU_BITS-1:0]                  queue_onu;
-  logic                                 lane_cfg_valid;
-  logic [CFG_BEAT-1:0]                  lane_cfg_data;
-  logic                                 lane_coef_valid;
+  logic [LANES-1:0]                     lane_cfg_valid;
+  logic [LANES*CFG_BEAT-1:0]            lane_cfg_data;
+  logic [LANES-1:0]                     lane_coef_valid;
   logic [LANES*DC_BITS-1:0]             lane_coef_dc;
   logic [LANES*GAIN_BITS-1:0]           lane_coef_gain;
   logic [LANES*SKEW_BITS-1:0]           lane_coef_skew;
-  logic                                 lane_coef_swap;
-  logic                                 lane_search_open;
+  logic [LANES-1:0]                     lane_coef_swap;
+  logic [LANES-1:0]                     lane_search_open;
   logic [LANES-1:0]                     rev_valid;
   logic                                 quad_valid;
   logic [QUAD_BITS-1:0]                 quad_x;
@@ -105,6 +106,7 @@ module burst_tb;
     .recall_idle        (recall_idle),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_defaults    (recall_defaults),
     .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
@@ -151,28 +153,35 @@ module burst_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (lane_coef_valid[lane] != lane_coef_valid[0] || lane_coef_swap[lane] != lane_coef_swap[0]
+            || lane_search_open[lane] != lane_search_open[0] || lane_cfg_valid[lane] != lane_cfg_valid[0]
+            || lane_cfg_data[CFG_BEAT*lane +: CFG_BEAT] != lane_cfg_data[CFG_BEAT-1:0]) begin
+          check(1'b0, $sformatf("lane %0d copies differ from lane 0 in cycle %0d", lane, cycle));
+        end
+      end
       if (mac_grant_valid && mac_grant_ready) begin
         accept_cycle = cycle;
       end
       if (recall_req) begin
         recall_cycles.push_back(cycle);
       end
-      if (lane_coef_valid) begin
+      if (lane_coef_valid[0]) begin
         coef_cycles.push_back(cycle);
         coef_dc_seen   = lane_coef_dc;
         coef_gain_seen = lane_coef_gain;
         coef_skew_seen = lane_coef_skew;
       end
-      if (lane_coef_swap) begin
+      if (lane_coef_swap[0]) begin
         swap_cycles.push_back(cycle);
       end
-      if (lane_search_open && !search_open_last) begin
+      if (lane_search_open[0] && !search_open_last) begin
         open_cycles.push_back(cycle);
       end
-      if (!lane_search_open && search_open_last) begin
+      if (!lane_search_open[0] && search_open_last) begin
         close_cycles.push_back(cycle);
       end
-      search_open_last = lane_search_open;
+      search_open_last = lane_search_open[0];
       if (sample_burst) begin
         burst_cycles.push_back(cycle);
       end
@@ -191,8 +200,8 @@ module burst_tb;
         committed_state = state_commit_data;
         committed_onu   = state_commit_onu;
       end
-      if (lane_cfg_valid) begin
-        cfg_beats.push_back(lane_cfg_data);
+      if (lane_cfg_valid[0]) begin
+        cfg_beats.push_back(lane_cfg_data[CFG_BEAT-1:0]);
       end
       if (cfg_load) begin
         load_cycles.push_back(cycle);
@@ -204,16 +213,26 @@ module burst_tb;
     end
   end
 
-  // Answer a recall two cycles later, as the store does
+  // Answer a recall three cycles later with the defaults applied, as the
+  // store does
   logic [STATE_BITS-1:0] stored_state;
-  logic [1:0]            recall_pipe = '0;
+  logic [2:0]            recall_pipe = '0;
+  logic [1:0]            defaults_pipe = '0;
+  logic [STATE_BITS-1:0] seeds;
 
   always @(posedge clk) begin
-    recall_pipe <= {recall_pipe[0] && !recall_cancel, recall_req};
+    recall_pipe   <= {recall_pipe[1], recall_pipe[0] && !recall_cancel, recall_req};
+    defaults_pipe <= {defaults_pipe[0], recall_defaults};
+    if (recall_pipe[1]) begin
+      seeds <= (defaults_pipe[1] || !stored_state[STATE_BITS-1])
+               ? {1'b0, 20'd0, {LANES{6'd0, 10'd128, 10'd0}}} : stored_state;
+    end else begin
+      seeds <= 'x;
+    end
   end
 
-  assign recall_state_valid = recall_pipe[1];
-  assign recall_state       = recall_pipe[1] ? stored_state : 'x;
+  assign recall_state_valid = recall_pipe[2];
+  assign recall_state       = seeds;
 
   function automatic void clear_log();
     recall_cycles.delete();
@@ -356,11 +375,11 @@ module burst_tb;
       @(negedge clk);
     end
     check(recall_cycles.size() == 1 && recall_cycles[0] == accept_cycle + 1, "recall not in g + 1");
-    check(coef_cycles.size() == 1 && coef_cycles[0] == accept_cycle + 4, "seeds not delivered in g + 4");
+    check(coef_cycles.size() == 1 && coef_cycles[0] == accept_cycle + 5, "seeds not delivered in g + 5");
     check(coef_dc_seen == {10'd40, 10'd30, 10'd20, 10'd10}, "seed dc not taken from the record");
     check(coef_gain_seen == {10'd140, 10'd120, 10'd110, 10'd100}, "seed gain not taken from the record");
     check(coef_skew_seen == {6'd4, 6'd3, 6'd2, 6'd1}, "seed skew not taken from the record");
-    check(quad_cycles.size() == 1 && quad_cycles[0] == accept_cycle + 16, "seed quad not delivered 12 cycles after the lanes");
+    check(quad_cycles.size() == 1 && quad_cycles[0] == accept_cycle + 14, "seed quad not sent 9 cycles after the seeds");
     check(swap_cycles.size() == 1 && swap_cycles[0] == s0 - 4, $sformatf("seed swap in %0d, S0 %0d", swap_cycles[0], s0));
     check(open_cycles.size() == 1 && open_cycles[0] == s0 - 2,
           $sformatf("search opened in %0d for S0 %0d", open_cycles[0], s0));

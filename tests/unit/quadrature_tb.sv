@@ -11,6 +11,11 @@ module quadrature_tb;
   logic [QUAD_BITS-1:0] coef_quad;
   logic [WORD_BITS-1:0] in_i;
   logic [WORD_BITS-1:0] in_q;
+  logic                 swap_ahead;
+  logic [WORD_BITS-1:0] word_i;
+  logic [WORD_BITS-1:0] word_q;
+  logic [WORD_BITS-1:0] delay_i;
+  logic [WORD_BITS-1:0] delay_q;
   logic                 in_swap;
   logic [WORD_BITS-1:0] out_i;
   logic [WORD_BITS-1:0] out_q;
@@ -34,7 +39,7 @@ module quadrature_tb;
     .coef_quad  (coef_quad),
     .in_i       (in_i),
     .in_q       (in_q),
-    .in_swap    (in_swap),
+    .swap_ahead (swap_ahead),
     .out_i      (out_i),
     .out_q      (out_q)
   );
@@ -73,8 +78,8 @@ module quadrature_tb;
     rst_n      = 1'b0;
     coef_valid = 1'b0;
     coef_quad  = '0;
-    in_i       = '0;
-    in_q       = '0;
+    word_i     = '0;
+    word_q     = '0;
     in_swap    = 1'b0;
     shadow     = '0;
     active     = '0;
@@ -99,8 +104,8 @@ module quadrature_tb;
         sent_i[w][8*k +: 8] = pick_sample(w, k);
         sent_q[w][8*k +: 8] = pick_sample(w + 3, k + 1);
       end
-      in_i <= sent_i[w];
-      in_q <= sent_q[w];
+      word_i <= sent_i[w];
+      word_q <= sent_q[w];
       sent_quad[w]  = active;
       sent_cycle[w] = cycle;
       if (w == 0) begin
@@ -116,7 +121,7 @@ module quadrature_tb;
     @(posedge core_clk);
     in_swap    <= 1'b0;
     coef_valid <= 1'b0;
-    repeat (4) @(posedge core_clk);
+    repeat (6) @(posedge core_clk);
 
     $display("%0d words checked", checked);
     $display("%0d passed, %0d failed", checked - errors, errors);
@@ -126,15 +131,24 @@ module quadrature_tb;
     $finish;
   end
 
-  // Each word is driven after edge d, so two stages put it on the outputs
-  // after edge d + 2, where the check at edge d + 3 reads it
+  // Send the load two cycles and the swap mark one cycle ahead of their word
+  always @(posedge core_clk) begin
+    delay_i    <= word_i;
+    delay_q    <= word_q;
+    in_i       <= delay_i;
+    in_q       <= delay_q;
+    swap_ahead <= in_swap;
+  end
+
+  // Each word is driven after edge d + 2, so two stages put it on the
+  // outputs after edge d + 4, where the check at edge d + 5 reads it
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (first_cycle >= 0 && cycle >= first_cycle + 3 && cycle - first_cycle - 3 < WORDS) begin
+    if (first_cycle >= 0 && cycle >= first_cycle + 5 && cycle - first_cycle - 5 < WORDS) begin
       int w;
       logic [WORD_BITS-1:0] expect_q;
-      w = cycle - first_cycle - 3;
-      if (sent_cycle[w] + 3 != cycle) begin
+      w = cycle - first_cycle - 5;
+      if (sent_cycle[w] + 5 != cycle) begin
         $fatal(1, "bench lost its alignment");
       end
       for (int k = 0; k < SAMPLES; k++) begin

@@ -11,6 +11,7 @@ module store_tb;
   logic                     store_busy;
   logic                     recall_req;
   logic [ONU_BITS-1:0]      recall_onu;
+  logic                     recall_defaults;
   logic                     recall_cancel;
   logic                     recall_state_valid;
   logic [STATE_BITS-1:0]    recall_state;
@@ -64,6 +65,7 @@ module store_tb;
     .store_busy         (store_busy),
     .recall_req         (recall_req),
     .recall_onu         (recall_onu),
+    .recall_defaults    (recall_defaults),
     .recall_cancel      (recall_cancel),
     .recall_state_valid (recall_state_valid),
     .recall_state       (recall_state),
@@ -117,7 +119,7 @@ module store_tb;
   int skid_peak = 0;
 
   always @(posedge clk) begin
-    if (int'(u_store.in_count) > skid_peak) begin
+    if (rst_n && int'(u_store.in_count) > skid_peak) begin
       skid_peak = int'(u_store.in_count);
     end
   end
@@ -271,6 +273,15 @@ module store_tb;
     end
   endtask
 
+  // Seeds of a state: the defaults unless the state is valid and the grant
+  // asks for the record
+  function automatic logic [STATE_BITS-1:0] seeds_of(input logic [STATE_BITS-1:0] state, input bit defaults);
+    if (defaults || !state[STATE_BITS-1]) begin
+      return {1'b0, DEFAULT_QUAD, DEFAULT_QUAD, {LANES{DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_DC}}};
+    end
+    return state;
+  endfunction
+
   task automatic expect_record(input logic [ONU_BITS-1:0] onu, input string what);
     logic [TAP_BITS-1:0]   taps;
     logic [STATE_BITS-1:0] state;
@@ -279,7 +290,7 @@ module store_tb;
     check(state === expected_state[onu], {what, ": state in SRAM 0"});
     recall(onu, state, taps);
     check(taps === expected_taps[onu], {what, ": recalled taps"});
-    check(state === expected_state[onu], {what, ": recalled state"});
+    check(state === seeds_of(expected_state[onu], recall_defaults), {what, ": recalled seeds"});
   endtask
 
   initial begin
@@ -291,6 +302,7 @@ module store_tb;
 
     recall_req         = 1'b0;
     recall_onu         = '0;
+    recall_defaults    = 1'b0;
     recall_cancel      = 1'b0;
     state_commit_valid = 1'b0;
     state_commit_onu   = '0;
@@ -421,6 +433,18 @@ module store_tb;
     wait_cycles(12);
     expected_state[20] = state;
     expect_record(8'd20, "state from the buffer");
+
+    // Seeds of a valid state, and defaults when the grant asks for them
+    $display("store: recall seeds from a valid state, and defaults on request");
+    state = random_state();
+    state[STATE_BITS-1] = 1'b1;
+    commit_state(8'd22, state);
+    settle();
+    expected_state[22] = state;
+    expect_record(8'd22, "valid state");
+    recall_defaults = 1'b1;
+    expect_record(8'd22, "valid state with the defaults flag");
+    recall_defaults = 1'b0;
 
     // Taps from the commit buffer
     $display("store: recall takes a complete unwritten record from the commit buffer");
