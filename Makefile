@@ -55,22 +55,27 @@ CI_STEPS := \
   "prove_lane $(MAKE) prove-lane" \
   "lane_layout $(MAKE) lane-place" \
   "lane_floorplan_check $(MAKE) lane-check" \
-  "lane_route $(MAKE) lane-final" \
-  "lane_routed_check $(MAKE) lane-check-final" \
   "early_lane signoff run signoff/bacq_lane.toml --early $(BUILD)/bacq_lane/place.def --out $(BUILD)/signoff/bacq_lane.early" \
+  "lane_route $(MAKE) lane-final lane-views" \
+  "lane_routed_check $(MAKE) lane-check-final" \
+  "lane_gate $(MAKE) gate-lane" \
   "top_layout $(MAKE) top-place" \
   "top_floorplan_check $(MAKE) top-check" \
-  "early_top signoff run signoff/bacq_top.toml --early $(BUILD)/bacq_top/3_place.def --out $(BUILD)/signoff/bacq_top.early"
+  "early_top signoff run signoff/bacq_top.toml --early $(BUILD)/bacq_top/3_place.def --out $(BUILD)/signoff/bacq_top.early" \
+  "top_route $(MAKE) top-final" \
+  "top_gate $(MAKE) gate-top" \
+  "gate_selftest $(MAKE) gate-selftest"
 
 ci:
 	BUILD=$(BUILD) bash scripts/ci.sh $(CI_STEPS)
 
 # Every level to its final layout, then the full sign-off and the project checks
-signoff: lane-final lane-views top-place
+signoff: lane-final lane-views top-final top-views
 	signoff run signoff/bacq_lane.toml -j 4 --out $(BUILD)/signoff/bacq_lane
 	signoff run signoff/bacq_top.toml -j 4 --out $(BUILD)/signoff/bacq_top
 	$(MAKE) checks
 
-# Hand-off views that exist so far: the lane's GDS, LEF, Liberty, netlist and SPEF
-views: lane-final lane-views
+# Hand-off views of both levels: GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC
+views: lane-final lane-views top-final top-views
 	@ls -l $(BUILD)/bacq_lane/final.gds $(BUILD)/bacq_lane/final.v $(BUILD)/bacq_lane/views
+	@ls -l $(BUILD)/bacq_top/final.gds $(BUILD)/bacq_top/views

@@ -120,3 +120,20 @@ $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.odb $(TOP_LANE_GDS) tools/write_g
 	GDS_BLOCKS="$(abspath $(TOP_LANE_GDS))" GDS_ALLOW_EMPTY="fakeram.*" \
 	  $(call run_gds,$(TOP_RESULTS),$(TOP_RESULTS)/7_gds.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_gds.log; exit 1; }
+
+# Hand-off views, one session for each corner and mode
+# A session with several corners would give the fast view the slow corner's
+# clock-to-output.
+TOP_VIEW_CORNERS := ss tt ff
+TOP_VIEW_MODES := func shift
+.PHONY: top-views
+top-views: $(TOP_RESULTS)/views/bacq_top.lef
+
+$(TOP_RESULTS)/views/bacq_top.lef: $(TOP_RESULTS)/final.odb $(TOP_FLOW)/views.tcl constraints/bacq_top_func.sdc constraints/bacq_top_shift.sdc
+	@mkdir -p $(TOP_RESULTS)/views
+	@for corner in $(TOP_VIEW_CORNERS); do for mode in $(TOP_VIEW_MODES); do \
+	  echo "== top views $$corner $$mode"; \
+	  $(top_environment) TOP_CORNER=$$corner TOP_MODE=$$mode \
+	    $(call run_layout,$(TOP_FLOW)/views.tcl,$(TOP_RESULTS)/views_$${corner}_$$mode.log) > /dev/null 2>&1 \
+	    || { tail -n 20 $(TOP_RESULTS)/views_$${corner}_$$mode.log; exit 1; }; \
+	done; done

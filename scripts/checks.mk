@@ -170,26 +170,31 @@ GATE_TOP_RESULTS ?= $(BUILD)/bacq_top
 .PHONY: gate-lane gate-top gate-selftest
 gate-lane: $(BUILD)/bacq_lane/final.odb
 	@mkdir -p $(CHECKS)/gate_lane
-	GATE_DB=$(BUILD)/bacq_lane/final.odb GATE_SDC_FUNC=constraints/bacq_lane_func.sdc \
-	  GATE_SDC_SHIFT=constraints/bacq_lane_shift.sdc GATE_FOLDER=$(CHECKS)/gate_lane \
-	  $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_lane/gate.log) > /dev/null 2>&1 || true
-	python3 scripts/route_gate.py $(CHECKS)/gate_lane/gate.log --level bacq_lane --drc $(BUILD)/bacq_lane/reports/final_drc.rpt
+	@for mode in func shift; do \
+	  GATE_DB=$(BUILD)/bacq_lane/final.odb GATE_MODE=$$mode GATE_SDC=constraints/bacq_lane_$$mode.sdc \
+	    GATE_FOLDER=$(CHECKS)/gate_lane $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_lane/$$mode.log) \
+	    > /dev/null 2>&1 || true; \
+	done
+	python3 scripts/route_gate.py $(CHECKS)/gate_lane/func.log $(CHECKS)/gate_lane/shift.log --level bacq_lane \
+	  --drc $(BUILD)/bacq_lane/reports/final_drc.rpt
 
 gate-top: $(GATE_TOP_RESULTS)/final.odb
 	@mkdir -p $(CHECKS)/gate_top
-	GATE_DB=$(GATE_TOP_RESULTS)/final.odb GATE_SDC_FUNC=constraints/bacq_top_func.sdc \
-	  GATE_SDC_SHIFT=constraints/bacq_top_shift.sdc GATE_FOLDER=$(CHECKS)/gate_top \
-	  GATE_LIBS_FUNC_SS="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_ss.lib" \
-	  GATE_LIBS_SHIFT_SS="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_shift_ss.lib" \
-	  GATE_LIBS_FUNC_FF="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_ff.lib" \
-	  GATE_LIBS_SHIFT_FF="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/bacq_lane_shift_ff.lib" \
-	  $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_top/gate.log) > /dev/null 2>&1 || true
-	python3 scripts/route_gate.py $(CHECKS)/gate_top/gate.log --level bacq_top --drc $(GATE_TOP_RESULTS)/reports/final_drc.rpt
+	@for mode in func shift; do \
+	  view=$$([ $$mode = func ] && echo bacq_lane || echo bacq_lane_shift); \
+	  GATE_DB=$(GATE_TOP_RESULTS)/final.odb GATE_MODE=$$mode GATE_SDC=constraints/bacq_top_$$mode.sdc \
+	    GATE_LIBS_SS="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/$${view}_ss.lib" \
+	    GATE_LIBS_FF="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/$${view}_ff.lib" \
+	    GATE_FOLDER=$(CHECKS)/gate_top $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_top/$$mode.log) \
+	    > /dev/null 2>&1 || true; \
+	done
+	python3 scripts/route_gate.py $(CHECKS)/gate_top/func.log $(CHECKS)/gate_top/shift.log --level bacq_top \
+	  --drc $(GATE_TOP_RESULTS)/reports/final_drc.rpt
 
 # The judge must fail a gate log with negative slack and a router violation
 # that the pending list does not name
 gate-selftest:
-	@if python3 scripts/route_gate.py tests/cases/route_gate_negative_slack.log --level bacq_top \
+	@if python3 scripts/route_gate.py tests/cases/route_gate_func.log tests/cases/route_gate_shift.log --level bacq_top \
 	  --drc tests/cases/route_gate_one_violation.rpt --pending tests/cases/route_gate_pending_empty; then \
 	  echo "gate self-test: FAIL, the bad gate log passed"; exit 1; fi
 	@echo "gate self-test: pass, the bad gate log failed"

@@ -31,43 +31,38 @@ proc kit_libraries {corner} {
   return $files
 }
 
-# Read the routed database and every view
+# Read the routed database and the views of one mode
+# A partition's views differ in their arcs from mode to mode, and a session
+# links each block to one view, so every mode is timed in a session of its own.
 read_db [setting GATE_DB]
 set block [ord::get_db_block]
-set modes [dict create func [setting GATE_SDC_FUNC] shift [setting GATE_SDC_SHIFT]]
+set mode [setting GATE_MODE]
 set read {}
 foreach corner {SS FF} {
-  dict for {mode sdc} $modes {
-    set extra_name GATE_LIBS_[string toupper $mode]_$corner
-    set extra [expr {[info exists ::env($extra_name)] ? $::env($extra_name) : ""}]
-    set libraries [concat [kit_libraries $corner] $extra]
-    foreach file $libraries {
-      if {![file readable $file]} {
-        say "error cannot read $file"
-        exit 1
-      }
-      if {$file ni $read} {
-        read_liberty $file
-        lappend read $file
-      }
+  set extra_name GATE_LIBS_$corner
+  set extra [expr {[info exists ::env($extra_name)] ? $::env($extra_name) : ""}]
+  set libraries [concat [kit_libraries $corner] $extra]
+  foreach file $libraries {
+    if {![file readable $file]} {
+      say "error cannot read $file"
+      exit 1
     }
-    set scene_libraries($corner,$mode) $libraries
+    if {$file ni $read} {
+      read_liberty $file
+      lappend read $file
+    }
   }
+  set scene_libraries($corner) $libraries
 }
 
-# Read each mode's constraints
-# scripts/route_gate.py counts the warnings between the two marks as
-# objects that matched nothing.
+# Read the constraints, counting the objects that match nothing
+# scripts/route_gate.py counts the warnings between the two marks.
 set ::clock_tree_built 1
-dict for {mode sdc} $modes {
-  say "reading $mode constraints"
-  read_sdc -mode $mode $sdc
-  say "read $mode constraints"
-}
+say "reading $mode constraints"
+read_sdc -mode $mode [setting GATE_SDC]
+say "read $mode constraints"
 foreach corner {SS FF} {
-  dict for {mode sdc} $modes {
-    define_scene [string tolower $corner]_$mode -mode $mode -liberty $scene_libraries($corner,$mode)
-  }
+  define_scene [string tolower $corner]_$mode -mode $mode -liberty $scene_libraries($corner)
 }
 source $platform/setRC.tcl
 set extracted [expr {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]}]
@@ -75,30 +70,28 @@ if {!$extracted} {
   say "error extraction failed: $message"
 }
 
-# Count the unconstrained endpoints of each mode
+# Count the unconstrained endpoints
 set folder [setting GATE_FOLDER]
 file mkdir $folder
-foreach mode [dict keys $modes] {
-  set_mode $mode
-  set file $folder/unconstrained_$mode.rpt
-  check_setup -verbose -unconstrained_endpoints > $file
-  set handle [open $file]
-  set endpoints 0
-  set unread 0
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
-    # Inputs that the design never reads end nothing, and count apart.
-    set port [$block findBTerm $name]
-    if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
-      incr unread
-      continue
-    }
-    incr endpoints
+set file $folder/unconstrained_$mode.rpt
+check_setup -verbose -unconstrained_endpoints > $file
+set handle [open $file]
+set endpoints 0
+set unread 0
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
+  # Inputs that the design never reads end nothing, and count apart.
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
+    incr unread
+    continue
   }
-  close $handle
-  say "unread inputs $mode $unread"
-  say "unconstrained $mode $endpoints"
+  say "endpoint $mode $name"
+  incr endpoints
 }
+close $handle
+say "unread inputs $mode $unread"
+say "unconstrained $mode $endpoints"
 
 # Report the worst slacks of every scene
 if {$extracted} {
