@@ -61,6 +61,8 @@ module bacq_store
   localparam int SLOT_BITS  = $clog2(SLOTS);
   localparam int BEAT_BITS  = $clog2(TAP_BEATS);
   localparam int VALID_BIT  = STATE_BITS - 1;
+  localparam int EAST_PAIRS = 3;
+  localparam int HOPS       = 4;
 
   localparam logic [STATE_BITS-1:0] DEFAULT_STATE = {1'b0, DEFAULT_QUAD, DEFAULT_QUAD,
                                                      {LANES{DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_DC}}};
@@ -203,10 +205,15 @@ module bacq_store
   logic                     record_clk;
   logic                     record_start;
   logic                     record_valid_sram;
-  logic [1:0]               record_stage;
   logic                     record_read;
   logic [SRAMS-1:0]         record_select;
-  logic [SRAM_WIDTH-1:0]    record_gathered;
+  logic [SRAM_WIDTH-1:0]    hop_word [HOPS];
+  logic [HOPS-1:0]          hop_found;
+  logic [SRAM_WIDTH-1:0]    gather_data [HOPS-1];
+  logic [HOPS-2:0]          gather_valid;
+  logic [SRAM_WIDTH-1:0]    row_word;
+  logic                     row_found;
+  logic                     row_done;
 
   // Sweep every row after reset
   always_ff @(posedge core_clk) begin
@@ -780,13 +787,11 @@ module bacq_store
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       record_state        <= RECORD_IDLE;
-      record_stage        <= '0;
       state_before_record <= 1'b0;
       tap_before_record   <= 1'b0;
       cmd_done            <= 1'b0;
     end else begin
-      cmd_done     <= 1'b0;
-      record_stage <= {record_stage[0], grant_record_state || grant_record_tap};
+      cmd_done <= 1'b0;
       if (grant_state) begin
         state_before_record <= 1'b0;
       end
@@ -809,7 +814,7 @@ module bacq_store
           end
         end
         RECORD_ISSUED: begin
-          if (record_stage[1]) begin
+          if (row_done) begin
             record_state <= RECORD_DONE;
           end
         end
@@ -851,20 +856,83 @@ module bacq_store
     end
   end
 
-  always_comb begin
-    record_gathered = '0;
-    for (int m = 0; m < SRAMS; m++) begin
-      record_gathered = record_gathered | ({SRAM_WIDTH{record_select[m]}} & sram_read_data[m]);
+  // Pass the row west along the SRAM row
+  // The units follow the floorplan from the east end: the pairs 1-2, 3-4 and
+  // 5-6, SRAM 0, then the pairs 7-8, 9-10 and 11-12. Each adds its own word to
+  // the one from the east, so about one word of wires crosses each cut of the
+  // SRAM block, where an AND-OR over all 13 SRAMs took about four. A register
+  // after every second unit keeps each hop short. Registers after every unit
+  // would push the top's scan chains past their length. The time to the west
+  // end depends on the SRAM, so a flag travels with the row.
+  for (genvar h = 0; h < HOPS; h++) begin : g_hop
+    always_comb begin
+      hop_word[h]  = '0;
+      hop_found[h] = 1'b0;
+      for (int m = 0; m < SRAMS; m++) begin
+        if (gather_unit(m) / 2 == h) begin
+          hop_word[h]  = hop_word[h] | ({SRAM_WIDTH{record_select[m]}} & sram_read_data[m]);
+          hop_found[h] = hop_found[h] | record_select[m];
+        end
+      end
+    end
+  end
+
+  for (genvar h = 0; h < HOPS - 1; h++) begin : g_gather
+    if (h == 0) begin : g_first
+      always_ff @(posedge core_clk) begin
+        gather_data[h] <= hop_word[h];
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          gather_valid[h] <= 1'b0;
+        end else begin
+          gather_valid[h] <= hop_found[h];
+        end
+      end
+    end else begin : g_next
+      always_ff @(posedge core_clk) begin
+        gather_data[h] <= gather_data[h-1] | hop_word[h];
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          gather_valid[h] <= 1'b0;
+        end else begin
+          gather_valid[h] <= gather_valid[h-1] | hop_found[h];
+        end
+      end
+    end
+  end
+
+  assign row_word  = gather_data[HOPS-2] | hop_word[HOPS-1];
+  assign row_found = gather_valid[HOPS-2] | hop_found[HOPS-1];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      row_done <= 1'b0;
+    end else begin
+      row_done <= row_found;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (record_state == RECORD_PENDING) begin
       cmd_rdata <= '0;
-    end else if (record_stage[1] && record_read) begin
-      cmd_rdata <= record_gathered;
+    end else if (row_found && record_read) begin
+      cmd_rdata <= row_word;
     end
   end
+
+  function automatic int gather_unit(input int m);
+    if (m == 0) begin
+      return EAST_PAIRS;
+    end else if ((m - 1) / 2 < EAST_PAIRS) begin
+      return (m - 1) / 2;
+    end else begin
+      return (m - 1) / 2 + 1;
+    end
+  endfunction
 
 `ifndef SYNTHESIS
   // Arm the checks once reset has acted
