@@ -248,6 +248,7 @@ module bacq_tb;
   tap_record    tap_in_pending [$];
   tap_record    tap_in_sending;
   bit           tap_out_busy;
+  int           tap_in_idle;
   real          tap_out_ready_rate;
   real          tap_in_valid_rate;
   longint       taps_committed_at [ONUS];
@@ -1260,6 +1261,13 @@ module bacq_tb;
       tap_in_sending = tap_in_pending.pop_front();
       if (tap_in_sending.burst != null && !tap_in_sending.burst.returns_taps) tap_in_sending = null;
     end
+    // The inbound stage takes beats whenever it has been idle
+    if (eq_tap_in_valid) tap_in_idle = 0;
+    else if (tap_in_idle < 8) tap_in_idle++;
+    if (core_configured && tap_in_idle >= 4 && eq_tap_in_ready !== 1'b1) begin
+      fail($sformatf("eq_tap_in_ready is %b after %0d idle cycles", eq_tap_in_ready, tap_in_idle));
+    end
+
     // Hold an offered beat until it is taken
     if (tap_in_sending != null) begin
       if (!(eq_tap_in_valid && !eq_tap_in_ready)) begin
@@ -2100,10 +2108,25 @@ module bacq_tb;
     end
     wait_bursts_done(4000);
     if (bursts.size() > 1 && bursts[1].remaining != 12) fail("the second grant of ONU 21 did not have 12 cycles of lead left");
-    check_record(21, 0, "state of ONU 21");
-    for (int sram = 1; sram < SRAMS; sram += 5) check_record(21, sram, "taps of ONU 21");
-    check_record(22, 0, "state of ONU 22");
-    check_record(22, 12, "taps of ONU 22");
+    for (int sram = 0; sram < SRAMS; sram++) check_record(21, sram, "record of ONU 21");
+    for (int sram = 0; sram < SRAMS; sram++) check_record(22, sram, "record of ONU 22");
+
+    // Four write-backs pending at once fill the queue, and a fifth grant waits for an entry
+    s0 = cycle + 60;
+    for (int i = 0; i < 4; i++) begin
+      b = plan_burst(s0, 24 + i, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 40.0 * i, 56.0);
+      b.tap_delay = 640 - 200 * i;
+      offer_grant(b, i == 0 ? s0 - 40 : s0 - 150, 0);
+      s0 += 200;
+    end
+    b = plan_silent(s0, 28, 200, 130);
+    offer_grant(b, s0 - 150, 0);
+    wait_bursts_done(4000);
+    if (b.accepted < 0 || b.accepted < taps_committed_at[24]) begin
+      fail($sformatf("the fifth grant was accepted in cycle %0d, before the first record of the full queue came in (cycle %0d)",
+                     b.accepted, taps_committed_at[24]));
+    end
+    for (int onu = 24; onu < 28; onu++) check_record(onu, 3, "taps of a full queue");
     check_counts("write-back");
   endtask
 
@@ -2135,6 +2158,12 @@ module bacq_tb;
     b.returns_taps = 0;
     offer_grant(b, s0 - 250, 0);
 
+    // ONU 9 again without an answer, so that its committed taps must survive the recall
+    s0 += 300;
+    b = plan_burst(s0, 9, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 60.0, 56.0);
+    b.returns_taps = 0;
+    offer_grant(b, s0 - 250, 0);
+
     // A record that no entry waits for
     r = new();
     r.onu = 77;
@@ -2147,7 +2176,7 @@ module bacq_tb;
     wait_bursts_done(3000);
     wait_until(s0 + 200 + 640);
     check_record(5, 1, "taps of ONU 5");
-    check_record(9, 1, "taps of ONU 9");
+    for (int sram = 1; sram < SRAMS; sram++) check_record(9, sram, "taps of ONU 9");
     check_record(11, 1, "taps of ONU 11");
     check_record(77, 1, "taps of ONU 77");
     check_counts("late taps");
@@ -2183,10 +2212,17 @@ module bacq_tb;
     ahb_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'h0, "WINDOW reset value");
     ahb_expect(REG_TARGET, 32'hFFFF_FFFF, 32'd64, "TARGET reset value");
     ahb_expect(REG_TAP_WAIT, 32'hFFFF_FFFF, 32'd1024, "TAP_WAIT reset value");
-    ahb_expect(REG_TEMPLATE + 16'd4, 32'hFFFF_FFFF, 32'h0, "TEMPLATE_HI(0) reset value");
-    ahb_expect(REG_MINV + 16'd96, 32'hFFFF_FFFF, 32'h0, "MINV(4, 4) reset value");
+    for (int i = 0; i < 2 * TEMPLATES; i++) begin
+      ahb_expect(REG_TEMPLATE + 16'(4 * i), 32'hFFFF_FFFF, 32'h0, $sformatf("TEMPLATE word %0d reset value", i));
+    end
+    for (int i = 0; i < 25; i++) begin
+      ahb_expect(REG_MINV + 16'(4 * i), 32'hFFFF_FFFF, 32'h0, $sformatf("MINV(%0d, %0d) reset value", i / 5, i % 5));
+    end
     ahb_expect(REG_RECORD_ONU, 32'hFFFF_FFFF, 32'h0, "RECORD_ONU reset value");
-    ahb_expect(REG_RECORD_DATA + 16'd12, 32'hFFFF_FFFF, 32'h0, "RECORD_DATA(3) reset value");
+    ahb_expect(REG_RECORD_SRAM, 32'hFFFF_FFFF, 32'h0, "RECORD_SRAM reset value");
+    for (int i = 0; i < 4; i++) begin
+      ahb_expect(REG_RECORD_DATA + 16'(4 * i), 32'hFFFF_FFFF, 32'h0, $sformatf("RECORD_DATA(%0d) reset value", i));
+    end
     ahb_write(REG_ID, 32'hFFFF_FFFF);
     ahb_expect(REG_ID, 32'hFFFF_FFFF, 32'h4241_0001, "ID after a write");
     ahb_write(16'h200, 32'hFFFF_FFFF);
@@ -2237,6 +2273,23 @@ module bacq_tb;
 
     // A grant closed at acceptance commits nothing
     check_record(52, 0, "state of ONU 52 after its grant with 8 cycles of lead left");
+
+    // A lead above 4,095 cycles
+    s0 = cycle + 4200;
+    b = plan_burst(s0, 54, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 45.0, 56.0);
+    offer_grant(b, cycle + 2, 0);
+    wait_bursts_done(4600);
+    if (bursts[bursts.size() - 1].refined_swap < 0) fail("the burst of a grant with a lead of 4,200 cycles was not refined");
+
+    // A threshold of 0, where every offset hits and the counters alone decide
+    cfg.threshold = 13'd0;
+    cfg_written = cfg;
+    ahb_write(REG_THRESHOLD, 32'd0);
+    commit_configuration();
+    s0 = cycle + 40;
+    b = plan_burst(s0, 55, 220, 180, 1, 6, payload_for(220, 1, 6), 0.0, 100.0, 56.0);
+    offer_grant(b, s0 - 30, 0);
+    wait_bursts_done(1500);
     check_counts("control");
   endtask
 
@@ -2254,6 +2307,7 @@ module bacq_tb;
     offering = null;
     tap_in_sending = null;
     tap_out_busy = 0;
+    tap_in_idle = 0;
     measuring = 0;
     valid_cycles = 0;
     measured_cycles = 0;
