@@ -21,7 +21,7 @@ top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(
 top_scripts = $(TOP_FLOW)/config.tcl flow/plan.tcl
 
 .PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest \
-  top-cts top-hold top-detail-route top-final
+  top-cts top-hold top-detail-route top-eco top-final
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -31,6 +31,7 @@ top-picture: $(TOP_RESULTS)/3_place.png
 top-cts: $(TOP_RESULTS)/5_cts.odb
 top-hold: $(TOP_RESULTS)/5_hold.odb
 top-detail-route: $(TOP_RESULTS)/6_route.odb
+top-eco: $(TOP_RESULTS)/6_eco.odb
 top-final: $(TOP_RESULTS)/final.gds
 
 # Provisional partition abstract at the plan's outline
@@ -98,10 +99,12 @@ $(TOP_RESULTS)/5_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl flow/co
 	@grep -E "^(top|flow):" $(TOP_RESULTS)/5_cts.log
 
 $(TOP_RESULTS)/5_hold.odb: $(TOP_RESULTS)/5_cts.odb $(TOP_FLOW)/hold.tcl $(top_scripts) constraints/bacq_top_shift.sdc
-	@echo "== top stage hold"
-	$(top_environment) $(call run_layout,$(TOP_FLOW)/hold.tcl,$(TOP_RESULTS)/5_hold.log) > /dev/null \
-	  || { tail -n 30 $(TOP_RESULTS)/5_hold.log; exit 1; }
-	@grep -E "^(top|flow):" $(TOP_RESULTS)/5_hold.log
+	@for mode in func shift; do \
+	  echo "== top stage hold, $$mode"; \
+	  $(top_environment) TOP_MODE=$$mode $(call run_layout,$(TOP_FLOW)/hold.tcl,$(TOP_RESULTS)/5_hold_$$mode.log) > /dev/null \
+	    || { tail -n 30 $(TOP_RESULTS)/5_hold_$$mode.log; exit 1; }; \
+	  grep -E "^(top|flow):" $(TOP_RESULTS)/5_hold_$$mode.log; \
+	done
 
 $(TOP_RESULTS)/6_route.odb: $(TOP_RESULTS)/5_hold.odb $(TOP_FLOW)/detail_route.tcl $(top_scripts)
 	@echo "== top stage routing"
@@ -109,7 +112,16 @@ $(TOP_RESULTS)/6_route.odb: $(TOP_RESULTS)/5_hold.odb $(TOP_FLOW)/detail_route.t
 	  || { tail -n 30 $(TOP_RESULTS)/6_route.log; exit 1; }
 	@grep -E "^(top|route):" $(TOP_RESULTS)/6_route.log
 
-$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_route.odb $(TOP_FLOW)/finish.tcl $(top_scripts)
+# Routed ECO in each mode
+$(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/6_route.odb $(TOP_FLOW)/eco.tcl $(top_scripts) constraints/bacq_top_shift.sdc
+	@for mode in func shift; do \
+	  echo "== top stage routed ECO, $$mode"; \
+	  $(top_environment) TOP_MODE=$$mode $(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/6_eco_$$mode.log) > /dev/null \
+	    || { tail -n 30 $(TOP_RESULTS)/6_eco_$$mode.log; exit 1; }; \
+	  grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_$$mode.log; \
+	done
+
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco.odb $(TOP_FLOW)/finish.tcl $(top_scripts)
 	@echo "== top stage fill"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/finish.tcl,$(TOP_RESULTS)/7_finish.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }

@@ -132,6 +132,7 @@ set setup_margin       5
 # than the top alone, so the repair keeps that much in hand.
 set shift_sdc    [setting TOP_SHIFT_SDC [file join $flow_root constraints bacq_top_shift.sdc]]
 set hold_margin  6
+set eco_hold_margin  5
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -143,27 +144,24 @@ proc lane_view {corner mode} {
   return [file join [file dirname $lane_lib] $stem.lib]
 }
 
-# Time both modes at SS and FF, each scene with its own partition view
-# The SRAMs have one view, which serves both corners.
-proc read_scenes {} {
+# Time one mode at SS and FF, with that mode's partition views
+# A session links each partition to one view, and the views differ in their
+# arcs between modes, so each mode is repaired in a session of its own. The
+# SRAMs have one view, which serves both corners.
+proc read_scenes {mode} {
   global flow_root platform_dir sdc_file shift_sdc
   set ::kit_corners {SS FF}
   source [file join $flow_root flow common kit.tcl]
   set sram_lib [file join $platform_dir lib NLDM fakeram_256x128.lib]
   read_liberty $sram_lib
   foreach corner {ss ff} {
-    foreach mode {func shift} {
-      read_liberty [lane_view $corner $mode]
-    }
+    read_liberty [lane_view $corner $mode]
   }
   set ::clock_tree_built 1
-  read_sdc -mode func $sdc_file
-  read_sdc -mode shift $shift_sdc
+  read_sdc -mode $mode [expr {$mode eq "func" ? $sdc_file : $shift_sdc}]
   foreach corner {SS FF} {
-    foreach mode {func shift} {
-      set libraries [concat [kit_libraries $corner] [list $sram_lib [lane_view [string tolower $corner] $mode]]]
-      define_scene [string tolower $corner]_$mode -mode $mode -liberty $libraries
-    }
+    set libraries [concat [kit_libraries $corner] [list $sram_lib [lane_view [string tolower $corner] $mode]]]
+    define_scene [string tolower $corner]_$mode -mode $mode -liberty $libraries
   }
   source [file join $platform_dir setRC.tcl]
   set_wire_rc -clock -layer M5

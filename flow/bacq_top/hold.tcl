@@ -1,14 +1,16 @@
-# Hold repair of bacq_top
+# Hold repair of bacq_top, one mode a session
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join $flow_root flow common timing_report.tcl]
-read_db [file join $results 5_cts.odb]
-read_scenes
+set mode $::env(TOP_MODE)
+set stages [dict create func {5_cts 5_hold_func} shift {5_hold_func 5_hold}]
+lassign [dict get $stages $mode] from to
+read_db [file join $results $from.odb]
+read_scenes $mode
 estimate_parasitics -placement
 
-# Repair hold in every scene at once
+# Repair hold at SS and FF at once
 report_hold_by_scene before
-report_checks -path_delay min -group_path_count 5 -format end
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -17,7 +19,5 @@ report_hold_by_scene after
 report_setup_by_scene after
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
-set_mode func
-estimate_parasitics -placement
-report_top_stage hold
-save_top_stage 5_hold
+report_top_stage hold_$mode
+save_top_stage $to

@@ -1,0 +1,36 @@
+# Routed ECO of bacq_top, one mode a session
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join $flow_root flow common timing_report.tcl]
+set mode $::env(TOP_MODE)
+set stages [dict create func {6_route 6_eco_func} shift {6_eco_func 6_eco}]
+lassign [dict get $stages $mode] from to
+read_db [file join $results $from.odb]
+read_scenes $mode
+set_propagated_clock [all_clocks]
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+report_hold_by_scene routed
+report_setup_by_scene routed
+
+# Repair what the wires broke
+# Functional setup is repaired in the functional session alone; the shift
+# session mends hold, since shift setup has several nanoseconds in hand.
+# Every round is timed from a full extraction, because the quick one read the
+# hold at the partition pins up to 30 ps better than the final check does.
+set options [list -hold_margin $eco_hold_margin -setup_margin 0 -extract_args {-exact}]
+if {$mode eq "shift"} {
+  lappend options -repair_args {-sequence {size}}
+}
+repair_routed_timing -rounds 3 {*}$options \
+  -route_args [list -output_drc [file join $results reports 6_eco_${mode}_drc.rpt]]
+report_hold_by_scene eco
+report_setup_by_scene eco
+
+# Count the router's violations and antennas
+set violations [detailed_route -check_only]
+puts "route: eco $mode left $violations violations"
+set antennas [check_antennas -report_file [file join $results reports 6_eco_${mode}_antenna.rpt]]
+puts "route: eco $mode $antennas antenna violations"
+report_top_stage eco_$mode
+save_top_stage $to
