@@ -27,8 +27,75 @@ lef = "build/bacq_lane/views/bacq_lane.lef"
 gds = "build/bacq_lane/final.gds"
 lib = { slow = "build/bacq_lane/views/bacq_lane_ss.lib", typical = "build/bacq_lane/views/bacq_lane_tt.lib", fast = "build/bacq_lane/views/bacq_lane_ff.lib" }
 
-# Scan inputs reach the chain heads in functional mode too
+# Scan inputs carry the MAC ports' budget in functional mode, where the
+# constraints then drop their paths (scan_en holds every chain).
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.355]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch where a scan chain changes clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]", "mac_grant_data[53]", "mac_grant_data[54]", "mac_grant_data[55]", "mac_grant_data[56]", "mac_grant_data[57]", "mac_grant_data[58]", "mac_grant_data[59]", "mac_grant_data[60]", "mac_grant_data[61]", "mac_grant_data[62]", "mac_grant_data[63]"]
+reason = "AHB-Lite signals that a word-only slave without bursts or protection does not read, and grant bits above the 53 the interface defines"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped and stitched after the floorplan; scan_out is gated by scan_mode"
+
+# Clock-domain crossings between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.command_ack_c", "u_ahb.command_toggle_h", "u_ahb.status_ack_c", "u_ahb.status_toggle_h"]
+reason = "request and acknowledge toggles of the AHB handshake, one change per transfer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous core reset, taken only by its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_hclk_reset.stage1_q", "u_ahb.u_hclk_reset.stage2_q"]
+modes = ["func"]
+reason = "asynchronous AHB reset, taken only by its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.u_hclk_reset.stage2_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "each domain's synchronized reset passes a two-flop synchronizer into the other, so either reset clears both ends of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_wdata", "u_ahb.held_sram", "u_ahb.held_onu", "u_ahb.held_kind", "u_ahb.window_h", "u_ahb.threshold_h", "u_ahb.template_h", "u_ahb.target_h", "u_ahb.tap_wait_h", "u_ahb.minv_h", "u_ahb.control_grant", "u_ahb.clear_sent"]
+reason = "command, write data, configuration and clear requests are held in hclk registers while the request toggle is in flight and taken two core edges after it is caught"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.snapshot_c", "u_ahb.read_data_c"]
+reason = "read data, status and counts are held in core registers while the acknowledge toggle returns"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_lane*.scan_in*"]
+modes = ["func"]
+reason = "scan_in is unused in functional mode, where scan_en holds every chain; it passes straight to the partitions' chains"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+to = ["u_lane*.lane_rst_n"]
+modes = ["func"]
+reason = "each lane reset passes straight to its partition, whose own sign-off checks the reset synchronizers inside"
