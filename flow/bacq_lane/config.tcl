@@ -18,7 +18,8 @@ set m5_strap_width    0.12
 set m5_strap_spacing  0.072
 # Each net gets an M5 strap every 112 tracks. At 10.8 um the rails between
 # the straps and the via stacks under them left 0.93% of static drop against
-# the partition's 0.8% share.
+# the partition's 0.8% share. Straps every 75 tracks cut the drop further but
+# cost 60 ps of placed setup slack in the datapath.
 set m5_strap_pitch    5.376
 set m5_strap_offset   2.0
 set m6_strap_width    0.288
@@ -56,8 +57,8 @@ set setup_margin       5
 set shift_sdc    constraints/bacq_lane_shift.sdc
 set hold_margin  6
 set eco_hold_margin  2
-# The routed repair keeps 5% of each slew limit in hand, because placed
-# estimates left nets of the scan_en tree 3% over the limit once extracted.
+# The routed repair keeps 5% of each slew limit in hand, because the placed
+# estimate reads some nets a few percent under their extracted slew.
 set eco_slew_margin  5
 
 # Fill

@@ -23,13 +23,17 @@ clock_tree_synthesis -max_skew $clock_skew_aim -apply_ndr root_only
 estimate_parasitics -placement
 report_clock_tree $folder cts_tree {scan_en scan_mode}
 
+# Repair slew after the tree, scan enables free as in placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+
 # Re-apply the port budgets against the built trees
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-# Repair slew and setup after the tree
-repair_design
+# Repair setup after the tree
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -15,9 +15,15 @@ load_stage $folder scan_stitch $sdc
 buffer_every_port $port_buffer
 
 # Repair slew, capacitance and fan-out
-# scan_en reaches every scan flop and gets its buffer tree here.
+# scan_en reaches every scan flop and gets its buffer tree here. The case
+# analysis on scan_en and scan_mode is lifted for the repair and then read
+# again, because the timer gives a held net no slew while sign-off checks
+# those nets too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
+read_sdc $sdc
+estimate_parasitics -placement
 
 # Repair setup
 repair_timing -setup
