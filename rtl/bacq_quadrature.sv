@@ -47,9 +47,8 @@ module bacq_quadrature
   // The load comes two cycles ahead, so each shadow copy already holds the
   // value that a load in the swap cycle brings, as in the lanes. The swap
   // mark comes one cycle ahead and is registered beside each group. The
-  // reset of the copies is registered once more, because the synchronized
-  // reset arrives from the west edge and nothing is swapped in the first
-  // cycles after reset.
+  // reset of the copies is registered once more beside each group, which
+  // is safe because nothing is swapped in the first cycles after reset.
   for (genvar g = 0; g < GROUPS; g++) begin : g_active
     always_ff @(posedge core_clk) begin
       group_rst_n[g] <= rst_n;

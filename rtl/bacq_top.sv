@@ -75,6 +75,7 @@ module bacq_top
   logic                   core_sync_rst_n;
   logic [LANES-1:0]       lane_reset_hop;
   logic [LANES-1:0]       lane_core_rst_n;
+  logic                   quad_rst_n;
 
   // Clocks
   logic [LANES-1:0]       lane_clk_pin;
@@ -392,10 +393,17 @@ module bacq_top
   swap_aligned : assert property (@(posedge core_clk) disable iff (!core_sync_rst_n)
     sample_valid_hop == '1 |-> (sample_swap_hop == '0 || sample_swap_hop == '1));
 
+  // Reset the correctors through a register of their own
+  // They sit at the east edge, a die's width from the synchronizer, and hold
+  // no port qualifier, so their reset may come a cycle late.
+  always_ff @(posedge core_clk) begin
+    quad_rst_n <= core_sync_rst_n;
+  end
+
   // Quadrature correction, X under lanes 0 and 1, Y under lanes 2 and 3
   bacq_quadrature u_quad_x (
     .core_clk   (core_clk),
-    .rst_n      (core_sync_rst_n),
+    .rst_n      (quad_rst_n),
     .coef_valid (quad_valid),
     .coef_quad  (quad_x),
     .in_i       (sample_data_top[0]),
@@ -407,7 +415,7 @@ module bacq_top
 
   bacq_quadrature u_quad_y (
     .core_clk   (core_clk),
-    .rst_n      (core_sync_rst_n),
+    .rst_n      (quad_rst_n),
     .coef_valid (quad_valid),
     .coef_quad  (quad_y),
     .in_i       (sample_data_top[2]),

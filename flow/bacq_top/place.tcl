@@ -13,29 +13,51 @@ set dbu [$block getDbUnitsPerMicron]
 set strip_top   [nm {$strip_height - 1.08}]
 set lane_band   [nm {$strip_top - 8 * $row_height}]
 set core_east   [nm {$die_width - $core_edge_inset}]
-set part(west) [list [list $core_edge_inset $core_south [nm {$sram_block_west - 0.54}] $lane_band]]
-set part(east) [list [list [nm {$sram_block_east + 0.54}] $core_south $core_east $lane_band] \
-  [list [nm {$east_column_x + 0.54}] $strip_top $core_east $core_north]]
+
+# Keep the west and east parts 5 um off the ends of the SRAM block
+# Wires that leave them eastward or westward climb to M6 before they pass
+# over the SRAMs. With the parts up against the block those climbs shared
+# one column of gcells with the parts' own wiring and overflowed it.
+set block_margin 5.0
+set part(west) [list [list $core_edge_inset $core_south [nm {$sram_block_west - $block_margin}] $lane_band]]
+set part(east) [list [list [nm {$sram_block_east + $block_margin}] $core_south $core_east $lane_band]]
+set part(column) [list [list [nm {$east_column_x + 0.54}] $strip_top $core_east $core_north]]
+set part(midway) [list [list [nm {$sram_block_west + 80.0}] [nm {$sram_south_y + $sram_height + 1.08}] \
+  [nm {$sram_block_west + 200.0}] [nm {$lane_band - 4.0}]]]
 for {set lane 0} {$lane < 4} {incr lane} {
   set x [lindex $lane_origin($lane) 0]
   set part(band$lane) [list [list $x $lane_band [nm {$x + $lane_width}] $strip_top]]
 }
 
 # Registers by part, first match first
-# The first boundary registers sit in the row band under their own
-# partition. The whole store stays free, its tap port registers too, because
-# the two tap buses then cross the east end of the SRAM block once each.
-set boundary {(sample_data|sample_valid|sample_swap|rev_valid|rev_pos|sum_valid|sum_data|slip_event|cfg_valid|cfg_data|coef_valid|coef|coef_swap|search_open|lane_reset)_hop}
+# The registers next to each partition's ports sit in the row band under it.
+# The narrow registers one hop away from the ports, the coefficient
+# registers of burst control and the corrector reset stay free, so that they
+# land in the row band over the SRAM block, about half way along the hops
+# that cross the die. The sample words of lanes 0 and 1 go to a box over the
+# middle of the SRAM block, half way to the X corrector, and those of lanes 2
+# and 3 keep to the east part. Free, the 1,024 sample registers piled up at
+# the west edge of the east part and overflowed the global route there. The
+# store stays free apart from its tap port registers, which sit
+# in the east part beside the tap pins. The correctors keep to the east part
+# under the partitions, and only the sample port registers take the east
+# column.
+set boundary {(sample_data|sample_valid|sample_swap|rev_valid|rev_pos|sum_valid|sum_data|slip_event)_hop}
 set lane_inputs {lane_(cfg_valid|cfg_data|coef_valid|coef_dc|coef_gain|coef_skew|coef_swap|search_open|core_rst_n)}
 set register_parts {}
 for {set lane 0} {$lane < 4} {incr lane} {
   lappend register_parts "^(($boundary|$lane_inputs)\\\[$lane\\\]|u_lane_clock_mux$lane\\.)" band$lane
 }
 lappend register_parts \
+  {^(cfg_valid|cfg_data|coef_swap|search_open|lane_reset)_hop} free \
+  {^(sum_data|sum_valid|rev_pos|rev_valid|slip_event)_top} free \
+  {^sample_(data|valid)_top\[[01]\]} midway \
+  {^(u_burst\.lane_coef_(dc|gain|skew)|quad_rst_n)} free \
+  {^u_store\.(eq_tap_|skid_out_|skid_first_|skid_second_|in_(data|onu|valid|ready)_q)} east \
   {^u_store\.} free \
   {^u_ahb\.(held_wdata|cmd_wdata|read_data_c|record_data_h)} free \
   {^(u_ahb\.|u_hclk_mux\.|u_core_reset_sync\.|u_burst\.|u_solver\.)} west \
-  {^(sum_data|sum_valid|rev_pos|rev_valid|slip_event)_top} west \
+  {^u_output\.eq_sample_} column \
   {^[a-z_]} east
 
 # Give the unnamed logic the part of most of its neighbours
