@@ -504,10 +504,12 @@ module bacq_burst
   end
 
   // Open and close the search
+  // The search opens with the seed swap, so that it reaches the lanes in the same
+  // cycle and burst word 0 is the first word taken into the sign history.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lane_search_open <= '0;
-    end else if (swap_trail[1]) begin
+    end else if (seed_swap) begin
       lane_search_open <= '1;
     end else if (refined_load || miss) begin
       lane_search_open <= '0;

@@ -381,7 +381,7 @@ module burst_tb;
     check(coef_skew_seen == {6'd4, 6'd3, 6'd2, 6'd1}, "seed skew not taken from the record");
     check(quad_cycles.size() == 1 && quad_cycles[0] == accept_cycle + 14, "seed quad not sent 9 cycles after the seeds");
     check(swap_cycles.size() == 1 && swap_cycles[0] == s0 - 4, $sformatf("seed swap in %0d, S0 %0d", swap_cycles[0], s0));
-    check(open_cycles.size() == 1 && open_cycles[0] == s0 - 2,
+    check(open_cycles.size() == 1 && open_cycles[0] == s0 - 4,
           $sformatf("search opened in %0d for S0 %0d", open_cycles[0], s0));
     check(burst_cycles.size() == 1 && burst_cycles[0] == s0 + 10,
           $sformatf("burst marker in %0d for S0 %0d", burst_cycles[0], s0));
