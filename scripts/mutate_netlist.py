@@ -5,9 +5,13 @@ import argparse
 import re
 import sys
 
-# Swap a two-input gate for its dual of the same drive and threshold voltage
-SWAPS = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2"}
-GATE = re.compile(r"(N?AND2|N?OR2)(x\d+_ASAP7_75t_[A-Z]+)$")
+# Swap an AND or OR gate for its dual of the same size and threshold voltage
+SWAPS = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2", "AND3": "OR3", "OR3": "AND3"}
+GATE = re.compile(r"(N?AND2|N?OR2|AND3|OR3)(x\d+_ASAP7_75t_[A-Z]+)$")
+
+# A gate with few loads changes few registers, which keeps the difference
+# easy to trace from the port
+MOST_LOADS = 8
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_[A-Z]+)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 OUTPUT_PINS = ("Y", "QN", "Q", "CON", "SN", "GCLK")
@@ -16,19 +20,26 @@ OUTPUT_PINS = ("Y", "QN", "Q", "CON", "SN", "GCLK")
 def read_cells(text):
     cells = {}
     drivers = {}
+    loads = {}
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
         cells[name] = (cell, pins)
-        for pin in OUTPUT_PINS:
-            if pin in pins:
-                drivers[pins[pin]] = name
-    return cells, drivers
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+            else:
+                loads[net] = loads.get(net, 0) + 1
+    return cells, drivers, loads
 
 
 def gate_near(text, port, depth):
-    """First two-input gate in the data cone of the register behind a port."""
-    cells, drivers = read_cells(text)
+    """AND or OR gate with few loads in the data cone of the register behind a port.
+
+    A gate that reads an input port of the design is preferred, since its
+    change shows one clock after the inputs do.
+    """
+    cells, drivers, loads = read_cells(text)
     name = drivers.get(port)
 
     # Walk back through buffers and inverters to the register
@@ -40,6 +51,7 @@ def gate_near(text, port, depth):
     # Search its data cone breadth first, stopping at registers
     frontier = [drivers.get(cells[name][1].get("D"))]
     seen = set()
+    candidates = []
     for _ in range(depth):
         following = []
         for name in frontier:
@@ -49,11 +61,13 @@ def gate_near(text, port, depth):
             cell, pins = cells[name]
             if cell.startswith(("DFF", "SDF", "ICG")):
                 continue
-            if GATE.match(cell):
-                return name
-            following += [drivers.get(net) for pin, net in pins.items() if pin not in OUTPUT_PINS]
+            inputs = [net for pin, net in pins.items() if pin not in OUTPUT_PINS]
+            if GATE.match(cell) and loads.get(pins.get("Y"), 0) <= MOST_LOADS:
+                reads_port = any(net not in drivers and not net.startswith("1'") for net in inputs)
+                candidates.append((not reads_port, len(candidates), name))
+            following += [drivers.get(net) for net in inputs]
         frontier = following
-    return None
+    return min(candidates)[2] if candidates else None
 
 
 def main():
@@ -61,9 +75,9 @@ def main():
     parser.add_argument("netlist", help="gate netlist to read")
     parser.add_argument("output", help="mutated netlist to write")
     choice = parser.add_mutually_exclusive_group()
-    choice.add_argument("--instance", help="instance to change")
+    choice.add_argument("--instance", help="instance to change (without it or --near, the first AND or OR gate)")
     choice.add_argument("--near", metavar="PORT",
-                        help="change the first two-input gate before the register that drives PORT")
+                        help="change an AND or OR gate before the register that drives PORT")
     parser.add_argument("--depth", type=int, default=4, help="levels of logic searched with --near")
     args = parser.parse_args()
 
@@ -75,7 +89,7 @@ def main():
     if args.near:
         target = gate_near(text, args.near, args.depth)
         if target is None:
-            print(f"mutate: no two-input gate within {args.depth} levels before {args.near}", file=sys.stderr)
+            print(f"mutate: no AND or OR gate within {args.depth} levels before {args.near}", file=sys.stderr)
             return 1
 
     # Change its cell
@@ -95,7 +109,7 @@ def main():
             break
 
     if changed is None:
-        print("mutate: no such two-input gate found", file=sys.stderr)
+        print("mutate: no such AND or OR gate found", file=sys.stderr)
         return 1
     with open(args.output, "w") as out:
         out.writelines(lines)
