@@ -99,7 +99,7 @@ $(TOP_RESULTS)/5_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/cts.tcl flow/co
 	@grep -E "^(top|flow):" $(TOP_RESULTS)/5_cts.log
 
 $(TOP_RESULTS)/5_hold.odb: $(TOP_RESULTS)/5_cts.odb $(TOP_FLOW)/hold.tcl $(top_scripts) constraints/bacq_top_shift.sdc
-	@for mode in func shift; do \
+	@for mode in shift func; do \
 	  echo "== top stage hold, $$mode"; \
 	  $(top_environment) TOP_MODE=$$mode $(call run_layout,$(TOP_FLOW)/hold.tcl,$(TOP_RESULTS)/5_hold_$$mode.log) > /dev/null \
 	    || { tail -n 30 $(TOP_RESULTS)/5_hold_$$mode.log; exit 1; }; \
@@ -114,14 +114,25 @@ $(TOP_RESULTS)/6_route.odb: $(TOP_RESULTS)/5_hold.odb $(TOP_FLOW)/detail_route.t
 
 # Routed ECO in each mode
 $(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/6_route.odb $(TOP_FLOW)/eco.tcl $(top_scripts) constraints/bacq_top_shift.sdc
-	@for mode in func shift; do \
+	@for mode in shift func; do \
 	  echo "== top stage routed ECO, $$mode"; \
 	  $(top_environment) TOP_MODE=$$mode $(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_RESULTS)/6_eco_$$mode.log) > /dev/null \
 	    || { tail -n 30 $(TOP_RESULTS)/6_eco_$$mode.log; exit 1; }; \
 	  grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_$$mode.log; \
 	done
 
-$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco.odb $(TOP_FLOW)/finish.tcl $(top_scripts)
+# Setup ECO from the DEF's extraction
+$(TOP_RESULTS)/6_eco_setup.odb: $(TOP_RESULTS)/6_eco.odb $(TOP_FLOW)/eco_setup.tcl scripts/extract_spef.tcl $(top_scripts)
+	@echo "== top stage setup ECO"
+	EXTRACT_DEF=$(TOP_RESULTS)/6_eco.def EXTRACT_LEFS="$(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_SRAM_LEF))" \
+	  EXTRACT_SPEF=$(TOP_RESULTS)/6_eco.spef openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  > $(TOP_RESULTS)/6_eco_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/6_eco_extract.log; exit 1; }
+	$(top_environment) TOP_SPEF=$(TOP_RESULTS)/6_eco.spef \
+	  $(call run_layout,$(TOP_FLOW)/eco_setup.tcl,$(TOP_RESULTS)/6_eco_setup.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/6_eco_setup.log; exit 1; }
+	@grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_setup.log
+
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/finish.tcl $(top_scripts)
 	@echo "== top stage fill"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/finish.tcl,$(TOP_RESULTS)/7_finish.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }

@@ -160,18 +160,22 @@ checks-selftest: $(LANE_NETLIST) $(TOP_NETLIST) $(LANE_SPEF_SS) $(TOP_SPEF_SS) $
 	test $$bad -eq 0
 
 # Routed level gates
-# Each routed level is timed from extracted wires at SS and FF in both modes
-# and fails on an unconstrained endpoint, a constraint that matches nothing,
+# Each routed level is timed from wires extracted from its DEF, at SS and FF
+# in both modes, and fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro, an open supply, an unrouted net, a router violation or
 # negative slack that signoff/pending does not list.
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 GATE_LANE_VIEWS ?= $(BUILD)/bacq_lane/views
 GATE_TOP_RESULTS ?= $(BUILD)/bacq_top
 .PHONY: gate-lane gate-top gate-selftest
+EXTRACT = openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl
+SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 gate-lane: $(BUILD)/bacq_lane/final.odb
 	@mkdir -p $(CHECKS)/gate_lane
+	EXTRACT_DEF=$(BUILD)/bacq_lane/final.def EXTRACT_LEFS= EXTRACT_SPEF=$(CHECKS)/gate_lane/extracted.spef \
+	  $(EXTRACT) > $(CHECKS)/gate_lane/extract.log 2>&1 || { tail -n 20 $(CHECKS)/gate_lane/extract.log; exit 1; }
 	@for mode in func shift; do \
-	  GATE_DB=$(BUILD)/bacq_lane/final.odb GATE_MODE=$$mode GATE_SDC=constraints/bacq_lane_$$mode.sdc \
+	  GATE_DB=$(BUILD)/bacq_lane/final.odb GATE_SPEF=$(CHECKS)/gate_lane/extracted.spef GATE_MODE=$$mode GATE_SDC=constraints/bacq_lane_$$mode.sdc \
 	    GATE_FOLDER=$(CHECKS)/gate_lane $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_lane/$$mode.log) \
 	    > /dev/null 2>&1 || true; \
 	done
@@ -180,9 +184,12 @@ gate-lane: $(BUILD)/bacq_lane/final.odb
 
 gate-top: $(GATE_TOP_RESULTS)/final.odb
 	@mkdir -p $(CHECKS)/gate_top
+	EXTRACT_DEF=$(GATE_TOP_RESULTS)/final.def EXTRACT_LEFS="$(GATE_LANE_VIEWS)/bacq_lane.lef $(SRAM_LEF)" \
+	  EXTRACT_SPEF=$(CHECKS)/gate_top/extracted.spef \
+	  $(EXTRACT) > $(CHECKS)/gate_top/extract.log 2>&1 || { tail -n 20 $(CHECKS)/gate_top/extract.log; exit 1; }
 	@for mode in func shift; do \
 	  view=$$([ $$mode = func ] && echo bacq_lane || echo bacq_lane_shift); \
-	  GATE_DB=$(GATE_TOP_RESULTS)/final.odb GATE_MODE=$$mode GATE_SDC=constraints/bacq_top_$$mode.sdc \
+	  GATE_DB=$(GATE_TOP_RESULTS)/final.odb GATE_SPEF=$(CHECKS)/gate_top/extracted.spef GATE_MODE=$$mode GATE_SDC=constraints/bacq_top_$$mode.sdc \
 	    GATE_LIBS_SS="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/$${view}_ss.lib" \
 	    GATE_LIBS_FF="$(KIT_LIB)/fakeram_256x128.lib $(GATE_LANE_VIEWS)/$${view}_ff.lib" \
 	    GATE_FOLDER=$(CHECKS)/gate_top $(call run_layout,scripts/route_gate.tcl,$(CHECKS)/gate_top/$$mode.log) \

@@ -65,9 +65,10 @@ foreach corner {SS FF} {
   define_scene [string tolower $corner]_$mode -mode $mode -liberty $scene_libraries($corner)
 }
 source $platform/setRC.tcl
-set extracted [expr {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]}]
+# Read the parasitics that scripts/extract_spef.tcl wrote from the DEF
+set extracted [expr {![catch {read_spef [setting GATE_SPEF]} message]}]
 if {!$extracted} {
-  say "error extraction failed: $message"
+  say "error the parasitics could not be read: $message"
 }
 
 # Count the unconstrained endpoints

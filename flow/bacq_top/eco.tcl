@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join $flow_root flow common timing_report.tcl]
 set mode $::env(TOP_MODE)
-set stages [dict create func {6_route 6_eco_func} shift {6_eco_func 6_eco}]
+set stages [dict create shift {6_route 6_eco_shift} func {6_eco_shift 6_eco}]
 lassign [dict get $stages $mode] from to
 read_db [file join $results $from.odb]
 read_scenes $mode
@@ -14,13 +14,14 @@ report_hold_by_scene routed
 report_setup_by_scene routed
 
 # Repair what the wires broke
-# Functional setup is repaired in the functional session alone; the shift
-# session mends hold, since shift setup has several nanoseconds in hand.
-# Every round is timed from a full extraction, because the quick one read the
-# hold at the partition pins up to 30 ps better than the final check does.
+# The shift session comes first and mends hold alone, without resizing or
+# slew repair: it cannot see functional setup, and in one run it swapped the
+# buffers of a functional path across the die to smaller, slower ones. The
+# functional session then repairs setup and hold with both in view. Every
+# round is timed from a full extraction.
 set options [list -hold_margin $eco_hold_margin -setup_margin 0 -extract_args {-exact}]
 if {$mode eq "shift"} {
-  lappend options -repair_args {-sequence {size}}
+  lappend options -skip_design -hold_args {-skip_size_down} -repair_args {-sequence {size}}
 }
 repair_routed_timing -rounds 3 {*}$options \
   -route_args [list -output_drc [file join $results reports 6_eco_${mode}_drc.rpt]]

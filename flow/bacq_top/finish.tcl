@@ -1,7 +1,7 @@
 # Fill and final database of bacq_top
 
 source [file join [file dirname [info script]] config.tcl]
-read_db [file join $results 6_eco.odb]
+read_db [file join $results 6_eco_setup.odb]
 set block [ord::get_db_block]
 file mkdir [file join $results reports]
 

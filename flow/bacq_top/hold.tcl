@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join $flow_root flow common timing_report.tcl]
 set mode $::env(TOP_MODE)
-set stages [dict create func {5_cts 5_hold_func} shift {5_hold_func 5_hold}]
+set stages [dict create shift {5_cts 5_hold_shift} func {5_hold_shift 5_hold}]
 lassign [dict get $stages $mode] from to
 read_db [file join $results $from.odb]
 read_scenes $mode
@@ -11,7 +11,13 @@ estimate_parasitics -placement
 
 # Repair hold at SS and FF at once
 report_hold_by_scene before
-repair_timing -hold -hold_margin $hold_margin
+# Shift comes first, without shrinking cells, so that the functional session
+# sees and keeps its own setup.
+if {$mode eq "shift"} {
+  repair_timing -hold -hold_margin $hold_margin -skip_size_down
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -1,0 +1,36 @@
+# Routed setup ECO of bacq_top from an outside extraction
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join $flow_root flow common timing_report.tcl]
+read_db [file join $results 6_eco.odb]
+read_scenes func
+set_propagated_clock [all_clocks]
+
+# Time the routed top from the DEF's extraction
+# The router's own extraction reads long nets at a fraction of their
+# capacitance, so setup is judged from the parasitics that
+# scripts/extract_spef.tcl wrote, as sign-off's are.
+read_spef $::env(TOP_SPEF)
+report_setup_by_scene extracted
+report_hold_by_scene extracted
+report_checks -path_delay max -group_path_count 10 -format end
+
+# Repair setup and route the touched nets again
+set worst [worst_slack -max -scene ss_func]
+if {$worst < 0} {
+  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [file join $results reports 6_eco_setup_drc.rpt] -verbose 1
+  report_setup_by_scene repaired
+  report_hold_by_scene repaired
+} else {
+  puts "route: setup ECO has nothing to repair"
+}
+set violations [detailed_route -check_only]
+puts "route: setup ECO left $violations violations"
+report_top_stage eco_setup
+save_top_stage 6_eco_setup
