@@ -17,3 +17,8 @@ lane_signoff_logic,2026-12-23,bacq_lane,signoff,,,,,,,,ced4e67,structure crossin
 top_upright_first,2026-12-23,bacq_top,global route,-124,,,332531,,96797,,7a7a6c5,strip 89.664 um; no regions; 2600 nets across the SRAM block
 top_upright_regions,2026-12-23,bacq_top,global route,-179,-30827,-6.2,15766,,96797,,7a7a6c5,strip 112.128 um; regions by part; X corrector east
 top_upright_m6,2026-12-23,bacq_top,global route,-394,-81356,-13.6,4,,96797,18837,7a7a6c5,M6 reserve 10%; SRAM halo 1.08 um; seed 2; all over tracks free
+top_route_v6,2026-12-23,bacq_top,detailed route,-19,,-27,14,432,,,472cf77,first routed top; 404 V6 cut-spacing faults from repeated M6-M7 vias; router extraction
+top_route_edges,2026-12-23,bacq_top,detailed route,,,,,28,,,472cf77,shorts at SRAM 1 and 2 pin edges from core M3 via stacks
+top_route_slvt,2026-12-23,bacq_top,gds,-19,,-23,68,0,165810,,472cf77,SLVT clock tree (core_clk mean 580 ps); router extraction
+top_route_rtl2,2026-12-23,bacq_top,signoff slack,-410,-40480,4.7,11,0,169245,,4408dcd,sign-off slack only; long lane-0 sample path slowed by the shift ECO
+top_route_rtl3,2026-12-23,bacq_top,gds,4.7,0,7.1,0,0,169542,,fcfbf53,gate from the DEF's extraction; shift ECO first; setup ECO; 413 tracks in hand
