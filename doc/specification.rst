@@ -302,6 +302,7 @@ g + 1                         ONU compared with pending write-backs
 g + 2                         SRAM address and enable registered
 g + 3                         SRAM read data registered
 g + 4                         first tap beat offered on eq_tap_out
+g + 4                         seeds registered beside SRAM 0
 g + 5 to g + 6                delivery registers to the lanes and the correctors
 g + 7                         seeds loaded into every shadow register
 S0 = g + lead - w             seed swap: burst word 0 is read from the elastic buffer
@@ -433,7 +434,8 @@ record access, one access a cycle. Commits are in burst order.
 *Recall.* A grant reads row n of all SRAMs. Each part of the record is taken from
 the newest complete source: the state from the state commit buffer if it holds an
 unwritten state of ONU n, else from SRAM 0; the taps from the tap commit buffer if it
-holds a complete unwritten record of ONU n, else from SRAMs 1 to 12.
+holds a complete unwritten record of ONU n, else from SRAMs 1 to 12. The store
+applies the defaults to the state it recalls and registers the seeds beside SRAM 0.
 
 *State commit.* The refined state of a burst, or the default state with valid 0 of a
 missed burst, is written to SRAM 0 row n when it is ready.
@@ -507,4 +509,7 @@ Resets are active low and asynchronous. Each is synchronized in its own domain b
 ``bacq_reset_sync``. core_rst_n is synchronized once in the top and sent to the four
 partitions through registers of equal depth, so every lane leaves reset in the same
 core cycle. All other flops reset synchronously from their domain's synchronized
-reset.
+reset. The quadrature correctors' coefficient registers take it two cycles late,
+through a register in the top and one beside each group of samples, because they
+lie a die's width from the synchronizer. They drive no port qualifier, and no swap
+reaches them that early after a reset.
