@@ -207,7 +207,9 @@ package bacq_stimulus_pkg;
       burst = bursts[cursor[lane]];
       if (m < burst.start || !burst.present) return 0.0;
       r = m - burst.start;
-      if (lane == burst.blank_lane && r < CORRELATOR_TAPS * burst.blank_periods) return 0.0;
+      // A blank lane of LANES blanks every lane
+      if ((lane == burst.blank_lane || burst.blank_lane == LANES) &&
+          r < CORRELATOR_TAPS * burst.blank_periods) return 0.0;
       for (int c = 0; c < 4; c++) begin
         value[c] = component_value(burst, c, r);
       end

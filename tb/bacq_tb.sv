@@ -14,6 +14,7 @@ module bacq_tb;
   localparam int STREAM_LATENCY = 12;
   localparam int ZERO_WORD      = -1;
   localparam int UNKNOWN_WORD   = -2;
+  localparam int MARGINAL_THRESHOLDS [3] = '{1750, 1950, 2300};
 
   // AHB register offsets
   localparam logic [15:0] REG_ID            = 16'h000;
@@ -1606,6 +1607,9 @@ module bacq_tb;
       lane_start = 32 * (swap_read + 4 - lane_latency(lane)) - source.lane_skew[lane];
       if (lane == 0 || lane_start > start) start = lane_start;
     end
+
+    // Start at any sample of a word, so that the peaks move over every offset
+    start += random.range(0, SAMPLES - 1);
     b.tx = source.add_burst(start, lead_periods, k_periods, payload_symbols, alpha, theta, amplitude);
     b.swap_read = swap_read;
     return b;
@@ -1795,6 +1799,43 @@ module bacq_tb;
       fail("the hidden preamble was detected or the default seeds did not detect");
     end
     check_record(31, 0, "state of ONU 31");
+
+    // Just below the peak of one lane's component the peak phase hits in some periods
+    // only, so detection, a late reversal or a miss must follow the model hit for hit.
+    // Each threshold sits near the peak metric of some lane for this seed's templates.
+    foreach (MARGINAL_THRESHOLDS[t]) begin
+      cfg.threshold = 13'(MARGINAL_THRESHOLDS[t]);
+      cfg_written = cfg;
+      ahb_write(REG_THRESHOLD, 32'(cfg.threshold));
+      commit_configuration();
+      s0 = cycle + 40;
+      for (int i = 0; i < 3; i++) begin
+        b = plan_burst(s0, 33, 260, 230, 1, 6, payload_for(260, 1, 6), 0.0, 0.0, 60.0);
+        offer_grant(b, i == 0 ? s0 - 30 : s0 - 150, 0);
+        s0 += 260;
+      end
+      wait_bursts_done(2000);
+    end
+
+    // Exactly three received leading periods on every lane, with the burst start swept
+    // over the 32 samples of a word, so that every offset carries a peak while its hit
+    // counter must not lose a period
+    cfg.threshold = 13'd1000;
+    cfg_written = cfg;
+    ahb_write(REG_THRESHOLD, 32'(cfg.threshold));
+    commit_configuration();
+    s0 = cycle + 40;
+    for (int i = 0; i < SAMPLES; i++) begin
+      b = plan_burst(s0, 34, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 0.0, 60.0);
+      b.tx.start = SAMPLES * (b.tx.start / SAMPLES + 1) + i;
+      b.tx.blank_lane = LANES;
+      b.tx.blank_periods = 3;
+      offer_grant(b, i == 0 ? s0 - 30 : s0 - 150, 0);
+      s0 += 200;
+    end
+    wait_bursts_done(8000);
+    check_record(33, 0, "state of ONU 33");
+    check_record(34, 0, "state of ONU 34");
     check_counts("missed");
   endtask
 
@@ -1817,16 +1858,22 @@ module bacq_tb;
     make_configuration(1000, 2, 64, 1024, cfg);
     bring_up(cfg);
     s0 = cycle + 40;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 15; i++) begin
       b = plan_burst(s0, 90, 260, 230, 2, 6, payload_for(260, 2, 6), 0.0, 25.0 * i, 60.0);
+
+      // Blank 3 of the 6 leading periods of each lane in turn, which leaves exactly the
+      // three that detection needs, so that a single lost hit moves the reversal
       if (i == 1) begin
         b.tx.blank_lane = 2;
         b.tx.blank_periods = 2;
+      end else if (i >= 3) begin
+        b.tx.blank_lane = (i - 3) % LANES;
+        b.tx.blank_periods = 3;
       end
       offer_grant(b, s0 - 150, 0);
       s0 += 260;
     end
-    wait_bursts_done(3000);
+    wait_bursts_done(8000);
 
     // Reversals must sit where the inverted period reached each lane
     foreach (bursts[i]) begin
