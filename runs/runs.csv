@@ -22,3 +22,9 @@ top_route_edges,2026-12-23,bacq_top,detailed route,,,,,28,,,472cf77,shorts at SR
 top_route_slvt,2026-12-23,bacq_top,gds,-19,,-23,68,0,165810,,472cf77,SLVT clock tree (core_clk mean 580 ps); router extraction
 top_route_rtl2,2026-12-23,bacq_top,signoff slack,-410,-40480,4.7,11,0,169245,,4408dcd,sign-off slack only; long lane-0 sample path slowed by the shift ECO
 top_route_rtl3,2026-12-23,bacq_top,gds,4.7,0,7.1,0,0,169542,,fcfbf53,gate from the DEF's extraction; shift ECO first; setup ECO; 413 tracks in hand
+lane_signoff_2_try1,2026-12-23,bacq_lane,signoff,-2.5,-2.5,0.5,,,,,b78fbb4,slack electrical ir; first port-buffer script in the working tree buffered both clock ports; scan_en tree 0.329 ns slew
+lane_signoff_2_try2,2026-12-23,bacq_lane,signoff,13.0,0.0,3.0,,,,,2b4bc18,slack electrical ir; drop 0.41% VDD 0.39% VSS; scan_mode tree 0.356 ns slew
+lane_m5_pitch_3u6,2026-12-23,bacq_lane,cts,-71.3,-14498.1,1.1,,,,,b11eefd,M5 straps every 3.6 um in place of 5.376; routed ECO ended at -2.1 ps; dropped
+lane_route_2,2026-12-23,bacq_lane,route,6.4,0.0,4.8,,0,74313,11580,b11eefd,extracted in the flow; M5 straps every 5.376 um; 608 port buffers; eco slew 8.5% in hand with the scan enables free
+lane_signoff_2_try3,2026-12-23,bacq_lane,signoff,11.6,0.0,4.7,,,,,b11eefd,slack electrical ir all pass; drop 0.62% VDD 0.46% VSS
+lane_signoff_2,2026-12-23,bacq_lane,signoff,11.6,0.0,4.7,,0,74313,11580,b11eefd,full run; layout timing ir electrical logic pass; bench test=control fails; see lane_signoff_2.rst
