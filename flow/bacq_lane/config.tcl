@@ -19,7 +19,7 @@ set m5_strap_spacing  0.072
 # Each net gets an M5 strap every 112 tracks. At 10.8 um the rails between
 # the straps and the via stacks under them left 0.93% of static drop against
 # the partition's 0.8% share. Straps every 75 tracks cut the drop further but
-# cost 60 ps of placed setup slack in the datapath.
+# left the datapath 71 ps short of setup after the clock tree.
 set m5_strap_pitch    5.376
 set m5_strap_offset   2.0
 set m6_strap_width    0.288
