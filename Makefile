@@ -64,7 +64,10 @@ CI_STEPS := \
   "early_top signoff run signoff/bacq_top.toml --early $(BUILD)/bacq_top/3_place.def --out $(BUILD)/signoff/bacq_top.early" \
   "top_route $(MAKE) top-final" \
   "top_gate $(MAKE) gate-top" \
-  "gate_selftest $(MAKE) gate-selftest"
+  "gate_selftest $(MAKE) gate-selftest" \
+  "prove_top $(MAKE) prove-top" \
+  "prove_lane_routed $(MAKE) prove-netlist LEVEL=bacq_lane NETLIST=$(BUILD)/bacq_lane/final.v" \
+  "prove_top_routed $(MAKE) prove-netlist LEVEL=bacq_top NETLIST=$(BUILD)/bacq_top/final.v"
 
 ci:
 	BUILD=$(BUILD) bash scripts/ci.sh $(CI_STEPS)

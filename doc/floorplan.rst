@@ -37,6 +37,29 @@ The strip is taller than the SRAMs need because the row band over the SRAM block
 carries the horizontal tracks that the east-bound nets need (see Track count). With
 the strip fixed, the 4:1 outline sets the partitions' shape.
 
+Outline at 62% utilization
+--------------------------
+
+The die that the measured areas call for at the plan's 62% follows from the
+routed top of the integrated build and the partition's placed area. The
+partitions count at their outlines and the channels between them at their area.
+
+=====================  ======================================================  ====================
+quantity               derivation                                              result
+=====================  ======================================================  ====================
+partitions             4 x 196.56 x 95.85 um                                   75,364 um2
+channels               3 x 7.776 x 95.85 um                                    2,236 um2
+top cells and taps     routed top before fill                                  22,083 um2
+SRAMs                  13 x 16.72 x 84.0 um                                    18,258 um2
+top share at 62%       (22,083 + 18,258) / 0.62                                65,066 um2
+die_area_um2           75,364 + 2,236 + 65,066                                 142,666 um2
+width x height at 4:1  sqrt(4 x 142,666) by a quarter of that                  755.4 x 188.9 um
+=====================  ======================================================  ====================
+
+The implemented die is 174,688 um2, 22% more, and the top's own utilization is
+37.3%, because the strip's height is set by the horizontal tracks that the
+east-bound nets need over the SRAM block, not by cell area.
+
 Partitions
 ----------
 

@@ -144,7 +144,7 @@ $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.odb $(TOP_LANE_GDS) tools/write_g
 	  $(call run_gds,$(TOP_RESULTS),$(TOP_RESULTS)/7_gds.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_gds.log; exit 1; }
 
-# Hand-off views, one session for each corner and mode
+# Hand-off views, one session for each corner and mode, from the DEF's extraction
 # A session with several corners would give the fast view the slow corner's
 # clock-to-output.
 TOP_VIEW_CORNERS := ss tt ff
@@ -152,11 +152,18 @@ TOP_VIEW_MODES := func shift
 .PHONY: top-views
 top-views: $(TOP_RESULTS)/views/bacq_top.lef
 
-$(TOP_RESULTS)/views/bacq_top.lef: $(TOP_RESULTS)/final.odb $(TOP_FLOW)/views.tcl constraints/bacq_top_func.sdc constraints/bacq_top_shift.sdc
+$(TOP_RESULTS)/views/bacq_top.spef: $(TOP_RESULTS)/final.odb scripts/extract_spef.tcl
+	@mkdir -p $(TOP_RESULTS)/views
+	EXTRACT_DEF=$(TOP_RESULTS)/final.def EXTRACT_LEFS="$(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_SRAM_LEF))" \
+	  EXTRACT_SPEF=$@ openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  > $(TOP_RESULTS)/views_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/views_extract.log; exit 1; }
+
+$(TOP_RESULTS)/views/bacq_top.lef: $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/views/bacq_top.spef $(TOP_FLOW)/views.tcl \
+  constraints/bacq_top_func.sdc constraints/bacq_top_shift.sdc
 	@mkdir -p $(TOP_RESULTS)/views
 	@for corner in $(TOP_VIEW_CORNERS); do for mode in $(TOP_VIEW_MODES); do \
 	  echo "== top views $$corner $$mode"; \
-	  $(top_environment) TOP_CORNER=$$corner TOP_MODE=$$mode \
+	  $(top_environment) TOP_CORNER=$$corner TOP_MODE=$$mode TOP_SPEF=$(abspath $(TOP_RESULTS))/views/bacq_top.spef \
 	    $(call run_layout,$(TOP_FLOW)/views.tcl,$(TOP_RESULTS)/views_$${corner}_$$mode.log) > /dev/null 2>&1 \
 	    || { tail -n 20 $(TOP_RESULTS)/views_$${corner}_$$mode.log; exit 1; }; \
 	done; done

@@ -26,17 +26,13 @@ foreach line $lines {
 }
 close $handle
 
-# Time the routed top from extracted wires
+# Time the routed top from the DEF's extraction
+# The router's own extraction reads long nets low, so the views take the
+# parasitics that scripts/extract_spef.tcl wrote from the final DEF.
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-source [file join $platform_dir setRC.tcl]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-
-# Write the SPEF of this corner
-if {$mode eq "func"} {
-  write_spef [file join $views bacq_top_$corner.spef]
-}
+read_spef $::env(TOP_SPEF)
 
 # Write the timing view of this corner and mode
 set stem [expr {$mode eq "func" ? "bacq_top_$corner" : "bacq_top_${mode}_$corner"}]
