@@ -82,6 +82,7 @@ import sys
 source, target, scan = sys.argv[1], sys.argv[2], sys.argv[3] == "1"
 physical = re.compile(r"^\s*(FILLER\w*|FILLERxp5\w*|TAPCELL\w*|DECAP\w*)\s+\S+\s*\(")
 dropped = 0
+previous = None
 with open(source) as netlist, open(target, "w") as out:
     skipping = False
     for line in netlist:
@@ -97,7 +98,14 @@ with open(source) as netlist, open(target, "w") as out:
             line = re.sub(r"^(\s*)scan_out,\s*$", "", line)
             line = re.sub(r",\s*scan_out\);", ");", line)
             line = re.sub(r"^(\s*)scan_out\);", r"\1);", line)
-        out.write(line)
+            # A port list that ended on scan_out keeps a comma to drop.
+            if previous is not None and re.match(r"^\s*\);\s*$", line):
+                previous = re.sub(r",\s*$", "", previous) + "\n"
+        if previous is not None:
+            out.write(previous)
+        previous = line
+    if previous is not None:
+        out.write(previous)
 print(f"prove: {dropped} filler and tap cells left out of the copy")
 EOF
 
