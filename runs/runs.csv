@@ -28,3 +28,4 @@ lane_m5_pitch_3u6,2026-12-23,bacq_lane,cts,-71.3,-14498.1,1.1,,,,,b11eefd,M5 str
 lane_route_2,2026-12-23,bacq_lane,route,6.4,0.0,4.8,,0,74313,11580,b11eefd,extracted in the flow; M5 straps every 5.376 um; 608 port buffers; eco slew 8.5% in hand with the scan enables free
 lane_signoff_2_try3,2026-12-23,bacq_lane,signoff,11.6,0.0,4.7,,,,,b11eefd,slack electrical ir all pass; drop 0.62% VDD 0.46% VSS
 lane_signoff_2,2026-12-23,bacq_lane,signoff,11.6,0.0,4.7,,0,74313,11580,b11eefd,full run; layout timing ir electrical logic pass; bench test=control fails; see lane_signoff_2.rst
+lane_gatesim_2,2026-12-23,bacq_lane,signoff,,,,,,,,b11eefd,bench and gatesim only on the layout of lane_signoff_2 with the bench of e6ded8a; every run passes
