@@ -168,14 +168,27 @@ module bacq_elastic
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the check once the lane reset has acted
+  // Benches may start every flop at random, and the pointer before the first
+  // reset is no state that the writer can reach.
+  logic write_reset_seen = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (!lane_sync_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
   // Check the write pointer crossing
   // The Gray code is checked where it is made, because a faster lane clock
   // can step the synchronized copy twice in one core cycle.
   property write_gray_one_step;
-    @(posedge lane_clk) disable iff (!lane_sync_rst_n)
+    @(posedge lane_clk) disable iff (!lane_sync_rst_n || !write_reset_seen)
       $onehot0(write_gray ^ $past(write_gray));
   endproperty
 
   assert property (write_gray_one_step);
+`endif
 
 endmodule
