@@ -466,10 +466,21 @@ module lane_tb;
     run_burst("longest window", 3, 30, 2, 1'b0);
     run_burst("closed early", 0, 11, 0, 1'b1);
 
-    if (errors == 0)
+    if (errors == 0) begin
       $display("lane_tb: %0d passed, 0 failed", checks);
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("lane_tb: %0d passed, %0d failed", checks - errors, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Stop a bench that no longer makes progress
+  initial begin
+    #(10 * MAX_CYCLES);
+    $error("lane_tb: watchdog after %0d cycles", MAX_CYCLES);
+    $display("BENCH FAIL");
     $finish;
   end
 
