@@ -208,6 +208,18 @@ its reversal, which sets the skew, comes from the inverted period alone. A lane
 skew of one whole template period is therefore measured correctly, unlike a skew
 taken from the first detected peak.
 
+The metric is formed from sign bits, so it is not the same for every mix of the four
+components. With random 28-symbol patterns a single component peaks at a metric of
+about 2,000 to 2,500, and its sidelobes at other phases reach about 900. A balanced
+mix (a polarization rotation near 45 degrees with a carrier phase near 35 degrees)
+under the default dc peaks at about 700 only, and its sidelobes come close to that
+peak. Noise alone averages 180. You should therefore set the threshold between the
+noise and the peak of the weakest mix that the link must detect. The lane takes the
+first phase whose counter reaches 3, so a sidelobe above the threshold can detect
+before the peak. Its reversal index then lies that sidelobe's distance away from the
+end of the inverted period (27 samples for one lane of the mixing run), and the
+refined skew carries the same error.
+
 Accumulators
 ~~~~~~~~~~~~
 
