@@ -217,8 +217,7 @@ peak. Noise alone averages 180. You should therefore set the threshold between t
 noise and the peak of the weakest mix that the link must detect. The lane takes the
 first phase whose counter reaches 3, so a sidelobe above the threshold can detect
 before the peak. Its reversal index then lies that sidelobe's distance away from the
-end of the inverted period (27 samples for one lane of the mixing run), and the
-refined skew carries the same error.
+end of the inverted period, and the refined skew carries the same error.
 
 Accumulators
 ~~~~~~~~~~~~
