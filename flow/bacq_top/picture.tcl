@@ -10,7 +10,7 @@ if {[file exists $lane_lef]} { read_lef $lane_lef }
 read_def $def_file
 
 # Draw the cells and macros without the supply nets
-set options [list -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+set options [list -width [setting PICTURE_WIDTH 3000] -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 set area [setting PICTURE_AREA ""]
 if {$area ne ""} { lappend options -area $area }
 save_image {*}$options $png_file
