@@ -64,11 +64,18 @@ set_output_delay {*}$core_side -min 0 $mac_outputs
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core_side -max 355 $scan_inputs
 set_input_delay {*}$core_side -min 0 $scan_inputs
-# Drop the scan_in paths in this mode. scan_en holds every scan flop on D, so
-# nothing that scan_in drives is captured. The chains are stitched by place,
-# so most chain heads lie far from the south-edge scan ports, and the heads of
-# the partitions' chains are on the lane_clk trees.
-set_false_path -from $scan_inputs
+# Drop the scan_in paths to the top's chain heads in this mode. scan_en holds
+# every scan flop on D, so nothing that scan_in drives is captured: the
+# equivalence proof of each netlist, with scan_en and scan_mode held at 0,
+# shows it reaches no register. The chains are stitched by place, so most
+# heads lie far from the south-edge scan ports.
+set_false_path -from $scan_inputs -to [get_clocks {core_clk hclk}]
+# Bound scan_in into the partitions' chains, whose heads are on the lane_clk
+# trees, like every other crossing.
+foreach lane {0 1 2 3} {
+  set_max_delay 711 -ignore_clock_latency -from $scan_inputs -to [get_clocks lane_clk$lane]
+  set_false_path -hold -from $scan_inputs -to [get_clocks lane_clk$lane]
+}
 
 # Budget the AHB ports
 set bus_side [at_mean_arrival hclk]
