@@ -131,16 +131,22 @@ repairs, so buffers can go anywhere.
 =========================  ==============================================================
 part                       contents
 =========================  ==============================================================
-band under partition N     first boundary registers of lane N and its input registers
-west (x < 244.8 um)        AHB, burst control, solver, the window-sum registers
-east (x > 591.1 um)        both correctors, sample registers, output staging, east column
-free                       the store, the AHB record registers and new buffers
+band under partition N     the registers at lane N's ports and its input registers
+west (x < 240.3 um)        AHB, burst control, solver
+midway (over the SRAMs)    lanes 0 and 1's sample words, half way to the X corrector
+east (x > 595.6 um)        both correctors, lanes 2 and 3's samples, the store's tap ports
+east column                the output sample port registers
+free                       the store, the hops one step from the ports, burst control's
+                           coefficient registers, the corrector reset, new buffers
 =========================  ==============================================================
 
 Both correctors sit in the east part. Lanes 0 and 1 then send raw samples across the
-SRAM block once, where a west X corrector added lane 1's westward samples to every
-cut west of the middle. The AHB sits with the solver and burst control because its
-780 configuration bits and their read-back mux would otherwise cross the SRAM block.
+SRAM block once, and their sample words rest half way. The west and east parts stay
+5 um off the ends of the SRAM block, so that wires leaving them climb to M6 in
+gcells of their own. The free hops land in the row band over the SRAM block, about
+half way along the paths that cross the die. The AHB sits with the solver and burst
+control because its 780 configuration bits and their read-back mux would otherwise
+cross the SRAM block.
 
 Power grid
 ----------
@@ -150,12 +156,18 @@ grid            layer   straps                          joins
 ==============  ======  ==============================  ========================
 rows            M1, M2  rails on the rows               M1 to M2, M2 to M3
 rows            M3      0.09 um, one pair per 10.8 um   M3 to M6
-rows            M6      0.288 um, one pair per 21.6 um  M6 to M7
+whole die       M6      0.288 um, one pair per 21.6 um  M6 to M7
 whole die       M7      0.544 um, one pair per 21.6 um  supply pins of the block
-each SRAM       M5      0.12 um, one pair per 8.36 um   M4 pins to M5
-each SRAM       M6      0.288 um, one pair per 21 um    M5 to M6, M6 to M7
+each SRAM       M5      0.12 um, one pair per 8.36 um   M4 pins to M5, M5 to M6
 each partition  none    its own M6 supply pins          M6 to M7
 ==============  ======  ==============================  ========================
+
+The core grid's M6 straps cross the SRAMs and the partitions' free bands. Where
+such a strap crosses M7 over a partition, the partition grid would add a second
+via array beside the core grid's, and the two break the V6 spacing rule, so the
+repeated arrays are removed after the grid is built. Beside each SRAM edge the
+via stacks from M3 to M6 are removed too: on a strap a few tens of nanometres
+from the edge, their M4 pads shorted the routes into the SRAM pins.
 
 The M5 straps cross the SRAMs' east-west M4 supply pins. The M6 to M7 vias use a cut
 pitch of 0.34 x 0.08 um, because the default pitch breaks the kit's V6 spacing rule.
@@ -182,9 +194,11 @@ cut (um)  M2     M4     M6     usable  must cross  margin
 580       495    453    1,774  2,722   2,356       366
 ========  =====  =====  =====  ======  ==========  ======
 
-About 500 of the nets at every cut of the block are SRAM read data that go to the
-record gather, an AND-OR tree over all 13 SRAMs. A gather chained from SRAM to SRAM
-would carry 128 nets across each cut.
+The table is of the first upright run, when the record read-back was an AND-OR
+tree over all 13 SRAMs and about 500 SRAM read-data nets crossed every cut of the
+block. The read-back is now chained along the SRAM row, registered after every
+second unit, and the run ``top_route_rtl3`` left no gcell over its adjusted
+capacity, with at least 413 tracks in hand at every cut.
 
 Running the flow
 ----------------
