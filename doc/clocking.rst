@@ -53,6 +53,16 @@ own sinks to the pin arrival plus L\ :sub:`p`. The SRAM clock pins are joined to
 the register tree after clock tree synthesis, and their arrival then counts in the
 skew like that of any register.
 
+The tree is built from SLVT buffers. With LVT ones the top's registers sat at a
+mean of 640 to 696 ps from the pin, over the 650 ps budget; with SLVT ones they sit
+at 569 to 607 ps (mean 582 ps), and the partitions' core_clk pins at about 400 ps.
+Each SRAM takes the tree net near it whose latency is nearest the mean register
+latency less 100 ps, behind a buffer of its own, so it is clocked about 80 ps ahead
+of its registers. Its read data travel far and its address and write data come from
+registers beside it, so the early edge gives setup to the long paths. The forwarded
+lane clocks keep no buffer between their pins and the partitions, because the ADC
+budgets count from the clock at the pin.
+
 The hierarchy's skew target is split between the levels. Inside a partition the
 registers spread over at most 60 ps around L\ :sub:`p`. If the top keeps its own
 sinks and every partition pin arrival plus L\ :sub:`p` within another 60 ps band, the
