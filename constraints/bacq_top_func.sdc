@@ -58,24 +58,16 @@ set_input_delay {*}$core_side -min 0 $mac_inputs
 set_output_delay {*}$core_side -max 355 $mac_outputs
 set_output_delay {*}$core_side -min 0 $mac_outputs
 
-# Budget the scan inputs
-# scan_in reaches only chain inputs, which scan_en holds unused here. It gets
-# the budget of the MAC ports beside it on the south edge.
+# Bound the scan inputs
+# scan_in reaches only chain inputs, which scan_en holds unused in this mode:
+# the equivalence proof of each netlist, with scan_en and scan_mode held at 0,
+# shows it reaches no register. It is taken as an asynchronous input, like the
+# resets, so its wires to the chain heads of the top (core_clk) and of the
+# partitions (lane_clk0 to lane_clk3) are bounded to one core period and
+# carry no hold check.
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_side -max 355 $scan_inputs
-set_input_delay {*}$core_side -min 0 $scan_inputs
-# Drop the scan_in paths to the top's chain heads in this mode. scan_en holds
-# every scan flop on D, so nothing that scan_in drives is captured: the
-# equivalence proof of each netlist, with scan_en and scan_mode held at 0,
-# shows it reaches no register. The chains are stitched by place, so most
-# heads lie far from the south-edge scan ports.
-set_false_path -from $scan_inputs -to [get_clocks {core_clk hclk}]
-# Bound scan_in into the partitions' chains, whose heads are on the lane_clk
-# trees, like every other crossing.
-foreach lane {0 1 2 3} {
-  set_max_delay 711 -ignore_clock_latency -from $scan_inputs -to [get_clocks lane_clk$lane]
-  set_false_path -hold -from $scan_inputs -to [get_clocks lane_clk$lane]
-}
+set_max_delay 711 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 
 # Budget the AHB ports
 set bus_side [at_mean_arrival hclk]

@@ -27,13 +27,6 @@ lef = "build/bacq_lane/views/bacq_lane.lef"
 gds = "build/bacq_lane/final.gds"
 lib = { slow = "build/bacq_lane/views/bacq_lane_ss.lib", typical = "build/bacq_lane/views/bacq_lane_tt.lib", fast = "build/bacq_lane/views/bacq_lane_ff.lib" }
 
-# Scan inputs carry the MAC ports' budget in functional mode, where the
-# constraints then drop their paths (scan_en holds every chain).
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.355]
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -89,9 +82,8 @@ reason = "read data, status and counts are held in core registers while the ackn
 [[crossing]]
 scheme = "other"
 from = ["scan_in*"]
-to = ["u_lane*.scan_in*"]
 modes = ["func"]
-reason = "scan_in is unused in functional mode, where scan_en holds every chain; it passes straight to the partitions' chains"
+reason = "scan_in is unused in functional mode, where scan_en holds every chain on D; it is bounded to one core period to the chain heads of the top and of the partitions"
 
 [[crossing]]
 scheme = "other"
