@@ -18,7 +18,7 @@ TOP_PICTURE  := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_SRAM_LEF=$(abspath $(TOP_SRAM_LEF)) \
   TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB))
-top_scripts = $(TOP_FLOW)/config.tcl flow/plan.tcl
+top_scripts = $(TOP_FLOW)/config.tcl flow/plan.tcl constraints/bacq_top_func.sdc constraints/bacq_top_shift.sdc
 
 .PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest \
   top-cts top-hold top-detail-route top-eco top-final
