@@ -20,9 +20,10 @@ ADC lanes      Build bursts from 28 GBd QPSK symbols sampled at 45 GS/s, with a
                per lane, lane skew in samples and noise. Each lane is driven on its
                own forwarded clock, with its own phase and, where the run asks for
                it, a drift. The data changes only inside the window that the ADC
-               data sheet allows.
+               data sheet allows. A burst starts at a random sample of a word.
 MAC            Offers grants with lead, length, search and the defaults bit, and
-               holds each one until it is accepted.
+               holds each one until it is accepted. The lead counts from the cycle
+               in which the grant is first offered.
 equalizer      Takes the seed beats and returns one converged record per burst with
                its tag, with ready and valid patterns chosen by the run.
 AHB host       Programs the configuration and the matrix that the model computes,
@@ -60,7 +61,8 @@ twelve, the most that the sign-off takes.
    * - mixing
      - Polarization rotations of 0, 45 and 90 degrees, each at several carrier phases,
        with quadrature error and dc and gain on every lane. Every lane must detect, and
-       the refined dc, gain, quadrature and skew must equal the model's.
+       the refined dc, gain, quadrature and skew must equal the model's. The threshold
+       is 400, because a balanced mix peaks at a metric of about 700 only.
      - R1, S1
    * - missed
      - A grant whose lanes carry noise alone at the working threshold, a single sample
@@ -68,12 +70,18 @@ twelve, the most that the sign-off takes.
        with the defaults bit. No lane may detect on noise. The missed burst must free
        the shadows, set MISSED, count and clear its ONU's state valid bit, and the
        ONU's next grant must be seeded with defaults and detect. A normal grant that
-       follows a missed one is accepted and seeded in time.
+       follows a missed one is accepted and seeded in time. Bursts at thresholds just
+       below each lane's peak (1,750, 1,950 and 2,300) must follow the model hit for
+       hit, and 32 bursts with exactly three received leading periods on every lane,
+       their start swept over the samples of a word, must be refined as the model is.
      - R2, S2, S4
    * - skew
      - Lane skews from 0 to 63 samples, among them exactly one template period, and a
-       lane whose leading periods are blanked so that it misses its first peaks. Every
-       refined skew must equal the model's.
+       lane whose leading periods are blanked so that it misses its first peaks (2 of 6
+       once, then 3 of 6 on each lane in turn). Every refined skew must equal the
+       model's, and every reversal must lie within one sample of the end of the
+       inverted period. The threshold of 1,000 lies above every sidelobe of a single
+       component.
      - S3
    * - lane_reset
      - Each lane reset alone at its minimum length, in mid-traffic and in mid-burst, and
@@ -104,24 +112,30 @@ twelve, the most that the sign-off takes.
      - The same ONU granted 12 cycles before its next burst while its write-back is
        pending, a recall and a commit in one cycle, an AHB record access behind a
        recall, and a state commit with a tap commit in one cycle. Seeds and taps must
-       come from the newest complete source, and commits keep burst order.
+       come from the newest complete source, and commits keep burst order. Four
+       write-backs pending at once fill the queue, and a fifth grant must wait until the
+       first record is in. Every SRAM of the records is read back.
      - R5
    * - late_taps
      - An equalizer that stalls past TAP_WAIT and returns late, with and without a newer
        write-back of the same ONU pending, a record that matches no entry, and an entry
        that is never answered. Commits, drops, losses and the DROPPED and LOST counts
-       are checked.
+       are checked. A recall whose burst is never answered must leave the committed
+       taps of its ONU in place.
      - R6
    * - tap_handshake
      - eq_tap_out_ready and eq_tap_in_valid toggle at random. Every beat, its order and
        its tag are checked, and grants must wait while seed beats are still to be
-       taken.
+       taken. In every run eq_tap_in_ready must be high once the inbound channel has
+       been idle for 4 cycles after the first configuration commit.
      - R9
    * - control
-     - The register map (reset values, read-only and unmapped addresses, a size other
-       than a word), a configuration commit during a burst, GRANT_ENABLE, and grants
-       that wait for mac_grant_ready. A grant accepted with 9 cycles of lead left must
-       be seeded in time, and one with 8 must be closed as missed at once.
+     - The register map (every reset value, read-only and unmapped addresses, a size
+       other than a word), a configuration commit during a burst, GRANT_ENABLE, and
+       grants that wait for mac_grant_ready. A grant accepted with 9 cycles of lead left
+       must be seeded in time, and one with 8 must be closed as missed at once and leave
+       its ONU's record unchanged. A grant with a lead of 4,200 cycles and a burst at a
+       threshold of 0 must be refined as the model is.
      - S6
 
 The store protocol is also model-checked outside CI (``make model``), with two ONUs in
@@ -303,7 +317,23 @@ Status
 ------
 
 The floorplan and scan settings checks of both levels and the message model of the
-store protocol have been written. None of the testbench runs, the assertions or the
-other project checks exists yet, and the design review lists the runs that cover its
-findings as planned (Redondo-BurstAcq design review). Unit testbenches of single
-modules, such as the solver, supplement the runs above.
+store protocol have been written. All twelve runs pass on the RTL at both levels, in
+about 6 seconds of simulation together, and print samples_per_cycle 128,
+refine_latency_cycles 46 and seed_latency_cycles 9.
+
+=====================  ==============  ==============  ===================================
+level                  lines           branches        mutants caught (all, control)
+=====================  ==============  ==============  ===================================
+bacq_lane              100%            97.9%           22 of 30, 16 of 20
+bacq_top               99.0%           97.6%           25 of 30, 14 of 20
+=====================  ==============  ==============  ===================================
+
+Both levels miss the bar of 26 mutants over all modules. The survivors are count bits
+of single correlator offsets and the tie order of the peak tree, which change no
+detection unless a peak falls on that offset near the threshold, low bits of the
+solver's fit and gain search, and a few that no port shows (a search step that a load
+overrides, and at the lane a rev_pos bit that is the same in all four lanes). The
+uncovered branches are the same-cycle load and swap of the lane's coefficients, which
+burst control never issues. Of the assertions above only the write pointer's Gray
+check exists so far. Unit testbenches of single modules, such as the solver,
+supplement the runs above.
