@@ -325,7 +325,7 @@ refine_latency_cycles 46 and seed_latency_cycles 9.
 level                  lines           branches        mutants caught (all, control)
 =====================  ==============  ==============  ===================================
 bacq_lane              100%            97.9%           22 of 30, 16 of 20
-bacq_top               99.0%           97.6%           25 of 30, 14 of 20
+bacq_top               99.2%           97.9%           25 of 30, 14 of 20
 =====================  ==============  ==============  ===================================
 
 Both levels miss the bar of 26 mutants over all modules. The survivors are count bits
