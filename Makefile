@@ -23,6 +23,7 @@ endif
 -include flow/lane.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include tests/tests.mk
 
 .PHONY: help ci bench signoff-early model signoff views clean
 
@@ -67,7 +68,11 @@ CI_STEPS := \
   "gate_selftest $(MAKE) gate-selftest" \
   "prove_top $(MAKE) prove-top" \
   "prove_lane_routed $(MAKE) prove-netlist LEVEL=bacq_lane NETLIST=$(BUILD)/bacq_lane/final.v" \
-  "prove_top_routed $(MAKE) prove-netlist LEVEL=bacq_top NETLIST=$(BUILD)/bacq_top/final.v"
+  "prove_top_routed $(MAKE) prove-netlist LEVEL=bacq_top NETLIST=$(BUILD)/bacq_top/final.v" \
+  "coverage_lane signoff run signoff/bacq_lane.toml --only coverage -j 4 --out $(BUILD)/signoff/bacq_lane.coverage" \
+  "coverage_top signoff run signoff/bacq_top.toml --only coverage -j 4 --out $(BUILD)/signoff/bacq_top.coverage" \
+  "mutants_lane signoff run signoff/bacq_lane.toml --only mutants -j 4 --out $(BUILD)/signoff/bacq_lane.mutants" \
+  "mutants_top signoff run signoff/bacq_top.toml --only mutants -j 4 --out $(BUILD)/signoff/bacq_top.mutants"
 
 ci:
 	BUILD=$(BUILD) bash scripts/ci.sh $(CI_STEPS)
