@@ -1,0 +1,51 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``7ce1eb9``. Every later change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, named in its
+commit message.
+
+State at the freeze
+-------------------
+
+=================================  ===============================================
+item                               state
+=================================  ===============================================
+bench, both levels                 12 of 12 runs pass
+coverage                           top 99.2% lines, 97.9% branches; lane 100%,
+                                   97.9%; no exclusions
+mutants                            top 25 of 30 (control logic 14 of 20), lane 22
+                                   of 30 (16 of 20); both below 85% (listed)
+synthesized and routed netlists    proved equal to the RTL at both levels
+lane sign-off                      every layout, timing, IR and logic item passes
+                                   (lane_signoff_2)
+top                                routed with positive slack in every scene by
+                                   the routed-level gate (top_integrated_1)
+=================================  ===============================================
+
+Last changes before the freeze
+------------------------------
+
+- Burst control opens the search with the seed swap, so that burst word 0 is the
+  first word searched, as the specification states (``629ffef``). It opened two words
+  late, which moved the lanes' reversal positions in the ``mixing`` run.
+- A grant closed at acceptance no longer commits a default state over its ONU's
+  record (``7741f83``). It wiped a refined state in the ``skew`` run.
+- Timing changes at the top with no change of port latency (``2ed2a1e``): seeds
+  registered beside SRAM 0, one register per lane for every control sent to the
+  partitions, local shadow, swap and reset copies in the correctors.
+- The store's read-back chained along the SRAM row (``5c03171``), which relieved the
+  global route over the SRAM block.
+- The store's and the elastic buffer's assertions armed only once reset has acted
+  (``ca4b184``, ``7ce1eb9``), so that gate simulation from all ones passes.
+
+Known weaknesses at the freeze
+------------------------------
+
+- Under polarization mixing the sign-based metric often peaks on a template sidelobe,
+  so the reversal position and the refined skew are off by that sidelobe's
+  distance. The reference model behaves the same, so the bench passes; it weakens
+  the answer to review finding R1. The ``mixing`` run's threshold of 400 sits close
+  to the weakest mix's peak (450 already misses).
+- Three reads past the end of an array give x in the RTL (``bacq_fit``,
+  ``bacq_burst``, ``bacq_ahb``); the proofs accept any netlist value there.
