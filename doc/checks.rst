@@ -62,6 +62,26 @@ late arrival. Skew is the spread of the midpoints of early and late arrival, so
 that the 5% derate of the SDC does not count as skew. The sinks are the flops and
 the 13 SRAM clock pins. Clock gates are stages of the tree and do not count.
 
+Routed-level gate
+-----------------
+
+``make gate-lane`` and ``make gate-top`` judge each routed level in CI. OpenROAD
+extracts the final DEF (``scripts/extract_spef.tcl``, with the kit's rules and cut
+resistances), because the router's own extraction reads long nets at a fraction of
+their capacitance: on one routed top it read -21 ps where sign-off read -410 ps,
+and this extraction gives sign-off's figure. ``scripts/route_gate.tcl`` then times
+each mode in a session of its own at SS and FF, since a session links each
+partition to one view. It prints the unconstrained endpoints, the objects that the
+constraints do not match, macros that are not fixed, leave the core or overlap,
+supply pins left open and grid parts cut off, signal nets without wires, wiring
+faults and the worst slacks. ``scripts/route_gate.py`` fails the level on any of
+them, on a router violation in the final DRC report, and on negative slack, unless
+``signoff/pending`` lists the level's ``slack`` or ``routing`` item. Unconstrained
+endpoints may stand only where ``scripts/route_gate_allowed.txt`` names them with a
+reason. Inputs that the design never reads are counted apart. ``make
+gate-selftest`` runs the judge on a gate log with negative slack and a router
+violation and an empty pending list, which it must fail.
+
 Gray pointer report
 ~~~~~~~~~~~~~~~~~~~
 
