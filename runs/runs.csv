@@ -29,3 +29,5 @@ lane_route_2,2026-12-23,bacq_lane,route,6.4,0.0,4.8,,0,74313,11580,b11eefd,extra
 lane_signoff_2_try3,2026-12-23,bacq_lane,signoff,11.6,0.0,4.7,,,,,b11eefd,slack electrical ir all pass; drop 0.62% VDD 0.46% VSS
 lane_signoff_2,2026-12-23,bacq_lane,signoff,11.6,0.0,4.7,,0,74313,11580,b11eefd,full run; layout timing ir electrical logic pass; bench test=control fails; see lane_signoff_2.rst
 lane_gatesim_2,2026-12-23,bacq_lane,signoff,,,,,,,,b11eefd,bench and gatesim only on the layout of lane_signoff_2 with the bench of e6ded8a; every run passes
+top_integrated_1,2026-12-23,bacq_top,gds,6.7,0,7.1,52,0,169381,22083,4bb4e9c,integrated build against the routed lane of lane_route_2; gate from the DEF's extraction; placed WNS -5.3 ps; CI rebuilt it to the same figures
+top_port_buffers,2026-12-23,bacq_top,gds,-172.0,-16570,7.1,,0,177509,22849,04f74af,trial flow change not committed: every top port buffered (2705 BUFx2); setup ECO from -34.8 to -172 ps; not kept

@@ -9,60 +9,81 @@ estimator needs. The top (`bacq_top`) solves for refined coefficients once per
 burst, corrects quadrature error on both polarizations, sends 1,024 corrected bits a
 cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 SRAMs.
 
-![Routed lane partition bacq_lane, run lane_route](runs/bacq_lane_layout.png)
+![Routed top bacq_top with its four lane partitions, integrated build](runs/bacq_top_layout.png)
 
-The picture is the routed lane partition (196.56 x 95.85 um) of run `lane_route`.
+The picture is the routed top (835.92 x 208.978 um) of the integrated build
+`top_integrated_1`, with the four partitions along the north edge and the SRAM row
+in the middle of the southern strip. The routed partition alone is in
+`runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
-Figures are from commit `4eeb3be` (design) and `58314fc` (lane sign-off configuration) and the runs named (`runs/runs.csv`). A figure
-marked *placed* or *flow* comes from the layout flow, not from sign-off.
+The design figures are from commit `4bb4e9c` (RTL and flow of the integrated build),
+the RTL freeze at `7ce1eb9`, and the runs named, which `runs/runs.csv` lists with their commits. *gate* marks a
+figure of the project's routed-level gate, timed from the DEF's extraction, and
+*flow* one from the layout flow. The rest are sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 128 samples/cycle | 128 | bench workload |
-| refine latency | 48 cycles | 46 | bench workload (lane_signoff_1) |
+| throughput | 128 samples/cycle | 128 | bench workload, every CI run |
+| refine latency | 48 cycles | 46 | bench workload |
 | seed latency | 9 cycles | 9 | bench workload |
-| lane setup and hold, SS and FF, both modes | >= 0 | met (sign-off slack, 36 items) | lane_signoff_1 |
-| lane clocks (tree, clock slew, port skew) | sign-off bars | met (sign-off clocks) | lane_signoff_1 |
-| lane core_clk skew in the partition | 60 ps | 16.6 ps (flow) | lane_cts |
-| lane clock skew / insertion | 60 ps / 380 ps | 13.2 ps / 195 ps at the pin (flow) | lane_cts |
-| core_clk insertion from the corner pin, skew across the hierarchy | 650 ps, 120 ps | not measured: no top clock tree | open |
-| top setup at SS | >= 0 | -151.6 ps *placed* | top_place_upright |
-| lane router DRC, DRC deck, LVS | 0 | 0, pass, pass | lane_route, lane_signoff_1 |
-| lane power at the workload | | 31.3 mW | lane_signoff_1 |
-| lane netlist against RTL, crossings, structure | pass | pass (207 of 35,417 points by 20,000 random cycles) | lane_signoff_1 follow-up |
-| utilization, lane | 62% | 61.2% | lane_place |
-| channels between partitions | 10 um | 7.776 um | top_place_upright |
-| SLVT share | 28% of cells | 15.2% lane, 5.1% top, 12.6% design *placed* | checks on placed data |
-| Gray bus bit spread and delay | 250 ps, 711 ps | 4.3 ps, 113 ps *placed, ideal clocks* | checks on placed data |
-| static IR drop | 0.8% lane, 1.2% top | 0.93% VDD, 0.98% VSS lane (missed); top not run | lane_signoff_1 |
-| placed cells in all | about 315,000 | about 397,000 (72,903 a lane, top estimated) | lane_place, top_synth |
+| bench runs | all pass | 12 of 12 at both levels | CI `bench_top`, `bench_lane` |
+| coverage, lines and branches | 90% | top 99.2% and 97.9%, lane 100% and 97.9% | CI `coverage_*` |
+| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_2 |
+| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2 |
+| lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_2 |
+| lane power at the workload | | 32.7 mW | lane_signoff_2 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | +7.2 ps / +7.1 ps | top_integrated_1 (top_signoff_1) |
+| top router DRC; grid, placement, macros, crossings, structure, equivalence | 0; pass | 0; pass | top_integrated_1 (top_signoff_1) |
+| top port buffers | every port | none (missed) | top_signoff_1 |
+| top placed WNS at SS | -36 ps | -5.3 ps *flow* | top_integrated_1 |
+| top global route of the placement | no overflow | 0, 413 tracks in hand at every cut *flow*; 52 one-track edges in the integrated build | top_route_rtl3, top_integrated_1 |
+| core_clk insertion at the top's registers | 650 ps | 569 to 607 ps (mean 582) *flow* | top_integrated_1 |
+| lane core_clk skew, lane clock skew | 60 ps | 13.6 ps, 14.0 ps *flow* | lane_route_2 |
+| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*` |
+| utilization, lane | 62% | 62.8% | lane_signoff_2 |
+| channels between partitions | 10 um | 7.776 um | floorplan |
+| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed) | top_integrated_1 |
+| mutants caught | 85% | 73% lane, 83% top (missed) | CI `mutants_*` trials |
+| placed cells in all | about 315,000 | about 466,600 (74,313 a lane, 169,381 the top) | lane_route_2, top_integrated_1 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the store protocol models, the full
-RTL, the reference model and testbench (10 of 12 runs pass), synthesis of both
-levels, the lane partition through routing, GDS and views with no router violation,
-the lane's proof against its RTL, and the top's floorplan and placement.
+RTL, the reference model and testbench (12 of 12 runs pass), synthesis of both
+levels, both levels through clock trees, routing, a routed ECO, fill, GDS and
+timing views with no router violation, the lane's sign-off apart from the bench
+items, the top's setup and hold at sign-off in every mode and corner, coverage at
+both levels, proofs of both levels' synthesized and routed netlists against the RTL,
+and a CI that takes both levels through detailed routing and gates them.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- Bench runs `mixing` and `skew` fail: the lanes' reversal positions differ from the
-  reference model's under polarization mixing, and a burst after a saturated refined
-  state does not match. Coverage and mutants can't run until every run passes.
-- The top misses setup by 152 ps at placement; its clock tree, routing, GDS, views
-  and sign-off have not been run. So neither level is signed off, and the RTL is not
-  frozen.
-- The lane's sign-off run misses the 0.8% IR drop share (0.93% and 0.98%), has no
-  buffers at 269 ports (electrical), fails gate simulation from an all-ones start,
-  and failed equivalence, structure and crossings on settings that have been added
-  since and pass in a follow-up run of those checks; see `runs/lane_signoff_1.rst`.
-- The size is about 26% over the first plan's 315,000 placed cells, because
-  CORRELATOR_TAPS stays at one template period (45) and the solver came to about
-  45,000 cells.
+- The top's whole sign-off has not run to its end in one run. Its layout, timing,
+  logic and structure items pass (`runs/top_signoff_1.rst`) but for port buffers:
+  1,037 ports reach logic or a partition with no buffer. Buffering them lost
+  172 ps of setup in a trial, so the flow does not do it yet. Power, IR drop, DRC,
+  LVS, routing, clocks, constraints and gate simulation have not been judged on the
+  top's layout by sign-off.
+- Mutants: 22 of 30 caught at the lane and 25 of 30 at the top, against 85%.
+- The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
+  top has 21,263 flops for its eight chains.
+- The size is about 48% over the first plan's 315,000 placed cells. CORRELATOR_TAPS
+  stays at one template period (45), the solver came to about 45,000 cells, and the
+  top's hop and staging registers and the repeaters across the 836 um die add the
+  rest.
+- The integrated build's floorplan global route leaves 52 gcell edges one track over
+  the adjusted capacity, at the die edge under the SRAM row; the detailed route is
+  clean. An earlier placement of the same floorplan left none (top_route_rtl3).
+- The router's own extraction reads long nets at a fraction of their capacitance, so
+  the flow times routed wires from an extraction of the DEF instead
+  (`runs/top_route_1.rst`).
+- Under polarization mixing the preamble metric often peaks on a template sidelobe,
+  which puts the reversal and the refined skew off (`runs/rtl_freeze.rst`).
 
-The design is not signed off.
+The design is not signed off. The RTL is frozen at commit `7ce1eb9`
+(`runs/rtl_freeze.rst`).
 
 ## Using the repository
 
@@ -74,10 +95,12 @@ is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off bench checks at both levels, synthesis, the lane's proof, the lane through routing, the top through placement, floorplan checks and early sign-off |
+| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (about 100 minutes) |
 | `make synth` | synthesis of both levels |
 | `make lane-final`, `make lane-views` | the routed lane, its GDS, abstract and Liberty views |
-| `make top-place` | the top's floorplan and placement |
+| `make top-final`, `make top-views` | the routed top, its GDS, abstract, Liberty views, netlist and SPEF |
+| `make views` | the hand-off views of both levels |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off and the project checks |
 | `make checks` | the project's own checks (`doc/checks.rst`) |
 | `make model` | the store protocol models (needs rumur; not in CI) |
 
