@@ -39,7 +39,7 @@ figure of the project's routed-level gate, timed from the DEF's extraction, and
 | top port buffers | every port | none (missed) | top_signoff_1 |
 | top placed WNS at SS | -36 ps | -5.3 ps *flow* | top_integrated_1 |
 | top global route of the placement | no overflow | 0, 413 tracks in hand at every cut *flow*; 52 one-track edges in the integrated build | top_route_rtl3, top_integrated_1 |
-| core_clk insertion at the top's registers | 650 ps | 569 to 607 ps (mean 582) *flow* | top_integrated_1 |
+| core_clk insertion from the corner pin | 650 ps | 624.5 ps at the latest register of the hierarchy; top registers 569 to 607 ps *flow* | checks_final_1, top_integrated_1 |
 | lane core_clk skew, lane clock skew | 60 ps | 13.6 ps, 14.0 ps *flow* | lane_route_2 |
 | netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*` |
 | utilization, lane | 62% | 62.8% | lane_signoff_2 |
@@ -79,6 +79,10 @@ Open, and listed in `signoff/pending` where sign-off judges them:
 - The router's own extraction reads long nets at a fraction of their capacitance, so
   the flow times routed wires from an extraction of the DEF instead
   (`runs/top_route_1.rst`).
+- Flat timing across the hierarchy fails on port paths, whose budgets it measures
+  from the whole hierarchy's mean clock arrival, and the clock report counts the
+  partitions' lane_clk registers as core_clk sinks; core_clk insertion (624.5 ps)
+  and the lane clocks pass (`runs/checks_final_1.rst`).
 - Under polarization mixing the preamble metric often peaks on a template sidelobe,
   which puts the reversal and the refined skew off (`runs/rtl_freeze.rst`).
 
@@ -95,7 +99,7 @@ is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (about 100 minutes) |
+| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (about 65 minutes) |
 | `make synth` | synthesis of both levels |
 | `make lane-final`, `make lane-views` | the routed lane, its GDS, abstract and Liberty views |
 | `make top-final`, `make top-views` | the routed top, its GDS, abstract, Liberty views, netlist and SPEF |
