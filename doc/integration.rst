@@ -17,8 +17,11 @@ M8 and above.
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed databases of both levels. None of
-them is kept in the repository, and none has been built yet.
+``make views`` builds every view from the routed databases of both levels into
+``build/bacq_lane/views`` and ``build/bacq_top/views``. None of them is kept in the
+repository. Each Liberty view is written in a session of its own corner and mode.
+The top's views and SPEF come from an OpenROAD extraction of its final DEF, which
+agrees with sign-off's extraction, not from the router's own.
 
 ============  ==================================================================
 view          content
@@ -29,6 +32,7 @@ Liberty       each level at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
               0 C)
 netlist       final Verilog netlist of each level, scan chains included
 SPEF          parasitics of each level, extracted from its final layout
+              (one set of rules serves every corner)
 SDC           each level in func and in shift
 Gray report   bit spread and delay of each of the eight Gray pointer buses
 ============  ==================================================================
