@@ -10,7 +10,11 @@ of another sign-off run shared the machine::
   Out of memory: Killed process 13916 (python3) total-vm:22719128kB, anon-rss:18361316kB
 
 The items it had finished all passed. The layout and timing items then ran as one
-``--only`` run with two jobs, and the constraint items as another.
+``--only`` run with two jobs, and the constraint items as another. Both were still
+in their per-corner timing audits when the machine's disk filled at 21:30 and
+stopped them, so routing, clocks, sdc, constrained and exceptions have no verdict
+on this layout. CI's early run of the placed top passes sdc, constrained and
+exceptions.
 
 Results
 -------
