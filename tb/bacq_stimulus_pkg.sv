@@ -55,6 +55,9 @@ package bacq_stimulus_pkg;
     real    amplitude;
     int     blank_lane;
     int     blank_periods;
+    int     component;
+    int     polarity [LANES];
+    int     quiet_periods;
     int     symbols [4][$];
     real    mixing [4][4];
     longint samples;
@@ -146,6 +149,31 @@ package bacq_stimulus_pkg;
       return result;
     endfunction
 
+    // Noiseless peak metric of one component alone in a steady period
+    function int peak_metric(int c, real amplitude, logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] tpl);
+      tx_burst steady;
+      logic [CORRELATOR_TAPS-1:0] positive;
+      longint level;
+      int correlation;
+      int metric;
+      steady = new();
+      for (int p = 0; p < 5; p++) begin
+        for (int i = 0; i < SYMBOLS_PER_PERIOD; i++) begin
+          steady.symbols[c].push_back(pattern[c][i]);
+        end
+      end
+      for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+        level = longint'($floor(amplitude * component_value(steady, c, 2 * CORRELATOR_TAPS + i) + 0.5));
+        positive[i] = level >= 0;
+      end
+      metric = 0;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        correlation = 2 * $countones(~(positive ^ tpl[j])) - CORRELATOR_TAPS;
+        metric += correlation * correlation;
+      end
+      return metric;
+    endfunction
+
     // Queue a burst: preamble, inverted period, the rest of the preamble, payload
     function tx_burst add_burst(longint start, int lead_periods, int k_periods, int payload_symbols,
                                 real alpha_degrees, real theta_degrees, real amplitude);
@@ -166,6 +194,9 @@ package bacq_stimulus_pkg;
       burst.amplitude = amplitude;
       burst.blank_lane = -1;
       burst.blank_periods = 0;
+      burst.component = -1;
+      burst.quiet_periods = 0;
+      for (int lane = 0; lane < LANES; lane++) burst.polarity[lane] = 1;
       periods = burst.preamble_periods();
       for (int c = 0; c < 4; c++) begin
         for (longint p = 0; p < periods; p++) begin
@@ -210,6 +241,10 @@ package bacq_stimulus_pkg;
       // A blank lane of LANES blanks every lane
       if ((lane == burst.blank_lane || burst.blank_lane == LANES) &&
           r < CORRELATOR_TAPS * burst.blank_periods) return 0.0;
+      // One component alone, unmixed, with a sign of its own on each lane
+      if (burst.component >= 0) begin
+        return burst.amplitude * real'(burst.polarity[lane]) * component_value(burst, burst.component, r);
+      end
       for (int c = 0; c < 4; c++) begin
         value[c] = component_value(burst, c, r);
       end
@@ -226,15 +261,28 @@ package bacq_stimulus_pkg;
       return burst.amplitude * mixed[lane];
     endfunction
 
+    // Whether sample m lies in the noiseless periods after the blanked ones
+    // Blanked periods keep their noise, because words of zeros leave the read order unknown.
+    function bit quiet(int lane, longint m);
+      tx_burst burst;
+      if (cursor[lane] >= bursts.size()) return 0;
+      burst = bursts[cursor[lane]];
+      return m >= burst.start + CORRELATOR_TAPS * burst.blank_periods &&
+             m < burst.start + CORRELATOR_TAPS * burst.quiet_periods;
+    endfunction
+
     // ADC word w of a lane: 32 samples, skewed, offset, scaled, noisy, saturated
     function word_t lane_word(int lane, longint w);
       word_t word;
       real value;
+      real noise;
       longint m;
       longint level;
       for (int k = 0; k < SAMPLES; k++) begin
         m = 32 * w + k - lane_skew[lane];
-        value = lane_gain[lane] * lane_signal(lane, m) + lane_dc[lane] + noise_sigma * random.normal();
+        value = lane_gain[lane] * lane_signal(lane, m) + lane_dc[lane];
+        noise = noise_sigma * random.normal();
+        if (!quiet(lane, m)) value += noise;
         level = longint'($floor(value + 0.5));
         if (level > 127) level = 127;
         if (level < -128) level = -128;

@@ -1756,6 +1756,64 @@ module bacq_tb;
     end
     for (int i = 0; i < 9; i += 4) check_record(60 + i, 0, "refined state");
     check_counts("mixing");
+    exact_peaks();
+  endtask
+
+  // One component alone on every lane, at a threshold of its exact peak metric
+  // Each polarization pair carries it with its own sign, which alternates by component.
+  // Only three leading periods arrive, so a hit lost at any offset stops or delays
+  // detection, and noise from the ninth period on gives a late window other sums.
+  task automatic exact_peaks();
+    config_t cfg;
+    burst_record b;
+    longint s0;
+    int metric [2];
+    int first_offset;
+    cfg = cfg_core;
+
+    // Clear the lane impairments
+    for (int lane = 0; lane < LANES; lane++) begin
+      source.lane_dc[lane] = 0.0;
+      source.lane_gain[lane] = 1.0;
+      source.lane_skew[lane] = 0;
+    end
+    source.quad_phase[0] = 0.0;
+    source.quad_phase[1] = 0.0;
+
+    // Sweep each component's peaks over the 32 offsets, three a burst, 13 apart
+    for (int c = 0; c < TEMPLATES; c++) begin
+      metric[0] = source.peak_metric(c, 56.0, cfg.templates);
+      metric[1] = source.peak_metric(c, -56.0, cfg.templates);
+      cfg.threshold = 13'(metric[0] < metric[1] ? metric[0] : metric[1]);
+      cfg_written = cfg;
+      ahb_write(REG_THRESHOLD, 32'(cfg.threshold));
+      commit_configuration();
+      $display("[%0d] component %0d alone: peak metric %0d, inverted %0d", cycle, c, metric[0], metric[1]);
+      s0 = cycle + 40;
+      for (int i = 0; i < 11; i++) begin
+        b = plan_burst(s0, 110 + c, 140, 110, 1, 6, payload_for(140, 1, 6), 0.0, 0.0, 56.0);
+        b.use_defaults = 1;
+        b.tx.component = c;
+        for (int lane = 0; lane < LANES; lane++) b.tx.polarity[lane] = (lane / 2 + c) % 2 ? 1 : -1;
+        b.tx.blank_lane = LANES;
+        b.tx.blank_periods = 3;
+        b.tx.quiet_periods = 8;
+        first_offset = (13 * 3 * i) % SAMPLES;
+        b.tx.start = SAMPLES * (b.tx.start / SAMPLES + 1)
+                   + (first_offset - (4 * CORRELATOR_TAPS - 1) + 6 * SAMPLES) % SAMPLES;
+        offer_grant(b, i == 0 ? s0 - 30 : s0 - 100, 0);
+        s0 += 140;
+      end
+      wait_bursts_done(2400);
+    end
+
+    // Check that every burst detected at its peaks
+    foreach (bursts[i]) begin
+      if (bursts[i].tx != null && bursts[i].tx.component >= 0 && bursts[i].refined_swap < 0) begin
+        fail($sformatf("burst %0d of component %0d alone was not refined", bursts[i].id, bursts[i].tx.component));
+      end
+    end
+    check_counts("single components");
   endtask
 
   // R2 and the cases of missed bursts, noise and defaults
