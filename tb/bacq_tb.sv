@@ -274,6 +274,7 @@ module bacq_tb;
   longint       close_cycle;
   int           close_id;
   bit           strict_ready;
+  longint       core_released;
 
   // Report and count a failure
   function void fail(string message);
@@ -1403,6 +1404,7 @@ module bacq_tb;
       core_hold--;
       if (core_hold == 0) begin
         core_rst_n = 1'b1;
+        core_released = cycle;
         for (int lane = 0; lane < LANES; lane++) lane_release[lane] = cycle;
         $display("[%0d] core reset released", cycle);
       end
@@ -1932,6 +1934,7 @@ module bacq_tb;
       s0 += 260;
     end
     wait_bursts_done(8000);
+    straddle_wrap();
 
     // Reversals must sit where the inverted period reached each lane
     foreach (bursts[i]) begin
@@ -1953,6 +1956,38 @@ module bacq_tb;
     end
     check_record(90, 0, "state of ONU 90");
     check_counts("skew");
+  endtask
+
+  // Lanes reversing on either side of bit 10 of the word count
+  // Positions count words from 4 cycles after the core reset ends, and bit 15 of a
+  // position is bit 10 of that count. With default seeds, lane 0 reverses 8 samples
+  // before a multiple of 1,024 words and the later lanes after it.
+  task automatic straddle_wrap();
+    burst_record b;
+    longint boundary;
+    longint start;
+    longint swap_read;
+    int earliest;
+
+    // Find the next multiple and the start that puts lane 0 just before it
+    boundary = core_released + 4;
+    while (boundary < cycle + 400) boundary += 1024;
+    start = SAMPLES * boundary - 8 - source.lane_skew[0] - SAMPLES * lane_latency(0) - (CORRELATOR_TAPS * 7 - 1);
+    earliest = lane_latency(0);
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_latency(lane) < earliest) earliest = lane_latency(lane);
+    end
+    swap_read = start / SAMPLES + earliest - 7;
+
+    // Send it to an ONU with default seeds
+    b = plan_burst(swap_read, 91, 260, 230, 2, 6, payload_for(260, 2, 6), 0.0, 0.0, 60.0);
+    b.use_defaults = 1;
+    if (b.tx.start > start) fail($sformatf("the burst across the count wrap cannot start at %0d", start));
+    b.tx.start = start;
+    offer_grant(b, swap_read - 150, 0);
+    $display("[%0d] burst %0d: lane 0 reverses just before word %0d of the lanes' count", cycle, b.id,
+             boundary - core_released - 4);
+    wait_bursts_done(1200);
   endtask
 
   // Deskewed index at which a lane carries global sample m
@@ -2408,6 +2443,7 @@ module bacq_tb;
     close_cycle = -1;
     close_id = -1;
     strict_ready = 0;
+    core_released = 0;
     burst_count = 0;
     offering = null;
     tap_in_sending = null;
