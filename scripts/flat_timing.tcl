@@ -87,11 +87,14 @@ proc load_flat_design {mode corner} {
   read_verilog $top_netlist
   link_design -hier bacq_top
 
-  # Propagate the clocks once a tree is built
-  # The port budgets of the SDC count from the mean arrival only when the
-  # tree is marked as built before the SDC is read.
+  # Read the SDC with its port budgets on the clock edge
+  # In a flat session the SDC would count the budgets from the mean arrival
+  # over every register of the hierarchy, the partitions' too, while the top's
+  # sign-off counts them from the top's own registers. The tree is therefore
+  # marked as not built here, and the budgets are restated against the top's
+  # registers once the parasitics are read.
   set propagated [expr {![info exists ::env(FLAT_IDEAL_CLOCKS)] || $::env(FLAT_IDEAL_CLOCKS) ne "1"}]
-  set ::clock_tree_built $propagated
+  set ::clock_tree_built 0
   say "reading $sdc"
   read_sdc $sdc
   source $::platform/setRC.tcl
@@ -107,6 +110,139 @@ proc load_flat_design {mode corner} {
   }
   say "reading $top_spef"
   read_spef $top_spef
+
+  if {$propagated} {
+    restate_port_budgets
+    set ::clock_tree_built 1
+  }
+}
+
+# Name the clocks that reach a pin in the mode's case analysis
+proc pin_clocks {pin} {
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  return $names
+}
+
+# Collect the latency midpoints of one clock's rising-edge registers
+# all_registers ignores case analysis, so a register counts only where the
+# clock still reaches its pin. Clock gates and macros (the SRAMs among them)
+# are no sinks.
+proc register_latencies {clock skip} {
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} continue
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $skip} continue
+    if {[pin_clocks $pin] ne [list $clock]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    dict set found $name [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  return $found
+}
+
+proc mean_latency {latencies} {
+  set sum 0.0
+  dict for {name entry} $latencies {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  expr {$sum / [dict size $latencies]}
+}
+
+# Read back the constraints that the session holds
+proc written_constraints {} {
+  close [file tempfile written flat_budgets.sdc]
+  write_sdc $written
+  set handle [open $written]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  file delete $written
+  return $lines
+}
+
+# Restate the port budgets against the top's own registers
+# Each clock's budgets count from the top register nearest the mean arrival
+# of the top's registers, as at the top's sign-off, where the partitions are
+# views. The lane clocks keep their budgets at the pin, because the ADC data
+# sheet counts from the forwarded clock.
+proc restate_port_budgets {} {
+  set lines [written_constraints]
+  set restated {}
+
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {[string match lane_clk* $clock]} continue
+
+    # Pick the reference register
+    set top [register_latencies $clock $::lane_instances]
+    if {![dict size $top]} {
+      fail "$clock reaches no register of the top"
+    }
+    set mean [mean_latency $top]
+    set ranked {}
+    dict for {name entry} $top {
+      lappend ranked [list [expr {abs([lindex $entry 1] - $mean)}] $name]
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    lassign [dict get $top $chosen] reference latency
+    set whole [register_latencies $clock {}]
+    say [format "%s budgets from %s at %.1f ps, top mean %.1f ps over %d registers, whole hierarchy %.1f ps over %d" \
+      $clock $chosen $latency $mean [dict size $top] [mean_latency $whole] [dict size $whole]]
+
+    # Collect the budgets of this clock as read
+    set budgets {}
+    foreach line $lines {
+      if {![regexp {^set_(input|output)_delay } $line -> kind]} continue
+      if {[string first "-clock \[get_clocks {$clock}\]" $line] < 0} continue
+      set at [string first " \[get_ports " $line]
+      if {$at < 0 || [string first -reference_pin $line] >= 0} {
+        fail "cannot restate the budget '$line'"
+      }
+      lappend budgets [list $kind [string range $line 0 [expr {$at - 1}]] [string range $line [expr {$at + 1}] end]]
+    }
+    if {![llength $budgets]} {
+      fail "no port budget on $clock to restate"
+    }
+
+    # Drop the budgets at the edge, then set them again from the reference
+    # Every budget of a port and clock goes before any is set again, because
+    # unsetting one also drops the others of its clock.
+    set clock_object [get_clocks $clock]
+    set dropped {}
+    foreach budget $budgets {
+      lassign $budget kind command ports
+      if {[dict exists $dropped $kind,$ports]} continue
+      dict set dropped $kind,$ports 1
+      unset_${kind}_delay -clock $clock_object [eval list $ports]
+    }
+    foreach budget $budgets {
+      lassign $budget kind command ports
+      {*}[eval list $command] -reference_pin $reference [eval list $ports]
+    }
+    dict set restated $clock [llength $budgets]
+  }
+
+  # Check that every budget now counts from its reference
+  set lines [written_constraints]
+  dict for {clock count} $restated {
+    set from_reference 0
+    foreach line $lines {
+      if {![regexp {^set_(input|output)_delay } $line]} continue
+      if {[string first "-clock \[get_clocks {$clock}\]" $line] < 0} continue
+      if {[string first -reference_pin $line] < 0} {
+        fail "$clock keeps a budget at the clock edge: $line"
+      }
+      incr from_reference
+    }
+    if {$from_reference < $count} {
+      fail "$clock has $from_reference port budgets after restating $count"
+    }
+    say "$clock restated $count port budgets"
+  }
 }
 
 if {[info exists flat_load_only]} {
