@@ -28,12 +28,25 @@ load_flat_design func SS
 # register, both as the late arrival and as the midpoint of early and late.
 # The midpoint serves the skew, so that the SDC's 5% derate on the whole
 # tree does not count as spread.
+# all_registers lists the registers behind the partitions' clock muxes under
+# core_clk as well, although scan_mode at 0 blocks that side of the mux. A
+# register is therefore a sink only where the clock reaches its pin in the
+# mode's case analysis.
 proc sink_latencies {clock} {
   set period [get_property [get_clocks $clock] period]
   set found {}
+  set blocked 0
   foreach {edge source} [list rise 0.0 fall [expr {$period / 2.0}]] {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
       if {[get_property [get_property $pin instance] is_clock_gate]} continue
+      set reaching [pin_clocks $pin]
+      if {$clock ni $reaching} {
+        incr blocked
+        continue
+      }
+      if {[llength $reaching] > 1} {
+        fail "[get_full_name $pin] is clocked by [join $reaching {, }] at once"
+      }
       set late [get_property $pin arrival_max_$edge]
       set early [get_property $pin arrival_min_$edge]
       if {![string is double -strict $late] || ![string is double -strict $early]} {
@@ -44,6 +57,9 @@ proc sink_latencies {clock} {
   }
   if {![dict size $found]} {
     fail "$clock reaches no register"
+  }
+  if {$blocked} {
+    say "$clock is blocked before $blocked registers that all_registers lists under it"
   }
   return $found
 }
@@ -99,6 +115,25 @@ if {$sram_pins != 13} {
 }
 judge "core_clk insertion" $late $insertion_limit(core) "latest at $late_pin"
 judge "core_clk skew, whole hierarchy" $spread $skew_limit(core) "earliest at $first_pin, latest at $last_pin"
+
+# Break the midpoints down by group
+set groups [dict create "top registers" {} "SRAM clock pins" {} "partition registers" {}]
+dict for {pin times} $core_sinks {
+  if {[string match */clk $pin]} {
+    dict set groups "SRAM clock pins" $pin $times
+  } elseif {[lindex [split $pin /] 0] in $lane_instances} {
+    dict set groups "partition registers" $pin $times
+  } else {
+    dict set groups "top registers" $pin $times
+  }
+}
+dict for {group sinks} $groups {
+  lassign [summary $sinks] count late late_pin spread first_pin last_pin
+  set line [format "%-20s %6d sinks, midpoints %6.1f to %6.1f ps" $group $count \
+    [lindex [dict get $sinks $first_pin] 1] [lindex [dict get $sinks $last_pin] 1]]
+  say "    $line"
+  puts $handle "    $line"
+}
 
 # Judge core_clk inside each partition
 foreach instance $lane_instances {
