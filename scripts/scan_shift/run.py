@@ -183,6 +183,14 @@ def scan_flops(module, prefix=""):
     return found
 
 
+def behind_buffers(module, bit):
+    """The net that a chain of buffers in front of bit starts from."""
+    bit = module.canonical(bit)
+    while bit in module.drivers and re.match(r"(BUF|HB)", module.drivers[bit][0]):
+        bit = module.canonical(module.pins_of[module.drivers[bit][1]]["A"][0])
+    return bit
+
+
 def trace(module, bit, prefix, path):
     """Walk back from a net to the module's scan_in port.
 
@@ -222,7 +230,8 @@ def trace(module, bit, prefix, path):
             path.append(("invert", prefix + name, ""))
             bit = pins["A"][0]
         elif master.startswith("AND2"):
-            others = [pins[p][0] for p in ("A", "B") if module.canonical(pins[p][0]) != scan_mode]
+            # Look through the port and slew buffers that layout puts on scan_mode
+            others = [pins[p][0] for p in ("A", "B") if behind_buffers(module, pins[p][0]) != scan_mode]
             if len(others) != 1:
                 raise NetlistError(f"{prefix}{name} gates the chain with something other than scan_mode")
             bit = others[0]
