@@ -2429,6 +2429,11 @@ module bacq_tb;
     s0 = cycle + 40;
     b = plan_burst(s0, 55, 220, 180, 1, 6, payload_for(220, 1, 6), 0.0, 100.0, 56.0);
     offer_grant(b, s0 - 30, 0);
+
+    // A second one right after, whose search must not start from the full counters of the first
+    s0 += 220;
+    b = plan_burst(s0, 56, 220, 180, 1, 6, payload_for(220, 1, 6), 0.0, 160.0, 56.0);
+    offer_grant(b, s0 - 150, 0);
     wait_bursts_done(1500);
     check_counts("control");
   endtask
