@@ -174,6 +174,30 @@ package bacq_stimulus_pkg;
       return metric;
     endfunction
 
+    // Noiseless window sum of one component alone over a steady period: Sx for
+    // column 0, Sxt_(column - 1) otherwise
+    function longint period_sum(int c, real amplitude, logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] tpl,
+                                int column);
+      tx_burst steady;
+      longint level;
+      longint total;
+      steady = new();
+      for (int p = 0; p < 5; p++) begin
+        for (int i = 0; i < SYMBOLS_PER_PERIOD; i++) begin
+          steady.symbols[c].push_back(pattern[c][i]);
+        end
+      end
+      total = 0;
+      for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+        level = longint'($floor(amplitude * component_value(steady, c, 2 * CORRELATOR_TAPS + i) + 0.5));
+        if (level > 127) level = 127;
+        if (level < -128) level = -128;
+        if (column == 0 || tpl[column - 1][i]) total += level;
+        else total -= level;
+      end
+      return total;
+    endfunction
+
     // Queue a burst: preamble, inverted period, the rest of the preamble, payload
     function tx_burst add_burst(longint start, int lead_periods, int k_periods, int payload_symbols,
                                 real alpha_degrees, real theta_degrees, real amplitude);
@@ -241,9 +265,11 @@ package bacq_stimulus_pkg;
       // A blank lane of LANES blanks every lane
       if ((lane == burst.blank_lane || burst.blank_lane == LANES) &&
           r < CORRELATOR_TAPS * burst.blank_periods) return 0.0;
-      // One component alone, unmixed, with a sign of its own on each lane
+      // One component alone, unmixed, with a sign of its own on each lane; a component
+      // of LANES puts component L on lane L
       if (burst.component >= 0) begin
-        return burst.amplitude * real'(burst.polarity[lane]) * component_value(burst, burst.component, r);
+        return burst.amplitude * real'(burst.polarity[lane])
+             * component_value(burst, burst.component == LANES ? lane : burst.component, r);
       end
       for (int c = 0; c < 4; c++) begin
         value[c] = component_value(burst, c, r);

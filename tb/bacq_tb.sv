@@ -1759,6 +1759,7 @@ module bacq_tb;
     for (int i = 0; i < 9; i += 4) check_record(60 + i, 0, "refined state");
     check_counts("mixing");
     exact_peaks();
+    designed_fit();
   endtask
 
   // One component alone on every lane, at a threshold of its exact peak metric
@@ -1816,6 +1817,224 @@ module bacq_tb;
       end
     end
     check_counts("single components");
+  endtask
+
+  // Fit coefficient of one row, rounded and saturated as the solver does
+  function automatic longint fit_row(logic [24:0][MINV_BITS-1:0] minv, int row, longint sums [SUM_WORDS],
+                                     output wide_t acc);
+    acc = 0;
+    for (int j = 0; j < SUM_WORDS; j++) acc += wide_t'($signed(minv[5 * row + j])) * wide_t'(sums[j]);
+    return longint'(saturate_wide((acc + (wide_t'(1) <<< 27)) >>> 28, 14));
+  endfunction
+
+  // Solve a small real system by elimination
+  function automatic void solve_real(int size, real matrix [3][3], real target [3], output real result [3]);
+    real factor;
+    for (int col = 0; col < size; col++) begin
+      for (int row = col + 1; row < size; row++) begin
+        factor = matrix[row][col] / matrix[col][col];
+        for (int k = col; k < size; k++) matrix[row][k] -= factor * matrix[col][k];
+        target[row] -= factor * target[col];
+      end
+    end
+    for (int row = size - 1; row >= 0; row--) begin
+      result[row] = target[row];
+      for (int k = row + 1; k < size; k++) result[row] -= matrix[row][k] * result[k];
+      result[row] /= matrix[row][row];
+    end
+  endfunction
+
+  // Matrix row whose sum on lane 2 lies at most 128 below a rounding step of the fit,
+  // and rounds to zero on lanes 0 and 1
+  // An exact solution on two columns whose sums share a factor of at most 4 comes
+  // first. Two integer vectors that leave lane 2 unchanged then cancel the other lanes.
+  function automatic bit edge_row(longint sums [LANES][SUM_WORDS], output longint row [SUM_WORDS]);
+    longint scaled [SUM_WORDS];
+    longint exact [SUM_WORDS];
+    longint null_vector [2][SUM_WORDS];
+    longint x0, y0, x1, y1, r0, r1, quotient, swap, share, step;
+    real    matrix [3][3];
+    real    target [3];
+    real    solution [3];
+    wide_t  acc;
+    int     pairs [10][2];
+    int     count;
+    bit     fits;
+    count = 0;
+    for (int j = 0; j < SUM_WORDS; j++) begin
+      scaled[j] = sums[2][j] / 32;
+      for (int k = j + 1; k < SUM_WORDS; k++) pairs[count++] = '{j, k};
+    end
+    for (int p = 0; p < count; p++) begin
+      if (scaled[pairs[p][0]] == 0 || scaled[pairs[p][1]] == 0) continue;
+
+      // Solve exactly on one pair by the extended Euclid algorithm
+      r0 = scaled[pairs[p][0]];
+      r1 = scaled[pairs[p][1]];
+      x0 = 1; y0 = 0; x1 = 0; y1 = 1;
+      while (r1 != 0) begin
+        quotient = r0 / r1;
+        swap = r0 - quotient * r1; r0 = r1; r1 = swap;
+        swap = x0 - quotient * x1; x0 = x1; x1 = swap;
+        swap = y0 - quotient * y1; y0 = y1; y1 = swap;
+      end
+      if (r0 < 0) begin
+        r0 = -r0; x0 = -x0; y0 = -y0;
+      end
+      if (r0 > 4) continue;
+      exact = '{default: 0};
+      exact[pairs[p][0]] = x0 * (((longint'(1) <<< 22) - 1) / r0);
+      exact[pairs[p][1]] = y0 * (((longint'(1) <<< 22) - 1) / r0);
+      step = exact[pairs[p][0]] / (scaled[pairs[p][1]] / r0);
+      exact[pairs[p][0]] -= step * (scaled[pairs[p][1]] / r0);
+      exact[pairs[p][1]] += step * (scaled[pairs[p][0]] / r0);
+
+      // Cancel lanes 0 and 1 with two vectors orthogonal to lane 2
+      for (int first = 0; first < count; first++) begin
+        for (int second = first + 1; second < count; second++) begin
+          for (int v = 0; v < 2; v++) begin
+            int a, b;
+            a = pairs[v == 0 ? first : second][0];
+            b = pairs[v == 0 ? first : second][1];
+            share = gcd(scaled[a], scaled[b]);
+            null_vector[v] = '{default: 0};
+            null_vector[v][a] = scaled[b] / share;
+            null_vector[v][b] = -scaled[a] / share;
+          end
+          for (int lane = 0; lane < 2; lane++) begin
+            target[lane] = 0.0;
+            matrix[lane][0] = 0.0;
+            matrix[lane][1] = 0.0;
+            for (int j = 0; j < SUM_WORDS; j++) target[lane] -= real'(exact[j]) * real'(sums[lane][j]);
+            for (int v = 0; v < 2; v++) begin
+              for (int j = 0; j < SUM_WORDS; j++) matrix[lane][v] += real'(null_vector[v][j]) * real'(sums[lane][j]);
+            end
+          end
+          if (matrix[0][0] * matrix[1][1] - matrix[0][1] * matrix[1][0] == 0.0) continue;
+          solve_real(2, matrix, target, solution);
+          fits = 1;
+          for (int j = 0; j < SUM_WORDS; j++) begin
+            row[j] = exact[j] + longint'(solution[0]) * null_vector[0][j] + longint'(solution[1]) * null_vector[1][j];
+            if (row[j] >= 2 ** 23 || row[j] < -(2 ** 23)) fits = 0;
+          end
+          for (int lane = 0; lane < 3; lane++) begin
+            acc = 0;
+            for (int j = 0; j < SUM_WORDS; j++) acc += wide_t'(row[j]) * wide_t'(sums[lane][j]);
+            if (lane < 2 && (acc >= (wide_t'(1) <<< 27) || acc < -(wide_t'(1) <<< 27))) fits = 0;
+            if (lane == 2 && (acc >= (wide_t'(1) <<< 27) || acc < (wide_t'(1) <<< 27) - 128)) fits = 0;
+          end
+          if (fits) return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Greatest common divisor, 1 for two zeros
+  function automatic longint gcd(longint a, longint b);
+    longint swap;
+    if (a < 0) a = -a;
+    if (b < 0) b = -b;
+    while (b != 0) begin
+      swap = a % b; a = b; b = swap;
+    end
+    return a == 0 ? 1 : a;
+  endfunction
+
+  // A matrix built on the known sums of one noiseless burst, so that two results sit on
+  // an edge the noisy bursts never reach. Lane L carries component L alone. The X pair
+  // gets a = (40, 0, 0, 0) and (y, 256, 0, 0), so that the Q gain search meets its bound
+  // exactly at 512. Lane 2 gets zeros, with its third coefficient at most 128 below a
+  // rounding step, so that an error in the low bits gives the Y pair a gain of its own.
+  task automatic designed_fit();
+    config_t cfg;
+    burst_record b;
+    longint s0;
+    longint sums [LANES][SUM_WORDS];
+    longint fitted [LANES][TEMPLATES];
+    longint entry [SUM_WORDS];
+    int columns [3];
+    int metric;
+    real matrix [3][3];
+    real target [3];
+    real solution [3];
+    wide_t acc;
+    wide_t lane2_acc;
+    bit found;
+    cfg = cfg_core;
+
+    // Predict the window sums of each lane
+    cfg.threshold = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      metric = source.peak_metric(lane, 56.0, cfg.templates);
+      if (metric < int'(cfg.threshold)) cfg.threshold = 13'(metric);
+      for (int j = 0; j < SUM_WORDS; j++) begin
+        sums[lane][j] = 32 * source.period_sum(lane, 56.0, cfg.templates, j);
+      end
+    end
+    cfg.minv = '0;
+
+    // Row 1: 40 on lane 0, nothing on lane 2
+    matrix[0] = '{real'(sums[0][1]), real'(sums[0][3]), 0.0};
+    matrix[1] = '{real'(sums[2][1]), real'(sums[2][3]), 0.0};
+    target = '{40.0 * 2.0 ** 28, 0.0, 0.0};
+    solve_real(2, matrix, target, solution);
+    cfg.minv[5 + 1] = MINV_BITS'(longint'(solution[0]));
+    cfg.minv[5 + 3] = MINV_BITS'(longint'(solution[1]));
+
+    // Row 2: 256 on lane 1, nothing on lanes 0 and 2
+    columns = '{1, 2, 3};
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < 3; k++) matrix[i][k] = real'(sums[i][columns[k]]);
+    end
+    target = '{0.0, 256.0 * 2.0 ** 28, 0.0};
+    solve_real(3, matrix, target, solution);
+    for (int k = 0; k < 3; k++) cfg.minv[10 + columns[k]] = MINV_BITS'(longint'(solution[k]));
+
+    // Row 3: an exact sum on lane 2, cancelled on lanes 0 and 1
+    found = edge_row(sums, entry);
+    for (int j = 0; j < SUM_WORDS; j++) cfg.minv[15 + j] = MINV_BITS'(entry[j]);
+
+    // Check the construction against the rounding of the fit
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int j = 0; j < TEMPLATES; j++) fitted[lane][j] = fit_row(cfg.minv, j + 1, sums[lane], acc);
+    end
+    void'(fit_row(cfg.minv, 3, sums[2], lane2_acc));
+    if (!found || fitted[0][0] != 40 || fitted[0][1] != 0 || fitted[0][2] != 0 || fitted[0][3] != 0 ||
+        fitted[1][1] != 256 || fitted[1][2] != 0 || fitted[1][3] != 0 || fitted[2][0] != 0 ||
+        fitted[2][1] != 0 || fitted[2][2] != 0 || fitted[2][3] != 0 ||
+        lane2_acc >= (wide_t'(1) <<< 27) || lane2_acc < (wide_t'(1) <<< 27) - 128) begin
+      fail($sformatf("designed matrix off its edges: row 3 %0s, a0 %0d %0d %0d %0d, a1 %0d %0d %0d %0d, a2 %0d %0d %0d %0d, lane 2 acc3 %0d",
+                     found ? "found" : "not found", fitted[0][0], fitted[0][1], fitted[0][2], fitted[0][3],
+                     fitted[1][0], fitted[1][1], fitted[1][2], fitted[1][3], fitted[2][0], fitted[2][1],
+                     fitted[2][2], fitted[2][3], lane2_acc));
+      return;
+    end
+    $display("[%0d] designed matrix: X pair a0 %0d %0d, a1 %0d %0d, lane 2 acc3 at %0d below a step",
+             cycle, fitted[0][0], fitted[0][1], fitted[1][0], fitted[1][1], (wide_t'(1) <<< 27) - lane2_acc);
+
+    // Load it and send one noiseless burst with each lane on its own component
+    write_configuration(cfg, 1'b1);
+    commit_configuration();
+    s0 = cycle + 40;
+    b = plan_burst(s0, 120, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 0.0, 56.0);
+    b.use_defaults = 1;
+    b.tx.component = LANES;
+    b.tx.quiet_periods = int'(b.tx.preamble_periods());
+    offer_grant(b, s0 - 30, 0);
+    wait_bursts_done(1500);
+
+    // Check that the lanes saw the predicted sums
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int j = 0; j < SUM_WORDS; j++) begin
+        if (search[lane].sums()[j] !== SUM_BITS'(sums[lane][j])) begin
+          fail($sformatf("designed burst: lane %0d sum %0d is %0d, predicted %0d", lane, j,
+                         $signed(search[lane].sums()[j]), sums[lane][j]));
+        end
+      end
+    end
+    check_record(120, 0, "state of the designed burst");
+    check_counts("designed matrix");
   endtask
 
   // R2 and the cases of missed bursts, noise and defaults
