@@ -1,9 +1,10 @@
 Redondo-BurstAcq floorplan
 ==========================
 
-The top ``bacq_top`` is a 4:1 rectangle of 835.92 x 208.978 um. The four lane
+The top ``bacq_top`` is a 4:1 rectangle of 844.56 x 211.138 um. The four lane
 partitions sit side by side along its north edge in lane order, lane 0 at the west,
-all in R0 orientation, with their north edges 1 um below the die edge. An east
+all in R0 orientation, with their north edges 3.16 um below the die edge. Four rows
+over the partitions hold the buffers of the north ports. An east
 column between lane 3 and the east edge holds the output registers and gives the
 east pins the whole edge. Below the partitions a southern strip of 112.128 um runs
 the full width of the die. The 13 SRAMs stand upright in one row along its south
@@ -26,9 +27,9 @@ partition core         195.48 x 94.77 um (351 rows)                            1
 partition utilization  11,370 / 18,526                                         61.4%
 partition outline      core plus 0.54 um on every side                         196.56 x 95.85 um
 strip                  SRAM 84 um, 1.392 um below, halo, row band over SRAMs   112.128 um
-die height             strip, partition, 1 um north gap                        208.978 um
-die width              4 x 208.978, on the 0.432 um grid                       835.92 um
-width budget           1.296 margin, 4 partitions, 3 x 7.776 channels, column  25.056 um east column
+die height             strip, partition, halo, 4 buffer rows, 0.808 um edge   211.138 um
+die width              4 x 211.138, on the 0.432 um grid                       844.56 um
+width budget           1.296 margin, 4 partitions, 3 x 7.776 channels, column  33.696 um east column
 top cells at placement 156,185 cells with taps, after repair                   18,837 um2
 top utilization        (18,837 + 13 x 1,404.5) / (174,688 - 4 x 18,840)        37.3%
 =====================  ======================================================  ====================
@@ -100,7 +101,7 @@ order, west to east    orientation                      content
 SRAM m (1 to 12) holds tap bits [128m-1:128m-128], so SRAMs 3k+1 to 3k+3 hold beats
 2k and 2k+1. Each SRAM is moved by less than one track pitch so that its pin centres
 fall on M5 tracks in x and M4 tracks in y. The block is 345.232 um wide, from
-x = 245.376 um, with 2.16 um between the backs of neighbouring units.
+x = 249.696 um, with 2.16 um between the backs of neighbouring units.
 
 Pins
 ----
@@ -120,6 +121,13 @@ south  mac_grant_*                             M5      x = 120 to 180 um
 
 The MAC pins sit beside the burst control in the west part.
 
+Every signal port has a BUFx2 of its own, kept from the repairs. The buffers of the
+1,028 north ports stand in the four rows over the partitions, each within a few sites
+of its pin, in a region closed to every other cell. Their wires to the pin and to
+the partition pin are about 1.5 um long. The other port buffers are placed with the
+logic once the scan chains are stitched, because stitching rewires scan_in and
+scan_out.
+
 Placement
 ---------
 
@@ -132,9 +140,10 @@ repairs, so buffers can go anywhere.
 part                       contents
 =========================  ==============================================================
 band under partition N     the registers at lane N's ports and its input registers
-west (x < 240.3 um)        AHB, burst control, solver
+west (x < 244.7 um)        AHB, burst control, solver
 midway (over the SRAMs)    lanes 0 and 1's sample words, half way to the X corrector
-east (x > 595.6 um)        both correctors, lanes 2 and 3's samples, the store's tap ports
+east (x > 599.9 um)        both correctors, lanes 2 and 3's samples, the store's tap inputs
+tap (east edge, 40 um)     the store's tap output registers and output skid buffer
 east column                the output sample port registers
 free                       the store, the hops one step from the ports, burst control's
                            coefficient registers, the corrector reset, new buffers
@@ -144,7 +153,9 @@ Both correctors sit in the east part. Lanes 0 and 1 then send raw samples across
 SRAM block once, and their sample words rest half way. The west and east parts stay
 5 um off the ends of the SRAM block, so that wires leaving them climb to M6 in
 gcells of their own. The free hops land in the row band over the SRAM block, about
-half way along the paths that cross the die. The AHB sits with the solver and burst
+half way along the paths that cross the die. The store's tap output registers
+stand within 40 um of the east edge, because eq_tap_out_ready arrives 285 ps into
+the cycle and enables them. The AHB sits with the solver and burst
 control because its 780 configuration bits and their read-back mux would otherwise
 cross the SRAM block.
 
@@ -160,7 +171,11 @@ whole die       M6      0.288 um, one pair per 21.6 um  M6 to M7
 whole die       M7      0.544 um, one pair per 21.6 um  supply pins of the block
 each SRAM       M5      0.12 um, one pair per 8.36 um   M4 pins to M5, M5 to M6
 each partition  none    its own M6 supply pins          M6 to M7
+north rows      M4      0.12 um, one pair               M3 to M4, M4 to M7
 ==============  ======  ==============================  ========================
+
+The rows over the partitions lie north of every M6 strap, so one M4 pair along them
+joins their rails through the M3 straps to the M7 straps that cross the partitions.
 
 The core grid's M6 straps cross the SRAMs and the partitions' free bands. Where
 such a strap crosses M7 over a partition, the partition grid would add a second
@@ -228,7 +243,7 @@ Checks
 ------
 
 ``scripts/check_floorplan_top.tcl`` fails when the die or core differ from the plan,
-a partition is off its origin, not R0 or not 1 um below the die edge, a channel is
+a partition is off its origin, not R0 or not 3.16 um below the die edge, a channel is
 over 10 um or the east column under 25 um, an SRAM is out of its slot or orientation,
 its pin centres are off the M5 or M4 tracks or its pins do not face its channel,
 macros overlap, a row is under 14 um or under a macro, a pin is on the wrong edge or

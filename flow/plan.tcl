@@ -23,22 +23,25 @@ set lane_height      [nm {355 * $row_height}]
 set lane_core_inset  [nm {2 * $row_height}]
 set lane_channel     [nm {18 * $macro_grid_x}]
 set lane_pitch       [nm {$lane_width + $lane_channel}]
-set lane_north_gap   1.0
+set lane_north_halo  1.08
 
 # The partition keeps this much of its south edge free of its own M6 signals,
 # because the top routes its east-bound nets there.
 set lane_m6_free 30.0
 
 # Die
+# Four rows over the partitions, clear of their halo, hold the buffers of the
+# north ports, and the core ends 0.808 um below the die edge. Tap insertion
+# drops a band of fewer than four rows there when it cuts the rows.
 set strip_height [nm {584 * $macro_grid_y}]
-set die_height   [nm {$strip_height + $lane_height + $lane_north_gap}]
-set die_width    [nm {1935 * $macro_grid_x}]
 set core_edge_inset [nm {20 * $site_width}]
-
-# Rows lie on the die's row grid, so the core's north edge is the first row
-# boundary above the partitions.
 set core_south   [nm {5 * $row_height}]
-set core_north   [nm {$row_height * ceil(($strip_height + $lane_height) / $row_height)}]
+set north_buffer_rows 4
+set north_buffer_south [nm {$row_height * ceil(($strip_height + $lane_height + $lane_north_halo) / $row_height)}]
+set core_north   [nm {$north_buffer_south + $north_buffer_rows * $row_height}]
+set die_height   [nm {$core_north + 0.808}]
+set lane_north_gap [nm {$die_height - $strip_height - $lane_height}]
+set die_width    [nm {$macro_grid_x * round(4 * $die_height / $macro_grid_x)}]
 
 # Partition origins, lane 0 at the west, all R0
 set lane_west_margin [nm {3 * $macro_grid_x}]

@@ -51,7 +51,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_FLOW)/floor
 	@echo "== top stage floorplan"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_RESULTS)/2_floorplan.log) > /dev/null
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(top_scripts)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/port_buffers.tcl \
+  flow/common/port_buffers.tcl $(top_scripts)
 	@echo "== top stage place"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/place.tcl,$(TOP_RESULTS)/3_place.log) > /dev/null
 
@@ -132,7 +133,7 @@ $(TOP_RESULTS)/6_eco_setup.odb: $(TOP_RESULTS)/6_eco.odb $(TOP_FLOW)/eco_setup.t
 	  || { tail -n 30 $(TOP_RESULTS)/6_eco_setup.log; exit 1; }
 	@grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_setup.log
 
-$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/finish.tcl $(top_scripts)
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/finish.tcl flow/common/port_buffers.tcl $(top_scripts)
 	@echo "== top stage fill"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/finish.tcl,$(TOP_RESULTS)/7_finish.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }

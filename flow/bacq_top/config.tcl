@@ -55,6 +55,7 @@ set south_regions {
 set lane_chain_pins {95.0 115.0}
 
 # Placement
+set port_buffer       BUFx2_ASAP7_75t_L
 set placement_density 0.40
 set placement_seed    [setting TOP_PLACE_SEED 2]
 

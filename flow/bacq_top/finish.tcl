@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] config.tcl]
 read_db [file join $results 6_eco_setup.odb]
+read_timing
+source [file join $flow_root flow common port_buffers.tcl]
 set block [ord::get_db_block]
 file mkdir [file join $results reports]
 
@@ -17,13 +19,14 @@ set handle [open $report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 set faults [check_wiring]
-puts "finish: $violations rule violations, $faults wiring faults"
+set unbuffered [llength [unbuffered_ports]]
+puts "finish: $violations rule violations, $faults wiring faults, $unbuffered ports without a buffer"
 
 # Write the final database, DEF and netlist
 write_db [file join $results final.odb]
 write_def [file join $results final.def]
 write_verilog [file join $results final.v]
 puts "finish: saved final.odb, final.def and final.v to $results"
-if {$violations > 0 || $faults > 0} {
-  error "finish: the final layout has $violations rule violations and $faults wiring faults"
+if {$violations > 0 || $faults > 0 || $unbuffered > 0} {
+  error "finish: the final layout has $violations rule violations, $faults wiring faults and $unbuffered ports without a buffer"
 }

@@ -20,6 +20,15 @@ add_pdn_connect -grid core -layers {M3 M6}
 # Space the M6 to M7 cuts wider than the default, which breaks the kit's via spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# Straps over the north port buffers
+# The four rows over the partitions lie north of every M6 strap, so one M4
+# pair along them joins their rails, through the M3 straps, to the M7 straps
+# that cross the partitions.
+add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.15 -pitch 400.0 \
+  -offset [nm {$north_buffer_south - $core_south + 0.1}]
+add_pdn_connect -grid core -layers {M3 M4}
+add_pdn_connect -grid core -layers {M4 M7} -cut_pitch {0.34 0.08}
+
 # Macro grid over the SRAMs
 # The SRAMs' M4 supply pins run east-west, so M5 straps cross them and carry
 # the supply up to the core grid's M6 straps, which pass over the SRAM block.

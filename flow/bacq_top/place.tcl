@@ -20,7 +20,9 @@ set core_east   [nm {$die_width - $core_edge_inset}]
 # one column of gcells with the parts' own wiring and overflowed it.
 set block_margin 5.0
 set part(west) [list [list $core_edge_inset $core_south [nm {$sram_block_west - $block_margin}] $lane_band]]
-set part(east) [list [list [nm {$sram_block_east + $block_margin}] $core_south $core_east $lane_band]]
+set tap_width 40.0
+set part(east) [list [list [nm {$sram_block_east + $block_margin}] $core_south [nm {$core_east - $tap_width}] $lane_band]]
+set part(tap) [list [list [nm {$core_east - $tap_width}] $core_south $core_east $lane_band]]
 set part(column) [list [list [nm {$east_column_x + 0.54}] $strip_top $core_east $core_north]]
 set part(midway) [list [list [nm {$sram_block_west + 80.0}] [nm {$sram_south_y + $sram_height + 1.08}] \
   [nm {$sram_block_west + 200.0}] [nm {$lane_band - 4.0}]]]
@@ -39,7 +41,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # and 3 keep to the east part. Free, the 1,024 sample registers piled up at
 # the west edge of the east part and overflowed the global route there. The
 # store stays free apart from its tap port registers, which sit
-# in the east part beside the tap pins. The correctors keep to the east part
+# in the east part beside the tap pins, and its output port registers in a
+# strip along the east edge. eq_tap_out_ready arrives 285 ps into the cycle
+# and enables those registers, so they stand within 40 um of its pin. The
+# correctors keep to the east part
 # under the partitions, and only the sample port registers take the east
 # column.
 set boundary {(sample_data|sample_valid|sample_swap|rev_valid|rev_pos|sum_valid|sum_data|slip_event)_hop}
@@ -53,7 +58,8 @@ lappend register_parts \
   {^(sum_data|sum_valid|rev_pos|rev_valid|slip_event)_top} free \
   {^sample_(data|valid)_top\[[01]\]} midway \
   {^(u_burst\.lane_coef_(dc|gain|skew)|quad_rst_n)} free \
-  {^u_store\.(eq_tap_|skid_out_|skid_first_|skid_second_|in_(data|onu|valid|ready)_q)} east \
+  {^u_store\.(eq_tap_out_|skid_out_)} tap \
+  {^u_store\.(eq_tap_|skid_first_|skid_second_|in_(data|onu|valid|ready)_q)} east \
   {^u_store\.} free \
   {^u_ahb\.(held_wdata|cmd_wdata|read_data_c|record_data_h)} free \
   {^(u_ahb\.|u_hclk_mux\.|u_core_reset_sync\.|u_burst\.|u_solver\.)} west \
@@ -132,6 +138,12 @@ foreach name [lsort [array names part]] {
   puts [format "place: %-6s %6d cells, %7.0f um2" $name $held($name) $area($name)]
 }
 
+# Buffer the north ports in the rows over the partitions
+source [file join $flow_root flow common port_buffers.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_north_ports $block $port_buffer
+place_north_buffers $block
+
 # Spread the cells
 global_placement -timing_driven -routability_driven -density $placement_density -random_seed $placement_seed
 save_top_stage 3_1_global_place
@@ -140,6 +152,9 @@ save_top_stage 3_1_global_place
 set folder $results
 file mkdir [file join $results reports]
 source [file join $flow_root flow common scan_stitch.tcl]
+
+# Buffer the other ports and keep every port buffer from the repairs
+buffer_other_ports $block $port_buffer
 
 # Open the regions again
 # Buffers that the repairs add belong to no region, and closed regions would
