@@ -56,11 +56,21 @@ target                 what it measures                                         
 
 Flat timing reads the lane's netlist and parasitics into ``u_lane0`` to
 ``u_lane3`` by instance path, then the top's, in one session for each mode and
-corner. It also fails when a driver with loads has no parasitics. The clock report
-takes each sink's latency from the source edge that triggers it. Insertion is the
-late arrival. Skew is the spread of the midpoints of early and late arrival, so
-that the 5% derate of the SDC does not count as skew. The sinks are the flops and
-the 13 SRAM clock pins. Clock gates are stages of the tree and do not count.
+corner. It also fails when a driver with loads has no parasitics. The SDC's port
+budgets count from the mean clock arrival at the registers it can see, which in a
+flat session includes the partitions' registers, while the top's sign-off sees the
+top's own. Once the parasitics are read, the check therefore restates each core_clk
+and hclk port budget against the top register nearest the mean of the top's own
+registers, and fails if a budget is left on the bare clock edge. The lane_clk budgets
+stay at the ADC pins.
+
+The clock report takes each sink's latency from the source edge that triggers it.
+Insertion is the late arrival. Skew is the spread of the midpoints of early and late
+arrival, so that the 5% derate of the SDC does not count as skew. A register is a sink
+of a clock only where the timer carries that clock to its pin in functional mode, so
+the partitions' lane_clk registers behind their clock muxes are not core_clk sinks.
+The sinks are the flops and the 13 SRAM clock pins. Clock gates are stages of the tree
+and do not count.
 
 Routed-level gate
 -----------------
@@ -136,26 +146,11 @@ Each of these was seen to fail. The broken scan link failed both the trace and t
 simulation (136 of 256 bits wrong on chain 3). With core_rst_n left high,
 eq_tap_out_valid, eq_tap_in_ready and mac_grant_ready stayed unknown.
 
-Results on the placed databases
--------------------------------
+Results
+-------
 
-These figures come from the placed lane (``build/bacq_lane/place.odb``) and the
-placed top (``build/bacq_top/3_place.odb``), with placement estimates of the
-parasitics and no clock tree. They show that the checks run, not the final
-result.
-
-=================================  ==================================================
-check                              result
-=================================  ==================================================
-flat timing, func, SS (ideal)      setup WNS -2,265 ps, hold WNS -13.6 ps
-flat timing, func, FF (ideal)      setup WNS -864 ps, hold WNS -19.4 ps
-flat timing, shift, SS and FF      setup met, hold WNS -13.6 and -19.4 ps
-clock report (no tree)             every figure fails, as expected without a tree
-Gray report, SS (ideal)            delay 108 to 113 ps, spread 4.3 ps
-utilization                        lane 97.0%, over the limit
-threshold mix                      lane 15.2%, top 5.1%, design 12.6%
-channels                           7.776 um on the latest top, 48.8 um on an earlier
-                                   one
-scan shift, lane                   8 chains of 1,457 to 1,464 flops pass
-four-state                         no control output unknown
-=================================  ==================================================
+The first run of every check on the routed levels is recorded in
+``runs/checks_final_2.rst``, with its data and commit. Flat timing passes in both
+modes at SS and FF, and so do the Gray report, the threshold mix, the channels, the
+lane's scan chains and the four-state run. The core_clk skew across the hierarchy,
+the lane's utilization and the top's chain length fail there.
