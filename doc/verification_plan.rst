@@ -62,7 +62,11 @@ twelve, the most that the sign-off takes.
      - Polarization rotations of 0, 45 and 90 degrees, each at several carrier phases,
        with quadrature error and dc and gain on every lane. Every lane must detect, and
        the refined dc, gain, quadrature and skew must equal the model's. The threshold
-       is 400, because a balanced mix peaks at a metric of about 700 only.
+       is 400, because a balanced mix peaks at a metric of about 700 only. One
+       noise-free burst is then refined against a matrix built on its known sums, so
+       that the X pair's Q gain search ends exactly on its bound and lane 2's third fit
+       coefficient lies 64 below a rounding step, and the predicted sums and the
+       committed state are checked.
      - R1, S1
    * - missed
      - A grant whose lanes carry noise alone at the working threshold, a single sample
@@ -81,7 +85,10 @@ twelve, the most that the sign-off takes.
        once, then 3 of 6 on each lane in turn). Every refined skew must equal the
        model's, and every reversal must lie within one sample of the end of the
        inverted period. The threshold of 1,000 lies above every sidelobe of a single
-       component.
+       component. One burst with default seeds makes the lanes reverse on either side
+       of bit 10 of their word count, where rev_pos bit 15 changes, and each template
+       component is sent alone on every lane, three leading periods only, with the
+       peaks swept over all 32 correlator offsets.
      - S3
    * - lane_reset
      - Each lane reset alone at its minimum length, in mid-traffic and in mid-burst, and
@@ -135,7 +142,8 @@ twelve, the most that the sign-off takes.
        grants that wait for mac_grant_ready. A grant accepted with 9 cycles of lead left
        must be seeded in time, and one with 8 must be closed as missed at once and leave
        its ONU's record unchanged. A grant with a lead of 4,200 cycles and a burst at a
-       threshold of 0 must be refined as the model is.
+       threshold of 0 must be refined as the model is, and so must a second burst at
+       threshold 0 right after it, whose search starts from cleared hit counters.
      - S6
 
 The store protocol is also model-checked outside CI (``make model``), with two ONUs in
@@ -318,21 +326,26 @@ Status
 
 The floorplan and scan settings checks of both levels and the message model of the
 store protocol have been written. All twelve runs pass on the RTL at both levels, in
-about 6 seconds of simulation together, and print samples_per_cycle 128,
+about 10 seconds of simulation together, and print samples_per_cycle 128,
 refine_latency_cycles 46 and seed_latency_cycles 9.
 
 =====================  ==============  ==============  ===================================
 level                  lines           branches        mutants caught (all, control)
 =====================  ==============  ==============  ===================================
-bacq_lane              100%            97.9%           22 of 30, 16 of 20
-bacq_top               99.2%           97.9%           25 of 30, 14 of 20
+bacq_lane              100%            97.9%           27 of 30, 16 of 20
+bacq_top               99.4%           98.1%           27 of 30, 14 of 20
 =====================  ==============  ==============  ===================================
 
-Both levels miss the bar of 26 mutants over all modules. The survivors are count bits
-of single correlator offsets and the tie order of the peak tree, which change no
-detection unless a peak falls on that offset near the threshold, low bits of the
-solver's fit and gain search, and a few that no port shows (a search step that a load
-overrides, and at the lane a rev_pos bit that is the same in all four lanes). The
+Both levels reach the bar of 26 mutants over all modules. Three survive at each
+level. At the lane, the reset value of swap_q and the tie order of the peak tree are,
+by reasoning, equivalent (swap_q's extra mark copies a value that the same reset has just cleared,
+and every metric term is even, so bit 0 never decides a comparison). A hit counter
+that reads its neighbour shows only when the stream goes invalid in mid-search, which
+the bench's model does not follow, and stays a gap of the bench. At the top, a search
+step that the load overrides in the same cycle is, by reasoning, equivalent. A clock gate's test pin
+and a lost reset of ready_q were proved equivalent by sign-off's proof step in one run
+and counted as survivors in a later run whose proof step ran out of memory. The top's
+control logic is at 14 of 20, exactly at its bar. The
 uncovered branches are the same-cycle load and swap of the lane's coefficients, which
 burst control never issues. Of the assertions above only the write pointer's Gray
 check exists so far. Unit testbenches of single modules, such as the solver,
