@@ -13,6 +13,7 @@ TOP_LANE_GDS ?= $(BUILD)/bacq_lane/final.gds
 TOP_LANE_LIB ?= $(BUILD)/bacq_lane/views/bacq_lane_ss.lib
 TOP_SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 TOP_ADJUST   ?= M2 0.25 M4 0.25 M6 0.10
+PYTHON_EXE   ?= /opt/eda/bin/python3
 TOP_PICTURE  := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 
 top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
@@ -139,11 +140,17 @@ $(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/finish.tcl 
 	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }
 	@grep -E "^finish:" $(TOP_RESULTS)/7_finish.log
 
-$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.odb $(TOP_LANE_GDS) tools/write_gds.tcl
+# The partitions are streamed empty and their layout is put in afterwards, so
+# that the kit's cells inside the partition's file replace the top's copies
+# rather than being drawn over them.
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.odb $(TOP_LANE_GDS) tools/write_gds.tcl scripts/merge_gds.py
 	@echo "== top GDS"
-	GDS_BLOCKS="$(abspath $(TOP_LANE_GDS))" GDS_ALLOW_EMPTY="fakeram.*" \
+	GDS_ALLOW_EMPTY="fakeram.*|bacq_lane" \
 	  $(call run_gds,$(TOP_RESULTS),$(TOP_RESULTS)/7_gds.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_gds.log; exit 1; }
+	mv $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final_cells.gds
+	$(PYTHON_EXE) scripts/merge_gds.py $(TOP_RESULTS)/final_cells.gds $@ $(abspath $(TOP_LANE_GDS))
+	rm $(TOP_RESULTS)/final_cells.gds
 
 # Hand-off views, one session for each corner and mode, from the DEF's extraction
 # A session with several corners would give the fast view the slow corner's
