@@ -58,8 +58,7 @@ would cover both, and has not been run.
 Clocks
 ------
 
-The core_clk insertion grew from 551.2 ps to 639.3 ps with the new floorplan: the
-tree of this placement reaches the top's registers at 550 to 590 ps, about 50 ps
-later than the previous one, and the latest register of the hierarchy sits in a
-partition. The hierarchy's skew, 142.4 ps, counts the 13 SRAM clock pins, which
+The core_clk insertion grew from 551.2 ps to 639.3 ps with the new floorplan. The
+flow's own report gives the top's registers 550 to 590 ps on this tree, about 50 ps
+later than on the previous one. The cause of the later tree has not been studied. The hierarchy's skew, 142.4 ps, counts the 13 SRAM clock pins, which
 are tapped about 80 ps early on purpose for their read paths.
