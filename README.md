@@ -67,7 +67,13 @@ takes both levels through detailed routing and gates them.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-TOP_SIGNOFF_STATUS
+- The top's whole sign-off (`runs/top_signoff_2.rst`) had not ended when this was
+  written. Its logic, structure, placement, grid, macros, power, crossings, bench,
+  coverage and gate simulation items pass. LVS failed because the top's GDS drew
+  every standard cell twice inside the partitions; the GDS merge is fixed and LVS
+  has not been rerun on the fixed GDS.
+- Flat timing across the hierarchy misses setup by 4.0 ps at SS on MAC port and
+  scan_in paths that the top alone meets (`runs/checks_final_3.rst`).
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
 - The core_clk skew across the hierarchy is 140.2 ps against 120 ps. The SRAM clock
@@ -84,8 +90,6 @@ TOP_SIGNOFF_STATUS
 - The router's own extraction reads long nets at a fraction of their capacitance, so
   the flow times routed wires from an extraction of the DEF instead
   (`runs/top_route_1.rst`).
-- The project checks of `runs/checks_final_2.rst` ran on the top before its port
-  buffers were added; they have not been rerun on `top_port_buffers_3`.
 - Under polarization mixing the preamble metric often peaks on a template sidelobe,
   which puts the reversal and the refined skew off (`runs/rtl_freeze.rst`).
 - One lane mutant (a hit counter that reads its neighbour) survives because the
