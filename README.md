@@ -22,7 +22,7 @@ commits: the top of `top_port_buffers_3` (flow of commit `1f79ad8`), the lane of
 rebuild at commit `d298302` (lane flow unchanged since), and the RTL frozen at
 `7ce1eb9`. *gate* marks a figure of the project's routed-level gate, timed from the
 DEF's extraction, *flow* one from the layout flow, and *check* one of the project's
-checks (`runs/checks_final_2.rst`, on the top before its port buffers). The rest are
+checks (`runs/checks_final_3.rst`, on the top of `top_port_buffers_3`). The rest are
 sign-off's.
 
 | target | limit | measured | run |
@@ -42,17 +42,17 @@ sign-off's.
 | top router DRC | 0 | 0 | top_port_buffers_3 |
 | top placed WNS at SS | -36 ps | -98 ps *flow* (solver paths, closed by the routed repairs) | top_port_buffers_3 |
 | top global route of the placement | no overflow | 0, 413 tracks in hand at every cut *flow* (top_route_rtl3); 52 one-track edges in top_integrated_1 | top_route_rtl3 |
-| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup +6.0 ps, hold +4.7 ps *check* | checks_final_2 |
-| core_clk insertion from the corner pin | 650 ps | 551.2 ps *check* | checks_final_2 |
-| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 140.2 ps (missed) / 15.7 ps *check* | checks_final_2 |
-| lane clock insertion / skew | 380 ps / 60 ps | 199.4 ps / 14.1 ps *check* | checks_final_2 |
-| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_2 |
-| SLVT share | 28% | lane 22.9%, top 19.4%, design 21.7% *check* | checks_final_2 |
+| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -4.0 ps (missed), hold +4.7 ps *check* | checks_final_3 |
+| core_clk insertion from the corner pin | 650 ps | 639.3 ps *check* | checks_final_3 |
+| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 142.4 ps (missed) / 15.7 ps *check* | checks_final_3 |
+| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_3 |
+| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_3 |
+| SLVT share | 28% | top 15.1%, design 20.1% *check* | checks_final_3 |
 | netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*` |
-| utilization, lane | 62% | 62.8% (missed) *check* | checks_final_2 |
-| channels between partitions | 10 um | 7.776 um *check* | checks_final_2 |
-| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_2 |
-| four-state run after reset | no unknown control output | none *check* | checks_final_2 |
+| utilization, lane / top | 62% | 62.8% (missed) / 39.9% *check* | checks_final_3 |
+| channels between partitions | 10 um | 7.776 um *check* | checks_final_3 |
+| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_3 |
+| four-state run after reset | no unknown control output | none *check* | checks_final_3 |
 | placed cells in all | about 315,000 | about 477,000 (74,313 a lane, 179,472 the top) | lane rebuild, top_port_buffers_3 |
 
 ## What is closed and what is open
@@ -76,7 +76,7 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   scan_in paths that the top alone meets (`runs/checks_final_3.rst`).
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
-- The core_clk skew across the hierarchy is 140.2 ps against 120 ps. The SRAM clock
+- The core_clk skew across the hierarchy is 142.4 ps against 120 ps. The SRAM clock
   pins are tapped about 80 ps early on purpose, for their read paths, and the
   registers alone span 108.7 ps.
 - The lane's utilization is 62.8% against 62%.
