@@ -1,0 +1,66 @@
+Top sign-off, second run
+========================
+
+The whole sign-off ran on the routed top of ``top_port_buffers_3`` (flow of commit
+``1f79ad8``, every port buffered, die 844.56 x 211.138 um) with the rebuilt lane's
+views, alone on the machine apart from the runs named below, with ``-j 2`` and
+``--record``. It started at 02:34 and had not ended when the session closed, so it
+gives no verdict and wrote no ``runs/signoff.csv``. The items it had judged:
+
+::
+
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    FAIL  mutants      2 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        8 of 8 items passed
+    FAIL  lvs          1 of 3 items passed
+
+The mutant check caught enough mutants and failed only on the pending row that the
+work tree of this run still had; the row is gone since. The power note says that
+the partitions' and SRAMs' power comes from their Liberty alone, so power and IR
+drop are estimates.
+
+LVS and the GDS merge
+---------------------
+
+The first LVS failed before tracing::
+
+    fail gds/cells: 1 cells differ between the GDS and the database: bacq_lane is not drawn as in its library
+
+The router's GDS merge had added the partition file's copies of the kit's cells to
+the top's own, so every standard cell inside the partitions was drawn twice (146
+shapes in BUFx2_ASAP7_75t_L against 73). The top now streams the partitions empty
+and ``scripts/merge_gds.py`` puts the partition's file in, each of its cells
+replacing the top's cell of the same name. A second LVS run (``--only lvs``) on
+that GDS passed the cell comparison and failed two items::
+
+    fail gds/wires: 22776 wires, vias or pins of the database are missing from the GDS: on M4 at 424.352 43.266 um ...
+    fail wells: 704 n-wells reach no tap (fill every row): 712.584,184.758 um, 712.584,179.898 um ...
+
+The missing shapes came from one generated via, VIA_VIA45_1_2_58_58, which both
+levels define with different sizes (the top's on the SRAM grid is 0.384 um tall, the
+partition's 0.184 um), so the partition's copy replaced the top's. The merge now
+renames a partition cell whose name the top uses for other content. The n-well
+items lie inside partition u_lane3 at x = 712.584 um (98.28 um into the partition),
+where the partition's own LVS reports no fault. Their cause has not been found.
+
+A third LVS run on the renamed merge is recorded below if it ended.
+
+Not judged
+----------
+
+DRC (31 of its windows had run), IR drop, parasitics, slack, corners, electrical,
+clocks, sdc, constrained, exceptions, routing, levels, goals, faults and record had
+not been judged when the session closed. The routed-level gate of the same layout
+reads +5.4 ps setup and +7.1 ps hold from the DEF's extraction, and CI's early run
+of the placed top passes sdc, constrained and exceptions.

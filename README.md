@@ -61,24 +61,27 @@ Closed: the specification and interface (`doc/`), the store protocol models, the
 RTL, the reference model and testbench (12 of 12 runs pass), coverage and mutants at
 both levels, synthesis of both levels, both levels through clock trees, routing, a
 routed ECO, fill, GDS and timing views with no router violation, a buffer on every
-port of both levels, the lane's sign-off, proofs of both levels' synthesized and
-routed netlists against the RTL, flat timing across the hierarchy, and a CI that
+port of both levels, the lane's sign-off (`lane_signoff_2`) apart from its record, proofs of both levels' synthesized and
+routed netlists against the RTL, and a CI that
 takes both levels through detailed routing and gates them.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- The top's whole sign-off (`runs/top_signoff_2.rst`) had not ended when this was
-  written. Its logic, structure, placement, grid, macros, power, crossings, bench,
-  coverage and gate simulation items pass. LVS failed because the top's GDS drew
-  every standard cell twice inside the partitions; the GDS merge is fixed and LVS
-  has not been rerun on the fixed GDS.
+- The top's whole sign-off (`runs/top_signoff_2.rst`) did not end within the
+  session. Its logic, structure, placement, grid, macros, power, crossings, bench,
+  coverage and gate simulation items pass. DRC, IR drop, the timing items, routing,
+  clocks and the constraint items were not judged on this layout by sign-off.
+- Top LVS: the router's GDS merge drew every standard cell twice inside the
+  partitions and lost one generated via of the top. `scripts/merge_gds.py` now
+  merges the partitions, and LVS on its output still reports 704 n-wells without a
+  tap inside partition u_lane3, whose own LVS passes.
 - Flat timing across the hierarchy misses setup by 4.0 ps at SS on MAC port and
   scan_in paths that the top alone meets (`runs/checks_final_3.rst`).
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
 - The core_clk skew across the hierarchy is 142.4 ps against 120 ps. The SRAM clock
   pins are tapped about 80 ps early on purpose, for their read paths, and the
-  registers alone span 108.7 ps.
+  registers alone spanned 108.7 ps in `runs/checks_final_2.rst`.
 - The lane's utilization is 62.8% against 62%.
 - The size is about 51% over the first plan's 315,000 placed cells. CORRELATOR_TAPS
   stays at one template period (45), the solver came to about 45,000 cells, and the
