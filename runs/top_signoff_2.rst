@@ -24,6 +24,29 @@ gives no verdict and wrote no ``runs/signoff.csv``. The items it had judged:
     PASS  macros       11 of 11 items passed
     PASS  power        8 of 8 items passed
     FAIL  lvs          1 of 3 items passed
+    FAIL  electrical   6 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        41 of 42 items passed
+    PASS  corners      11 of 11 items passed
+
+Setup and hold pass in every scene but one::
+
+    fail setup/func/SS: -0.004162 ns (at least 0), mac_grant_data[21] to u_burst.grant_data_q[21]$_DFF_P_/D; 3 of 45522 endpoints miss, by 0.01067 ns in all
+
+The flow's extraction of the same DEF read +5.4 ps on the top alone, so sign-off
+reads these MAC port paths about 10 ps worse, and the flat check of
+``runs/checks_final_3.rst`` missed on the same endpoints by 4.0 ps. The routed setup
+ECO aims at a 5 ps margin, which is too little for this spread.
+
+The electrical misses are two scan_out port buffers::
+
+    fail slew/func/SS: 4 pins over; worst port_buffer62144/Y 0.6029 ns (at most 0.32), port_buffer62138/Y 0.5433 ns (at most 0.32)
+    fail capacitance/shift/SS: 1 pins over; worst port_buffer62144/Y 93.97 fF (at most 92.16)
+
+They drive scan_out[6] and scan_out[0]. Each is inserted after the chain's scan_out
+gate, which stands at the chain's last flop, and is kept from the repairs, so it
+drives the whole wire to the south pin. The partition places and repairs its scan
+outputs with the scan enables free of case analysis, and the top needs the same.
 
 The mutant check caught enough mutants and failed only on the pending row that the
 work tree of this run still had; the row is gone since. The power note says that
@@ -54,13 +77,12 @@ renames a partition cell whose name the top uses for other content. The n-well
 items lie inside partition u_lane3 at x = 712.584 um (98.28 um into the partition),
 where the partition's own LVS reports no fault. Their cause has not been found.
 
-A third LVS run on the renamed merge is recorded below if it ended.
+A third LVS run on the renamed merge had not ended when the session closed.
 
 Not judged
 ----------
 
-DRC (31 of its windows had run), IR drop, parasitics, slack, corners, electrical,
-clocks, sdc, constrained, exceptions, routing, levels, goals, faults and record had
-not been judged when the session closed. The routed-level gate of the same layout
+DRC (31 of its windows had run), IR drop, clocks, sdc, constrained, exceptions,
+routing, levels, goals, faults and record had not been judged when the session closed. The routed-level gate of the same layout
 reads +5.4 ps setup and +7.1 ps hold from the DEF's extraction, and CI's early run
 of the placed top passes sdc, constrained and exceptions.

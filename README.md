@@ -37,8 +37,8 @@ sign-off's.
 | lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2 |
 | lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_2 |
 | lane power at the workload | | 32.7 mW | lane_signoff_2 |
-| top setup / hold, SS and FF, both modes | >= 0 | +5.4 ps / +7.1 ps *gate* | top_port_buffers_3 |
-| top port buffers | every port | every port, 0 without *flow* | top_port_buffers_3 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | -4.2 ps (missed, 3 endpoints) / met; +5.4 ps / +7.1 ps *gate* | top_signoff_2, top_port_buffers_3 |
+| top port buffers | every port | every port, 0 without *flow*; 2 scan_out buffers over slew and load | top_port_buffers_3, top_signoff_2 |
 | top router DRC | 0 | 0 | top_port_buffers_3 |
 | top placed WNS at SS | -36 ps | -98 ps *flow* (solver paths, closed by the routed repairs) | top_port_buffers_3 |
 | top global route of the placement | no overflow | 0, 413 tracks in hand at every cut *flow* (top_route_rtl3); 52 one-track edges in top_integrated_1 | top_route_rtl3 |
@@ -68,9 +68,11 @@ takes both levels through detailed routing and gates them.
 Open, and listed in `signoff/pending` where sign-off judges them:
 
 - The top's whole sign-off (`runs/top_signoff_2.rst`) did not end within the
-  session. Its logic, structure, placement, grid, macros, power, crossings, bench,
-  coverage and gate simulation items pass. DRC, IR drop, the timing items, routing,
-  clocks and the constraint items were not judged on this layout by sign-off.
+  session. Its logic, structure, placement, grid, macros, power, parasitics, corners,
+  crossings, bench, coverage and gate simulation items pass. Setup misses by 4.2 ps
+  at SS on three MAC port paths into burst control (the flow's extraction read
+  +5.4 ps), and two scan_out port buffers break the slew and capacitance limits.
+  DRC, IR drop, routing, clocks and the constraint items were not judged.
 - Top LVS: the router's GDS merge drew every standard cell twice inside the
   partitions and lost one generated via of the top. `scripts/merge_gds.py` now
   merges the partitions, and LVS on its output still reports 704 n-wells without a
