@@ -28,6 +28,7 @@ gives no verdict and wrote no ``runs/signoff.csv``. The items it had judged:
     PASS  parasitics   3 of 3 items passed
     FAIL  slack        41 of 42 items passed
     PASS  corners      11 of 11 items passed
+    FAIL  ir           0 of 2 items passed
 
 Setup and hold pass in every scene but one::
 
@@ -77,12 +78,25 @@ renames a partition cell whose name the top uses for other content. The n-well
 items lie inside partition u_lane3 at x = 712.584 um (98.28 um into the partition),
 where the partition's own LVS reports no fault. Their cause has not been found.
 
-A third LVS run on the renamed merge had not ended when the session closed.
+A third LVS run (``--only lvs``) on the renamed merge passed 6 of 7 items, the
+wires among them, and still failed the wells as above.
+
+IR drop
+-------
+
+::
+
+    fail drop/VDD: 6.6896 % (at most 1.2), 46.8 mV at load_slew67155 (281.259, 109.62)
+    fail drop/VSS: 7.5063 % (at most 1.2), 52.5 mV at max_length78120 (812.592, 119.61)
+    note: static, with ideal supplies: VDD over its 41 pin shapes on M7; VSS over its 39 pin shapes on M7
+
+The supply enters only at the M7 straps' pin shapes, so the drop is that of the
+straps along the die. The top's feed points over its M7 grid are not modelled yet.
 
 Not judged
 ----------
 
-DRC (31 of its windows had run), IR drop, clocks, sdc, constrained, exceptions,
+DRC (31 of its windows had run), clocks, sdc, constrained, exceptions,
 routing, levels, goals, faults and record had not been judged when the session closed. The routed-level gate of the same layout
 reads +5.4 ps setup and +7.1 ps hold from the DEF's extraction, and CI's early run
 of the placed top passes sdc, constrained and exceptions.

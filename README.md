@@ -71,12 +71,14 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   session. Its logic, structure, placement, grid, macros, power, parasitics, corners,
   crossings, bench, coverage and gate simulation items pass. Setup misses by 4.2 ps
   at SS on three MAC port paths into burst control (the flow's extraction read
-  +5.4 ps), and two scan_out port buffers break the slew and capacitance limits.
-  DRC, IR drop, routing, clocks and the constraint items were not judged.
+  +5.4 ps), two scan_out port buffers break the slew and capacitance limits, and the
+  static IR drop is 6.7% on VDD and 7.5% on VSS against 1.2%, with the supply fed
+  only at the M7 straps' pins. DRC, routing, clocks and the constraint items were
+  not judged.
 - Top LVS: the router's GDS merge drew every standard cell twice inside the
   partitions and lost one generated via of the top. `scripts/merge_gds.py` now
-  merges the partitions, and LVS on its output still reports 704 n-wells without a
-  tap inside partition u_lane3, whose own LVS passes.
+  merges the partitions; LVS on its output passes 6 of 7 items and still reports
+  704 n-wells without a tap inside partition u_lane3, whose own LVS passes.
 - Flat timing across the hierarchy misses setup by 4.0 ps at SS on MAC port and
   scan_in paths that the top alone meets (`runs/checks_final_3.rst`).
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
