@@ -35,3 +35,4 @@ top_rebuild_3,2026-12-24,bacq_top,gds,6.0,0,7.2,,0,171886,22270,d298302,rebuild 
 top_port_buffers_2,2026-12-24,bacq_top,gds,-4.6,-104.4,7.8,,0,177821,22665,1f79ad8,trial of 1f79ad8 without the tap part: every port buffered and the north ones in four rows over the partitions; die 844.56 x 211.138; eq_tap_out_ready to the tap output registers 227 um away misses by 4.6 ps
 top_port_buffers_3,2026-12-24,bacq_top,gds,5.4,0,7.1,,0,179472,22783,1f79ad8,as top_port_buffers_2 with the tap output registers within 40 um of the east edge; every port buffered; gate from the DEF's extraction passes; placed WNS -98 ps
 top_signoff_2,2026-12-24,bacq_top,signoff,-4.2,-10.7,,,,179472,22783,1f79ad8,whole run of top_port_buffers_3 not ended in the session; 15 groups pass; setup misses on 3 MAC port paths; 2 scan_out port buffers over slew and load; lvs fails on the GDS merge (fixed) and on 704 n-wells inside u_lane3; drc ir clocks sdc not judged
+lane_signoff_3,2026-12-24,bacq_lane,signoff,11.6,0,4.7,,0,,11580,b31e7e7,whole run with --record; every check passes; only the stale pending row for record failed; runs/signoff.csv written

@@ -1,0 +1,17 @@
+name,figure,value
+bacq_lane,bench_refine_latency_cycles,46
+bacq_lane,bench_samples_per_cycle,128
+bacq_lane,bench_seed_latency_cycles,9
+bacq_lane,cell_area_um2,11580.1
+bacq_lane,core_area_um2,18525.6
+bacq_lane,die_area_um2,18840.3
+bacq_lane,excepted_endpoints,542
+bacq_lane,exceptions,12
+bacq_lane,hold_slack_ns,0.004663
+bacq_lane,max_delays_ns,0.711
+bacq_lane,period_ns,0.711111
+bacq_lane,power_mw,32.7016
+bacq_lane,setup_slack_ns,0.011645
+bacq_lane,synth_cells,69258
+bacq_lane,timed_endpoints,47142
+bacq_lane,wire_length_um,375208
