@@ -33,10 +33,10 @@ sign-off's.
 | bench runs | all pass | 12 of 12 at both levels | CI `bench_top`, `bench_lane` |
 | coverage, lines and branches | 90% | top 99.4% and 98.1%, lane 100% and 97.9% | CI `coverage_*` |
 | mutants caught | 85% | 27 of 30 (90%) at both levels | CI `mutants_*` |
-| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_2 |
-| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2 |
-| lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_2 |
-| lane power at the workload | | 32.7 mW | lane_signoff_2 |
+| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_3 |
+| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2, passed again in lane_signoff_3 |
+| lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_3 |
+| lane power at the workload | | 32.7 mW | lane_signoff_3 |
 | top setup / hold, SS, TT and FF, both modes | >= 0 | -4.2 ps (missed, 3 endpoints) / met; +5.4 ps / +7.1 ps *gate* | top_signoff_2, top_port_buffers_3 |
 | top port buffers | every port | every port, 0 without *flow*; 2 scan_out buffers over slew and load | top_port_buffers_3, top_signoff_2 |
 | top router DRC | 0 | 0 | top_port_buffers_3 |
@@ -61,7 +61,7 @@ Closed: the specification and interface (`doc/`), the store protocol models, the
 RTL, the reference model and testbench (12 of 12 runs pass), coverage and mutants at
 both levels, synthesis of both levels, both levels through clock trees, routing, a
 routed ECO, fill, GDS and timing views with no router violation, a buffer on every
-port of both levels, the lane's sign-off (`lane_signoff_2`) apart from its record, proofs of both levels' synthesized and
+port of both levels, the lane's whole sign-off with its record (`lane_signoff_3`, every check passes, figures in `runs/signoff.csv`), proofs of both levels' synthesized and
 routed netlists against the RTL, and a CI that
 takes both levels through detailed routing and gates them.
 
