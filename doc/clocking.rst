@@ -141,6 +141,11 @@ reaches a hold check on a chain hop:
 - A chain never passes from one tree to another without a lockup latch (DLLx1),
   which is transparent while the clock is low.
 - No chain starts or ends on the first stage of a synchronizer.
+- At the top, the hclk registers of a chain are spliced into its core_clk run
+  between the two core registers nearest their ends, so that both hops across the
+  change of tree are short. Each hop is a crossing in functional mode and must stay
+  within its 711 ps bound. Put after the core run, the hclk run started about 750 um
+  from the core run's last register and missed that bound by 150 ps.
 
 A lockup latch at the end of a segment holds the last bit until the falling edge,
 so the first register of the next segment has half a shift period (2.5 ns) of hold

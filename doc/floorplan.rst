@@ -126,7 +126,10 @@ Every signal port has a BUFx2 of its own, kept from the repairs. The buffers of 
 of its pin, in a region closed to every other cell. Their wires to the pin and to
 the partition pin are about 1.5 um long. The other port buffers are placed with the
 logic once the scan chains are stitched, because stitching rewires scan_in and
-scan_out.
+scan_out. The buffer of an output is put beside its driver, and a chain's last flop
+can lie hundreds of microns from its scan_out pin, so an output buffer more than
+20 um from its pin is moved to the pin before the repairs, which then buffer the
+wire in front of it.
 
 Placement
 ---------

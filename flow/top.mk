@@ -53,7 +53,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_FLOW)/floor
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_RESULTS)/2_floorplan.log) > /dev/null
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/port_buffers.tcl \
-  flow/common/port_buffers.tcl $(top_scripts)
+  flow/common/port_buffers.tcl flow/common/scan_stitch.tcl $(top_scripts)
 	@echo "== top stage place"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/place.tcl,$(TOP_RESULTS)/3_place.log) > /dev/null
 

@@ -30,7 +30,9 @@ set_thread_count 4
 
 # Floorplan
 set site_name    asap7sc7p5t
-set tap_master   TAPCELL_ASAP7_75t_R
+# The partitions are tapped with the same cell, so that the wells inside them
+# meet a tap that the top's own checks know.
+set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo   {1.08 1.08}
 
@@ -115,6 +117,7 @@ set sync_first_stage  {*_sync.stage1_q*}
 set scan_clock_root   core_clk
 set scan_root_first   1
 set scan_band_height  5.4
+set scan_splice_runs  1
 
 # Clock trees
 # SLVT buffers keep core_clk within its 650 ps insertion from the corner pin
@@ -127,6 +130,11 @@ set sram_clock_lead    80
 set sram_clock_reach   60
 set clock_skew_aim     60
 set setup_margin       5
+
+# Routed setup ECO
+# Sign-off's extraction read the MAC input paths up to 10 ps worse than the
+# flow's, so the routed ECO keeps more in hand than the placed repairs.
+set eco_setup_margin   12
 
 # Hold
 # Flat timing reads hold at the partition boundary a few picoseconds worse

@@ -134,6 +134,12 @@ report_clock_tree $folder 5_cts_tree {scan_en scan_mode}
 # Repair slew and setup after the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair again from where the first round stopped
+# A round goes by the worst end, and stops early when that end looks out of
+# reach. A clock gate's enable can be that end just after the tree, and the
+# first round then leaves paths that it could have closed.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

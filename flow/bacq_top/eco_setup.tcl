@@ -17,11 +17,14 @@ report_checks -path_delay max -group_path_count 10 -format end
 
 # Repair setup and route the touched nets again
 set worst [worst_slack -max -scene ss_func]
-if {$worst < 0} {
+if {$worst < $eco_setup_margin} {
   set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
   global_route -start_incremental
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Size again where the hold buffers took setup slack
+  repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [file join $results reports 6_eco_setup_drc.rpt] -verbose 1

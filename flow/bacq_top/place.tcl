@@ -74,7 +74,7 @@ proc assign_parts {block rules passes} {
   set unnamed {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] in {BLOCK CORE_WELLTAP ENDCAP}} { continue }
-    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} { continue }
+    if {[[$inst getMaster] getName] eq $::tap_master} { continue }
     set name [string map {\\ {}} [$inst getName]]
     if {[string match _* $name] || ![regexp {\$_|\.|\[} $name]} {
       lappend unnamed $inst
@@ -155,6 +155,7 @@ source [file join $flow_root flow common scan_stitch.tcl]
 
 # Buffer the other ports and keep every port buffer from the repairs
 buffer_other_ports $block $port_buffer
+move_output_buffers_to_pins $block 20.0
 
 # Open the regions again
 # Buffers that the repairs add belong to no region, and closed regions would

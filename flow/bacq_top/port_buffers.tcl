@@ -128,3 +128,40 @@ proc place_north_buffers {block} {
   foreach inst $members { $region addInst $inst }
   puts "place: $placed north port buffers in the rows over the partitions"
 }
+
+# Move output buffers that stand far from their pins to the pins
+# An output's buffer is put beside the cell that drives it. A scan chain's
+# last flop can lie hundreds of microns from its scan_out pin, and the buffer
+# then drives that wire alone, since it is kept from the repairs. At the pin
+# it drives a few microns, and the repairs buffer the wire before it. The
+# detailed placement that follows makes the new places legal.
+proc move_output_buffers_to_pins {block reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} { continue }
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] isBlock]} { continue }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$distance <= $reach * $dbu} { continue }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "place: %s buffer moved %.1f um to its pin" [$bterm getName] [expr {double($distance) / $dbu}]]
+    incr moved
+  }
+  puts "place: $moved output buffers moved to their pins"
+}

@@ -99,6 +99,59 @@ proc clear_end {chain position step} {
   error "scan stitch: a chain holds nothing but synchronizer first stages"
 }
 
+# Splice each other tree's run into the first run where it lies
+# The sort puts a chain's runs one after another, and the first flop of a
+# run can lie hundreds of microns from where the run before ended. That hop
+# crosses clocks behind a lockup and is bounded like any other crossing. So
+# a later run of rising-edge flops goes between the two rising-edge flops of
+# the first run that are nearest its ends, turned round where that is
+# shorter, and both changes of tree get short hops.
+proc flop_distance {first second} {
+  lassign [[lindex $first 4] getLocation] x1 y1
+  lassign [[lindex $second 4] getLocation] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+proc splice_runs {members} {
+  set runs {}
+  set run {}
+  foreach entry $members {
+    if {[llength $run] > 0 && [lrange [lindex $run end] 0 1] ne [lrange $entry 0 1]} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $entry
+  }
+  lappend runs $run
+  set base [lindex $runs 0]
+  set tail {}
+  foreach run [lrange $runs 1 end] {
+    if {[lindex $run 0 1] != 1 || [lindex $base 0 1] != 1} {
+      set tail [concat $tail $run]
+      continue
+    }
+    set best ""
+    for {set position 0} {$position < [llength $base] - 1} {incr position} {
+      set before [lindex $base $position]
+      set after [lindex $base [expr {$position + 1}]]
+      set gap [flop_distance $before $after]
+      foreach candidate [list $run [lreverse $run]] {
+        set cost [expr {[flop_distance $before [lindex $candidate 0]] + [flop_distance [lindex $candidate end] $after] - $gap}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $position $candidate]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set tail [concat $tail $run]
+      continue
+    }
+    lassign $best cost position candidate
+    set base [concat [lrange $base 0 $position] $candidate [lrange $base [expr {$position + 1}] end]]
+    puts "scan stitch: a run of [llength $run] flops on [lindex $run 0 0] spliced in after flop $position"
+  }
+  concat $base $tail
+}
+
 # Stitch each chain
 set scan_mode_net [$block findNet scan_mode]
 set lockup [[ord::get_db] findMaster $lockup_master]
@@ -107,6 +160,9 @@ set lockups 0
 set report [open $folder/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  if {[info exists scan_splice_runs] && $scan_splice_runs} {
+    set members [splice_runs $members]
+  }
   set members [clear_end $members 0 1]
   set members [clear_end $members [expr {[llength $members] - 1}] -1]
 
