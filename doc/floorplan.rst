@@ -190,6 +190,43 @@ from the edge, their M4 pads shorted the routes into the SRAM pins.
 The M5 straps cross the SRAMs' east-west M4 supply pins. The M6 to M7 vias use a cut
 pitch of 0.34 x 0.08 um, because the default pitch breaks the kit's V6 spacing rule.
 
+Static drop
+-----------
+
+On this grid sign-off reads a static drop of 6.7% on VDD and 7.5% on VSS against
+the top's 1.2% share (``top_signoff_2``), with the supply fed only over the M7 straps'
+pins. The drop lies below M7: in the rows just south of the partitions, where the
+repeaters of the east-bound nets draw up to about 4.7 W/mm2, in the M2 rails and
+M3 straps with their via stacks, and in the SRAM M5 straps (sign-off counts each
+SRAM at about 7.9 mW). Grid probes, scratch sessions outside the flow that rebuilt
+the grid on the routed top of ``top_port_buffers_3`` and solved it with the
+instance powers of sign-off's own run (6.98% on VDD where sign-off read 6.69%),
+read these drops:
+
+=====  ====================================================  ======  ======
+probe  grid                                                  VDD     VSS
+=====  ====================================================  ======  ======
+0      as drawn above                                        6.98%
+1      M6, M7 every 10.8 um; M6 VDD strap; SRAM M5 denser    2.12%   3.99%
+2      1, and M3 0.09 um evenly every 5.4 um                 1.30%   1.78%
+3      1, and M3 0.234 um pairs every 5.4 um                 1.26%   1.37%
+4      1, and M3 0.09 um pairs every 2.7 um                  0.70%   0.87%
+=====  ====================================================  ======  ======
+
+In probe 1 the M6 and M7 pairs stand every 10.8 um, one more VDD strap runs on M6
+just under the partitions' halo, and the SRAM straps are 0.216 um wide every
+4.18 um. Probe 0 was solved for VDD alone; sign-off read 7.51% on VSS.
+
+The probes point at the 0.018 um M2 rails between two M3 straps of one net for most
+of what is left: the drop follows that distance more than the straps' width. Two
+whole layouts showed what the denser grids cost in timing. Flops find no legal site
+under the M3 straps (spread evenly every 1.35 um, the straps left none for all
+21,267), and with the grid of probe 4 the core_clk tree came out about 75 ps later
+and the post-tree setup repair gave up at -197 ps (``top_grid_1``, -122 ps after the
+routed repairs). With the grid of probe 1 the tree still came out about 50 ps later
+and post-tree setup was -77 ps, against -36 ps on this grid (``top_grid_2``, stopped
+at global routing). The grid stays as drawn, and the static drop is open.
+
 Routing
 -------
 
