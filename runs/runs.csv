@@ -36,3 +36,7 @@ top_port_buffers_2,2026-12-24,bacq_top,gds,-4.6,-104.4,7.8,,0,177821,22665,1f79a
 top_port_buffers_3,2026-12-24,bacq_top,gds,5.4,0,7.1,,0,179472,22783,1f79ad8,as top_port_buffers_2 with the tap output registers within 40 um of the east edge; every port buffered; gate from the DEF's extraction passes; placed WNS -98 ps
 top_signoff_2,2026-12-24,bacq_top,signoff,-4.2,-10.7,,,,179472,22783,1f79ad8,whole run of top_port_buffers_3 not ended in the session; 15 groups pass; setup misses on 3 MAC port paths; 2 scan_out port buffers over slew and load; lvs fails on the GDS merge (fixed) and on 704 n-wells inside u_lane3; drc ir clocks sdc not judged
 lane_signoff_3,2026-12-24,bacq_lane,signoff,11.6,0,4.7,,0,,11580,b31e7e7,whole run with --record; every check passes; only the stale pending row for record failed; runs/signoff.csv written
+top_grid_1,2026-12-24,bacq_top,gds,-121.8,,,,,,,a0685ee,with an uncommitted grid (probe 4 of doc/floorplan.rst: M3 pairs every 2.7 um; M6 and M7 every 10.8 um) and the flow of 7f28945 less its second post-tree repair; core_clk tree about 75 ps later; post-tree repair gave up at -197 ps; wns is the routed setup ECO's
+top_grid_2,2026-12-24,bacq_top,global_route,-77.0,-55171.5,6.0,,,167821,21872,7f28945,flow of 7f28945 with the grid of probe 1 of doc/floorplan.rst (M3 as committed; M6 and M7 every 10.8 um; SRAM straps denser); core_clk tree about 50 ps later; wns is the post-tree figure; stopped at global routing
+top_splice_1,2026-12-24,bacq_top,gds,-8.7,-80.6,7.0,,0,177684,23392,7f28945,scan_out buffers at their pins; hclk run spliced into chain 7; partition tap cell; post-tree setup -36 ps; wns is the routed setup ECO's figure after repair (before it -35.0 ps by the DEF's extraction); worst eq_tap_out_ready to u_store.eq_tap_out_data
+lane_signoff_4,2026-12-24,bacq_lane,signoff,11.6,0,4.7,,0,,11580,a0685ee,whole run without --record; every check passes and the record check matches runs/signoff.csv; SIGNOFF PASS
