@@ -60,12 +60,15 @@ Clocks
 The insertion fell from 639.3 ps to 574.0 ps. The top's registers now sit at 419.5
 to 477.3 ps and the partitions' registers at 495.1 to 536.4 ps, so the whole
 hierarchy spans 186.8 ps (142.4 ps in ``checks_final_3``). The tree builder balances
-the top's registers to the partitions' clock pins plus the latency of the lane's
-timing view, and that view is written from the layout tool's own extraction, which
-was seen to read long nets short (``tools/README.rst``). Whether the view's latency
-falls short of the lane's extracted latency by the 60 ps seen here has not been
-checked. The SRAM clock pins (349.6 to 464.4 ps) are tapped early on purpose for
-their read paths.
+the top's registers against the partitions' clock pins plus the latency of the lane's
+timing view. The lane's own registers read the same latency under the layout tool's
+extraction and under sign-off's (mean 206.7 ps and 206.6 ps, timed alone at SS), so
+the view is not what moved. The flow's own report after the tree put the top's
+registers at 510.1 to 554.0 ps, from wire estimates, against 419.5 to 477.3 ps here
+from the extraction: the estimate of the top's clock wires runs about 75 ps long, and
+a balance struck against it leaves the partitions late once the wires are routed. The
+SRAM clock pins (349.6 to 464.4 ps) are tapped early on purpose for their read
+paths.
 
 Scan
 ----
