@@ -11,18 +11,19 @@ cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 
 
 ![Routed top bacq_top with its four lane partitions and the north port buffers](runs/bacq_top_layout.png)
 
-The picture is the routed top (844.56 x 211.138 um) of run `top_port_buffers_3`,
-with the four partitions along the north edge and the SRAM row in the middle of the
+The picture is the routed top (844.56 x 211.138 um) of run `top_splice_1`, with
+the four partitions along the north edge and the SRAM row in the middle of the
 southern strip. The routed partition alone is in `runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
-commits: the top of `top_port_buffers_3` (flow of commit `1f79ad8`), the lane of the
-rebuild at commit `d298302` (lane flow unchanged since), and the RTL frozen at
+commits: the top of `top_splice_1` (flow of commit `7f28945`) and its whole sign-off
+`top_signoff_3`, the lane of the rebuild at commit `d298302` (lane flow unchanged
+since) and its sign-offs `lane_signoff_3` and `lane_signoff_4`, and the RTL frozen at
 `7ce1eb9`. *gate* marks a figure of the project's routed-level gate, timed from the
 DEF's extraction, *flow* one from the layout flow, and *check* one of the project's
-checks (`runs/checks_final_3.rst`, on the top of `top_port_buffers_3`). The rest are
+checks (`runs/checks_final_4.rst`, on the top of `top_splice_1`). The rest are
 sign-off's.
 
 | target | limit | measured | run |
@@ -33,27 +34,30 @@ sign-off's.
 | bench runs | all pass | 12 of 12 at both levels | CI `bench_top`, `bench_lane` |
 | coverage, lines and branches | 90% | top 99.4% and 98.1%, lane 100% and 97.9% | CI `coverage_*` |
 | mutants caught | 85% | 27 of 30 (90%) at both levels | CI `mutants_*` |
-| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_3 |
-| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2, passed again in lane_signoff_3 |
-| lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_3 |
+| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_3, lane_signoff_4 |
+| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2, passed again in lane_signoff_3 and 4 |
+| lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_4 |
 | lane power at the workload | | 32.7 mW | lane_signoff_3 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | -4.2 ps (missed, 3 endpoints) / met; +5.4 ps / +7.1 ps *gate* | top_signoff_2, top_port_buffers_3 |
-| top port buffers | every port | every port, 0 without *flow*; 2 scan_out buffers over slew and load | top_port_buffers_3, top_signoff_2 |
-| top router DRC | 0 | 0 | top_port_buffers_3 |
-| top placed WNS at SS | -36 ps | -98 ps *flow* (solver paths, closed by the routed repairs) | top_port_buffers_3 |
-| top global route of the placement | no overflow | 0, 413 tracks in hand at every cut *flow* (top_route_rtl3); 52 one-track edges in top_integrated_1 | top_route_rtl3 |
-| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -4.0 ps (missed), hold +4.7 ps *check* | checks_final_3 |
-| core_clk insertion from the corner pin | 650 ps | 639.3 ps *check* | checks_final_3 |
-| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 142.4 ps (missed) / 15.7 ps *check* | checks_final_3 |
-| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_3 |
-| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_3 |
-| SLVT share | 28% | top 15.1%, design 20.1% *check* | checks_final_3 |
-| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*` |
-| utilization, lane / top | 62% | 62.8% (missed) / 39.9% *check* | checks_final_3 |
-| channels between partitions | 10 um | 7.776 um *check* | checks_final_3 |
-| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_3 |
-| four-state run after reset | no unknown control output | none *check* | checks_final_3 |
-| placed cells in all | about 315,000 | about 477,000 (74,313 a lane, 179,472 the top) | lane rebuild, top_port_buffers_3 |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | -1.0 ps (missed, 2 endpoints) / met; -8.7 ps / +7.0 ps *gate* | top_signoff_3, top_splice_1 |
+| top slew, load and fanout | Liberty and SDC limits | met | top_signoff_3 |
+| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_3 |
+| top port buffers | every port | every port, 0 without *flow* | top_splice_1 |
+| top router DRC | 0 | 0 | top_splice_1 |
+| top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1 |
+| top static IR drop | 1.2% | 6.69% VDD, 7.51% VSS (missed), on the previous layout of the same grid | top_signoff_2 |
+| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed), hold +4.7 ps *check* | checks_final_4 |
+| core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_4 |
+| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed) / 15.7 ps *check* | checks_final_4 |
+| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_4 |
+| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_4 |
+| SLVT share | 28% | top 24.7%, design 23.6% *check* | checks_final_4 |
+| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*`; routed top of top_splice_1 |
+| utilization, lane / top | 62% | 62.8% (missed) / 40.5% *check* | checks_final_4 |
+| channels between partitions | 10 um | 7.776 um *check* | checks_final_4 |
+| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_4 |
+| four-state run after reset | no unknown control output | none *check* | checks_final_4 |
+| placed cells in all | about 315,000 | about 475,000 (74,313 a lane, 177,684 the top) | lane rebuild, top_splice_1 |
 
 ## What is closed and what is open
 
@@ -61,48 +65,53 @@ Closed: the specification and interface (`doc/`), the store protocol models, the
 RTL, the reference model and testbench (12 of 12 runs pass), coverage and mutants at
 both levels, synthesis of both levels, both levels through clock trees, routing, a
 routed ECO, fill, GDS and timing views with no router violation, a buffer on every
-port of both levels, the lane's whole sign-off with its record (`lane_signoff_3`, every check passes, figures in `runs/signoff.csv`), proofs of both levels' synthesized and
-routed netlists against the RTL, and a CI that
-takes both levels through detailed routing and gates them.
+port of both levels, proofs of both levels' synthesized and routed netlists against
+the RTL, and a CI that takes both levels through detailed routing and gates them.
+The lane is signed off: its fourth whole run ends SIGNOFF PASS against the figures
+recorded in `runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, sign-off's
+DRC deck, LVS, slew, load and fanout, hold, crossings, equivalence, bench, coverage,
+gate simulation and mutants pass in `top_signoff_3` (`runs/top_signoff_3.rst`).
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- The top's whole sign-off (`runs/top_signoff_2.rst`) did not end within the
-  session. Its logic, structure, placement, grid, macros, power, parasitics, corners,
-  crossings, bench, coverage and gate simulation items pass. Setup misses by 4.2 ps
-  at SS on three MAC port paths into burst control (the flow's extraction read
-  +5.4 ps), two scan_out port buffers break the slew and capacitance limits, and the
-  static IR drop is 6.7% on VDD and 7.5% on VSS against 1.2%, with the supply fed
-  only at the M7 straps' pins. DRC, routing, clocks and the constraint items were
-  not judged.
-- Top LVS: the router's GDS merge drew every standard cell twice inside the
-  partitions and lost one generated via of the top. `scripts/merge_gds.py` now
-  merges the partitions; LVS on its output passes 6 of 7 items and still reports
-  704 n-wells without a tap inside partition u_lane3, whose own LVS passes.
-- Flat timing across the hierarchy misses setup by 4.0 ps at SS on MAC port and
-  scan_in paths that the top alone meets (`runs/checks_final_3.rst`).
+- Top setup misses by 1.0 ps at SS on two endpoints of the store's tap state
+  (`top_signoff_3`). The routed setup ECO sizes cells only, and it stopped at -8.7 ps
+  by the DEF's extraction on the eq_tap_out_ready paths, which sign-off meets.
+- The top's whole sign-off `top_signoff_3` had not judged its clocks, constraint
+  (sdc, constrained, exceptions), grid, routing, power and IR items when this was
+  written, and so has no verdict and no record yet.
+- Top static IR drop: 6.69% on VDD and 7.51% on VSS against 1.2% on the previous
+  layout of the same grid (`top_signoff_2`), with the supply fed only at the M7
+  straps' pins. Grid probes (`doc/floorplan.rst`) bring it
+  under the share only with M3 straps every 2.7 um, and those cost the clock tree
+  about 75 ps and post-tree setup about 160 ps in a whole layout (`top_grid_1`); the
+  grid without the denser M3 straps still cost 50 ps and 40 ps (`top_grid_2`).
+- Flat timing across the hierarchy misses setup by 5.0 ps at SS on a scan_in path into
+  lane 3 that is bounded in functional mode, and by 1.3 ps and 0.8 ps on two store
+  paths (`runs/checks_final_4.rst`).
+- The core_clk skew across the hierarchy is 186.8 ps against 120 ps: the top's
+  registers sit about 60 ps ahead of the partitions' once the wires are extracted,
+  because the flow's clock wire estimate runs long for the top's tree, and the SRAM
+  clock pins are tapped early on purpose for their read paths.
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
-- The core_clk skew across the hierarchy is 142.4 ps against 120 ps. The SRAM clock
-  pins are tapped about 80 ps early on purpose, for their read paths, and the
-  registers alone spanned 108.7 ps in `runs/checks_final_2.rst`.
 - The lane's utilization is 62.8% against 62%.
 - The size is about 51% over the first plan's 315,000 placed cells. CORRELATOR_TAPS
   stays at one template period (45), the solver came to about 45,000 cells, and the
   top's hop and staging registers and the repeaters across the 845 um die add the
   rest.
-- The global route of the current placement has not been measured against the
-  track count; the integrated build left 52 gcell edges one track over the adjusted
-  capacity at the die edge under the SRAM row, with a clean detailed route.
 - The router's own extraction reads long nets at a fraction of their capacitance, so
   the flow times routed wires from an extraction of the DEF instead
   (`runs/top_route_1.rst`).
+- The [power] entry of the top's locked limits adds 4.0 mW to each SRAM's Liberty
+  power (3.9 mW), so sign-off counts about 7.9 mW an SRAM where the requirements give
+  4 mW; this raises the top's power and static drop figures.
 - Under polarization mixing the preamble metric often peaks on a template sidelobe,
   which puts the reversal and the refined skew off (`runs/rtl_freeze.rst`).
 - One lane mutant (a hit counter that reads its neighbour) survives because the
   bench's model does not follow detection across a lane reset.
 
-The design is not signed off. The RTL is frozen at commit `7ce1eb9`
+The top is not signed off. The RTL is frozen at commit `7ce1eb9`
 (`runs/rtl_freeze.rst`).
 
 ## Using the repository
