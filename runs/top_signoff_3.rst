@@ -45,3 +45,17 @@ the partitions reach a tap. The DRC deck passes on the 374 of the die's 1,870 wi
 that the command drew; 89,430 markers lie in 16 rules that stock blocks also break,
 which the command does not judge. Slew and load pass: the scan_out port buffers now
 stand at their pins, and the repairs buffer the wire in front of them.
+
+Static drop
+-----------
+
+The IR run of its own (``signoff run signoff/bacq_top.toml --only ir -j 4``, 62
+minutes) reads::
+
+    fail drop/VDD: 6.7557 % (at most 1.2), 47.3 mV at clkbuf_leaf_398_core_clk (282.582, 109.08)
+    fail drop/VSS: 7.2339 % (at most 1.2), 50.6 mV at output61106 (842.859, 124.47)
+    note: static, with ideal supplies: VDD over its 41 pin shapes on M7; VSS over its 39 pin shapes on M7
+
+Both worst points lie just south of the partitions, VSS's at the east edge beside
+the output port buffers. The grid is that of ``top_signoff_2`` (6.69% and 7.51%);
+the floorplan document's section on static drop gives the grid probes.

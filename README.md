@@ -45,7 +45,7 @@ sign-off's.
 | top port buffers | every port | every port, 0 without *flow* | top_splice_1 |
 | top router DRC | 0 | 0 | top_splice_1 |
 | top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1 |
-| top static IR drop | 1.2% | 6.69% VDD, 7.51% VSS (missed), on the previous layout of the same grid | top_signoff_2 |
+| top static IR drop | 1.2% | 6.76% VDD, 7.23% VSS (missed) | top_signoff_3, IR run of its own |
 | flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed), hold +4.7 ps *check* | checks_final_4 |
 | core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_4 |
 | core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed) / 15.7 ps *check* | checks_final_4 |
@@ -78,11 +78,12 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   (`top_signoff_3`). The routed setup ECO sizes cells only, and it stopped at -8.7 ps
   by the DEF's extraction on the eq_tap_out_ready paths, which sign-off meets.
 - The top's whole sign-off `top_signoff_3` had not judged its clocks, constraint
-  (sdc, constrained, exceptions), grid, routing, power and IR items when this was
-  written, and so has no verdict and no record yet.
-- Top static IR drop: 6.69% on VDD and 7.51% on VSS against 1.2% on the previous
-  layout of the same grid (`top_signoff_2`), with the supply fed only at the M7
-  straps' pins. Grid probes (`doc/floorplan.rst`) bring it
+  (sdc, constrained, exceptions), grid, routing and power items when this was
+  written: its timing audit of the functional SS scene had run for two hours. It
+  has no verdict and no record yet.
+- Top static IR drop: 6.76% on VDD and 7.23% on VSS against 1.2%
+  (`top_signoff_3`, IR run of its own), with the supply fed only at the M7 straps'
+  pins. Grid probes (`doc/floorplan.rst`) bring it
   under the share only with M3 straps every 2.7 um, and those cost the clock tree
   about 75 ps and post-tree setup about 160 ps in a whole layout (`top_grid_1`); the
   grid without the denser M3 straps still cost 50 ps and 40 ps (`top_grid_2`).
