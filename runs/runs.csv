@@ -40,4 +40,4 @@ top_grid_1,2026-12-24,bacq_top,gds,-121.8,,,,,,,a0685ee,with an uncommitted grid
 top_grid_2,2026-12-24,bacq_top,global_route,-77.0,-55171.5,6.0,,,167821,21872,7f28945,flow of 7f28945 with the grid of probe 1 of doc/floorplan.rst (M3 as committed; M6 and M7 every 10.8 um; SRAM straps denser); core_clk tree about 50 ps later; wns is the post-tree figure; stopped at global routing
 top_splice_1,2026-12-24,bacq_top,gds,-8.7,-80.6,7.0,,0,177684,23392,7f28945,scan_out buffers at their pins; hclk run spliced into chain 7; partition tap cell; post-tree setup -36 ps; wns is the routed setup ECO's figure after repair (before it -35.0 ps by the DEF's extraction); worst eq_tap_out_ready to u_store.eq_tap_out_data
 lane_signoff_4,2026-12-24,bacq_lane,signoff,11.6,0,4.7,,0,,11580,a0685ee,whole run without --record; every check passes and the record check matches runs/signoff.csv; SIGNOFF PASS
-top_signoff_3,2026-12-24,bacq_top,signoff,-1.0,-2.0,,,,177684,23392,7f28945,whole run of top_splice_1 with --record; lvs drc electrical hold equiv crossings pass; setup misses by 1.0 ps on 2 store endpoints; clocks sdc ir not yet judged at the time of writing
+top_signoff_3,2026-12-24,bacq_top,signoff,-1.0,-2.0,,,,177684,23392,7f28945,whole run of top_splice_1 with --record; lvs drc electrical hold equiv crossings pass; setup misses by 1.0 ps on 2 store endpoints; IR 6.76% VDD 7.23% VSS in a run of its own; clocks sdc constrained exceptions grid routing power not yet judged at the time of writing
