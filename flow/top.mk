@@ -134,7 +134,22 @@ $(TOP_RESULTS)/6_eco_setup.odb: $(TOP_RESULTS)/6_eco.odb $(TOP_FLOW)/eco_setup.t
 	  || { tail -n 30 $(TOP_RESULTS)/6_eco_setup.log; exit 1; }
 	@grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_setup.log
 
-$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/finish.tcl flow/common/port_buffers.tcl $(top_scripts)
+# Threshold ECO from the DEF's extraction of the setup ECO's result
+# Cells on the paths still near their setup limit take their SLVT twins; the
+# shift session checks hold on the result.
+$(TOP_RESULTS)/6_eco_vt.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/eco_vt.tcl scripts/extract_spef.tcl $(top_scripts)
+	@echo "== top stage threshold ECO"
+	EXTRACT_DEF=$(TOP_RESULTS)/6_eco_setup.def EXTRACT_LEFS="$(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_SRAM_LEF))" \
+	  EXTRACT_SPEF=$(TOP_RESULTS)/6_eco_setup.spef openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  > $(TOP_RESULTS)/6_eco_vt_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/6_eco_vt_extract.log; exit 1; }
+	@for mode in func shift; do \
+	  $(top_environment) TOP_MODE=$$mode TOP_SPEF=$(TOP_RESULTS)/6_eco_setup.spef \
+	    $(call run_layout,$(TOP_FLOW)/eco_vt.tcl,$(TOP_RESULTS)/6_eco_vt_$$mode.log) > /dev/null \
+	    || { tail -n 30 $(TOP_RESULTS)/6_eco_vt_$$mode.log; exit 1; }; \
+	  grep -E "^(top|flow):" $(TOP_RESULTS)/6_eco_vt_$$mode.log; \
+	done
+
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_vt.odb $(TOP_FLOW)/finish.tcl flow/common/port_buffers.tcl $(top_scripts)
 	@echo "== top stage fill"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/finish.tcl,$(TOP_RESULTS)/7_finish.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }

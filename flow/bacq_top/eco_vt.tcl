@@ -1,0 +1,88 @@
+# Routed threshold ECO of bacq_top, one mode a session
+#
+# The setup ECO sizes and buffers by the worst end, and can stop a few
+# picoseconds short on paths behind a worse one. This stage takes every cell
+# on the paths that still end within eco_vt_margin of their setup limit at
+# SS, from the DEF's extraction of the setup ECO's result, and swaps it for
+# its SLVT twin. A twin has the same outline and pins, so no cell moves and
+# no wire changes: the extraction stays valid, and the GDS changes only in the
+# cells' implant layers.
+#
+# The functional session swaps and saves. The shift session then reads the
+# result and fails the stage if any scene misses hold, since faster cells
+# can take hold margin from shift paths that share them.
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join $flow_root flow common timing_report.tcl]
+
+# The setup ECO left two store paths 1.3 ps short by the DEF's extraction
+# (sign-off read 1.0 ps), behind tap port paths that it judged out of reach.
+# Cells on every path within this margin take their SLVT twins.
+set eco_vt_margin 5
+set eco_vt_rounds 4
+set mode $::env(TOP_MODE)
+set from [expr {$mode eq "func" ? "6_eco_setup" : "6_eco_vt"}]
+read_db [file join $results $from.odb]
+read_scenes $mode
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_SPEF)
+report_setup_by_scene before
+report_hold_by_scene before
+
+# Return the SLVT twin of a kit cell, or nothing
+proc slvt_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> stem]} { return "" }
+  set twin [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]
+  if {[llength $twin] == 0} { return "" }
+  return [get_name [lindex $twin 0]]
+}
+
+if {$mode eq "func"} {
+  set margin $eco_vt_margin
+  set swapped 0
+  for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss_func -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $paths] == 0} { break }
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} { continue }
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+    set round_swaps 0
+    foreach name [dict keys $cells] {
+      set cell [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set twin [slvt_twin $master]
+      if {$twin eq ""} { continue }
+      replace_cell $cell $twin
+      incr round_swaps
+    }
+    puts [format "flow: threshold ECO round %d, %d paths within %.1f ps, %d cells swapped" \
+      $round [llength $paths] $margin $round_swaps]
+    incr swapped $round_swaps
+    if {$round_swaps == 0} { break }
+  }
+  puts "flow: threshold ECO swapped $swapped cells"
+}
+
+report_setup_by_scene after
+report_hold_by_scene after
+report_checks -path_delay max -scenes ss_func -group_path_count 5 -format end
+
+# Fail on any hold miss that the swaps may have made
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  if {[worst_slack -min -scene $name] < 0} {
+    error "threshold ECO: hold misses in $name after the swaps"
+  }
+}
+
+if {$mode eq "func"} {
+  report_top_stage eco_vt
+  save_top_stage 6_eco_vt
+}
