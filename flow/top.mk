@@ -137,11 +137,13 @@ $(TOP_RESULTS)/6_eco_setup.odb: $(TOP_RESULTS)/6_eco.odb $(TOP_FLOW)/eco_setup.t
 # Threshold ECO from the DEF's extraction of the setup ECO's result
 # Cells on the paths still near their setup limit take their SLVT twins; the
 # shift session checks hold on the result.
-$(TOP_RESULTS)/6_eco_vt.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_FLOW)/eco_vt.tcl scripts/extract_spef.tcl $(top_scripts)
-	@echo "== top stage threshold ECO"
+$(TOP_RESULTS)/6_eco_setup.spef: $(TOP_RESULTS)/6_eco_setup.odb scripts/extract_spef.tcl
 	EXTRACT_DEF=$(TOP_RESULTS)/6_eco_setup.def EXTRACT_LEFS="$(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_SRAM_LEF))" \
-	  EXTRACT_SPEF=$(TOP_RESULTS)/6_eco_setup.spef openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  EXTRACT_SPEF=$@ openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
 	  > $(TOP_RESULTS)/6_eco_vt_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/6_eco_vt_extract.log; exit 1; }
+
+$(TOP_RESULTS)/6_eco_vt.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_RESULTS)/6_eco_setup.spef $(TOP_FLOW)/eco_vt.tcl $(top_scripts)
+	@echo "== top stage threshold ECO"
 	@for mode in func shift; do \
 	  $(top_environment) TOP_MODE=$$mode TOP_SPEF=$(TOP_RESULTS)/6_eco_setup.spef \
 	    $(call run_layout,$(TOP_FLOW)/eco_vt.tcl,$(TOP_RESULTS)/6_eco_vt_$$mode.log) > /dev/null \

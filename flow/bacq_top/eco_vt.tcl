@@ -55,6 +55,9 @@ if {$mode eq "func"} {
     }
     set round_swaps 0
     foreach name [dict keys $cells] {
+      # Port buffers and other held cells keep their masters
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} { continue }
       set cell [get_cells $name]
       set master [get_name [get_lib_cells -of_objects $cell]]
       set twin [slvt_twin $master]
@@ -72,7 +75,7 @@ if {$mode eq "func"} {
 
 report_setup_by_scene after
 report_hold_by_scene after
-report_checks -path_delay max -scenes ss_func -group_path_count 5 -format end
+report_checks -path_delay max -scenes ss_$mode -group_path_count 5 -format end
 
 # Fail on any hold miss that the swaps may have made
 foreach scene [sta::scenes] {
