@@ -69,6 +69,21 @@ sinks and every partition pin arrival plus L\ :sub:`p` within another 60 ps band
 spread over the whole hierarchy stays within 120 ps. The insertion budget splits the
 same way, so the arrival at a partition pin plus L\ :sub:`p` must not exceed 650 ps.
 
+The routed hierarchy misses the 120 ps: flat timing with sign-off's parasitics puts
+the top's registers at 419.5 to 477.3 ps and the partitions' at 495.1 to 536.4 ps
+(186.8 ps, ``checks_final_4``). The cause is L\ :sub:`p` in the partition's views.
+They are written from the routed partition's own extraction in the layout tool,
+which reads the lane's core_clk registers at a mean late arrival of 134.9 ps (SS,
+from the pin) where sign-off's SPEF gives 188.5 ps; the views' clock tree paths say
+137 to 175 ps. The top's tree therefore balances against a partition that is about
+55 ps faster than it is. A trial with views from the DEF's extraction
+(``top_views_def_1``) let the tree hold the partitions' pins earlier against its own
+registers, which it did by putting the top's registers about 70 ps later; the port
+paths, whose budgets count from the mean arrival and carry the 5% derate on that
+longer tree, and the SRAM write paths then missed setup by 110.6 ps after the routed
+repairs, against 30.0 ps on the layout in hand. The views and the tree stay as they
+are, and the skew is open until the top's timing has room for the later tree.
+
 Each lane tree starts at its partition's north edge, right under the top's lane pin,
 and feeds the capture registers along the north edge and the write side of the
 elastic buffer. Its insertion is bounded by the capture's hold margin below.

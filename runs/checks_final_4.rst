@@ -63,7 +63,10 @@ hierarchy spans 186.8 ps (142.4 ps in ``checks_final_3``). The tree builder bala
 the top's registers against the partitions' clock pins plus the latency of the lane's
 timing view. The lane's own registers read the same latency under the layout tool's
 extraction and under sign-off's (mean 206.7 ps and 206.6 ps, timed alone at SS), so
-the view is not what moved. The flow's own report after the tree put the top's
+the view is not what moved. (Corrected in ``checks_final_5``: timed the same way, the extraction that the views
+are written from, the routed database's own, reads the lane's registers at a mean late
+arrival of 134.9 ps against 188.5 ps from sign-off's SPEF, so the views understate the
+lane's latency.) The flow's own report after the tree put the top's
 registers at 510.1 to 554.0 ps, from wire estimates, against 419.5 to 477.3 ps here
 from the extraction: the estimate of the top's clock wires runs about 75 ps long, and
 a balance struck against it leaves the partitions late once the wires are routed. The
