@@ -52,3 +52,12 @@ prove-top-mutant: $(BUILD)/synth/bacq_top/synth.v
 	status=0; $(call run_netlist_proof,bacq_top,$(BUILD)/proof/mutant/synth.v,$(BUILD)/proof/bacq_top/mutant,$(call level_sources,bacq_top)) || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "prove: the changed gate was not found (exit $$status)"; exit 1; fi; \
 	  echo "prove: the changed gate was found, as expected"
+
+# Time the lane's clock latency under its own extraction and a given SPEF
+# make lane-latency-probe PROBE_SPEF=<sign-off folder>/parasitics/SS.spef
+.PHONY: lane-latency-probe
+lane-latency-probe: $(BUILD)/bacq_lane/final.odb
+	@test -n "$(PROBE_SPEF)" || { echo "probe: give PROBE_SPEF"; exit 1; }
+	BUILD=$(BUILD) PROBE_SPEF=$(abspath $(PROBE_SPEF)) laypnr -threads 4 -no_splash -exit \
+	  -log $(BUILD)/bacq_lane/logs/latency_probe.log scripts/lane_latency_probe.tcl > /dev/null
+	@grep -E "^probe:" $(BUILD)/bacq_lane/logs/latency_probe.log
