@@ -41,3 +41,7 @@ top_grid_2,2026-12-24,bacq_top,global_route,-77.0,-55171.5,6.0,,,167821,21872,7f
 top_splice_1,2026-12-24,bacq_top,gds,-8.7,-80.6,7.0,,0,177684,23392,7f28945,scan_out buffers at their pins; hclk run spliced into chain 7; partition tap cell; post-tree setup -36 ps; wns is the routed setup ECO's figure after repair (before it -35.0 ps by the DEF's extraction); worst eq_tap_out_ready to u_store.eq_tap_out_data
 lane_signoff_4,2026-12-24,bacq_lane,signoff,11.6,0,4.7,,0,,11580,a0685ee,whole run without --record; every check passes and the record check matches runs/signoff.csv; SIGNOFF PASS
 top_signoff_3,2026-12-24,bacq_top,signoff,-1.0,-2.0,,,,177684,23392,7f28945,whole run of top_splice_1 with --record; lvs drc electrical hold equiv crossings pass; setup misses by 1.0 ps on 2 store endpoints; IR 6.76% VDD 7.23% VSS in a run of its own; clocks sdc constrained exceptions grid routing power not yet judged at the time of writing
+lane_latency_probe_1,2026-12-25,bacq_lane,probe,,,,,,,,867b703,make lane-latency-probe on the signed-off lane: core_clk registers at SS mean late arrival 134.9 ps from the routed database's own extraction (the views') and 188.5 ps from lane_signoff_4's SPEF
+top_views_def_1,2026-12-25,bacq_top,routed_eco,-110.6,-20562.2,7.0,,,182540,23347,7f28945,trial in a scratch folder: lane views from the DEF's extraction (clock tree paths 191 to 224 ps); top regs about 70 ps later in the tree; post-tree -74.3 ps; eq_tap_out_ready and SRAM write paths worst; stopped after the routed ECO; not landed
+top_store_gate_1,2026-12-25,bacq_top,hold,-188.7,-95737.7,6.4,,,170782,22046,7f28945,trial RTL in a scratch folder: store tap output and skid data registers behind clock gates; gate enables from eq_tap_out_ready -186.9 ps after the tree and post-tree repair gave up; stopped at routing; RTL unchanged
+top_vt_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,6ed7775,threshold ECO on top_splice_1: 128 cells on paths within 5 ps swapped to SLVT; wns by the DEF's extraction of the setup ECO's result; hold unchanged in all four scenes; fill and GDS clean

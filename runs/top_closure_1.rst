@@ -18,7 +18,7 @@ as the views do:
 parasitics                       mean late arrival  5%          95%
 ===============================  ================  ==========  ==========
 routed database's own            134.9 ps          127.3 ps    142.6 ps
-sign-off's SPEF (lane_signoff_3)  188.5 ps          177.9 ps    195.9 ps
+sign-off's SPEF (lane_signoff_4)  188.5 ps          177.9 ps    195.9 ps
 ===============================  ================  ==========  ==========
 
 The views' clock tree paths on core_clk read 137 to 175 ps (by input slew). The
