@@ -14,12 +14,12 @@ the layout tool. A probe (``scripts/lane_latency_probe.tcl``, run
 ``lane_latency_probe_1``) timed the lane's core_clk registers at SS from its pin,
 as the views do:
 
-===============================  ================  ==========  ==========
-parasitics                       mean late arrival  5%          95%
-===============================  ================  ==========  ==========
-routed database's own            134.9 ps          127.3 ps    142.6 ps
-sign-off's SPEF (lane_signoff_4)  188.5 ps          177.9 ps    195.9 ps
-===============================  ================  ==========  ==========
+================================  =================  ========  ========
+parasitics                        mean late arrival  5%        95%
+================================  =================  ========  ========
+routed database's own             134.9 ps           127.3 ps  142.6 ps
+sign-off's SPEF (lane_signoff_4)  188.5 ps           177.9 ps  195.9 ps
+================================  =================  ========  ========
 
 The views' clock tree paths on core_clk read 137 to 175 ps (by input slew). The
 top's tree balances its registers against the partition pins plus that latency, so
@@ -71,14 +71,14 @@ ps (sign-off read those at -1.0 ps and the port ends as met). The new stage swap
 every cell on paths within 5 ps of their setup limit for its SLVT twin, which moves
 no cell and no wire:
 
-===========================  ===================  ====================
-figure                       before               after
-===========================  ===================  ====================
-setup, ss_func               -8.7 ps, -80.6 total  -6.2 ps, -15.8 total
-hold, ss_func / ff_func      19.9 / 7.0 ps        19.9 / 7.0 ps
-hold, ss_shift / ff_shift    19.9 / 7.0 ps        19.9 / 7.0 ps
+=========================  =====================  =====================
+figure                     before                 after
+=========================  =====================  =====================
+setup, ss_func             -8.7 ps, -80.6 total   -6.2 ps, -15.8 total
+hold, ss_func / ff_func    19.9 / 7.0 ps          19.9 / 7.0 ps
+hold, ss_shift / ff_shift  19.9 / 7.0 ps          19.9 / 7.0 ps
 cells swapped                                     128 in 3 rounds
-===========================  ===================  ====================
+=========================  =====================  =====================
 
 What is left are eq_tap_out_ready ends whose cells are all SLVT or held port
 buffers. Fill and GDS followed with no rule violation; the result is the top of
