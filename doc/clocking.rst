@@ -70,8 +70,10 @@ spread over the whole hierarchy stays within 120 ps. The insertion budget splits
 same way, so the arrival at a partition pin plus L\ :sub:`p` must not exceed 650 ps.
 
 The routed hierarchy misses the 120 ps: flat timing with sign-off's parasitics puts
-the top's registers at 419.5 to 477.3 ps and the partitions' at 495.1 to 536.4 ps
-(186.8 ps, ``checks_final_4``). The cause is L\ :sub:`p` in the partition's views.
+the top's registers at 419.5 to 477.3 ps, the partitions' at 495.1 to 536.4 ps
+and the SRAM clock pins at 349.6 to 464.4 ps (186.8 ps, ``checks_final_4`` and
+``checks_final_5``). The SRAM pins are early on purpose; without them the spread is
+116.9 ps. The partitions are late because of L\ :sub:`p` in the partition's views.
 They are written from the routed partition's own extraction in the layout tool,
 which reads the lane's core_clk registers at a mean late arrival of 134.9 ps (SS,
 from the pin) where sign-off's SPEF gives 188.5 ps; the views' clock tree paths say
