@@ -8,12 +8,22 @@ import sys
 
 
 def pending_items(path, level):
+    """Items of a level that signoff/pending lists, under sign-off's key
+    (LEVEL:ITEM) or under the gate's own (route_gate:LEVEL:ITEM), which sign-off
+    leaves to the project: a miss that only the gate's extraction reads."""
     items = set()
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if fields and fields[0].startswith(level + ":"):
-                items.add(fields[0].split(":")[1])
+            if not fields:
+                continue
+            key = fields[0]
+            if key.startswith("route_gate:"):
+                key = key[len("route_gate:"):]
+            if key.startswith(level + ":"):
+                if len(fields) < 2:
+                    raise SystemExit(f"route_gate: FAIL, pending row {fields[0]} has no reason")
+                items.add(key.split(":")[1])
     return items
 
 
