@@ -13,18 +13,20 @@ cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 
 
 The picture is the routed top (844.56 x 211.138 um) of run `top_splice_1`, with
 the four partitions along the north edge and the SRAM row in the middle of the
-southern strip. The routed partition alone is in `runs/bacq_lane_layout.png`.
+southern strip. The top in hand, `top_vt_1`, is that layout after the threshold ECO,
+which swapped 128 cells for their SLVT twins and moved no cell and no wire, so the
+picture shows it too. The routed partition alone is in `runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
-commits: the top of `top_splice_1` (flow of commit `7f28945`) and its whole sign-off
-`top_signoff_3`, the lane of the rebuild at commit `d298302` (lane flow unchanged
-since) and its sign-offs `lane_signoff_3` and `lane_signoff_4`, and the RTL frozen at
-`7ce1eb9`. *gate* marks a figure of the project's routed-level gate, timed from the
-DEF's extraction, *flow* one from the layout flow, and *check* one of the project's
-checks (`runs/checks_final_4.rst`, on the top of `top_splice_1`). The rest are
-sign-off's.
+commits: the top of `top_vt_1` (flow of commit `6ed7775`: `top_splice_1`, flow of
+`7f28945`, with the threshold ECO) and its whole sign-off `top_signoff_4`, the lane
+of the rebuild at commit `d298302` (lane flow unchanged since) and its sign-offs
+`lane_signoff_3` and `lane_signoff_4`, and the RTL frozen at `7ce1eb9`. *gate* marks
+a figure of the project's routed-level gate, timed from the DEF's extraction, *flow*
+one from the layout flow, and *check* one of the project's checks
+(`runs/checks_final_5.rst`, on the top of `top_vt_1`). The rest are sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,61 +41,68 @@ sign-off's.
 | lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_4 |
 | lane power at the workload | | 32.7 mW | lane_signoff_3 |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | -1.0 ps (missed, 2 endpoints) / met; -8.7 ps / +7.0 ps *gate* | top_signoff_3, top_splice_1 |
-| top slew, load and fanout | Liberty and SDC limits | met | top_signoff_3 |
-| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_3 |
-| top port buffers | every port | every port, 0 without *flow* | top_splice_1 |
-| top router DRC | 0 | 0 | top_splice_1 |
-| top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1 |
-| top static IR drop | 1.2% | 6.76% VDD, 7.23% VSS (missed) | top_signoff_3, IR run of its own |
-| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed), hold +4.7 ps *check* | checks_final_4 |
-| core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_4 |
-| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed) / 15.7 ps *check* | checks_final_4 |
-| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_4 |
-| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_4 |
-| SLVT share | 28% | top 24.7%, design 23.6% *check* | checks_final_4 |
-| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*`; routed top of top_splice_1 |
-| utilization, lane / top | 62% | 62.8% (missed) / 40.5% *check* | checks_final_4 |
-| channels between partitions | 10 um | 7.776 um *check* | checks_final_4 |
-| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_4 |
-| four-state run after reset | no unknown control output | none *check* | checks_final_4 |
-| placed cells in all | about 315,000 | about 475,000 (74,313 a lane, 177,684 the top) | lane rebuild, top_splice_1 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | -1.0 ps (missed, 2 endpoints) / met before the threshold ECO (top_signoff_3); top_signoff_4 had not reported timing when this was written; -6.2 ps / +7.0 ps *gate* | top_signoff_4, top_vt_1 |
+| top slew, load and fanout | Liberty and SDC limits | met (top_signoff_3) | top_signoff_4 |
+| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass (top_signoff_3) | top_signoff_4 |
+| top port buffers | every port | every port, 0 without *flow* | top_vt_1 |
+| top router DRC | 0 | 0 | top_vt_1 |
+| top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1, the placement of top_vt_1 |
+| top static IR drop | 1.2% | 6.76% VDD, 7.23% VSS (missed; top_signoff_3, IR run of its own) | top_signoff_4 |
+| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed, on the bounded scan_in path into lane 3 alone), hold +4.7 ps *check* | checks_final_5 |
+| core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_5 |
+| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed; 116.9 ps without the SRAM pins) / 15.7 ps *check* | checks_final_5 |
+| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_5 |
+| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_5 |
+| SLVT share | 28% | top 24.7%, design 23.6% *check* | checks_final_5 |
+| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*`; routed top of top_vt_1 |
+| utilization, lane / top | 62% | 62.8% (missed) / 40.5% *check* | checks_final_5 |
+| channels between partitions | 10 um | 7.776 um *check* | checks_final_5 |
+| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_5 |
+| four-state run after reset | no unknown control output | none *check* | checks_final_5 |
+| placed cells in all | about 315,000 | about 475,000 (74,313 a lane, 177,684 the top) | lane rebuild, top_vt_1 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the store protocol models, the full
 RTL, the reference model and testbench (12 of 12 runs pass), coverage and mutants at
-both levels, synthesis of both levels, both levels through clock trees, routing, a
-routed ECO, fill, GDS and timing views with no router violation, a buffer on every
-port of both levels, proofs of both levels' synthesized and routed netlists against
-the RTL, and a CI that takes both levels through detailed routing and gates them.
-The lane is signed off: its fourth whole run ends SIGNOFF PASS against the figures
-recorded in `runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, sign-off's
-DRC deck, LVS, slew, load and fanout, hold, crossings, equivalence, bench, coverage,
-gate simulation and mutants pass in `top_signoff_3` (`runs/top_signoff_3.rst`).
+both levels, synthesis of both levels, both levels through clock trees, routing,
+routed ECOs (a setup ECO, then a threshold ECO that swaps cells on the last near-miss
+paths for their SLVT twins), fill, GDS and timing views with no router violation, a
+buffer on every port of both levels, proofs of both levels' synthesized and routed
+netlists against the RTL (the routed top of `top_vt_1` included), and a CI that takes
+both levels through detailed routing and gates them. The lane is signed off: its
+fourth whole run ends SIGNOFF PASS against the figures recorded in
+`runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, sign-off's DRC deck, LVS, slew, load and fanout, hold, crossings, equivalence, bench,
+coverage, gate simulation and mutants passed in `top_signoff_3` (`runs/top_signoff_3.rst`);
+the whole run `top_signoff_4` of `top_vt_1` was still running when this was written,
+with lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl and
+placement passed.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- Top setup misses by 1.0 ps at SS on two endpoints of the store's tap state
-  (`top_signoff_3`). The routed setup ECO sizes cells only, and it stopped at -8.7 ps
-  by the DEF's extraction on the eq_tap_out_ready paths, which sign-off meets.
-- The top's whole sign-off `top_signoff_3` had not judged its clocks, constraint
-  (sdc, constrained, exceptions), grid, routing and power items when this was
-  written: its timing audit of the functional SS scene had run for two hours. It
-  has no verdict and no record yet.
-- Top static IR drop: 6.76% on VDD and 7.23% on VSS against 1.2%
-  (`top_signoff_3`, IR run of its own), with the supply fed only at the M7 straps'
-  pins. Grid probes (`doc/floorplan.rst`) bring it
-  under the share only with M3 straps every 2.7 um, and those cost the clock tree
-  about 75 ps and post-tree setup about 160 ps in a whole layout (`top_grid_1`); the
-  grid without the denser M3 straps still cost 50 ps and 40 ps (`top_grid_2`).
-- Flat timing across the hierarchy misses setup by 5.0 ps at SS on a scan_in path into
-  lane 3 that is bounded in functional mode, and by 1.3 ps and 0.8 ps on two store
-  paths (`runs/checks_final_4.rst`).
-- The core_clk skew across the hierarchy is 186.8 ps against 120 ps: the top's
-  registers sit about 60 ps ahead of the partitions' once the wires are extracted,
-  because the flow's clock wire estimate runs long for the top's tree, and the SRAM
-  clock pins are tapped early on purpose for their read paths.
+- Top setup missed by 1.0 ps at SS on two store tap_state endpoints in
+  `top_signoff_3`; the threshold ECO of `top_vt_1` meets them by the DEF's extraction
+  and in flat timing (+6.4 ps), and `top_signoff_4` is to judge it.
+- Top static IR drop: 6.76% on VDD and 7.23% on VSS (`top_signoff_3`, IR run of its own) against 1.2%, with the supply fed only at the M7
+  straps' pins. Grid probes (`doc/floorplan.rst`) bring it under the share only with
+  M3 straps every 2.7 um, and those cost the clock tree about 75 ps and post-tree
+  setup about 160 ps in a whole layout (`top_grid_1`); the grid without the denser M3
+  straps still cost 50 ps and 40 ps (`top_grid_2`).
+- Flat timing across the hierarchy misses setup by 5.0 ps at SS on the scan_in path
+  into lane 3's first chain flop, bounded to one period in functional mode. The
+  partition's view folds its clock latency into the setup arc at its scan_in pin,
+  which a bound without clock latency cannot undo, so neither the layout flow nor
+  sign-off at the top sees this miss (`runs/checks_final_5.rst`).
+- The core_clk skew across the hierarchy is 186.8 ps against 120 ps (116.9 ps without
+  the SRAM clock pins, which are tapped about 80 ps early on purpose for their read
+  paths). The partitions sit about 55 ps late because the lane's timing views,
+  written from the layout tool's own extraction, put its clock latency at 134.9 ps
+  where sign-off's parasitics give 188.5 ps (`make lane-latency-probe`). Views from
+  the DEF's extraction balanced the tree but cost 110.6 ps of routed setup in a trial
+  (`runs/top_closure_1.rst`), so the views stay as they are for now.
+- The routed-level gate reads setup at -6.2 ps on eq_tap_out_ready paths into the
+  store's tap output registers, from the DEF's extraction; sign-off met those paths in `top_signoff_3`, and the pending row for the top's slack
+  covers the gate's reading.
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
 - The lane's utilization is 62.8% against 62%.
@@ -111,6 +120,9 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   which puts the reversal and the refined skew off (`runs/rtl_freeze.rst`).
 - One lane mutant (a hit counter that reads its neighbour) survives because the
   bench's model does not follow detection across a lane reset.
+- Clock gates on the store's tap output registers were tried against the
+  eq_tap_out_ready paths and made them worse (a gate's enable gets a gated branch
+  less time); the RTL did not change (`runs/top_closure_1.rst`).
 
 The top is not signed off. The RTL is frozen at commit `7ce1eb9`
 (`runs/rtl_freeze.rst`).
@@ -125,7 +137,7 @@ is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (about 75 minutes) |
+| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (about 2 hours 10 minutes) |
 | `make synth` | synthesis of both levels |
 | `make lane-final`, `make lane-views` | the routed lane, its GDS, abstract and Liberty views |
 | `make top-final`, `make top-views` | the routed top, its GDS, abstract, Liberty views, netlist and SPEF |
