@@ -43,6 +43,16 @@ together with each partition's SPEF under its instance name (u_lane0 to u_lane3)
 The SRAMs have a typical timing view only, which is derated by 10% at every corner,
 so every figure of a path through an SRAM is an estimate.
 
+The partition's Liberty views come from the layout tool's own extraction of the
+routed partition, and that extraction reads the lane's core_clk tree short: its
+registers' mean late arrival at SS is 134.9 ps from the pin, against 188.5 ps from
+sign-off's parasitics (``make lane-latency-probe``), and the views' clock tree paths
+say 137 to 175 ps. Timing of the top through these views therefore sees the
+partitions' registers about 55 ps early: paths out of a partition look faster, and
+setup arcs into it, which hold its clock latency, look longer. The top's own views
+come from the DEF's extraction and are not affected. For a figure at the partition
+boundary, use the flat analysis above.
+
 Pins
 ----
 
