@@ -45,3 +45,4 @@ lane_latency_probe_1,2026-12-25,bacq_lane,probe,,,,,,,,867b703,make lane-latency
 top_views_def_1,2026-12-25,bacq_top,routed_eco,-110.6,-20562.2,7.0,,,182540,23347,7f28945,trial in a scratch folder: lane views from the DEF's extraction (clock tree paths 191 to 224 ps); top regs about 70 ps later in the tree; post-tree -74.3 ps; eq_tap_out_ready and SRAM write paths worst; stopped after the routed ECO; not landed
 top_store_gate_1,2026-12-25,bacq_top,hold,-188.7,-95737.7,6.4,,,170782,22046,7f28945,trial RTL in a scratch folder: store tap output and skid data registers behind clock gates; gate enables from eq_tap_out_ready -186.9 ps after the tree and post-tree repair gave up; stopped at routing; RTL unchanged
 top_vt_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,6ed7775,threshold ECO on top_splice_1: 128 cells on paths within 5 ps swapped to SLVT; wns by the DEF's extraction of the setup ECO's result; hold unchanged in all four scenes; fill and GDS clean
+top_lane_tap_1,2026-12-25,bacq_top,cts,-75.9,-9433.3,-65.4,,,168044,22570,6ed7775,trial in a scratch folder with the views of top_views_def_1: partition core_clk pins held back from the tree and tapped after it at the mean register latency less 190 ps; pins at 344.9 to 392.5 ps (aim 359.1 estimated); top regs 541.1 to 606.1 ps; stopped after the tree; not landed

@@ -1,8 +1,8 @@
 Top closure trials after top_signoff_3
 ======================================
 
-Three layouts of the top followed ``top_signoff_3``. The first two were trials in
-scratch build folders and did not land; the third is the threshold ECO stage of
+Four layouts of the top followed ``top_signoff_3``. Three were trials in scratch
+build folders and did not land; the fourth is the threshold ECO stage of
 the flow (commits ``3425169`` and ``6ed7775``), run on the routed top of
 ``top_splice_1``.
 
@@ -61,6 +61,19 @@ ps at ``u_store.u_out_skid_gate.u_icg/ENA``): a gate is clocked a gated branch
 by that much. Post-tree repair judged the target out of reach and left 1,798 ends
 (-179.6 ps, solver and correctors too). The trial stopped at routing; the RTL did
 not change.
+
+Partition clock pins tapped on the tree (top_lane_tap_1)
+---------------------------------------------------------
+
+With the views of ``top_views_def_1``, a trial flow took the partitions' core_clk
+pins off the net before the tree, as the SRAM pins are, and after the tree hung each
+on the tree net near it whose estimated arrival came nearest the top's mean register
+latency less 190 ps (the lane's latency by sign-off's parasitics) and a buffer. The
+pins landed at 344.9 to 392.5 ps against an aim of 359.1 ps (estimates), but the
+tree without the partitions put the top's registers at 541.1 to 606.1 ps (skew 65.0
+ps, against 44 ps with them), and post-tree setup was -75.9 ps (-9,433 ps in all),
+against -36.2 ps in ``top_splice_1``. The trial was stopped after the tree to free
+the machine for sign-off.
 
 Threshold ECO (top_vt_1)
 ------------------------
