@@ -41,9 +41,9 @@ one from the layout flow, and *check* one of the project's checks
 | lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_4 |
 | lane power at the workload | | 32.7 mW | lane_signoff_3 |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | -1.0 ps (missed, 2 endpoints) / met before the threshold ECO (top_signoff_3); top_signoff_4 had not reported timing when this was written; -6.2 ps / +7.0 ps *gate* | top_signoff_4, top_vt_1 |
-| top slew, load and fanout | Liberty and SDC limits | met (top_signoff_3) | top_signoff_4 |
-| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass (top_signoff_3) | top_signoff_4 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | +5.0 ps / +7.0 ps; -6.2 ps / +7.0 ps *gate* (listed) | top_signoff_4, top_vt_1 |
+| top slew, load and fanout | Liberty and SDC limits | met | top_signoff_4 |
+| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_4 |
 | top port buffers | every port | every port, 0 without *flow* | top_vt_1 |
 | top router DRC | 0 | 0 | top_vt_1 |
 | top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1, the placement of top_vt_1 |
@@ -72,19 +72,22 @@ buffer on every port of both levels, proofs of both levels' synthesized and rout
 netlists against the RTL (the routed top of `top_vt_1` included), and a CI that takes
 both levels through detailed routing and gates them. The lane is signed off: its
 fourth whole run ends SIGNOFF PASS against the figures recorded in
-`runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, sign-off's DRC deck, LVS, slew, load and fanout, hold, crossings, equivalence, bench,
-coverage, gate simulation and mutants passed in `top_signoff_3` (`runs/top_signoff_3.rst`);
-the whole run `top_signoff_4` of `top_vt_1` was still running when this was written,
-with lock, size, design, structure, bench, coverage, equiv, gatesim, mutants, rtl and
-placement passed.
+`runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, the whole run `top_signoff_4` on `top_vt_1`
+(`runs/top_signoff_4.rst`) passed lock, size, design, structure, bench, coverage,
+equivalence, gate simulation, mutants, rtl, placement, the DRC deck, grid,
+electrical (slew and load), parasitics, corners and LVS; setup and hold pass in every
+scene (worst +5.0 ps and +7.0 ps), and slack failed there only on the stale pending
+row of the earlier 1.0 ps miss, which is now removed. Crossings pass in a run of their own on the same layout (`top_signoff_4b`).
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- Top setup missed by 1.0 ps at SS on two store tap_state endpoints in
-  `top_signoff_3`; the threshold ECO of `top_vt_1` meets them by the DEF's extraction
-  and in flat timing (+6.4 ps), and `top_signoff_4` is to judge it.
-- Top static IR drop: 6.76% on VDD and 7.23% on VSS (`top_signoff_3`, IR run of its own) against 1.2%, with the supply fed only at the M7
-  straps' pins. Grid probes (`doc/floorplan.rst`) bring it under the share only with
+- The top has no whole sign-off verdict or record: `top_signoff_4` was stopped after
+  two and a half hours before its timing audits (sdc, constrained, exceptions; one
+  port at a time, one mode after the other, over two hours each in
+  `top_signoff_3`), so levels, goals, faults and record were not judged either.
+- Top static IR drop: 6.76% on VDD and 7.23% on VSS on `top_splice_1` (`top_signoff_3`,
+  IR run of its own) against 1.2%, with the supply
+  fed only at the M7 straps' pins. Grid probes (`doc/floorplan.rst`) bring it under the share only with
   M3 straps every 2.7 um, and those cost the clock tree about 75 ps and post-tree
   setup about 160 ps in a whole layout (`top_grid_1`); the grid without the denser M3
   straps still cost 50 ps and 40 ps (`top_grid_2`).
@@ -101,8 +104,9 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   the DEF's extraction balanced the tree but cost 110.6 ps of routed setup in a trial
   (`runs/top_closure_1.rst`), so the views stay as they are for now.
 - The routed-level gate reads setup at -6.2 ps on eq_tap_out_ready paths into the
-  store's tap output registers, from the DEF's extraction; sign-off met those paths in `top_signoff_3`, and the pending row for the top's slack
-  covers the gate's reading.
+  store's tap output registers, from the DEF's extraction, where sign-off meets them
+  (`top_signoff_4`). The gate's reading stands in `signoff/pending` under its own key
+  `route_gate:bacq_top:slack`, which sign-off leaves to the project.
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
 - The lane's utilization is 62.8% against 62%.
