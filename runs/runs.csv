@@ -46,3 +46,6 @@ top_views_def_1,2026-12-25,bacq_top,routed_eco,-110.6,-20562.2,7.0,,,182540,2334
 top_store_gate_1,2026-12-25,bacq_top,hold,-188.7,-95737.7,6.4,,,170782,22046,7f28945,trial RTL in a scratch folder: store tap output and skid data registers behind clock gates; gate enables from eq_tap_out_ready -186.9 ps after the tree and post-tree repair gave up; stopped at routing; RTL unchanged
 top_vt_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,6ed7775,threshold ECO on top_splice_1: 128 cells on paths within 5 ps swapped to SLVT; wns by the DEF's extraction of the setup ECO's result; hold unchanged in all four scenes; fill and GDS clean
 top_lane_tap_1,2026-12-25,bacq_top,cts,-75.9,-9433.3,-65.4,,,168044,22570,6ed7775,trial in a scratch folder with the views of top_views_def_1: partition core_clk pins held back from the tree and tapped after it at the mean register latency less 190 ps; pins at 344.9 to 392.5 ps (aim 359.1 estimated); top regs 541.1 to 606.1 ps; stopped after the tree; not landed
+top_signoff_4,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,177684,23392,6ed7775,whole run of top_vt_1 with --record; stopped at 03:26 before its timing audits; no verdict or record; lock size design structure bench coverage equiv gatesim mutants rtl placement drc grid electrical parasitics corners lvs pass; slack failed only on its stale pending row
+top_signoff_4b,2026-12-25,bacq_top,signoff,,,,,,,,6ed7775,--only ir power routing macros crossings clocks on top_vt_1; crossings and power pass; the rest had not reported at the time of writing
+top_signoff_4c,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,,,298e139,--only slack on top_vt_1 with the pending row bacq_top:slack removed; PASS 42 of 42

@@ -55,3 +55,24 @@ The DRC deck passes on the 374 of the die's 1,870 windows that the command drew;
 89,430 markers lie in 16 rules that stock blocks also break, which the command does
 not judge. LVS passes every item (metal and vias traced to the cells' pins; the kit
 has no device deck). Slew and load pass.
+
+Runs of single checks on the same layout
+----------------------------------------
+
+``top_signoff_4b`` (``signoff run signoff/bacq_top.toml --only
+ir,power,routing,macros,crossings,clocks -j 4``, from 03:22)::
+
+    PASS  crossings    10 of 10 items passed
+    PASS  power        8 of 8 items passed
+
+Its routing, macros, clocks and IR items had not reported when this record was
+written (its timing for the clock items was still running at 04:49), so the static
+drop of ``top_vt_1`` is not measured; the figure in hand is ``top_splice_1``'s
+(``top_signoff_3``: 6.76% VDD, 7.23% VSS), on the same grid and placement, with 128
+cells since swapped to SLVT.
+
+``top_signoff_4c`` (``signoff run signoff/bacq_top.toml --only slack -j 4``, from
+03:27, with the pending row ``bacq_top:slack`` removed)::
+
+    PASS  slack        42 of 42 items passed
+    SIGNOFF PARTIAL bacq_top (not signed off): 1 passed

@@ -41,13 +41,13 @@ one from the layout flow, and *check* one of the project's checks
 | lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_4 |
 | lane power at the workload | | 32.7 mW | lane_signoff_3 |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | +5.0 ps / +7.0 ps; -6.2 ps / +7.0 ps *gate* (listed) | top_signoff_4, top_vt_1 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | +5.0 ps / +7.0 ps; -6.2 ps / +7.0 ps *gate* (listed) | top_signoff_4 and 4c, top_vt_1 |
 | top slew, load and fanout | Liberty and SDC limits | met | top_signoff_4 |
 | top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_4 |
 | top port buffers | every port | every port, 0 without *flow* | top_vt_1 |
 | top router DRC | 0 | 0 | top_vt_1 |
 | top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1, the placement of top_vt_1 |
-| top static IR drop | 1.2% | 6.76% VDD, 7.23% VSS (missed; top_signoff_3, IR run of its own) | top_signoff_4 |
+| top static IR drop | 1.2% | 6.76% VDD, 7.23% VSS (missed), on top_splice_1: same grid and placement, 128 cells since swapped to SLVT | top_signoff_3, IR run of its own |
 | flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed, on the bounded scan_in path into lane 3 alone), hold +4.7 ps *check* | checks_final_5 |
 | core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_5 |
 | core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed; 116.9 ps without the SRAM pins) / 15.7 ps *check* | checks_final_5 |
@@ -77,14 +77,18 @@ fourth whole run ends SIGNOFF PASS against the figures recorded in
 equivalence, gate simulation, mutants, rtl, placement, the DRC deck, grid,
 electrical (slew and load), parasitics, corners and LVS; setup and hold pass in every
 scene (worst +5.0 ps and +7.0 ps), and slack failed there only on the stale pending
-row of the earlier 1.0 ps miss, which is now removed. Crossings pass in a run of their own on the same layout (`top_signoff_4b`).
+row of the earlier 1.0 ps miss, which is now removed; with the row removed, slack
+passes 42 of 42 items in a run of its own (`top_signoff_4c`). Crossings and power
+pass in another run of their own on the same layout (`top_signoff_4b`).
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
 - The top has no whole sign-off verdict or record: `top_signoff_4` was stopped after
   two and a half hours before its timing audits (sdc, constrained, exceptions; one
   port at a time, one mode after the other, over two hours each in
-  `top_signoff_3`), so levels, goals, faults and record were not judged either.
+  `top_signoff_3`), so levels, goals, faults and record were not judged either, and
+  routing, macros, clocks and the static drop of `top_vt_1` had not reported in
+  `top_signoff_4b` when this was written.
 - Top static IR drop: 6.76% on VDD and 7.23% on VSS on `top_splice_1` (`top_signoff_3`,
   IR run of its own) against 1.2%, with the supply
   fed only at the M7 straps' pins. Grid probes (`doc/floorplan.rst`) bring it under the share only with
