@@ -7,8 +7,12 @@ source [file join $flow_root flow common port_buffers.tcl]
 set block [ord::get_db_block]
 file mkdir [file join $results reports]
 
-# Fill the rows and tie every supply pin
-filler_placement $filler_masters
+# Fill the rows, widest cells first, and tie every supply pin. Decaps go
+# where they fit and the fillers close the rest: with the fillers alone the
+# top's empty rows took 1.8 million two-site cells, which more than doubled
+# the routed database and every later step's load time and memory.
+set decap_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+filler_placement [concat $decap_masters $filler_masters]
 global_connect
 check_placement
 
