@@ -27,10 +27,10 @@ partition core         195.48 x 94.77 um (351 rows)                            1
 partition utilization  11,370 / 18,526                                         61.4%
 partition outline      core plus 0.54 um on every side                         196.56 x 95.85 um
 strip                  SRAM 84 um, 1.392 um below, halo, row band over SRAMs   112.128 um
-die height             strip, partition, halo, 4 buffer rows, 0.808 um edge   211.138 um
+die height             strip, partition, halo, 4 buffer rows, 0.808 um edge    211.138 um
 die width              4 x 211.138, on the 0.432 um grid                       844.56 um
 width budget           1.296 margin, 4 partitions, 3 x 7.776 channels, column  33.696 um east column
-top cells at placement 156,185 cells with taps, after repair                   18,837 um2
+top cells, placed      156,185 cells with taps, after repair                   18,837 um2
 top utilization        (18,837 + 13 x 1,404.5) / (174,688 - 4 x 18,840)        37.3%
 =====================  ======================================================  ====================
 
@@ -227,6 +227,17 @@ routed repairs). With the grid of probe 1 the tree still came out about 50 ps la
 and post-tree setup was -77 ps, against -36 ps on this grid (``top_grid_2``, stopped
 at global routing). The grid stays as drawn, and the static drop is open.
 
+Where the drop lies. Sign-off's voltage map of the ``top_signoff_3`` IR run puts the
+worst VDD drop in the rows between the last full-width M6 VDD strap south of the
+partitions (y = 99.06 um) and the partitions' south edge (y = 112.13 um). The M3
+straps stop at the partitions, so those rows are fed from the south alone: at
+x = 270 to 300 um the drop climbs from 2.4% at y = 99 um to 6.76% at y = 108 um, and
+it stays over 5% from x = 230 to 370 um, under the east-bound repeaters. The worst
+VSS drop (7.23%) sits in the east column, at the output buffers by the east edge.
+The rest of the die is not clear either: half of all cells lie over 1.2%, with up to
+3.3% in the southernmost rows, so a strap along the partitions' south edge would
+cut the peak but not close the share; that takes the denser M3 of probes 2 to 4.
+
 Routing
 -------
 
@@ -254,6 +265,16 @@ tree over all 13 SRAMs and about 500 SRAM read-data nets crossed every cut of th
 block. The read-back is now chained along the SRAM row, registered after every
 second unit, and the run ``top_route_rtl3`` left no gcell over its adjusted
 capacity, with at least 413 tracks in hand at every cut.
+
+Fill
+----
+
+The finish stage fills the empty rows with the kit's decap cells, widest first
+(DECAPx10 to DECAPx1), and closes the gaps with the two-site and one-site fillers,
+in every threshold flavour. The top is 40% used, and with fillers alone its rows took
+1.8 million two-site cells, which more than doubled the routed database (717 MB);
+with the decaps first the fill is 331,779 cells and the database 371 MB (``top_fill_1``).
+Decaps carry no Liberty power, so the timing and power figures do not change.
 
 Running the flow
 ----------------

@@ -423,17 +423,17 @@ ONU n's record is row n of all 13 SRAMs, record bits [128m+127:128m] in SRAM m.
 SRAM 0 holds the corrector state, SRAMs 1 to 12 the 1,536 tap bits, so tap bit i is
 record bit 128 + i and tap beat k is tap bits [192k+191:192k].
 
-===========  ==========================
-SRAM 0 bits  field
-===========  ==========================
-26L+9:26L    dc of lane L
-26L+19:26L+10  gain of lane L
-26L+25:26L+20  skew of lane L
-113:104      quad of X
-123:114      quad of Y
-124          state valid
-127:125      zero
-===========  ==========================
+==============  ==========================
+SRAM 0 bits     field
+==============  ==========================
+26L+9:26L       dc of lane L
+26L+19:26L+10   gain of lane L
+26L+25:26L+20   skew of lane L
+113:104         quad of X
+123:114         quad of Y
+124             state valid
+127:125         zero
+==============  ==========================
 
 After core reset the store writes zero into every row of all 13 SRAMs (256 cycles,
 all SRAMs at once), so every record starts with zero taps and state valid 0. Grants,

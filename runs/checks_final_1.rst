@@ -1,5 +1,5 @@
 Project checks on the routed design, first run
-=============================================
+==============================================
 
 The flat timing and clock checks ran on the routed top of ``top_integrated_1``
 (sign-off's exported netlist and SPEF of ``top_signoff_1``) with the routed lane of
