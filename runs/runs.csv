@@ -49,3 +49,7 @@ top_lane_tap_1,2026-12-25,bacq_top,cts,-75.9,-9433.3,-65.4,,,168044,22570,6ed777
 top_signoff_4,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,177684,23392,6ed7775,whole run of top_vt_1 with --record; stopped at 03:26 before its timing audits; no verdict or record; lock size design structure bench coverage equiv gatesim mutants rtl placement drc grid electrical parasitics corners lvs pass; slack failed only on its stale pending row
 top_signoff_4b,2026-12-25,bacq_top,signoff,,,,,,,,6ed7775,--only ir power routing macros crossings clocks on top_vt_1; crossings and power pass; the rest had not reported at the time of writing
 top_signoff_4c,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,,,298e139,--only slack on top_vt_1 with the pending row bacq_top:slack removed; PASS 42 of 42
+top_fill_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,3e3e53c,top_vt_1 refilled by the finish stage with decaps first: 331779 fill cells instead of 1814806; final database 371 MB instead of 717 MB; router DRC 0; routed netlist proved equal to the RTL (make prove-netlist); views rebuilt
+ir_probe_grid_1,2026-12-25,bacq_top,probe,,,,,,,,8d70c7e,scratch grid probes on the placed top of top_splice_1 with top_signoff_3's instance powers; 11 grids; as drawn 6.79% VDD (sign-off 6.76%); M3 close pairs every 2.7 um with M6 and M7 every 10.8 um and SRAM straps every 4.18 um under 1.2% on both nets (runs/top_grid_3.rst)
+top_grid_3,2026-12-25,bacq_top,gds,-134.6,-13013.7,0.4,,0,180890,23002,3e3e53c,trial in a scratch folder with the grid of probe p13 (runs/top_grid_3.rst); tree 45 ps later (mean 568.5 ps); post-tree -172.8 ps; worst eq_tap_out_ready to u_store.skid_out_valid; router DRC 0; not landed
+top_grid_3_ir,2026-12-25,bacq_top,signoff,,,,,,,,3e3e53c,--only ir on top_grid_3: VSS passes (1.17% at u_lane3); VDD 1.35% at u_lane0 against 1.2% (standard cells 0.91%; SRAMs 0.52%)
