@@ -53,3 +53,5 @@ top_fill_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,3e3e53c,top_vt
 ir_probe_grid_1,2026-12-25,bacq_top,probe,,,,,,,,8d70c7e,scratch grid probes on the placed top of top_splice_1 with top_signoff_3's instance powers; 11 grids; as drawn 6.79% VDD (sign-off 6.76%); M3 close pairs every 2.7 um with M6 and M7 every 10.8 um and SRAM straps every 4.18 um under 1.2% on both nets (runs/top_grid_3.rst)
 top_grid_3,2026-12-25,bacq_top,gds,-134.6,-13013.7,0.4,,0,180890,23002,3e3e53c,trial in a scratch folder with the grid of probe p13 (runs/top_grid_3.rst); tree 45 ps later (mean 568.5 ps); post-tree -172.8 ps; worst eq_tap_out_ready to u_store.skid_out_valid; router DRC 0; not landed
 top_grid_3_ir,2026-12-25,bacq_top,signoff,,,,,,,,3e3e53c,--only ir on top_grid_3: VSS passes (1.17% at u_lane3); VDD 1.35% at u_lane0 against 1.2% (standard cells 0.91%; SRAMs 0.52%)
+top_signoff_5,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,177684,23063,3e3e53c,whole run of top_fill_1 with --record from 07:27 to 10:25; SIGNOFF FAIL: 26 passed; failed constrained (32 partition scan_out ports; view has no arcs) and exceptions (4 lane_clk and core_clk bounds match no path); open ir (6.73% VDD; 7.24% VSS); figures in runs/signoff.csv
+flat_scan_out_1,2026-12-25,bacq_top,check,2665.2,,111.2,,,,,3e3e53c,the flat timing check's session in shift at SS on top_signoff_5's and lane_signoff_4's netlists and parasitics queried for the 32 partition scan_out ports: all timed; worst setup and hold given

@@ -13,20 +13,24 @@ cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 
 
 The picture is the routed top (844.56 x 211.138 um) of run `top_splice_1`, with
 the four partitions along the north edge and the SRAM row in the middle of the
-southern strip. The top in hand, `top_vt_1`, is that layout after the threshold ECO,
-which swapped 128 cells for their SLVT twins and moved no cell and no wire, so the
-picture shows it too. The routed partition alone is in `runs/bacq_lane_layout.png`.
+southern strip. The top in hand, `top_fill_1`, is that layout after the threshold ECO,
+which swapped 128 cells for their SLVT twins and moved no cell and no wire (`top_vt_1`),
+and a fill of decaps first and fillers after (331,779 fill cells instead of 1.8
+million), so the picture shows it too. The routed partition alone is in
+`runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
-commits: the top of `top_vt_1` (flow of commit `6ed7775`: `top_splice_1`, flow of
-`7f28945`, with the threshold ECO) and its whole sign-off `top_signoff_4`, the lane
+commits: the top of `top_fill_1` (flow of commit `3e3e53c`: `top_splice_1`, flow of
+`7f28945`, with the threshold ECO and the decap fill) and its whole sign-off
+`top_signoff_5`, the lane
 of the rebuild at commit `d298302` (lane flow unchanged since) and its sign-offs
 `lane_signoff_3` and `lane_signoff_4`, and the RTL frozen at `7ce1eb9`. *gate* marks
 a figure of the project's routed-level gate, timed from the DEF's extraction, *flow*
 one from the layout flow, and *check* one of the project's checks
-(`runs/checks_final_5.rst`, on the top of `top_vt_1`). The rest are sign-off's.
+(`runs/checks_final_5.rst`, on the top of `top_vt_1`, whose cells and wires `top_fill_1`
+keeps). The rest are sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,25 +45,28 @@ one from the layout flow, and *check* one of the project's checks
 | lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_4 |
 | lane power at the workload | | 32.7 mW | lane_signoff_3 |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | +5.0 ps / +7.0 ps; -6.2 ps / +7.0 ps *gate* (listed) | top_signoff_4 and 4c, top_vt_1 |
-| top slew, load and fanout | Liberty and SDC limits | met | top_signoff_4 |
-| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_4 |
-| top port buffers | every port | every port, 0 without *flow* | top_vt_1 |
-| top router DRC | 0 | 0 | top_vt_1 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | +5.0 ps / +7.0 ps; -6.2 ps / +7.0 ps *gate* (listed) | top_signoff_5, top_fill_1 |
+| top slew, load and fanout | Liberty and SDC limits | met | top_signoff_5 |
+| top clocks, routing, macros, power, crossings, levels, goals, sdc | pass | pass (power 310.3 mW with the partitions) | top_signoff_5 |
+| top constraints: constrained, exceptions | pass | failed: 32 partition scan_out ports unconstrained, 4 exceptions match no path (listed) | top_signoff_5 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (constrained, exceptions; ir open) | top_signoff_5 |
+| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_5 |
+| top port buffers | every port | every port, 0 without *flow* | top_fill_1 |
+| top router DRC | 0 | 0 | top_fill_1 |
 | top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1, the placement of top_vt_1 |
-| top static IR drop | 1.2% | 6.76% VDD, 7.23% VSS (missed), on top_splice_1: same grid and placement, 128 cells since swapped to SLVT | top_signoff_3, IR run of its own |
+| top static IR drop | 1.2% | 6.73% VDD, 7.24% VSS (missed); a denser grid reads 1.35% / 1.17% but costs 135 ps of setup (not landed) | top_signoff_5; top_grid_3_ir |
 | flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed, on the bounded scan_in path into lane 3 alone), hold +4.7 ps *check* | checks_final_5 |
 | core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_5 |
 | core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed; 116.9 ps without the SRAM pins) / 15.7 ps *check* | checks_final_5 |
 | lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_5 |
 | Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_5 |
 | SLVT share | 28% | top 24.7%, design 23.6% *check* | checks_final_5 |
-| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*`; routed top of top_vt_1 |
+| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*`; routed top of top_fill_1 |
 | utilization, lane / top | 62% | 62.8% (missed) / 40.5% *check* | checks_final_5 |
 | channels between partitions | 10 um | 7.776 um *check* | checks_final_5 |
 | scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_5 |
 | four-state run after reset | no unknown control output | none *check* | checks_final_5 |
-| placed cells in all | about 315,000 | about 475,000 (74,313 a lane, 177,684 the top) | lane rebuild, top_vt_1 |
+| placed cells in all | about 315,000 | about 475,000 (74,313 a lane, 177,684 the top) | lane rebuild, top_fill_1 |
 
 ## What is closed and what is open
 
@@ -69,32 +76,36 @@ both levels, synthesis of both levels, both levels through clock trees, routing,
 routed ECOs (a setup ECO, then a threshold ECO that swaps cells on the last near-miss
 paths for their SLVT twins), fill, GDS and timing views with no router violation, a
 buffer on every port of both levels, proofs of both levels' synthesized and routed
-netlists against the RTL (the routed top of `top_vt_1` included), and a CI that takes
+netlists against the RTL (the routed top of `top_fill_1` included), and a CI that takes
 both levels through detailed routing and gates them. The lane is signed off: its
 fourth whole run ends SIGNOFF PASS against the figures recorded in
-`runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, the whole run `top_signoff_4` on `top_vt_1`
-(`runs/top_signoff_4.rst`) passed lock, size, design, structure, bench, coverage,
-equivalence, gate simulation, mutants, rtl, placement, the DRC deck, grid,
-electrical (slew and load), parasitics, corners and LVS; setup and hold pass in every
-scene (worst +5.0 ps and +7.0 ps), and slack failed there only on the stale pending
-row of the earlier 1.0 ps miss, which is now removed; with the row removed, slack
-passes 42 of 42 items in a run of its own (`top_signoff_4c`). Crossings and power
-pass in another run of their own on the same layout (`top_signoff_4b`).
+`runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, the whole run
+`top_signoff_5` on `top_fill_1` (`runs/top_signoff_5.rst`) reached its verdict and
+recorded the top's figures: 26 checks pass, among them setup and hold in every scene
+(worst +5.0 ps and +7.0 ps), clocks, routing, macros, the DRC deck, LVS, power,
+crossings, sdc, levels and goals.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- The top has no whole sign-off verdict or record: `top_signoff_4` was stopped after
-  two and a half hours before its timing audits (sdc, constrained, exceptions; one
-  port at a time, one mode after the other, over two hours each in
-  `top_signoff_3`), so levels, goals, faults and record were not judged either, and
-  routing, macros, clocks and the static drop of `top_vt_1` had not reported in
-  `top_signoff_4b` when this was written.
-- Top static IR drop: 6.76% on VDD and 7.23% on VSS on `top_splice_1` (`top_signoff_3`,
-  IR run of its own) against 1.2%, with the supply
-  fed only at the M7 straps' pins. Grid probes (`doc/floorplan.rst`) bring it under the share only with
-  M3 straps every 2.7 um, and those cost the clock tree about 75 ps and post-tree
-  setup about 160 ps in a whole layout (`top_grid_1`); the grid without the denser M3
-  straps still cost 50 ps and 40 ps (`top_grid_2`).
+- The top is not signed off: `top_signoff_5` ends SIGNOFF FAIL on two constraint
+  checks. *exceptions*: four lane_clk and core_clk bounds of the top's functional
+  SDC match no path, because those crossings lie inside the partitions. *constrained*:
+  the 32 scan_out ports of the partitions' chains are unconstrained, because the
+  partition's functional view gives its scan_out pins no arc, and sign-off times
+  both modes with that one view; in shift this stays under a `tool:` row, and the
+  flat timing check times all 32 ports (worst setup +2,665 ps, hold +111 ps). The
+  SDC fixes (the four lines out, the partitions' scan_out pins held at 0 in func) go
+  in with the next top layout, since every SDC change re-runs every top stage, and
+  the pending rows for both checks have not yet been judged by a run.
+- Top static IR drop: 6.73% on VDD and 7.24% on VSS (`top_signoff_5`) against 1.2%,
+  with the supply fed at the M7 straps' pins. Grid probes and a whole layout
+  (`runs/top_grid_3.rst`): M3 close pairs every 2.7 um with M6 and M7 every 10.8 um
+  and SRAM straps every 4.18 um bring the cells to 0.91% and pass VSS in sign-off,
+  with VDD at 1.35% at a partition's pins (`top_grid_3_ir`), but that layout's clock
+  tree came out 45 ps later and it ends 134.6 ps short of setup on the eq_tap_out_ready
+  paths, so the grid stays as drawn. The eq_tap_out_ready budget (285 ps into the
+  cycle, enabling every tap output register) is what leaves no room for the denser
+  grid or the later tree of the skew fix below.
 - Flat timing across the hierarchy misses setup by 5.0 ps at SS on the scan_in path
   into lane 3's first chain flop, bounded to one period in functional mode. The
   partition's view folds its clock latency into the setup arc at its scan_in pin,
@@ -109,7 +120,7 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   (`runs/top_closure_1.rst`), so the views stay as they are for now.
 - The routed-level gate reads setup at -6.2 ps on eq_tap_out_ready paths into the
   store's tap output registers, from the DEF's extraction, where sign-off meets them
-  (`top_signoff_4`). The gate's reading stands in `signoff/pending` under its own key
+  (`top_signoff_5`). The gate's reading stands in `signoff/pending` under its own key
   `route_gate:bacq_top:slack`, which sign-off leaves to the project.
 - The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
   top has 21,263 flops for its eight chains. Every chain shifts.
