@@ -53,6 +53,12 @@ setup arcs into it, which hold its clock latency, look longer. The top's own vie
 come from the DEF's extraction and are not affected. For a figure at the partition
 boundary, use the flat analysis above.
 
+The partition's functional views give its scan_out pins no arc, because scan_mode
+holds them at 0 in func; its shift views give them their arcs from core_clk. Time
+the shift mode with the shift views, or flat. A tool that takes one view per
+corner for both modes sees the partitions' 32 scan_out ports as unconstrained in
+shift, as sign-off does (``runs/top_signoff_5.rst``).
+
 Pins
 ----
 
@@ -133,8 +139,10 @@ document (Redondo-BurstAcq clocking).
 Scan
 ----
 
-The block has 40 scan chains of at most 2,000 registers each. In shift every register
-except the reset synchronizers is clocked from core_clk. The chains are assigned to
+The block has 40 scan chains: those of the partitions hold at most 1,464 registers,
+those of the top up to 2,658, over the plan's 2,000, since the top's 21,263 registers
+share its eight chains. In shift every register except the reset synchronizers is
+clocked from core_clk. The chains are assigned to
 the scan ports as follows:
 
 ==================================  ================
