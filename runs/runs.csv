@@ -55,3 +55,5 @@ top_grid_3,2026-12-25,bacq_top,gds,-134.6,-13013.7,0.4,,0,180890,23002,3e3e53c,t
 top_grid_3_ir,2026-12-25,bacq_top,signoff,,,,,,,,3e3e53c,--only ir on top_grid_3: VSS passes (1.17% at u_lane3); VDD 1.35% at u_lane0 against 1.2% (standard cells 0.91%; SRAMs 0.52%)
 top_signoff_5,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,177684,23063,3e3e53c,whole run of top_fill_1 with --record from 07:27 to 10:25; SIGNOFF FAIL: 26 passed; failed constrained (32 partition scan_out ports; view has no arcs) and exceptions (4 lane_clk and core_clk bounds match no path); open ir (6.73% VDD; 7.24% VSS); figures in runs/signoff.csv
 flat_scan_out_1,2026-12-25,bacq_top,check,2665.2,,111.2,,,,,3e3e53c,the flat timing check's session in shift at SS on top_signoff_5's and lane_signoff_4's netlists and parasitics queried for the 32 partition scan_out ports: all timed; worst setup and hold given
+top_sdc_1a,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,d19124e,trial: the four lane_clk and core_clk bounds out of the top's func SDC; layout from the landed synthesized netlist identical to top_fill_1 (final DEF same MD5); synthesis with that SDC gives another netlist (1415 fewer wires); not landed (runs/top_sdc_1.rst)
+top_sdc_1b,2026-12-25,bacq_top,gds,-30.5,-165.8,3.0,,0,181846,22878,d19124e,trial: set_case_analysis 0 on the partitions' scan_out pins and the four bounds out; placement -148.6 ps; post-tree -224.2 ps; not landed (runs/top_sdc_1.rst)

@@ -67,8 +67,9 @@ What the failures are
 (``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from and to each
 lane clock) match no path at the top. The crossings they bound lie inside the
 partitions, which their own SDC bounds, and the partitions' views carry no arc from
-one clock to the other. They are to leave the top's SDC with the next top layout,
-because every SDC change re-runs every top stage.
+one clock to the other. The top's synthesis and the flat timing check read the same
+SDC and do need them, so the fix is a split of the top's constraints
+(``runs/top_sdc_1.rst``).
 
 *constrained*: the 32 scan_out ports of the partitions' chains (``scan_out[8]`` to
 ``scan_out[39]``) go straight from the partition pins to the top's port buffers.
@@ -78,7 +79,8 @@ them in shift: ``[[macro]]`` takes one Liberty view per corner, and sign-off tim
 both modes with the functional one. The partition's shift views
 (``bacq_lane_shift_*.lib``) do have the arcs. In func the fix is the project's
 (``set_case_analysis 0`` on the partitions' scan_out pins in the top's functional
-SDC, with the next top layout). In shift the item stays under a ``tool:`` row, and
+SDC); it changed the placement in a trial and waits for the next top layout
+(``runs/top_sdc_1.rst``). In shift the item stays under a ``tool:`` row, and
 the flat timing check stands in: run in shift at SS on this run's top netlist and
 parasitics and ``lane_signoff_4``'s, it times all 32 ports, with worst setup
 +2,665 ps and worst hold +111 ps.
