@@ -69,6 +69,10 @@ if {[llength $clock_gates]} {
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# and those on the partitions' insides, which synthesis of the top sees
+if {[file exists constraints/${level}_func_inside.sdc]} {
+  read_sdc constraints/${level}_func_inside.sdc
+}
 
 # Price the leaky cells
 # SLVT cells are counted 20% larger than their LVT twins, which held the
