@@ -86,18 +86,11 @@ set reset_inputs [get_ports {core_rst_n lane_rst_n* hresetn}]
 set_max_delay 711 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Bound lane_clk and core_clk crossings
-# Inside each partition the elastic buffer's Gray pointers and the lane reset
-# pass two-flop synchronizers, and its words are read only once the
-# synchronized write pointer qualifies them. Bound each path to one core
-# period without clock latency and drop hold, since the clocks have no fixed
-# phase.
-foreach lane {0 1 2 3} {
-  set_max_delay 711 -ignore_clock_latency -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
-  set_max_delay 711 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-  set_false_path -hold -from [get_clocks lane_clk$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-}
+# The lane_clk and core_clk crossings lie inside the partitions, and no path
+# at this level joins a lane clock and core_clk: the partitions' views carry no
+# arc from one to the other. Tools that see the partitions' insides
+# (synthesis and the flat timing check) read their bounds from
+# constraints/bacq_top_func_inside.sdc after this file.
 
 # Bound hclk and core_clk crossings
 # The AHB request and acknowledge toggles and both resets pass two-flop

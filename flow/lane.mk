@@ -27,7 +27,7 @@ synth-top: $(SYNTH_BUILD)/bacq_top/synth.v
 $(SYNTH_BUILD)/bacq_lane/synth.v: $(call level_sources,bacq_lane) constraints/bacq_lane_func.sdc tools/synth.tcl
 	$(call synthesize_level,bacq_lane)
 
-$(SYNTH_BUILD)/bacq_top/synth.v: $(call level_sources,bacq_top) constraints/bacq_top_func.sdc tools/synth.tcl
+$(SYNTH_BUILD)/bacq_top/synth.v: $(call level_sources,bacq_top) constraints/bacq_top_func.sdc constraints/bacq_top_func_inside.sdc tools/synth.tcl
 	$(call synthesize_level,bacq_top)
 
 # Prove the synthesized lane equal to its RTL

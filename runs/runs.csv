@@ -57,3 +57,4 @@ top_signoff_5,2026-12-25,bacq_top,signoff,5.0,0,7.0,,,177684,23063,3e3e53c,whole
 flat_scan_out_1,2026-12-25,bacq_top,check,2665.2,,111.2,,,,,3e3e53c,the flat timing check's session in shift at SS on top_signoff_5's and lane_signoff_4's netlists and parasitics queried for the 32 partition scan_out ports: all timed; worst setup and hold given
 top_sdc_1a,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,d19124e,trial: the four lane_clk and core_clk bounds out of the top's func SDC; layout from the landed synthesized netlist identical to top_fill_1 (final DEF same MD5); synthesis with that SDC gives another netlist (1415 fewer wires); not landed (runs/top_sdc_1.rst)
 top_sdc_1b,2026-12-25,bacq_top,gds,-30.5,-165.8,3.0,,0,181846,22878,d19124e,trial: set_case_analysis 0 on the partitions' scan_out pins and the four bounds out; placement -148.6 ps; post-tree -224.2 ps; not landed (runs/top_sdc_1.rst)
+top_sdc_1c,2026-12-25,bacq_top,synthesis,,,,,,99266,,e1f5818,synthesis with the four lane-clock bounds read from constraints/bacq_top_func_inside.sdc after the top's SDC: synth.v the same byte for byte (same MD5) as the landed one

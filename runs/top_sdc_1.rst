@@ -3,8 +3,8 @@ Top constraint fixes for top_signoff_5's two failures: trials (top_sdc_1)
 
 ``top_signoff_5`` failed *exceptions* (four lane_clk and core_clk bounds of the top's
 functional SDC match no path) and *constrained* (the partitions' 32 scan_out ports).
-The obvious SDC fixes were tried in scratch builds from commit ``d19124e`` and did
-not land, for the reasons below. The committed SDC is unchanged.
+The obvious SDC fixes were tried in scratch builds from commit ``d19124e``. The
+first landed as a split of the top's functional constraints; the second did not.
 
 Determinism first
 -----------------
@@ -23,10 +23,15 @@ and the final DEF byte for byte (same MD5). But the top's synthesis reads the sa
 SDC, and without the four bounds it gives another netlist (1,415 fewer wires), so a
 clean build would lay out a different top. The same SDC also serves the flat timing
 check, which sees the partitions' insides, where these bounds do match the
-elastic buffers' crossings. The fix is therefore a split of the top's constraints:
-the block SDC that sign-off and the hand-off views read, without the bounds, and
-the synthesis and flat SDC, with them. That split, with synthesis and layout anew,
-is left for the next top layout.
+elastic buffers' crossings. So the constraints were split: the four bounds moved to
+``constraints/bacq_top_func_inside.sdc``, which synthesis and the flat timing check
+read after ``constraints/bacq_top_func.sdc``, while layout, the hand-off views and
+sign-off read the top's file alone. With the split, synthesis gives the landed
+``synth.v`` byte for byte (``top_sdc_1c``), the layout from it is that of
+``top_sdc_1a``, the same as ``top_fill_1``, and the flat timing check at SS in func
+reads the same figures as before (setup -5.0 ps on the listed scan_in path, hold
++15.1 ps). So ``top_fill_1`` is what the split flow builds, and the pending row for
+*exceptions* is gone; no sign-off run has judged the split yet.
 
 The partitions' scan_out held at 0 (top_sdc_1b)
 -----------------------------------------------

@@ -67,9 +67,10 @@ What the failures are
 (``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from and to each
 lane clock) match no path at the top. The crossings they bound lie inside the
 partitions, which their own SDC bounds, and the partitions' views carry no arc from
-one clock to the other. The top's synthesis and the flat timing check read the same
-SDC and do need them, so the fix is a split of the top's constraints
-(``runs/top_sdc_1.rst``).
+one clock to the other. The top's synthesis and the flat timing check, which see the
+partitions' insides, do need them, so they moved to a file of their own that only
+those two read (``constraints/bacq_top_func_inside.sdc``; ``runs/top_sdc_1.rst``).
+The layout built with the split is ``top_fill_1`` byte for byte.
 
 *constrained*: the 32 scan_out ports of the partitions' chains (``scan_out[8]`` to
 ``scan_out[39]``) go straight from the partition pins to the top's port buffers.

@@ -31,13 +31,14 @@ LANE_SPEF_FF ?= $(BUILD)/signoff/bacq_lane/parasitics/FF.spef
 TOP_SPEF_SS  ?= $(BUILD)/signoff/bacq_top/parasitics/SS.spef
 TOP_SPEF_FF  ?= $(BUILD)/signoff/bacq_top/parasitics/FF.spef
 endif
-FLAT_SDC_FUNC  ?= constraints/bacq_top_func.sdc
+# The flat session sees the partitions' insides, so it reads their bounds too
+FLAT_SDC_FUNC  ?= constraints/bacq_top_func.sdc constraints/bacq_top_func_inside.sdc
 FLAT_SDC_SHIFT ?= constraints/bacq_top_shift.sdc
 
 flat_inputs = FLAT_LANE_NETLIST=$(LANE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
   FLAT_LANE_SPEF_SS=$(LANE_SPEF_SS) FLAT_LANE_SPEF_FF=$(LANE_SPEF_FF) \
   FLAT_TOP_SPEF_SS=$(TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(TOP_SPEF_FF) \
-  FLAT_SDC_FUNC=$(FLAT_SDC_FUNC) FLAT_SDC_SHIFT=$(FLAT_SDC_SHIFT)
+  FLAT_SDC_FUNC="$(FLAT_SDC_FUNC)" FLAT_SDC_SHIFT="$(FLAT_SDC_SHIFT)"
 simulate = $(call run_sim,{files},{top})
 
 .PHONY: checks checks-selftest checks-estimates check-flat-timing check-clocks check-gray check-utilization \

@@ -76,7 +76,14 @@ proc load_flat_design {mode corner} {
   set top_netlist [input_file FLAT_TOP_NETLIST]
   set lane_spef [input_file FLAT_LANE_SPEF_$corner]
   set top_spef [input_file FLAT_TOP_SPEF_$corner]
-  set sdc [input_file FLAT_SDC_[string toupper $mode]]
+  # One SDC or several, read in order
+  set sdc {}
+  foreach path [setting FLAT_SDC_[string toupper $mode]] {
+    if {![file readable $path]} {
+      fail "FLAT_SDC_[string toupper $mode] names $path, which cannot be read"
+    }
+    lappend sdc $path
+  }
 
   say "reading the kit at $corner"
   read_kit_lef [list $::platform/lef/fakeram_256x128.lef]
@@ -95,8 +102,10 @@ proc load_flat_design {mode corner} {
   # registers once the parasitics are read.
   set propagated [expr {![info exists ::env(FLAT_IDEAL_CLOCKS)] || $::env(FLAT_IDEAL_CLOCKS) ne "1"}]
   set ::clock_tree_built 0
-  say "reading $sdc"
-  read_sdc $sdc
+  foreach path $sdc {
+    say "reading $path"
+    read_sdc $path
+  }
   source $::platform/setRC.tcl
   if {$propagated} {
     set_propagated_clock [all_clocks]

@@ -93,13 +93,14 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   the 32 scan_out ports of the partitions' chains are unconstrained, because the
   partition's functional view gives its scan_out pins no arc, and sign-off times
   both modes with that one view; in shift this stays under a `tool:` row, and the
-  flat timing check times all 32 ports (worst setup +2,665 ps, hold +111 ps). Both
-  SDC fixes were tried (`runs/top_sdc_1.rst`): without the four bounds the layout of
-  the landed netlist came out byte for byte the same, but synthesis and the flat
-  check read the same SDC and need them, so the top's constraints must be split;
-  holding the partitions' scan_out pins at 0 changed the placement (-148.6 ps against
-  -105.5 ps). Both wait for the next top layout, and the pending rows for both checks
-  have not yet been judged by a run.
+  flat timing check times all 32 ports (worst setup +2,665 ps, hold +111 ps). The
+  four bounds have since moved to `constraints/bacq_top_func_inside.sdc`, which only
+  synthesis and the flat check read; synthesis and layout with the split give
+  `top_fill_1` byte for byte (`runs/top_sdc_1.rst`), so the pending row for
+  exceptions is gone, though no sign-off run has judged the split yet. Holding the
+  partitions' scan_out pins at 0 in func changed the placement (-148.6 ps against
+  -105.5 ps) and waits for the next top layout; the pending rows for constrained have
+  not yet been judged by a run.
 - Top static IR drop: 6.73% on VDD and 7.24% on VSS (`top_signoff_5`) against 1.2%,
   with the supply fed at the M7 straps' pins. Grid probes and a whole layout
   (`runs/top_grid_3.rst`): M3 close pairs every 2.7 um with M6 and M7 every 10.8 um
