@@ -23,7 +23,8 @@ million), so the picture shows it too. The routed partition alone is in
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
 commits: the top of `top_fill_1` (flow of commit `3e3e53c`: `top_splice_1`, flow of
-`7f28945`, with the threshold ECO and the decap fill) and its whole sign-off
+`7f28945`, with the threshold ECO and the decap fill; the flow of `e13abab`, with
+the top's constraints split, builds it byte for byte) and its whole sign-off
 `top_signoff_5`, the lane
 of the rebuild at commit `d298302` (lane flow unchanged since) and its sign-offs
 `lane_signoff_3` and `lane_signoff_4`, and the RTL frozen at `7ce1eb9`. *gate* marks
