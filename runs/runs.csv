@@ -58,3 +58,5 @@ flat_scan_out_1,2026-12-25,bacq_top,check,2665.2,,111.2,,,,,3e3e53c,the flat tim
 top_sdc_1a,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,d19124e,trial: the four lane_clk and core_clk bounds out of the top's func SDC; layout from the landed synthesized netlist identical to top_fill_1 (final DEF same MD5); synthesis with that SDC gives another netlist (1415 fewer wires); not landed (runs/top_sdc_1.rst)
 top_sdc_1b,2026-12-25,bacq_top,gds,-30.5,-165.8,3.0,,0,181846,22878,d19124e,trial: set_case_analysis 0 on the partitions' scan_out pins and the four bounds out; placement -148.6 ps; post-tree -224.2 ps; not landed (runs/top_sdc_1.rst)
 top_sdc_1c,2026-12-25,bacq_top,synthesis,,,,,,99266,,e1f5818,synthesis with the four lane-clock bounds read from constraints/bacq_top_func_inside.sdc after the top's SDC: synth.v the same byte for byte (same MD5) as the landed one
+top_early_split_1,2026-12-25,bacq_top,signoff,,,,,,,,e13abab,signoff --early on the placed top (3_place.def) with the split constraints: lock placement exceptions sdc constrained pass; 14 exceptions over the same 2512 excepted endpoints as top_signoff_5's 18
+top_views_fill_1,2026-12-25,bacq_top,views,,,,,,,,e13abab,top hand-off views rebuilt on top_fill_1 with the split constraints (LEF; Liberty at SS TT FF in both modes; netlist; SPEF)
