@@ -98,7 +98,9 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   four bounds have since moved to `constraints/bacq_top_func_inside.sdc`, which only
   synthesis and the flat check read; synthesis and layout with the split give
   `top_fill_1` byte for byte (`runs/top_sdc_1.rst`), so the pending row for
-  exceptions is gone, though no sign-off run has judged the split yet. Holding the
+  exceptions is gone; an early run on the placed top passes exceptions with 14
+  exceptions over the same 2,512 endpoints (`top_early_split_1`), and no whole or
+  routed run has judged the split yet. Holding the
   partitions' scan_out pins at 0 in func changed the placement (-148.6 ps against
   -105.5 ps) and waits for the next top layout; the pending rows for constrained have
   not yet been judged by a run.
