@@ -1,10 +1,14 @@
 # Tool commands
 
+# Message of the global router on gcells over capacity
+overflow_message = GRT-9010
+
 # Synthesize one level: $(call run_synthesis,LEVEL,OUTPUT_FOLDER,SOURCES)
 run_synthesis = gatesyn tools/synth.tcl $(1) $(2) $(3)
 
 # Run one layout script on pinned threads: $(call run_layout,SCRIPT,LOG)
-run_layout = laypnr -threads 4 -no_splash -exit -log $(2) $(1)
+# Every session reads the layout tool's own commands from tools/layout_hooks.tcl.
+run_layout = LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) laypnr -threads 4 -no_splash -exit -log $(2) $(1)
 
 # Prove a netlist equal to its RTL within PROOF_WALL seconds of search
 PROOF_WALL ?= 900
