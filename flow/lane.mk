@@ -46,7 +46,8 @@ lane-place: $(LANE_BUILD)/place.odb
 lane-cts: $(LANE_BUILD)/hold.odb
 lane-route: $(LANE_BUILD)/eco.odb
 
-$(LANE_BUILD)/floorplan.odb: $(SYNTH_BUILD)/bacq_lane/synth.v flow/plan.tcl flow/bacq_lane/config.tcl flow/bacq_lane/floorplan.tcl
+$(LANE_BUILD)/floorplan.odb: $(SYNTH_BUILD)/bacq_lane/synth.v flow/plan.tcl flow/bacq_lane/config.tcl flow/bacq_lane/floorplan.tcl \
+  flow/common/hooks.tcl tools/layout_hooks.tcl
 $(LANE_BUILD)/grid.odb: $(LANE_BUILD)/floorplan.odb flow/bacq_lane/grid.tcl
 $(LANE_BUILD)/scan_swap.odb: $(LANE_BUILD)/grid.odb flow/bacq_lane/scan_swap.tcl flow/common/scan_swap.tcl
 $(LANE_BUILD)/global.odb: $(LANE_BUILD)/scan_swap.odb flow/bacq_lane/global.tcl

@@ -19,7 +19,7 @@ TOP_PICTURE  := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_SRAM_LEF=$(abspath $(TOP_SRAM_LEF)) \
   TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB))
-top_scripts = $(TOP_FLOW)/config.tcl flow/plan.tcl constraints/bacq_top_func.sdc constraints/bacq_top_shift.sdc
+top_scripts = flow/common/hooks.tcl tools/layout_hooks.tcl $(TOP_FLOW)/config.tcl flow/plan.tcl constraints/bacq_top_func.sdc constraints/bacq_top_shift.sdc
 
 .PHONY: top-floorplan top-place top-route top-route-check top-tracks top-picture top-check top-check-selftest \
   top-cts top-hold top-detail-route top-eco top-final
@@ -65,7 +65,7 @@ $(TOP_RESULTS)/4_route.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/route.tcl $(t
 # The global route must leave no gcell over its adjusted capacity
 top-route-check: $(TOP_RESULTS)/4_route.odb
 	@grep -E "^route: 0 gcells over capacity" $(TOP_RESULTS)/4_route.log \
-	  || (grep -E "^route:|GRT-9010" $(TOP_RESULTS)/4_route.log; exit 1)
+	  || (grep -E "^route:|$(overflow_message)" $(TOP_RESULTS)/4_route.log; exit 1)
 
 # Track count at every cut of the strip
 $(TOP_RESULTS)/4_tracks.tsv: $(TOP_RESULTS)/4_route.odb scripts/count_tracks.tcl

@@ -55,10 +55,10 @@ halo 1.08 um, seed 2            112.128         over 300       -217    4
 ==============================  ==============  =============  ======  ==========
 
 Overflow is in tracks over the adjusted capacity. WNS is at placement, with
-ideal clocks. The last run::
+ideal clocks. The last run's global route left 4 gcell edges one track over
+the adjusted capacity each, all with free tracks, and its tightest area, from
+(502.7, 19.4) to (505.0, 21.7) um, at 122% of what detailed routing can fill::
 
-  [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (502.7, 19.4) (505.0, 21.7) um: 122% of what detailed routing can fill
   top: place setup wns -216.9 ps, tns -54355.1 ps, hold wns -13.6 ps, 156185 cells
   top: global_route setup wns -393.6 ps, tns -81355.7 ps, hold wns -13.6 ps, 156185 cells
 

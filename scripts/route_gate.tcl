@@ -4,6 +4,7 @@
 # modes, and prints one line per item for scripts/route_gate.py to judge.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. flow common hooks.tcl]
 
 proc say {text} { puts "route_gate: $text" }
 
@@ -156,5 +157,5 @@ foreach net [$block getNets] {
   }
 }
 say "unrouted $unrouted"
-say "wiring faults [check_wiring]"
+say "wiring faults [wiring_faults]"
 say "done"

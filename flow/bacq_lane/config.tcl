@@ -1,5 +1,7 @@
 # Lane partition settings
 
+source flow/common/hooks.tcl
+
 set design  bacq_lane
 set netlist $::env(BUILD)/synth/bacq_lane/synth.v
 set folder  $::env(BUILD)/bacq_lane

@@ -19,7 +19,7 @@ set_wire_rc -clock -layer M5
 # port. The skew bound is tighter than the 60 ps budget, so the registers
 # at the ports stay within 30 ps of each clock's mean arrival.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
-clock_tree_synthesis -max_skew $clock_skew_aim -apply_ndr root_only
+build_clock_tree $clock_skew_aim -apply_ndr root_only
 estimate_parasitics -placement
 report_clock_tree $folder cts_tree {scan_en scan_mode}
 

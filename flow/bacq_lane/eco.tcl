@@ -11,8 +11,8 @@ set_thread_count 4
 # Time the routed lane from extracted wires
 set modes [dict create func $sdc shift $shift_sdc]
 load_scenes $folder route $modes $kit_corners
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+use_extraction_rules $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_hold_by_scene routed
 report_setup_by_scene routed
 
@@ -57,7 +57,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_short} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $folder/reports/eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules
   report_hold_by_scene eco
   report_setup_by_scene eco
   free_scan_enables $modes
@@ -68,7 +68,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_short} {
 }
 
 # Count the router's violations and antennas
-set violations [detailed_route -check_only]
+set violations [route_violations]
 puts "flow: eco $violations routing violations"
 set antennas [check_antennas -report_file $folder/reports/eco_antenna.rpt]
 puts "flow: eco $antennas antenna violations"

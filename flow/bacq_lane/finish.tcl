@@ -28,7 +28,7 @@ drt::check_drc -output_file $folder/reports/final_drc.rpt
 set handle [open $folder/reports/final_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
-set faults [check_wiring]
+set faults [wiring_faults]
 set unbuffered [llength [unbuffered_ports]]
 puts "flow: final $violations rule violations, $faults wiring faults, $unbuffered ports without a buffer"
 

@@ -21,7 +21,7 @@ report_stage $folder global_route
 
 # Route in detail
 detailed_route -output_drc $folder/reports/route_drc.rpt -verbose 1
-set violations [detailed_route -check_only]
+set violations [route_violations]
 puts "flow: route left $violations violations"
 
 # Check antennas on the routed wires

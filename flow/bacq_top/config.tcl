@@ -2,6 +2,7 @@
 
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $flow_root flow plan.tcl]
+source [file join $flow_root flow common hooks.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

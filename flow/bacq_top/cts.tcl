@@ -30,7 +30,7 @@ puts "cts: [llength $srams] SRAM clock pins held back"
 # are sinks with the insertion delay of their views, so the top's registers
 # are balanced to the partitions' own registers.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
-clock_tree_synthesis -max_skew $clock_skew_aim -apply_ndr root_only
+build_clock_tree $clock_skew_aim -apply_ndr root_only
 
 # Keep the forwarded lane clocks unbuffered
 # Each lane clock pin lies right over its partition's pin, and the ADC

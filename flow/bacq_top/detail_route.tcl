@@ -23,7 +23,7 @@ repair_antennas -ratio_margin 20
 
 # Route in detail
 detailed_route -output_drc [file join $results reports 6_route_drc.rpt] -verbose 1
-set violations [detailed_route -check_only]
+set violations [route_violations]
 puts "route: detailed route left $violations violations"
 
 # Check antennas on the routed wires

@@ -8,7 +8,7 @@ lassign [dict get $stages $mode] from to
 read_db [file join $results $from.odb]
 read_scenes $mode
 set_propagated_clock [all_clocks]
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+use_extraction_rules [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 report_hold_by_scene routed
 report_setup_by_scene routed
@@ -19,17 +19,12 @@ report_setup_by_scene routed
 # buffers of a functional path across the die to smaller, slower ones. The
 # functional session then repairs setup and hold with both in view. Every
 # round is timed from a full extraction.
-set options [list -hold_margin $eco_hold_margin -setup_margin 0 -extract_args {-exact}]
-if {$mode eq "shift"} {
-  lappend options -skip_design -hold_args {-skip_size_down} -repair_args {-sequence {size}}
-}
-repair_routed_timing -rounds 3 {*}$options \
-  -route_args [list -output_drc [file join $results reports 6_eco_${mode}_drc.rpt]]
+repair_routed $mode $eco_hold_margin [file join $results reports 6_eco_${mode}_drc.rpt]
 report_hold_by_scene eco
 report_setup_by_scene eco
 
 # Count the router's violations and antennas
-set violations [detailed_route -check_only]
+set violations [route_violations]
 puts "route: eco $mode left $violations violations"
 set antennas [check_antennas -report_file [file join $results reports 6_eco_${mode}_antenna.rpt]]
 puts "route: eco $mode $antennas antenna violations"

@@ -18,7 +18,7 @@ report_checks -path_delay max -group_path_count 10 -format end
 # Repair setup and route the touched nets again
 set worst [worst_slack -max -scene ss_func]
 if {$worst < $eco_setup_margin} {
-  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+  use_extraction_rules [file join $platform_dir rcx_patterns.rules]
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -33,7 +33,7 @@ if {$worst < $eco_setup_margin} {
 } else {
   puts "route: setup ECO has nothing to repair"
 }
-set violations [detailed_route -check_only]
+set violations [route_violations]
 puts "route: setup ECO left $violations violations"
 report_top_stage eco_setup
 save_top_stage 6_eco_setup

@@ -22,7 +22,7 @@ drt::check_drc -output_file $report
 set handle [open $report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
-set faults [check_wiring]
+set faults [wiring_faults]
 set unbuffered [llength [unbuffered_ports]]
 puts "finish: $violations rule violations, $faults wiring faults, $unbuffered ports without a buffer"
 

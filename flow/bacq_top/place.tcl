@@ -145,7 +145,7 @@ buffer_north_ports $block $port_buffer
 place_north_buffers $block
 
 # Spread the cells
-global_placement -timing_driven -routability_driven -density $placement_density -random_seed $placement_seed
+spread_cells $placement_seed -timing_driven -routability_driven -density $placement_density
 save_top_stage 3_1_global_place
 
 # Stitch the scan chains by location
