@@ -107,8 +107,9 @@ First review
        flops up to 560 um away, which needs about 345 to 430 ps against the 385 ps
        left.
      - serious
-     - Both tap handshakes are registered at the east edge behind a two-entry skid
-       buffer, and the recall and commit stages shift on the registered enable.
+     - Each tap channel has a two-entry buffer at the east edge, and the recall and
+       commit stages shift on registered enables. Outbound, eq_tap_out_ready reaches
+       only the pair's count, the valid flag and the read pointers.
      - placed timing at SS on the trial netlist, tap_handshake
    * - R10
      - The correlator clock stops just after burst A is detected and freezes A's

@@ -146,7 +146,7 @@ band under partition N     the registers at lane N's ports and its input registe
 west (x < 244.7 um)        AHB, burst control, solver
 midway (over the SRAMs)    lanes 0 and 1's sample words, half way to the X corrector
 east (x > 599.9 um)        both correctors, lanes 2 and 3's samples, the store's tap inputs
-tap (east edge, 40 um)     the store's tap output registers and output skid buffer
+tap (east edge, 40 um)     the store's outbound beat pair, its count and read pointers
 east column                the output sample port registers
 free                       the store, the hops one step from the ports, burst control's
                            coefficient registers, the corrector reset, new buffers

@@ -473,9 +473,13 @@ oldest entry of n expired, a newer entry of n exists    dropped, entry removed, 
 A queue holds 4 entries. Grants are held off while the entries plus the accepted
 bursts that have not ended yet number 4, so the queue never overflows.
 
-*Tap handshakes.* eq_tap_out_ready and eq_tap_in_valid are registered at the east
-edge, and each channel has a two-entry skid buffer there, so that the shift enables
-of the recall and inbound stages come from registers.
+*Tap handshakes.* Each tap channel has a two-entry buffer at the east edge, so that
+the shift enables of the recall and inbound stages come from registers. Outbound,
+the recall chain writes beats into the pair while its registered count leaves room,
+and the port reads the pair by a pointer. eq_tap_out_ready then reaches only the
+count, eq_tap_out_valid and the read pointer, one copy for each 24-bit slice of
+eq_tap_out_data, which is the selected entry of the pair. Inbound,
+eq_tap_in_valid is registered at the edge behind a two-entry skid buffer.
 
 *AHB record access.* A read or write of one SRAM row. It counts as accepted in the
 cycle the arbiter serves it, and it is served only in a cycle in which no commit is

@@ -56,6 +56,8 @@ module bacq_store
 );
 
   localparam int CHAIN      = TAP_BEATS - 1;
+  localparam int OUT_SLICES = 8;
+  localparam int SLICE_BITS = TAP_BEAT_BITS / OUT_SLICES;
   localparam int BUS_STAGES = TAP_BEATS / 2;
   localparam int SLOTS      = WRITEBACK_DEPTH;
   localparam int SLOT_BITS  = $clog2(SLOTS);
@@ -124,16 +126,19 @@ module bacq_store
   logic [TAP_BEATS-1:0]     recall_take;
   logic [TAP_BITS-1:0]      recalled_taps;
 
-  // Recall buffer and the outbound skid
+  // Recall buffer and the outbound pair
   logic [TAP_BEAT_BITS-1:0] chain_beat [CHAIN];
   logic [2:0]               chain_count;
   logic                     chain_shift;
   logic                     chain_enable;
   logic                     chain_clk;
+  logic                     out_push;
   logic                     out_taken;
-  logic                     out_free;
-  logic                     skid_out_valid;
-  logic [TAP_BEAT_BITS-1:0] skid_out_data;
+  logic [TAP_BEAT_BITS-1:0] out_beat;
+  logic [1:0]               out_count;
+  logic                     out_write_slot;
+  logic [OUT_SLICES-1:0]    out_read_slot;
+  logic [TAP_BEAT_BITS-1:0] out_slot [2];
 
   // State commit buffer
   logic                     state_pending;
@@ -367,10 +372,10 @@ module bacq_store
   end
 
   // Shift the recall buffer east
-  // Beat 0 goes straight to the port register, and beats 1 to 7 wait in the
-  // chain. The chain moves only while the skid entry is empty, so its enable
-  // comes from registers and never from eq_tap_out_ready.
-  assign chain_shift  = !skid_out_valid && chain_count != '0;
+  // Beat 0 goes straight to the outbound pair, and beats 1 to 7 wait in the
+  // chain. The chain moves only while the pair has room by its registered
+  // count, so its enable never depends on eq_tap_out_ready.
+  assign chain_shift  = !out_count[1] && chain_count != '0;
   assign chain_enable = recall_stage2 || chain_shift;
 
   bacq_clock_gate u_chain_gate (
@@ -398,42 +403,40 @@ module bacq_store
   end
 
   // Offer the beats on the port
-  // eq_tap_out_ready enters only the load enables of the port and skid
-  // registers beside the east pins.
+  // The pair is written from the chain side and read by pointer, so
+  // eq_tap_out_ready reaches only the count, the valid flag and the read
+  // pointers beside the east pins, never the beat registers. Each slice of the
+  // port has its own copy of the read pointer.
+  assign out_push  = recall_take[0] || chain_shift;
+  assign out_beat  = recall_take[0] ? recalled_taps[TAP_BEAT_BITS-1:0] : chain_beat[0];
   assign out_taken = eq_tap_out_valid && eq_tap_out_ready;
-  assign out_free  = !eq_tap_out_valid || out_taken;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      out_count        <= '0;
+      out_write_slot   <= 1'b0;
+      out_read_slot    <= '0;
       eq_tap_out_valid <= 1'b0;
-      skid_out_valid   <= 1'b0;
-    end else if (recall_stage2) begin
-      eq_tap_out_valid <= 1'b1;
-    end else if (out_free) begin
-      eq_tap_out_valid <= skid_out_valid || chain_shift;
-      skid_out_valid   <= 1'b0;
-    end else if (chain_shift) begin
-      skid_out_valid <= 1'b1;
+    end else begin
+      out_count        <= out_count + 2'(out_push) - 2'(out_taken);
+      eq_tap_out_valid <= out_push || out_count[1] || (out_count[0] && !eq_tap_out_ready);
+      if (out_push) out_write_slot <= !out_write_slot;
+      if (out_taken) out_read_slot <= ~out_read_slot;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (recall_take[0]) begin
-      eq_tap_out_data <= recalled_taps[TAP_BEAT_BITS-1:0];
-      eq_tap_out_onu  <= recall_onu_stage2;
-    end else if (out_free) begin
-      eq_tap_out_data <= skid_out_valid ? skid_out_data : chain_beat[0];
+    if (out_push) out_slot[out_write_slot] <= out_beat;
+    if (recall_take[0]) eq_tap_out_onu <= recall_onu_stage2;
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < OUT_SLICES; slice++) begin
+      eq_tap_out_data[SLICE_BITS*slice +: SLICE_BITS] = out_slot[out_read_slot[slice]][SLICE_BITS*slice +: SLICE_BITS];
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!out_free && chain_shift) begin
-      skid_out_data <= chain_beat[0];
-    end
-  end
-
-  assign recall_idle = !recall_stage1 && !recall_stage2 && chain_count == '0
-                       && !skid_out_valid && !eq_tap_out_valid;
+  assign recall_idle = !recall_stage1 && !recall_stage2 && chain_count == '0 && !eq_tap_out_valid;
 
   // Hold the state commit
   assign state_commit_ready = !state_pending;

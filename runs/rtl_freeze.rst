@@ -39,6 +39,19 @@ Last changes before the freeze
 - The store's and the elastic buffer's assertions armed only once reset has acted
   (``ca4b184``, ``7ce1eb9``), so that gate simulation from all ones passes.
 
+Changes after the freeze
+------------------------
+
+- The store's outbound tap port became a two-entry buffer read by pointer. Every
+  top layout since the freeze had its worst setup paths from the eq_tap_out_ready
+  port, 285 ps into the cycle, to the 385 tap output and skid registers that it
+  enabled (``top_signoff_5``: +5.0 ps at SS; the flow's own reading -6.2 ps; in
+  other placements -30 to -135 ps). The port now drives only the pair's count, the
+  valid flag and eight copies of the read pointer, and eq_tap_out_data is the
+  selected entry. The store's unit test (607 checks, random stalls on both tap
+  ports) and the top bench's 20 items pass unchanged, and the record's latency is
+  the same. The first layout with it (``top_rtl_1``) ends at +11.4 ps of setup.
+
 Known weaknesses at the freeze
 ------------------------------
 

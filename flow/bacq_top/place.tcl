@@ -58,7 +58,7 @@ lappend register_parts \
   {^(sum_data|sum_valid|rev_pos|rev_valid|slip_event)_top} free \
   {^sample_(data|valid)_top\[[01]\]} midway \
   {^(u_burst\.lane_coef_(dc|gain|skew)|quad_rst_n)} free \
-  {^u_store\.(eq_tap_out_|skid_out_)} tap \
+  {^u_store\.(eq_tap_out_|out_)} tap \
   {^u_store\.(eq_tap_|skid_first_|skid_second_|in_(data|onu|valid|ready)_q)} east \
   {^u_store\.} free \
   {^u_ahb\.(held_wdata|cmd_wdata|read_data_c|record_data_h)} free \
