@@ -16,6 +16,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # Hold scan_en low so that every clock gate follows its functional enable and
 # every scan flop takes D.
 set_case_analysis 0 [get_ports scan_en]
+# Hold the partitions' scan outputs at 0. Each partition ANDs its chain ends
+# with scan_mode, so they stay low in this mode, but its functional timing
+# view has no arc to them, and without the constant the top's scan_out[8] to
+# scan_out[39] would be outputs with no path to time. The flat timing check
+# sees inside the partitions and finds the same constant there.
+set_case_analysis 0 [get_pins u_lane*/scan_out*]
 
 # Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
