@@ -60,3 +60,10 @@ top_sdc_1b,2026-12-25,bacq_top,gds,-30.5,-165.8,3.0,,0,181846,22878,d19124e,tria
 top_sdc_1c,2026-12-25,bacq_top,synthesis,,,,,,99266,,e1f5818,synthesis with the four lane-clock bounds read from constraints/bacq_top_func_inside.sdc after the top's SDC: synth.v the same byte for byte (same MD5) as the landed one
 top_early_split_1,2026-12-25,bacq_top,signoff,,,,,,,,e13abab,signoff --early on the placed top (3_place.def) with the split constraints: lock placement exceptions sdc constrained pass; 14 exceptions over the same 2512 excepted endpoints as top_signoff_5's 18
 top_views_fill_1,2026-12-25,bacq_top,views,,,,,,,,e13abab,top hand-off views rebuilt on top_fill_1 with the split constraints (LEF; Liberty at SS TT FF in both modes; netlist; SPEF)
+lane_hooks_1,2026-12-25,bacq_lane,gds,11.0,,4.7,,0,,,26a0948,lane flow with the layout tool's own commands behind tools/layout_hooks.tcl; final DEF netlist GDS SPEF LEF and six timing views the same byte for byte as the landed lane; routed-level gate passes
+top_hooks_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,26a0948,top flow with the layout hooks; final DEF the same byte for byte as top_fill_1 (MD5 3d45a9ee)
+top_opt_1,2026-12-25,bacq_top,setup_eco,-77.8,-14495.7,,,,,,3c0ffef,trial not committed: setup repair at 20% of area for 1% of period and close_reachable on the old store with the scan_out case analysis; placed -138.5 ps; post-tree -178.9 ps; stopped after the setup ECO
+top_rtl_1,2026-12-25,bacq_top,gds,11.4,0,7.2,,0,174074,22598,1ff748e,outbound tap pair (14e4426) and the scan_out case analysis; placed -27.5 ps; post-tree -32.7 ps; routed -21.5 ps; setup ECO +12.3 ps; no threshold swap; hold 19.6 ps at SS; routed-level gate passes; synthesized and routed netlists proved
+top_grid_4,2026-12-25,bacq_top,cts,-108.3,-65911.5,6.0,,,,,1ff748e,trial not committed: grid of top_grid_3 with M7 0.544 um every 10.8 um on top_rtl_1's netlist; tree 47 ps later; placed -70.3 ps; solver paths; stopped at the routed ECO
+top_early_rtl_1,2026-12-25,bacq_top,signoff,,,,,,,,1ff748e,signoff --early on the placed top of top_rtl_1: placement exceptions sdc and constrained (19 of 19) pass with the scan_out case analysis
+top_covmut_rtl_1,2026-12-25,bacq_top,signoff,,,,,,,,1ff748e,--only coverage mutants on the outbound tap pair RTL: both pass; lines 99.4% branches 98.1%; mutants 96.7% (control 75.0%)
