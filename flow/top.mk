@@ -14,7 +14,7 @@ TOP_LANE_LIB ?= $(BUILD)/bacq_lane/views/bacq_lane_ss.lib
 TOP_SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 TOP_ADJUST   ?= M2 0.25 M4 0.25 M6 0.10
 PYTHON_EXE   ?= /opt/eda/bin/python3
-TOP_PICTURE  := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
+TOP_PICTURE  := LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 
 top_environment = TOP_RESULTS=$(abspath $(TOP_RESULTS)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) TOP_SRAM_LEF=$(abspath $(TOP_SRAM_LEF)) \
