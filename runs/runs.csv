@@ -67,3 +67,4 @@ top_rtl_1,2026-12-25,bacq_top,gds,11.4,0,7.2,,0,174074,22598,1ff748e,outbound ta
 top_grid_4,2026-12-25,bacq_top,cts,-108.3,-65911.5,6.0,,,,,1ff748e,trial not committed: grid of top_grid_3 with M7 0.544 um every 10.8 um on top_rtl_1's netlist; tree 47 ps later; placed -70.3 ps; solver paths; stopped at the routed ECO
 top_early_rtl_1,2026-12-25,bacq_top,signoff,,,,,,,,1ff748e,signoff --early on the placed top of top_rtl_1: placement exceptions sdc and constrained (19 of 19) pass with the scan_out case analysis
 top_covmut_rtl_1,2026-12-25,bacq_top,signoff,,,,,,,,1ff748e,--only coverage mutants on the outbound tap pair RTL: both pass; lines 99.4% branches 98.1%; mutants 96.7% (control 75.0%)
+top_signoff_6,2026-12-25,bacq_top,signoff,5.0,0,7.0,,0,166429,23063,3c0ffef,whole run of top_fill_1 with the split constraints and --record from 14:12 to 16:35; SIGNOFF OPEN: 27 passed; open ir and constrained (32 partition scan_out ports; all on pending rows); exceptions passes (14 over 2512 endpoints)

@@ -22,7 +22,7 @@ bacq_top,cell_area_um2,23063.3
 bacq_top,core_area_um2,176045
 bacq_top,die_area_um2,178319
 bacq_top,excepted_endpoints,2512
-bacq_top,exceptions,18
+bacq_top,exceptions,14
 bacq_top,hold_slack_ns,0.006987
 bacq_top,max_delays_ns,0.711
 bacq_top,period_ns,0.711111
