@@ -15,24 +15,29 @@ report_setup_by_scene extracted
 report_hold_by_scene extracted
 report_checks -path_delay max -group_path_count 10 -format end
 
-# Repair setup and route the touched nets again
+# Repair slew, load and setup, and route the touched nets again
+# The routed ECO judged slew and load by the router's extraction too, and on
+# top_rtl_1 it left long nets such as scan_mode's and the partitions'
+# scan_out nets far over their slew limit (sign-off read 3.6 ns at a top
+# scan_out gate), so the design rules are repaired here as well.
+use_extraction_rules [file join $platform_dir rcx_patterns.rules]
+global_route -start_incremental
+repair_design
 set worst [worst_slack -max -scene ss_func]
 if {$worst < $eco_setup_margin} {
-  use_extraction_rules [file join $platform_dir rcx_patterns.rules]
-  global_route -start_incremental
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # Size again where the hold buffers took setup slack
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc [file join $results reports 6_eco_setup_drc.rpt] -verbose 1
-  report_setup_by_scene repaired
-  report_hold_by_scene repaired
 } else {
-  puts "route: setup ECO has nothing to repair"
+  puts "route: setup ECO has no setup to repair"
 }
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [file join $results reports 6_eco_setup_drc.rpt] -verbose 1
+report_setup_by_scene repaired
+report_hold_by_scene repaired
 set violations [route_violations]
 puts "route: setup ECO left $violations violations"
 report_top_stage eco_setup
