@@ -20,6 +20,8 @@ source [file join $flow_root flow common timing_report.tcl]
 # Cells on every path within this margin take their SLVT twins.
 set eco_vt_margin 5
 set eco_vt_rounds 4
+set eco_vt_recover_slack 40
+set eco_vt_share 27.0
 set mode $::env(TOP_MODE)
 set from [expr {$mode eq "func" ? "6_eco_setup" : "6_eco_vt"}]
 read_db [file join $results $from.odb]
@@ -71,6 +73,77 @@ if {$mode eq "func"} {
     if {$round_swaps == 0} { break }
   }
   puts "flow: threshold ECO swapped $swapped cells"
+
+  # Take SLVT cells back to LVT where slack allows
+  # Placement and the tree's repairs swap thresholds freely and leave more
+  # SLVT cells at the top than the 28% share. Cells whose output keeps
+  # eco_vt_recover_slack at SS go back to their LVT twins, most slack first,
+  # until the share is met; cells on paths that then end within eco_vt_margin
+  # take SLVT again. Cells on a clock net or driving a clock pin keep theirs.
+  set block [ord::get_db_block]
+  set logic 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [[$inst getMaster] getType] eq "BLOCK"} { continue }
+    if {[string match fakeram* $master]} { continue }
+    incr logic
+    if {![regexp {^(.+)_ASAP7_75t_SL$} $master -> stem]} { continue }
+    if {[$inst isDoNotTouch]} { continue }
+    set clocked 0
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+      if {![$iterm isOutputSignal]} { continue }
+      if {$net eq "NULL"} { continue }
+      foreach sink [$net getITerms] {
+        if {[[$sink getMTerm] getSigType] eq "CLOCK"} { set clocked 1 }
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 0} { continue }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} { continue }
+      set worst [expr {min($worst, $slack)}]
+    }
+    if {$clocked || $worst < $eco_vt_recover_slack} { continue }
+    if {[llength [get_lib_cells -quiet */${stem}_ASAP7_75t_L]] == 0} { continue }
+    lappend candidates [list [$inst getName] $master ${stem}_ASAP7_75t_L $worst]
+  }
+  set slvt 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+  }
+  set allowed [expr {int(floor($eco_vt_share * $logic / 100.0))}]
+  set needed [expr {$slvt - $allowed}]
+  puts "flow: threshold recovery, $slvt of $logic cells SLVT, $allowed allowed, [llength $candidates] with [format %.0f $eco_vt_recover_slack] ps"
+  set taken {}
+  foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+    if {[dict size $taken] >= $needed} { break }
+    lassign $candidate name master twin
+    replace_cell [get_cells $name] $twin
+    dict set taken $name $master
+  }
+  for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss_func -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $eco_vt_margin]
+    set back 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} { continue }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $taken $name]} {
+          replace_cell [get_cells $name] [dict get $taken $name]
+          dict unset taken $name
+          incr back
+        }
+      }
+    }
+    puts "flow: threshold recovery round $round, [llength $paths] paths within $eco_vt_margin ps, $back cells back to SLVT"
+    if {$back == 0} { break }
+  }
+  puts "flow: threshold recovery took [dict size $taken] cells to LVT, [expr {$slvt - [dict size $taken]}] SLVT left"
 }
 
 report_setup_by_scene after
