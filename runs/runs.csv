@@ -62,9 +62,13 @@ top_early_split_1,2026-12-25,bacq_top,signoff,,,,,,,,e13abab,signoff --early on 
 top_views_fill_1,2026-12-25,bacq_top,views,,,,,,,,e13abab,top hand-off views rebuilt on top_fill_1 with the split constraints (LEF; Liberty at SS TT FF in both modes; netlist; SPEF)
 lane_hooks_1,2026-12-25,bacq_lane,gds,11.0,,4.7,,0,,,26a0948,lane flow with the layout tool's own commands behind tools/layout_hooks.tcl; final DEF netlist GDS SPEF LEF and six timing views the same byte for byte as the landed lane; routed-level gate passes
 top_hooks_1,2026-12-25,bacq_top,gds,-6.2,-15.8,7.0,,0,177684,23392,26a0948,top flow with the layout hooks; final DEF the same byte for byte as top_fill_1 (MD5 3d45a9ee)
-top_opt_1,2026-12-25,bacq_top,setup_eco,-77.8,-14495.7,,,,,,3c0ffef,trial not committed: setup repair at 20% of area for 1% of period and close_reachable on the old store with the scan_out case analysis; placed -138.5 ps; post-tree -178.9 ps; stopped after the setup ECO
+top_opt_1,2026-12-25,bacq_top,setup_eco,-77.8,-14495.7,,,,,,3c0ffef,trial not committed: setup repair at 20% of area for 1% of period and repair of every end within reach on the old store with the scan_out case analysis; placed -138.5 ps; post-tree -178.9 ps; stopped after the setup ECO
 top_rtl_1,2026-12-25,bacq_top,gds,11.4,0,7.2,,0,174074,22598,1ff748e,outbound tap pair (14e4426) and the scan_out case analysis; placed -27.5 ps; post-tree -32.7 ps; routed -21.5 ps; setup ECO +12.3 ps; no threshold swap; hold 19.6 ps at SS; routed-level gate passes; synthesized and routed netlists proved
 top_grid_4,2026-12-25,bacq_top,cts,-108.3,-65911.5,6.0,,,,,1ff748e,trial not committed: grid of top_grid_3 with M7 0.544 um every 10.8 um on top_rtl_1's netlist; tree 47 ps later; placed -70.3 ps; solver paths; stopped at the routed ECO
 top_early_rtl_1,2026-12-25,bacq_top,signoff,,,,,,,,1ff748e,signoff --early on the placed top of top_rtl_1: placement exceptions sdc and constrained (19 of 19) pass with the scan_out case analysis
 top_covmut_rtl_1,2026-12-25,bacq_top,signoff,,,,,,,,1ff748e,--only coverage mutants on the outbound tap pair RTL: both pass; lines 99.4% branches 98.1%; mutants 96.7% (control 75.0%)
 top_signoff_6,2026-12-25,bacq_top,signoff,5.0,0,7.0,,0,166429,23063,3c0ffef,whole run of top_fill_1 with the split constraints and --record from 14:12 to 16:35; SIGNOFF OPEN: 27 passed; open ir and constrained (32 partition scan_out ports; all on pending rows); exceptions passes (14 over 2512 endpoints)
+top_signoff_7,2026-12-25,bacq_top,signoff,11.8,0,4.4,,0,162819,22269,15c86e0,whole run of top_rtl_1 with --record (figures kept in the run's folder) from 16:28 to 18:16; SIGNOFF FAIL: 25 passed; failed electrical (37 pins over the slew limit on scan_mode and scan_out nets) and levels (the lane run predates the store change); ir open; constrained func items pass
+top_rtl_2,2026-12-25,bacq_top,gds,6.6,0,7.2,,0,174783,22659,34a67de,top_rtl_1's routed ECO with the setup ECO repairing slew and load from the DEF's extraction and the threshold recovery (10009 cells back to LVT; top SLVT 33.1% to 27.0%); quick slew and load check 0 (24 on top_rtl_1); routed-level gate passes; routed netlist proved; rebuilt by the flow at 34a67de byte for byte
+top_signoff_8,2026-12-25,bacq_top,signoff,4.0,0,4.4,,0,163528,22330,34a67de,--only placement routing macros grid parasitics slack electrical corners power ir lvs equiv on top_rtl_2 from 17:53 to 18:30: all pass but ir (6.99% VDD 7.57% VSS); power 306.9 mW
+checks_final_6,2026-12-25,bacq_top,check,4.1,,3.8,,,,,34a67de,make checks on top_rtl_2 with top_signoff_8's and lane_signoff_4's netlists and SPEFs: 5 passed 3 failed (hierarchy skew 158.9 ps; lane utilization 62.8%; top chains 2660); flat timing passes; SLVT top 27.0%
