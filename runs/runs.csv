@@ -72,3 +72,5 @@ top_signoff_7,2026-12-25,bacq_top,signoff,11.8,0,4.4,,0,162819,22269,15c86e0,who
 top_rtl_2,2026-12-25,bacq_top,gds,6.6,0,7.2,,0,174783,22659,34a67de,top_rtl_1's routed ECO with the setup ECO repairing slew and load from the DEF's extraction and the threshold recovery (10009 cells back to LVT; top SLVT 33.1% to 27.0%); quick slew and load check 0 (24 on top_rtl_1); routed-level gate passes; routed netlist proved; rebuilt by the flow at 34a67de byte for byte
 top_signoff_8,2026-12-25,bacq_top,signoff,4.0,0,4.4,,0,163528,22330,34a67de,--only placement routing macros grid parasitics slack electrical corners power ir lvs equiv on top_rtl_2 from 17:53 to 18:30: all pass but ir (6.99% VDD 7.57% VSS); power 306.9 mW
 checks_final_6,2026-12-25,bacq_top,check,4.1,,3.8,,,,,34a67de,make checks on top_rtl_2 with top_signoff_8's and lane_signoff_4's netlists and SPEFs: 5 passed 3 failed (hierarchy skew 158.9 ps; lane utilization 62.8%; top chains 2660); flat timing passes; SLVT top 27.0%
+lane_signoff_5,2026-12-25,bacq_lane,signoff,11.6,0,4.7,,0,,11580,34a67de,whole run with --record after the store's outbound tap pair (the lane's sign-off reads every RTL file and the top bench) from 18:22 to 19:00; SIGNOFF PASS; figures unchanged in runs/signoff.csv; mutants 90.0% (control 80.0%)
+top_levels_1,2026-12-25,bacq_top,signoff,,,,,,,,34a67de,--only levels on the top after lane_signoff_5: PASS

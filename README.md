@@ -11,134 +11,114 @@ cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 
 
 ![Routed top bacq_top with its four lane partitions and the north port buffers](runs/bacq_top_layout.png)
 
-The picture is the routed top (844.56 x 211.138 um) of run `top_splice_1`, with
-the four partitions along the north edge and the SRAM row in the middle of the
-southern strip. The top in hand, `top_fill_1`, is that layout after the threshold ECO,
-which swapped 128 cells for their SLVT twins and moved no cell and no wire (`top_vt_1`),
-and a fill of decaps first and fillers after (331,779 fill cells instead of 1.8
-million), so the picture shows it too. The routed partition alone is in
-`runs/bacq_lane_layout.png`.
+The picture is the routed top (844.56 x 211.138 um) of run `top_rtl_2`, with the four
+partitions along the north edge and the SRAM row in the middle of the southern
+strip. `top_rtl_2` is what the flow at this commit builds. Since the last landing the
+store's outbound tap port became a two-entry buffer read by pointer (commit
+`14e4426`, after the RTL freeze, because the eq_tap_out_ready paths were the top's
+worst in every layout), the top's functional SDC holds the partitions' scan_out pins
+at 0 (`1ff748e`), the setup ECO repairs slew and load from the DEF's extraction
+(`d6d3834`) and the threshold ECO takes slack-rich SLVT cells back to LVT
+(`34a67de`). The routed partition alone is in `runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
-commits: the top of `top_fill_1` (flow of commit `3e3e53c`: `top_splice_1`, flow of
-`7f28945`, with the threshold ECO and the decap fill; the flow of `e13abab`, with
-the top's constraints split, builds it byte for byte) and its whole sign-off
-`top_signoff_5`, the lane
-of the rebuild at commit `d298302` (lane flow unchanged since) and its sign-offs
-`lane_signoff_3` and `lane_signoff_4`, and the RTL frozen at `7ce1eb9`. *gate* marks
-a figure of the project's routed-level gate, timed from the DEF's extraction, *flow*
-one from the layout flow, and *check* one of the project's checks
-(`runs/checks_final_5.rst`, on the top of `top_vt_1`, whose cells and wires `top_fill_1`
-keeps). The rest are sign-off's.
+commits. At the top: the flow's `top_rtl_2` (commit `34a67de`), sign-off's partial
+run `top_signoff_8` on it, the whole run `top_signoff_7` on `top_rtl_1` (the same
+netlist before the two ECO changes) and the project's checks `checks_final_6` on
+`top_rtl_2`. The lane is the rebuild at commit `d298302` (lane flow unchanged since,
+and rebuilt byte for byte with the layout hooks), signed off by `lane_signoff_4`
+and, after the store's change, `lane_signoff_5`. *gate* marks a figure of the
+project's routed-level gate, timed from the DEF's extraction, *flow* one from the
+layout flow, and *check* one of the project's checks. The rest are sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 128 samples/cycle | 128 | bench workload, every CI run |
 | refine latency | 48 cycles | 46 | bench workload |
 | seed latency | 9 cycles | 9 | bench workload |
-| bench runs | all pass | 12 of 12 at both levels | CI `bench_top`, `bench_lane` |
-| coverage, lines and branches | 90% | top 99.4% and 98.1%, lane 100% and 97.9% | CI `coverage_*` |
-| mutants caught | 85% | 27 of 30 (90%) at both levels | CI `mutants_*` |
-| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_3, lane_signoff_4 |
-| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2, passed again in lane_signoff_3 and 4 |
+| bench runs | all pass | 12 of 12 at both levels; top bench 20 of 20 items | CI `bench_top`, `bench_lane`; top_signoff_7 |
+| coverage, lines and branches | 90% | top 99.4% and 98.1%, lane 100% and 97.9% | top_signoff_7, CI `coverage_*` |
+| mutants caught | 85% | top 29 of 30 (96.7%), lane 27 of 30 (90%) | top_signoff_7, CI `mutants_*` |
+| lane setup / hold, SS and FF, both modes | >= 0 | +11.6 ps / +4.7 ps | lane_signoff_4, lane_signoff_5 |
+| lane static IR drop | 0.8% | 0.62% VDD, 0.46% VSS | lane_signoff_2, passed again in lane_signoff_3 to 5 |
 | lane DRC deck, LVS, router DRC | pass, 0 | pass, pass, 0 | lane_signoff_4 |
-| lane power at the workload | | 32.7 mW | lane_signoff_3 |
-| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | +5.0 ps / +7.0 ps; -6.2 ps / +7.0 ps *gate* (listed) | top_signoff_5, top_fill_1 |
-| top slew, load and fanout | Liberty and SDC limits | met | top_signoff_5 |
-| top clocks, routing, macros, power, crossings, levels, goals, sdc | pass | pass (power 310.3 mW with the partitions) | top_signoff_5 |
-| top constraints: constrained, exceptions | pass | failed: 32 partition scan_out ports unconstrained, 4 exceptions match no path (listed) | top_signoff_5 |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (constrained, exceptions; ir open) | top_signoff_5 |
-| top DRC deck, LVS | pass | pass (374 of the die's 1,870 windows, as the command draws them), pass | top_signoff_5 |
-| top port buffers | every port | every port, 0 without *flow* | top_fill_1 |
-| top router DRC | 0 | 0 | top_fill_1 |
-| top placed WNS at SS | -36 ps | -105.5 ps *flow* (post-tree -36 ps) | top_splice_1, the placement of top_vt_1 |
-| top static IR drop | 1.2% | 6.73% VDD, 7.24% VSS (missed); a denser grid reads 1.35% / 1.17% but costs 135 ps of setup (not landed) | top_signoff_5; top_grid_3_ir |
-| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup -5.0 ps (missed, on the bounded scan_in path into lane 3 alone), hold +4.7 ps *check* | checks_final_5 |
-| core_clk insertion from the corner pin | 650 ps | 574.0 ps *check* | checks_final_5 |
-| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 186.8 ps (missed; 116.9 ps without the SRAM pins) / 15.7 ps *check* | checks_final_5 |
-| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_5 |
-| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_5 |
-| SLVT share | 28% | top 24.7%, design 23.6% *check* | checks_final_5 |
-| netlists equal to the RTL | proved | top synthesized and routed, lane synthesized and routed | CI `prove_*`; routed top of top_fill_1 |
-| utilization, lane / top | 62% | 62.8% (missed) / 40.5% *check* | checks_final_5 |
-| channels between partitions | 10 um | 7.776 um *check* | checks_final_5 |
-| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,658 (missed); every chain shifts *check* | checks_final_5 |
-| four-state run after reset | no unknown control output | none *check* | checks_final_5 |
-| placed cells in all | about 315,000 | about 475,000 (74,313 a lane, 177,684 the top) | lane rebuild, top_fill_1 |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS | lane_signoff_4; lane_signoff_5 after the store's change |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | +4.0 ps / +4.4 ps on top_rtl_2; +11.8 ps / +4.4 ps on top_rtl_1 | top_signoff_8 on top_rtl_2; top_signoff_7 on top_rtl_1 |
+| top slew, load and fanout | Liberty and SDC limits | met (37 pins over the slew limit on top_rtl_1, mended in top_rtl_2) | top_signoff_8; top_signoff_7 |
+| top power at the workload | | 306.9 mW with the partitions | top_signoff_8 |
+| top LVS, macros, grid, placement, routing, parasitics, equivalence | pass | pass | top_signoff_8 |
+| top DRC deck, clocks, crossings, sdc, exceptions, rtl, gatesim, levels of the partition, goals | pass | pass on top_rtl_1, apart from levels, which passes on its own after the lane's new run | top_signoff_7; top_levels_1 |
+| top constraints, constrained | every endpoint timed | func passes; 32 partition scan_out ports untimed in shift (listed, `tool:`) | top_signoff_7 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on top_rtl_1 (electrical, levels; ir and constrained open); SIGNOFF OPEN on top_fill_1 | top_signoff_7; top_signoff_6 |
+| top routed-level gate | pass | pass: setup +6.6 ps, hold +7.2 ps *gate* | top_rtl_2 |
+| top port buffers, router DRC | every port, 0 | every port, 0 *flow* | top_rtl_2 |
+| top static IR drop | 1.2% | 6.99% VDD, 7.57% VSS (missed) | top_signoff_8 |
+| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup +4.1 ps, hold +3.8 ps *check* | checks_final_6 |
+| core_clk insertion from the corner pin | 650 ps | 575.9 ps *check* | checks_final_6 |
+| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 158.9 ps (missed; 124.4 ps without the SRAM pins) / 15.7 ps *check* | checks_final_6 |
+| lane clock insertion / skew | 380 ps / 60 ps | 200.1 ps / 14.1 ps *check* | checks_final_6 |
+| Gray buses, spread / delay | 250 ps / 711 ps | 8.2 ps / 136.3 ps *check* | checks_final_6 |
+| SLVT share | 28% | top 27.0%, design 24.4% *check* (33.1% at the top before the threshold recovery) | checks_final_6 |
+| netlists equal to the RTL | proved | top synthesized and routed (top_rtl_2), lane synthesized and routed | CI `prove_*`; top_rtl_2 |
+| utilization, lane / top | 62% | 62.8% (missed) / 39.7% *check* | checks_final_6 |
+| channels between partitions | 10 um | 7.776 um *check* | checks_final_6 |
+| scan chains | 8 per level, 2,000 flops each | lane 8 of at most 1,464; top 8 of at most 2,660 (missed); every chain shifts *check* | checks_final_6 |
+| four-state run after reset | no unknown control output | none *check* | checks_final_6 |
+| placed cells in all | about 315,000 | about 460,000 (74,313 a lane, 163,528 the top) | checks_final_6 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the store protocol models, the full
-RTL, the reference model and testbench (12 of 12 runs pass), coverage and mutants at
-both levels, synthesis of both levels, both levels through clock trees, routing,
-routed ECOs (a setup ECO, then a threshold ECO that swaps cells on the last near-miss
-paths for their SLVT twins), fill, GDS and timing views with no router violation, a
-buffer on every port of both levels, proofs of both levels' synthesized and routed
-netlists against the RTL (the routed top of `top_fill_1` included), and a CI that takes
-both levels through detailed routing and gates them. The lane is signed off: its
-fourth whole run ends SIGNOFF PASS against the figures recorded in
-`runs/signoff.csv` (`runs/lane_signoff_4.rst`). At the top, the whole run
-`top_signoff_5` on `top_fill_1` (`runs/top_signoff_5.rst`) reached its verdict and
-recorded the top's figures: 26 checks pass, among them setup and hold in every scene
-(worst +5.0 ps and +7.0 ps), clocks, routing, macros, the DRC deck, LVS, power,
-crossings, sdc, levels and goals.
+RTL, the reference model and testbench, coverage and mutants at both levels,
+synthesis of both levels, both levels through clock trees, routing, routed ECOs,
+fill, GDS and timing views with no router violation, a buffer on every port of both
+levels, proofs of both levels' synthesized and routed netlists against the RTL, and a
+CI that takes both levels through detailed routing and gates them. The lane is
+signed off: `lane_signoff_5`, a whole run after the store's change (the lane's
+sign-off reads every RTL file, since the top's bench tests it), ends SIGNOFF PASS,
+and the top's *levels* check passes with it. The top in hand, `top_rtl_2`, meets
+setup and hold in every scene in sign-off, passes its electrical, LVS and equivalence checks
+(`top_signoff_8`), and passes every project check but three standing misses
+(`checks_final_6`). Flat timing of the hierarchy now passes, and the top's SLVT share
+is back under its limit. The layout tool's own commands and options now sit
+behind the procedures of `tools/layout_hooks.tcl`; the flow rebuilt both levels byte
+for byte with them.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- The top is not signed off: `top_signoff_5` ends SIGNOFF FAIL on two constraint
-  checks. *exceptions*: four lane_clk and core_clk bounds of the top's functional
-  SDC match no path, because those crossings lie inside the partitions. *constrained*:
-  the 32 scan_out ports of the partitions' chains are unconstrained, because the
-  partition's functional view gives its scan_out pins no arc, and sign-off times
-  both modes with that one view; in shift this stays under a `tool:` row, and the
-  flat timing check times all 32 ports (worst setup +2,665 ps, hold +111 ps). The
-  four bounds have since moved to `constraints/bacq_top_func_inside.sdc`, which only
-  synthesis and the flat check read; synthesis and layout with the split give
-  `top_fill_1` byte for byte (`runs/top_sdc_1.rst`), so the pending row for
-  exceptions is gone; an early run on the placed top passes exceptions with 14
-  exceptions over the same 2,512 endpoints (`top_early_split_1`), and no whole or
-  routed run has judged the split yet. Holding the
-  partitions' scan_out pins at 0 in func changed the placement (-148.6 ps against
-  -105.5 ps) and waits for the next top layout; the pending rows for constrained have
-  not yet been judged by a run.
-- Top static IR drop: 6.73% on VDD and 7.24% on VSS (`top_signoff_5`) against 1.2%,
-  with the supply fed at the M7 straps' pins. Grid probes and a whole layout
-  (`runs/top_grid_3.rst`): M3 close pairs every 2.7 um with M6 and M7 every 10.8 um
-  and SRAM straps every 4.18 um bring the cells to 0.91% and pass VSS in sign-off,
-  with VDD at 1.35% at a partition's pins (`top_grid_3_ir`), but that layout's clock
-  tree came out 45 ps later and it ends 134.6 ps short of setup on the eq_tap_out_ready
-  paths, so the grid stays as drawn. The eq_tap_out_ready budget (285 ps into the
-  cycle, enabling every tap output register) is what leaves no room for the denser
-  grid or the later tree of the skew fix below.
-- Flat timing across the hierarchy misses setup by 5.0 ps at SS on the scan_in path
-  into lane 3's first chain flop, bounded to one period in functional mode. The
-  partition's view folds its clock latency into the setup arc at its scan_in pin,
-  which a bound without clock latency cannot undo, so neither the layout flow nor
-  sign-off at the top sees this miss (`runs/checks_final_5.rst`).
-- The core_clk skew across the hierarchy is 186.8 ps against 120 ps (116.9 ps without
-  the SRAM clock pins, which are tapped about 80 ps early on purpose for their read
-  paths). The partitions sit about 55 ps late because the lane's timing views,
-  written from the layout tool's own extraction, put its clock latency at 134.9 ps
-  where sign-off's parasitics give 188.5 ps (`make lane-latency-probe`). Views from
-  the DEF's extraction balanced the tree but cost 110.6 ps of routed setup in a trial
-  (`runs/top_closure_1.rst`), so the views stay as they are for now.
-- The routed-level gate reads setup at -6.2 ps on eq_tap_out_ready paths into the
-  store's tap output registers, from the DEF's extraction, where sign-off meets them
-  (`top_signoff_5`). The gate's reading stands in `signoff/pending` under its own key
-  `route_gate:bacq_top:slack`, which sign-off leaves to the project.
-- The top's scan chains hold up to 2,658 flops against the plan's 2,000, because the
-  top has 21,263 flops for its eight chains. Every chain shifts.
+- The top is not signed off. No whole run has judged `top_rtl_2` yet; the partial
+  run `top_signoff_8` left out the checks that `top_signoff_7` passed on
+  `top_rtl_1` (DRC deck, clocks, sdc, exceptions, crossings, rtl, gatesim, bench,
+  coverage, mutants) and *levels*, which passes on its own with the lane's new run
+  (`top_levels_1`). A whole run takes about two hours.
+- Top static drop: 6.99% on VDD and 7.57% on VSS against 1.2% (`top_signoff_8`). A denser grid on the new
+  store (`top_grid_4`, `runs/top_rtl_1.rst`) pushed the clock tree 47 ps later and
+  cost about 100 ps across the logic, so the grid stays as drawn; the drop needs
+  another approach.
+- The 32 scan_out ports of the partitions are untimed in shift mode at the top,
+  because sign-off takes one Liberty view per corner for a macro, the partition's
+  functional view, whose scan_out pins have no arc (a `tool:` row). The flat timing
+  check times them in shift.
+- The core_clk skew across the hierarchy is 158.9 ps against 120 ps (124.4 ps without
+  the SRAM clock pins, which are tapped early on purpose for their read paths). The
+  partitions sit about 55 ps late because the lane's timing views, written from the
+  layout tool's own extraction, understate its clock latency (`make
+  lane-latency-probe`, `runs/top_closure_1.rst`).
+- The top's scan chains hold up to 2,660 flops against the plan's 2,000, because the
+  top has about 21,270 flops for its eight chains. Every chain shifts.
 - The lane's utilization is 62.8% against 62%.
-- The size is about 51% over the first plan's 315,000 placed cells. CORRELATOR_TAPS
+- The size is about 46% over the first plan's 315,000 placed cells. CORRELATOR_TAPS
   stays at one template period (45), the solver came to about 45,000 cells, and the
   top's hop and staging registers and the repeaters across the 845 um die add the
   rest.
 - The router's own extraction reads long nets at a fraction of their capacitance, so
-  the flow times routed wires from an extraction of the DEF instead
-  (`runs/top_route_1.rst`).
+  the flow times routed wires and now also judges slew and load from an extraction
+  of the DEF (`runs/top_route_1.rst`, `runs/top_rtl_2.rst`).
+- The flow's message on the router's violations after each routing step prints an
+  empty count, because the check command reports the count without returning it.
+  The finish stage and the routed-level gate count the final DRC report instead.
 - The [power] entry of the top's locked limits adds 4.0 mW to each SRAM's Liberty
   power (3.9 mW), so sign-off counts about 7.9 mW an SRAM where the requirements give
   4 mW; this raises the top's power and static drop figures.
@@ -146,12 +126,10 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   which puts the reversal and the refined skew off (`runs/rtl_freeze.rst`).
 - One lane mutant (a hit counter that reads its neighbour) survives because the
   bench's model does not follow detection across a lane reset.
-- Clock gates on the store's tap output registers were tried against the
-  eq_tap_out_ready paths and made them worse (a gate's enable gets a gated branch
-  less time); the RTL did not change (`runs/top_closure_1.rst`).
 
-The top is not signed off. The RTL is frozen at commit `7ce1eb9`
-(`runs/rtl_freeze.rst`).
+The top is not signed off. The RTL was frozen at commit `7ce1eb9`
+(`runs/rtl_freeze.rst`); the store's outbound tap pair (`14e4426`) is the one change
+since, for a reason from the timing reports.
 
 ## Using the repository
 
