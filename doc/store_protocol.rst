@@ -144,9 +144,9 @@ These decisions are built into both models. Each should go into the specificatio
    taken as the start of a new record (third counterexample below). The
    specification must state that the equalizer abandons any partial record and its
    pending seeds when the core is reset.
-#. **A missed-at-once grant commits its default state the cycle after acceptance.**
-   It recalls nothing, so the state commit always gets the port then. A single state
-   commit buffer is enough.
+#. **A missed-at-once grant commits nothing.** As the specification gives
+   (Redondo-BurstAcq specification, Burst control), it has no recall, no tap record,
+   no search, no commit and no write-back entry, so its ONU's record is unchanged.
 
 Observations
 ------------
@@ -190,14 +190,16 @@ Recall that ignores the unwritten state commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 *Model change:* the recall always reads the state from SRAM 0. *Result:*
-``recall returned a stale state`` after 250 states: a missed-at-once grant of ONU 0,
-then a normal grant of ONU 0 recalled before the default state was written.
+``recall returned a stale state`` after 1,432 states: a burst of ONU 0 closed as
+missed at its deadline, then a grant of ONU 0 recalled before the default state that
+the miss commits was written.
 
-*Testbench case:* write state valid 1 into ONU 0's SRAM 0 row by AHB. Offer a grant
-of ONU 0 with a lead of 5 (missed at once), then at once a grant of ONU 0 with a lead
-of 200. The second burst must be seeded with the default coefficients (dc 0,
-gain 128, skew 0, quad 0), and an AHB read of SRAM 0 row 0 afterwards must show state
-valid 0.
+*Testbench case:* write state valid 1 into ONU 0's SRAM 0 row by AHB. Grant a burst
+of ONU 0 that no lane detects, so that it is closed as missed at S0 + search, and
+offer the next grant of ONU 0 so that it is accepted as soon as the shadows are free.
+The second burst must be seeded with the default coefficients (dc 0, gain 128,
+skew 0, quad 0), and an AHB read of SRAM 0 row 0 afterwards must show state valid 0.
+A grant closed as missed at once must leave the row unchanged.
 
 AHB served during a recall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -290,22 +290,10 @@ end;
 rule "grant accepted"
   grant.valid & initialised & !shadow.busy & !recall_buffer.valid
   & queue_used() + reserved < QUEUE_DEPTH
-  -- A missed-at-once grant recalls nothing, so its commit takes the port next cycle
-  & (!grant.late | !state_buffer.valid)
 ==>
   grants_issued := grants_issued + 1;
-  if grant.late then
-    -- Closed as missed at once, default state committed
-    if state_buffer.valid then
-      error "state commit while the state buffer is full";
-    endif;
-    state_buffer.valid := true;
-    state_buffer.onu := grant.onu;
-    state_buffer.stamp := fresh_stamp();
-    state_buffer.seq := grants_issued;
-    newest[grant.onu].stamp[STATE] := state_buffer.stamp;
-    newest[grant.onu].by_ahb[STATE] := false;
-  else
+  -- Close a missed-at-once grant with no recall and no commit
+  if !grant.late then
     shadow.busy := true;
     shadow.onu := grant.onu;
     shadow.seq := grants_issued;
