@@ -183,7 +183,6 @@ Crossings
 what                          from, to                per lane or block            scheme
 ============================  ======================  ===========================  ============
 elastic write pointer         lane_clkN, core_clk     4 bits, Gray                 synchronizer
-elastic read pointer          core_clk, lane_clkN     4 bits, Gray                 synchronizer
 elastic buffer words          lane_clkN, core_clk     8 words of 256 bits          qualified
 lane reset                    lane_clkN, core_clk     1                            synchronizer
 request and acknowledge       hclk, core_clk, both    1 toggle each way per        synchronizer

@@ -155,7 +155,7 @@ specification) that settles the case.
        whole periods (1440 K samples, 32 K periods). Test stimulus is made from
        28 GBd symbols sampled at 45 GS/s.
      - Templates and the preamble, Correlator, Accumulators
-     - every run through its stimulus; mixing fails and is listed open
+     - every run through its stimulus (all pass)
    * - S2
      - The sum of abs(C_j) depends on the polarization mix. At a threshold that every
        mix reaches, noise alone crosses it at about 0.6% of offsets, so with 32
@@ -174,7 +174,7 @@ specification) that settles the case.
      - One inverted period precedes the window, and each lane's skew is taken from
        the sign reversal at that period.
      - Templates and the preamble, Peak search and detection, Solver
-     - skew (fails, listed open)
+     - skew (passes)
    * - S4
      - A bad stored record locks its ONU out. The SRAMs power up with random
        contents and a set valid bit, a recalled dc can push every sample to one sign

@@ -8,9 +8,8 @@ fakeram_256x128 SRAMs in the southern strip. The ADC lanes enter from the north,
 2x2 equalizer sits on the east, and the PON MAC and the AHB-Lite fabric connect on the
 south. The core clock and reset enter at the southwest corner.
 
-The outline is a 4:1 rectangle of about 614 x 154 um holding about 315,000 placed
-cells. Both are the plan's figures until the first routed run measures them. The
-exact outline, pin positions and pin layers are given in the floorplan document
+The outline is 844.56 x 211.138 um and holds about 460,000 placed cells, of which
+each partition holds about 74,300 (run checks_final_6). The exact outline, pin positions and pin layers are given in the floorplan document
 (Redondo-BurstAcq floorplan). The block uses M1 to M7, so chip wiring can cross it on
 M8 and above.
 
@@ -34,7 +33,7 @@ netlist       final Verilog netlist of each level, scan chains included
 SPEF          parasitics of each level, extracted from its final layout
               (one set of rules serves every corner)
 SDC           each level in func and in shift
-Gray report   bit spread and delay of each of the eight Gray pointer buses
+Gray report   bit spread and delay of each of the four Gray write pointer buses
 ============  ==================================================================
 
 You need only the top's views to place and time the block in the chip. The
@@ -112,8 +111,9 @@ whole block                        2%           14 mV
 =================================  ===========  ==================
 
 Each SRAM is counted at 4 mW in this analysis. The drop of the chip's own grid up
-to the block's pins is outside this budget. The block's power is measured at sign-off
-on the workload run at the signed-off period, and has not been measured yet.
+to the block's pins is outside this budget. Sign-off puts the block's power at
+306.9 mW on the workload run at the signed-off period (run top_signoff_8). This is an
+estimate, because the SRAMs' model holds the typical corner only.
 
 Clocks and resets
 -----------------
@@ -139,9 +139,9 @@ document (Redondo-BurstAcq clocking).
 Scan
 ----
 
-The block has 40 scan chains: those of the partitions hold at most 1,464 registers,
-those of the top up to 2,658, over the plan's 2,000, since the top's 21,263 registers
-share its eight chains. In shift every register except the reset synchronizers is
+The block has 40 scan chains. Those of the partitions hold at most 1,464 registers
+and those of the top at most 2,660, over the plan's 2,000, since the top's registers
+share its eight chains (run checks_final_6). In shift every register except the reset synchronizers is
 clocked from core_clk. The chains are assigned to
 the scan ports as follows:
 
@@ -159,8 +159,7 @@ For lane N the bits are [8N+15:8N+8]. To shift, you first apply a functional res
 with every clock running, so that each reset synchronizer has released, and then hold
 every reset pin high with scan_mode and scan_en at 1. scan_out is 0 whenever
 scan_mode is 0. Shift is the only timed test mode. The capture cycle with scan_en low
-is not signed off, and no test patterns are delivered. The chain lengths are measured
-once the chains have been stitched.
+is not signed off, and no test patterns are delivered.
 
 Equalizer
 ---------
@@ -234,9 +233,11 @@ periods of 28 symbols        content
 The payload follows at once. The purpose of each part is given in the specification
 (Redondo-BurstAcq specification, Templates and the preamble). Extra leading periods
 widen the tolerance to the burst's arrival, because a lane detects on any three
-successive periods. The last 35 periods last about 49.2 core cycles, which covers the
-refine latency, so the payload is always corrected with the refined values. The
-shortest preamble for each window length is:
+successive periods. The last 35 periods last about 49.2 core cycles. A lane up to 63
+samples ahead of the latest starts its payload about 47.2 cycles after the latest
+lane's last window word, so the 35 periods cover a refine latency of up to 47 cycles,
+which the design's 46 meets. The payload is therefore always corrected with the
+refined values. The shortest preamble for each window length is:
 
 =====  =======  =======  ======
 K      periods  symbols  time

@@ -17,27 +17,27 @@ core_rst_n           1      in     async      core reset, active low
 lane_clkN            1      in     --         forwarded clock of ADC lane N (N = 0 to 3)
 lane_rst_nN          1      in     async      reset of lane N's capture side, active low
 adc_dataN            256    in     lane_clkN  32 samples, sample k in bits [8k+7:8k], 0 oldest
-eq_sample_data       1024   out    core_cl k  corrected words, lane N in bits [256N+255:256N]
-eq_sample_valid      1      out    core_cl k  all four words are valid
-eq_sample_burst      1      out    core_cl k  first word of a burst
-eq_tap_out_data      192    out    core_cl k  seed tap beat
-eq_tap_out_onu       8      out    core_cl k  ONU of the record
-eq_tap_out_valid     1      out    core_cl k  beat offered
-eq_tap_out_ready     1      in     core_cl k  beat taken
-eq_tap_in_data       192    in     core_cl k  converged tap beat
-eq_tap_in_onu        8      in     core_cl k  ONU tag
-eq_tap_in_valid      1      in     core_cl k  beat offered
-eq_tap_in_ready      1      out    core_cl k  beat taken
-mac_grant_data       64     in     core_cl k  grant fields
-mac_grant_valid      1      in     core_cl k  grant offered
-mac_grant_ready      1      out    core_cl k  grant taken
+eq_sample_data       1024   out    core_clk   corrected words, lane N in bits [256N+255:256N]
+eq_sample_valid      1      out    core_clk   all four words are valid
+eq_sample_burst      1      out    core_clk   first word of a burst
+eq_tap_out_data      192    out    core_clk   seed tap beat
+eq_tap_out_onu       8      out    core_clk   ONU of the record
+eq_tap_out_valid     1      out    core_clk   beat offered
+eq_tap_out_ready     1      in     core_clk   beat taken
+eq_tap_in_data       192    in     core_clk   converged tap beat
+eq_tap_in_onu        8      in     core_clk   ONU tag
+eq_tap_in_valid      1      in     core_clk   beat offered
+eq_tap_in_ready      1      out    core_clk   beat taken
+mac_grant_data       64     in     core_clk   grant fields
+mac_grant_valid      1      in     core_clk   grant offered
+mac_grant_ready      1      out    core_clk   grant taken
 hclk                 1      in     --         AHB clock, 500 MHz
 hresetn              1      in     async      AHB reset, active low
 ahb_h*               --     --     hclk       AHB-Lite slave, 32-bit data, 16-bit address
 scan_en              1      in     --         scan shift enable
 scan_mode            1      in     --         test mode, clocks every flop from core_clk
-scan_in              40     in     core_cl k  chain inputs in shift
-scan_out             40     out    core_cl k  chain outputs in shift, 0 otherwise
+scan_in              40     in     core_clk   chain inputs in shift
+scan_out             40     out    core_clk   chain outputs in shift, 0 otherwise
 ===================  =====  =====  =========  =============================================
 
 Every output comes straight from a flop and every input goes straight to one, the
@@ -254,4 +254,5 @@ Scan
 In shift mode scan_mode and scan_en are 1 and every flop but the reset synchronizers'
 is clocked from the core_clk pin through a clock mux in front of each lane tree (inside
 the partition, which has the core_clk pin beside it) and the hclk tree (in the top). scan_in[7:0] and scan_out[7:0] serve the top's chains and
-[8N+15:8N+8] serve lane N. Each chain holds at most 2,000 flops.
+[8N+15:8N+8] serve lane N. The integration guide gives the chain lengths
+(Redondo-BurstAcq integration, Scan).
