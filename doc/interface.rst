@@ -53,11 +53,13 @@ After reset the elastic buffers centre and eq_sample_valid rises. From then on o
 word leaves every cycle on every lane, back-to-back bursts included, so the stream
 carries 128 samples a cycle. A slip of a lane's elastic buffer repeats or drops one
 word of that lane and sets its SLIP status bit. eq_sample_valid is low, and the data
-zero, while any lane's buffer is not centred.
+zero apart from the first cycle of a core reset, while any lane's buffer is not
+centred.
 
 Each word leaves 12 core cycles after it is read from the elastic buffer. The I
 lanes leave as corrected. The Q lanes leave as ``Q - quad * I`` of their
-polarization. eq_sample_burst is high with the first word of each burst. The first
+polarization. eq_sample_burst is high with the first word of each burst that is not
+closed as missed at once. The first
 word corrected with the refined coefficients follows the last word of the estimation
 window by at most 48 cycles (refine latency), on all lanes at once.
 
@@ -76,7 +78,9 @@ an accepted grant are in effect for the word read in cycle ``v + lead``, where v
 that first cycle, and the first tap beat is offered 4 cycles after acceptance. A grant
 whose remaining lead at acceptance is below 9 cycles is accepted and closed as missed
 at once. A grant is accepted in the first cycle in which ready and valid are both
-high; the MAC must hold it unchanged until then.
+high; the MAC must hold it unchanged until then. A core reset ends the grant channel
+as it ends the tap channels: the MAC must withdraw a grant that it is offering when a
+core reset starts or during one, and offer it again after the reset.
 
 The seed latency, from acceptance to seeds in the shadow registers and the first tap
 beat offered, is at most 9 cycles.
@@ -149,13 +153,17 @@ STATUS bits: [0] STORE_BUSY (initialisation running), [1] CORE_RESET (the core i
 reset), [2] COMMAND_BUSY, [7:4] SLIP of lanes 0 to 3 (sticky), [8] MISSED (sticky),
 [9] DROPPED (sticky), [10] LOST (sticky). STATUS and the counts are copied from the
 core at least every 32 hclk cycles, so a read can be up to that old. STATUS_CLEAR
-bits 4 to 10 clear the sticky bits in the core.
+bits 4 to 10 clear the sticky bits in the core, and a STATUS_CLEAR acts in the core
+within 8 hclk cycles of its write. The counts stop at 65,535. Bits outside a
+register's fields read 0 (MINV reads back zero-extended).
 
 Configuration (CONTROL, THRESHOLD, WINDOW, TARGET, TAP_WAIT, TEMPLATE, MINV) is held
 in hclk registers and takes effect only when CONFIG_COMMIT copies it to the core.
 The core delays the commit until no burst holds the shadow registers and then loads
 the lanes' configuration chains (49 beats) before it acknowledges. A RECORD_CMD read
 replaces RECORD_DATA with the row; a write stores RECORD_DATA into the row.
+RECORD_SRAM 13 to 15 and RECORD_CMD values other than 1 and 2 change nothing, and the
+command ends with OKAY; a read of SRAM 13 to 15 returns 0.
 
 Resets
 ------
@@ -188,7 +196,10 @@ behind a port when its synchronizer releases, on the second rising edge of the
 domain's clock after the pin rises. The first access after each reset ends is served
 normally: an AHB transfer whose address phase starts on that second edge of hclk
 (the system releases the bus master from the same synchronized reset, so it can't
-start earlier), or a grant in the first cycle in which mac_grant_ready is high.
+start earlier), or a grant in the first cycle in which mac_grant_ready is high. For
+AHB commands a core reset passes the core's synchronizer and then the hclk one, so a
+command whose address phase starts on the first or second hclk edge after core_rst_n
+rises may still end with ERROR.
 
 Where requests meet
 -------------------
@@ -197,7 +208,11 @@ Where requests meet
 requests                                       outcome
 =============================================  ================================================
 recall and commit in one cycle                 recall first; the recall takes the unwritten
-                                               commit of its ONU from the commit buffer
+                                               commit of its ONU from the commit buffer.
+                                               A tap record whose last beat is taken at
+                                               g - 6 or earlier is part of the recall of
+                                               a grant accepted in g; one whose last beat
+                                               is taken at g - 5 or later is not
 recall and AHB record access                   recall first; the AHB access sees the SRAM after
                                                every recall and commit accepted before it
 commit and AHB record write of one row         in the order they were accepted; the later wins
@@ -209,8 +224,11 @@ config commit during a burst                   waits until the shadows are free;
 grant while the shadows are busy               waits (ready low); the wait counts against lead
 refined swap                                   all lanes and both correctors in one cycle, at
                                                one word boundary
-AHB access and a command in progress           a second command waits behind the first;
-                                               register reads are served
+AHB access and a command in progress           a command holds the bus with ahb_hreadyout
+                                               low, so this meets only a command that
+                                               hresetn left running in the core: a new
+                                               command waits behind it; register reads
+                                               are served
 =============================================  ================================================
 
 Lane partition ports

@@ -258,7 +258,8 @@ bits        field
 ``coef_valid`` loads ``coef_dc``, ``coef_gain`` and ``coef_skew`` into the shadow
 registers. ``coef_swap`` in cycle t copies shadow to active for the word read from
 the elastic buffer in cycle t + 2 and every later word; that word leaves the
-partition with ``sample_swap`` set. When coef_valid and coef_swap are high in the
+partition with ``sample_swap`` set. After a core reset the active coefficients are
+the defaults until the first seed swap. When coef_valid and coef_swap are high in the
 same cycle, the swap takes the values loaded in that cycle. The swap is carried down the pipeline with the
 word, so the word is deskewed and corrected with the new values, and the word before
 it with the old ones. ``search_open`` opens the search as the Correlator section
@@ -414,7 +415,8 @@ Output
 
 eq_sample_data holds lane N in bits [256N+255:256N]: XI, XQ', YI, YQ'.
 ``eq_sample_valid`` is the AND of the four lanes' sample_valid, taken with the
-same word. ``eq_sample_burst`` is high with the first word of each burst.
+same word. ``eq_sample_burst`` is high with the first word of each burst that is not
+closed as missed at once.
 
 Store
 ~~~~~
@@ -458,8 +460,12 @@ the SRAMs of beat k. A record is complete when all 8 beats are in.
 *Write-back queue.* Each burst that ends without being missed enters the queue with
 its ONU and a deadline of ``tap_wait`` cycles. An entry is marked expired at its
 deadline, and is removed and counted as lost once it has been expired for another
-``tap_wait`` cycles. A complete record with tag n is matched with the oldest entry of
-ONU n:
+``tap_wait`` cycles. A burst that ends before its refined swap enters the queue at the
+swap, and its deadline counts from there. An entry's deadline and removal follow the
+TAP_WAIT in effect when it enters the queue. At the port, a record is in time when its
+last beat is taken at least 5 cycles before its entry's deadline, and it still finds
+the entry when its last beat is taken at least 4 cycles before the entry's removal. A
+complete record with tag n is matched with the oldest entry of ONU n:
 
 ======================================================  ===============================
 case                                                    outcome
