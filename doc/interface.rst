@@ -99,7 +99,10 @@ record; a grant is not accepted while its record would overwrite beats not yet t
 
 *In (converged taps).* The equalizer returns one record per burst with the tag it was
 seeded with. eq_tap_in_ready is low during core reset and the store's
-initialisation, and otherwise high whenever the inbound stage can take a beat.
+initialisation, and otherwise high whenever the inbound stage can take a beat. After
+a record's last beat it takes two beats of the next record and can then stay low for
+up to 10 cycles while the record is matched and written, or 7 cycles when neither a
+recall nor an AHB record access to a tap SRAM meets that write.
 Beats of one record must be sent in order and without another record's beats between
 them. A core reset ends both channels: the equalizer must discard a record that it was
 sending and the seeds it was taking, because the inbound stage has no first-beat marker

@@ -389,15 +389,19 @@ Limit 48.
 =============================================  ======
 step                                           cycles
 =============================================  ======
-accumulator pipeline                           3
+accumulator pipeline and its finish register   4
 five sum words through the lane port           1 + 5
 boundary registers to the solver               2
-solver                                         28 or fewer
-result to the lanes' shadow and swap ports     2
+solver, from the last sum word                 26
+result to the lanes' shadow and swap ports     4
 swap to the first refined word read            2
 read to deskew output                          2
-total                                          45 or fewer
+total                                          46
 =============================================  ======
+
+The accumulator registers the end of the window once more before the first sum word
+leaves, which is the cycle over three pipeline stages. The steps are those of the
+workload run, which measures 46 for every burst.
 
 Quadrature corrector
 ~~~~~~~~~~~~~~~~~~~~
