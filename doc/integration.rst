@@ -195,7 +195,8 @@ therefore be offered with enough lead to cover that wait.
 
 The search field must reach past the inverted preamble period of the latest lane,
 allowing for the uncertainty of the burst's arrival and for the block's pipeline from
-the elastic buffer to the reversal. Set the defaults bit for an ONU whose stored
+the elastic buffer to the reversal: the word that holds the latest lane's last inverted
+sample must be read by S0 + search - 16. Set the defaults bit for an ONU whose stored
 record should not be used (for example, on its first burst).
 
 AHB host
@@ -233,7 +234,12 @@ periods of 28 symbols        content
 The payload follows at once. The purpose of each part is given in the specification
 (Redondo-BurstAcq specification, Templates and the preamble). Extra leading periods
 widen the tolerance to the burst's arrival, because a lane detects on any three
-successive periods. The last 35 periods last about 49.2 core cycles. A lane up to 63
+successive periods. A lane needs three whole periods of the pattern that end at or
+after sample 64 of burst word 0 as deskewed (its first valid correlation) and before
+the inverted period. Otherwise the metric, which does not see the sign, counts the
+inverted period and the reversal comes one period late. With P leading periods the
+preamble may therefore start up to 45 (P - 3) - 20 samples before burst word 0
+(115 samples with 6 periods). The last 35 periods last about 49.2 core cycles. A lane up to 63
 samples ahead of the latest starts its payload about 47.2 cycles after the latest
 lane's last window word, so the 35 periods cover a refine latency of up to 47 cycles,
 which the design's 46 meets. The payload is therefore always corrected with the
