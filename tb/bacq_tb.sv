@@ -155,6 +155,8 @@ module bacq_tb;
     tx_burst          tx;
     bit               abandoned;
     positions_t       positions;
+    bit               reversal_known [LANES];
+    longint           reversal_error [LANES];
 
     function new(int burst_id);
       id = burst_id;
@@ -174,6 +176,10 @@ module bacq_tb;
       tap_delay = 16;
       abandoned = 0;
       wait_for_ready = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reversal_known[lane] = 0;
+        reversal_error[lane] = 0;
+      end
     endfunction
   endclass
 
@@ -213,6 +219,7 @@ module bacq_tb;
   int           errors;
   bit           finished;
   bit           powered;
+  bit           stopping;
 
   signal_source source;
   random_source random;
@@ -280,8 +287,10 @@ module bacq_tb;
   function void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= MAX_ERRORS && !stopping) begin
+      stopping = 1;
       $display("BENCH FAIL too many errors, stopping");
+      report();
       $finish;
     end
   endfunction
@@ -1020,6 +1029,11 @@ module bacq_tb;
       if (search[lane].reversal_cycle == settled) begin
         burst.positions[lane] = POS_BITS'(search[lane].n_rev);
         if (settled > burst.reversal_latest) burst.reversal_latest = settled;
+        burst.reversal_known[lane] = 1;
+        if (burst.tx != null) begin
+          burst.reversal_error[lane] = sent_sample(lane, settled, search[lane].n_rev, int'(st.skew[lane]))
+                                     - (burst.tx.start + burst.tx.reversal_offset());
+        end
         $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), reversal at n %0d", cycle,
                  burst.id, lane, search[lane].n_det, search[lane].metric_det, search[lane].n_rev);
       end
@@ -1030,6 +1044,11 @@ module bacq_tb;
       solve_model(burst);
     end
   endtask
+
+  // Transmitted sample at position n of a lane's deskewed stream, read in cycle settled
+  function automatic longint sent_sample(int lane, longint settled, longint n, int skew);
+    return 32 * longint'(resolved[lane][settled % 64]) + (n - 32 * settled) - skew - source.lane_skew[lane];
+  endfunction
 
   function automatic void solve_model(burst_record burst);
     sums_t sums;
@@ -2657,6 +2676,187 @@ module bacq_tb;
     check_counts("control");
   endtask
 
+  // Rotated bursts at A = 40 with default seeds, every polarization angle and carrier phase
+  task automatic rotated_bursts(int count, int onu_base);
+    burst_record b;
+    longint s0;
+    s0 = cycle + 40;
+    for (int i = 0; i < count; i++) begin
+      b = plan_burst(s0, onu_base + i, 180, 120, 1, 6, payload_for(180, 1, 6), real'(random.range(0, 89)),
+                     real'(random.range(0, 359)), 40.0);
+      b.use_defaults = 1;
+      offer_grant(b, s0 - 120, 0);
+      s0 += 180;
+    end
+  endtask
+
+  // R1 at the mixing run's threshold: random rotations, 2 LSB of noise
+  task automatic test_rotation();
+    config_t cfg;
+    source.noise_sigma = 2.0;
+    for (int lane = 0; lane < LANES; lane++) source.lane_skew[lane] = random.range(0, 30);
+    make_configuration(400, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    rotated_bursts(12, 70);
+    wait_bursts_done(3000);
+    check_counts("rotation");
+  endtask
+
+  // R1 above the single components' sidelobes, with lane dc and 3 LSB of noise
+  task automatic test_rotation_dc();
+    config_t cfg;
+    source.noise_sigma = 3.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source.lane_skew[lane] = random.range(0, 30);
+      source.lane_dc[lane] = real'(random.range(-60, 60)) / 10.0;
+    end
+    make_configuration(1000, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    rotated_bursts(30, 70);
+    wait_bursts_done(7000);
+    check_counts("rotation_dc");
+  endtask
+
+  // S2: grants of an ONU that sends nothing, on noise of up to 20 LSB
+  task automatic test_noise();
+    config_t cfg;
+    burst_record b;
+    row_t row;
+    state_t st;
+    longint s0;
+
+    // Peak noise of 20 LSB: the source's normal samples end at 3.46 sigma
+    source.noise_sigma = 20.0 / 3.4641;
+    make_configuration(400, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    s0 = cycle + 40;
+    for (int i = 0; i < 10; i++) begin
+      b = plan_silent(s0, 110 + i, 400, 250);
+      b.use_defaults = 1;
+      offer_grant(b, s0 - 120, 0);
+      s0 += 400;
+    end
+    wait_bursts_done(5000);
+
+    // Read the records of the grants that were not missed
+    foreach (bursts[i]) begin
+      if (bursts[i].deadline_missed) continue;
+      record_read(bursts[i].onu, 0, row);
+      st = unpack_state(row);
+      $display("noise: ONU %0d record after burst %0d: valid %0b, skew %0d %0d %0d %0d", bursts[i].onu,
+               bursts[i].id, st.valid, st.skew[0], st.skew[1], st.skew[2], st.skew[3]);
+    end
+    check_counts("noise");
+  endtask
+
+  // Whether a burst's deadline has passed the estimators
+  function automatic bit deadline_passed(burst_record b);
+    return b.accepted >= 0 && cycle - STREAM_LATENCY - RESOLVE_DEPTH >= b.swap_read + b.search;
+  endfunction
+
+  function automatic bit all_reversed(burst_record b);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!b.reversal_known[lane]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Judge every sent burst on its lanes' reversals
+  // The judgement runs in the report, so that its list and figures also come out
+  // when the error limit stops the run. A burst that is neither closed nor known
+  // to be wrong at that point is counted as unjudged.
+  function automatic void judge_reversals(string name);
+    int sent;
+    int bad;
+    int missed;
+    int unjudged;
+    int bad_lanes;
+    longint worst;
+    longint error;
+    bit wrong;
+    string where;
+    sent = 0;
+    bad = 0;
+    missed = 0;
+    unjudged = 0;
+    bad_lanes = 0;
+    worst = 0;
+    foreach (bursts[i]) begin
+      if (bursts[i].tx == null) continue;
+      sent++;
+      wrong = 0;
+      where = $sformatf("theta %0.0f phi %0.0f", bursts[i].tx.alpha * 180.0 / PI, bursts[i].tx.theta * 180.0 / PI);
+      for (int lane = 0; lane < LANES; lane++) begin
+        error = bursts[i].reversal_error[lane];
+        if (bursts[i].reversal_known[lane] && error != 0) begin
+          bad_lanes++;
+          wrong = 1;
+          if (error > worst || -error > worst) worst = error < 0 ? -error : error;
+          $display("%s: burst %0d lane %0d (%s) reversed %0d samples from the end of its inverted period",
+                   name, bursts[i].id, lane, where, error);
+        end else if (!bursts[i].reversal_known[lane] && deadline_passed(bursts[i])) begin
+          bad_lanes++;
+          wrong = 1;
+          $display("%s: burst %0d lane %0d (%s) never reversed", name, bursts[i].id, lane, where);
+        end
+      end
+      if (bursts[i].refined_swap < 0 && deadline_passed(bursts[i])) begin
+        missed++;
+        wrong = 1;
+        $display("%s: burst %0d (ONU %0d, %s) was not refined", name, bursts[i].id, bursts[i].onu, where);
+      end
+      if (wrong) bad++;
+      else if (bursts[i].refined_swap < 0) unjudged++;
+    end
+    $display("FIGURE %s_bursts %0d", name, sent);
+    $display("FIGURE %s_unjudged_bursts %0d", name, unjudged);
+    $display("FIGURE %s_bad_bursts %0d", name, bad);
+    $display("FIGURE %s_missed_bursts %0d", name, missed);
+    $display("FIGURE %s_bad_lanes %0d", name, bad_lanes);
+    $display("FIGURE %s_worst_reversal_error %0d", name, worst);
+    if (bad > 0) begin
+      fail($sformatf("%0d of %0d bursts were not refined with every lane reversed at the end of its inverted period",
+                     bad, sent));
+    end
+  endfunction
+
+  // Judge every grant without a burst: each must be closed as missed at its deadline
+  // A grant whose lanes all reverse on noise is not missed at its deadline. Its
+  // refined swap is seen only when the window ends before the deadline, because
+  // the bench closes its estimators there.
+  function automatic void judge_noise();
+    int unjudged;
+    int missed;
+    int reversed;
+    int refined;
+    unjudged = 0;
+    missed = 0;
+    reversed = 0;
+    refined = 0;
+    foreach (bursts[i]) begin
+      if (all_reversed(bursts[i])) begin
+        reversed++;
+        if (bursts[i].refined_swap >= 0) refined++;
+        $display("noise: burst %0d (ONU %0d) reversed on every lane (rev_pos %0d %0d %0d %0d), refined swap %s",
+                 bursts[i].id, bursts[i].onu, bursts[i].positions[0], bursts[i].positions[1],
+                 bursts[i].positions[2], bursts[i].positions[3], bursts[i].refined_swap >= 0 ? "seen" : "not seen");
+      end else if (bursts[i].deadline_missed) begin
+        missed++;
+      end else begin
+        unjudged++;
+      end
+    end
+    $display("FIGURE noise_grants %0d", bursts.size() + grant_queue.size() + (offering != null));
+    $display("FIGURE noise_unjudged_grants %0d", unjudged + grant_queue.size() + (offering != null));
+    $display("FIGURE noise_missed_grants %0d", missed);
+    $display("FIGURE noise_reversed_grants %0d", reversed);
+    $display("FIGURE noise_refined_grants %0d", refined);
+    if (reversed > 0) begin
+      fail($sformatf("%0d grants without a burst reversed on every lane by their deadline, %0d of them refined",
+                     reversed, refined));
+    end
+  endfunction
+
   // Plusargs, defaults and the run
   initial begin
     errors = 0;
@@ -2664,6 +2864,7 @@ module bacq_tb;
     hcycle = 0;
     finished = 0;
     powered = 0;
+    stopping = 0;
     close_cycle = -1;
     close_id = -1;
     strict_ready = 0;
@@ -2761,6 +2962,9 @@ module bacq_tb;
       "late_taps": test_late_taps();
       "tap_handshake": test_tap_handshake();
       "control": test_control();
+      "rotation": test_rotation();
+      "rotation_dc": test_rotation_dc();
+      "noise": test_noise();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;
@@ -2791,6 +2995,8 @@ module bacq_tb;
       $display("FIGURE seed_latency_cycles %0d", worst_tap_offer > verified_lead_nine ? worst_tap_offer
                                                                                      : verified_lead_nine);
     end
+    if (test_name == "rotation" || test_name == "rotation_dc") judge_reversals(test_name);
+    if (test_name == "noise") judge_noise();
     if (!finished) errors++;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
