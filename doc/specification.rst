@@ -217,7 +217,9 @@ peak. Noise alone averages 180. You should therefore set the threshold between t
 noise and the peak of the weakest mix that the link must detect. The lane takes the
 first phase whose counter reaches 3, so a sidelobe above the threshold can detect
 before the peak. Its reversal index then lies that sidelobe's distance away from the
-end of the inverted period, and the refined skew carries the same error.
+end of the inverted period, and the refined skew carries the same error. Under
+rotations drawn at random, no threshold keeps every lane on its template phase and
+noise alone undetected (run detection_probe_1).
 
 Accumulators
 ~~~~~~~~~~~~
