@@ -116,7 +116,10 @@
       "+test=writeback",
       "+test=late_taps",
       "+test=tap_handshake",
-      "+test=control"
+      "+test=control",
+      "+test=ahb_reset_status",
+      "+test=ahb_reset_commit",
+      "+test=core_reset_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,10 @@ module bacq_tb;
   localparam int UNKNOWN_WORD   = -2;
   localparam int MARGINAL_THRESHOLDS [3] = '{1750, 1950, 2300};
 
+  // Lead of core_rst_n before a core edge that clears the port qualifiers at that edge, in ns
+  localparam real RESET_LEAD_MAC       = 0.55;
+  localparam real RESET_LEAD_EQUALIZER = 0.70;
+
   // AHB register offsets
   localparam logic [15:0] REG_ID            = 16'h000;
   localparam logic [15:0] REG_CONTROL       = 16'h004;
@@ -1297,12 +1301,23 @@ module bacq_tb;
   endtask
 
   // Ports held low during core reset
-  task automatic check_reset_ports();
-    if (mac_grant_ready !== 1'b0) fail($sformatf("mac_grant_ready is %b during core reset", mac_grant_ready));
-    if (eq_tap_in_ready !== 1'b0) fail($sformatf("eq_tap_in_ready is %b during core reset", eq_tap_in_ready));
-    if (eq_tap_out_valid !== 1'b0) fail($sformatf("eq_tap_out_valid is %b during core reset", eq_tap_out_valid));
-    if (eq_sample_valid !== 1'b0) fail($sformatf("eq_sample_valid is %b during core reset", eq_sample_valid));
-    if (eq_sample_burst !== 1'b0) fail($sformatf("eq_sample_burst is %b during core reset", eq_sample_burst));
+  longint core_reset_edges;
+  real    core_reset_fell;
+  real    reset_lead;
+
+  task automatic check_reset_ports(bit mac, bit equalizer);
+    string edge_text;
+    edge_text = core_reset_edges == 1 ? $sformatf(" at its first edge (%0.3f ns after core_rst_n)", reset_lead)
+                                      : "";
+    if (mac && mac_grant_ready !== 1'b0) begin
+      fail($sformatf("mac_grant_ready is %b during core reset%s", mac_grant_ready, edge_text));
+    end
+    if (equalizer) begin
+      if (eq_tap_in_ready !== 1'b0) fail($sformatf("eq_tap_in_ready is %b during core reset%s", eq_tap_in_ready, edge_text));
+      if (eq_tap_out_valid !== 1'b0) fail($sformatf("eq_tap_out_valid is %b during core reset%s", eq_tap_out_valid, edge_text));
+      if (eq_sample_valid !== 1'b0) fail($sformatf("eq_sample_valid is %b during core reset%s", eq_sample_valid, edge_text));
+      if (eq_sample_burst !== 1'b0) fail($sformatf("eq_sample_burst is %b during core reset%s", eq_sample_burst, edge_text));
+    end
   endtask
 
   // No control output may be unknown once the resets have ended
@@ -1315,19 +1330,21 @@ module bacq_tb;
     end
   endtask
 
-  longint core_reset_edges;
-
   always @(posedge core_clk) begin
     cycle++;
-    // The power-up reset starts from an unknown state, so it is judged when it ends
+    // The power-up reset starts from an unknown state, so it is judged when it ends.
+    // The first edge of a core reset is judged for each port whose lead the reset met.
+    reset_lead = $realtime - core_reset_fell;
     if (!core_rst_n) begin
       core_reset_edges++;
-      if (core_reset_edges >= 2 && powered) check_reset_ports();
+      if (powered) begin
+        if (core_reset_edges >= 2) check_reset_ports(1, 1);
+        else check_reset_ports(reset_lead >= RESET_LEAD_MAC, reset_lead >= RESET_LEAD_EQUALIZER);
+      end
     end else begin
       core_reset_edges = 0;
     end
-    // Skip the first edge of a core reset, which still samples the cycle the reset arrived in
-    if (!commit_started && (core_rst_n || core_reset_edges >= 2)) begin
+    if (!commit_started && (core_rst_n || core_reset_edges >= 2 || reset_lead >= RESET_LEAD_MAC)) begin
       if (mac_grant_ready === 1'b1) fail("mac_grant_ready high before grants are enabled");
     end
     if (core_rst_n && cycle > 4) begin
@@ -1381,6 +1398,7 @@ module bacq_tb;
   endfunction
 
   function automatic void assert_core_reset(int cycles);
+    if (core_rst_n !== 1'b0) core_reset_fell = $realtime;
     core_rst_n = 1'b0;
     core_hold = cycles;
     forget_core();
@@ -2657,6 +2675,211 @@ module bacq_tb;
     check_counts("control");
   endtask
 
+  // hresetn alone, released: wait for the edge E1 after it, then the given number of edges
+  task automatic ahb_reset_pulse(int extra_edges);
+    request_ahb_reset(0.3);
+    while (hresetn && ahb_reset_request) @(posedge hclk);
+    while (!hresetn) @(posedge hclk);
+    hclk_wait(extra_edges);
+  endtask
+
+  // Wait for a grant to be accepted
+  task automatic wait_accepted(burst_record b, string what);
+    int waited;
+    waited = 0;
+    while (b.accepted < 0 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (b.accepted < 0) fail($sformatf("%s: grant %0d not accepted in %0d cycles", what, b.id, waited));
+  endtask
+
+  // hresetn alone leaves the core's view to the host: counts, STATUS, commands and clears right after it
+  task automatic test_ahb_reset_status();
+    config_t cfg;
+    burst_record b;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    row_t sentinel;
+    row_t row;
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    sentinel = {4{32'h3C3C_A5A5}};
+    record_write(0, 0, sentinel);
+
+    // Three grants with a lead of 2, closed as missed at acceptance
+    for (int i = 0; i < 3; i++) begin
+      b = plan_silent(cycle + 14, 60 + i, 200, 130);
+      offer_grant(b, cycle + 12, 1);
+      wait_accepted(b, "grant with a lead of 2");
+      if (!b.lead_missed) fail($sformatf("grant %0d with a lead of 2 was not missed", b.id));
+    end
+    hclk_wait(40);
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'd3, "MISSED_COUNT before hresetn");
+
+    // A fourth miss as hresetn falls, then the counts and STATUS from the edge E2
+    b = plan_silent(cycle + 14, 63, 200, 130);
+    offer_grant(b, cycle + 12, 1);
+    wait_accepted(b, "grant before hresetn");
+    ahb_reset_pulse(0);
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'd4, "MISSED_COUNT read from E2 after hresetn");
+    ahb_read(REG_STATUS, data);
+    if (data[1] !== 1'b0 || data[8] !== 1'b1) begin
+      fail($sformatf("STATUS after hresetn is 0x%03h, expected CORE_RESET 0 and MISSED 1", data[10:0]));
+    end
+    $display("[%0d] after hresetn: MISSED_COUNT and STATUS read from E2", cycle);
+
+    // Commands from E2 and from E3
+    for (int late = 0; late < 2; late++) begin
+      ahb_reset_pulse(late);
+      ahb_transfer(1'b1, REG_CONFIG_COMMIT, 32'd1, 3'd2, data, error, aborted);
+      if (error || aborted) fail($sformatf("CONFIG_COMMIT from E%0d after hresetn ended with ERROR", late + 2));
+      core_wait(8);
+      if (mac_grant_ready !== 1'b0) fail($sformatf("CONFIG_COMMIT from E%0d did not load GRANT_ENABLE 0", late + 2));
+
+      ahb_reset_pulse(late);
+      ahb_transfer(1'b1, REG_RECORD_CMD, 32'd1, 3'd2, data, error, aborted);
+      if (error || aborted) begin
+        fail($sformatf("RECORD_CMD read from E%0d after hresetn ended with ERROR", late + 2));
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          ahb_read(REG_RECORD_DATA + 16'(4 * i), data);
+          row[32*i +: 32] = data;
+        end
+        if (row !== sentinel) fail($sformatf("RECORD_CMD read from E%0d returned %h", late + 2, row));
+      end
+      $display("[%0d] after hresetn: commands from E%0d served", cycle, late + 2);
+    end
+
+    // STATUS_CLEAR from E2
+    ahb_reset_pulse(0);
+    ahb_write(REG_STATUS_CLEAR, 32'h7F0);
+    hclk_wait(120);
+    ahb_read(REG_STATUS, data);
+    if (data[8] !== 1'b0) fail($sformatf("STATUS_CLEAR from E2 after hresetn left STATUS 0x%03h", data[10:0]));
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'd4, "MISSED_COUNT after STATUS_CLEAR");
+
+    // Service afterwards
+    write_configuration(cfg, 1'b1);
+    commit_configuration();
+    traffic(1, cycle + 40, 200, 64, 130);
+    wait_bursts_done(1500);
+    hclk_wait(40);
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), "MISSED_COUNT at the end");
+    ahb_read(REG_STATUS, data);
+    if (data[8] !== 1'b0) fail("STATUS.MISSED set again without a miss");
+  endtask
+
+  // Start CONFIG_COMMIT and cut it with hresetn the given number of core cycles after its address phase
+  task automatic cut_commit(int delay);
+    request_write = 1'b1;
+    request_address = REG_CONFIG_COMMIT;
+    request_data = 32'd1;
+    request_size = 3'd2;
+    ahb_request = 1'b1;
+    do @(posedge hclk); while (!(ahb_htrans == 2'b10 && ahb_haddr == REG_CONFIG_COMMIT));
+    core_wait(delay);
+    request_ahb_reset(0.0);
+    wait (!ahb_request);
+    if (!reply_aborted) fail($sformatf("CONFIG_COMMIT ended %0d core cycles after its write, before hresetn", delay));
+    while (!hresetn || ahb_reset_request) @(posedge hclk);
+    $display("[%0d] CONFIG_COMMIT cut by hresetn %0d core cycles after its write", cycle, delay);
+  endtask
+
+  // hresetn during CONFIG_COMMIT: the core keeps the committed configuration
+  task automatic test_ahb_reset_commit();
+    config_t cfg;
+    burst_record b;
+    longint s0;
+    int delays [3];
+    delays = '{10, 45, 80};
+    source.randomize_lanes(20);
+    make_configuration(1200, 1, 64, 1024, cfg);
+    bring_up(cfg);
+
+    // Waiting for the shadows of a burst
+    foreach (delays[i]) begin
+      cfg.threshold = 13'(1100 + 150 * i);
+      ahb_write(REG_THRESHOLD, 32'(cfg.threshold));
+      cfg_written = cfg;
+      s0 = cycle + 60;
+      b = plan_burst(s0, 70 + i, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 40.0 * real'(i), 56.0);
+      offer_grant(b, s0 - 30, 0);
+      wait_accepted(b, "grant before the commit");
+      cut_commit(delays[i]);
+      wait_bursts_done(1500);
+      cfg_core = cfg_written;
+      core_wait(400);
+      s0 = cycle + 60;
+      b = plan_burst(s0, 80 + i, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 90.0, 56.0);
+      offer_grant(b, s0 - 30, 0);
+      wait_accepted(b, "grant after a commit cut by hresetn");
+      wait_bursts_done(1500);
+      write_configuration(cfg, 1'b1);
+    end
+
+    // With no burst to wait for
+    cfg.threshold = 13'd1250;
+    write_configuration(cfg, 1'b1);
+    cut_commit(8);
+    core_wait(200);
+    cfg_core = cfg_written;
+    core_wait(400);
+    s0 = cycle + 60;
+    b = plan_burst(s0, 85, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 130.0, 56.0);
+    offer_grant(b, s0 - 30, 0);
+    wait_accepted(b, "grant after an idle commit cut by hresetn");
+    wait_bursts_done(1500);
+    check_counts("AHB resets during commits");
+  endtask
+
+  // A core reset that falls in the cycle of a grant or a seed beat clears the ports at the next edge
+  task automatic test_core_reset_edge();
+    config_t cfg;
+    burst_record b;
+    longint s0;
+    real offsets [3];
+    offsets = '{0.01, 0.1, 0.3};
+    source.randomize_lanes(20);
+    make_configuration(800, 1, 64, 1024, cfg);
+    bring_up(cfg);
+
+    // Grants offered at edge c, core_rst_n falling after it
+    foreach (offsets[i]) begin
+      while (mac_grant_ready !== 1'b1) @(posedge core_clk);
+      b = plan_silent(cycle + 60, 90 + i, 200, 130);
+      offer_grant(b, cycle + 1, 1);
+      @(posedge mac_grant_valid);
+      #(offsets[i]);
+      $display("[%0d] core reset %0.3f ns after the edge that offers grant %0d", cycle, offsets[i], b.id);
+      assert_core_reset(16);
+      wait_resets_released();
+      wait_store_ready();
+      commit_configuration();
+      wait_aligned();
+    end
+
+    // Seed beats offered at edge c
+    s0 = cycle + 60;
+    b = plan_burst(s0, 95, 200, 130, 1, 6, payload_for(200, 1, 6), 0.0, 20.0, 56.0);
+    offer_grant(b, s0 - 40, 0);
+    @(posedge eq_tap_out_valid);
+    #0.01;
+    $display("[%0d] core reset 0.010 ns after the edge that offers a seed beat", cycle);
+    assert_core_reset(16);
+    wait_resets_released();
+    wait_store_ready();
+    commit_configuration();
+    wait_aligned();
+
+    // Service afterwards
+    traffic(1, cycle + 40, 200, 96, 130);
+    wait_bursts_done(1500);
+    check_counts("core resets at a port edge");
+  endtask
+
   // Plusargs, defaults and the run
   initial begin
     errors = 0;
@@ -2682,6 +2905,7 @@ module bacq_tb;
     bursts_refined = 0;
     words_checked = 0;
     core_reset_edges = 0;
+    core_reset_fell = 0.0;
     core_configured = 0;
     commit_started = 0;
     expected_missed = 0;
@@ -2761,6 +2985,9 @@ module bacq_tb;
       "late_taps": test_late_taps();
       "tap_handshake": test_tap_handshake();
       "control": test_control();
+      "ahb_reset_status": test_ahb_reset_status();
+      "ahb_reset_commit": test_ahb_reset_commit();
+      "core_reset_edge": test_core_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;
