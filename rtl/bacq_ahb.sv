@@ -86,9 +86,6 @@ module bacq_ahb
 
   logic h_rst_n;
   logic core_alive_h;
-  logic host_alive_c;
-  logic handshake_rst_h;
-  logic handshake_rst_c;
 
   bacq_reset_sync u_hclk_reset (
     .clk       (hclk),
@@ -96,23 +93,14 @@ module bacq_ahb
     .rst_n_out (h_rst_n)
   );
 
+  // Keep this synchronizer out of hresetn, so that the first transfer after
+  // hresetn already sees whether the core is in reset.
   bacq_sync #(.WIDTH(1)) u_core_reset_to_hclk (
     .clk   (hclk),
-    .rst_n (h_rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_alive_h)
   );
-
-  bacq_sync #(.WIDTH(1)) u_hclk_reset_to_core (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (h_rst_n),
-    .q     (host_alive_c)
-  );
-
-  // Either reset clears both ends of every handshake
-  assign handshake_rst_h = h_rst_n && core_alive_h;
-  assign handshake_rst_c = core_rst_n && host_alive_c;
 
   // ---------------------------------------------------------------------------
   // Handshake toggles
@@ -126,16 +114,18 @@ module bacq_ahb
   logic                  status_toggle_c;
   logic                  status_ack_c;
 
+  // Only the core reset clears the handshakes. hresetn leaves a request in
+  // flight and its held values alone, so the core never sees them move.
   bacq_sync #(.WIDTH(2)) u_request_sync (
     .clk   (core_clk),
-    .rst_n (handshake_rst_c),
+    .rst_n (core_rst_n),
     .d     ({status_toggle_h, command_toggle_h}),
     .q     ({status_toggle_c, command_toggle_c})
   );
 
   bacq_sync #(.WIDTH(2)) u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (handshake_rst_h),
+    .rst_n (core_alive_h),
     .d     ({status_ack_c, command_ack_c}),
     .q     ({status_ack_h, command_ack_h})
   );
@@ -188,11 +178,24 @@ module bacq_ahb
   logic [31:0]                view_data [4];
 
   logic                  command_finish;
+  logic                  command_launch;
+  logic                  commit_launch;
+  logic                  command_idle;
+  logic                  command_sent;
   logic [1:0]            held_kind;
   logic [ONU_BITS-1:0]   held_onu;
   logic [3:0]            held_sram;
   logic [SRAM_WIDTH-1:0] held_wdata;
   logic [SRAM_WIDTH-1:0] read_data_c;
+
+  logic                  held_grant;
+  logic [THRESHOLD_BITS-1:0] held_threshold;
+  logic [WINDOW_BITS-1:0]    held_window;
+  logic [TARGET_BITS-1:0]    held_target;
+  logic [15:0]               held_tap_wait;
+  logic [CORRELATOR_TAPS-1:0] held_template [TEMPLATES];
+  logic [MINV_BITS-1:0]       held_minv [25];
+  logic                  held_clk;
 
   logic                  file_clk;
   logic                  file_enable;
@@ -356,14 +359,24 @@ module bacq_ahb
     end
   end
 
-  assign command_finish = command_wait && core_alive_h && command_toggle_h == command_ack_h;
-
   // A command waits in its data phase with hreadyout low, and a core reset
-  // turns it into the two-cycle ERROR response.
+  // turns it into the two-cycle ERROR response. After hresetn a command can
+  // find the handshake still busy with one that the reset cut off, and then
+  // waits for it before it is sent.
+  assign command_idle   = command_toggle_h == command_ack_h;
+  assign command_finish = command_wait && command_sent && core_alive_h && command_idle;
+
   assign error_start = (accept && ahb_hsize != 3'd2)
                        || (accept && address_command && !core_alive_h)
                        || (command_first && !core_alive_h)
                        || (command_wait && !core_alive_h);
+
+  // Launch from flops and synchronizers only, never from the asynchronously
+  // asserting h_rst_n, so that a launch at the edge where hresetn arrives
+  // moves the toggle and every held value together.
+  assign command_launch = core_alive_h && command_idle
+                          && ((command_first && command_valid) || (command_wait && !command_sent));
+  assign commit_launch  = command_launch && command_kind == KIND_COMMIT;
 
   always_ff @(posedge hclk) begin
     if (!h_rst_n) begin
@@ -373,6 +386,7 @@ module bacq_ahb
       data_word     <= '0;
       command_first <= 1'b0;
       command_wait  <= 1'b0;
+      command_sent  <= 1'b0;
       error_first   <= 1'b0;
     end else begin
       data_write    <= 1'b0;
@@ -386,17 +400,21 @@ module bacq_ahb
         ahb_hresp     <= 1'b1;
         error_first   <= 1'b1;
         command_wait  <= 1'b0;
+        command_sent  <= 1'b0;
       end else if (command_first) begin
         ahb_hreadyout <= !command_valid;
         ahb_hresp     <= 1'b0;
         command_wait  <= command_valid;
+        command_sent  <= command_launch;
       end else if (command_finish) begin
         ahb_hreadyout <= 1'b1;
         ahb_hresp     <= 1'b0;
         command_wait  <= 1'b0;
+        command_sent  <= 1'b0;
       end else if (command_wait) begin
         ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b0;
+        command_sent  <= command_sent || command_launch;
       end else if (accept && address_command) begin
         ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b0;
@@ -424,17 +442,18 @@ module bacq_ahb
 
   // Launch a command toward the core with its data held beside the toggle
   always_ff @(posedge hclk) begin
-    if (!handshake_rst_h) begin
+    if (!core_alive_h) begin
       command_toggle_h <= 1'b0;
-    end else if (command_first && command_valid && !error_start) begin
+    end else if (command_launch) begin
       command_toggle_h <= !command_toggle_h;
     end
   end
 
-  // The held command has no reset, so a request already on its way when
-  // hresetn falls still carries consistent data into the core.
+  // The held command and configuration have no reset and change only at a
+  // launch, which waits for the previous acknowledge. They stay still until
+  // the core has used them, whatever hresetn or the host does meanwhile.
   always_ff @(posedge hclk) begin
-    if (command_first && command_valid) begin
+    if (command_launch) begin
       held_kind  <= command_kind;
       held_onu   <= record_onu_h;
       held_sram  <= record_sram_h;
@@ -442,15 +461,39 @@ module bacq_ahb
     end
   end
 
+  bacq_clock_gate u_held_gate (
+    .clk         (hclk),
+    .enable      (commit_launch),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (commit_launch) begin
+      held_grant     <= control_grant;
+      held_threshold <= threshold_h;
+      held_window    <= window_h;
+      held_target    <= target_h;
+      held_tap_wait  <= tap_wait_h;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        held_template[j] <= template_h[j];
+      end
+      for (int k = 0; k < 25; k++) begin
+        held_minv[k] <= minv_h[k];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Status exchange, free running
 
   // Each round trip takes about four hclk cycles and carries the pending
-  // STATUS_CLEAR bits to the core.
+  // STATUS_CLEAR bits to the core. The exchange runs on through hresetn, so
+  // STATUS and the counts are never older than one round trip.
   assign status_done = status_open && status_toggle_h == status_ack_h;
 
   always_ff @(posedge hclk) begin
-    if (!handshake_rst_h) begin
+    if (!core_alive_h) begin
       status_toggle_h <= 1'b0;
       status_open     <= 1'b0;
     end else if (!status_open || status_done) begin
@@ -459,22 +502,18 @@ module bacq_ahb
     end
   end
 
+  // Change clear_sent only with a new request toggle
   always_ff @(posedge hclk) begin
-    if (!h_rst_n) begin
+    if (!core_alive_h || !status_open || status_done) begin
+      clear_sent    <= clear_pending | (write_hit[WORD_STATUS_CLEAR] ? ahb_hwdata[10:4] : '0);
       clear_pending <= '0;
-      clear_sent    <= '0;
-    end else begin
-      if (!handshake_rst_h || !status_open || status_done) begin
-        clear_sent    <= clear_pending | (write_hit[WORD_STATUS_CLEAR] ? ahb_hwdata[10:4] : '0);
-        clear_pending <= '0;
-      end else if (write_hit[WORD_STATUS_CLEAR]) begin
-        clear_pending <= clear_pending | ahb_hwdata[10:4];
-      end
+    end else if (write_hit[WORD_STATUS_CLEAR]) begin
+      clear_pending <= clear_pending | ahb_hwdata[10:4];
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (!handshake_rst_h) begin
+    if (!core_alive_h) begin
       status_h <= '0;
     end else if (status_done) begin
       status_h <= snapshot_c;
@@ -485,7 +524,6 @@ module bacq_ahb
   // Core side
 
   logic                  command_active;
-  logic                  command_orphan;
   logic                  command_start;
   logic                  commit_load;
   logic                  status_request;
@@ -503,31 +541,24 @@ module bacq_ahb
   logic                  config_clk;
   logic                  config_enable;
 
-  // Start a command once the core is free and both ends are out of reset
-  assign command_start = handshake_rst_c && !command_active && command_toggle_c != command_ack_c;
+  // Start a command once the core is free
+  assign command_start = core_rst_n && !command_active && command_toggle_c != command_ack_c;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       command_active <= 1'b0;
-      command_orphan <= 1'b0;
     end else if (command_start) begin
       command_active <= 1'b1;
-      command_orphan <= 1'b0;
-    end else if (command_active) begin
-      if (cmd_done) begin
-        command_active <= 1'b0;
-        command_orphan <= 1'b0;
-      end else if (!host_alive_c) begin
-        command_orphan <= 1'b1;
-      end
+    end else if (command_active && cmd_done) begin
+      command_active <= 1'b0;
     end
   end
 
-  // A command cut off by hresetn completes here but is never acknowledged
+  // Acknowledge every command, also one that hresetn cut off on the bus
   always_ff @(posedge core_clk) begin
-    if (!handshake_rst_c) begin
+    if (!core_rst_n) begin
       command_ack_c <= 1'b0;
-    end else if (command_active && cmd_done && !command_orphan) begin
+    end else if (command_active && cmd_done) begin
       command_ack_c <= !command_ack_c;
     end
   end
@@ -550,8 +581,7 @@ module bacq_ahb
 
   assign cmd_req = command_active;
 
-  // Load the committed configuration only inside a commit command, while the
-  // hclk registers are held still by the stalled transfer.
+  // Load the held configuration only inside a commit command
   assign commit_load   = cfg_load && command_active && cmd_kind == KIND_COMMIT;
   assign config_enable = !core_rst_n || commit_load;
 
@@ -572,22 +602,22 @@ module bacq_ahb
       cfg_templates    <= '0;
       cfg_minv         <= '0;
     end else if (commit_load) begin
-      cfg_grant_enable <= control_grant;
-      cfg_threshold    <= threshold_h;
-      cfg_window       <= window_h;
-      cfg_target       <= target_h;
-      cfg_tap_wait     <= tap_wait_h;
+      cfg_grant_enable <= held_grant;
+      cfg_threshold    <= held_threshold;
+      cfg_window       <= held_window;
+      cfg_target       <= held_target;
+      cfg_tap_wait     <= held_tap_wait;
       for (int j = 0; j < TEMPLATES; j++) begin
-        cfg_templates[CORRELATOR_TAPS*j +: CORRELATOR_TAPS] <= template_h[j];
+        cfg_templates[CORRELATOR_TAPS*j +: CORRELATOR_TAPS] <= held_template[j];
       end
       for (int k = 0; k < 25; k++) begin
-        cfg_minv[MINV_BITS*k +: MINV_BITS] <= minv_h[k];
+        cfg_minv[MINV_BITS*k +: MINV_BITS] <= held_minv[k];
       end
     end
   end
 
   // Sticky bits and counts, cleared on request from hclk
-  assign status_request = handshake_rst_c && status_toggle_c != status_ack_c;
+  assign status_request = core_rst_n && status_toggle_c != status_ack_c;
   assign sticky_next    = ({lost_sticky, dropped_sticky, missed_sticky, slip_sticky}
                            & ~(status_request ? clear_sent : '0))
                           | {lost_event, dropped_event, missed_event, slip_event};
@@ -615,17 +645,17 @@ module bacq_ahb
   // Answer each status request with a snapshot. The counts go in as they
   // stood a cycle earlier, which keeps the increment out of this path.
   always_ff @(posedge core_clk) begin
-    if (!handshake_rst_c) begin
+    if (!core_rst_n) begin
       status_ack_c <= 1'b0;
     end else if (status_request) begin
       status_ack_c <= !status_ack_c;
     end
   end
 
+  // Keep the snapshot out of the core reset, since hclk may be taking it
+  // just as that reset arrives. hclk reads it only after a request filled it.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      snapshot_c <= '0;
-    end else if (status_request) begin
+    if (status_request) begin
       snapshot_c <= {lost_count, dropped_count, missed_count, sticky_next, command_active, store_busy};
     end
   end

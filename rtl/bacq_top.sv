@@ -77,6 +77,13 @@ module bacq_top
   logic [LANES-1:0]       lane_core_rst_n;
   logic                   quad_rst_n;
 
+  // Port qualifiers ahead of their reset gate
+  logic                   burst_grant_ready;
+  logic                   store_tap_in_ready;
+  logic                   store_tap_out_valid;
+  logic                   output_sample_valid;
+  logic                   output_sample_burst;
+
   // Clocks
   logic [LANES-1:0]       lane_clk_pin;
   logic [LANES-1:0]       lane_rst_pin;
@@ -201,12 +208,21 @@ module bacq_top
 
   // Send the reset to the partitions
   // Every lane gets its own two registers, so all four leave reset in the same
-  // cycle. The top's units take the synchronized reset directly, which clears
-  // the port qualifiers in the first cycle of reset.
+  // cycle. The top's units take the synchronized reset directly.
   always_ff @(posedge core_clk) begin
     lane_reset_hop  <= {LANES{core_sync_rst_n}};
     lane_core_rst_n <= lane_reset_hop;
   end
+
+  // Gate the port qualifiers with the core reset
+  // The synchronized reset asserts as soon as core_rst_n falls, so these ports
+  // are already low at the edge that resets the logic behind them. On release
+  // the flops behind the gates are still 0.
+  assign mac_grant_ready  = burst_grant_ready && core_sync_rst_n;
+  assign eq_tap_in_ready  = store_tap_in_ready && core_sync_rst_n;
+  assign eq_tap_out_valid = store_tap_out_valid && core_sync_rst_n;
+  assign eq_sample_valid  = output_sample_valid && core_sync_rst_n;
+  assign eq_sample_burst  = output_sample_burst && core_sync_rst_n;
 
   // Gather the lane pins
   assign lane_clk_pin    = {lane_clk3, lane_clk2, lane_clk1, lane_clk0};
@@ -439,8 +455,8 @@ module bacq_top
     .in_valid        (stream_valid[1]),
     .in_burst        (sample_burst),
     .eq_sample_data  (eq_sample_data),
-    .eq_sample_valid (eq_sample_valid),
-    .eq_sample_burst (eq_sample_burst)
+    .eq_sample_valid (output_sample_valid),
+    .eq_sample_burst (output_sample_burst)
   );
 
   // Solver
@@ -471,7 +487,7 @@ module bacq_top
     .rst_n              (core_sync_rst_n),
     .mac_grant_data     (mac_grant_data),
     .mac_grant_valid    (mac_grant_valid),
-    .mac_grant_ready    (mac_grant_ready),
+    .mac_grant_ready    (burst_grant_ready),
     .cfg_grant_enable   (cfg_grant_enable),
     .cfg_templates      (cfg_templates),
     .cfg_threshold      (cfg_threshold),
@@ -545,12 +561,12 @@ module bacq_top
     .lost_event         (lost_event),
     .eq_tap_out_data    (eq_tap_out_data),
     .eq_tap_out_onu     (eq_tap_out_onu),
-    .eq_tap_out_valid   (eq_tap_out_valid),
+    .eq_tap_out_valid   (store_tap_out_valid),
     .eq_tap_out_ready   (eq_tap_out_ready),
     .eq_tap_in_data     (eq_tap_in_data),
     .eq_tap_in_onu      (eq_tap_in_onu),
     .eq_tap_in_valid    (eq_tap_in_valid),
-    .eq_tap_in_ready    (eq_tap_in_ready),
+    .eq_tap_in_ready    (store_tap_in_ready),
     .cmd_req            (cmd_req),
     .cmd_kind           (cmd_kind),
     .cmd_onu            (cmd_onu),

@@ -139,20 +139,20 @@ module ahb_tb;
   end
 
   logic last_request = 1'b0;
-  logic last_first = 1'b0;
+  logic last_launch = 1'b0;
   logic last_open = 1'b0;
   logic last_ack = 1'b0;
   logic last_done = 1'b0;
   logic last_core_open = 1'b0;
 
-  // The request moves only after a command data phase, the acknowledge only
-  // with cmd_done, unless a reset clears them
+  // The request moves only with a launch, the acknowledge only with
+  // cmd_done, unless a core reset clears them
   always @(posedge hclk) begin
     last_request <= dut.command_toggle_h;
-    last_first   <= dut.command_first;
-    last_open    <= dut.handshake_rst_h;
-    if (last_open && dut.handshake_rst_h && last_request !== dut.command_toggle_h && !last_first) begin
-      $error("request toggle moved outside a command data phase");
+    last_launch  <= dut.command_launch;
+    last_open    <= dut.core_alive_h;
+    if (last_open && dut.core_alive_h && last_request !== dut.command_toggle_h && !last_launch) begin
+      $error("request toggle moved without a launch");
       errors++;
     end
   end
@@ -160,8 +160,8 @@ module ahb_tb;
   always @(posedge core_clk) begin
     last_ack       <= dut.command_ack_c;
     last_done      <= cmd_done;
-    last_core_open <= dut.handshake_rst_c;
-    if (last_core_open && dut.handshake_rst_c && last_ack !== dut.command_ack_c && !last_done) begin
+    last_core_open <= dut.core_rst_n;
+    if (last_core_open && dut.core_rst_n && last_ack !== dut.command_ack_c && !last_done) begin
       $error("acknowledge toggle moved without cmd_done");
       errors++;
     end
@@ -525,8 +525,8 @@ module ahb_tb;
     expect_word(16'h028, 32'd64);
     expect_word(16'h004, 32'd0);
     repeat (20) @(posedge hclk);
-    check(dut.command_toggle_h == 1'b0 && dut.command_ack_c == 1'b0 && !cmd_req,
-          "handshake ends at 0 on both sides and no command starts");
+    check(dut.command_toggle_h == dut.command_ack_c && dut.command_ack_h == dut.command_ack_c && !cmd_req,
+          "handshake ends idle on both sides and no command starts");
     hold_cycles = 6;
     baseline = commits_done;
     command(16'h100, 32'd0, error, waits);
@@ -555,6 +555,30 @@ module ahb_tb;
     command(16'h100, 32'd0, error, waits);
     check(!error, "a commit behind the orphaned command ends OKAY");
     check(commands_done == baseline + 2, "the orphaned command and the new one both ran once");
+
+    $display("hresetn while the core waits to load a commit");
+    write_word(16'h028, 32'd99);
+    hold_cycles = 60;
+    baseline = commits_done;
+    fork
+      begin
+        command(16'h100, 32'd0, error, waits);
+      end
+    join_none
+    repeat (8) @(posedge hclk);
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    disable fork;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    repeat (14) @(posedge hclk);
+    hresetn = 1'b1;
+    repeat (2) @(posedge hclk);
+    expect_word(16'h028, 32'd64);
+    wait (commits_done == baseline + 1);
+    repeat (2) @(posedge core_clk);
+    check(cfg_target == 7'd99, "a commit cut by hresetn loads the committed configuration");
+    hold_cycles = 6;
 
     $display("first access after the resets");
     @(negedge hclk);
