@@ -116,10 +116,7 @@
       "+test=writeback",
       "+test=late_taps",
       "+test=tap_handshake",
-      "+test=control",
-      "+test=ahb_reset_status",
-      "+test=ahb_reset_commit",
-      "+test=core_reset_edge"
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

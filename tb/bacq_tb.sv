@@ -2330,6 +2330,9 @@ module bacq_tb;
     if (bursts.size() > 0 && bursts[0].seeds !== default_state()) fail("first grant after core reset not seeded with defaults");
     check_record(5, 0, "state of ONU 5");
     check_counts("core reset");
+
+    // Core resets that fall right after the edge that offers a grant or a seed beat
+    check_core_reset_at_port_edge();
   endtask
 
   task automatic do_wait_store_ready();
@@ -2395,6 +2398,10 @@ module bacq_tb;
     traffic(1, cycle + 40, 200, 70, 130);
     wait_bursts_done(1500);
     check_counts("AHB resets");
+
+    // The core's view from the first transfers after hresetn, then commits cut by hresetn
+    check_status_after_ahb_reset(cfg);
+    check_commit_cut_by_ahb_reset(cfg);
   endtask
 
   // S5: every reset at minimum length across crossings, alone and together
@@ -2695,17 +2702,13 @@ module bacq_tb;
   endtask
 
   // hresetn alone leaves the core's view to the host: counts, STATUS, commands and clears right after it
-  task automatic test_ahb_reset_status();
-    config_t cfg;
+  task automatic check_status_after_ahb_reset(config_t cfg);
     burst_record b;
     logic [31:0] data;
     logic error;
     bit aborted;
     row_t sentinel;
     row_t row;
-    source.randomize_lanes(20);
-    make_configuration(800, 1, 64, 1024, cfg);
-    bring_up(cfg);
     sentinel = {4{32'h3C3C_A5A5}};
     record_write(0, 0, sentinel);
 
@@ -2717,14 +2720,14 @@ module bacq_tb;
       if (!b.lead_missed) fail($sformatf("grant %0d with a lead of 2 was not missed", b.id));
     end
     hclk_wait(40);
-    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'd3, "MISSED_COUNT before hresetn");
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), "MISSED_COUNT before hresetn");
 
     // A fourth miss as hresetn falls, then the counts and STATUS from the edge E2
     b = plan_silent(cycle + 14, 63, 200, 130);
     offer_grant(b, cycle + 12, 1);
     wait_accepted(b, "grant before hresetn");
     ahb_reset_pulse(0);
-    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'd4, "MISSED_COUNT read from E2 after hresetn");
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), "MISSED_COUNT read from E2 after hresetn");
     ahb_read(REG_STATUS, data);
     if (data[1] !== 1'b0 || data[8] !== 1'b1) begin
       fail($sformatf("STATUS after hresetn is 0x%03h, expected CORE_RESET 0 and MISSED 1", data[10:0]));
@@ -2759,7 +2762,7 @@ module bacq_tb;
     hclk_wait(120);
     ahb_read(REG_STATUS, data);
     if (data[8] !== 1'b0) fail($sformatf("STATUS_CLEAR from E2 after hresetn left STATUS 0x%03h", data[10:0]));
-    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'd4, "MISSED_COUNT after STATUS_CLEAR");
+    ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), "MISSED_COUNT after STATUS_CLEAR");
 
     // Service afterwards
     write_configuration(cfg, 1'b1);
@@ -2770,6 +2773,12 @@ module bacq_tb;
     ahb_expect(REG_MISSED_COUNT, 32'hFFFF, 32'(expected_missed), "MISSED_COUNT at the end");
     ahb_read(REG_STATUS, data);
     if (data[8] !== 1'b0) fail("STATUS.MISSED set again without a miss");
+
+    // A new miss sets MISSED again
+    b = plan_silent(cycle + 14, 65, 200, 130);
+    offer_grant(b, cycle + 12, 1);
+    wait_accepted(b, "grant after STATUS_CLEAR");
+    check_counts("a miss after STATUS_CLEAR");
   endtask
 
   // Start CONFIG_COMMIT and cut it with hresetn the given number of core cycles after its address phase
@@ -2789,15 +2798,14 @@ module bacq_tb;
   endtask
 
   // hresetn during CONFIG_COMMIT: the core keeps the committed configuration
-  task automatic test_ahb_reset_commit();
-    config_t cfg;
+  task automatic check_commit_cut_by_ahb_reset(config_t cfg);
     burst_record b;
     longint s0;
     int delays [3];
     delays = '{10, 45, 80};
-    source.randomize_lanes(20);
-    make_configuration(1200, 1, 64, 1024, cfg);
-    bring_up(cfg);
+    cfg.threshold = 13'd1200;
+    write_configuration(cfg, 1'b1);
+    commit_configuration();
 
     // Waiting for the shadows of a burst
     foreach (delays[i]) begin
@@ -2836,15 +2844,11 @@ module bacq_tb;
   endtask
 
   // A core reset that falls in the cycle of a grant or a seed beat clears the ports at the next edge
-  task automatic test_core_reset_edge();
-    config_t cfg;
+  task automatic check_core_reset_at_port_edge();
     burst_record b;
     longint s0;
     real offsets [3];
     offsets = '{0.01, 0.1, 0.3};
-    source.randomize_lanes(20);
-    make_configuration(800, 1, 64, 1024, cfg);
-    bring_up(cfg);
 
     // Grants offered at edge c, core_rst_n falling after it
     foreach (offsets[i]) begin
@@ -2985,9 +2989,6 @@ module bacq_tb;
       "late_taps": test_late_taps();
       "tap_handshake": test_tap_handshake();
       "control": test_control();
-      "ahb_reset_status": test_ahb_reset_status();
-      "ahb_reset_commit": test_ahb_reset_commit();
-      "core_reset_edge": test_core_reset_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;
