@@ -190,15 +190,18 @@ request and acknowledge       hclk, core_clk, both    1 toggle each way per     
                               ways                    handshake
 configuration, commands,      hclk, core_clk, both    held registers               qualified
 record data, status, counts   ways
-core reset and hclk reset     each into the other     1 each way                   synchronizer
+core reset                    core_clk, hclk          1                            synchronizer
 core_rst_n, lane_rst_nN,      pins                    1 each                       reset
 hresetn
 ============================  ======================  ===========================  ============
 
-Every synchronizer has two stages (``bacq_sync``). The configuration, the command and
-its record data are held in hclk registers while the request toggle is in flight, and
-the core's read data, status and counts are held while the acknowledge toggle
-returns. The status and counts are renewed in this way at least every 32 hclk cycles.
+Every synchronizer has two stages (``bacq_sync``). A copy of the configuration, the
+command and its record data are held in hclk registers from the request toggle until
+the core has used them. hresetn does not reset them, and the next request waits for
+the acknowledge. The core's read data, status and counts are held while the
+acknowledge toggle returns. The status and counts are renewed in this way at least
+every 32 hclk cycles, also during hresetn, because only the core reset clears the
+handshakes.
 
 Every crossing has ``set_max_delay`` of 711 ps without clock latency and
 ``set_false_path -hold``. They share one reason. The clocks have no fixed phase, so
@@ -215,9 +218,9 @@ The bounds give these margins:
   synchronizer's first stage has caught the write pointer that covers it. The word's
   path is bounded to one period, so it settles at least one full period before it
   is read.
-- Held data of a handshake is launched no later than its toggle, and is used two
-  edges after the toggle is caught, so the same margin of one destination period
-  applies.
+- Held data of a handshake is launched no later than its toggle, and is used no
+  earlier than two edges after the toggle is caught, so the same margin of one
+  destination period applies.
 
 Resets
 ------
@@ -234,7 +237,7 @@ reset          pin                  synchronized in         also synchronized in
 core_rst_n     southwest corner     core_clk, in the top    hclk, for the AHB handshakes
 lane_rst_nN    north, beside        lane_clkN, in the       core_clk, for the read side of the elastic
                lane_clkN            partition               buffer
-hresetn        south                hclk                    core_clk, for the AHB handshakes
+hresetn        south                hclk                    --
 =============  ===================  ======================  ============================================
 
 The top synchronizes core_rst_n once and sends the result to the four partitions
@@ -243,3 +246,25 @@ A partition's core_rst_n is therefore a synchronous input, timed like any other
 port. Inside each level the synchronized reset is a data signal that reaches every
 register through a pipelined tree, and is timed for setup and hold. The raw reset
 pins reach only the synchronizers and are bounded like a crossing.
+
+The top's synchronized core reset also goes through an AND to mac_grant_ready,
+eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid and eq_sample_burst. Its
+synchronizer asserts it as soon as core_rst_n falls, so these ports fall before the
+edge that resets the logic behind them, and the MAC or equalizer does not see a
+transfer taken that the reset then loses. A port is low at an edge when core_rst_n
+falls at least its path delay plus its port budget ahead of it, counted from the
+mean arrival of core_clk at the port registers like the budgets (Redondo-BurstAcq
+integration, Pins). The release is harmless at any delay, because the flops behind
+the gates are still 0 when the reset rises.
+
+=================  ======================  ===========  ========  ==========
+ports              wire from core_rst_n    path bound   budget    lead
+=================  ======================  ===========  ========  ==========
+mac_grant_ready    120 to 180 um           195 ps       355 ps    550 ps
+equalizer ports    840 to 1,050 um         415 ps       285 ps    700 ps
+=================  ======================  ===========  ========  ==========
+
+The path bounds run from the core_rst_n pin through the synchronizer's clear and the
+AND to the port. They are estimates from the pin positions, and the constraints must
+hold them. The equalizer ports lie on the east edge, so their lead leaves only 11 ps
+of the period.

@@ -191,8 +191,9 @@ specification) that settles the case.
        the other side. With a request outstanding this flips the toggle, which the
        other side takes as a new request.
      - serious
-     - Each domain's reset is synchronized into the other, either reset clears both
-       ends to 0, and no request starts until both ends are out of reset.
+     - The core reset is synchronized into hclk and clears both ends to 0, and no
+       request starts while the core is in reset. hresetn leaves the handshakes and
+       the held values alone, and a new command waits for the previous acknowledge.
      - Clocks and crossings
      - core_reset, ahb_reset, reset_sweep
    * - S6

@@ -41,7 +41,8 @@ scan_out             40     out    core_cl k  chain outputs in shift, 0 otherwis
 ===================  =====  =====  =========  =============================================
 
 Every output comes straight from a flop and every input goes straight to one, the
-scan ports aside. In functional mode scan_en and scan_mode are 0.
+scan ports aside. The five port qualifiers named under Resets also pass an AND with
+the synchronized core reset. In functional mode scan_en and scan_mode are 0.
 
 Transfers on a valid and ready pair follow the usual rule: a beat moves in a cycle in
 which both are high. An offered beat (valid high) stays unchanged until it is taken.
@@ -148,14 +149,18 @@ offset   name              access  reset       fields
 STATUS bits: [0] STORE_BUSY (initialisation running), [1] CORE_RESET (the core is in
 reset), [2] COMMAND_BUSY, [7:4] SLIP of lanes 0 to 3 (sticky), [8] MISSED (sticky),
 [9] DROPPED (sticky), [10] LOST (sticky). STATUS and the counts are copied from the
-core at least every 32 hclk cycles, so a read can be up to that old. STATUS_CLEAR
-bits 4 to 10 clear the sticky bits in the core.
+core at least every 32 hclk cycles, also while hresetn is low, so a read can be up to
+that old, the first read after hresetn included. STATUS_CLEAR bits 4 to 10 clear the
+sticky bits in the core.
 
 Configuration (CONTROL, THRESHOLD, WINDOW, TARGET, TAP_WAIT, TEMPLATE, MINV) is held
 in hclk registers and takes effect only when CONFIG_COMMIT copies it to the core.
-The core delays the commit until no burst holds the shadow registers and then loads
-the lanes' configuration chains (49 beats) before it acknowledges. A RECORD_CMD read
-replaces RECORD_DATA with the row; a write stores RECORD_DATA into the row.
+The commit copies the registers as they stand when it is sent, and the core loads
+that copy, so a commit that hresetn cuts off still loads the configuration that was
+committed. The core delays the commit until no burst holds the shadow registers and
+then loads the lanes' configuration chains (49 beats) before it acknowledges. A
+RECORD_CMD read replaces RECORD_DATA with the row; a write stores RECORD_DATA into
+the row.
 
 Resets
 ------
@@ -169,15 +174,21 @@ core_rst_n     16 core cycles  Resets every core_clk flop of the top and of the 
                                store then clears every record (256 cycles). A pending AHB
                                command ends with ERROR; the hclk registers keep their values.
                                Ports: mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid,
-                               eq_sample_valid and eq_sample_burst are 0 from the first
-                               cycle of reset until the logic behind them is ready again.
+                               eq_sample_valid and eq_sample_burst fall with core_rst_n
+                               and stay 0 until the logic behind them is ready again. They
+                               are 0 at an edge that core_rst_n leads by at least 550 ps
+                               (mac_grant_ready) or 700 ps (the equalizer ports), and at
+                               every later edge. A transfer at an edge with less lead
+                               may be taken and lost.
 lane_rst_nN    16 lane cycles  Resets lane N's capture and write side. Lane N's output is
                                invalid, and eq_sample_valid low, while the reset lasts as seen
                                in core_clk. Lane N then re-centres. Nothing else changes; a
                                burst in progress is likely missed.
 hresetn        16 hclk cycles  Resets the AHB registers to their reset values. A command in
-                               progress in the core completes there but is not acknowledged.
-                               The handshake ends at 0 on both sides, and no command starts.
+                               progress in the core completes there but is not acknowledged,
+                               and a commit loads the configuration that it carried. A
+                               command written after the reset waits until that one is done.
+                               The core's status, counts and sticky bits are not touched.
                                ahb_hreadyout is high during reset.
 =============  ==============  =============================================================
 

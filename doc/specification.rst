@@ -506,7 +506,7 @@ lane_clk to core_clk                   elastic buffer words                   qu
 lane_clk to core_clk                   lane reset                             synchronizer
 hclk to core_clk and back              request and acknowledge toggles        synchronizer
 hclk to core_clk and back              held configuration, commands, data     qualified
-hclk to core_clk and back              each domain's reset                    synchronizer
+core_clk to hclk                       core reset                             synchronizer
 outside pins                           core_rst_n, lane_rst_nN, hresetn       reset
 =====================================  =====================================  ================
 
@@ -514,11 +514,12 @@ Every crossing is bounded by set_max_delay of 711 ps without clock latency and h
 set_false_path -hold. Each Gray pointer bus must land with its bits within 250 ps of
 each other.
 
-Toggle handshakes start from both ends at 0. Each domain's reset is synchronized into
-the other domain, and either reset clears both ends of every handshake, so that a
-reset of one end never creates or replays a request. No request starts until both
-ends are out of reset. A command caught by a core reset is answered with an AHB
-ERROR.
+Toggle handshakes start from both ends at 0. The core reset is synchronized into
+hclk and clears both ends of every handshake, so that it never creates or replays a
+request. hresetn leaves the handshakes and the held values alone: a request in
+flight completes, the status exchange goes on, and a new command is sent only after
+the previous one is acknowledged. No request starts while the core is in reset. A
+command caught by a core reset is answered with an AHB ERROR.
 
 Resets are active low and asynchronous. Each is synchronized in its own domain by
 ``bacq_reset_sync``. core_rst_n is synchronized once in the top and sent to the four
@@ -527,4 +528,7 @@ core cycle. All other flops reset synchronously from their domain's synchronized
 reset. The quadrature correctors' coefficient registers take it two cycles late,
 through a register in the top and one beside each group of samples, because they
 lie a die's width from the synchronizer. They drive no port qualifier, and no swap
-reaches them that early after a reset.
+reaches them that early after a reset. The five port qualifiers pass an AND with the
+synchronized core reset, whose assertion follows core_rst_n at once, so they are low
+at the edge that resets the logic behind them when core_rst_n leads it by the time
+that the interface gives (Redondo-BurstAcq interface, Resets).

@@ -101,13 +101,21 @@ twelve, the most that the sign-off takes.
        command. Every record must then read zero, the first grants must be seeded with
        defaults and zero taps, the caught command must end with ERROR and the AHB
        registers must keep their values. A grant is offered in the first cycle in which
-       mac_grant_ready is high.
+       mac_grant_ready is high. core_rst_n then falls 10, 100 and 300 ps after the edge
+       that offers a grant, and 10 ps after one that offers a seed beat. Wherever it
+       leads the next edge by the time that the interface gives, the port qualifiers
+       must be 0 at that edge.
      - R3, R4, S4, S5
    * - ahb_reset
      - hresetn alone at its minimum length, in each cycle of a record write followed by
        a configuration commit. No request may be created or replayed, the record must
        hold the last completed write, and an AHB transfer in the first hclk cycle after
-       the reset is served.
+       the reset is served. From the second and third hclk edge after hresetn, the
+       counts and STATUS must read as in the core, a miss during the reset included,
+       CONFIG_COMMIT and a RECORD_CMD read must end with OKAY, and STATUS_CLEAR must
+       clear MISSED. CONFIG_COMMIT is then cut by hresetn 10, 45 and 80 core cycles after
+       its write while a burst holds the shadows, and 8 cycles after it with none, and
+       the next grant must be taken and follow the committed configuration.
      - R4, S5
    * - reset_sweep
      - All three kinds of reset at their minimum lengths, alone and together, asserted
@@ -235,7 +243,8 @@ is seen to fail once on the bad input listed before it is trusted.
      - an RTL copy with the reset of one control register removed
    * - random start
      - The reset_sweep run on the RTL from three random two-state start states.
-     - an RTL copy in which hresetn does not clear the core end of a handshake
+     - an RTL copy in which the core reset does not clear the hclk end of the command
+       handshake
    * - flat timing
      - The top's netlist linked with the four partition netlists, each partition's
        parasitics read under its instance name, in func and shift at the slow and fast
