@@ -214,15 +214,17 @@ module bacq_top
     lane_core_rst_n <= lane_reset_hop;
   end
 
-  // Gate the port qualifiers with the core reset
-  // The synchronized reset asserts as soon as core_rst_n falls, so these ports
-  // are already low at the edge that resets the logic behind them. On release
-  // the flops behind the gates are still 0.
-  assign mac_grant_ready  = burst_grant_ready && core_sync_rst_n;
-  assign eq_tap_in_ready  = store_tap_in_ready && core_sync_rst_n;
-  assign eq_tap_out_valid = store_tap_out_valid && core_sync_rst_n;
-  assign eq_sample_valid  = output_sample_valid && core_sync_rst_n;
-  assign eq_sample_burst  = output_sample_burst && core_sync_rst_n;
+  // Gate mac_grant_ready with the core reset pin
+  // The pin itself, not the synchronized reset, so that the port falls as soon
+  // as core_rst_n does, ahead of the edge that resets burst control, over a
+  // path that timing can bound. The equalizer ports lie too far from the pin
+  // for that, so they keep their flops. On release the flop behind the gate is
+  // still 0.
+  assign mac_grant_ready  = burst_grant_ready && core_rst_n;
+  assign eq_tap_in_ready  = store_tap_in_ready;
+  assign eq_tap_out_valid = store_tap_out_valid;
+  assign eq_sample_valid  = output_sample_valid;
+  assign eq_sample_burst  = output_sample_burst;
 
   // Gather the lane pins
   assign lane_clk_pin    = {lane_clk3, lane_clk2, lane_clk1, lane_clk0};

@@ -16,9 +16,8 @@ module bacq_tb;
   localparam int UNKNOWN_WORD   = -2;
   localparam int MARGINAL_THRESHOLDS [3] = '{1750, 1950, 2300};
 
-  // Lead of core_rst_n before a core edge that clears the port qualifiers at that edge, in ns
-  localparam real RESET_LEAD_MAC       = 0.55;
-  localparam real RESET_LEAD_EQUALIZER = 0.70;
+  // Lead of core_rst_n before a core edge that clears mac_grant_ready at that edge, in ns
+  localparam real RESET_LEAD_MAC = 0.55;
 
   // AHB register offsets
   localparam logic [15:0] REG_ID            = 16'h000;
@@ -1339,6 +1338,49 @@ module bacq_tb;
     end
   endtask
 
+  // Held data of the AHB handshakes stays still while its request is outstanding
+  // The hclk side may change what it holds only when the request toggle equals the
+  // acknowledge it has seen, and the core only when it takes a request.
+  localparam int HELD_BITS = 2 + 8 + 4 + 128 + 1 + 13 + 2 + 7 + 16 + TEMPLATES * CORRELATOR_TAPS + 25 * 24;
+
+  logic [HELD_BITS-1:0] held_last;
+  logic                 held_busy;
+  logic [6:0]           clear_last;
+  logic                 clear_busy;
+  logic [SRAM_WIDTH+56:0] answer_last;
+  logic                 answer_idle;
+
+  function automatic logic [HELD_BITS-1:0] held_now();
+    logic [HELD_BITS-1:0] bits;
+    bits = {dut.u_ahb.held_kind, dut.u_ahb.held_onu, dut.u_ahb.held_sram, dut.u_ahb.held_wdata,
+            dut.u_ahb.held_grant, dut.u_ahb.held_threshold, dut.u_ahb.held_window, dut.u_ahb.held_target,
+            dut.u_ahb.held_tap_wait, {(TEMPLATES * CORRELATOR_TAPS + 25 * 24){1'b0}}};
+    for (int j = 0; j < TEMPLATES; j++) bits[25 * 24 + CORRELATOR_TAPS * j +: CORRELATOR_TAPS] = dut.u_ahb.held_template[j];
+    for (int k = 0; k < 25; k++) bits[24 * k +: 24] = dut.u_ahb.held_minv[k];
+    return bits;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (powered && held_busy && held_now() !== held_last) begin
+      fail("held command or configuration changed while its request toggle was outstanding");
+    end
+    if (powered && clear_busy && dut.u_ahb.clear_sent !== clear_last) begin
+      fail("clear_sent changed while its status request was outstanding");
+    end
+    held_busy  = dut.u_ahb.core_alive_h && dut.u_ahb.command_toggle_h != dut.u_ahb.command_ack_h;
+    held_last  = held_now();
+    clear_busy = dut.u_ahb.core_alive_h && dut.u_ahb.status_toggle_h != dut.u_ahb.status_ack_h;
+    clear_last = dut.u_ahb.clear_sent;
+  end
+
+  always @(posedge core_clk) begin
+    if (powered && core_rst_n && answer_idle && {dut.u_ahb.snapshot_c, dut.u_ahb.read_data_c} !== answer_last) begin
+      fail("read data or status changed in the core without a request");
+    end
+    answer_idle = core_rst_n && !dut.u_ahb.status_request && !(dut.u_ahb.command_active && dut.u_ahb.cmd_done);
+    answer_last = {dut.u_ahb.snapshot_c, dut.u_ahb.read_data_c};
+  end
+
   // No control output may be unknown once the resets have ended
   task automatic check_known_controls();
     if ($isunknown({mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid, eq_sample_burst,
@@ -1352,13 +1394,14 @@ module bacq_tb;
   always @(posedge core_clk) begin
     cycle++;
     // The power-up reset starts from an unknown state, so it is judged when it ends.
-    // The first edge of a core reset is judged for each port whose lead the reset met.
+    // The first edge of a core reset is judged for mac_grant_ready when the reset met
+    // its lead, and the equalizer ports from the second edge on.
     reset_lead = $realtime - core_reset_fell;
     if (!core_rst_n) begin
       core_reset_edges++;
       if (powered) begin
         if (core_reset_edges >= 2) check_reset_ports(1, 1);
-        else check_reset_ports(reset_lead >= RESET_LEAD_MAC, reset_lead >= RESET_LEAD_EQUALIZER);
+        else check_reset_ports(reset_lead >= RESET_LEAD_MAC, 0);
       end
     end else begin
       core_reset_edges = 0;
@@ -3017,6 +3060,13 @@ module bacq_tb;
       offer_grant(b, s0 - 30, 0);
       wait_accepted(b, "grant before the commit");
       cut_commit(delays[i]);
+
+      // Commit again at once, which must wait for the cut commit and then load its own values
+      if (i == 1) begin
+        cfg.threshold = cfg.threshold + 13'd25;
+        write_configuration(cfg, 1'b1);
+        commit_configuration();
+      end
       wait_bursts_done(1500);
       cfg_core = cfg_written;
       core_wait(400);
@@ -3043,7 +3093,8 @@ module bacq_tb;
     check_counts("AHB resets during commits");
   endtask
 
-  // A core reset that falls in the cycle of a grant or a seed beat clears the ports at the next edge
+  // A core reset that falls in the cycle of a grant clears mac_grant_ready at the next edge
+  // One that falls in the cycle of a seed beat clears the equalizer ports from the edge after.
   task automatic check_core_reset_at_port_edge();
     burst_record b;
     longint s0;
