@@ -86,11 +86,19 @@ set_output_delay {*}$bus_side -min 0 $ahb_outputs
 
 # Bound the asynchronous resets
 # core_rst_n, lane_rst_n0 to lane_rst_n3 and hresetn have no relation to any
-# clock and reach only reset synchronizers. Bound each wire to one core period
-# and drop the hold check, which has no edge to hold to.
+# clock and reach only reset synchronizers and, for core_rst_n, the gate of
+# mac_grant_ready. Bound each wire to one core period and drop the hold check,
+# which has no edge to hold to.
 set reset_inputs [get_ports {core_rst_n lane_rst_n* hresetn}]
 set_max_delay 711 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Bound the reset gate of mac_grant_ready
+# mac_grant_ready is ANDed with the core_rst_n pin, so that it is 0 at every
+# core_clk edge that core_rst_n leads by 550 ps, the lead that the interface
+# gives. The bound takes the MAC's 355 ps output budget, so the block's own
+# path gets the rest.
+set_max_delay 550 -from [get_ports core_rst_n] -to [get_ports mac_grant_ready]
 
 # The lane_clk and core_clk crossings lie inside the partitions, and no path
 # at this level joins a lane clock and core_clk: the partitions' views carry no

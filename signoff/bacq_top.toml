@@ -65,14 +65,14 @@ reason = "asynchronous AHB reset, taken only by its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ahb.u_hclk_reset.stage2_q", "u_core_reset_sync.stage2_q"]
+from = ["u_core_reset_sync.stage2_q"]
 modes = ["func"]
-reason = "each domain's synchronized reset passes a two-flop synchronizer into the other, so either reset clears both ends of the handshake"
+reason = "the synchronized core reset passes a two-flop synchronizer into hclk, which hresetn does not reset, so a core reset clears both ends of every handshake and hresetn neither"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.held_wdata", "u_ahb.held_sram", "u_ahb.held_onu", "u_ahb.held_kind", "u_ahb.window_h", "u_ahb.threshold_h", "u_ahb.template_h", "u_ahb.target_h", "u_ahb.tap_wait_h", "u_ahb.minv_h", "u_ahb.control_grant", "u_ahb.clear_sent"]
-reason = "command, write data, configuration and clear requests are held in hclk registers while the request toggle is in flight and taken two core edges after it is caught"
+from = ["u_ahb.held_wdata", "u_ahb.held_sram", "u_ahb.held_onu", "u_ahb.held_kind", "u_ahb.held_grant", "u_ahb.held_threshold", "u_ahb.held_window", "u_ahb.held_target", "u_ahb.held_tap_wait", "u_ahb.held_template", "u_ahb.held_minv", "u_ahb.clear_sent"]
+reason = "a command's data and the configuration that a commit carries are copied into hclk registers without reset when the command is launched, which waits for the acknowledge of the one before, and clear_sent changes only with a new status request toggle, so each value stays still from its toggle until the core has taken it, whatever hresetn does; the core takes it no earlier than two edges after it catches the toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -106,11 +106,11 @@ proc report_top_stage {stage} {
 }
 
 # Scan
-# The partitions keep the plan's 2,000 flops a chain. The top's 20,695 flops
-# need about 2,590 a chain on its eight ports, so the stitch takes up to 2,700
+# The partitions keep the plan's 2,000 flops a chain. The top's 22,090 flops
+# need about 2,760 a chain on its eight ports, so the stitch takes up to 2,800
 # here and the chain check holds the plan's figure as an open miss.
 set scan_chains       8
-set scan_chain_limit  2700
+set scan_chain_limit  2800
 set scan_plan_limit   2000
 set lockup_master     DLLx1_ASAP7_75t_L
 set scan_gate_master  AND2x2_ASAP7_75t_L
