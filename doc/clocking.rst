@@ -246,24 +246,13 @@ port. Inside each level the synchronized reset is a data signal that reaches eve
 register through a pipelined tree, and is timed for setup and hold. The raw reset
 pins reach only the synchronizers and are bounded like a crossing.
 
-The top's synchronized core reset also goes through an AND to mac_grant_ready,
-eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid and eq_sample_burst. Its
-synchronizer asserts it as soon as core_rst_n falls, so these ports fall before the
-edge that resets the logic behind them, and the MAC or equalizer does not see a
-transfer taken that the reset then loses. A port is low at an edge when core_rst_n
-falls at least its path delay plus its port budget ahead of it, counted from the
-mean arrival of core_clk at the port registers like the budgets (Redondo-BurstAcq
-integration, Pins). The release is harmless at any delay, because the flops behind
-the gates are still 0 when the reset rises.
-
-=================  ======================  ===========  ========  ==========
-ports              wire from core_rst_n    path bound   budget    lead
-=================  ======================  ===========  ========  ==========
-mac_grant_ready    120 to 180 um           195 ps       355 ps    550 ps
-equalizer ports    840 to 1,050 um         415 ps       285 ps    700 ps
-=================  ======================  ===========  ========  ==========
-
-The path bounds run from the core_rst_n pin through the synchronizer's clear and the
-AND to the port. They are estimates from the pin positions, and the constraints must
-hold them. The equalizer ports lie on the east edge, so their lead leaves only 11 ps
-of the period.
+The core_rst_n pin also goes through an AND to mac_grant_ready, so the port falls
+before the edge that resets burst control, and the MAC does not see a grant taken
+that the reset then loses. The port is low at an edge that core_rst_n leads by
+550 ps: the constraints bound the path from the pin to the port so that it leaves
+the MAC its 355 ps budget. The release is harmless at any delay, because the flop
+behind the gate is still 0 when the reset rises. The equalizer ports lie on the east
+edge, about 1 mm from the pin. A path from the pin to them takes over 500 ps in the
+layout, which with their 285 ps budget is more than a period, so a gate there could
+not act at the first edge. They keep their flops and are 0 from the second edge of a
+core reset.

@@ -88,9 +88,8 @@ clock at that mean arrival, within the chip's own skew budget. In shift every po
 but the resets is timed against the 1.5 ns budget. Inputs are timed as driven by a
 BUFx4_ASAP7_75t_L and outputs with a 4 fF load. Every input goes straight to a
 register and every output comes straight from one, the scan ports aside.
-mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid and
-eq_sample_burst also pass an AND with the synchronized core reset, so core_rst_n has
-a path to each of them (Redondo-BurstAcq clocking, Resets).
+mac_grant_ready also passes an AND with the core_rst_n pin, so core_rst_n has a path
+to it (Redondo-BurstAcq clocking, Resets).
 
 Inside the block each partition has its lane ports on its north edge, directly under
 the top's lane pins, and all other ports on its south edge.

@@ -41,8 +41,8 @@ scan_out             40     out    core_clk   chain outputs in shift, 0 otherwis
 ===================  =====  =====  =========  =============================================
 
 Every output comes straight from a flop and every input goes straight to one, the
-scan ports aside. The five port qualifiers named under Resets also pass an AND with
-the synchronized core reset. In functional mode scan_en and scan_mode are 0.
+scan ports aside. mac_grant_ready also passes an AND with core_rst_n (see Resets). In
+functional mode scan_en and scan_mode are 0.
 
 Transfers on a valid and ready pair follow the usual rule: a beat moves in a cycle in
 which both are high. An offered beat (valid high) stays unchanged until it is taken.
@@ -183,13 +183,14 @@ core_rst_n     16 core cycles  Resets every core_clk flop of the top and of the 
                                values (GRANT_ENABLE 0). The elastic buffers re-centre. The
                                store then clears every record (256 cycles). A pending AHB
                                command ends with ERROR; the hclk registers keep their values.
-                               Ports: mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid,
-                               eq_sample_valid and eq_sample_burst fall with core_rst_n
-                               and stay 0 until the logic behind them is ready again. They
-                               are 0 at an edge that core_rst_n leads by at least 550 ps
-                               (mac_grant_ready) or 700 ps (the equalizer ports), and at
-                               every later edge. A transfer at an edge with less lead
-                               may be taken and lost.
+                               Ports: mac_grant_ready falls with core_rst_n and is 0 at
+                               an edge that core_rst_n leads by at least 550 ps. A grant
+                               at an edge with less lead may be taken and lost.
+                               eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid and
+                               eq_sample_burst are 0 from the second edge of the reset,
+                               so a tap beat at the first edge may be taken and lost,
+                               like the rest of a record that the reset ends. All five
+                               stay 0 until the logic behind them is ready again.
 lane_rst_nN    16 lane cycles  Resets lane N's capture and write side. Lane N's output is
                                invalid, and eq_sample_valid low, while the reset lasts as seen
                                in core_clk. Lane N then re-centres. Nothing else changes; a

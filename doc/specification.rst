@@ -540,7 +540,6 @@ core cycle. All other flops reset synchronously from their domain's synchronized
 reset. The quadrature correctors' coefficient registers take it two cycles late,
 through a register in the top and one beside each group of samples, because they
 lie a die's width from the synchronizer. They drive no port qualifier, and no swap
-reaches them that early after a reset. The five port qualifiers pass an AND with the
-synchronized core reset, whose assertion follows core_rst_n at once, so they are low
-at the edge that resets the logic behind them when core_rst_n leads it by the time
-that the interface gives (Redondo-BurstAcq interface, Resets).
+reaches them that early after a reset. mac_grant_ready passes an AND with the
+core_rst_n pin, so it is low at the edge that resets burst control when core_rst_n
+leads it by the time that the interface gives (Redondo-BurstAcq interface, Resets).

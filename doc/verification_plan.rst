@@ -103,8 +103,8 @@ twelve, the most that the sign-off takes.
        registers must keep their values. A grant is offered in the first cycle in which
        mac_grant_ready is high. core_rst_n then falls 10, 100 and 300 ps after the edge
        that offers a grant, and 10 ps after one that offers a seed beat. Wherever it
-       leads the next edge by the time that the interface gives, the port qualifiers
-       must be 0 at that edge.
+       leads the next edge by the time that the interface gives, mac_grant_ready must
+       be 0 at that edge, and the equalizer's qualifiers from the edge after.
      - R3, R4, S4, S5
    * - ahb_reset
      - hresetn alone at its minimum length, in each cycle of a record write followed by
