@@ -202,15 +202,15 @@ Assertions
 ----------
 
 The sign-off's crossing check proves the structure of each crossing but not Gray
-coding, data stability or reset behaviour between domains. Assertions in the RTL
-cover these, and are checked in every run:
+coding, data stability or reset behaviour between domains. These checks cover them
+in every run:
 
-- The Gray write pointer changes in at most one bit per lane cycle, and the Gray read
-  pointer in at most one bit per core cycle outside skips and centring.
-- The held configuration, command and record data do not change while their request
-  toggle is outstanding.
-- The read data and status held for hclk do not change while the acknowledge toggle
-  is outstanding.
+- The Gray write pointer changes in at most one bit per lane cycle (an assertion in
+  the RTL).
+- The held configuration, command and record data and clear_sent do not change while
+  their request toggle is outstanding, hresetn included (a check of the testbench).
+- The read data and status held for hclk change in the core only when it takes a
+  request (a check of the testbench).
 
 Reset behaviour between domains is covered by the lane_reset, core_reset, ahb_reset
 and reset_sweep runs. No multicycle or false path inside one clock is planned. One
@@ -356,6 +356,5 @@ and a lost reset of ready_q were proved equivalent by sign-off's proof step in o
 and counted as survivors in a later run whose proof step ran out of memory. The top's
 control logic is at 14 of 20, exactly at its bar. The
 uncovered branches are the same-cycle load and swap of the lane's coefficients, which
-burst control never issues. Of the assertions above only the write pointer's Gray
-check exists so far. Unit testbenches of single modules, such as the solver,
+burst control never issues. Unit testbenches of single modules, such as the solver,
 supplement the runs above.
