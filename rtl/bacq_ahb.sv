@@ -660,4 +660,47 @@ module bacq_ahb
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks once a core reset has acted
+  // hresetn leaves them armed, because the held values must survive it.
+  logic hclk_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!core_alive_h) begin
+      hclk_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // Pack the held configuration for the checks
+  logic [TEMPLATES*CORRELATOR_TAPS-1:0] held_template_bits;
+  logic [25*MINV_BITS-1:0]              held_minv_bits;
+
+  always_comb begin
+    for (int j = 0; j < TEMPLATES; j++)
+      held_template_bits[CORRELATOR_TAPS*j +: CORRELATOR_TAPS] = held_template[j];
+    for (int k = 0; k < 25; k++)
+      held_minv_bits[MINV_BITS*k +: MINV_BITS] = held_minv[k];
+  end
+
+  // Check that what a request carries stays still until it is answered
+  held_command_still : assert property (@(posedge hclk) disable iff (!core_alive_h || !hclk_reset_seen)
+    !command_idle |=> $stable({held_kind, held_onu, held_sram, held_wdata}));
+  held_config_still : assert property (@(posedge hclk) disable iff (!core_alive_h || !hclk_reset_seen)
+    !command_idle |=> $stable({held_grant, held_threshold, held_window, held_target, held_tap_wait,
+                               held_template_bits, held_minv_bits}));
+  clear_sent_still : assert property (@(posedge hclk) disable iff (!core_alive_h || !hclk_reset_seen)
+    status_toggle_h != status_ack_h |=> $stable(clear_sent));
+  snapshot_still : assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_seen)
+    !status_request |=> $stable(snapshot_c));
+  read_data_still : assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_seen)
+    !(command_active && cmd_done) |=> $stable(read_data_c));
+`endif
+
 endmodule

@@ -1338,49 +1338,6 @@ module bacq_tb;
     end
   endtask
 
-  // Held data of the AHB handshakes stays still while its request is outstanding
-  // The hclk side may change what it holds only when the request toggle equals the
-  // acknowledge it has seen, and the core only when it takes a request.
-  localparam int HELD_BITS = 2 + 8 + 4 + 128 + 1 + 13 + 2 + 7 + 16 + TEMPLATES * CORRELATOR_TAPS + 25 * 24;
-
-  logic [HELD_BITS-1:0] held_last;
-  logic                 held_busy;
-  logic [6:0]           clear_last;
-  logic                 clear_busy;
-  logic [SRAM_WIDTH+56:0] answer_last;
-  logic                 answer_idle;
-
-  function automatic logic [HELD_BITS-1:0] held_now();
-    logic [HELD_BITS-1:0] bits;
-    bits = {dut.u_ahb.held_kind, dut.u_ahb.held_onu, dut.u_ahb.held_sram, dut.u_ahb.held_wdata,
-            dut.u_ahb.held_grant, dut.u_ahb.held_threshold, dut.u_ahb.held_window, dut.u_ahb.held_target,
-            dut.u_ahb.held_tap_wait, {(TEMPLATES * CORRELATOR_TAPS + 25 * 24){1'b0}}};
-    for (int j = 0; j < TEMPLATES; j++) bits[25 * 24 + CORRELATOR_TAPS * j +: CORRELATOR_TAPS] = dut.u_ahb.held_template[j];
-    for (int k = 0; k < 25; k++) bits[24 * k +: 24] = dut.u_ahb.held_minv[k];
-    return bits;
-  endfunction
-
-  always @(posedge hclk) begin
-    if (powered && held_busy && held_now() !== held_last) begin
-      fail("held command or configuration changed while its request toggle was outstanding");
-    end
-    if (powered && clear_busy && dut.u_ahb.clear_sent !== clear_last) begin
-      fail("clear_sent changed while its status request was outstanding");
-    end
-    held_busy  = dut.u_ahb.core_alive_h && dut.u_ahb.command_toggle_h != dut.u_ahb.command_ack_h;
-    held_last  = held_now();
-    clear_busy = dut.u_ahb.core_alive_h && dut.u_ahb.status_toggle_h != dut.u_ahb.status_ack_h;
-    clear_last = dut.u_ahb.clear_sent;
-  end
-
-  always @(posedge core_clk) begin
-    if (powered && core_rst_n && answer_idle && {dut.u_ahb.snapshot_c, dut.u_ahb.read_data_c} !== answer_last) begin
-      fail("read data or status changed in the core without a request");
-    end
-    answer_idle = core_rst_n && !dut.u_ahb.status_request && !(dut.u_ahb.command_active && dut.u_ahb.cmd_done);
-    answer_last = {dut.u_ahb.snapshot_c, dut.u_ahb.read_data_c};
-  end
-
   // No control output may be unknown once the resets have ended
   task automatic check_known_controls();
     if ($isunknown({mac_grant_ready, eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid, eq_sample_burst,
