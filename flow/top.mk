@@ -151,7 +151,20 @@ $(TOP_RESULTS)/6_eco_vt.odb: $(TOP_RESULTS)/6_eco_setup.odb $(TOP_RESULTS)/6_eco
 	  grep -E "^(top|flow):" $(TOP_RESULTS)/6_eco_vt_$$mode.log; \
 	done
 
-$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_vt.odb $(TOP_FLOW)/finish.tcl flow/common/port_buffers.tcl $(top_scripts)
+# Slew and load ECO from the DEF's extraction of the threshold ECO's result
+$(TOP_RESULTS)/6_eco_vt.spef: $(TOP_RESULTS)/6_eco_vt.odb scripts/extract_spef.tcl
+	EXTRACT_DEF=$(TOP_RESULTS)/6_eco_vt.def EXTRACT_LEFS="$(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_SRAM_LEF))" \
+	  EXTRACT_SPEF=$@ openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  > $(TOP_RESULTS)/6_eco_slew_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/6_eco_slew_extract.log; exit 1; }
+
+$(TOP_RESULTS)/6_eco_slew.odb: $(TOP_RESULTS)/6_eco_vt.odb $(TOP_RESULTS)/6_eco_vt.spef $(TOP_FLOW)/eco_slew.tcl $(top_scripts)
+	@echo "== top stage slew ECO"
+	$(top_environment) TOP_SPEF=$(TOP_RESULTS)/6_eco_vt.spef \
+	  $(call run_layout,$(TOP_FLOW)/eco_slew.tcl,$(TOP_RESULTS)/6_eco_slew.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/6_eco_slew.log; exit 1; }
+	@grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_slew.log
+
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/6_eco_slew.odb $(TOP_FLOW)/finish.tcl flow/common/port_buffers.tcl $(top_scripts)
 	@echo "== top stage fill"
 	$(top_environment) $(call run_layout,$(TOP_FLOW)/finish.tcl,$(TOP_RESULTS)/7_finish.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/7_finish.log; exit 1; }

@@ -1,7 +1,7 @@
 # Fill and final database of bacq_top
 
 source [file join [file dirname [info script]] config.tcl]
-read_db [file join $results 6_eco_vt.odb]
+read_db [file join $results 6_eco_slew.odb]
 read_timing
 source [file join $flow_root flow common port_buffers.tcl]
 set block [ord::get_db_block]
