@@ -8,8 +8,8 @@ fakeram_256x128 SRAMs in the southern strip. The ADC lanes enter from the north,
 2x2 equalizer sits on the east, and the PON MAC and the AHB-Lite fabric connect on the
 south. The core clock and reset enter at the southwest corner.
 
-The outline is 844.56 x 211.138 um and holds about 460,000 placed cells, of which
-each partition holds about 74,300 (run checks_final_6). The exact outline, pin positions and pin layers are given in the floorplan document
+The outline is 844.56 x 211.138 um and holds about 461,000 placed cells, of which
+each partition holds about 74,300 (run checks_final_7). The exact outline, pin positions and pin layers are given in the floorplan document
 (Redondo-BurstAcq floorplan). The block uses M1 to M7, so chip wiring can cross it on
 M8 and above.
 
@@ -142,8 +142,8 @@ Scan
 ----
 
 The block has 40 scan chains. Those of the partitions hold at most 1,464 registers
-and those of the top at most 2,660, over the plan's 2,000, since the top's registers
-share its eight chains (run checks_final_6). In shift every register except the reset synchronizers is
+and those of the top at most 2,762, over the plan's 2,000, since the top's registers
+share its eight chains (run checks_final_7). In shift every register except the reset synchronizers is
 clocked from core_clk. The chains are assigned to
 the scan ports as follows:
 

@@ -51,6 +51,15 @@ Changes after the freeze
   selected entry. The store's unit test (607 checks, random stalls on both tap
   ports) and the top bench's 20 items pass unchanged, and the record's latency is
   the same. The first layout with it (``top_rtl_1``) ends at +11.4 ps of setup.
+- The AHB slave and the top were repaired for three faults at the ports (``52b8ffd``,
+  ``2b770b5``, with assertions in ``5f22a70``). hresetn alone no longer disturbs the
+  core's side: the core reset's synchronizer into hclk is out of hresetn, only the
+  core reset clears the handshakes, and STATUS and the counts keep being renewed.
+  A commit carries a copy of the configuration in hclk registers without reset, so
+  a commit cut by hresetn loads what was committed. mac_grant_ready passes an AND
+  with the core_rst_n pin and is 0 at an edge that the reset leads by 550 ps. The
+  bench's ahb_reset and core_reset runs take the cases and fail on the RTL before
+  the repair. The top's layout with it is ``top_reset_2``.
 
 Known weaknesses at the freeze
 ------------------------------

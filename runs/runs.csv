@@ -74,3 +74,11 @@ top_signoff_8,2026-12-25,bacq_top,signoff,4.0,0,4.4,,0,163528,22330,34a67de,--on
 checks_final_6,2026-12-25,bacq_top,check,4.1,,3.8,,,,,34a67de,make checks on top_rtl_2 with top_signoff_8's and lane_signoff_4's netlists and SPEFs: 5 passed 3 failed (hierarchy skew 158.9 ps; lane utilization 62.8%; top chains 2660); flat timing passes; SLVT top 27.0%
 lane_signoff_5,2026-12-25,bacq_lane,signoff,11.6,0,4.7,,0,,11580,34a67de,whole run with --record after the store's outbound tap pair (the lane's sign-off reads every RTL file and the top bench) from 18:22 to 19:00; SIGNOFF PASS; figures unchanged in runs/signoff.csv; mutants 90.0% (control 80.0%)
 top_levels_1,2026-12-25,bacq_top,signoff,,,,,,,,34a67de,--only levels on the top after lane_signoff_5: PASS
+lane_rebuild_1,2026-12-26,bacq_lane,gds,6.4,0,4.8,,0,,,945d5ef,the lane flow on a new machine (lane RTL unchanged since lane_hooks_1); flow routed setup +6.4 ps at SS and hold +4.8 ps at FF by the router's extraction; the partition of top_reset_1
+top_rtl_2_rebuild,2026-12-26,bacq_top,gds,6.6,0,7.2,,0,174783,22659,945d5ef,the top flow on a new machine before the reset repair: the same figures as top_rtl_2 (10009 cells back to LVT)
+top_gates_trial,2026-12-26,bacq_top,eco_setup,-141.1,-1632.8,7.4,,,180620,23078,52b8ffd,trial not committed: all five port qualifiers gated with the core_rst_n pin and bounded to 550 and 700 ps; equalizer ports' path from the pin 535 ps against 394 ps required; stitch guard raised to 2800 and shift bound set to the shift period in the same trial (runs/top_reset_1.rst)
+top_reset_1,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,304dda7,reset repair (52b8ffd 2b770b5): placed -31.6 ps; routed ECO +2.3 ps; setup ECO +12.0 ps; threshold ECO +6.6 ps (303 cells to SLVT; top SLVT 20.8%); chains of at most 2762 flops; routed-level gate passes (+6.6 ps SS, hold +5.0 ps FF); final DEF MD5 895ffa1e
+detection_probe_1,2026-12-26,bacq_top,bench,,,,,,,,79fb08a,make detection on the RTL of 945d5ef (seeds 1 to 6): rotation 10 to 12 of 12 bursts bad; noise 0 to 4 of 10 grants refined; rotation_dc 0 to 20 of 30 bad; listed misses (runs/detection_probe_1.rst)
+lane_signoff_6,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,5f22a70,whole run with --record after the reset repair (the lane's sign-off reads every RTL file and the top bench) from 07:03 to 07:44; SIGNOFF PASS: 26 passed; figures unchanged from lane_signoff_5; an earlier start beside the top's run was ended by the machine running out of memory
+top_reset_2,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,d2cba68,top_reset_1 with the slew ECO in shift mode: one driver on the scan_out[0] chain BUFx2 to BUFx12f; routed-level gate +6.6 ps SS setup and +5.0 ps FF hold; sign-off electrical 13 of 13 (--only electrical); two general-repair trials not kept (35.7 ps short at the store; 8117 nets); final DEF MD5 deec082e
+checks_final_7,2026-12-26,bacq_top,check,0.7,,-0.8,,,,,d2cba68,make checks on top_reset_2 with the top's sign-off netlist and SPEFs (--only electrical run) and lane_signoff_6's: 4 passed 4 failed (flat hold -0.8 ps func FF and -3.7 ps shift FF into the partitions; hierarchy skew 162.9 ps; lane utilization 62.8%; top chains 2762)
