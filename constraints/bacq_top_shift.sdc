@@ -41,16 +41,16 @@ set_output_delay {*}$shift_side -max 1500 $shift_outputs
 set_output_delay {*}$shift_side -min 0 $shift_outputs
 
 # Bound the asynchronous resets
-# The resets stay asynchronous in shift and reach only reset synchronizers and,
-# for core_rst_n, the gate of mac_grant_ready.
+# lane_rst_n0 to lane_rst_n3 and hresetn stay asynchronous in shift and reach
+# only reset synchronizers.
 # Bound each wire to 711 ps as in functional mode and drop the hold check.
-set reset_inputs [get_ports {core_rst_n lane_rst_n* hresetn}]
+set reset_inputs [get_ports {lane_rst_n* hresetn}]
 set_max_delay 711 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Bound the reset gate of mac_grant_ready to the shift period
-# core_rst_n also gates mac_grant_ready. Shift holds every reset pin high
-# (Redondo-BurstAcq integration, Scan), so core_rst_n never moves the port
-# here, and the functional bound above would only be missed against the
-# shift budget of the ports.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports mac_grant_ready]
+# Hold core_rst_n high in shift
+# Shift holds every reset pin high (Redondo-BurstAcq integration, Scan).
+# core_rst_n also gates mac_grant_ready, and its functional bound would stand
+# against the port's shift budget, while sign-off caps every maximum delay at
+# one core period, so the pin is held at 1 in this mode.
+set_case_analysis 1 [get_ports core_rst_n]
