@@ -114,7 +114,7 @@ whole block                        2%           14 mV
 
 Each SRAM is counted at 4 mW in this analysis. The drop of the chip's own grid up
 to the block's pins is outside this budget. Sign-off puts the block's power at
-306.9 mW on the workload run at the signed-off period (run top_signoff_8). This is an
+304.9 mW on the workload run at the signed-off period (run top_signoff_9). This is an
 estimate, because the SRAMs' model holds the typical corner only.
 
 Clocks and resets

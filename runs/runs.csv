@@ -82,3 +82,5 @@ detection_probe_1,2026-12-26,bacq_top,bench,,,,,,,,79fb08a,make detection on the
 lane_signoff_6,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,5f22a70,whole run with --record after the reset repair (the lane's sign-off reads every RTL file and the top bench) from 07:03 to 07:44; SIGNOFF PASS: 26 passed; figures unchanged from lane_signoff_5; an earlier start beside the top's run was ended by the machine running out of memory
 top_reset_2,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,d2cba68,top_reset_1 with the slew ECO in shift mode: one driver on the scan_out[0] chain BUFx2 to BUFx12f; routed-level gate +6.6 ps SS setup and +5.0 ps FF hold; sign-off electrical 13 of 13 (--only electrical); two general-repair trials not kept (35.7 ps short at the store; 8117 nets); final DEF MD5 deec082e
 checks_final_7,2026-12-26,bacq_top,check,0.7,,-0.8,,,,,d2cba68,make checks on top_reset_2 with the top's sign-off netlist and SPEFs (--only electrical run) and lane_signoff_6's: 4 passed 4 failed (flat hold -0.8 ps func FF and -3.7 ps shift FF into the partitions; hierarchy skew 162.9 ps; lane utilization 62.8%; top chains 2762)
+top_signoff_9,2026-12-26,bacq_top,signoff,0.1,0,5.0,,0,163629,22036,d2cba68,whole run with --record on top_reset_2 from 07:46 to 09:39; SIGNOFF FAIL: 26 passed; failed sdc (limits/shift: a 5 ns set_max_delay over the 711 ps cap); open ir (6.57% VDD 7.18% VSS) and constrained (32 partition scan_out ports in shift; tool: row); power 304.9 mW
+top_reset_2_rebuild,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,aa62afe,the top flow from the floorplan with core_rst_n held at 1 in the shift constraints: final DEF the same byte for byte as top_reset_2 (MD5 deec082e)

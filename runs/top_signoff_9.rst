@@ -28,7 +28,8 @@ reset pin high and the functional bound stood against the port's 1.5 ns shift
 budget, but sign-off caps every maximum delay at one core period. The shift
 constraints now hold core_rst_n at 1 instead, which is what the integration guide
 asks of shift. That change has not been judged by a sign-off run. The flow rebuilt
-with it gives ``top_reset_3`` (see ``runs/runs.csv``).
+``top_reset_2`` with it from the floorplan on, to the same final DEF byte for byte
+(MD5 ``deec082e``).
 
 The open items are the standing pending rows: the static drop, a little lower than on
 ``top_rtl_2``, and the partitions' 32 scan_out ports in shift, which signoff 1.6d
