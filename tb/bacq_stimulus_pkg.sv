@@ -91,11 +91,16 @@ package bacq_stimulus_pkg;
           pattern[c][i] = random.sign();
         end
       end
+      for (int lane = 0; lane < LANES; lane++) cursor[lane] = 0;
+      clear_lanes();
+    endfunction
+
+    // Lanes without impairments, as built
+    function void clear_lanes();
       for (int lane = 0; lane < LANES; lane++) begin
         lane_dc[lane]   = 0.0;
         lane_gain[lane] = 1.0;
         lane_skew[lane] = 0;
-        cursor[lane]    = 0;
       end
       quad_phase[0] = 0.0;
       quad_phase[1] = 0.0;
