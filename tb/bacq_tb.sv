@@ -2701,6 +2701,80 @@ module bacq_tb;
     check_counts("control");
   endtask
 
+  // Detection parts, each judged over its own bursts
+  localparam int PART_ROTATION    = 0;
+  localparam int PART_ROTATION_DC = 1;
+  localparam int PART_NOISE       = 2;
+  localparam int PARTS            = 3;
+
+  bit part_started [PARTS];
+  int part_first [PARTS];
+  int part_end [PARTS];
+
+  // Bursts of earlier parts, which the power-up before a part forgets
+  burst_record earlier_bursts [$];
+
+  function automatic string part_name(int part);
+    case (part)
+      PART_ROTATION: return "rotation";
+      PART_ROTATION_DC: return "rotation_dc";
+      default: return "noise";
+    endcase
+  endfunction
+
+  // Bursts of a part run from part_first to part_end, or to the last one planned while it runs
+  function automatic int part_last(int part);
+    return part_end[part] >= 0 ? part_end[part] : burst_count;
+  endfunction
+
+  function automatic bit in_part(burst_record b, int first, int last);
+    return b.id >= first && b.id < last;
+  endfunction
+
+  // Accepted bursts of one part, earlier parts included
+  function automatic void part_bursts(int first, int last, ref burst_record found [$]);
+    found.delete();
+    foreach (earlier_bursts[i]) begin
+      if (in_part(earlier_bursts[i], first, last)) found.push_back(earlier_bursts[i]);
+    end
+    foreach (bursts[i]) begin
+      if (in_part(bursts[i], first, last)) found.push_back(bursts[i]);
+    end
+  endfunction
+
+  // Run one part as its own test runs, from power-up and lanes without impairments
+  // A later part powers up again, because the last refined gains of the part before
+  // can saturate a lane's output between bursts, so that its read order stays
+  // ambiguous and bring-up never sees the lanes aligned.
+  task automatic run_part(int part);
+    bit later;
+    later = 0;
+    for (int other = 0; other < PARTS; other++) later |= part_started[other];
+    if (later) begin
+      foreach (bursts[i]) earlier_bursts.push_back(bursts[i]);
+      power_up();
+    end
+    source.clear_lanes();
+    part_first[part] = burst_count;
+    part_end[part] = -1;
+    part_started[part] = 1;
+    $display("[%0d] part %s from burst %0d", cycle, part_name(part), burst_count);
+    case (part)
+      PART_ROTATION: test_rotation();
+      PART_ROTATION_DC: test_rotation_dc();
+      default: test_noise();
+    endcase
+    part_end[part] = burst_count;
+  endtask
+
+  // R1 and S2 in one run
+  // Noise runs last, because its part can end at the error limit.
+  task automatic test_detection();
+    run_part(PART_ROTATION);
+    run_part(PART_ROTATION_DC);
+    run_part(PART_NOISE);
+  endtask
+
   // Rotated bursts at A = 40 with default seeds, every polarization angle and carrier phase
   task automatic rotated_bursts(int count, int onu_base);
     burst_record b;
@@ -2763,9 +2837,9 @@ module bacq_tb;
     end
     wait_bursts_done(5000);
 
-    // Read the records of the grants that were not missed
+    // Read the records of the part's grants that were not missed
     foreach (bursts[i]) begin
-      if (bursts[i].deadline_missed) continue;
+      if (!in_part(bursts[i], part_first[PART_NOISE], burst_count) || bursts[i].deadline_missed) continue;
       record_read(bursts[i].onu, 0, row);
       st = unpack_state(row);
       $display("noise: ONU %0d record after burst %0d: valid %0b, skew %0d %0d %0d %0d", bursts[i].onu,
@@ -2786,11 +2860,11 @@ module bacq_tb;
     return 1;
   endfunction
 
-  // Judge every sent burst on its lanes' reversals
+  // Judge the sent bursts of one part on their lanes' reversals
   // The judgement runs in the report, so that its list and figures also come out
   // when the error limit stops the run. A burst that is neither closed nor known
   // to be wrong at that point is counted as unjudged.
-  function automatic void judge_reversals(string name);
+  function automatic void judge_reversals(string name, int first, int last);
     int sent;
     int bad;
     int missed;
@@ -2800,38 +2874,40 @@ module bacq_tb;
     longint error;
     bit wrong;
     string where;
+    burst_record judged [$];
+    part_bursts(first, last, judged);
     sent = 0;
     bad = 0;
     missed = 0;
     unjudged = 0;
     bad_lanes = 0;
     worst = 0;
-    foreach (bursts[i]) begin
-      if (bursts[i].tx == null) continue;
+    foreach (judged[i]) begin
+      if (judged[i].tx == null) continue;
       sent++;
       wrong = 0;
-      where = $sformatf("theta %0.0f phi %0.0f", bursts[i].tx.alpha * 180.0 / PI, bursts[i].tx.theta * 180.0 / PI);
+      where = $sformatf("theta %0.0f phi %0.0f", judged[i].tx.alpha * 180.0 / PI, judged[i].tx.theta * 180.0 / PI);
       for (int lane = 0; lane < LANES; lane++) begin
-        error = bursts[i].reversal_error[lane];
-        if (bursts[i].reversal_known[lane] && error != 0) begin
+        error = judged[i].reversal_error[lane];
+        if (judged[i].reversal_known[lane] && error != 0) begin
           bad_lanes++;
           wrong = 1;
           if (error > worst || -error > worst) worst = error < 0 ? -error : error;
           $display("%s: burst %0d lane %0d (%s) reversed %0d samples from the end of its inverted period",
-                   name, bursts[i].id, lane, where, error);
-        end else if (!bursts[i].reversal_known[lane] && deadline_passed(bursts[i])) begin
+                   name, judged[i].id, lane, where, error);
+        end else if (!judged[i].reversal_known[lane] && deadline_passed(judged[i])) begin
           bad_lanes++;
           wrong = 1;
-          $display("%s: burst %0d lane %0d (%s) never reversed", name, bursts[i].id, lane, where);
+          $display("%s: burst %0d lane %0d (%s) never reversed", name, judged[i].id, lane, where);
         end
       end
-      if (bursts[i].refined_swap < 0 && deadline_passed(bursts[i])) begin
+      if (judged[i].refined_swap < 0 && deadline_passed(judged[i])) begin
         missed++;
         wrong = 1;
-        $display("%s: burst %0d (ONU %0d, %s) was not refined", name, bursts[i].id, bursts[i].onu, where);
+        $display("%s: burst %0d (ONU %0d, %s) was not refined", name, judged[i].id, judged[i].onu, where);
       end
       if (wrong) bad++;
-      else if (bursts[i].refined_swap < 0) unjudged++;
+      else if (judged[i].refined_swap < 0) unjudged++;
     end
     $display("FIGURE %s_bursts %0d", name, sent);
     $display("FIGURE %s_unjudged_bursts %0d", name, unjudged);
@@ -2845,34 +2921,45 @@ module bacq_tb;
     end
   endfunction
 
-  // Judge every grant without a burst: each must be closed as missed at its deadline
+  // Judge the part's grants without a burst: each must be closed as missed at its deadline
   // A grant whose lanes all reverse on noise is not missed at its deadline. Its
   // refined swap is seen only when the window ends before the deadline, because
   // the bench closes its estimators there.
-  function automatic void judge_noise();
+  function automatic void judge_noise(int first, int last);
+    int waiting;
     int unjudged;
     int missed;
     int reversed;
     int refined;
+    burst_record judged [$];
+    part_bursts(first, last, judged);
+    waiting = 0;
     unjudged = 0;
     missed = 0;
     reversed = 0;
     refined = 0;
-    foreach (bursts[i]) begin
-      if (all_reversed(bursts[i])) begin
+
+    // Count the grants not yet accepted
+    foreach (grant_queue[i]) begin
+      if (in_part(grant_queue[i], first, last)) waiting++;
+    end
+    if (offering != null && in_part(offering, first, last)) waiting++;
+
+    foreach (judged[i]) begin
+      if (all_reversed(judged[i])) begin
         reversed++;
-        if (bursts[i].refined_swap >= 0) refined++;
+        if (judged[i].refined_swap >= 0) refined++;
         $display("noise: burst %0d (ONU %0d) reversed on every lane (rev_pos %0d %0d %0d %0d), refined swap %s",
-                 bursts[i].id, bursts[i].onu, bursts[i].positions[0], bursts[i].positions[1],
-                 bursts[i].positions[2], bursts[i].positions[3], bursts[i].refined_swap >= 0 ? "seen" : "not seen");
-      end else if (bursts[i].deadline_missed) begin
+                 judged[i].id, judged[i].onu, judged[i].positions[0], judged[i].positions[1],
+                 judged[i].positions[2], judged[i].positions[3], judged[i].refined_swap >= 0 ? "seen" : "not seen");
+      end else if (judged[i].deadline_missed) begin
         missed++;
       end else begin
         unjudged++;
       end
     end
-    $display("FIGURE noise_grants %0d", bursts.size() + grant_queue.size() + (offering != null));
-    $display("FIGURE noise_unjudged_grants %0d", unjudged + grant_queue.size() + (offering != null));
+    $display("FIGURE noise_grants %0d", judged.size() + waiting);
+    $display("FIGURE noise_unjudged_grants %0d", unjudged + waiting);
     $display("FIGURE noise_missed_grants %0d", missed);
     $display("FIGURE noise_reversed_grants %0d", reversed);
     $display("FIGURE noise_refined_grants %0d", refined);
@@ -3146,6 +3233,11 @@ module bacq_tb;
       search[lane] = new();
     end
     for (int onu = 0; onu < ONUS; onu++) taps_committed_at[onu] = -1;
+    for (int part = 0; part < PARTS; part++) begin
+      part_started[part] = 0;
+      part_first[part] = 0;
+      part_end[part] = -1;
+    end
     source = new(seed);
     random = new(seed + 1000);
     store = new();
@@ -3198,9 +3290,10 @@ module bacq_tb;
       "late_taps": test_late_taps();
       "tap_handshake": test_tap_handshake();
       "control": test_control();
-      "rotation": test_rotation();
-      "rotation_dc": test_rotation_dc();
-      "noise": test_noise();
+      "rotation": run_part(PART_ROTATION);
+      "rotation_dc": run_part(PART_ROTATION_DC);
+      "noise": run_part(PART_NOISE);
+      "detection": test_detection();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;
@@ -3218,6 +3311,8 @@ module bacq_tb;
 
   // Figures and verdict
   function automatic void report();
+    // Keep the failures of the judgements below from starting a second report
+    stopping = 1;
     $display("[%0d] %0d output words checked, %0d bursts refined", cycle, words_checked, bursts_refined);
     if (test_name == "workload") begin
       if (measured_cycles > 0) begin
@@ -3231,8 +3326,14 @@ module bacq_tb;
       $display("FIGURE seed_latency_cycles %0d", worst_tap_offer > verified_lead_nine ? worst_tap_offer
                                                                                      : verified_lead_nine);
     end
-    if (test_name == "rotation" || test_name == "rotation_dc") judge_reversals(test_name);
-    if (test_name == "noise") judge_noise();
+
+    // Judge each detection part of the test, and fail one that never started
+    for (int part = 0; part < PARTS; part++) begin
+      if (test_name != "detection" && test_name != part_name(part)) continue;
+      if (!part_started[part]) fail($sformatf("%s: the part did not run", part_name(part)));
+      else if (part == PART_NOISE) judge_noise(part_first[part], part_last(part));
+      else judge_reversals(part_name(part), part_first[part], part_last(part));
+    end
     if (!finished) errors++;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
