@@ -2599,6 +2599,15 @@ module bacq_tb;
     check_counts("tap handshakes");
   endtask
 
+  // R6 and R9 in one run
+  // Late taps go first, because they time their answers against the default handshake rates.
+  task automatic test_taps();
+    $display("[%0d] part late_taps", cycle);
+    test_late_taps();
+    $display("[%0d] part tap_handshake", cycle);
+    test_tap_handshake();
+  endtask
+
   // S6: register map, enable, commits during a burst, waiting and tight grants
   task automatic test_control();
     config_t cfg;
@@ -3289,6 +3298,7 @@ module bacq_tb;
       "writeback": test_writeback();
       "late_taps": test_late_taps();
       "tap_handshake": test_tap_handshake();
+      "taps": test_taps();
       "control": test_control();
       "rotation": run_part(PART_ROTATION);
       "rotation_dc": run_part(PART_ROTATION_DC);
