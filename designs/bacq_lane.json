@@ -65,7 +65,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=mixing", "+test=missed", "+test=skew", "+test=lane_reset", "+test=core_reset", "+test=ahb_reset", "+test=reset_sweep +seed=3", "+test=writeback", "+test=late_taps", "+test=tap_handshake", "+test=control"]
+    "plusargs": ["+test=workload", "+test=mixing", "+test=missed", "+test=skew", "+test=lane_reset", "+test=core_reset", "+test=ahb_reset", "+test=reset_sweep +seed=3", "+test=writeback", "+test=taps", "+test=control", "+test=detection"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bacq_model_pkg.sv",

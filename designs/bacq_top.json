@@ -114,9 +114,9 @@
       "+test=ahb_reset",
       "+test=reset_sweep +seed=3",
       "+test=writeback",
-      "+test=late_taps",
-      "+test=tap_handshake",
-      "+test=control"
+      "+test=taps",
+      "+test=control",
+      "+test=detection"
     ]
   },
   "spec": "doc/specification.rst",
