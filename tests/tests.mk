@@ -21,8 +21,9 @@ mutants:
 	done
 
 # Preamble detection runs
-# These runs are listed misses of the present peak search and stay out of the
-# sign-off bench lists. The target fails when any run fails or ends without a verdict.
+# These runs are listed misses of the present peak search. Sign-off runs them with
+# seed 1 as the parts of its detection run, and this target runs each alone over
+# more seeds. It fails when any run fails or ends without a verdict.
 ifeq ($(origin run_sim),undefined)
 -include tools/tools.mk
 endif
