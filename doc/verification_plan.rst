@@ -131,19 +131,18 @@ twelve, the most that the sign-off takes.
        write-backs pending at once fill the queue, and a fifth grant must wait until the
        first record is in. Every SRAM of the records is read back.
      - R5
-   * - late_taps
-     - An equalizer that stalls past TAP_WAIT and returns late, with and without a newer
-       write-back of the same ONU pending, a record that matches no entry, and an entry
-       that is never answered. Commits, drops, losses and the DROPPED and LOST counts
-       are checked. A recall whose burst is never answered must leave the committed
-       taps of its ONU in place.
-     - R6
-   * - tap_handshake
-     - eq_tap_out_ready and eq_tap_in_valid toggle at random. Every beat, its order and
-       its tag are checked, and grants must wait while seed beats are still to be
-       taken. In every run eq_tap_in_ready must be high once the inbound channel has
-       been idle for 4 cycles after the first configuration commit.
-     - R9
+   * - taps
+     - Late taps, then random tap handshakes. First the equalizer stalls past TAP_WAIT
+       and returns late, with and without a newer write-back of the same ONU pending.
+       It also sends a record that matches no entry and leaves one entry unanswered.
+       Commits, drops, losses and the DROPPED and LOST counts are checked, and a recall
+       whose burst is never answered must leave the committed taps of its ONU in place.
+       Then eq_tap_out_ready and eq_tap_in_valid toggle at random. Every beat, its
+       order and its tag are checked, and grants must wait while seed beats are still
+       to be taken. In every run eq_tap_in_ready must be high once the inbound channel
+       has been idle for 4 cycles after the first configuration commit.
+       ``+test=late_taps`` and ``+test=tap_handshake`` run either part alone.
+     - R6, R9
    * - control
      - The register map (every reset value, read-only and unmapped addresses, a size
        other than a word), a configuration commit during a burst, GRANT_ENABLE, and
@@ -153,11 +152,24 @@ twelve, the most that the sign-off takes.
        threshold of 0 must be refined as the model is, and so must a second burst at
        threshold 0 right after it, whose search starts from cleared hit counters.
      - S6
+   * - detection
+     - Preamble detection in three parts, each from power-up. The rotation part sends
+       12 bursts at random polarization rotations and carrier phases, A = 40 LSB and
+       2 LSB of noise, at a threshold of 400. The rotation_dc part sends 30 such bursts
+       with lane dc of up to 6 LSB and 3 LSB of noise at 1,000. The noise part offers
+       10 grants without a burst on noise of up to 20 LSB at 400, and runs last
+       because it can end at the error limit. Every rotated burst must be refined with
+       every lane reversed exactly at the end of its inverted period, and every grant
+       without a burst must be closed as missed at its deadline. Each part is judged
+       over its own bursts and prints its own figures, and a part that never started
+       fails the run. ``+test=rotation``, ``+test=rotation_dc`` and ``+test=noise`` run
+       one part alone.
+     - R1, S2
 
 The store protocol is also model-checked outside CI (``make model``), with two ONUs in
 a model of the messages and a model of the store pipeline, cycle by cycle
 (Redondo-BurstAcq store protocol). Every counterexample becomes a case of the
-writeback or late_taps run.
+writeback or taps run.
 
 Figures
 -------
@@ -334,15 +346,20 @@ Status
 ------
 
 The floorplan and scan settings checks of both levels and the message model of the
-store protocol have been written. All twelve runs pass on the RTL at both levels, in
-about 10 seconds of simulation together, and print samples_per_cycle 128,
-refine_latency_cycles 46 and seed_latency_cycles 9.
+store protocol have been written. Eleven of the twelve runs pass on the RTL at both
+levels and print samples_per_cycle 128, refine_latency_cycles 46 and
+seed_latency_cycles 9. The detection run fails, because preamble detection under
+random rotations and on noise is a listed miss of the present RTL (run
+detection_probe_1). The twelve runs take 11 to 13 seconds of simulation together.
+Sign-off's coverage, mutant and gatesim checks need every run to pass, so they fail
+at the detection run while that miss stays open. The other eleven runs alone reach
+the line and branch coverage below.
 
 =====================  ==============  ==============  ===================================
 level                  lines           branches        mutants caught (all, control)
 =====================  ==============  ==============  ===================================
 bacq_lane              100%            97.9%           27 of 30, 16 of 20
-bacq_top               99.4%           98.1%           27 of 30, 14 of 20
+bacq_top               99.4%           97.9%           27 of 30, 14 of 20
 =====================  ==============  ==============  ===================================
 
 Both levels reach the bar of 26 mutants over all modules. Three survive at each
