@@ -33,8 +33,10 @@ First review
        them. The solver fits five unknowns per lane, takes the gain from the norm of
        the fitted vector and the quadrature phase from the I and Q lanes' vectors.
        The template length was later set by S1.
-     - mixing (passes); rotation and rotation_dc, which draw the rotation and
-       carrier phase at random, fail and are listed open (run detection_probe_1)
+     - mixing (passes); the detection run's rotation and rotation_dc parts, which
+       draw the rotation and carrier phase at random, fail and are listed open:
+       no phase decision from sample signs alone places every lane (runs
+       detection_probe_1 and detection_limit_1)
    * - R2
      - A granted ONU sends nothing. With no peak there is no window and no solver
        run, the shadow registers are never freed, and mac_grant_ready stays low
@@ -166,8 +168,8 @@ specification) that settles the case.
        peak detects only when it recurs at the same phase in three successive
        periods.
      - Peak search and detection
-     - missed (passes); noise, at the threshold of 400 that the mixing run uses,
-       fails and is listed open (run detection_probe_1)
+     - missed (passes); the detection run's noise part, at the threshold of 400
+       that the mixing run uses, fails and is listed open (run detection_probe_1)
    * - S3
      - The preamble repeats every template period. A lane that misses its first peak
        detects one period later, so its skew is wrong by 45 samples, which the 0 to

@@ -219,7 +219,10 @@ first phase whose counter reaches 3, so a sidelobe above the threshold can detec
 before the peak. Its reversal index then lies that sidelobe's distance away from the
 end of the inverted period, and the refined skew carries the same error. Under
 rotations drawn at random, no threshold keeps every lane on its template phase and
-noise alone undetected (run detection_probe_1).
+noise alone undetected (run detection_probe_1). The limit lies in the signs
+themselves: in about 3.5% of lanes another phase has a metric at or above the
+template phase's even without noise, and the best phase decision from sample signs
+alone that was evaluated still misses about 1.5% of lanes (run detection_limit_1).
 
 Accumulators
 ~~~~~~~~~~~~
