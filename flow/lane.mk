@@ -71,7 +71,7 @@ $(addprefix $(LANE_BUILD)/,$(addsuffix .odb,$(LANE_STAGES))): $(LANE_BUILD)/%.od
 LANE_CORNERS := ss tt ff
 LANE_MODES   := func shift
 
-lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final_ss.spef
+lane-final: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.spef
 
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/eco.odb flow/bacq_lane/finish.tcl flow/common/port_buffers.tcl
 	@echo "== lane fill and final database"
@@ -87,12 +87,18 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.odb
 	  || (tail -n 30 $(LANE_BUILD)/logs/gds.log; exit 1)
 	@grep -E "^flow:" $(LANE_BUILD)/logs/gds.log || true
 
-# Lane abstract, timing views and SPEF, one session for each corner and mode
-# Every corner's view and SPEF comes from a session of its own, because a
-# session with several corners gives the fast view the slow clock-to-output.
+# Extraction of the final DEF, which the views and flat timing read
+$(LANE_BUILD)/final.spef: $(LANE_BUILD)/final.odb scripts/extract_spef.tcl
+	@echo "== lane extraction"
+	EXTRACT_DEF=$(LANE_BUILD)/final.def EXTRACT_LEFS="" EXTRACT_SPEF=$@ openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  > $(LANE_BUILD)/logs/extract.log 2>&1 || { tail -n 20 $(LANE_BUILD)/logs/extract.log; exit 1; }
+
+# Lane abstract and timing views, one session for each corner and mode
+# Every corner's view comes from a session of its own, because a session with
+# several corners gives the fast view the slow clock-to-output.
 lane-views: $(LANE_BUILD)/views/bacq_lane.lef
 
-$(LANE_BUILD)/views/bacq_lane.lef $(LANE_BUILD)/final_ss.spef: $(LANE_BUILD)/final.odb flow/bacq_lane/views.tcl constraints/bacq_lane_func.sdc constraints/bacq_lane_shift.sdc
+$(LANE_BUILD)/views/bacq_lane.lef: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/bacq_lane/views.tcl constraints/bacq_lane_func.sdc constraints/bacq_lane_shift.sdc
 	@mkdir -p $(LANE_BUILD)/views
 	@for corner in $(LANE_CORNERS); do \
 	  for mode in $(LANE_MODES); do \

@@ -26,23 +26,16 @@ foreach line $lines {
 }
 close $handle
 
-# Time the routed lane from extracted wires
-# The clocks are propagated through the built trees, so the view carries the
-# real insertion delay.
+# Time the routed lane from the DEF's extraction
+# The router's own extraction reads long nets low, and the clock tree with
+# them, so the views take the parasitics that scripts/extract_spef.tcl wrote
+# from the final DEF, as the top's routed stages and sign-off do. The clocks
+# are propagated through the built trees, so each view carries the tree's
+# insertion delay.
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-# Write the SPEF for flat timing
-# The kit has one set of extraction rules, so every corner's file holds the
-# same wires. Each is written from its own session all the same.
-if {$mode eq "func"} {
-  set spef $folder/final_$corner.spef
-  write_spef $spef
-  puts "flow: wrote $spef"
-}
+read_spef $folder/final.spef
 
 # Write the timing view of this corner and mode
 # The functional view keeps the plain names the top's configuration reads.
@@ -50,6 +43,28 @@ set stem [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corn
 set lib $folder/views/$stem.lib
 write_timing_model -library_name $stem -cell_name $design $lib
 puts "flow: wrote $lib"
+
+# Record the clock latency of each core_clk chain head at SS
+# A view folds the early latency of the register that a scan_in pin reaches
+# into the pin's setup arcs. The top bounds scan_in with -ignore_clock_latency,
+# so its repair sessions add these latencies back, as flat timing sees them.
+if {$corner eq "ss" && $mode eq "func"} {
+  set heads $folder/views/${design}_scan_heads.tcl
+  set handle [open $heads w]
+  puts $handle "# Chain head latencies at SS, written by flow/bacq_lane/views.tcl"
+  foreach port [get_ports scan_in*] {
+    set latency 0.0
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+      if {[get_full_name [get_property $path endpoint_clock]] ne "core_clk"} { continue }
+      set inst [get_cells -of_objects [get_property $path endpoint]]
+      set arrival [get_property [get_pins [get_full_name $inst]/CLK] arrival_min_rise]
+      if {$arrival > $latency} { set latency $arrival }
+    }
+    puts $handle [format "dict set lane_scan_latency {%s} %.1f" [get_full_name $port] $latency]
+  }
+  close $handle
+  puts "flow: wrote $heads"
+}
 
 # Write the abstract once, from the SS functional session
 if {$corner eq "ss" && $mode eq "func"} {
