@@ -147,6 +147,28 @@ set eco_hold_margin  5
 # Fill
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# Nets from the reset gate of mac_grant_ready to its port
+# The shift constraints hold core_rst_n at 1, so a shift session cannot see the
+# functional bound from core_rst_n to mac_grant_ready, and a hold buffer on the
+# gate's output, which both paths share, takes that bound's margin (two took
+# 38 ps in one layout). The shift sessions keep their hold repair off these nets.
+proc reset_gate_nets {} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm mac_grant_ready] getNet]
+  set names {}
+  while {1} {
+    lappend names [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+    set net [[$driver findITerm A] getNet]
+  }
+  puts "flow: [llength $names] nets from the mac_grant_ready gate to its port"
+  return $names
+}
+
 # Partition timing views by corner and mode
 proc lane_view {corner mode} {
   global lane_lib
@@ -175,4 +197,25 @@ proc read_scenes {mode} {
   }
   source [file join $platform_dir setRC.tcl]
   set_wire_rc -clock -layer M5
+
+  # Bound the partitions' chain heads as flat timing does
+  # scan_in is bounded with -ignore_clock_latency, but a partition's view folds
+  # the latency of the register that each scan_in pin reaches into the pin's
+  # arcs, so the views make those paths that much shorter than flat timing
+  # does. The repair sessions take the bound less that latency, which the
+  # partition's views stage records for each pin.
+  if {$mode eq "func"} {
+    set lane_scan_latency [dict create]
+    source [file join [file dirname [lane_view ss func]] bacq_lane_scan_heads.tcl]
+    set period [get_property [get_clocks core_clk] period]
+    set tightened 0
+    dict for {port latency} $lane_scan_latency {
+      if {$latency <= 0.0} { continue }
+      set_max_delay [expr {$period - $latency}] -ignore_clock_latency -from [get_ports scan_in*] \
+        -to [get_pins u_lane*/$port]
+      incr tightened
+    }
+    puts "flow: $tightened scan_in pins of the partition bounded less their chain heads' latency"
+  }
 }
+

@@ -13,6 +13,12 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 report_hold_by_scene routed
 report_setup_by_scene routed
 
+# Keep the shift repair off the reset gate of mac_grant_ready
+if {$mode eq "shift"} {
+  set kept [get_nets [reset_gate_nets]]
+  set_dont_touch $kept
+}
+
 # Repair what the wires broke
 # The shift session comes first and mends hold alone, without resizing or
 # slew repair: it cannot see functional setup, and in one run it swapped the
@@ -22,6 +28,10 @@ report_setup_by_scene routed
 repair_routed $mode $eco_hold_margin [file join $results reports 6_eco_${mode}_drc.rpt]
 report_hold_by_scene eco
 report_setup_by_scene eco
+
+if {$mode eq "shift"} {
+  unset_dont_touch $kept
+}
 
 # Count the router's violations and antennas
 set violations [route_violations]

@@ -10,11 +10,14 @@ read_scenes $mode
 estimate_parasitics -placement
 
 # Repair hold at SS and FF at once
-report_hold_by_scene before
 # Shift comes first, without shrinking cells, so that the functional session
-# sees and keeps its own setup.
+# sees and keeps its own setup. It keeps off the reset gate of mac_grant_ready.
+report_hold_by_scene before
 if {$mode eq "shift"} {
+  set kept [get_nets [reset_gate_nets]]
+  set_dont_touch $kept
   repair_timing -hold -hold_margin $hold_margin -skip_size_down
+  unset_dont_touch $kept
 } else {
   repair_timing -hold -hold_margin $hold_margin
 }
