@@ -84,3 +84,8 @@ top_reset_2,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,d2cba68,top_reset_
 checks_final_7,2026-12-26,bacq_top,check,0.7,,-0.8,,,,,d2cba68,make checks on top_reset_2 with the top's sign-off netlist and SPEFs (--only electrical run) and lane_signoff_6's: 4 passed 4 failed (flat hold -0.8 ps func FF and -3.7 ps shift FF into the partitions; hierarchy skew 162.9 ps; lane utilization 62.8%; top chains 2762)
 top_signoff_9,2026-12-26,bacq_top,signoff,0.1,0,5.0,,0,163629,22036,d2cba68,whole run with --record on top_reset_2 from 07:46 to 09:39; SIGNOFF FAIL: 26 passed; failed sdc (limits/shift: a 5 ns set_max_delay over the 711 ps cap); open ir (6.57% VDD 7.18% VSS) and constrained (32 partition scan_out ports in shift; tool: row); power 304.9 mW
 top_reset_2_rebuild,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,aa62afe,the top flow from the floorplan with core_rst_n held at 1 in the shift constraints: final DEF the same byte for byte as top_reset_2 (MD5 deec082e)
+detection_limit_1,2026-12-26,bacq_top,model,,,,,,,,7190356,model/detection_limit.py on the stimulus of the rotated bursts (1000 bursts a condition): another phase at or above the template phase's sign metric in 3.5% of lanes without noise; the best sign-only phase decision misses 1.5 to 1.9% of lanes; raw samples at 7 phases 0.05 to 0.07% (runs/detection_limit_1.rst)
+top_views_1,2026-12-26,bacq_top,gds,-31.8,-31.8,5.7,,0,176442,22741,63b83db,trial not kept: the top from the floorplan with lane views from the DEF's extraction; mean register latency 603.7 ps (570.3 before); flat hold +4.7 ps at FF in both modes and skew 153.3 ps; core_rst_n to mac_grant_ready -31.8 ps (two shift hold buffers on the reset gate's output) and scan_in[11] into u_lane0 -4.4 ps in flat timing (runs/top_views_2.rst)
+top_views_2,2026-12-26,bacq_top,gds,1.1,0,7.2,,0,176446,22741,e74102f,top_views_1 from the hold stage with the scan_in bounds less the chain heads' latency and the shift sessions kept off the mac_grant_ready gate; routed-level gate +1.1 ps SS setup and +7.2 ps FF hold; SLVT 16.5%; final DEF MD5 a4cf10d7
+lane_signoff_7,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,851ed6d,whole run with --record after the detection run joined the bench lists, from 13:34 to 14:12; SIGNOFF OPEN: 22 passed; open bench gatesim coverage mutants on the failing detection run (pending rows); layout figures unchanged from lane_signoff_6
+checks_final_8,2026-12-26,bacq_top,check,1.1,,4.7,,,,,e74102f,make checks on top_views_2 with the top's sign-off netlist and SPEFs (--only electrical run) and lane_signoff_6's: 5 passed 3 failed (hierarchy skew 153.3 ps; lane utilization 62.8%; top chains 2762); flat hold +4.7 ps at FF in both modes
