@@ -70,21 +70,13 @@ spread over the whole hierarchy stays within 120 ps. The insertion budget splits
 same way, so the arrival at a partition pin plus L\ :sub:`p` must not exceed 650 ps.
 
 The routed hierarchy misses the 120 ps: flat timing with sign-off's parasitics puts
-the top's registers at 419.5 to 477.3 ps, the partitions' at 495.1 to 536.4 ps
-and the SRAM clock pins at 349.6 to 464.4 ps (186.8 ps, ``checks_final_4`` and
-``checks_final_5``). The SRAM pins are early on purpose; without them the spread is
-116.9 ps. The partitions are late because of L\ :sub:`p` in the partition's views.
-They are written from the routed partition's own extraction in the layout tool,
-which reads the lane's core_clk registers at a mean late arrival of 134.9 ps (SS,
-from the pin) where sign-off's SPEF gives 188.5 ps; the views' clock tree paths say
-137 to 175 ps. The top's tree therefore balances against a partition that is about
-55 ps faster than it is. A trial with views from the DEF's extraction
-(``top_views_def_1``) let the tree hold the partitions' pins earlier against its own
-registers, which it did by putting the top's registers about 70 ps later; the port
-paths, whose budgets count from the mean arrival and carry the 5% derate on that
-longer tree, and the SRAM write paths then missed setup by 110.6 ps after the routed
-repairs, against 30.0 ps on the layout in hand. The views and the tree stay as they
-are, and the skew is open until the top's timing has room for the later tree.
+the top's registers at 490.2 to 590.4 ps, the partitions' at 520.7 to 561.3 ps and
+the SRAM clock pins at 437.1 to 508.8 ps (153.3 ps, ``checks_final_8``). The SRAM
+pins are early on purpose, so that their read data reach the far registers in time;
+without them the spread is 100.2 ps. The partition's views are timed from the
+extraction of its final DEF, as sign-off is, so L\ :sub:`p` in them (a clock tree
+path of 191 to 224 ps at SS) is the partition's real latency, and the top's tree
+balances its registers against the partitions' own.
 
 Each lane tree starts at its partition's north edge, right under the top's lane pin,
 and feeds the capture registers along the north edge and the write side of the

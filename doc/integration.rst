@@ -8,8 +8,8 @@ fakeram_256x128 SRAMs in the southern strip. The ADC lanes enter from the north,
 2x2 equalizer sits on the east, and the PON MAC and the AHB-Lite fabric connect on the
 south. The core clock and reset enter at the southwest corner.
 
-The outline is 844.56 x 211.138 um and holds about 461,000 placed cells, of which
-each partition holds about 74,300 (run checks_final_7). The exact outline, pin positions and pin layers are given in the floorplan document
+The outline is 844.56 x 211.138 um and holds about 462,000 placed cells, of which
+each partition holds about 74,300 (run checks_final_8). The exact outline, pin positions and pin layers are given in the floorplan document
 (Redondo-BurstAcq floorplan). The block uses M1 to M7, so chip wiring can cross it on
 M8 and above.
 
@@ -42,15 +42,14 @@ together with each partition's SPEF under its instance name (u_lane0 to u_lane3)
 The SRAMs have a typical timing view only, which is derated by 10% at every corner,
 so every figure of a path through an SRAM is an estimate.
 
-The partition's Liberty views come from the layout tool's own extraction of the
-routed partition, and that extraction reads the lane's core_clk tree short: its
-registers' mean late arrival at SS is 134.9 ps from the pin, against 188.5 ps from
-sign-off's parasitics (``make lane-latency-probe``), and the views' clock tree paths
-say 137 to 175 ps. Timing of the top through these views therefore sees the
-partitions' registers about 55 ps early: paths out of a partition look faster, and
-setup arcs into it, which hold its clock latency, look longer. The top's own views
-come from the DEF's extraction and are not affected. For a figure at the partition
-boundary, use the flat analysis above.
+The partition's Liberty views are timed from the extraction of the routed
+partition's final DEF, as sign-off is, and carry its core_clk clock tree path of 191
+to 224 ps at SS. A view folds the early clock latency of the register that each
+input reaches into that input's setup arc. A bound across a partition pin that
+ignores clock latency, such as the one on scan_in, therefore reads about 160 ps
+shorter through the views than in flat timing, and the top's flow allows for it
+from the latencies that the partition's views stage records. For a figure at the
+partition boundary, use the flat analysis above.
 
 The partition's functional views give its scan_out pins no arc, because scan_mode
 holds them at 0 in func; its shift views give them their arcs from core_clk. Time
@@ -143,7 +142,7 @@ Scan
 
 The block has 40 scan chains. Those of the partitions hold at most 1,464 registers
 and those of the top at most 2,762, over the plan's 2,000, since the top's registers
-share its eight chains (run checks_final_7). In shift every register except the reset synchronizers is
+share its eight chains (run checks_final_8). In shift every register except the reset synchronizers is
 clocked from core_clk. The chains are assigned to
 the scan ports as follows:
 
