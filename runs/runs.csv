@@ -89,3 +89,4 @@ top_views_1,2026-12-26,bacq_top,gds,-31.8,-31.8,5.7,,0,176442,22741,63b83db,tria
 top_views_2,2026-12-26,bacq_top,gds,1.1,0,7.2,,0,176446,22741,e74102f,top_views_1 from the hold stage with the scan_in bounds less the chain heads' latency and the shift sessions kept off the mac_grant_ready gate; routed-level gate +1.1 ps SS setup and +7.2 ps FF hold; SLVT 16.5%; final DEF MD5 a4cf10d7
 lane_signoff_7,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,851ed6d,whole run with --record after the detection run joined the bench lists, from 13:34 to 14:12; SIGNOFF OPEN: 22 passed; open bench gatesim coverage mutants on the failing detection run (pending rows); layout figures unchanged from lane_signoff_6
 checks_final_8,2026-12-26,bacq_top,check,1.1,,4.7,,,,,e74102f,make checks on top_views_2 with the top's sign-off netlist and SPEFs (--only electrical run) and lane_signoff_6's: 5 passed 3 failed (hierarchy skew 153.3 ps; lane utilization 62.8%; top chains 2762); flat hold +4.7 ps at FF in both modes
+top_signoff_10,2026-12-26,bacq_top,signoff,1.05,0,7.16,,0,165191,22413,e74102f,whole run with --record on top_views_2 from 14:15 to 15:41; SIGNOFF OPEN: 22 passed (sdc now passes with core_rst_n held in shift); open bench gatesim coverage mutants on the detection run, ir (7.01% VDD 7.04% VSS), constrained (partitions' scan_out in shift; tool: row), levels (lane open); power 305.5 mW
