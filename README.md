@@ -155,7 +155,7 @@ is not committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (under 2 hours) |
+| `make ci` | the test command: sign-off bench checks at both levels, synthesis and its proofs, both levels through detailed routing, floorplan checks, early sign-off, the routed-level gates, the proofs of both routed netlists, then coverage and mutants at both levels (about an hour) |
 | `make synth` | synthesis of both levels |
 | `make lane-final`, `make lane-views` | the routed lane, its GDS, abstract and Liberty views |
 | `make top-final`, `make top-views` | the routed top, its GDS, abstract, Liberty views, netlist and SPEF |
