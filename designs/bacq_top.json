@@ -13,6 +13,8 @@
     "rtl/bacq_correct.sv",
     "rtl/bacq_correlator.sv",
     "rtl/bacq_peak.sv",
+    "rtl/bacq_anchor.sv",
+    "rtl/bacq_phase.sv",
     "rtl/bacq_accumulate.sv",
     "rtl/bacq_lane_ctrl.sv",
     "rtl/bacq_lane.sv",

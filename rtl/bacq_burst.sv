@@ -20,6 +20,7 @@ module bacq_burst
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] cfg_templates,
   input  logic [THRESHOLD_BITS-1:0]            cfg_threshold,
   input  logic [WINDOW_BITS-1:0]               cfg_window,
+  input  logic [25*MINV_BITS-1:0]              cfg_minv,
 
   // Configuration commit
   input  logic                                 cmd_req,
@@ -174,8 +175,11 @@ module bacq_burst
   // Configuration commit
   commit_t                  commit;
   logic                     commit_pending;
-  logic [5:0]               beat;
+  logic [6:0]               beat;
+  logic [WEIGHTS*WEIGHT_BITS-1:0] lane_weights;
+  logic [SCALE_BITS-1:0]    lane_scale;
   logic [CHAIN_BITS-1:0]    chain;
+  (* keep *) logic          ready_base;
   logic                     ready_next;
 
   // Countdowns leave the outputs that a use does not need open
@@ -263,14 +267,17 @@ module bacq_burst
   assign queue_used = 4'(queue_count) + 4'(end_pending) + 4'(queue_enter);
 
   // Decide whether the next cycle can take a grant
-  assign ready_next = cfg_grant_enable
+  // The MAC's valid joins at the last gate
+  // mac_grant_valid arrives late in the cycle, so the other conditions are
+  // formed apart and kept, and the port reaches the register through one gate.
+  assign ready_base = cfg_grant_enable
                       && shadow_free
                       && !store_busy
                       && recall_idle
                       && !commit_pending
                       && queue_used < 4'(WRITEBACK_DEPTH)
-                      && !accept
-                      && !(mac_grant_ready && mac_grant_valid);
+                      && !accept;
+  assign ready_next = ready_base && !(mac_grant_ready && mac_grant_valid);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -686,8 +693,77 @@ module bacq_burst
     end
   end
 
+  // Derive the lanes' weights from the template block of MINV
+  // The scale u is the smallest shift that brings the ten entries MINV(i, j),
+  // 1 <= i <= j <= 4, into -32 .. 30, so that each rounds into 6 signed bits.
+  // One entry is taken a step: ten steps find the scale, ten more round the
+  // weights. The steps start in the settle cycle of a commit and end 20 cycles
+  // later, well before beat 48, where the weights leave.
+  localparam int WEIGHT_STEPS = 2 * WEIGHTS;
+
+  logic [4:0]               weight_step;
+  logic                     weight_busy;
+  logic [3:0]               weight_entry;
+  logic signed [MINV_BITS-1:0] weight_source;
+  logic [4:0]               entry_scale;
+
+  assign weight_entry = (weight_step < 5'(WEIGHTS)) ? 4'(weight_step) : 4'(weight_step - 5'(WEIGHTS));
+
+  // Pick the entry of this step
+  always_comb begin
+    int index;
+    int slot;
+    index = 0;
+    weight_source = '0;
+    for (int i = 1; i < 5; i++) begin
+      for (int j = i; j < 5; j++) begin
+        slot = 5 * i + j;
+        if (weight_entry == 4'(index))
+          weight_source = signed'(cfg_minv[MINV_BITS*slot +: MINV_BITS]);
+        index++;
+      end
+    end
+  end
+
+  // Find the smallest shift that fits this entry
+  always_comb begin
+    entry_scale = 5'd19;
+    for (int u = 18; u >= 0; u--) begin
+      logic signed [MINV_BITS-1:0] high;
+      high = weight_source >>> (5 + u);
+      if ((high == '0 || high == '1) && !(high == '0 && 5'(weight_source >>> u) == 5'h1f))
+        entry_scale = 5'(u);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      weight_busy <= 1'b0;
+      weight_step <= '0;
+      lane_scale <= '0;
+      lane_weights <= '0;
+    end else if (commit == CFG_SETTLE) begin
+      weight_busy <= 1'b1;
+      weight_step <= '0;
+      lane_scale <= '0;
+    end else if (weight_busy) begin
+      weight_step <= weight_step + 5'd1;
+      if (weight_step == 5'(WEIGHT_STEPS - 1))
+        weight_busy <= 1'b0;
+      if (weight_step < 5'(WEIGHTS)) begin
+        if (entry_scale > lane_scale)
+          lane_scale <= entry_scale;
+      end else begin
+        logic signed [MINV_BITS:0] half;
+        half = (lane_scale == '0) ? '0 : (MINV_BITS + 1)'(1) <<< (lane_scale - 5'd1);
+        lane_weights[WEIGHT_BITS*weight_entry +: WEIGHT_BITS] <=
+          WEIGHT_BITS'(((MINV_BITS + 1)'(weight_source) + half) >>> lane_scale);
+      end
+    end
+  end
+
   // Build the configuration chain
-  assign chain = {{(CHAIN_BITS-CFG_BITS){1'b0}}, cfg_window, cfg_threshold, cfg_templates};
+  assign chain = {{(CHAIN_BITS-CFG_BITS){1'b0}}, lane_scale, lane_weights, cfg_window, cfg_threshold, cfg_templates};
 
   // Run the configuration commit
   // The commit waits until no burst holds the shadows and no grant is in
@@ -728,7 +804,7 @@ module bacq_burst
         CFG_SHIFT: begin
           lane_cfg_valid <= '1;
           beat           <= beat + 1'b1;
-          if (beat == 6'(CFG_BEATS - 1)) begin
+          if (beat == 7'(CFG_BEATS - 1)) begin
             commit <= CFG_DONE;
           end
         end

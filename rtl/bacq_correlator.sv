@@ -10,13 +10,13 @@ module bacq_correlator
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
   output logic [OFFSETS*TEMPLATES*9-1:0]       terms,
   output logic                                 terms_valid,
-  output logic [3*SAMPLES-1:0]                 lagged_signs
+  output logic [9*SAMPLES-1:0]                 held_signs
 );
 
   localparam int TAPS = CORRELATOR_TAPS;
   localparam int PART = 15;
   localparam int PARTS = TAPS / PART;
-  localparam int HISTORY_WORDS = 8;
+  localparam int HISTORY_WORDS = 10;
 
   logic [SAMPLES-1:0]   history [HISTORY_WORDS];
   logic [3*SAMPLES-1:0] window;
@@ -25,8 +25,9 @@ module bacq_correlator
   logic [1:0]           taken;
 
   // Keep the sign history
-  // The first two words serve this correlator, words 6 to 8 feed the
-  // reversal check, which runs behind detection.
+  // The first two words serve this correlator. Once the anchor is found the
+  // clock stops, and words 1 to 9 hold the signs around the inverted period
+  // for the reversal test.
   always_ff @(posedge clk) begin
     history[0] <= signs;
     for (int i = 1; i < HISTORY_WORDS; i++)
@@ -34,7 +35,10 @@ module bacq_correlator
   end
 
   assign window = {signs, history[0], history[1]};
-  assign lagged_signs = {history[5], history[6], history[7]};
+  always_comb begin
+    for (int i = 0; i < 9; i++)
+      held_signs[SAMPLES*(8 - i) +: SAMPLES] = history[1 + i];
+  end
 
   // Match each template and count the three parts
   // Offset k ends at window sample 64 + k, so its taps start at 20 + k.
@@ -84,13 +88,57 @@ module bacq_correlator
     return (4'(triples[0]) + 4'(triples[1])) + (4'(triples[2]) + 4'(triples[3])) + 4'(triples[4]);
   endfunction
 
+  // Look the term up by count, which is shorter than forming h and its product
   function automatic logic [8:0] metric_term(input logic [5:0] count);
-    logic [4:0] h;
-    if (count >= 6'd23)
-      h = 5'(count - 6'd23);
-    else
-      h = 5'(6'd22 - count);
-    return 9'(h) * 9'(h + 5'd1);
+    case (count)
+      6'd0: return 9'd506;
+      6'd1: return 9'd462;
+      6'd2: return 9'd420;
+      6'd3: return 9'd380;
+      6'd4: return 9'd342;
+      6'd5: return 9'd306;
+      6'd6: return 9'd272;
+      6'd7: return 9'd240;
+      6'd8: return 9'd210;
+      6'd9: return 9'd182;
+      6'd10: return 9'd156;
+      6'd11: return 9'd132;
+      6'd12: return 9'd110;
+      6'd13: return 9'd90;
+      6'd14: return 9'd72;
+      6'd15: return 9'd56;
+      6'd16: return 9'd42;
+      6'd17: return 9'd30;
+      6'd18: return 9'd20;
+      6'd19: return 9'd12;
+      6'd20: return 9'd6;
+      6'd21: return 9'd2;
+      6'd22: return 9'd0;
+      6'd23: return 9'd0;
+      6'd24: return 9'd2;
+      6'd25: return 9'd6;
+      6'd26: return 9'd12;
+      6'd27: return 9'd20;
+      6'd28: return 9'd30;
+      6'd29: return 9'd42;
+      6'd30: return 9'd56;
+      6'd31: return 9'd72;
+      6'd32: return 9'd90;
+      6'd33: return 9'd110;
+      6'd34: return 9'd132;
+      6'd35: return 9'd156;
+      6'd36: return 9'd182;
+      6'd37: return 9'd210;
+      6'd38: return 9'd240;
+      6'd39: return 9'd272;
+      6'd40: return 9'd306;
+      6'd41: return 9'd342;
+      6'd42: return 9'd380;
+      6'd43: return 9'd420;
+      6'd44: return 9'd462;
+      6'd45: return 9'd506;
+      default: return 9'd0;
+    endcase
   endfunction
 
 endmodule

@@ -61,14 +61,18 @@ module bacq_lane
   logic                     shadow_clk;
   logic                     search_clk;
   logic                     window_clk;
+  logic                     phase_clk;
   logic                     config_enable;
   logic                     shadow_enable;
   logic                     search_enable;
   logic                     window_enable;
+  logic                     phase_enable;
 
   logic [TEMPLATE_BITS-1:0] templates;
   logic [THRESHOLD_BITS-1:0] threshold;
   logic [WINDOW_BITS-1:0]   window;
+  logic [WEIGHTS*WEIGHT_BITS-1:0] weights;
+  logic [SCALE_BITS-1:0]    weight_scale;
   logic [DC_BITS-1:0]       active_dc;
   logic [GAIN_BITS-1:0]     active_gain;
   logic [SKEW_BITS-1:0]     active_skew;
@@ -77,6 +81,8 @@ module bacq_lane
   logic                     search_active;
 
   logic [WORD_BITS-1:0]     deskew_data;
+  logic [WORD_BITS-1:0]     raw_data;
+  logic                     phase_start;
   logic                     deskew_valid;
   logic                     deskew_swap;
   logic                     deskew_open;
@@ -91,10 +97,14 @@ module bacq_lane
   logic                     clear;
   logic [OFFSETS*TEMPLATES*9-1:0] terms;
   logic                     terms_valid;
-  logic [3*SAMPLES-1:0]     lagged_signs;
-  logic                     armed;
-  logic                     rev_event;
-  logic [4:0]               rev_offset;
+  logic [9*SAMPLES-1:0]     held_signs;
+  logic                     reversed;
+  logic                     window_start;
+  logic                     restart;
+  logic                     report;
+  logic                     phase_done;
+  logic                     phase_accepted;
+  logic [5:0]               phase_rotation;
 
   // Register the core reset once more
   always_ff @(posedge core_clk)
@@ -138,6 +148,13 @@ module bacq_lane
     .enable      (window_enable),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
+  );
+
+  bacq_clock_gate u_phase_gate (
+    .clk         (core_clk),
+    .enable      (phase_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
   );
 
   // Select the scan clock for the lane tree
@@ -185,6 +202,8 @@ module bacq_lane
     .templates     (templates),
     .threshold     (threshold),
     .window        (window),
+    .weights       (weights),
+    .weight_scale  (weight_scale),
     .active_dc     (active_dc),
     .active_gain   (active_gain),
     .active_skew   (active_skew),
@@ -238,6 +257,15 @@ module bacq_lane
     end
   end
 
+  // Copy the raw words for the anchor, the probe and the window
+  // A copy of its own keeps their loads off the deskew output, so each of
+  // them sees word c one cycle after it leaves the deskew unit.
+  always_ff @(posedge core_clk)
+    raw_data <= deskew_data;
+
+  always_ff @(posedge core_clk)
+    phase_start <= window_start;
+
   // Estimator
   always_comb begin
     for (int k = 0; k < SAMPLES; k++)
@@ -252,28 +280,56 @@ module bacq_lane
     .templates    (templates),
     .terms        (terms),
     .terms_valid  (terms_valid),
-    .lagged_signs (lagged_signs)
+    .held_signs   (held_signs)
+  );
+
+  bacq_anchor u_anchor (
+    .clk        (core_clk),
+    .search_clk (search_clk),
+    .in_data    (raw_data),
+    .reversed   (reversed)
+  );
+
+  bacq_phase u_phase (
+    .clk           (core_clk),
+    .phase_clk     (phase_clk),
+    .rst_n         (rst_n),
+    .search_active (search_active),
+    .start         (phase_start),
+    .in_data       (raw_data),
+    .templates     (templates),
+    .weights       (weights),
+    .weight_scale  (weight_scale),
+    .window        (window),
+    .phase_enable  (phase_enable),
+    .done          (phase_done),
+    .accepted      (phase_accepted),
+    .rotation      (phase_rotation)
   );
 
   bacq_peak u_peak (
-    .clk           (core_clk),
-    .search_clk    (search_clk),
-    .rst_n         (rst_n),
-    .search_active (search_active),
+    .clk              (core_clk),
+    .search_clk       (search_clk),
+    .rst_n            (rst_n),
+    .search_active    (search_active),
     .search_open_mark (corrected_open),
-    .word_index    (word_index),
-    .terms         (terms),
-    .terms_valid   (terms_valid),
-    .lagged_signs  (lagged_signs),
-    .templates     (templates),
-    .threshold     (threshold),
-    .search_enable (search_enable),
-    .clear         (clear),
-    .armed         (armed),
-    .rev_event     (rev_event),
-    .rev_offset    (rev_offset),
-    .rev_valid     (rev_valid),
-    .rev_pos       (rev_pos)
+    .word_index       (word_index),
+    .terms            (terms),
+    .terms_valid      (terms_valid),
+    .held_signs       (held_signs),
+    .templates        (templates),
+    .threshold        (threshold),
+    .reversed         (reversed),
+    .phase_done       (phase_done),
+    .phase_accepted   (phase_accepted),
+    .phase_rotation   (phase_rotation),
+    .search_enable    (search_enable),
+    .clear            (clear),
+    .window_start     (window_start),
+    .restart          (restart),
+    .report           (report),
+    .rev_valid        (rev_valid),
+    .rev_pos          (rev_pos)
   );
 
   bacq_accumulate u_accumulate (
@@ -281,10 +337,11 @@ module bacq_lane
     .window_clk    (window_clk),
     .rst_n         (rst_n),
     .search_active (search_active),
-    .armed         (armed),
-    .rev_event     (rev_event),
-    .rev_offset    (rev_offset),
-    .in_data       (deskew_data),
+    .start         (phase_start),
+    .abort         (restart),
+    .report        (report),
+    .rotation      (phase_rotation),
+    .in_data       (raw_data),
     .templates     (templates),
     .window        (window),
     .window_enable (window_enable),

@@ -26,6 +26,8 @@ module bacq_lane_ctrl
   output logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
   output logic [THRESHOLD_BITS-1:0]            threshold,
   output logic [WINDOW_BITS-1:0]               window,
+  output logic [WEIGHTS*WEIGHT_BITS-1:0]       weights,
+  output logic [SCALE_BITS-1:0]                weight_scale,
 
   // Active coefficients and the swap mark of the word being read
   output logic [DC_BITS-1:0]                   active_dc,
@@ -91,6 +93,8 @@ module bacq_lane_ctrl
   assign templates = chain[TEMPLATE_BITS-1:0];
   assign threshold = chain[TEMPLATE_BITS +: THRESHOLD_BITS];
   assign window = chain[TEMPLATE_BITS + THRESHOLD_BITS +: WINDOW_BITS];
+  assign weights = chain[TEMPLATE_BITS + THRESHOLD_BITS + WINDOW_BITS +: WEIGHTS * WEIGHT_BITS];
+  assign weight_scale = chain[TEMPLATE_BITS + THRESHOLD_BITS + WINDOW_BITS + WEIGHTS * WEIGHT_BITS +: SCALE_BITS];
 
   // Load the shadow coefficients
   assign shadow_enable = coef_valid_q || !rst_n;

@@ -11,14 +11,18 @@ module bacq_peak
   input  logic [10:0]                          word_index,
   input  logic [OFFSETS*TEMPLATES*9-1:0]       terms,
   input  logic                                 terms_valid,
-  input  logic [3*SAMPLES-1:0]                 lagged_signs,
+  input  logic [9*SAMPLES-1:0]                 held_signs,
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
   input  logic [THRESHOLD_BITS-1:0]            threshold,
+  input  logic                                 reversed,
+  input  logic                                 phase_done,
+  input  logic                                 phase_accepted,
+  input  logic [5:0]                           phase_rotation,
   output logic                                 search_enable,
   output logic                                 clear,
-  output logic                                 armed,
-  output logic                                 rev_event,
-  output logic [4:0]                           rev_offset,
+  output logic                                 window_start,
+  output logic                                 restart,
+  output logic                                 report,
   output logic                                 rev_valid,
   output logic [POS_BITS-1:0]                  rev_pos
 );
@@ -27,8 +31,8 @@ module bacq_peak
   localparam int PART = 9;
   localparam int PARTS = TAPS / PART;
 
-  // Cycles from the deskew output of a word to its reversal decision
-  localparam int REV_LATENCY = 13;
+  // The anchor is seen 8 cycles after its word leaves the deskew unit
+  localparam int ANCHOR_LATENCY = 8;
 
   typedef struct packed {
     logic       reached;
@@ -39,7 +43,10 @@ module bacq_peak
   logic        enable_q;
   logic        running;
   logic        detected;
+  logic        anchored;
+  logic        anchor_hit;
   logic        rev_found;
+  logic [10:0] anchor_word;
 
   logic [10:0] score_threshold;
   logic [10:0] score_q [OFFSETS];
@@ -56,71 +63,67 @@ module bacq_peak
   candidate_t  winner;
   logic        detect_q;
   logic [4:0]  detect_offset_q;
-  logic [OFFSETS-1:0] detect_select_q;
   logic        already_detected;
 
-  logic        track_armed;
-  logic [1:0]  track_wait;
-  logic [4:0]  track_offset;
-  logic [OFFSETS-1:0] track_select;
-  logic        check_now;
-  logic [4:0]  check_offset;
-  logic [4:0]  next_offset;
-  logic [OFFSETS-1:0] check_select;
+  logic        check_active;
+  logic [2:0]  check_step;
+  logic [10*SAMPLES-1:0] held_padded;
+  logic [8:0]  check_start;
+  logic        decided_accept;
+  logic [5:0]  base_phase;
+  logic [95:0] check_source;
+  logic [4:0]  check_shift;
+  logic        source_valid;
+  logic [2:0]  source_step;
   logic [TAPS-1:0] check_window;
   logic [3:0]  check_part_q [TEMPLATES][PARTS];
-  logic        check1_valid;
-  logic        check1_first;
-  logic [4:0]  check1_offset;
-  logic [5:0]  check_count_q [TEMPLATES];
-  logic        check2_valid;
-  logic        check2_first;
-  logic [4:0]  check2_offset;
-  logic        check3_valid;
-  logic        check3_first;
-  logic [4:0]  check3_offset;
-  logic signed [6:0]  reference [TEMPLATES];
-  logic signed [13:0] reference_sum;
-  logic signed [6:0]  correlation [TEMPLATES];
-  logic signed [14:0] pair_q [2];
-  logic signed [13:0] pair_reference_sum;
-  logic signed [15:0] reversal;
-  logic        rev_hit;
+  logic        part_valid;
+  logic [2:0]  part_step;
+  logic signed [6:0] correlation [TEMPLATES];
+  logic signed [6:0] previous [TEMPLATES];
+  logic        correlation_valid;
+  logic [2:0]  correlation_step;
+  logic signed [16:0] reversal_limit;
+  logic signed [16:0] margin [3];
+  logic        verdict_due;
+  logic        verdict;
+  logic [1:0]  verdict_step;
 
-  // Run the search clock from the marked word until the reversal is found
+  // Run the search clock from the marked word until the anchor is found
   // The gate opens in the cycle the first search word leaves the correction,
-  // so that word enters the sign history at the clearing edge.
-  assign clear = search_active && search_open_mark;
-  assign search_enable = clear || (search_active && running && !rev_found);
-  assign armed = detected && !rev_found;
-  assign rev_event = enable_q && search_active && running && detected && !rev_found && rev_hit;
+  // so that word enters the sign history at the clearing edge. A restart
+  // opens it the same way. Once the anchor is found the history holds the
+  // sign words c_a - 4 to c_a + 5, which the reversal test reads.
+  assign clear = search_active && (search_open_mark || restart);
+  assign search_enable = clear || (search_active && running && !anchored);
+  assign anchor_hit = enable_q && search_active && running && !anchored && reversed && (detected || detect_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
       running <= 1'b0;
       detected <= 1'b0;
-      rev_found <= 1'b0;
-      rev_valid <= 1'b0;
+      anchored <= 1'b0;
+      window_start <= 1'b0;
     end else begin
       enable_q <= search_enable;
-      rev_valid <= rev_event;
+      window_start <= anchor_hit;
       if (!search_active || clear) begin
         running <= clear;
         detected <= 1'b0;
-        rev_found <= 1'b0;
+        anchored <= 1'b0;
       end else begin
         if (enable_q && detect_q)
           detected <= 1'b1;
-        if (rev_event)
-          rev_found <= 1'b1;
+        if (anchor_hit)
+          anchored <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rev_event)
-      rev_pos <= {word_index - 11'(REV_LATENCY), rev_offset};
+    if (anchor_hit)
+      anchor_word <= word_index - 11'(ANCHOR_LATENCY);
   end
 
   // Sum the metric terms into a score
@@ -130,9 +133,8 @@ module bacq_peak
   always_ff @(posedge search_clk) begin
     for (int k = 0; k < OFFSETS; k++) begin
       logic [10:0] sum;
-      sum = '0;
-      for (int j = 0; j < TEMPLATES; j++)
-        sum = sum + 11'(terms[9*(TEMPLATES*k + j) +: 9]);
+      sum = (11'(terms[9*(TEMPLATES*k) +: 9]) + 11'(terms[9*(TEMPLATES*k + 1) +: 9]))
+            + (11'(terms[9*(TEMPLATES*k + 2) +: 9]) + 11'(terms[9*(TEMPLATES*k + 3) +: 9]));
       score_q[k] <= sum;
       hit_q[k] <= sum >= score_threshold;
     end
@@ -206,8 +208,6 @@ module bacq_peak
   // Keep only the first detection
   always_ff @(posedge search_clk) begin
     detect_offset_q <= winner.offset;
-    for (int o = 0; o < OFFSETS; o++)
-      detect_select_q[o] <= winner.offset == 5'(o);
     if (clear) begin
       detect_q <= 1'b0;
       already_detected <= 1'b0;
@@ -217,107 +217,147 @@ module bacq_peak
     end
   end
 
-  // Track the check positions n_det + 45 m
-  // The lagged sign words line up with detect_q, so the first check is the
-  // detected offset itself, which only stores its correlations. The check
-  // offset is also kept one-hot to shorten the window mux.
-  assign check_now = detect_q || (track_armed && track_wait == 2'd1);
-  assign check_offset = detect_q ? detect_offset_q : track_offset;
-  assign check_select = detect_q ? detect_select_q : track_select;
-  assign next_offset = (check_offset < 5'd19) ? check_offset + 5'd13 : check_offset - 5'd19;
+  // Place the reversal test at the decided phase
+  // The last inverted sample n has n = 32 (c_a + 10) - 1 - r* (mod 45), and
+  // the first candidate lies at 32 c_a - 32 + ((36 - r*) mod 45). Bit 0 of the
+  // held signs is sample 32 c_a - 128, so the window before that candidate
+  // starts at bit 7 + ((36 - r*) mod 45). The test reads five windows 45
+  // bits apart: that one, the three candidates and the one after them.
+  always_comb begin
+    logic [6:0] phase;
+    phase = 7'd36 - 7'(phase_rotation);
+    if (phase[6])
+      phase = phase + 7'(TAPS);
+    base_phase = 6'(phase);
+  end
 
-  always_ff @(posedge search_clk) begin
-    if (clear) begin
-      track_armed <= 1'b0;
-      track_wait <= 2'd0;
-    end else if (check_now) begin
-      track_armed <= 1'b1;
-      track_wait <= (check_offset < 5'd19) ? 2'd1 : 2'd2;
-    end else if (track_armed) begin
-      track_wait <= track_wait - 2'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n || !search_active || clear) begin
+      check_active <= 1'b0;
+      check_step <= '0;
+    end else if (phase_done && anchored) begin
+      check_active <= 1'b1;
+      check_step <= '0;
+      check_start <= 9'(base_phase) + 9'd7;
+      decided_accept <= phase_accepted;
+    end else if (check_active) begin
+      check_step <= check_step + 3'd1;
+      check_start <= check_start + 9'(TAPS);
+      if (check_step == 3'd4)
+        check_active <= 1'b0;
     end
   end
 
-  always_ff @(posedge search_clk) begin
-    if (check_now) begin
-      track_offset <= next_offset;
-      for (int o = 0; o < OFFSETS; o++)
-        track_select[o] <= next_offset == 5'(o);
-    end
+  // Take three held words around the window, then its 45 bits
+  assign held_padded = {{SAMPLES{1'b0}}, held_signs};
+
+  always_ff @(posedge clk) begin
+    check_source <= held_padded[SAMPLES*check_start[7:5] +: 3*SAMPLES];
+    check_shift <= check_start[4:0];
+    source_step <= check_step;
+    if (!rst_n || !search_active || clear)
+      source_valid <= 1'b0;
+    else
+      source_valid <= check_active;
   end
 
-  // Cut the 45-sample window at the check position
   always_comb begin
     check_window = '0;
-    for (int o = 0; o < OFFSETS; o++)
-      check_window = check_window | (lagged_signs[20 + o +: TAPS] & {TAPS{check_select[o]}});
+    for (int o = 0; o < SAMPLES; o++) begin
+      if (check_shift == 5'(o))
+        check_window = check_source[o +: TAPS];
+    end
   end
 
-  // Correlate the check window in three parts
-  always_ff @(posedge search_clk) begin
+  // Correlate the window in five parts of 9
+  always_ff @(posedge clk) begin
     for (int j = 0; j < TEMPLATES; j++) begin
       for (int i = 0; i < PARTS; i++)
         check_part_q[j][i] <= count_ones(check_window[PART*i +: PART] ^ templates[TAPS*j + PART*i +: PART]);
     end
-    check1_first <= detect_q;
-    check1_offset <= check_offset;
-  end
-
-  always_ff @(posedge search_clk) begin
-    for (int j = 0; j < TEMPLATES; j++) begin
-      logic [5:0] count;
-      count = '0;
-      for (int i = 0; i < PARTS; i++)
-        count = count + 6'(check_part_q[j][i]);
-      check_count_q[j] <= count;
-    end
-    check2_first <= check1_first;
-    check2_offset <= check1_offset;
-  end
-
-  always_ff @(posedge search_clk) begin
-    if (clear) begin
-      check1_valid <= 1'b0;
-      check2_valid <= 1'b0;
-      check3_valid <= 1'b0;
-    end else begin
-      check1_valid <= check_now;
-      check2_valid <= check1_valid;
-      check3_valid <= check2_valid;
-    end
-  end
-
-  // Multiply by the previous check's correlations in pairs
-  // R = sum of C_j * C_j[n - 45] is tested one stage later. The previous
-  // values are kept with 45 times their sum, so that R needs no square of
-  // the new counts: C_j * P_j = 2 * count_j * P_j - 45 * P_j.
-  always_comb begin
-    for (int j = 0; j < TEMPLATES; j++)
-      correlation[j] = 7'(check_count_q[j]) * 7'sd2 - 7'sd45;
-  end
-
-  always_ff @(posedge search_clk) begin
-    for (int i = 0; i < 2; i++)
-      pair_q[i] <= 15'(signed'({1'b0, check_count_q[2*i]}) * reference[2*i]) + 15'(signed'({1'b0, check_count_q[2*i + 1]}) * reference[2*i + 1]);
-    pair_reference_sum <= reference_sum;
-    if (check2_valid) begin
-      for (int j = 0; j < TEMPLATES; j++)
-        reference[j] <= correlation[j];
-      reference_sum <= 14'(correlation[0]) + 14'(correlation[1]) + 14'(correlation[2]) + 14'(correlation[3]);
-    end
-    check3_first <= check2_first;
-    check3_offset <= check2_offset;
-  end
-
-  // Test the sign of R against the previous check
-  assign reversal = 16'(pair_q[0]) * 16'sd2 + 16'(pair_q[1]) * 16'sd2 - 16'(pair_reference_sum) * 16'sd45;
-
-  always_ff @(posedge search_clk) begin
-    rev_offset <= check3_offset;
-    if (clear)
-      rev_hit <= 1'b0;
+    part_step <= source_step;
+    if (!rst_n || !search_active || clear)
+      part_valid <= 1'b0;
     else
-      rev_hit <= check3_valid && !check3_first && reversal < 0;
+      part_valid <= source_valid;
+  end
+
+  // C_j = 2 (agreements) - 45, kept beside the previous window's
+  // A sign bit of 0 agrees with a template bit of 1, so the XOR counts
+  // agreements.
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      for (int j = 0; j < TEMPLATES; j++) begin
+        logic [5:0] count;
+        count = '0;
+        for (int i = 0; i < PARTS; i++)
+          count = count + 6'(check_part_q[j][i]);
+        correlation[j] <= 7'(count) * 7'sd2 - 7'sd45;
+        previous[j] <= correlation[j];
+      end
+    end
+    correlation_step <= part_step;
+    if (!rst_n || !search_active || clear)
+      correlation_valid <= 1'b0;
+    else
+      correlation_valid <= part_valid;
+  end
+
+  // Form R of each window against the one before, then S = R(n) + R(n + 45)
+  // The candidate with the smallest S is taken when S <= -threshold / 2. At
+  // the template phase the inverted window opposes both neighbours, which
+  // makes S there about twice minus the metric, and about 0 a period either
+  // side. Each R is kept with the limit already added.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !search_active || clear) begin
+      verdict_due <= 1'b0;
+    end else begin
+      verdict_due <= correlation_valid && correlation_step == 3'd4;
+      if (correlation_valid && correlation_step != 3'd0) begin
+        logic signed [15:0] product;
+        product = (16'(correlation[0]) * 16'(previous[0]) + 16'(correlation[1]) * 16'(previous[1]))
+                  + (16'(correlation[2]) * 16'(previous[2]) + 16'(correlation[3]) * 16'(previous[3]));
+        reversal_limit <= 17'(product) + 17'(signed'({4'b0000, threshold >> 1}));
+        if (correlation_step >= 3'd2)
+          margin[2'(correlation_step - 3'd2)] <= reversal_limit + 17'(product);
+      end
+    end
+  end
+
+  // Report the candidate with the smallest S, or search again
+  always_comb begin
+    logic signed [16:0] least;
+    least = margin[0];
+    verdict_step = 2'd0;
+    for (int c = 1; c < 3; c++) begin
+      if (margin[c] < least) begin
+        least = margin[c];
+        verdict_step = 2'(c);
+      end
+    end
+    verdict = decided_accept && least <= 17'sd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !search_active) begin
+      rev_valid <= 1'b0;
+      report <= 1'b0;
+      restart <= 1'b0;
+      rev_found <= 1'b0;
+    end else begin
+      rev_valid <= verdict_due && verdict && !rev_found;
+      report <= verdict_due && verdict && !rev_found;
+      restart <= verdict_due && !verdict && !rev_found;
+      if (clear && search_open_mark)
+        rev_found <= 1'b0;
+      else if (verdict_due && verdict)
+        rev_found <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_due)
+      rev_pos <= {anchor_word, 5'd0} + 16'(base_phase) - 16'd32 + 16'd45 * 16'(verdict_step);
   end
 
   // Offer offset q to the detection tree

@@ -30,10 +30,13 @@ package bacq_pkg;
   localparam int SUM_WORDS      = 5;
   localparam int POS_BITS       = 16;
   localparam int MINV_BITS      = 24;
+  localparam int WEIGHTS        = 10;
+  localparam int WEIGHT_BITS    = 6;
+  localparam int SCALE_BITS     = 5;
   localparam int TARGET_BITS    = 7;
 
   // Serial configuration chain of a lane
-  localparam int CFG_BITS  = TEMPLATES * CORRELATOR_TAPS + THRESHOLD_BITS + WINDOW_BITS;
+  localparam int CFG_BITS  = TEMPLATES * CORRELATOR_TAPS + THRESHOLD_BITS + WINDOW_BITS + WEIGHTS * WEIGHT_BITS + SCALE_BITS;
   localparam int CFG_BEAT  = 4;
   localparam int CFG_BEATS = (CFG_BITS + CFG_BEAT - 1) / CFG_BEAT;
 

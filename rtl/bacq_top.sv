@@ -494,6 +494,7 @@ module bacq_top
     .cfg_templates      (cfg_templates),
     .cfg_threshold      (cfg_threshold),
     .cfg_window         (cfg_window),
+    .cfg_minv           (cfg_minv),
     .cmd_req            (cmd_req),
     .cmd_kind           (cmd_kind),
     .cfg_load           (cfg_load),
