@@ -157,9 +157,32 @@ $(TOP_RESULTS)/6_eco_vt.spef: $(TOP_RESULTS)/6_eco_vt.odb scripts/extract_spef.t
 	  EXTRACT_SPEF=$@ openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
 	  > $(TOP_RESULTS)/6_eco_slew_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/6_eco_slew_extract.log; exit 1; }
 
-$(TOP_RESULTS)/6_eco_slew.odb: $(TOP_RESULTS)/6_eco_vt.odb $(TOP_RESULTS)/6_eco_vt.spef $(TOP_FLOW)/eco_slew.tcl $(top_scripts)
+# Skew ECO from the same extraction
+# Registers still near their setup limit get a delayed clock where their
+# other paths allow it, and a missing output port path its port buffer's SLVT
+# twin. The DEF's extraction of the result is then timed in both modes.
+$(TOP_RESULTS)/6_eco_skew.odb: $(TOP_RESULTS)/6_eco_vt.odb $(TOP_RESULTS)/6_eco_vt.spef $(TOP_FLOW)/eco_skew.tcl $(top_scripts)
+	@echo "== top stage skew ECO"
+	$(top_environment) TOP_STEP=edit TOP_SPEF=$(TOP_RESULTS)/6_eco_vt.spef \
+	  $(call run_layout,$(TOP_FLOW)/eco_skew.tcl,$(TOP_RESULTS)/6_eco_skew.log) > /dev/null \
+	  || { tail -n 30 $(TOP_RESULTS)/6_eco_skew.log; exit 1; }
+	@grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_skew.log
+
+$(TOP_RESULTS)/6_eco_skew.spef: $(TOP_RESULTS)/6_eco_skew.odb scripts/extract_spef.tcl $(TOP_FLOW)/eco_skew.tcl
+	EXTRACT_DEF=$(TOP_RESULTS)/6_eco_skew.def EXTRACT_LEFS="$(abspath $(TOP_LANE_LEF)) $(abspath $(TOP_SRAM_LEF))" \
+	  EXTRACT_SPEF=$@.new openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl \
+	  > $(TOP_RESULTS)/6_eco_skew_extract.log 2>&1 || { tail -n 20 $(TOP_RESULTS)/6_eco_skew_extract.log; exit 1; }
+	@for mode in func shift; do \
+	  $(top_environment) TOP_STEP=check TOP_MODE=$$mode TOP_SPEF=$@.new \
+	    $(call run_layout,$(TOP_FLOW)/eco_skew.tcl,$(TOP_RESULTS)/6_eco_skew_$$mode.log) > /dev/null \
+	    || { tail -n 30 $(TOP_RESULTS)/6_eco_skew_$$mode.log; exit 1; }; \
+	  grep -E "^(top|flow):" $(TOP_RESULTS)/6_eco_skew_$$mode.log; \
+	done
+	mv $@.new $@
+
+$(TOP_RESULTS)/6_eco_slew.odb: $(TOP_RESULTS)/6_eco_skew.odb $(TOP_RESULTS)/6_eco_skew.spef $(TOP_FLOW)/eco_slew.tcl $(top_scripts)
 	@echo "== top stage slew ECO"
-	$(top_environment) TOP_SPEF=$(TOP_RESULTS)/6_eco_vt.spef \
+	$(top_environment) TOP_SPEF=$(TOP_RESULTS)/6_eco_skew.spef \
 	  $(call run_layout,$(TOP_FLOW)/eco_slew.tcl,$(TOP_RESULTS)/6_eco_slew.log) > /dev/null \
 	  || { tail -n 30 $(TOP_RESULTS)/6_eco_slew.log; exit 1; }
 	@grep -E "^(top|flow|route):" $(TOP_RESULTS)/6_eco_slew.log

@@ -5,7 +5,7 @@
 # so the timer gives their repeater chains no slew. On top_reset_1 a 48 um
 # wire of 48 fF on the scan_out[0] chain, which crosses the die, left 0.51 ns
 # at the next buffer against 0.32 ns in sign-off. This stage takes the DEF's
-# extraction of the threshold ECO's result in shift mode, where those chains
+# extraction of the skew ECO's result in shift mode, where those chains
 # switch, and sizes up the driver of each net that is over its limit there.
 #
 # A general repair of slew, load and long wires here buffered 459 nets across
@@ -14,7 +14,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join $flow_root flow common timing_report.tcl]
-read_db [file join $results 6_eco_vt.odb]
+read_db [file join $results 6_eco_skew.odb]
 read_scenes shift
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
