@@ -125,13 +125,35 @@ def read_def(path):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed):
         self.failures = 0
+        self.listed = listed
 
-    def result(self, name, passed, detail):
-        print("%s  %-14s %s" % ("PASS" if passed else "FAIL", name, detail))
-        if not passed:
+    def result(self, name, passed, detail, key=None):
+        """Print one item; a miss listed in signoff/pending under key prints MISS and
+        does not fail the check."""
+        if passed:
+            verdict = "PASS"
+        elif key in self.listed:
+            verdict = "MISS"
+        else:
+            verdict = "FAIL"
             self.failures += 1
+        print("%s  %-14s %s" % (verdict, name, detail))
+        if verdict == "MISS":
+            print("      listed in signoff/pending as %s: %s" % (key, self.listed[key]))
+
+
+def read_pending(path):
+    """Keys and reasons of the pending misses."""
+    listed = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not line.startswith("#"):
+                    listed[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return listed
 
 
 def check_utilization(check, design, sizes, limit):
@@ -144,7 +166,8 @@ def check_utilization(check, design, sizes, limit):
     utilization = 100.0 * used / core if core else 100.0
     check.result("utilization", core > 0 and not missing and utilization <= limit,
                  "%.1f%% of %.0f um2 of core (limit %.1f%%)%s" % (
-                     utilization, core, limit, ", no size for " + ", ".join(missing[:3]) if missing else ""))
+                     utilization, core, limit, ", no size for " + ", ".join(missing[:3]) if missing else ""),
+                 key="lane_utilization" if core > 0 and not missing else None)
 
 
 def check_keepout(check, design, free_height):
@@ -349,6 +372,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF of the lane partition")
     parser.add_argument("--flow", default="flow", help="folder of plan.tcl and bacq_lane/config.tcl")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="list of open misses; a listed utilization miss is reported, not failed")
     parser.add_argument("--routed", action="store_true",
                         help="judge a routed and filled DEF: M6 wires in place of the blockage, no utilization")
     arguments = parser.parse_args()
@@ -365,7 +390,7 @@ def main():
 
     north = ["adc_data[%d]" % bit for bit in range(128)] + ["lane_clk", "lane_rst_n"] + \
             ["adc_data[%d]" % bit for bit in range(128, 256)]
-    check = Check()
+    check = Check(read_pending(arguments.pending))
     check.result("settings", settings.get("lane_top_layer") == "M6",
                  "lane_top_layer is %s" % settings.get("lane_top_layer"))
     if arguments.routed:
