@@ -32,6 +32,21 @@ package bacq_model_pkg;
   typedef logic [LANES-1:0][SUM_WORDS-1:0][SUM_BITS-1:0] sums_t;
   typedef logic [LANES-1:0][POS_BITS-1:0]                positions_t;
 
+  // Configuration chain with the phase decision's weights
+  localparam int CONFIG_CHAIN_BITS = 260;
+  localparam int PROBE_WEIGHT_BITS = 6;
+
+  // Cycles from a word's read to its deskew and correction outputs, and from the
+  // anchor word's deskew output to the report
+  localparam int DESKEW_OUT_CYCLES   = 2;
+  localparam int CORRECT_OUT_CYCLES  = 5;
+  localparam int REPORT_AFTER_ANCHOR = 78;
+
+  // Words from the anchor word to the probe, and to the window of K = 1, which starts
+  // later than the others so that it ends after the phase is decided
+  localparam int PROBE_AFTER_ANCHOR        = 10;
+  localparam int SHORT_WINDOW_AFTER_ANCHOR = 34;
+
   // Outcomes of a tap record
   typedef enum int {
     RECORD_COMMITTED,
@@ -267,103 +282,110 @@ package bacq_model_pkg;
     return refined;
   endfunction
 
-  // Normal matrix inverse of the window, scaled by 2^32 and rounded to nearest
-  function automatic logic [24:0][MINV_BITS-1:0] normal_inverse(
-      logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] templates, int k_periods, output logic fits);
-    wide_t h [5][5];
-    wide_t minor [4][4];
-    wide_t cofactor [5][5];
-    wide_t det;
-    wide_t numerator;
-    wide_t denominator;
-    wide_t entry;
-    wide_t limit;
-    logic [24:0][MINV_BITS-1:0] result;
-    int v [5];
+  // Matrix arithmetic of the fit
+  // Static methods are built once, where a plain function is copied into
+  // every caller, and the testbench calls these from long tasks.
+  class fit_math;
 
-    // Sum v * v^T over one period, v = (1, t_0 .. t_3)
-    for (int i = 0; i < 5; i++) begin
-      for (int j = 0; j < 5; j++) begin
-        h[i][j] = 0;
-      end
-    end
-    for (int phase = 0; phase < CORRELATOR_TAPS; phase++) begin
-      v[0] = 1;
-      for (int j = 0; j < TEMPLATES; j++) begin
-        v[j+1] = templates[j][phase] ? 1 : -1;
-      end
+    // Normal matrix inverse of the window, scaled by 2^32 and rounded to nearest
+    static function automatic logic [24:0][MINV_BITS-1:0] normal_inverse(
+        logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] templates, int k_periods, output logic fits);
+      wide_t h [5][5];
+      wide_t minor [4][4];
+      wide_t cofactor [5][5];
+      wide_t det;
+      wide_t numerator;
+      wide_t denominator;
+      wide_t entry;
+      wide_t limit;
+      logic [24:0][MINV_BITS-1:0] result;
+      int v [5];
+
+      // Sum v * v^T over one period, v = (1, t_0 .. t_3)
       for (int i = 0; i < 5; i++) begin
         for (int j = 0; j < 5; j++) begin
-          h[i][j] += wide_t'(v[i] * v[j]);
+          h[i][j] = 0;
         end
       end
-    end
-
-    // Cofactors by 4 x 4 determinants
-    for (int i = 0; i < 5; i++) begin
-      for (int j = 0; j < 5; j++) begin
-        for (int r = 0; r < 4; r++) begin
-          for (int c = 0; c < 4; c++) begin
-            minor[r][c] = h[r < i ? r : r + 1][c < j ? c : c + 1];
+      for (int phase = 0; phase < CORRELATOR_TAPS; phase++) begin
+        v[0] = 1;
+        for (int j = 0; j < TEMPLATES; j++) begin
+          v[j+1] = templates[j][phase] ? 1 : -1;
+        end
+        for (int i = 0; i < 5; i++) begin
+          for (int j = 0; j < 5; j++) begin
+            h[i][j] += wide_t'(v[i] * v[j]);
           end
         end
-        cofactor[i][j] = (((i + j) % 2) ? -1 : 1) * det4(minor);
       end
-    end
-    det = 0;
-    for (int j = 0; j < 5; j++) begin
-      det += h[0][j] * cofactor[0][j];
-    end
 
-    // inverse(G) = adj(H) / (det(H) * 32 K), G symmetric
-    fits = (det != 0);
-    limit = wide_t'(1) <<< (MINV_BITS - 1);
-    denominator = det * wide_t'(32 * k_periods);
-    for (int i = 0; i < 5; i++) begin
+      // Cofactors by 4 x 4 determinants
+      for (int i = 0; i < 5; i++) begin
+        for (int j = 0; j < 5; j++) begin
+          for (int r = 0; r < 4; r++) begin
+            for (int c = 0; c < 4; c++) begin
+              minor[r][c] = h[r < i ? r : r + 1][c < j ? c : c + 1];
+            end
+          end
+          cofactor[i][j] = (((i + j) % 2) ? -1 : 1) * det4(minor);
+        end
+      end
+      det = 0;
       for (int j = 0; j < 5; j++) begin
-        numerator = cofactor[j][i] <<< 32;
-        if (det == 0) begin
-          entry = 0;
-        end else begin
-          entry = round_divide(numerator, denominator);
-        end
-        if (entry >= limit || entry < -limit) fits = 1'b0;
-        result[5*i + j] = MINV_BITS'(entry);
+        det += h[0][j] * cofactor[0][j];
       end
-    end
-    return result;
-  endfunction
 
-  function automatic wide_t det4(wide_t m [4][4]);
-    wide_t total;
-    wide_t sub [3][3];
-    total = 0;
-    for (int j = 0; j < 4; j++) begin
-      for (int r = 0; r < 3; r++) begin
-        for (int c = 0; c < 3; c++) begin
-          sub[r][c] = m[r + 1][c < j ? c : c + 1];
+      // inverse(G) = adj(H) / (det(H) * 32 K), G symmetric
+      fits = (det != 0);
+      limit = wide_t'(1) <<< (MINV_BITS - 1);
+      denominator = det * wide_t'(32 * k_periods);
+      for (int i = 0; i < 5; i++) begin
+        for (int j = 0; j < 5; j++) begin
+          numerator = cofactor[j][i] <<< 32;
+          if (det == 0) begin
+            entry = 0;
+          end else begin
+            entry = round_divide(numerator, denominator);
+          end
+          if (entry >= limit || entry < -limit) fits = 1'b0;
+          result[5*i + j] = MINV_BITS'(entry);
         end
       end
-      total += ((j % 2) ? -1 : 1) * m[0][j] *
-               (sub[0][0] * (sub[1][1] * sub[2][2] - sub[1][2] * sub[2][1])
-              - sub[0][1] * (sub[1][0] * sub[2][2] - sub[1][2] * sub[2][0])
-              + sub[0][2] * (sub[1][0] * sub[2][1] - sub[1][1] * sub[2][0]));
-    end
-    return total;
-  endfunction
+      return result;
+    endfunction
 
-  // Nearest integer of n / d, halves away from zero
-  function automatic wide_t round_divide(wide_t n, wide_t d);
-    wide_t magnitude_n;
-    wide_t magnitude_d;
-    wide_t q;
-    magnitude_n = n < 0 ? -n : n;
-    magnitude_d = d < 0 ? -d : d;
-    q = (2 * magnitude_n + magnitude_d) / (2 * magnitude_d);
-    return ((n < 0) != (d < 0)) ? -q : q;
-  endfunction
+    static function automatic wide_t det4(wide_t m [4][4]);
+      wide_t total;
+      wide_t sub [3][3];
+      total = 0;
+      for (int j = 0; j < 4; j++) begin
+        for (int r = 0; r < 3; r++) begin
+          for (int c = 0; c < 3; c++) begin
+            sub[r][c] = m[r + 1][c < j ? c : c + 1];
+          end
+        end
+        total += ((j % 2) ? -1 : 1) * m[0][j] *
+                 (sub[0][0] * (sub[1][1] * sub[2][2] - sub[1][2] * sub[2][1])
+                - sub[0][1] * (sub[1][0] * sub[2][2] - sub[1][2] * sub[2][0])
+                + sub[0][2] * (sub[1][0] * sub[2][1] - sub[1][1] * sub[2][0]));
+      end
+      return total;
+    endfunction
 
-  // Grant timing: the lead counts from the first valid cycle
+    // Nearest integer of n / d, halves away from zero
+    static function automatic wide_t round_divide(wide_t n, wide_t d);
+      wide_t magnitude_n;
+      wide_t magnitude_d;
+      wide_t q;
+      magnitude_n = n < 0 ? -n : n;
+      magnitude_d = d < 0 ? -d : d;
+      q = (2 * magnitude_n + magnitude_d) / (2 * magnitude_d);
+      return ((n < 0) != (d < 0)) ? -q : q;
+    endfunction
+
+    // Grant timing: the lead counts from the first valid cycle
+  endclass
+
   function automatic longint remaining_lead(logic [GRANT_BITS-1:0] grant, longint wait_cycles);
     return longint'(grant[23:8]) - wait_cycles;
   endfunction
@@ -390,56 +412,218 @@ package bacq_model_pkg;
     return grant;
   endfunction
 
+  // Weights of the phase decision from the template entries of MINV
+  function automatic void probe_weights(config_t cfg, output int weights [TEMPLATES][TEMPLATES],
+                                        output int scale);
+    longint entry [TEMPLATES][TEMPLATES];
+    longint value;
+    bit     fits;
+    for (int j = 0; j < TEMPLATES; j++) begin
+      for (int k = j; k < TEMPLATES; k++) begin
+        entry[j][k] = longint'($signed(cfg.minv[5 * (j + 1) + k + 1]));
+        entry[k][j] = entry[j][k];
+      end
+    end
+
+    // Find the smallest scale that fits every entry, then round to it
+    // The floor stays below 31 so that the rounded weight still fits 6 bits.
+    scale = 0;
+    do begin
+      fits = 1;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        for (int k = j; k < TEMPLATES; k++) begin
+          value = entry[j][k] >>> scale;
+          if (value > 30 || value < -32) fits = 0;
+        end
+      end
+      if (!fits) scale++;
+    end while (!fits);
+
+    for (int j = 0; j < TEMPLATES; j++) begin
+      for (int k = 0; k < TEMPLATES; k++) begin
+        value = scale > 0 ? entry[j][k] + (longint'(1) <<< (scale - 1)) : entry[j][k];
+        weights[j][k] = int'(value >>> scale);
+      end
+    end
+  endfunction
+
+  // Phase decision on a probe folded onto one period: the rotation with the largest
+  // score, the lowest on a tie, and whether its fit explains enough of the probe
+  function automatic void decide_probe(config_t cfg, int weights [TEMPLATES][TEMPLATES], int scale,
+                                       longint probe [CORRELATOR_TAPS], output longint energy,
+                                       output int rotation, output longint best_score,
+                                       output int shift, output bit accepted);
+    longint total;
+    longint mean;
+    longint template_sum [TEMPLATES];
+    longint beta [TEMPLATES];
+    longint fitted;
+    longint score;
+    longint b;
+    bit     fits;
+    int     taps;
+
+    // Keep the loops rolled
+    // With a constant bound the simulator unrolls all 45 rotations at every
+    // call site, and the testbench took several times longer to build.
+    taps = CORRELATOR_TAPS;
+
+    // Energy about the rounded mean
+    total = 0;
+    energy = 0;
+    for (int i = 0; i < taps; i++) begin
+      total += probe[i];
+      energy += probe[i] * probe[i];
+    end
+    mean = (1457 * total + (longint'(1) <<< 15)) >>> 16;
+    energy -= mean * total;
+
+    // Shift that puts the folded samples into 6 bits
+    for (shift = 0; shift < 4; shift++) begin
+      fits = 1;
+      for (int i = 0; i < taps; i++) begin
+        if ((probe[i] >>> shift) > 31 || (probe[i] >>> shift) < -32) fits = 0;
+      end
+      if (fits) break;
+    end
+    for (int j = 0; j < TEMPLATES; j++) begin
+      template_sum[j] = 2 * $countones(cfg.templates[j]) - CORRELATOR_TAPS;
+    end
+
+    // Score every rotation, the lowest on a tie
+    rotation = 0;
+    best_score = 0;
+    for (int rot = 0; rot < taps; rot++) begin
+      for (int j = 0; j < TEMPLATES; j++) begin
+        b = 0;
+        for (int i = 0; i < taps; i++) begin
+          b += cfg.templates[j][(i + rot) % CORRELATOR_TAPS] ? probe[i] : -probe[i];
+        end
+        beta[j] = (b - mean * template_sum[j]) >>> (shift + 3);
+      end
+      score = 0;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        fitted = 0;
+        for (int k = 0; k < TEMPLATES; k++) fitted += longint'(weights[j][k]) * beta[k];
+        score += beta[j] * (fitted >>> 3);
+      end
+      if (rot == 0 || score > best_score) begin
+        best_score = score;
+        rotation = rot;
+      end
+    end
+
+    accepted = best_score >= 0 && energy >= 0 &&
+               (2 * longint'(cfg.window + 1) * best_score) <<< (scale + 2 * shift) > energy <<< 18;
+  endfunction
+
   // Configuration chain beat i of a lane
   function automatic logic [CFG_BEAT-1:0] chain_beat(config_t cfg, int i);
-    logic [CFG_BEATS*CFG_BEAT-1:0] chain;
+    logic [CONFIG_CHAIN_BITS-1:0] chain;
+    int weights [TEMPLATES][TEMPLATES];
+    int scale;
+    int slot;
     chain = '0;
     for (int j = 0; j < TEMPLATES; j++) begin
       chain[CORRELATOR_TAPS*j +: CORRELATOR_TAPS] = cfg.templates[j];
     end
     chain[192:180] = cfg.threshold;
     chain[194:193] = cfg.window;
+
+    // Weights w_00, w_01 .. w_33 from bit 195, then the scale
+    probe_weights(cfg, weights, scale);
+    slot = 0;
+    for (int j = 0; j < TEMPLATES; j++) begin
+      for (int k = j; k < TEMPLATES; k++) begin
+        chain[195 + PROBE_WEIGHT_BITS*slot +: PROBE_WEIGHT_BITS] = PROBE_WEIGHT_BITS'(weights[j][k]);
+        slot++;
+      end
+    end
+    chain[259:255] = 5'(scale);
     return chain[CFG_BEAT*i +: CFG_BEAT];
   endfunction
 
   // Estimator of one lane over its deskewed stream
+  // Words are counted by their read cycle, and the report and restart happen in the
+  // same count.
   class lane_search;
+    localparam int RING = 2048;
+
     config_t cfg;
+    int      weights [TEMPLATES][TEMPLATES];
+    int      scale;
     bit      open;
     int      words_taken;
     bit      detected;
+    bit      anchored;
+    bit      decided;
+    bit      accepted;
     bit      reversed;
     bit      window_done;
     longint  n_det;
-    longint  n_rev;
+    longint  detect_word;
     int      metric_det;
-    longint  window_first;
-    longint  window_last;
+    longint  anchor_word;
+    longint  probe_word;
+    longint  window_word;
+    longint  window_last_word;
+    int      rotation;
+    longint  best_score;
+    longint  energy;
+    int      probe_shift;
+    longint  n_rev;
+    longint  turns [3];
+    longint  report_due;
+    longint  restart_word;
+    longint  restart_cycle;
+    longint  dropped_anchor_word;
+    real     dropped_share;
+    longint  dropped_turns [3];
+    int      restarts;
     logic [CORRELATOR_TAPS-1:0] history;
     int      counters [CORRELATOR_TAPS];
-    int      correlation [64][TEMPLATES];
-    longint  sum_x;
-    longint  sum_xt [TEMPLATES];
+    logic signed [7:0] raw_ring [RING];
+    int      correlation [RING][TEMPLATES];
+    longint  folded [CORRELATOR_TAPS];
     longint  reversal_cycle;
     longint  window_end_cycle;
 
     function new();
       open = 0;
       history = '0;
+      restarts = 0;
+      restart_cycle = -1;
       clear();
     endfunction
 
+    // Clear everything of one detection, as at the opening of the search
     function void clear();
       words_taken = 0;
       detected    = 0;
+      anchored    = 0;
+      decided     = 0;
+      accepted    = 0;
       reversed    = 0;
       window_done = 0;
       n_det = 0;
-      n_rev = 0;
+      detect_word = -1;
       metric_det = 0;
-      sum_x = 0;
-      for (int j = 0; j < TEMPLATES; j++) sum_xt[j] = 0;
-      for (int i = 0; i < CORRELATOR_TAPS; i++) counters[i] = 0;
+      anchor_word = -1;
+      probe_word = -1;
+      window_word = -1;
+      window_last_word = -1;
+      rotation = 0;
+      best_score = 0;
+      energy = 0;
+      probe_shift = 0;
+      n_rev = 0;
+      turns = '{0, 0, 0};
+      report_due = -1;
+      restart_word = -1;
+      for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+        counters[i] = 0;
+        folded[i] = 0;
+      end
       reversal_cycle = -1;
       window_end_cycle = -1;
     endfunction
@@ -448,7 +632,10 @@ package bacq_model_pkg;
     // from the third word taken, the first whose spans lie wholly in taken words.
     function void open_search(config_t search_cfg);
       cfg  = search_cfg;
+      probe_weights(cfg, weights, scale);
       open = 1;
+      restarts = 0;
+      restart_cycle = -1;
       clear();
     endfunction
 
@@ -460,6 +647,10 @@ package bacq_model_pkg;
       return int'(n % CORRELATOR_TAPS);
     endfunction
 
+    function int window_periods();
+      return int'(cfg.window) + 1;
+    endfunction
+
     // Take one deskewed word: raw samples and corrected samples
     function void take_word(longint cycle, word_t raw, word_t corrected);
       longint n;
@@ -468,86 +659,201 @@ package bacq_model_pkg;
       int     best_metric;
       longint best_n;
       bit     found;
-      longint r;
       int     phase;
-      int     t;
-      longint window_length;
+
+      if (!open) begin
+        for (int k = 0; k < SAMPLES; k++) history = {~corrected[8*k + 7], history[CORRELATOR_TAPS-1:1]};
+        return;
+      end
+
+      // Search again from this word when the last detection was given up
+      if (cycle == restart_word) begin
+        dropped_anchor_word = anchor_word;
+        dropped_share = share();
+        dropped_turns = turns;
+        clear();
+        restarts++;
+        restart_cycle = cycle;
+      end
 
       found = 0;
       best_metric = -1;
       best_n = 0;
-      window_length = 1440 * (longint'(cfg.window) + 1);
-
       for (int k = 0; k < SAMPLES; k++) begin
         n = 32 * cycle + k;
+        raw_ring[n % RING] = sample_of(raw, k);
         history = {~corrected[8*k + 7], history[CORRELATOR_TAPS-1:1]};
-        if (!open) continue;
-
-        // Correlate and search until the reversal
-        if (words_taken >= 2 && !reversed) begin
-          metric = 0;
-          for (int j = 0; j < TEMPLATES; j++) begin
-            c[j] = 2 * $countones(~(history ^ cfg.templates[j])) - CORRELATOR_TAPS;
-            correlation[n % 64][j] = c[j];
-            metric += c[j] * c[j];
-          end
-          if (!detected) begin
-            phase = phase_of(n);
-            if (metric >= int'(cfg.threshold)) begin
-              if (counters[phase] == 2) begin
-                if (metric > best_metric) begin
-                  best_metric = metric;
-                  best_n = n;
-                end
-                found = 1;
-              end
-              if (counters[phase] < 3) counters[phase]++;
-            end else begin
-              counters[phase] = 0;
-            end
-          end else if (n > n_det && (n - n_det) % CORRELATOR_TAPS == 0) begin
-            r = 0;
-            for (int j = 0; j < TEMPLATES; j++) begin
-              r += longint'(c[j]) * longint'(correlation[(n - CORRELATOR_TAPS) % 64][j]);
-            end
-            if (r < 0) begin
-              reversed = 1;
-              n_rev = n;
-              reversal_cycle = cycle;
-              window_first = n_rev + CORRELATOR_TAPS * WINDOW_GAP + 1;
-              window_last  = window_first + window_length - 1;
-            end
-          end
+        metric = 0;
+        for (int j = 0; j < TEMPLATES; j++) begin
+          c[j] = 2 * $countones(~(history ^ cfg.templates[j])) - CORRELATOR_TAPS;
+          correlation[n % RING][j] = c[j];
+          metric += c[j] * c[j];
         end
 
-        // Accumulate raw samples inside the window
-        if (reversed && !window_done && n >= window_first && n <= window_last) begin
-          phase = int'((n - n_rev - 1) % CORRELATOR_TAPS);
-          sum_x += longint'(sample_of(raw, k));
-          for (int j = 0; j < TEMPLATES; j++) begin
-            t = cfg.templates[j][phase] ? 1 : -1;
-            sum_xt[j] += t * longint'(sample_of(raw, k));
-          end
-          if (n == window_last) begin
-            window_done = 1;
-            window_end_cycle = cycle;
+        // Hit counters until the detection
+        if (words_taken >= 2 && !detected) begin
+          phase = phase_of(n);
+          if (metric >= int'(cfg.threshold)) begin
+            if (counters[phase] == 2) begin
+              if (metric > best_metric) begin
+                best_metric = metric;
+                best_n = n;
+              end
+              found = 1;
+            end
+            if (counters[phase] < 3) counters[phase]++;
+          end else begin
+            counters[phase] = 0;
           end
         end
       end
 
-      if (open && found && !detected) begin
+      if (detected && !anchored && cycle > detect_word) test_anchor(cycle);
+      if (found && !detected) begin
         detected = 1;
         n_det = best_n;
+        detect_word = cycle;
         metric_det = best_metric;
       end
-      if (open) words_taken++;
+      if (anchored && cycle >= window_word && cycle <= window_last_word) fold(cycle);
+      if (anchored && !decided && cycle == probe_word + 2) decide();
+
+      // Report the reversal, then the window once it has ended too
+      if (cycle == report_due) begin
+        reversed = 1;
+        reversal_cycle = cycle;
+      end
+      if (reversed && !window_done && cycle >= window_last_word) begin
+        window_done = 1;
+        window_end_cycle = window_last_word;
+      end
+      words_taken++;
     endfunction
 
+    // Reversed word: changed raw samples carry most of the magnitude, and the period
+    // before carries at least half of it, which a burst's edge after quiet noise lacks
+    function void test_anchor(longint cycle);
+      longint n;
+      logic signed [7:0] x;
+      logic signed [7:0] previous;
+      longint size;
+      longint changed;
+      longint unchanged;
+      longint earlier;
+      changed = 0;
+      unchanged = 0;
+      earlier = 0;
+      for (int k = 0; k < SAMPLES; k++) begin
+        n = 32 * cycle + k;
+        x = raw_ring[n % RING];
+        previous = raw_ring[(n - CORRELATOR_TAPS) % RING];
+
+        // Ones' complement magnitudes, written out because Verilator 5.046 lost the sums
+        // when a class function returned them
+        size = x < 0 ? -longint'(x) - 1 : longint'(x);
+        if ((x < 0) != (previous < 0)) changed += size;
+        else unchanged += size;
+        earlier += previous < 0 ? -longint'(previous) - 1 : longint'(previous);
+      end
+      if (2 * changed > 3 * unchanged && 2 * earlier >= changed + unchanged) begin
+        anchored = 1;
+        anchor_word = cycle;
+        probe_word = cycle + PROBE_AFTER_ANCHOR;
+        window_word = cycle + (window_periods() == 1 ? SHORT_WINDOW_AFTER_ANCHOR : PROBE_AFTER_ANCHOR);
+        window_last_word = window_word + 45 * window_periods() - 1;
+      end
+    endfunction
+
+    // Fold the window onto one period, by sample distance from its start
+    function void fold(longint cycle);
+      longint n;
+      for (int k = 0; k < SAMPLES; k++) begin
+        n = 32 * cycle + k;
+        folded[(n - 32 * window_word) % CORRELATOR_TAPS] += longint'(raw_ring[n % RING]);
+      end
+    endfunction
+
+    // Phase decision on the probe, then the reversal test at the decided phase
+    function void decide();
+      longint m;
+      longint sum [CORRELATOR_TAPS];
+      longint first;
+      longint candidate;
+      longint turn;
+      longint best_turn;
+
+      decided = 1;
+      m = 32 * probe_word;
+
+      // Fold two periods
+      for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+        sum[i] = longint'(raw_ring[(m + i) % RING]) + longint'(raw_ring[(m + CORRELATOR_TAPS + i) % RING]);
+      end
+      decide_probe(cfg, weights, scale, sum, energy, rotation, best_score, probe_shift, accepted);
+
+      // Of three candidates at the decided phase, the one whose window turns most
+      // against both neighbours, the first on a tie, if it turns far enough
+      if (accepted) begin
+        first = 32 * anchor_word - 32 + (((36 - rotation) % CORRELATOR_TAPS) + CORRELATOR_TAPS) % CORRELATOR_TAPS;
+        for (int i = 0; i < 3; i++) begin
+          candidate = first + CORRELATOR_TAPS * i;
+          turn = neighbour_product(candidate) + neighbour_product(candidate + CORRELATOR_TAPS);
+          turns[i] = turn;
+          if (i == 0 || turn < best_turn) begin
+            best_turn = turn;
+            n_rev = candidate;
+          end
+        end
+        if (best_turn <= -longint'(cfg.threshold >> 1)) begin
+          report_due = anchor_word + DESKEW_OUT_CYCLES + REPORT_AFTER_ANCHOR;
+        end
+      end
+
+      // Otherwise the word leaving the correction in the report cycle starts a new search
+      if (report_due < 0) restart_word = anchor_word + DESKEW_OUT_CYCLES + REPORT_AFTER_ANCHOR - CORRECT_OUT_CYCLES;
+    endfunction
+
+    // M(n): the metric of the window ending at n
+    function int metric_at(longint n);
+      int metric;
+      metric = 0;
+      for (int j = 0; j < TEMPLATES; j++) metric += correlation[n % RING][j] * correlation[n % RING][j];
+      return metric;
+    endfunction
+
+    // R(n): the window ending at n against the one a period before
+    function longint neighbour_product(longint n);
+      longint product;
+      product = 0;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        product += longint'(correlation[n % RING][j]) * longint'(correlation[(n - CORRELATOR_TAPS) % RING][j]);
+      end
+      return product;
+    endfunction
+
+    // Share of the probe's energy that the fit explains, for reports
+    function real share();
+      if (energy == 0) return 0.0;
+      return real'(window_periods()) * real'(best_score) * 2.0 ** (scale + 2 * probe_shift - 18) / real'(energy);
+    endfunction
+
+    // Window sums from the folded window and the templates turned to the reversal
     function logic [SUM_WORDS-1:0][SUM_BITS-1:0] sums();
       logic [SUM_WORDS-1:0][SUM_BITS-1:0] result;
+      longint sum_x;
+      longint sum_xt;
+      int     phase;
+      sum_x = 0;
+      for (int i = 0; i < CORRELATOR_TAPS; i++) sum_x += folded[i];
       result[0] = SUM_BITS'(sum_x);
       for (int j = 0; j < TEMPLATES; j++) begin
-        result[j+1] = SUM_BITS'(sum_xt[j]);
+        sum_xt = 0;
+        for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+          phase = int'(((32 * window_word + i - n_rev - 1) % CORRELATOR_TAPS + CORRELATOR_TAPS) % CORRELATOR_TAPS);
+          if (cfg.templates[j][phase]) sum_xt += folded[i];
+          else sum_xt -= folded[i];
+        end
+        result[j+1] = SUM_BITS'(sum_xt);
       end
       return result;
     endfunction

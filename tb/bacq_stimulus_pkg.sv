@@ -8,6 +8,15 @@ package bacq_stimulus_pkg;
   localparam int  SYMBOLS_PER_PERIOD = 28;
   localparam real SAMPLE_PHASE       = 0.2;
   localparam real PI                 = 3.14159265358979;
+  localparam int  PROBE_PERIODS      = 8;
+  localparam int  LATE_PERIODS       = 35;
+  localparam int  SHORT_WINDOW_EXTRA = 17;
+
+  // Preamble periods, K = 1 with the periods of its later window
+  function automatic longint preamble_length(int lead_periods, int k_periods);
+    return lead_periods + 1 + PROBE_PERIODS + 32 * k_periods + LATE_PERIODS
+         + (k_periods == 1 ? SHORT_WINDOW_EXTRA : 0);
+  endfunction
 
   // Random numbers that repeat in every simulator
   class random_source;
@@ -58,12 +67,15 @@ package bacq_stimulus_pkg;
     int     component;
     int     polarity [LANES];
     int     quiet_periods;
+    longint tail_from;
+    bit     tail_lane [LANES];
+    int     tail [LANES][CORRELATOR_TAPS];
     int     symbols [4][$];
     real    mixing [4][4];
     longint samples;
 
     function longint preamble_periods();
-      return lead_periods + 1 + WINDOW_GAP + 32 * k_periods + 35;
+      return preamble_length(lead_periods, k_periods);
     endfunction
 
     // Last sample of the inverted period, relative to the burst start
@@ -179,26 +191,42 @@ package bacq_stimulus_pkg;
       return metric;
     endfunction
 
-    // Noiseless window sum of one component alone over a steady period: Sx for
-    // column 0, Sxt_(column - 1) otherwise
-    function longint period_sum(int c, real amplitude, logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] tpl,
-                                int column);
+    // Noiseless ADC levels of one component alone over a steady period, by template phase
+    function void period_levels(int c, real amplitude, output int levels [CORRELATOR_TAPS]);
       tx_burst steady;
       longint level;
-      longint total;
       steady = new();
       for (int p = 0; p < 5; p++) begin
         for (int i = 0; i < SYMBOLS_PER_PERIOD; i++) begin
           steady.symbols[c].push_back(pattern[c][i]);
         end
       end
-      total = 0;
       for (int i = 0; i < CORRELATOR_TAPS; i++) begin
         level = longint'($floor(amplitude * component_value(steady, c, 2 * CORRELATOR_TAPS + i) + 0.5));
         if (level > 127) level = 127;
         if (level < -128) level = -128;
-        if (column == 0 || tpl[column - 1][i]) total += level;
-        else total -= level;
+        levels[i] = int'(level);
+      end
+    endfunction
+
+    // Noiseless window sum of one component alone over a steady period: Sx for
+    // column 0, Sxt_(column - 1) otherwise
+    function longint period_sum(int c, real amplitude, logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] tpl,
+                                int column);
+      int levels [CORRELATOR_TAPS];
+      period_levels(c, amplitude, levels);
+      return pattern_sum(levels, tpl, column);
+    endfunction
+
+    // Sum of a pattern over one period, by template phase: Sx for column 0, Sxt_(column - 1)
+    // otherwise
+    function longint pattern_sum(int levels [CORRELATOR_TAPS], logic [TEMPLATES-1:0][CORRELATOR_TAPS-1:0] tpl,
+                                 int column);
+      longint total;
+      total = 0;
+      for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+        if (column == 0 || tpl[column - 1][i]) total += levels[i];
+        else total -= levels[i];
       end
       return total;
     endfunction
@@ -225,7 +253,11 @@ package bacq_stimulus_pkg;
       burst.blank_periods = 0;
       burst.component = -1;
       burst.quiet_periods = 0;
-      for (int lane = 0; lane < LANES; lane++) burst.polarity[lane] = 1;
+      burst.tail_from = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        burst.polarity[lane] = 1;
+        burst.tail_lane[lane] = 0;
+      end
       periods = burst.preamble_periods();
       for (int c = 0; c < 4; c++) begin
         for (longint p = 0; p < periods; p++) begin
@@ -267,6 +299,10 @@ package bacq_stimulus_pkg;
       burst = bursts[cursor[lane]];
       if (m < burst.start || !burst.present) return 0.0;
       r = m - burst.start;
+      // A lane with a tail repeats its pattern by template phase from tail_from on
+      if (burst.tail_lane[lane] && burst.tail_from >= 0 && r >= burst.tail_from) begin
+        return real'(burst.tail[lane][r % CORRELATOR_TAPS]);
+      end
       // A blank lane of LANES blanks every lane
       if ((lane == burst.blank_lane || burst.blank_lane == LANES) &&
           r < CORRELATOR_TAPS * burst.blank_periods) return 0.0;

@@ -10,11 +10,14 @@ module bacq_tb;
 
   localparam int HISTORY        = 4096;
   localparam int RESOLVE_DEPTH  = 3;
+  localparam int RESOLVED_READS = 256;
   localparam int MAX_ERRORS     = 12;
   localparam int STREAM_LATENCY = 12;
   localparam int ZERO_WORD      = -1;
   localparam int UNKNOWN_WORD   = -2;
   localparam int MARGINAL_THRESHOLDS [3] = '{1750, 1950, 2300};
+  localparam int REPORT_MARGIN  = 3;
+  localparam int PERIOD_NOTES   = 16;
 
   // Lead of core_rst_n before a core edge that clears mac_grant_ready at that edge, in ns
   localparam real RESET_LEAD_MAC = 0.55;
@@ -160,6 +163,11 @@ module bacq_tb;
     positions_t       positions;
     bit               reversal_known [LANES];
     longint           reversal_error [LANES];
+    int               threshold;
+    bit               period_seen [LANES][PERIOD_NOTES];
+    bit               period_valid [LANES][PERIOD_NOTES];
+    int               period_metric [LANES][PERIOD_NOTES];
+    longint           period_turn [LANES][PERIOD_NOTES];
 
     function new(int burst_id);
       id = burst_id;
@@ -179,9 +187,16 @@ module bacq_tb;
       tap_delay = 16;
       abandoned = 0;
       wait_for_ready = 0;
+      threshold = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         reversal_known[lane] = 0;
         reversal_error[lane] = 0;
+        for (int p = 0; p < PERIOD_NOTES; p++) begin
+          period_seen[lane][p] = 0;
+          period_valid[lane][p] = 0;
+          period_metric[lane][p] = 0;
+          period_turn[lane][p] = 0;
+        end
       end
     endfunction
   endclass
@@ -238,7 +253,7 @@ module bacq_tb;
   longint       lane_words [LANES];
 
   hypothesis_t  hypotheses [LANES][$];
-  int           resolved [LANES][64];
+  int           resolved [LANES][RESOLVED_READS];
   longint       resolved_upto [LANES];
   longint       last_read [LANES];
   longint       last_read_cycle [LANES];
@@ -516,7 +531,7 @@ module bacq_tb;
     cfg.window    = WINDOW_BITS'(k_periods - 1);
     cfg.target    = TARGET_BITS'(target);
     cfg.tap_wait  = 16'(tap_wait);
-    cfg.minv      = normal_inverse(cfg.templates, k_periods, fits);
+    cfg.minv      = fit_math::normal_inverse(cfg.templates, k_periods, fits);
     if (!fits) fail("normal matrix inverse does not fit 24 bits; the pattern is badly conditioned");
     return cfg;
   endfunction
@@ -787,7 +802,7 @@ module bacq_tb;
       if (eq_sample_burst !== 1'b0) fail("eq_sample_burst high while eq_sample_valid is low");
       for (int lane = 0; lane < LANES; lane++) begin
         if (hypotheses[lane].size() > 0) begin
-          last_read[lane] = resolved_upto[lane] >= 0 ? resolved[lane][resolved_upto[lane] % 64] : -1;
+          last_read[lane] = resolved_upto[lane] >= 0 ? resolved[lane][resolved_upto[lane] % RESOLVED_READS] : -1;
           last_read_cycle[lane] = resolved_upto[lane];
         end
         hypotheses[lane].delete();
@@ -916,7 +931,7 @@ module bacq_tb;
     logic [SAMPLES-1:0] known;
     state_t st;
     string detail;
-    h.r0 = resolved_upto[lane] >= 0 ? resolved[lane][resolved_upto[lane] % 64] + RESOLVE_DEPTH + 1 : -2;
+    h.r0 = resolved_upto[lane] >= 0 ? resolved[lane][resolved_upto[lane] % RESOLVED_READS] + RESOLVE_DEPTH + 1 : -2;
     h.r1 = h.r0 - 1;
     h.r2 = h.r0 - 2;
     h.r3 = h.r0 - 3;
@@ -949,8 +964,8 @@ module bacq_tb;
         if (hypotheses[lane][i].r3 != agreed) agreed = UNKNOWN_WORD;
       end
       if (agreed == UNKNOWN_WORD) continue;
-      previous = resolved_upto[lane] == settled - 1 ? resolved[lane][(settled - 1) % 64] : UNKNOWN_WORD;
-      resolved[lane][settled % 64] = agreed;
+      previous = resolved_upto[lane] == settled - 1 ? resolved[lane][(settled - 1) % RESOLVED_READS] : UNKNOWN_WORD;
+      resolved[lane][settled % RESOLVED_READS] = agreed;
       if (previous >= 0 && agreed >= 0 && agreed != previous + 1) begin
         if (!slips_allowed[lane]) begin
           fail($sformatf("lane %0d read word %0d after word %0d without a clock drift", lane, agreed,
@@ -992,12 +1007,15 @@ module bacq_tb;
     burst_record burst;
     state_t st;
     bit     all_known;
+    int     taken_before;
+    bit     anchored_before;
     settled = read_cycle - RESOLVE_DEPTH;
     burst = burst_at(settled);
     if (burst == null || burst.closed || burst.undetermined) return;
 
     if (settled == burst.swap_read) begin
       for (int lane = 0; lane < LANES; lane++) search[lane].open_search(cfg_core);
+      burst.threshold = int'(cfg_core.threshold);
     end
     if (settled < burst.swap_read) return;
 
@@ -1005,7 +1023,7 @@ module bacq_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < 3; i++) begin
         if (resolved_upto[lane] < settled ||
-            resolved[lane][(settled - 2 + i) % 64] == UNKNOWN_WORD) all_known = 0;
+            resolved[lane][(settled - 2 + i) % RESOLVED_READS] == UNKNOWN_WORD) all_known = 0;
       end
     end
     if (!all_known) begin
@@ -1024,21 +1042,38 @@ module bacq_tb;
     st = state_for(burst, settled, OPTION_ACTIVE);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < 3; i++) begin
-        window_words[i] = read_word(lane, resolved[lane][(settled - 2 + i) % 64]);
+        window_words[i] = read_word(lane, resolved[lane][(settled - 2 + i) % RESOLVED_READS]);
       end
       raw = deskew_word(window_words[0], window_words[1], window_words[2], int'(st.skew[lane]));
       corrected = correct_word(raw, st.dc[lane], st.gain[lane]);
+
+      // Correlations are valid from the third word taken until the anchor stops them
+      taken_before = search[lane].words_taken;
+      anchored_before = search[lane].anchored;
       search[lane].take_word(settled, raw, corrected);
+      if (burst.tx != null) begin
+        note_periods(burst, lane, settled, int'(st.skew[lane]),
+                     taken_before >= 2 && !anchored_before && search[lane].restart_cycle != settled);
+      end
+      if (search[lane].restart_cycle == settled) begin
+        $display("[%0d] burst %0d lane %0d: no reversal after the anchor word read in cycle %0d (share %0.3f, S %0d %0d %0d), searching again from the word read in cycle %0d",
+                 cycle, burst.id, lane, search[lane].dropped_anchor_word, search[lane].dropped_share,
+                 search[lane].dropped_turns[0], search[lane].dropped_turns[1], search[lane].dropped_turns[2], settled);
+      end
       if (search[lane].reversal_cycle == settled) begin
         burst.positions[lane] = POS_BITS'(search[lane].n_rev);
         if (settled > burst.reversal_latest) burst.reversal_latest = settled;
         burst.reversal_known[lane] = 1;
+
+        // Map the reversal through the read cycle of its own word
         if (burst.tx != null) begin
-          burst.reversal_error[lane] = sent_sample(lane, settled, search[lane].n_rev, int'(st.skew[lane]))
+          burst.reversal_error[lane] = sent_sample(lane, search[lane].n_rev / 32, search[lane].n_rev,
+                                                   int'(st.skew[lane]))
                                      - (burst.tx.start + burst.tx.reversal_offset());
         end
-        $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), reversal at n %0d", cycle,
-                 burst.id, lane, search[lane].n_det, search[lane].metric_det, search[lane].n_rev);
+        $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), anchor word read in cycle %0d, rotation %0d (share %0.3f), reversal at n %0d",
+                 cycle, burst.id, lane, search[lane].n_det, search[lane].metric_det, search[lane].anchor_word,
+                 search[lane].rotation, search[lane].share(), search[lane].n_rev);
       end
     end
 
@@ -1048,9 +1083,27 @@ module bacq_tb;
     end
   endtask
 
-  // Transmitted sample at position n of a lane's deskewed stream, read in cycle settled
+  // Metric and sign test at the ends of the leading and inverted periods of a lane
+  function automatic void note_periods(burst_record burst, int lane, longint settled, int skew, bit valid);
+    longint n;
+    longint offset;
+    int     period;
+    for (int k = 0; k < SAMPLES; k++) begin
+      n = 32 * settled + k;
+      offset = sent_sample(lane, settled, n, skew) - burst.tx.start - (CORRELATOR_TAPS - 1);
+      if (offset < 0 || offset % CORRELATOR_TAPS != 0) continue;
+      period = int'(offset / CORRELATOR_TAPS);
+      if (period > burst.tx.lead_periods || period >= PERIOD_NOTES) continue;
+      burst.period_seen[lane][period] = 1;
+      burst.period_valid[lane][period] = valid;
+      burst.period_metric[lane][period] = search[lane].metric_at(n);
+      burst.period_turn[lane][period] = search[lane].neighbour_product(n);
+    end
+  endfunction
+
+  // Transmitted sample at position n of a lane's deskewed stream, in the word read in cycle settled
   function automatic longint sent_sample(int lane, longint settled, longint n, int skew);
-    return 32 * longint'(resolved[lane][settled % 64]) + (n - 32 * settled) - skew - source.lane_skew[lane];
+    return 32 * longint'(resolved[lane][settled % RESOLVED_READS]) + (n - 32 * settled) - skew - source.lane_skew[lane];
   endfunction
 
   function automatic void solve_model(burst_record burst);
@@ -1062,6 +1115,8 @@ module bacq_tb;
     end
     burst.refined = solve_burst(cfg_core, sums, burst.seeds, burst.positions);
     burst.refined_known = 1;
+    $display("[%0d] burst %0d: last reversal reported in cycle %0d, %0d cycles before the deadline", cycle,
+             burst.id, burst.reversal_latest, burst.swap_read + burst.search - burst.reversal_latest);
     store.write_row(burst.onu, 0, pack_state(burst.refined));
     $display("[%0d] burst %0d: model refined dc %0d %0d %0d %0d gain %0d %0d %0d %0d skew %0d %0d %0d %0d quad %0d %0d",
              cycle, burst.id, $signed(burst.refined.dc[0]), $signed(burst.refined.dc[1]),
@@ -1072,21 +1127,42 @@ module bacq_tb;
   endfunction
 
   // Close a burst at its deadline
+  // A report within REPORT_MARGIN cycles of the deadline, on either side, cannot be
+  // predicted, because the burst control's own count of the deadline is not modelled.
   function automatic void close_burst(burst_record burst);
     bit all_reversed;
+    longint deadline;
+    deadline = burst.swap_read + burst.search;
     all_reversed = 1;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!search[lane].reversed) all_reversed = 0;
+      if (!search[lane].reversed && search[lane].report_due >= 0 &&
+          search[lane].report_due <= deadline + REPORT_MARGIN) begin
+        fail($sformatf("burst %0d lane %0d reports its reversal in cycle %0d, too close to its deadline %0d to predict",
+                       burst.id, lane, search[lane].report_due, deadline));
+      end
       search[lane].close_search();
     end
     if (all_reversed && !(search[0].window_done && search[1].window_done && search[2].window_done &&
                           search[3].window_done)) begin
       fail($sformatf("burst %0d: its search ends before the estimation window", burst.id));
     end
-    if (all_reversed && burst.reversal_latest > burst.swap_read + burst.search - 16) begin
+    if (all_reversed && burst.reversal_latest > deadline - REPORT_MARGIN) begin
       fail($sformatf("burst %0d reversed too close to its deadline to predict", burst.id));
     end
     if (!all_reversed) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (search[lane].reversed) continue;
+        if (!search[lane].detected) begin
+          $display("[%0d] burst %0d lane %0d: not detected by the deadline (%0d restarts)", cycle, burst.id,
+                   lane, search[lane].restarts);
+        end else begin
+          $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), anchor word %0s, no report by the deadline (%0d restarts)",
+                   cycle, burst.id, lane, search[lane].n_det, search[lane].metric_det,
+                   search[lane].anchored ? $sformatf("read in cycle %0d", search[lane].anchor_word) : "not found",
+                   search[lane].restarts);
+        end
+      end
       burst.deadline_missed = 1;
       burst.closed = 1;
       burst.returns_taps = 0;
@@ -1626,7 +1702,7 @@ module bacq_tb;
   function automatic longint lane_latency(int lane);
     longint settled;
     settled = resolved_upto[lane];
-    return settled - longint'(resolved[lane][settled % 64]);
+    return settled - longint'(resolved[lane][settled % RESOLVED_READS]);
   endfunction
 
   // Queue a burst and its grant; the preamble reaches every lane 4 words after S0
@@ -1657,7 +1733,7 @@ module bacq_tb;
   // Payload symbols that fill a burst of the given length
   function automatic int payload_for(int length, int k_periods, int lead_periods);
     longint samples;
-    samples = 32 * longint'(length) - 45 * longint'(lead_periods + 1 + WINDOW_GAP + 32 * k_periods + 35) - 200;
+    samples = 32 * longint'(length) - 45 * preamble_length(lead_periods, k_periods) - 200;
     return samples > 0 ? int'((samples * 28) / 45) : 0;
   endfunction
 
@@ -1821,6 +1897,9 @@ module bacq_tb;
     source.quad_phase[1] = 0.0;
 
     // Sweep each component's peaks over the 32 offsets, three a burst, 13 apart
+    // Bursts are 160 cycles apart, because a K = 1 preamble lasts about 139 words and
+    // its refined swap comes about 139 cycles after S0, and the next grant needs 9
+    // cycles of lead left after that.
     for (int c = 0; c < TEMPLATES; c++) begin
       metric[0] = source.peak_metric(c, 56.0, cfg.templates);
       metric[1] = source.peak_metric(c, -56.0, cfg.templates);
@@ -1831,7 +1910,7 @@ module bacq_tb;
       $display("[%0d] component %0d alone: peak metric %0d, inverted %0d", cycle, c, metric[0], metric[1]);
       s0 = cycle + 40;
       for (int i = 0; i < 11; i++) begin
-        b = plan_burst(s0, 110 + c, 140, 110, 1, 6, payload_for(140, 1, 6), 0.0, 0.0, 56.0);
+        b = plan_burst(s0, 110 + c, 160, 110, 1, 6, payload_for(160, 1, 6), 0.0, 0.0, 56.0);
         b.use_defaults = 1;
         b.tx.component = c;
         for (int lane = 0; lane < LANES; lane++) b.tx.polarity[lane] = (lane / 2 + c) % 2 ? 1 : -1;
@@ -1842,7 +1921,7 @@ module bacq_tb;
         b.tx.start = SAMPLES * (b.tx.start / SAMPLES + 1)
                    + (first_offset - (4 * CORRELATOR_TAPS - 1) + 6 * SAMPLES) % SAMPLES;
         offer_grant(b, i == 0 ? s0 - 30 : s0 - 100, 0);
-        s0 += 140;
+        s0 += 160;
       end
       wait_bursts_done(2400);
     end
@@ -1856,199 +1935,209 @@ module bacq_tb;
     check_counts("single components");
   endtask
 
-  // Fit coefficient of one row, rounded and saturated as the solver does
-  function automatic longint fit_row(logic [24:0][MINV_BITS-1:0] minv, int row, longint sums [SUM_WORDS],
-                                     output wide_t acc);
-    acc = 0;
-    for (int j = 0; j < SUM_WORDS; j++) acc += wide_t'($signed(minv[5 * row + j])) * wide_t'(sums[j]);
-    return longint'(saturate_wide((acc + (wide_t'(1) <<< 27)) >>> 28, 14));
-  endfunction
+  // Arithmetic of the designed matrix
+  // Static methods are built once rather than copied into designed_fit.
+  class designed_math;
 
-  // Solve a small real system by elimination
-  function automatic void solve_real(int size, real matrix [3][3], real target [3], output real result [3]);
-    real factor;
-    for (int col = 0; col < size; col++) begin
-      for (int row = col + 1; row < size; row++) begin
-        factor = matrix[row][col] / matrix[col][col];
-        for (int k = col; k < size; k++) matrix[row][k] -= factor * matrix[col][k];
-        target[row] -= factor * target[col];
+    // Fit coefficient of one row, rounded and saturated as the solver does
+    static function automatic longint fit_row(logic [24:0][MINV_BITS-1:0] minv, int row, longint sums [SUM_WORDS],
+                                       output wide_t acc);
+      acc = 0;
+      for (int j = 0; j < SUM_WORDS; j++) acc += wide_t'($signed(minv[5 * row + j])) * wide_t'(sums[j]);
+      return longint'(saturate_wide((acc + (wide_t'(1) <<< 27)) >>> 28, 14));
+    endfunction
+
+    // Solve a small real system by elimination
+    static function automatic void solve_real(int size, real matrix [3][3], real target [3], output real result [3]);
+      real factor;
+      for (int col = 0; col < size; col++) begin
+        for (int row = col + 1; row < size; row++) begin
+          factor = matrix[row][col] / matrix[col][col];
+          for (int k = col; k < size; k++) matrix[row][k] -= factor * matrix[col][k];
+          target[row] -= factor * target[col];
+        end
       end
-    end
-    for (int row = size - 1; row >= 0; row--) begin
-      result[row] = target[row];
-      for (int k = row + 1; k < size; k++) result[row] -= matrix[row][k] * result[k];
-      result[row] /= matrix[row][row];
-    end
-  endfunction
-
-  // Matrix row whose sum on lane 2 lies at most 128 below a rounding step of the fit,
-  // and rounds to zero on lanes 0 and 1
-  // An exact solution on two columns whose sums share a factor of at most 4 comes
-  // first. Two integer vectors that leave lane 2 unchanged then cancel the other lanes.
-  function automatic bit edge_row(longint sums [LANES][SUM_WORDS], output longint row [SUM_WORDS]);
-    longint scaled [SUM_WORDS];
-    longint exact [SUM_WORDS];
-    longint null_vector [2][SUM_WORDS];
-    longint x0, y0, x1, y1, r0, r1, quotient, swap, share, step;
-    real    matrix [3][3];
-    real    target [3];
-    real    solution [3];
-    wide_t  acc;
-    int     pairs [10][2];
-    int     count;
-    bit     fits;
-    count = 0;
-    for (int j = 0; j < SUM_WORDS; j++) begin
-      scaled[j] = sums[2][j] / 32;
-      for (int k = j + 1; k < SUM_WORDS; k++) pairs[count++] = '{j, k};
-    end
-    for (int p = 0; p < count; p++) begin
-      if (scaled[pairs[p][0]] == 0 || scaled[pairs[p][1]] == 0) continue;
-
-      // Solve exactly on one pair by the extended Euclid algorithm
-      r0 = scaled[pairs[p][0]];
-      r1 = scaled[pairs[p][1]];
-      x0 = 1; y0 = 0; x1 = 0; y1 = 1;
-      while (r1 != 0) begin
-        quotient = r0 / r1;
-        swap = r0 - quotient * r1; r0 = r1; r1 = swap;
-        swap = x0 - quotient * x1; x0 = x1; x1 = swap;
-        swap = y0 - quotient * y1; y0 = y1; y1 = swap;
+      for (int row = size - 1; row >= 0; row--) begin
+        result[row] = target[row];
+        for (int k = row + 1; k < size; k++) result[row] -= matrix[row][k] * result[k];
+        result[row] /= matrix[row][row];
       end
-      if (r0 < 0) begin
-        r0 = -r0; x0 = -x0; y0 = -y0;
-      end
-      if (r0 > 4) continue;
-      exact = '{default: 0};
-      exact[pairs[p][0]] = x0 * (((longint'(1) <<< 22) - 1) / r0);
-      exact[pairs[p][1]] = y0 * (((longint'(1) <<< 22) - 1) / r0);
-      step = exact[pairs[p][0]] / (scaled[pairs[p][1]] / r0);
-      exact[pairs[p][0]] -= step * (scaled[pairs[p][1]] / r0);
-      exact[pairs[p][1]] += step * (scaled[pairs[p][0]] / r0);
+    endfunction
 
-      // Cancel lanes 0 and 1 with two vectors orthogonal to lane 2
-      for (int first = 0; first < count; first++) begin
-        for (int second = first + 1; second < count; second++) begin
-          for (int v = 0; v < 2; v++) begin
-            int a, b;
-            a = pairs[v == 0 ? first : second][0];
-            b = pairs[v == 0 ? first : second][1];
-            share = gcd(scaled[a], scaled[b]);
-            null_vector[v] = '{default: 0};
-            null_vector[v][a] = scaled[b] / share;
-            null_vector[v][b] = -scaled[a] / share;
-          end
-          for (int lane = 0; lane < 2; lane++) begin
-            target[lane] = 0.0;
-            matrix[lane][0] = 0.0;
-            matrix[lane][1] = 0.0;
-            for (int j = 0; j < SUM_WORDS; j++) target[lane] -= real'(exact[j]) * real'(sums[lane][j]);
-            for (int v = 0; v < 2; v++) begin
-              for (int j = 0; j < SUM_WORDS; j++) matrix[lane][v] += real'(null_vector[v][j]) * real'(sums[lane][j]);
-            end
-          end
-          if (matrix[0][0] * matrix[1][1] - matrix[0][1] * matrix[1][0] == 0.0) continue;
-          solve_real(2, matrix, target, solution);
+    // Row 3 entries (3,0) to (3,2), which no lane reads for its weights, that put lane 2's
+    // sum exactly on the goal and keep lanes 0 and 1 rounding to zero
+    // A real solution comes first. Small integer steps then make lane 2 exact.
+    static function automatic bit edge_entries(logic [24:0][MINV_BITS-1:0] minv, longint sums [LANES][SUM_WORDS],
+                                        wide_t goal, output longint entry [3]);
+      int     lanes [3];
+      wide_t  base [3];
+      wide_t  acc;
+      wide_t  rest;
+      longint start [3];
+      real    matrix [3][3];
+      real    target [3];
+      real    solution [3];
+      bit     fits;
+      lanes = '{2, 0, 1};
+      for (int r = 0; r < 3; r++) begin
+        base[r] = 0;
+        for (int j = 0; j < SUM_WORDS; j++) base[r] += wide_t'($signed(minv[15 + j])) * wide_t'(sums[lanes[r]][j]);
+        for (int k = 0; k < 3; k++) matrix[r][k] = real'(sums[lanes[r]][k]);
+        target[r] = r == 0 ? real'(goal - base[0]) : -real'(base[r]);
+      end
+      solve_real(3, matrix, target, solution);
+      for (int k = 0; k < 3; k++) start[k] = longint'(solution[k]) + longint'($signed(minv[15 + k]));
+      if (sums[2][2] == 0) return 0;
+
+      for (int step0 = -64; step0 <= 64; step0++) begin
+        for (int step1 = -64; step1 <= 64; step1++) begin
+          entry[0] = start[0] + step0;
+          entry[1] = start[1] + step1;
+          rest = goal - base[0];
+          for (int k = 0; k < 2; k++) rest -= wide_t'(entry[k] - longint'($signed(minv[15 + k]))) * wide_t'(sums[2][k]);
+          if (rest % sums[2][2] != 0) continue;
+          entry[2] = longint'($signed(minv[17])) + longint'(rest / sums[2][2]);
           fits = 1;
-          for (int j = 0; j < SUM_WORDS; j++) begin
-            row[j] = exact[j] + longint'(solution[0]) * null_vector[0][j] + longint'(solution[1]) * null_vector[1][j];
-            if (row[j] >= 2 ** 23 || row[j] < -(2 ** 23)) fits = 0;
+          for (int k = 0; k < 3; k++) begin
+            if (entry[k] >= 2 ** 23 || entry[k] < -(2 ** 23)) fits = 0;
           end
-          for (int lane = 0; lane < 3; lane++) begin
-            acc = 0;
-            for (int j = 0; j < SUM_WORDS; j++) acc += wide_t'(row[j]) * wide_t'(sums[lane][j]);
-            if (lane < 2 && (acc >= (wide_t'(1) <<< 27) || acc < -(wide_t'(1) <<< 27))) fits = 0;
-            if (lane == 2 && (acc >= (wide_t'(1) <<< 27) || acc < (wide_t'(1) <<< 27) - 128)) fits = 0;
+          for (int r = 0; r < 3; r++) begin
+            acc = base[r];
+            for (int k = 0; k < 3; k++) acc += wide_t'(entry[k] - longint'($signed(minv[15 + k]))) * wide_t'(sums[lanes[r]][k]);
+            if (r == 0 && acc != goal) fits = 0;
+            if (r > 0 && (acc >= (wide_t'(1) <<< 27) || acc < -(wide_t'(1) <<< 27))) fits = 0;
           end
           if (fits) return 1;
         end
       end
-    end
-    return 0;
-  endfunction
+      return 0;
+    endfunction
 
-  // Greatest common divisor, 1 for two zeros
-  function automatic longint gcd(longint a, longint b);
-    longint swap;
-    if (a < 0) a = -a;
-    if (b < 0) b = -b;
-    while (b != 0) begin
-      swap = a % b; a = b; b = swap;
-    end
-    return a == 0 ? 1 : a;
-  endfunction
+    // A matrix built on the known sums of one noiseless burst, so that two results sit on
+    // an edge the noisy bursts never reach. Lane L carries component L alone through the
+    // anchor and the probe, and from 15 periods after the inverted period a pattern in
+    // the templates' span through the window. The matrix is the true inverse with row 0
+    // cleared, row 1 scaled by 5/4 and entries (3,0) to (3,2) changed. The lanes read only
+    // the template block on and above its diagonal, where the scale of row 1 is the one
+    // change, and each lane must still decide its phase at every alignment of its probe
+    // before the burst is sent. The X pair gets a = (40, 0, 0, 0) and (20, 256, 0, 0), so
+    // that the Q gain search meets its bound exactly at 512. Lane 2 gets zeros, with its
+    // third coefficient at most 128 below a rounding step, so that an error in the low
+    // bits gives the Y pair a gain of its own.
+  endclass
 
-  // A matrix built on the known sums of one noiseless burst, so that two results sit on
-  // an edge the noisy bursts never reach. Lane L carries component L alone. The X pair
-  // gets a = (40, 0, 0, 0) and (y, 256, 0, 0), so that the Q gain search meets its bound
-  // exactly at 512. Lane 2 gets zeros, with its third coefficient at most 128 below a
-  // rounding step, so that an error in the low bits gives the Y pair a gain of its own.
   task automatic designed_fit();
     config_t cfg;
     burst_record b;
     longint s0;
     longint sums [LANES][SUM_WORDS];
     longint fitted [LANES][TEMPLATES];
-    longint entry [SUM_WORDS];
-    int columns [3];
-    int metric;
-    real matrix [3][3];
-    real target [3];
-    real solution [3];
-    wide_t acc;
-    wide_t lane2_acc;
-    bit found;
+    logic [24:0][MINV_BITS-1:0] inverse;
+    int     tail [LANES][CORRELATOR_TAPS];
+    int     levels [CORRELATOR_TAPS];
+    longint probe [CORRELATOR_TAPS];
+    int     weights [TEMPLATES][TEMPLATES];
+    int     scale;
+    int     rotation;
+    longint score;
+    longint energy;
+    int     shift;
+    bit     accepted;
+    int     metric;
+    bit     fits;
+    bit     found;
+    longint entry [3];
+    int     below [4];
+    bit     paired [CORRELATOR_TAPS];
+    wide_t  acc;
+    wide_t  lane2_acc;
     cfg = cfg_core;
+    below = '{64, 32, 96, 128};
 
-    // Predict the window sums of each lane
+    // Window patterns: 2 t_0 on lane 0, 16 t_1 + t_0 on lane 1 and a dc of 1 on lane 2
+    for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+      tail[0][i] = 2 * template_value(cfg, 0, i);
+      tail[1][i] = 16 * template_value(cfg, 1, i) + template_value(cfg, 0, i);
+      tail[2][i] = 1;
+      tail[3][i] = 0;
+      paired[i] = 0;
+    end
+
+    // Add to lane 2 steps of +3 and -3 on pairs of phases with equal template signs.
+    // They leave its sums those of the dc alone, and keep its words apart, which the
+    // read order needs.
+    for (int i = 0; i < CORRELATOR_TAPS; i++) begin
+      for (int k = i + 1; k < CORRELATOR_TAPS && !paired[i]; k++) begin
+        if (paired[k]) continue;
+        if ({cfg.templates[0][i], cfg.templates[1][i], cfg.templates[2][i], cfg.templates[3][i]} !==
+            {cfg.templates[0][k], cfg.templates[1][k], cfg.templates[2][k], cfg.templates[3][k]}) continue;
+        tail[2][i] += 3;
+        tail[2][k] -= 3;
+        paired[i] = 1;
+        paired[k] = 1;
+      end
+    end
+
+    // Predict the window sums of each lane; lane 3 keeps its component
     cfg.threshold = '1;
     for (int lane = 0; lane < LANES; lane++) begin
       metric = source.peak_metric(lane, 56.0, cfg.templates);
       if (metric < int'(cfg.threshold)) cfg.threshold = 13'(metric);
-      for (int j = 0; j < SUM_WORDS; j++) begin
-        sums[lane][j] = 32 * source.period_sum(lane, 56.0, cfg.templates, j);
-      end
+      if (lane == 3) source.period_levels(lane, 56.0, levels);
+      else levels = tail[lane];
+      for (int j = 0; j < SUM_WORDS; j++) sums[lane][j] = 32 * source.pattern_sum(levels, cfg.templates, j);
     end
-    cfg.minv = '0;
 
-    // Row 1: 40 on lane 0, nothing on lane 2
-    matrix[0] = '{real'(sums[0][1]), real'(sums[0][3]), 0.0};
-    matrix[1] = '{real'(sums[2][1]), real'(sums[2][3]), 0.0};
-    target = '{40.0 * 2.0 ** 28, 0.0, 0.0};
-    solve_real(2, matrix, target, solution);
-    cfg.minv[5 + 1] = MINV_BITS'(longint'(solution[0]));
-    cfg.minv[5 + 3] = MINV_BITS'(longint'(solution[1]));
-
-    // Row 2: 256 on lane 1, nothing on lanes 0 and 2
-    columns = '{1, 2, 3};
-    for (int i = 0; i < 3; i++) begin
-      for (int k = 0; k < 3; k++) matrix[i][k] = real'(sums[i][columns[k]]);
+    // True inverse, row 0 cleared and row 1 scaled by 5/4
+    inverse = fit_math::normal_inverse(cfg.templates, 1, fits);
+    cfg.minv = inverse;
+    for (int j = 0; j < SUM_WORDS; j++) begin
+      cfg.minv[j] = '0;
+      cfg.minv[5 + j] = MINV_BITS'((longint'($signed(inverse[5 + j])) * 5) >>> 2);
+      if ((longint'($signed(inverse[5 + j])) * 5) >>> 2 >= 2 ** 23) fits = 0;
     end
-    target = '{0.0, 256.0 * 2.0 ** 28, 0.0};
-    solve_real(3, matrix, target, solution);
-    for (int k = 0; k < 3; k++) cfg.minv[10 + columns[k]] = MINV_BITS'(longint'(solution[k]));
 
-    // Row 3: an exact sum on lane 2, cancelled on lanes 0 and 1
-    found = edge_row(sums, entry);
-    for (int j = 0; j < SUM_WORDS; j++) cfg.minv[15 + j] = MINV_BITS'(entry[j]);
+    // Row 3: lane 2 at most 128 below a rounding step, on a multiple of 32
+    found = 0;
+    foreach (below[k]) begin
+      if (!found) found = designed_math::edge_entries(cfg.minv, sums, (wide_t'(1) <<< 27) - below[k], entry);
+    end
+    if (found) begin
+      for (int k = 0; k < 3; k++) cfg.minv[15 + k] = MINV_BITS'(entry[k]);
+    end
 
     // Check the construction against the rounding of the fit
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int j = 0; j < TEMPLATES; j++) fitted[lane][j] = fit_row(cfg.minv, j + 1, sums[lane], acc);
+      for (int j = 0; j < TEMPLATES; j++) fitted[lane][j] = designed_math::fit_row(cfg.minv, j + 1, sums[lane], acc);
     end
-    void'(fit_row(cfg.minv, 3, sums[2], lane2_acc));
-    if (!found || fitted[0][0] != 40 || fitted[0][1] != 0 || fitted[0][2] != 0 || fitted[0][3] != 0 ||
-        fitted[1][1] != 256 || fitted[1][2] != 0 || fitted[1][3] != 0 || fitted[2][0] != 0 ||
-        fitted[2][1] != 0 || fitted[2][2] != 0 || fitted[2][3] != 0 ||
+    void'(designed_math::fit_row(cfg.minv, 3, sums[2], lane2_acc));
+    if (!fits || !found || fitted[0][0] != 40 || fitted[0][1] != 0 || fitted[0][2] != 0 || fitted[0][3] != 0 ||
+        fitted[1][0] != 20 || fitted[1][1] != 256 || fitted[1][2] != 0 || fitted[1][3] != 0 ||
+        fitted[2][0] != 0 || fitted[2][1] != 0 || fitted[2][2] != 0 || fitted[2][3] != 0 ||
         lane2_acc >= (wide_t'(1) <<< 27) || lane2_acc < (wide_t'(1) <<< 27) - 128) begin
-      fail($sformatf("designed matrix off its edges: row 3 %0s, a0 %0d %0d %0d %0d, a1 %0d %0d %0d %0d, a2 %0d %0d %0d %0d, lane 2 acc3 %0d",
-                     found ? "found" : "not found", fitted[0][0], fitted[0][1], fitted[0][2], fitted[0][3],
-                     fitted[1][0], fitted[1][1], fitted[1][2], fitted[1][3], fitted[2][0], fitted[2][1],
-                     fitted[2][2], fitted[2][3], lane2_acc));
+      fail($sformatf("designed matrix off its edges: inverse %0s, row 3 %0s, a0 %0d %0d %0d %0d, a1 %0d %0d %0d %0d, a2 %0d %0d %0d %0d, lane 2 acc3 %0d",
+                     fits ? "fits" : "does not fit", found ? "found" : "not found", fitted[0][0], fitted[0][1],
+                     fitted[0][2], fitted[0][3], fitted[1][0], fitted[1][1], fitted[1][2], fitted[1][3],
+                     fitted[2][0], fitted[2][1], fitted[2][2], fitted[2][3], lane2_acc));
       return;
     end
-    $display("[%0d] designed matrix: X pair a0 %0d %0d, a1 %0d %0d, lane 2 acc3 at %0d below a step",
-             cycle, fitted[0][0], fitted[0][1], fitted[1][0], fitted[1][1], (wide_t'(1) <<< 27) - lane2_acc);
+
+    // Check that every lane decides its own component's phase at every alignment of its probe
+    probe_weights(cfg, weights, scale);
+    for (int lane = 0; lane < LANES; lane++) begin
+      source.period_levels(lane, 56.0, levels);
+      for (int phase = 0; phase < CORRELATOR_TAPS; phase++) begin
+        for (int i = 0; i < CORRELATOR_TAPS; i++) probe[i] = 2 * levels[(i + phase) % CORRELATOR_TAPS];
+        decide_probe(cfg, weights, scale, probe, energy, rotation, score, shift, accepted);
+        if (rotation != phase || !accepted) begin
+          fail($sformatf("designed matrix: lane %0d decides rotation %0d (%0s) for a probe at phase %0d",
+                         lane, rotation, accepted ? "accepted" : "rejected", phase));
+          return;
+        end
+      end
+    end
+    $display("[%0d] designed matrix: X pair a0 %0d %0d, a1 %0d %0d, lane 2 acc3 at %0d below a step, weight scale %0d",
+             cycle, fitted[0][0], fitted[0][1], fitted[1][0], fitted[1][1], (wide_t'(1) <<< 27) - lane2_acc, scale);
 
     // Load it and send one noiseless burst with each lane on its own component
     write_configuration(cfg, 1'b1);
@@ -2058,6 +2147,14 @@ module bacq_tb;
     b.use_defaults = 1;
     b.tx.component = LANES;
     b.tx.quiet_periods = int'(b.tx.preamble_periods());
+
+    // The probe ends at most 9 periods after the inverted period, and the K = 1 window
+    // starts at least 22 periods after it.
+    b.tx.tail_from = CORRELATOR_TAPS * (b.tx.lead_periods + 1 + 15);
+    for (int lane = 0; lane < 3; lane++) begin
+      b.tx.tail_lane[lane] = 1;
+      b.tx.tail[lane] = tail[lane];
+    end
     offer_grant(b, s0 - 30, 0);
     wait_bursts_done(1500);
 
@@ -2117,7 +2214,8 @@ module bacq_tb;
     check_record(31, 0, "state of ONU 31");
 
     // Just below the peak of one lane's component the peak phase hits in some periods
-    // only, so detection, a late reversal or a miss must follow the model hit for hit.
+    // only, so detection, a late detection without an anchor or a miss must follow the
+    // model hit for hit.
     // Each threshold sits near the peak metric of some lane for this seed's templates.
     foreach (MARGINAL_THRESHOLDS[t]) begin
       cfg.threshold = 13'(MARGINAL_THRESHOLDS[t]);
@@ -2169,8 +2267,8 @@ module bacq_tb;
     source.lane_skew[3] = 17;
 
     // Detect above the largest sidelobe of one component (about 880) and well below
-    // its peak (about 2,000), so that every lane detects at its peak phase and its
-    // reversal marks the end of the inverted period.
+    // its peak (about 2,000), so that every lane detects on its leading periods and
+    // finds its anchor in the inverted period.
     make_configuration(1000, 2, 64, 1024, cfg);
     bring_up(cfg);
     s0 = cycle + 40;
@@ -2178,7 +2276,8 @@ module bacq_tb;
       b = plan_burst(s0, 90, 260, 230, 2, 6, payload_for(260, 2, 6), 0.0, 25.0 * i, 60.0);
 
       // Blank 3 of the 6 leading periods of each lane in turn, which leaves exactly the
-      // three that detection needs, so that a single lost hit moves the reversal
+      // three that detection needs, so that a single lost hit delays detection past
+      // the inverted period and the lane finds no anchor
       if (i == 1) begin
         b.tx.blank_lane = 2;
         b.tx.blank_periods = 2;
@@ -2869,33 +2968,118 @@ module bacq_tb;
     return 1;
   endfunction
 
+  // Whether a lane owes the exact reversal, and why not
+  // At the lane's template phase three successive valid leading periods must reach
+  // the threshold, no leading period after them may turn its sign (R < 0), and the
+  // inverted period must.
+  function automatic bit lane_owed(burst_record b, int lane, output string reason);
+    int lead;
+    int first;
+    lead = b.tx.lead_periods;
+    for (int p = 0; p <= lead; p++) begin
+      if (!b.period_seen[lane][p]) begin
+        reason = $sformatf("period %0d not followed", p);
+        return 0;
+      end
+    end
+    first = -1;
+    for (int p = 0; p + 2 < lead && first < 0; p++) begin
+      first = p;
+      for (int q = p; q < p + 3; q++) begin
+        if (!b.period_valid[lane][q] || b.period_metric[lane][q] < b.threshold) first = -1;
+      end
+    end
+    if (first < 0) begin
+      reason = "no three successive valid leading periods reach the threshold";
+      return 0;
+    end
+    for (int p = first + 3; p < lead; p++) begin
+      if (b.period_turn[lane][p] < 0) begin
+        reason = $sformatf("leading period %0d reverses (R %0d)", p, b.period_turn[lane][p]);
+        return 0;
+      end
+    end
+    if (b.period_turn[lane][lead] >= 0) begin
+      reason = $sformatf("the inverted period does not reverse (R %0d)", b.period_turn[lane][lead]);
+      return 0;
+    end
+    reason = "";
+    return 1;
+  endfunction
+
+  // Leading and inverted periods of a lane, for the log
+  function automatic string period_text(burst_record b, int lane);
+    string text;
+    text = "";
+    for (int p = 0; p <= b.tx.lead_periods && p < PERIOD_NOTES; p++) begin
+      text = {text, $sformatf(" %0s%0d/%0d", b.period_valid[lane][p] ? "" : "*", b.period_metric[lane][p],
+                              b.period_turn[lane][p])};
+    end
+    return text;
+  endfunction
+
   // Judge the sent bursts of one part on their lanes' reversals
-  // The judgement runs in the report, so that its list and figures also come out
-  // when the error limit stops the run. A burst that is neither closed nor known
-  // to be wrong at that point is counted as unjudged.
+  // Only an owed burst must be refined with every lane reversed at the end of its
+  // inverted period. The judgement runs in the report, so that its list and figures
+  // also come out when the error limit stops the run. A burst that is neither closed
+  // nor known to be wrong at that point is counted as unjudged, which fails a run
+  // that has finished.
   function automatic void judge_reversals(string name, int first, int last);
     int sent;
+    int owed;
     int bad;
     int missed;
+    int missed_owed;
     int unjudged;
     int bad_lanes;
     longint worst;
     longint error;
     bit wrong;
+    bit lane_ok;
+    bit burst_owed;
     string where;
+    string reason;
+    string reasons;
     burst_record judged [$];
     part_bursts(first, last, judged);
     sent = 0;
+    owed = 0;
     bad = 0;
     missed = 0;
+    missed_owed = 0;
     unjudged = 0;
     bad_lanes = 0;
     worst = 0;
     foreach (judged[i]) begin
       if (judged[i].tx == null) continue;
       sent++;
-      wrong = 0;
       where = $sformatf("theta %0.0f phi %0.0f", judged[i].tx.alpha * 180.0 / PI, judged[i].tx.theta * 180.0 / PI);
+      if (judged[i].refined_swap < 0 && deadline_passed(judged[i])) missed++;
+
+      // Decide what the burst is owed
+      burst_owed = 1;
+      reasons = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_ok = lane_owed(judged[i], lane, reason);
+        if (!lane_ok) begin
+          burst_owed = 0;
+          reasons = {reasons, $sformatf("; lane %0d: %0s", lane, reason)};
+        end
+      end
+      if (!burst_owed) begin
+        $display("%s: burst %0d (ONU %0d, %s) not owed the exact reversal%0s, %0s", name, judged[i].id,
+                 judged[i].onu, where, reasons,
+                 judged[i].refined_swap >= 0 ? "refined" : deadline_passed(judged[i]) ? "missed" : "open");
+        for (int lane = 0; lane < LANES; lane++) begin
+          $display("%s: burst %0d lane %0d metric/R by period:%0s", name, judged[i].id, lane,
+                   period_text(judged[i], lane));
+        end
+        continue;
+      end
+      owed++;
+
+      // An owed burst: every lane at the end of its inverted period, and refined
+      wrong = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         error = judged[i].reversal_error[lane];
         if (judged[i].reversal_known[lane] && error != 0) begin
@@ -2911,22 +3095,27 @@ module bacq_tb;
         end
       end
       if (judged[i].refined_swap < 0 && deadline_passed(judged[i])) begin
-        missed++;
+        missed_owed++;
         wrong = 1;
-        $display("%s: burst %0d (ONU %0d, %s) was not refined", name, judged[i].id, judged[i].onu, where);
+        $display("%s: burst %0d (ONU %0d, %s) was owed and not refined", name, judged[i].id, judged[i].onu, where);
       end
       if (wrong) bad++;
       else if (judged[i].refined_swap < 0) unjudged++;
     end
     $display("FIGURE %s_bursts %0d", name, sent);
+    $display("FIGURE %s_owed_bursts %0d", name, owed);
     $display("FIGURE %s_unjudged_bursts %0d", name, unjudged);
     $display("FIGURE %s_bad_bursts %0d", name, bad);
     $display("FIGURE %s_missed_bursts %0d", name, missed);
+    $display("FIGURE %s_owed_missed_bursts %0d", name, missed_owed);
     $display("FIGURE %s_bad_lanes %0d", name, bad_lanes);
     $display("FIGURE %s_worst_reversal_error %0d", name, worst);
     if (bad > 0) begin
-      fail($sformatf("%0d of %0d bursts were not refined with every lane reversed at the end of its inverted period",
-                     bad, sent));
+      fail($sformatf("%0d of %0d owed bursts were not refined with every lane reversed at the end of its inverted period",
+                     bad, owed));
+    end
+    if (finished && unjudged > 0) begin
+      fail($sformatf("%0d owed bursts were still open when the part ended", unjudged));
     end
   endfunction
 
@@ -2975,6 +3164,9 @@ module bacq_tb;
     if (reversed > 0) begin
       fail($sformatf("%0d grants without a burst reversed on every lane by their deadline, %0d of them refined",
                      reversed, refined));
+    end
+    if (finished && unjudged + waiting > 0) begin
+      fail($sformatf("%0d grants without a burst were not closed as missed when the part ended", unjudged + waiting));
     end
   endfunction
 

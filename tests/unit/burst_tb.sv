@@ -2,6 +2,7 @@
 
 module burst_tb;
   import bacq_pkg::*;
+  import bacq_model_pkg::*;
 
   localparam int STATE_BITS = LANES * (DC_BITS + GAIN_BITS + SKEW_BITS) + 2 * QUAD_BITS + 1;
 
@@ -14,6 +15,7 @@ module burst_tb;
   logic [TEMPLATES*CORRELATOR_TAPS-1:0] cfg_templates;
   logic [THRESHOLD_BITS-1:0]            cfg_threshold;
   logic [WINDOW_BITS-1:0]               cfg_window;
+  logic [25*MINV_BITS-1:0]              cfg_minv;
   logic                                 cmd_req;
   logic [1:0]                           cmd_kind;
   logic                                 cfg_load;
@@ -97,6 +99,7 @@ module burst_tb;
     .cfg_templates      (cfg_templates),
     .cfg_threshold      (cfg_threshold),
     .cfg_window         (cfg_window),
+    .cfg_minv           (cfg_minv),
     .cmd_req            (cmd_req),
     .cmd_kind           (cmd_kind),
     .cfg_load           (cfg_load),
@@ -329,7 +332,7 @@ module burst_tb;
     int rev_at [LANES];
     logic [STATE_BITS-1:0] seeded;
     logic [STATE_BITS-1:0] defaults;
-    logic [CFG_BITS-1:0]   chain;
+    config_t               cfg;
 
     mac_grant_data     = 'x;
     mac_grant_valid    = 1'b0;
@@ -337,6 +340,22 @@ module burst_tb;
     cfg_templates      = {45'h123456789AB, 45'h0FEDCBA9876, 45'h15555555555, 45'h0AAAAAAAAAA};
     cfg_threshold      = 13'h1ABC;
     cfg_window         = 2'd2;
+
+    // MINV with its template block on a scale edge: MINV(1, 1) needs u = 10 and rounds
+    // up to 31, the most a weight holds, and the other entries round both ways around
+    // their halves. The entries that the lanes do not read are at full scale.
+    for (int i = 0; i < 25; i++)
+      cfg_minv[MINV_BITS*i +: MINV_BITS] = (i < 5 || i % 5 == 0 || i / 5 > i % 5) ? 24'h7FFFFF : 24'h000000;
+    cfg_minv[MINV_BITS*6 +: MINV_BITS]  = 24'(30 * 1024 + 512);
+    cfg_minv[MINV_BITS*7 +: MINV_BITS]  = 24'(511);
+    cfg_minv[MINV_BITS*8 +: MINV_BITS]  = 24'(512);
+    cfg_minv[MINV_BITS*9 +: MINV_BITS]  = 24'(-512);
+    cfg_minv[MINV_BITS*12 +: MINV_BITS] = 24'(-32 * 1024);
+    cfg_minv[MINV_BITS*13 +: MINV_BITS] = 24'(-513);
+    cfg_minv[MINV_BITS*14 +: MINV_BITS] = 24'(5 * 1024 - 1);
+    cfg_minv[MINV_BITS*18 +: MINV_BITS] = 24'(-7 * 1024 - 512);
+    cfg_minv[MINV_BITS*19 +: MINV_BITS] = 24'(-(7 * 1024 + 512) - 1);
+    cfg_minv[MINV_BITS*24 +: MINV_BITS] = 24'(12 * 1024 + 511);
     cmd_req            = 1'b0;
     cmd_kind           = 2'd0;
     store_busy         = 1'b1;
@@ -493,11 +512,15 @@ module burst_tb;
     end while (!cmd_done);
     @(negedge clk);
     cmd_req = 1'b0;
-    chain = {cfg_window, cfg_threshold, cfg_templates};
+    cfg.templates = cfg_templates;
+    cfg.threshold = cfg_threshold;
+    cfg.window    = cfg_window;
+    cfg.minv      = cfg_minv;
     check(load_cycles.size() == 1 && load_cycles[0] > swap_cycles[1], "configuration loaded before the shadows were free");
     check(cfg_beats.size() == CFG_BEATS, $sformatf("%0d chain beats", cfg_beats.size()));
-    for (int i = 0; i < CFG_BEATS; i++) begin
-      check(cfg_beats[i] == 4'({1'b0, chain} >> (4 * i)), $sformatf("chain beat %0d", i));
+    for (int i = 0; i < CFG_BEATS && i < cfg_beats.size(); i++) begin
+      check(cfg_beats[i] == chain_beat(cfg, i), $sformatf("chain beat %0d is %h, expected %h", i, cfg_beats[i],
+                                                         chain_beat(cfg, i)));
     end
     wait_cycles(3);
     check(mac_grant_ready, "ready not back after the commit");

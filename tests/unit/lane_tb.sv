@@ -1,8 +1,11 @@
 // Lane partition unit bench
 
+`timescale 1ns/1ps
+
 module lane_tb;
 
   import bacq_pkg::*;
+  import bacq_model_pkg::*;
 
   localparam int TAPS = CORRELATOR_TAPS;
   localparam int MAX_CYCLES = 6000;
@@ -31,11 +34,18 @@ module lane_tb;
   logic [SUM_BITS-1:0]    sum_data;
   logic                   slip_event;
 
-  always #5 core_clk = ~core_clk;
+  // Clocks of one period, the lane clock 0.3 of a period late
+  real period = 0.711111;
 
   initial begin
-    #3;
-    forever #5 lane_clk = ~lane_clk;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.711111;
+    forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.3 * period);
+    forever #(period / 2.0) lane_clk = ~lane_clk;
   end
 
   bacq_lane dut (
@@ -68,6 +78,9 @@ module lane_tb;
 
   // Stimulus state
   logic [TAPS-1:0] templates [TEMPLATES];
+  config_t         cfg;
+  lane_search      search;
+  bit              searching = 1'b0;
   int              weight [TEMPLATES];
   int              lane_word = 0;
   int              preamble_start = -1;
@@ -76,6 +89,13 @@ module lane_tb;
   int              total_periods = 82;
   int              amplitude = 24;
   int              noise = 6;
+
+  // ADC words as driven, and the read cycle of word 0 once the lane has centred
+  logic [WORD_BITS-1:0] adc_word [MAX_CYCLES];
+  int                   read_latency = -1;
+  int                   first_read = -1;
+  int                   release_cycle = -1;
+  int                   word_offset = -1;
 
   // Recorded stream, one entry per core cycle
   logic [WORD_BITS-1:0] read_word [MAX_CYCLES];
@@ -86,7 +106,6 @@ module lane_tb;
   int                   raw [MAX_CYCLES][SAMPLES];
   int                   corrected [MAX_CYCLES][SAMPLES];
   int                   cycle = 0;
-  int                   reset_cycle = -1;
   int                   swap_cycle = -100;
   int                   open_cycle = -100;
   int                   errors = 0;
@@ -102,6 +121,7 @@ module lane_tb;
   int                   rev_seen = -1;
   int                   rev_cycle_seen = -1;
   int                   sum_cycle_seen = -1;
+  int                   sum_cycle_last = -1;
   int                   sums_seen [SUM_WORDS];
   int                   sum_count = 0;
 
@@ -141,7 +161,9 @@ module lane_tb;
     logic [WORD_BITS-1:0] word;
     for (int k = 0; k < SAMPLES; k++)
       word[8*k +: 8] = 8'(sample_at(SAMPLES * lane_word + k));
-    adc_data <= #1 word;
+    adc_data <= #(0.1 * period) word;
+    if (lane_word < MAX_CYCLES)
+      adc_word[lane_word] = word;
     lane_word++;
   end
 
@@ -174,13 +196,36 @@ module lane_tb;
     end
   endtask
 
+  // Find the read order from the first valid word
+  // Until the first swap the lane passes words unchanged (dc 0, gain 1, skew 0), so the
+  // first valid output word names the ADC word read six cycles before. The clocks have
+  // equal rates, so every later cycle reads the next word.
+  task automatic find_read_order();
+    for (int w = lane_word - 1; w >= 0 && w >= lane_word - 40 && read_latency < 0; w--) begin
+      if (adc_word[w] === sample_data) begin
+        first_read = cycle - 6;
+        read_latency = first_read - w;
+      end
+    end
+    if (read_latency < 0) begin
+      fail($sformatf("cycle %0d: the first valid output word is no ADC word", cycle));
+      return;
+    end
+    $display("lane_tb: word read in cycle %0d is ADC word %0d", first_read, first_read - read_latency);
+    for (int t = first_read; t < cycle; t++) begin
+      read_word[t] = adc_word[t - read_latency];
+      read_ok[t] = 1'b1;
+      model_word(t);
+    end
+  endtask
+
   // Record the stream and check the sample port
   always @(negedge core_clk) begin
-    if (reset_cycle < 0 && dut.rst_n)
-      reset_cycle = cycle;
     if (cycle < MAX_CYCLES) begin
-      read_word[cycle] = dut.u_elastic.read_data;
-      read_ok[cycle] = dut.u_elastic.read_valid;
+      if (read_latency < 0 && sample_valid === 1'b1 && release_cycle >= 0)
+        find_read_order();
+      read_ok[cycle] = read_latency >= 0;
+      read_word[cycle] = read_ok[cycle] ? adc_word[cycle - read_latency] : '0;
       if (cycle == swap_cycle + 2) begin
         dc_now = dc_next;
         gain_now = gain_next;
@@ -190,7 +235,9 @@ module lane_tb;
       active_gain[cycle] = gain_now;
       active_skew[cycle] = skew_now;
       model_word(cycle);
-      if (reset_cycle >= 0 && cycle >= reset_cycle + 8) begin
+      if (slip_event === 1'b1)
+        fail($sformatf("cycle %0d: slip_event with equal clock rates", cycle));
+      if (release_cycle >= 0 && cycle >= release_cycle + 8) begin
         int t;
         logic [WORD_BITS-1:0] expected;
         t = cycle - 6;
@@ -205,6 +252,8 @@ module lane_tb;
           fail($sformatf("cycle %0d: sample_swap %b", cycle, sample_swap));
       end
     end
+    if (searching && cycle >= open_cycle + 2 && cycle < MAX_CYCLES)
+      feed_model(cycle);
     if (rev_valid) begin
       if (rev_seen >= 0)
         fail("second rev_valid in one search");
@@ -214,6 +263,9 @@ module lane_tb;
     if (sum_valid) begin
       if (sum_count == 0)
         sum_cycle_seen = cycle;
+      else if (cycle != sum_cycle_last + 1)
+        fail($sformatf("cycle %0d: sum word %0d not in the cycle after the one before", cycle, sum_count));
+      sum_cycle_last = cycle;
       if (sum_count < SUM_WORDS)
         sums_seen[sum_count] = int'(signed'(sum_data));
       sum_count++;
@@ -221,141 +273,53 @@ module lane_tb;
     cycle++;
   end
 
-  // Reference of detection, reversal and window sums
-  function automatic int index_of(input int t, input int k);
-    return SAMPLES * (t + 2 - reset_cycle) + k;
+  // The model counts words by their read cycle, and the lane from its own reset, so
+  // rev_pos differs from the model's n_rev by a whole number of words. The first report
+  // gives that number, and every later report must keep it.
+  function automatic int word_of(input int t);
+    return t;
   endfunction
 
-  function automatic int correlation(input int t, input int k, input int j);
-    int sum;
-    sum = 0;
-    for (int i = 0; i < TAPS; i++) begin
-      int position;
-      int word;
-      int offset;
-      position = SAMPLES * t + k - 44 + i;
-      word = position / SAMPLES;
-      offset = position % SAMPLES;
-      if ((corrected[word][offset] >= 0) == templates[j][i])
-        sum++;
-      else
-        sum--;
-    end
-    return sum;
+  function automatic int read_cycle_of(input longint word);
+    return int'(word);
   endfunction
 
-  task automatic reference(input int window_k, output int expected_rev, output int expected_sums [SUM_WORDS], output int rev_cycle, output int last_cycle);
-    int counter [TAPS];
-    int det_t;
-    int det_k;
-    int rev_t;
-    int rev_k;
-    int best;
-    int n;
-    int n_rev;
-    det_t = -1;
-    det_k = -1;
-    rev_t = -1;
-    rev_k = -1;
-    for (int p = 0; p < TAPS; p++)
-      counter[p] = 0;
-
-    // Find the detection
-    for (int t = open_cycle + 4; t < cycle - 20 && det_t < 0; t++) begin
-      best = -1;
-      for (int k = 0; k < SAMPLES; k++) begin
-        int metric;
-        int phase;
-        metric = 0;
-        for (int j = 0; j < TEMPLATES; j++)
-          metric += correlation(t, k, j) ** 2;
-        phase = index_of(t, k) % TAPS;
-        if (!read_ok[t])
-          continue;
-        if (metric >= THRESHOLD) begin
-          if (counter[phase] == 2 && metric > best) begin
-            best = metric;
-            det_k = k;
-          end
-          if (counter[phase] < 3)
-            counter[phase]++;
-        end else begin
-          counter[phase] = 0;
-        end
-      end
-      if (det_k >= 0)
-        det_t = t;
+  // Give the reference model the raw and corrected word read in cycle t
+  task automatic feed_model(input int t);
+    word_t raw_word;
+    word_t corrected_word;
+    for (int k = 0; k < SAMPLES; k++) begin
+      raw_word[8*k +: 8] = 8'(raw[t][k]);
+      corrected_word[8*k +: 8] = 8'(corrected[t][k]);
     end
-
-    // Find the reversal
-    if (det_t >= 0) begin
-      n = SAMPLES * det_t + det_k;
-      for (int m = 1; m < 200 && rev_t < 0; m++) begin
-        int r;
-        int t_now;
-        int k_now;
-        int t_before;
-        int k_before;
-        t_now = (n + TAPS * m) / SAMPLES;
-        k_now = (n + TAPS * m) % SAMPLES;
-        t_before = (n + TAPS * (m - 1)) / SAMPLES;
-        k_before = (n + TAPS * (m - 1)) % SAMPLES;
-        if (t_now >= cycle - 20)
-          break;
-        r = 0;
-        for (int j = 0; j < TEMPLATES; j++)
-          r += correlation(t_now, k_now, j) * correlation(t_before, k_before, j);
-        if (r < 0) begin
-          rev_t = t_now;
-          rev_k = k_now;
-        end
-      end
-    end
-
-    expected_rev = -1;
-    rev_cycle = rev_t;
-    last_cycle = -1;
-    for (int i = 0; i < SUM_WORDS; i++)
-      expected_sums[i] = 0;
-    if (rev_t < 0)
-      return;
-    expected_rev = index_of(rev_t, rev_k) % 65536;
-    $display("lane_tb: reference n_det at read cycle %0d offset %0d, n_rev at read cycle %0d offset %0d", det_t, det_k, rev_t, rev_k);
-
-    // Sum the window
-    n_rev = SAMPLES * rev_t + rev_k;
-    last_cycle = (n_rev + 360 + 1440 * window_k) / SAMPLES;
-    for (int m = n_rev + 361; m <= n_rev + 360 + 1440 * window_k; m++) begin
-      int x;
-      int phase;
-      x = raw[m / SAMPLES][m % SAMPLES];
-      phase = (m - n_rev - 1) % TAPS;
-      expected_sums[0] += x;
-      for (int j = 0; j < TEMPLATES; j++)
-        expected_sums[j + 1] += templates[j][phase] ? x : -x;
-    end
+    search.take_word(word_of(t), raw_word, corrected_word);
+    if (search.restart_cycle == word_of(t))
+      $display("lane_tb: no reversal after the anchor word read in cycle %0d, searching again", read_cycle_of(search.dropped_anchor_word));
   endtask
 
   // Step to the next cycle
-  // Inputs change 2 time units after the rising edge, while the recorder
+  // Inputs change a fifth of a period after the rising edge, while the recorder
   // already counts the new cycle.
   task automatic next_cycle();
     @(posedge core_clk);
-    #2;
+    #(0.2 * period);
   endtask
 
   // Drive the control ports
+  // The weights come from the true inverse of the window, as the top derives them
   task automatic load_config(input int window_code);
-    logic [CFG_BEATS*CFG_BEAT-1:0] chain;
-    chain = '0;
+    bit fits;
     for (int j = 0; j < TEMPLATES; j++)
-      chain[TAPS*j +: TAPS] = templates[j];
-    chain[TEMPLATES*TAPS +: THRESHOLD_BITS] = THRESHOLD_BITS'(THRESHOLD);
-    chain[TEMPLATES*TAPS + THRESHOLD_BITS +: WINDOW_BITS] = WINDOW_BITS'(window_code);
+      cfg.templates[j] = templates[j];
+    cfg.threshold = THRESHOLD_BITS'(THRESHOLD);
+    cfg.window = WINDOW_BITS'(window_code);
+    cfg.minv = fit_math::normal_inverse(cfg.templates, window_code + 1, fits);
+    if (!fits)
+      fail("the window's normal matrix has no inverse that fits");
     for (int i = 0; i < CFG_BEATS; i++) begin
       next_cycle();
       cfg_valid <= 1'b1;
-      cfg_data <= chain[CFG_BEAT*i +: CFG_BEAT];
+      cfg_data <= chain_beat(cfg, i);
       next_cycle();
       cfg_valid <= 1'b0;
     end
@@ -381,54 +345,83 @@ module lane_tb;
     coef_swap <= 1'b0;
   endtask
 
-  task automatic run_burst(input string name, input int window_code, input int start_delay, input int blank, input bit close_early);
-    int expected_rev;
-    int expected_sums [SUM_WORDS];
-    int rev_cycle;
-    int last_cycle;
+  // A burst cut after a number of periods stops before its probe, so the lane gives up
+  // its anchor and searches again.
+  task automatic run_burst(input string name, input int window_code, input int start_delay, input int blank,
+                           input bit close_early, input int cut_periods = 0);
     int wait_cycles;
+    int expected_rev;
     $display("lane_tb: burst %s", name);
     load_config(window_code);
     rev_seen = -1;
     sum_count = 0;
     blank_periods = blank;
     normal_periods = 6;
-    total_periods = 6 + 1 + 8 + 32 * (window_code + 1) + 35;
+    total_periods = 6 + 1 + 8 + 32 * (window_code + 1) + 35 + (window_code == 0 ? 17 : 0);
+    if (cut_periods > 0)
+      total_periods = cut_periods;
     next_cycle();
     search_open <= 1'b1;
     open_cycle = cycle;
+    search.open_search(cfg);
+    searching = 1'b1;
     preamble_start = SAMPLES * (lane_word + 4) + start_delay;
     wait_cycles = (TAPS * total_periods) / SAMPLES + 60;
-    if (close_early) begin
-      repeat ((TAPS * (6 + 1 + 8 + 10)) / SAMPLES + 12) next_cycle();
-      search_open <= 1'b0;
-      repeat (wait_cycles) next_cycle();
-      if (sum_count != 0)
-        fail($sformatf("%s: sums sent after the search closed", name));
-      checks++;
-      preamble_start = -1;
-      return;
-    end
+    if (cut_periods > 0)
+      wait_cycles = 200;
+    if (close_early)
+      wait_cycles = (TAPS * (6 + 1 + 8 + 10)) / SAMPLES + 12;
     repeat (wait_cycles) next_cycle();
+
+    // The fall ends the search for the word read two cycles later
     search_open <= 1'b0;
+    repeat (2) next_cycle();
+    searching = 1'b0;
+    search.close_search();
+    if (close_early)
+      repeat ((TAPS * total_periods) / SAMPLES + 60) next_cycle();
     preamble_start = -1;
-    reference(window_code + 1, expected_rev, expected_sums, rev_cycle, last_cycle);
-    if (rev_cycle >= 0)
-      $display("lane_tb: rev_valid %0d cycles and the first sum %0d cycles after the deskew output of their words", rev_cycle_seen - rev_cycle - 2, sum_cycle_seen - last_cycle - 2);
+    repeat (20) next_cycle();
+
+    // Compare the ports with the model
     checks++;
-    if (expected_rev < 0)
-      fail($sformatf("%s: the reference found no reversal", name));
-    else if (rev_seen != expected_rev)
-      fail($sformatf("%s: rev_pos %0d, expected %0d", name, rev_seen, expected_rev));
-    checks++;
-    if (sum_count != SUM_WORDS)
-      fail($sformatf("%s: %0d sum words, expected %0d", name, sum_count, SUM_WORDS));
-    for (int i = 0; i < SUM_WORDS; i++) begin
+    if (!close_early && cut_periods == 0 && !search.reversed)
+      fail($sformatf("%s: the model found no reversal", name));
+    if (cut_periods > 0 && search.restarts == 0)
+      fail($sformatf("%s: the model did not search again", name));
+    if (search.reversed) begin
+      if (word_offset < 0 && rev_seen >= 0 && (rev_seen - search.n_rev) % SAMPLES == 0)
+        word_offset = int'(((rev_seen - search.n_rev) & 16'hFFFF) / SAMPLES);
+      expected_rev = int'((search.n_rev + SAMPLES * (word_offset < 0 ? 0 : word_offset)) % 65536);
+      $display("lane_tb: model n_det %0d, anchor word read in cycle %0d, rotation %0d (share %0.3f), n_rev %0d; rev_valid %0d cycles after the anchor word's deskew output",
+               search.n_det, read_cycle_of(search.anchor_word), search.rotation, search.share(), search.n_rev,
+               rev_cycle_seen - read_cycle_of(search.anchor_word) - 2);
       checks++;
-      if (sums_seen[i] != expected_sums[i])
-        fail($sformatf("%s: sum %0d is %0d, expected %0d", name, i, sums_seen[i], expected_sums[i]));
+      if (rev_seen != expected_rev)
+        fail($sformatf("%s: rev_pos %0d, expected %0d", name, rev_seen, expected_rev));
+      checks++;
+      if (rev_seen >= 0 && rev_cycle_seen != read_cycle_of(search.reversal_cycle))
+        fail($sformatf("%s: rev_valid in cycle %0d, expected %0d", name, rev_cycle_seen, read_cycle_of(search.reversal_cycle)));
+    end else if (rev_seen >= 0) begin
+      fail($sformatf("%s: rev_valid in cycle %0d with rev_pos %0d, the model reports nothing", name, rev_cycle_seen, rev_seen));
     end
-    repeat (10) next_cycle();
+    checks++;
+    if (!search.window_done) begin
+      if (sum_count != 0)
+        fail($sformatf("%s: %0d sum words, the model sends none", name, sum_count));
+    end else begin
+      $display("lane_tb: first sum %0d cycles after the deskew output of the last window word", sum_cycle_seen - read_cycle_of(search.window_end_cycle) - 2);
+      if (sum_count != SUM_WORDS)
+        fail($sformatf("%s: %0d sum words, expected %0d", name, sum_count, SUM_WORDS));
+      checks++;
+      if (sum_cycle_seen != read_cycle_of(search.window_end_cycle) + 2 + 6)
+        fail($sformatf("%s: first sum in cycle %0d, expected %0d", name, sum_cycle_seen, read_cycle_of(search.window_end_cycle) + 2 + 6));
+      for (int i = 0; i < SUM_WORDS; i++) begin
+        checks++;
+        if (sums_seen[i] != int'($signed(search.sums()[i])))
+          fail($sformatf("%s: sum %0d is %0d, expected %0d", name, i, sums_seen[i], $signed(search.sums()[i])));
+      end
+    end
   endtask
 
   initial begin
@@ -440,14 +433,16 @@ module lane_tb;
     weight[1] = 3;
     weight[2] = -2;
     weight[3] = 1;
+    search = new();
 
     // Release the resets
     $display("lane_tb: reset");
     repeat (20) next_cycle();
     lane_rst_n <= 1'b1;
     core_rst_n <= 1'b1;
+    release_cycle = cycle;
     repeat (30) next_cycle();
-    if (!read_ok[cycle - 1])
+    if (read_latency < 0)
       fail("elastic buffer did not centre");
 
     // Load the configuration and swap in coefficients
@@ -465,6 +460,7 @@ module lane_tb;
     run_burst("skewed", 0, 28, 1, 1'b0);
     run_burst("longest window", 3, 30, 2, 1'b0);
     run_burst("closed early", 0, 11, 0, 1'b1);
+    run_burst("cut before the probe", 1, 5, 0, 1'b0, 8);
 
     if (errors == 0) begin
       $display("lane_tb: %0d passed, 0 failed", checks);
@@ -478,7 +474,10 @@ module lane_tb;
 
   // Stop a bench that no longer makes progress
   initial begin
-    #(10 * MAX_CYCLES);
+    real limit;
+    if (!$value$plusargs("period_ns=%f", limit))
+      limit = 0.711111;
+    #(limit * MAX_CYCLES);
     $error("lane_tb: watchdog after %0d cycles", MAX_CYCLES);
     $display("BENCH FAIL");
     $finish;
