@@ -33,10 +33,8 @@ First review
        them. The solver fits five unknowns per lane, takes the gain from the norm of
        the fitted vector and the quadrature phase from the I and Q lanes' vectors.
        The template length was later set by S1.
-     - mixing (passes); the detection run's rotation and rotation_dc parts, which
-       draw the rotation and carrier phase at random, fail and are listed open:
-       no phase decision from sample signs alone places every lane (runs
-       detection_probe_1 and detection_limit_1)
+     - mixing; the detection run's rotation and rotation_dc parts, which draw the
+       rotation and carrier phase at random (see D1)
    * - R2
      - A granted ONU sends nothing. With no peak there is no window and no solver
        run, the shadow registers are never freed, and mac_grant_ready stays low
@@ -164,12 +162,11 @@ specification) that settles the case.
        mix reaches, noise alone crosses it at about 0.6% of offsets, so with 32
        offsets a cycle a lane locks on noise within a few cycles.
      - serious
-     - The metric is the sum of squares, which is the same for every mix, and a
-       peak detects only when it recurs at the same phase in three successive
-       periods.
+     - The metric is the sum of squares, and a peak detects only when it recurs at
+       the same phase in three successive periods. Detection only arms the lane:
+       noise that detects is then rejected by the phase decision (see D2).
      - Peak search and detection
-     - missed (passes); the detection run's noise part, at the threshold of 400
-       that the mixing run uses, fails and is listed open (run detection_probe_1)
+     - missed; the detection run's noise part
    * - S3
      - The preamble repeats every template period. A lane that misses its first peak
        detects one period later, so its skew is wrong by 45 samples, which the 0 to
@@ -267,3 +264,119 @@ These cases came up while the design was built, and changed the plan in the same
      - The sample phase is kept by a counter of its own that advances by 32 mod 45
        every word.
      - workload
+
+Review of the phase decision
+----------------------------
+
+The detection runs showed that a phase taken from sample signs alone misplaces some
+lanes under a polarization rotation. The lanes now take the template phase from a
+least-squares fit of their 8-bit samples. That changed the architecture, so the
+changed plan was reviewed again against the requirements. These are its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Under a polarization rotation another phase's sign metric reaches the
+       threshold first, or stays above the template phase's (about 3.5% of lanes
+       even without noise). The lane took the first phase with three hits and
+       found its reversal there: at 60 degrees of rotation and 218 of carrier phase
+       lanes XI and YI reversed 26 and 8 samples early, and the refined skews
+       misaligned the lanes.
+     - serious
+     - Detection only arms the lane. An anchor word from the raw samples places a
+       two-period probe after the inverted period, a least-squares fit of the probe
+       to the four templates at all 45 rotations, weighted by the inverse of the
+       normal matrix, decides the phase, and the reversal is tested at that phase.
+     - Peak search and detection
+     - the detection run's rotation and rotation_dc parts; run detection_ls_1
+   * - D2
+     - A grant of an ONU that sends nothing was refined from noise in 2 to 7 of 10
+       grants a run at a threshold of 400.
+     - serious
+     - The fit must explain more than half of the probe's energy, and the sum of the
+       reversal at a candidate and the one a period later must reach minus half the
+       threshold. Otherwise the lane searches again.
+     - Probe and phase decision, Reversal
+     - the detection run's noise part
+   * - D3
+     - With K = 1 the window ended before the phase was decided, so the sums would
+       wait and the refine latency would exceed 48 cycles.
+     - serious
+     - With K = 1 the window starts 24 words after the probe, and the preamble
+       carries 17 more periods.
+     - Accumulators; the integration guide's preamble
+     - workload, mixing (K = 1)
+   * - D4
+     - The reversal is reported 78 cycles after the anchor word instead of 14 after
+       the reversal word, so a MAC that follows the old search rule
+       (read by S0 + search - 16) can see its burst missed.
+     - serious
+     - The integration guide's rule is read by S0 + search - 80.
+     - the rule only; no run places a reversal at its deadline
+   * - D5
+     - After a false detection just before a burst, a reversal candidate that lies
+       in noise was accepted at R < 0, giving a wrong skew and window that nothing
+       flags. A limit of R <= -threshold in turn failed lanes whose inverted period
+       keeps a few signs, 8 to 19% of lanes at a threshold of 1,000.
+     - serious
+     - The reversal is the candidate with the smallest sum of R there and R a
+       period later, and that sum must reach minus half the threshold. A sum taken
+       at the first candidate that passed it picked the end of the last leading
+       period in two bursts of the rotation part, where R of two leading windows and
+       R of the inverted one nearly cancel.
+     - Reversal; run detection_ls_1 (noise candidates)
+   * - D11
+     - A lane that detected on the quiet noise before a burst took the burst's
+       first word as its anchor, since its samples change sign against that noise,
+       and reported 315 samples early.
+     - serious
+     - A reversed word also needs the samples one period before to carry at least
+       half its magnitude.
+     - Anchor; the detection run's rotation part
+   * - D6
+     - A lane that detects on noise cannot detect for about 78 cycles, so a burst
+       whose preamble starts in that time is missed.
+     - moderate
+     - None in the design: keeping a second search running would double the
+       correlator's state. The integration guide states the blind time, and the
+       threshold sets how often noise detects.
+     - open
+   * - D7
+     - Weights floored to 6 bits against the largest entry become indefinite for
+       template sets with two nearly equal templates, and a clean lane carrying one
+       of them was rejected.
+     - moderate
+     - The weights are rounded to the nearest value. Sets whose templates agree in
+       nearly every phase can still lose precision, and the integration guide asks
+       for templates that differ in at least a quarter of their phases.
+     - Lane control; run detection_ls_1
+   * - D8
+     - The candidates were written as a congruence on the 16-bit index, which wraps
+       every 65,536 samples, a number that 45 does not divide.
+     - moderate
+     - The candidates are offsets from the anchor word, and rev_pos is formed by
+       adding them to 32 c_a.
+     - Reversal; workload (its index wraps)
+   * - D9
+     - A probe of zeros (E = 0) passed the acceptance test as 0 >= 0.
+     - minor
+     - The test is strict.
+     - Probe and phase decision
+   * - D10
+     - The phase decision unit adds about a fifth to the partition's cell area, so
+       the partition's placed cells fill about 74% of its core against 62%.
+     - serious
+     - None that holds timing yet: partitions 110.43 and 115.83 um tall on the same
+       die held the cells at 62%, but missed setup by 36 and 28 ps after the routed
+       repair against +0.5 ps at the present outline, and the shorter strip would
+       take the row band over the SRAMs that the top uses. The outline stays, and
+       the utilization stands open.
+     - the partition's layout and the floorplan check (run lane_outline_1)
+

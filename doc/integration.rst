@@ -196,8 +196,9 @@ therefore be offered with enough lead to cover that wait.
 
 The search field must reach past the inverted preamble period of the latest lane,
 allowing for the uncertainty of the burst's arrival and for the block's pipeline from
-the elastic buffer to the reversal: the word that holds the latest lane's last inverted
-sample must be read by S0 + search - 16. Set the defaults bit for an ONU whose stored
+the elastic buffer to the reversal report, which waits for the phase decision: the
+word that holds the latest lane's last inverted sample must be read by
+S0 + search - 80. Set the defaults bit for an ONU whose stored
 record should not be used (for example, on its first burst).
 
 AHB host
@@ -214,7 +215,12 @@ The host also computes the solver's matrix. Let v = (1, t_0, t_1, t_2, t_3) hold
 the template values (+1 or -1) at one template phase, and let G be 32 K times the
 sum of v v\ :sup:`T` over the 45 phases. Each MINV(i, j) is 2\ :sup:`32` times entry (i, j)
 of the inverse of G, rounded to the nearest integer. Every entry must fit in 24
-signed bits, which rules out sets of templates that are too much alike.
+signed bits, which rules out sets of templates that are too much alike. The lanes'
+phase decision uses the entries of the templates, rounded to 6 bits against the
+largest of them (Redondo-BurstAcq specification, Lane control). A set with two
+templates that agree in nearly every phase leaves the smaller entries with few bits,
+and its phase decision can then reject a clean preamble. Choose templates that
+differ in at least a quarter of their phases.
 
 Preamble
 --------
@@ -229,7 +235,8 @@ periods of 28 symbols        content
 ===========================  =========================================
 6 or more                    the pattern
 1                            the pattern with every symbol negated
-43 + 32 K                    the pattern
+43 + 32 K, and 17 more       the pattern
+for K = 1
 ===========================  =========================================
 
 The payload follows at once. The purpose of each part is given in the specification
@@ -237,20 +244,32 @@ The payload follows at once. The purpose of each part is given in the specificat
 widen the tolerance to the burst's arrival, because a lane detects on any three
 successive periods. A lane needs three whole periods of the pattern that end at or
 after sample 64 of burst word 0 as deskewed (its first valid correlation) and before
-the inverted period. Otherwise the metric, which does not see the sign, counts the
-inverted period and the reversal comes one period late. With P leading periods the
-preamble may therefore start up to 45 (P - 3) - 20 samples before burst word 0
-(115 samples with 6 periods). The last 35 periods last about 49.2 core cycles. A lane up to 63
-samples ahead of the latest starts its payload about 47.2 cycles after the latest
-lane's last window word, so the 35 periods cover a refine latency of up to 47 cycles,
-which the design's 46 meets. The payload is therefore always corrected with the
-refined values. The shortest preamble for each window length is:
+the inverted period. Otherwise the metric, which does not see the sign, can detect on
+the inverted period, and the lane then either still finds the inverted period's end
+or misses the burst. With P leading periods the preamble may therefore start up to
+45 (P - 3) - 20 samples before burst word 0 (115 samples with 6 periods).
+
+The window ends no later than about 340 + 1,440 K samples after the inverted period
+for K of 2 to 4, and 1,110 + 1,440 K for K = 1, whose window starts later so that the
+phase is decided in time (Redondo-BurstAcq specification, Accumulators). The 43 + 32 K
+periods after the inverted period leave at least 35 periods after the window for K of
+2 to 4, and the 17 more periods do the same for K = 1. The 35 periods last about 49.2
+core cycles. A lane up to 63 samples ahead of the latest starts its payload about 47.2
+cycles after the latest lane's last window word, so the 35 periods cover a refine
+latency of up to 47 cycles, which the design's 46 meets. The payload is therefore
+always corrected with the refined values. The shortest preamble for each window
+length is:
 
 =====  =======  =======  ======
 K      periods  symbols  time
 =====  =======  =======  ======
-1      82       2,296    82 ns
+1      99       2,772    99 ns
 2      114      3,192    114 ns
 3      146      4,088    146 ns
 4      178      4,984    178 ns
 =====  =======  =======  ======
+
+A lane that detects on noise decides its phase before it searches again, and from
+its anchor to the first word of the new search, about 78 cycles, it cannot detect.
+A preamble that begins in that time is missed, and the threshold sets how often
+noise detects.

@@ -167,7 +167,7 @@ in hclk registers and takes effect only when CONFIG_COMMIT copies it to the core
 The commit copies the registers as they stand when it is sent, and the core loads
 that copy, so a commit that hresetn cuts off still loads the configuration that was
 committed. The core delays the commit until no burst holds the shadow registers and
-then loads the lanes' configuration chains (49 beats) before it acknowledges. A
+then loads the lanes' configuration chains (65 beats) before it acknowledges. A
 RECORD_CMD read replaces RECORD_DATA with the row; a write stores RECORD_DATA into
 the row. RECORD_SRAM 13 to 15 and RECORD_CMD values other than 1 and 2 change
 nothing, and the command ends with OKAY; a read of SRAM 13 to 15 returns 0.

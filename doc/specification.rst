@@ -35,8 +35,10 @@ elastic buffer       bacq_elastic        lane_clk to core_clk, repeat or skip
 deskew               bacq_deskew         delay of 0 to 63 samples
 correction           bacq_correct        (x - dc) * gain, round, saturate
 correlator           bacq_correlator     128 correlations against four templates
-peak search          bacq_peak           metric, recurrence, sign reversal
-accumulators         bacq_accumulate     window sums for the solver
+peak search          bacq_peak           metric, recurrence, reversal test
+anchor               bacq_anchor         reversed words in the raw samples
+phase decision       bacq_phase          least-squares template phase of a probe
+accumulators         bacq_accumulate     folded window and its sums
 lane control         bacq_lane_ctrl      configuration chain, shadow and active
 ===================  ==================  ========================================
 
@@ -152,9 +154,10 @@ periods    content                      purpose
 =========  ===========================  ===========================================
 6 or more  the pattern                  detection (three periods must recur)
 1          the pattern inverted         skew reference
-8          the pattern                  covers the detection pipeline
-32 K       the pattern                  estimation window, K = 1 to 4
+8          the pattern                  anchor and probe, the window starts
+32 K       the pattern                  rest of the window, K = 1 to 4
 35 more    the pattern                  refinement latency, payload follows
+17 more    the pattern                  K = 1 only: the later window
 =========  ===========================  ===========================================
 
 Because each received lane carries an unknown mix of the four components, every
@@ -192,61 +195,144 @@ a hit and clears it otherwise. Every counter is cleared when the search opens.
 
 The lane detects in the first cycle in which a counter reaches 3; of the offsets that
 reach 3 in that cycle the one with the largest M is taken, the lowest offset on a
-tie. Its index is the detection index ``n_det``. A single noise sample that crosses
-the threshold therefore never detects.
+tie. Its index is the detection index ``n_det`` and its word is ``c_det``. A single
+noise sample that crosses the threshold therefore never detects.
 
-After detection the unit checks every later sample of the same phase (the samples
-``n_det + 45 m``, m = 1, 2, ...) for
-the sign reversal of the inverted preamble period. At each such n it forms
-``R = sum over j of C_j[n] * C_j[n - 45]``. The first n with R < 0 is the reversal
-index ``n_rev``; the lane then reports ``rev_valid`` for one cycle with
-``rev_pos = n_rev``, stops its correlator clock and starts its window. Sample n_rev
-has template phase 44, so sample m has template phase ``(m - n_rev - 1) mod 45``.
+Detection only shows that the pattern is present. The metric is formed from sign
+bits, so under a polarization rotation another phase can reach the threshold before
+the template phase, and in about 3.5% of lanes another phase has the larger metric
+even without noise (run detection_limit_1). The lane therefore takes the template
+phase from a least-squares fit of the 8-bit samples, and only then looks for the
+sign reversal of the inverted period. This takes three steps, each in its own unit:
+an anchor word from the raw samples (``bacq_anchor``), the phase decision on a probe
+of two later periods (``bacq_phase``) and the reversal test at the decided phase
+(``bacq_peak``).
 
-A lane that misses one or more leading periods still detects on the later ones, and
-its reversal, which sets the skew, comes from the inverted period alone. A lane
-skew of one whole template period is therefore measured correctly, unlike a skew
-taken from the first detected peak.
+Anchor
+^^^^^^
 
-The metric is formed from sign bits, so it is not the same for every mix of the four
-components. With random 28-symbol patterns a single component peaks at a metric of
-about 2,000 to 2,500, and its sidelobes at other phases reach about 900. A balanced
-mix (a polarization rotation near 45 degrees with a carrier phase near 35 degrees)
-under the default dc peaks at about 700 only, and its sidelobes come close to that
-peak. Noise alone averages 180. You should therefore set the threshold between the
-noise and the peak of the weakest mix that the link must detect. The lane takes the
-first phase whose counter reaches 3, so a sidelobe above the threshold can detect
-before the peak. Its reversal index then lies that sidelobe's distance away from the
-end of the inverted period, and the refined skew carries the same error. Under
-rotations drawn at random, no threshold keeps every lane on its template phase and
-noise alone undetected (run detection_probe_1). The limit lies in the signs
-themselves: in about 3.5% of lanes another phase has a metric at or above the
-template phase's even without noise, and the best phase decision from sample signs
-alone that was evaluated still misses about 1.5% of lanes (run detection_limit_1).
+For each deskewed word c the anchor unit compares every raw sample x[n] (before
+correction) with the sample one period before, x[n - 45]. A sample is changed when
+the two have different signs (negative means below 0). With ``|x|`` the ones'
+complement magnitude (x, or -x - 1 for a negative x), let A_c be the sum of ``|x[n]|``
+over the changed samples of word c and U_c the sum over the others, and let B_c be
+the sum of ``|x[n - 45]|`` over the word, the magnitudes one period before. Word c
+is reversed when ``2 * A_c > 3 * U_c`` and ``2 * B_c >= A_c + U_c``. The anchor word
+``c_a`` is the first reversed word after ``c_det``. The second condition keeps the
+start of a burst that follows quiet noise, whose samples change sign against the
+noise, from passing for the inverted period after a detection on that noise.
+
+Inside the pattern a sample changes only where noise flips it near zero, while in
+the inverted period and in the period after it nearly every sample changes, and the
+large ones always do. With n_end the last sample of the inverted period,
+``n_end - 32 * c_a`` lay between 13 and 65 in every lane of run detection_ls_1, and no
+word within the pattern was reversed.
+
+Probe and phase decision
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The probe is the 90 raw samples from sample ``m = 32 * (c_a + 10)`` on, two periods
+folded onto one. With m_j the sum of template j over its 45 phases
+(``2 * popcount(tpl_j) - 45``)::
+
+    P[i]  = x[m + i] + x[m + 45 + i]                      (i = 0 .. 44)
+    T     = sum of P[i]
+    mu    = floor((1457 * T + 2^15) / 2^16)               (T / 45, rounded)
+    E     = sum of P[i]^2 - mu * T
+
+s is the smallest value of 0 to 4 that puts every ``floor(P[i] / 2^s)`` in -32 .. 31.
+For each rotation r = 0 .. 44 and template j the unit then forms::
+
+    b_j(r)   = sum over i of P[i] * t_j[(i + r) mod 45]  -  mu * m_j
+    beta_j   = floor(b_j(r) / 2^(s + 3))
+    a_j      = floor((sum over k of w_jk * beta_k) / 8)
+    score(r) = sum over j of beta_j * a_j
+
+``w_jk = w_kj`` are the ten weights of the configuration chain (Lane control), which
+the top derives from the inverse of the normal matrix. The decided rotation ``r*`` is
+the one with the largest score, the lowest r on a tie. It is accepted when score(r*)
+and E are at least 0 and::
+
+    2 * K * score(r*) * 2^(u + 2 s)  >  E * 2^18
+
+where K is the window factor and u the weights' scale. score(r) is the energy of the
+fit for the alignment r and E the probe's energy about its mean, so
+``K * score(r*) * 2^(u + 2 s - 18) / E`` is the share of the probe's energy that the
+fit explains, and the test asks for more than half. The preamble gave at least 0.63
+in run detection_ls_1. Noise alone can pass this test too, and is stopped by the
+reversal test.
+
+Reversal
+^^^^^^^^
+
+Probe sample i has template phase ``(i + r*) mod 45``. The candidates for the last
+sample of the inverted period are::
+
+    n_i = 32 * c_a - 32 + ((36 - r*) mod 45) + 45 * i          (i = 0, 1, 2)
+
+the three that have this phase and lie from 32 c_a - 32 on. From the corrected signs,
+as the correlator forms C_j, the unit forms for every window that ends at n_i - 45 to
+n_i + 45::
+
+    R(n) = sum over j of C_j[n] * C_j[n - 45]
+    S(n) = R(n) + R(n + 45)
+
+The reversal index ``n_rev`` is the candidate with the smallest S, the first on a tie,
+provided that ``S <= -floor(threshold / 2)``. At the template phase the inverted window
+is the negative of its neighbours on both sides, so S at the end of the inverted
+period is about twice minus the metric, while a period either side it is about 0.
+The limit keeps windows of noise from passing for the inverted period. The candidates and their neighbours lie in the sign
+words ``c_a - 4`` to ``c_a + 4``, which the correlator holds once the anchor is found.
+
+Timing and restart
+^^^^^^^^^^^^^^^^^^
+
+Counted from the cycle in which word c_a leaves the deskew unit:
+
+======  ===============================================================
+cycle   event
+======  ===============================================================
+8       anchor found; the correlator stops
+10      first probe word leaves the deskew unit
+17      rotation 0 scored, then one more rotation each cycle
+68      decided rotation and its acceptance known
+78      rev_valid with rev_pos = n_rev, or the restart
+======  ===============================================================
+
+When r* is not accepted or no candidate reverses, the lane reports nothing for this
+detection. It stops its window, clears its hit counters and searches again, with the
+word that leaves the correction in cycle 78 as the first word taken, exactly as when
+the search opens. From the anchor to that word the lane does not search, so a
+detection on noise blinds it for about 70 words.
 
 Accumulators
 ~~~~~~~~~~~~
 
-The window is the ``1440 * K`` deskewed samples that follow sample
-``n_rev + 45 * WINDOW_GAP`` (WINDOW_GAP = 8 periods, which covers the correction,
-correlator and peak pipelines). It holds exactly 32 K template periods and starts at
-template phase 0. The accumulators take raw deskewed samples x (before correction) as
-they leave the deskew unit and form, over the window::
+The window is the ``1440 * K`` raw deskewed samples of words c_w to c_w + 45 K - 1,
+where ``c_w = c_a + 10`` for K of 2 to 4 and ``c_w = c_a + 34`` for K = 1. It holds
+exactly 32 K template periods. For K of 2 to 4 it is the probe's words and what
+follows them, and begins between 255 and 307 samples after n_end. With K = 1 it would
+end before the phase is decided, so it starts 24 words later. The accumulators take
+the samples x (before correction) as they leave the deskew unit and form, over the
+window::
 
     Sx    = sum of x                                        (signed 21 bits)
-    Sxt_j = sum of x * t_j[(m - n_rev - 1) mod 45]          (signed 21 bits)
+    Sxt_j = sum of x * t_j[(n - n_rev - 1) mod 45]          (signed 21 bits)
 
-The window starts and ends inside a word. Once the word that holds the last window
-sample has passed the accumulator pipeline (3 stages), the lane sends the five sums on ``sum_data`` in five successive
-cycles with ``sum_valid`` high, in the order Sx, Sxt_0, Sxt_1, Sxt_2, Sxt_3. The
-accumulators are clock gated outside the window.
+They fold the window onto one period, 45 sums of the samples with equal
+``(n - 32 * c_w) mod 45``, because the phase is known only after the window has
+started, and form the five sums from the folded values and the templates turned to
+the decided phase. With c_e the last window word, the lane sends the five sums on
+``sum_data`` in cycles c_e + 6 to c_e + 10 with ``sum_valid`` high, in the order Sx,
+Sxt_0, Sxt_1, Sxt_2, Sxt_3. The accumulators are clock gated outside the window. A
+window whose reversal is not reported sends no sums.
 
 Lane control
 ~~~~~~~~~~~~
 
-The static configuration is a 195-bit chain, loaded 4 bits per ``cfg_valid`` beat in
-49 beats. Each beat shifts the chain right by 4 with ``cfg_data`` entering at the top,
-so beat i carries chain bits [4i+3:4i]. Bit 195 is padding.
+The static configuration is a 260-bit chain, loaded 4 bits per ``cfg_valid`` beat in
+65 beats. Each beat shifts the chain right by 4 with ``cfg_data`` entering at the top,
+so beat i carries chain bits [4i+3:4i].
 
 ==========  =========================
 bits        field
@@ -257,8 +343,16 @@ bits        field
 179:135     tpl_3
 192:180     threshold
 194:193     window (K - 1)
-195         padding
+254:195     weights w_jk, 6 bits each
+259:255     weight scale u
 ==========  =========================
+
+The weights are signed and stand in the order w_00, w_01, w_02, w_03, w_11, w_12,
+w_13, w_22, w_23, w_33 from bit 195 up. The top derives them from the entries
+MINV(i, j) of the solver's matrix (Solver) with 1 <= i <= j <= 4, which belong to the
+templates: u is the smallest value of at least 0 that puts every
+``floor(MINV(i, j) / 2^u)`` in -32 .. 30, and ``w_(i-1)(j-1) = floor(MINV(i, j) / 2^u
++ 1/2)``. The top computes them when a configuration is committed.
 
 ``coef_valid`` loads ``coef_dc``, ``coef_gain`` and ``coef_skew`` into the shadow
 registers. ``coef_swap`` in cycle t copies shadow to active for the word read from

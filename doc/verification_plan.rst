@@ -158,13 +158,16 @@ twelve, the most that the sign-off takes.
        2 LSB of noise, at a threshold of 400. The rotation_dc part sends 30 such bursts
        with lane dc of up to 6 LSB and 3 LSB of noise at 1,000. The noise part offers
        10 grants without a burst on noise of up to 20 LSB at 400, and runs last
-       because it can end at the error limit. Every rotated burst must be refined with
-       every lane reversed exactly at the end of its inverted period, and every grant
-       without a burst must be closed as missed at its deadline. Each part is judged
+       because it can end at the error limit. A rotated burst is owed the exact
+       reversal where, at each lane's template phase, three successive leading periods
+       reach the threshold, no later leading period reverses there and the inverted
+       period does. Every owed burst must be refined with every lane reversed exactly
+       at the end of its inverted period, and every grant without a burst must be
+       closed as missed at its deadline. Each part is judged
        over its own bursts and prints its own figures, and a part that never started
        fails the run. ``+test=rotation``, ``+test=rotation_dc`` and ``+test=noise`` run
        one part alone.
-     - R1, S2
+     - R1, S2, D1, D2, D5, D11
 
 The store protocol is also model-checked outside CI (``make model``), with two ONUs in
 a model of the messages and a model of the store pipeline, cycle by cycle
