@@ -294,8 +294,8 @@ changed plan was reviewed again against the requirements. These are its cases.
        two-period probe after the inverted period, a least-squares fit of the probe
        to the four templates at all 45 rotations, weighted by the inverse of the
        normal matrix, decides the phase, and the reversal is tested at that phase.
-     - Peak search and detection
-     - the detection run's rotation and rotation_dc parts; run detection_ls_1
+     - Peak search and detection; the detection run's rotation and rotation_dc
+       parts; run detection_ls_1
    * - D2
      - A grant of an ONU that sends nothing was refined from noise in 2 to 7 of 10
        grants a run at a threshold of 400.
@@ -303,16 +303,14 @@ changed plan was reviewed again against the requirements. These are its cases.
      - The fit must explain more than half of the probe's energy, and the sum of the
        reversal at a candidate and the one a period later must reach minus half the
        threshold. Otherwise the lane searches again.
-     - Probe and phase decision, Reversal
-     - the detection run's noise part
+     - Probe and phase decision, Reversal; the detection run's noise part
    * - D3
      - With K = 1 the window ended before the phase was decided, so the sums would
        wait and the refine latency would exceed 48 cycles.
      - serious
      - With K = 1 the window starts 24 words after the probe, and the preamble
        carries 17 more periods.
-     - Accumulators; the integration guide's preamble
-     - workload, mixing (K = 1)
+     - Accumulators; the integration guide's preamble; workload, mixing (K = 1)
    * - D4
      - The reversal is reported 78 cycles after the anchor word instead of 14 after
        the reversal word, so a MAC that follows the old search rule
@@ -332,14 +330,6 @@ changed plan was reviewed again against the requirements. These are its cases.
        period in two bursts of the rotation part, where R of two leading windows and
        R of the inverted one nearly cancel.
      - Reversal; run detection_ls_1 (noise candidates)
-   * - D11
-     - A lane that detected on the quiet noise before a burst took the burst's
-       first word as its anchor, since its samples change sign against that noise,
-       and reported 315 samples early.
-     - serious
-     - A reversed word also needs the samples one period before to carry at least
-       half its magnitude.
-     - Anchor; the detection run's rotation part
    * - D6
      - A lane that detects on noise cannot detect for about 78 cycles, so a burst
        whose preamble starts in that time is missed.
@@ -379,4 +369,12 @@ changed plan was reviewed again against the requirements. These are its cases.
        take the row band over the SRAMs that the top uses. The outline stays, and
        the utilization stands open.
      - the partition's layout and the floorplan check (run lane_outline_1)
+   * - D11
+     - A lane that detected on the quiet noise before a burst took the burst's
+       first word as its anchor, since its samples change sign against that noise,
+       and reported 315 samples early.
+     - serious
+     - A reversed word also needs the samples one period before to carry at least
+       half its magnitude.
+     - Anchor; the detection run's rotation part
 
