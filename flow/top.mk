@@ -179,6 +179,7 @@ $(TOP_RESULTS)/6_eco_skew.spef: $(TOP_RESULTS)/6_eco_skew.odb scripts/extract_sp
 	  grep -E "^(top|flow):" $(TOP_RESULTS)/6_eco_skew_$$mode.log; \
 	done
 	mv $@.new $@
+	touch $@
 
 $(TOP_RESULTS)/6_eco_slew.odb: $(TOP_RESULTS)/6_eco_skew.odb $(TOP_RESULTS)/6_eco_skew.spef $(TOP_FLOW)/eco_slew.tcl $(top_scripts)
 	@echo "== top stage slew ECO"

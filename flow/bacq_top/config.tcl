@@ -198,24 +198,86 @@ proc read_scenes {mode} {
   source [file join $platform_dir setRC.tcl]
   set_wire_rc -clock -layer M5
 
-  # Bound the partitions' chain heads as flat timing does
-  # scan_in is bounded with -ignore_clock_latency, but a partition's view folds
-  # the latency of the register that each scan_in pin reaches into the pin's
-  # arcs, so the views make those paths that much shorter than flat timing
-  # does. The repair sessions take the bound less that latency, which the
-  # partition's views stage records for each pin.
-  if {$mode eq "func"} {
-    set lane_scan_latency [dict create]
-    source [file join [file dirname [lane_view ss func]] bacq_lane_scan_heads.tcl]
-    set period [get_property [get_clocks core_clk] period]
-    set tightened 0
-    dict for {port latency} $lane_scan_latency {
-      if {$latency <= 0.0} { continue }
-      set_max_delay [expr {$period - $latency}] -ignore_clock_latency -from [get_ports scan_in*] \
-        -to [get_pins u_lane*/$port]
-      incr tightened
-    }
-    puts "flow: $tightened scan_in pins of the partition bounded less their chain heads' latency"
-  }
+  if {$mode eq "func"} { bound_chain_heads }
 }
 
+# Bound the partitions' chain heads as flat timing does
+# scan_in is bounded with -ignore_clock_latency, but a partition's view folds
+# the latency of the register that each scan_in pin reaches into the pin's
+# arcs, so the views make those paths that much shorter than flat timing
+# does. The repair sessions take the bound less that latency, which the
+# partition's views stage records for each pin.
+proc bound_chain_heads {} {
+  set lane_scan_latency [dict create]
+  source [file join [file dirname [lane_view ss func]] bacq_lane_scan_heads.tcl]
+  set period [get_property [get_clocks core_clk] period]
+  set tightened 0
+  dict for {port latency} $lane_scan_latency {
+    if {$latency <= 0.0} { continue }
+    set_max_delay [expr {$period - $latency}] -ignore_clock_latency -from [get_ports scan_in*] \
+      -to [get_pins u_lane*/$port]
+    incr tightened
+  }
+  puts "flow: $tightened scan_in pins of the partition bounded less their chain heads' latency"
+}
+
+# Read routed parasitics, then the mode's constraints again
+# The port budgets count from the register whose clock arrives at the mean,
+# which the constraints pick when they are read. Picked before the routed
+# parasitics, it lay 16 ps before the routed mean on top_ls_1, and the flow
+# passed eq_tap_in_data paths by 5 ps that sign-off, which reads its
+# constraints after the parasitics, failed by 13 ps.
+proc read_routed_parasitics {mode spef} {
+  global sdc_file shift_sdc
+  read_spef $spef
+  read_sdc -mode $mode [expr {$mode eq "func" ? $sdc_file : $shift_sdc}]
+  set_propagated_clock [all_clocks]
+  if {$mode eq "func"} { bound_chain_heads }
+}
+
+
+# Return the SLVT twin of a kit cell, or nothing
+proc slvt_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> stem]} { return "" }
+  set twin [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]
+  if {[llength $twin] == 0} { return "" }
+  return [get_name [lindex $twin 0]]
+}
+
+# Swap every cell on the paths within margin of setup at SS for its SLVT twin
+# A twin has the same outline and pins, so no cell moves and no wire changes,
+# and the extraction that the session timed stays valid.
+proc swap_near_paths {margin rounds} {
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss_func -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $paths] == 0} { break }
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} { continue }
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+    set round_swaps 0
+    foreach name [dict keys $cells] {
+      # Port buffers and other held cells keep their masters
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} { continue }
+      set cell [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set twin [slvt_twin $master]
+      if {$twin eq ""} { continue }
+      replace_cell $cell $twin
+      incr round_swaps
+    }
+    puts [format "flow: threshold ECO round %d, %d paths within %.1f ps, %d cells swapped" \
+      $round [llength $paths] $margin $round_swaps]
+    incr swapped $round_swaps
+    if {$round_swaps == 0} { break }
+  }
+  return $swapped
+}

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # The router's own extraction reads long nets at a fraction of their
 # capacitance, so setup is judged from the parasitics that
 # scripts/extract_spef.tcl wrote, as sign-off's are.
-read_spef $::env(TOP_SPEF)
+read_routed_parasitics func $::env(TOP_SPEF)
 report_setup_by_scene extracted
 report_hold_by_scene extracted
 report_checks -path_delay max -group_path_count 10 -format end

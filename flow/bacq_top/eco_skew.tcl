@@ -6,8 +6,9 @@
 # paths out and its hold at every functional scene can spare the time, delays
 # its clock by one small clock buffer next to it. An output port path that
 # misses gets the SLVT twin of its port buffer, which keeps the buffer's size
-# and outline. The check session times the result from the DEF's extraction
-# in both modes and fails the stage on any hold miss.
+# and outline. The check sessions time the result from the DEF's extraction
+# in both modes, swap cells on paths still near their limit for their SLVT
+# twins, and fail the stage on any hold miss.
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join $flow_root flow common timing_report.tcl]
@@ -22,13 +23,20 @@ set eco_skew_buffer BUFx4_ASAP7_75t_SL
 set eco_skew_delay 20
 set eco_skew_hold 18
 set eco_skew_mean_reach 10
+
+# A register whose scan input alone lacks that hold takes a BUFx2 on its scan
+# input too, which adds about eco_skew_scan_credit at FF. Shift setup has
+# hundreds of picoseconds to spare.
+set eco_skew_scan_buffer BUFx2_ASAP7_75t_L
+set eco_skew_scan_credit 8
+set eco_skew_swap_margin 5
 set step $::env(TOP_STEP)
 
 if {$step eq "edit"} {
   read_db [file join $results 6_eco_vt.odb]
   read_scenes func
   set_propagated_clock [all_clocks]
-  read_spef $::env(TOP_SPEF)
+  read_routed_parasitics func $::env(TOP_SPEF)
   report_setup_by_scene before
   report_hold_by_scene before
 
@@ -47,6 +55,7 @@ if {$step eq "edit"} {
   # Choose the remedy for each end near its limit
   set block [ord::get_db_block]
   set delayed {}
+  set scan_buffered {}
   set swapped {}
   set paths [find_timing_paths -path_delay max -scenes ss_func -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $eco_skew_margin]
@@ -77,7 +86,14 @@ if {$step eq "edit"} {
     set cell_name [get_full_name $cell]
     set clock_pin [get_pins -quiet $cell_name/CLK]
     if {$clock_pin eq "" || [lsearch -exact $delayed $cell_name] >= 0} { continue }
+
+    # Leave clock gates alone, since their clock feeds a whole branch
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      puts "flow: $name ends [format %.1f $slack] ps, a clock gate, kept"
+      continue
+    }
     set reasons {}
+    set scan_short 0
     set arrival [get_property $clock_pin arrival_max_rise]
     if {$arrival - $mean > $eco_skew_mean_reach} {
       lappend reasons [format "clock %.1f ps after the mean" [expr {$arrival - $mean}]]
@@ -91,9 +107,12 @@ if {$step eq "edit"} {
         set pin [get_pins -quiet $cell_name/$input]
         if {$pin eq ""} { continue }
         set hold [find_timing_paths -path_delay min -scenes $scene -to $pin]
-        if {$hold ne "" && [get_property $hold slack] < $eco_skew_hold} {
-          lappend reasons [format "%s hold at %s %.1f ps" $input $scene [get_property $hold slack]]
+        if {$hold eq "" || [get_property $hold slack] >= $eco_skew_hold} { continue }
+        if {$input eq "SI" && [get_property $hold slack] >= $eco_skew_hold - $eco_skew_scan_credit} {
+          set scan_short 1
+          continue
         }
+        lappend reasons [format "%s hold at %s %.1f ps" $input $scene [get_property $hold slack]]
       }
     }
     if {[llength $reasons] > 0} {
@@ -101,7 +120,12 @@ if {$step eq "edit"} {
       continue
     }
     lappend delayed $cell_name
-    puts "flow: $name ends [format %.1f $slack] ps, clock delayed"
+    if {$scan_short} {
+      lappend scan_buffered $cell_name
+      puts "flow: $name ends [format %.1f $slack] ps, clock delayed, scan input buffered"
+    } else {
+      puts "flow: $name ends [format %.1f $slack] ps, clock delayed"
+    }
   }
 
   # Put a clock buffer in front of each chosen register
@@ -126,7 +150,26 @@ if {$step eq "edit"} {
     $buffer setPlacementStatus PLACED
     incr index
   }
-  puts "flow: skew ECO delayed [llength $delayed] clocks, swapped [llength $swapped] port buffers"
+  set master [[ord::get_db] findMaster $eco_skew_scan_buffer]
+  set index 0
+  foreach cell_name $scan_buffered {
+    set inst [$block findInst $cell_name]
+    set scan_iterm [$inst findITerm SI]
+    set chain_net [$scan_iterm getNet]
+    set buffer [odb::dbInst_create $block $master skew_scan_buffer_$index]
+    set net [odb::dbNet_create $block skew_scan_$index]
+    $scan_iterm disconnect
+    $scan_iterm connect $net
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "flow: skew ECO delayed [llength $delayed] clocks, buffered [llength $scan_buffered] scan inputs,\
+    swapped [llength $swapped] port buffers"
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [file join $results reports 6_eco_skew_drc.rpt] -verbose 1
@@ -140,14 +183,29 @@ if {$step eq "edit"} {
   read_db [file join $results 6_eco_skew.odb]
   read_scenes $mode
   set_propagated_clock [all_clocks]
-  read_spef $::env(TOP_SPEF)
+  read_routed_parasitics $mode $::env(TOP_SPEF)
   report_setup_by_scene extracted
   report_hold_by_scene extracted
+
+  # Swap the cells of paths that the new wires left near their limit
+  # Legalizing the new buffers moves cells beside them, and on top_ls_1 an
+  # SRAM write path of LVT and RVT cells, 5 ps clear before, ended 5 ps short.
+  # Twins keep the wires, so this extraction stays valid for the result.
+  if {$mode eq "func"} {
+    set swapped [swap_near_paths $eco_skew_swap_margin 4]
+    puts "flow: skew ECO check swapped $swapped cells"
+    report_setup_by_scene swapped
+    report_hold_by_scene swapped
+  }
   report_checks -path_delay max -scenes ss_$mode -group_path_count 5 -format end
   foreach scene [sta::scenes] {
     set name [$scene name]
     if {[worst_slack -min -scene $name] < 0} {
       error "skew ECO: hold misses in $name"
     }
+  }
+  if {$mode eq "func"} {
+    report_top_stage eco_skew
+    save_top_stage 6_eco_skew
   }
 }

@@ -17,7 +17,7 @@ source [file join $flow_root flow common timing_report.tcl]
 read_db [file join $results 6_eco_skew.odb]
 read_scenes shift
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_SPEF)
+read_routed_parasitics shift $::env(TOP_SPEF)
 
 # Collect the nets over their slew or load limit
 proc nets_over_limits {} {

@@ -27,51 +27,12 @@ set from [expr {$mode eq "func" ? "6_eco_setup" : "6_eco_vt"}]
 read_db [file join $results $from.odb]
 read_scenes $mode
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_SPEF)
+read_routed_parasitics $mode $::env(TOP_SPEF)
 report_setup_by_scene before
 report_hold_by_scene before
 
-# Return the SLVT twin of a kit cell, or nothing
-proc slvt_twin {master} {
-  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> stem]} { return "" }
-  set twin [get_lib_cells -quiet */${stem}_ASAP7_75t_SL]
-  if {[llength $twin] == 0} { return "" }
-  return [get_name [lindex $twin 0]]
-}
-
 if {$mode eq "func"} {
-  set margin $eco_vt_margin
-  set swapped 0
-  for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -scenes ss_func -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $margin]
-    if {[llength $paths] == 0} { break }
-    set cells {}
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} { continue }
-        set cell [get_cells -of_objects $pin]
-        dict set cells [get_full_name $cell] 1
-      }
-    }
-    set round_swaps 0
-    foreach name [dict keys $cells] {
-      # Port buffers and other held cells keep their masters
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} { continue }
-      set cell [get_cells $name]
-      set master [get_name [get_lib_cells -of_objects $cell]]
-      set twin [slvt_twin $master]
-      if {$twin eq ""} { continue }
-      replace_cell $cell $twin
-      incr round_swaps
-    }
-    puts [format "flow: threshold ECO round %d, %d paths within %.1f ps, %d cells swapped" \
-      $round [llength $paths] $margin $round_swaps]
-    incr swapped $round_swaps
-    if {$round_swaps == 0} { break }
-  }
+  set swapped [swap_near_paths $eco_vt_margin $eco_vt_rounds]
   puts "flow: threshold ECO swapped $swapped cells"
 
   # Take SLVT cells back to LVT where slack allows
