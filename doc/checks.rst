@@ -81,7 +81,10 @@ resistances), because the router's own extraction reads long nets at a fraction 
 their capacitance: on one routed top it read -21 ps where sign-off read -410 ps,
 and this extraction gives sign-off's figure. ``scripts/route_gate.tcl`` then times
 each mode in a session of its own at SS and FF, since a session links each
-partition to one view. It prints the unconstrained endpoints, the objects that the
+partition to one view. It reads the constraints again after the parasitics, as
+sign-off does, because the port budgets count from the register whose clock
+arrives at the mean, and the constraints pick that register as they are read. It
+prints the unconstrained endpoints, the objects that the
 constraints do not match, macros that are not fixed, leave the core or overlap,
 supply pins left open and grid parts cut off, signal nets without wires, wiring
 faults and the worst slacks. ``scripts/route_gate.py`` fails the level on any of

@@ -72,6 +72,15 @@ if {!$extracted} {
   say "error the parasitics could not be read: $message"
 }
 
+# Read the constraints again over the parasitics
+# The port budgets count from the register whose clock arrives at the mean,
+# which the constraints pick as they are read. Sign-off reads them after its
+# parasitics, and on top_ls_1 the register picked before them lay 16 ps early,
+# so the gate passed port paths that sign-off failed by 13 ps.
+if {$extracted} {
+  read_sdc -mode $mode [setting GATE_SDC]
+}
+
 # Count the unconstrained endpoints
 set folder [setting GATE_FOLDER]
 file mkdir $folder
