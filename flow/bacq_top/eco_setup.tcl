@@ -10,7 +10,13 @@ set_propagated_clock [all_clocks]
 # The router's own extraction reads long nets at a fraction of their
 # capacitance, so setup is judged from the parasitics that
 # scripts/extract_spef.tcl wrote, as sign-off's are.
-read_routed_parasitics func $::env(TOP_SPEF)
+read_spef $::env(TOP_SPEF)
+
+# Keep the port budgets that the constraints took before the parasitics
+# With the routed budgets this repair buffered the eq_tap_in_data paths into
+# the store's crowded input rows, and the router left 103 violations there on
+# top_ls_2. The threshold ECO that follows reads the routed budgets, and its
+# swaps move no wire.
 report_setup_by_scene extracted
 report_hold_by_scene extracted
 report_checks -path_delay max -group_path_count 10 -format end
