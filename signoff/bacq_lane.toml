@@ -70,3 +70,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; scan_out is gated by scan_mode"
+
+# The lane's own testbench reaches the phase decision's edges that the system testbench leaves
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/bacq_model_pkg.sv", "tests/unit/lane_tb.sv"]
+plusargs = ["+test=stream", "+test=probe_dc", "+test=threshold", "+test=probe_edge", "+test=reversal_edge", "+test=anchor_edge"]

@@ -8,8 +8,18 @@ module lane_tb;
   import bacq_model_pkg::*;
 
   localparam int TAPS = CORRELATOR_TAPS;
-  localparam int MAX_CYCLES = 6000;
-  localparam int THRESHOLD = 1200;
+  localparam int MAX_CYCLES = 40000;
+
+  // Probe shapes
+  localparam int PROBE_PLAIN = 0;
+  localparam int PROBE_PASS = 1;
+  localparam int PROBE_FAIL = 2;
+
+  // Outcomes a burst is built for
+  localparam int OUTCOME_DERIVED = 0;
+  localparam int OUTCOME_REVERSAL = 1;
+  localparam int OUTCOME_RESTART = 2;
+  localparam int OUTCOME_NONE = 3;
 
   logic                   core_clk = 1'b0;
   logic                   lane_clk = 1'b0;
@@ -89,6 +99,24 @@ module lane_tb;
   int              total_periods = 82;
   int              amplitude = 24;
   int              noise = 6;
+  int              threshold = 1200;
+
+  // Burst shape beyond the plain preamble
+  // The phases in the mask are inverted in the two periods either side of the
+  // inverted one and in that one. A forced sample replaces the ADC sample of
+  // that index, without noise.
+  logic [TAPS-1:0] near_mask = '0;
+  int              late_period = -1;
+  int              late_dc = 0;
+  int              lead_periods = 6;
+  int              flip_period = -1;
+  int              flip_phase = -1;
+  int              outcome = OUTCOME_DERIVED;
+  int              probe_mode = PROBE_PLAIN;
+  bit              probe_placed = 1'b0;
+  bit              anchor_edge = 1'b0;
+  int              forced [int];
+  int unsigned     random_state = 32'h2545f491;
 
   // ADC words as driven, and the read cycle of word 0 once the lane has centred
   logic [WORD_BITS-1:0] adc_word [MAX_CYCLES];
@@ -130,10 +158,34 @@ module lane_tb;
     $error("lane_tb: %s", what);
   endtask
 
-  // Make one ADC sample
-  function automatic int sample_at(input int m);
+  // Draw from the bench's own generator
+  // A fixed sequence keeps every crafted case the same whatever seed the
+  // simulator is given.
+  function automatic int random_range(input int low, input int high);
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return low + int'((random_state >> 8) % (high - low + 1));
+  endfunction
+
+  function automatic int clip(input int value);
+    if (value > 127)
+      return 127;
+    if (value < -128)
+      return -128;
+    return value;
+  endfunction
+
+  function automatic int template_sum_at(input int phase);
+    int sum;
+    sum = 0;
+    for (int j = 0; j < TEMPLATES; j++)
+      sum += templates[j][phase] ? weight[j] : -weight[j];
+    return sum;
+  endfunction
+
+  // Make the noise-free part of one ADC sample
+  function automatic int signal_at(input int m);
     int value;
-    value = $urandom_range(2 * noise) - noise;
+    value = 0;
     if (preamble_start >= 0 && m >= preamble_start) begin
       int period;
       int phase;
@@ -141,19 +193,26 @@ module lane_tb;
       period = (m - preamble_start) / TAPS;
       phase = (m - preamble_start) % TAPS;
       if (period >= blank_periods && period < total_periods) begin
-        sum = 0;
-        for (int j = 0; j < TEMPLATES; j++)
-          sum += templates[j][phase] ? weight[j] : -weight[j];
+        sum = template_sum_at(phase);
         if (period == normal_periods)
           sum = -sum;
+        if (period == flip_period && phase == flip_phase)
+          sum = -sum;
+        if (near_mask[phase] && period >= normal_periods - 2 && period <= normal_periods + 2)
+          sum = -sum;
         value += sum * amplitude / 8;
+        if (late_period >= 0 && period >= late_period)
+          value += late_dc;
       end
     end
-    if (value > 127)
-      value = 127;
-    if (value < -128)
-      value = -128;
     return value;
+  endfunction
+
+  // Make one ADC sample
+  function automatic int sample_at(input int m);
+    if (forced.exists(m))
+      return clip(forced[m]);
+    return clip(random_range(-noise, noise) + signal_at(m));
   endfunction
 
   // Drive the ADC on the lane clock
@@ -235,8 +294,15 @@ module lane_tb;
       active_gain[cycle] = gain_now;
       active_skew[cycle] = skew_now;
       model_word(cycle);
-      if (slip_event === 1'b1)
+      if (release_cycle >= 0 && cycle >= release_cycle + 8 && slip_event !== 1'b0)
         fail($sformatf("cycle %0d: slip_event with equal clock rates", cycle));
+
+      // Hold the marks low from reset until the stream check starts
+      if (cycle >= 4 && (release_cycle < 0 || cycle < release_cycle + 8)) begin
+        if (sample_swap !== 1'b0 || rev_valid !== 1'b0 || sum_valid !== 1'b0)
+          fail($sformatf("cycle %0d: sample_swap %b, rev_valid %b, sum_valid %b before the stream starts",
+                         cycle, sample_swap, rev_valid, sum_valid));
+      end
       if (release_cycle >= 0 && cycle >= release_cycle + 8) begin
         int t;
         logic [WORD_BITS-1:0] expected;
@@ -293,6 +359,8 @@ module lane_tb;
       corrected_word[8*k +: 8] = 8'(corrected[t][k]);
     end
     search.take_word(word_of(t), raw_word, corrected_word);
+    if (probe_mode != PROBE_PLAIN && !probe_placed && search.anchored && !search.decided)
+      place_probe();
     if (search.restart_cycle == word_of(t))
       $display("lane_tb: no reversal after the anchor word read in cycle %0d, searching again", read_cycle_of(search.dropped_anchor_word));
   endtask
@@ -311,7 +379,7 @@ module lane_tb;
     bit fits;
     for (int j = 0; j < TEMPLATES; j++)
       cfg.templates[j] = templates[j];
-    cfg.threshold = THRESHOLD_BITS'(THRESHOLD);
+    cfg.threshold = THRESHOLD_BITS'(threshold);
     cfg.window = WINDOW_BITS'(window_code);
     cfg.minv = fit_math::normal_inverse(cfg.templates, window_code + 1, fits);
     if (!fits)
@@ -345,6 +413,277 @@ module lane_tb;
     coef_swap <= 1'b0;
   endtask
 
+  // Return every burst setting to the plain preamble
+  task automatic plain_shape();
+    near_mask = '0;
+    late_period = -1;
+    late_dc = 0;
+    lead_periods = 6;
+    flip_period = -1;
+    flip_phase = -1;
+    outcome = OUTCOME_DERIVED;
+    probe_mode = PROBE_PLAIN;
+    probe_placed = 1'b0;
+    anchor_edge = 1'b0;
+    noise = 6;
+    amplitude = 24;
+    threshold = 1200;
+    forced.delete();
+  endtask
+
+  // Read sample n of the model for ADC sample m
+  function automatic int read_sample_of(input int m);
+    return m + SAMPLES * read_latency + skew_now;
+  endfunction
+
+  function automatic int adc_sample_of(input int n);
+    return n - SAMPLES * read_latency - skew_now;
+  endfunction
+
+  function automatic bit corrected_negative(input int x);
+    return saturate(((4 * x - dc_now) * gain_now + 256) >>> 9) < 0;
+  endfunction
+
+  function automatic int magnitude(input int x);
+    return x < 0 ? -x - 1 : x;
+  endfunction
+
+  // Metric of a window over one whole period, with the phases in the mask inverted
+  function automatic int period_metric(input logic [TAPS-1:0] flipped);
+    int metric;
+    metric = 0;
+    for (int j = 0; j < TEMPLATES; j++) begin
+      int agree;
+      agree = 0;
+      for (int phase = 0; phase < TAPS; phase++) begin
+        int x;
+        x = template_sum_at(phase) * amplitude / 8;
+        if (flipped[phase])
+          x = -x;
+        if (templates[j][phase] == !corrected_negative(x))
+          agree++;
+      end
+      metric += (2 * agree - TAPS) * (2 * agree - TAPS);
+    end
+    return metric;
+  endfunction
+
+  // Set the threshold one above the metric of a period with one sample inverted
+  // That period then misses the threshold by exactly one score step.
+  task automatic set_threshold_edge();
+    int full;
+    full = period_metric('0);
+    for (int phase = 0; phase < TAPS && flip_phase < 0; phase++) begin
+      if (period_metric(TAPS'(1) << phase) < full) begin
+        flip_phase = phase;
+        threshold = period_metric(TAPS'(1) << phase) + 1;
+      end
+    end
+    if (flip_phase < 0)
+      fail("no sample lowers the period's metric");
+    $display("lane_tb: metric %0d, %0d with phase %0d inverted, threshold %0d", full, threshold - 1, flip_phase, threshold);
+  endtask
+
+  // Set the threshold so that the reversal test passes with no margin, or fails by one
+  // Around the reversal the periods take a pattern of a quarter of the metric, so
+  // S there is minus half the metric of the detection periods. The threshold sits
+  // at -2 S, or one step above.
+  task automatic set_reversal_edge(input bit pass);
+    int full;
+    int near;
+    full = period_metric('0);
+    near = full;
+    while (4 * near + 2 > full) begin
+      int best;
+      int best_phase;
+      best = near;
+      best_phase = -1;
+      for (int phase = 0; phase < TAPS; phase++) begin
+        if (!near_mask[phase] && period_metric(near_mask | (TAPS'(1) << phase)) < best) begin
+          best = period_metric(near_mask | (TAPS'(1) << phase));
+          best_phase = phase;
+        end
+      end
+      if (best_phase < 0) begin
+        fail("no pattern of a quarter of the metric");
+        return;
+      end
+      near_mask[best_phase] = 1'b1;
+      near = best;
+    end
+    threshold = 4 * near + (pass ? 1 : 2);
+    $display("lane_tb: metric %0d, %0d around the reversal with %0d phases inverted, threshold %0d",
+             full, near, $countones(near_mask), threshold);
+  endtask
+
+  // Largest probe energy that the fit still explains
+  function automatic longint energy_edge(input longint score, input int shift);
+    longint fitted;
+    fitted = (2 * longint'(int'(search.cfg.window) + 1) * score) <<< (search.scale + 2 * shift);
+    return (fitted - 1) >>> 18;
+  endfunction
+
+  // Distance of a probe from the energies its mode wants
+  // PROBE_PASS wants the energy at most 7 below the edge, with bit 3 of the sum
+  // of squares clear; PROBE_FAIL wants it at most 8 above.
+  function automatic longint edge_distance(input longint probe [TAPS], input int wanted);
+    longint energy;
+    longint score;
+    longint squares;
+    longint border;
+    longint best;
+    int     found;
+    int     shift;
+    bit     accepted;
+    decide_probe(search.cfg, search.weights, search.scale, probe, energy, found, score, shift, accepted);
+    if (found != wanted || score <= 0)
+      return 64'sd1 <<< 40;
+    squares = 0;
+    for (int i = 0; i < TAPS; i++)
+      squares += probe[i] * probe[i];
+    border = energy_edge(score, shift);
+    if (probe_mode == PROBE_FAIL) begin
+      if (energy <= border)
+        return border + 1 - energy;
+      if (energy > border + 8)
+        return energy - border - 8;
+      return 0;
+    end
+
+    // Nearest energy in the band whose sum of squares has bit 3 clear
+    best = 16 + (energy > border - 4 ? energy - border + 4 : border - 4 - energy);
+    for (longint e = border - 7; e <= border; e++) begin
+      longint gap;
+      gap = e > energy ? e - energy : energy - e;
+      if (((squares + e - energy) & 8) == 0 && gap < best)
+        best = gap;
+    end
+    return best;
+  endfunction
+
+  // Replace the probe words with a probe at the energy edge
+  // The probe keeps the preamble, adds a fixed pattern until the fit no longer
+  // explains enough of it, then moves single steps into and between bins.
+  task automatic place_probe();
+    longint base [TAPS];
+    longint probe [TAPS];
+    int     pattern [TAPS];
+    longint energy;
+    longint score;
+    longint distance;
+    int     rotation;
+    int     found;
+    int     shift;
+    int     spread;
+    int     start;
+    bit     accepted;
+    probe_placed = 1'b1;
+    start = adc_sample_of(SAMPLES * int'(search.probe_word));
+    if (start < SAMPLES * (lane_word + 1)) begin
+      fail("the probe words have already been sent");
+      return;
+    end
+
+    for (int i = 0; i < TAPS; i++) begin
+      base[i] = signal_at(start + i) + signal_at(start + TAPS + i);
+      pattern[i] = random_range(-1, 1);
+    end
+    decide_probe(search.cfg, search.weights, search.scale, base, energy, rotation, score, shift, accepted);
+    if (!accepted) begin
+      fail("the preamble's own probe is not accepted");
+      return;
+    end
+
+    // Widen the pattern up to the last accepted spread
+    spread = 0;
+    while (accepted && spread < 120) begin
+      spread++;
+      for (int i = 0; i < TAPS; i++)
+        probe[i] = base[i] + spread * pattern[i];
+      decide_probe(search.cfg, search.weights, search.scale, probe, energy, found, score, shift, accepted);
+    end
+    for (int i = 0; i < TAPS; i++)
+      probe[i] = base[i] + (spread - 1) * pattern[i];
+
+    // Walk the energy into the band
+    distance = edge_distance(probe, rotation);
+    for (int step = 0; step < 6000 && distance != 0; step++) begin
+      int     i;
+      int     j;
+      int     d;
+      longint trial;
+      int     e;
+      i = random_range(0, TAPS - 1);
+      j = random_range(0, TAPS - 1);
+      d = random_range(0, 1) ? 1 : -1;
+      e = random_range(0, 1) ? -d : 0;
+      if (i == j || probe[i] + d > 250 || probe[i] + d < -250 || probe[j] + e > 250 || probe[j] + e < -250)
+        continue;
+      probe[i] += d;
+      probe[j] += e;
+      trial = edge_distance(probe, rotation);
+      if (trial <= distance) begin
+        distance = trial;
+      end else begin
+        probe[i] -= d;
+        probe[j] -= e;
+      end
+    end
+    if (distance != 0) begin
+      fail($sformatf("no probe within the energy band, %0d away", distance));
+      return;
+    end
+
+    for (int i = 0; i < TAPS; i++) begin
+      forced[start + i] = int'(probe[i] >>> 1);
+      forced[start + TAPS + i] = int'(probe[i] - (probe[i] >>> 1));
+    end
+    decide_probe(search.cfg, search.weights, search.scale, probe, energy, rotation, score, shift, accepted);
+    $display("lane_tb: probe at read word %0d, rotation %0d, shift %0d, energy %0d against edge %0d, accepted %b",
+             search.probe_word, rotation, shift, energy, energy_edge(score, shift), accepted);
+  endtask
+
+  // Make the first fully inverted word just miss the loudness test
+  // Its magnitude is set 64 above twice that of the samples a period before,
+  // and the one of those that sample 20 of its word c - 2 holds is made small
+  // and positive. The lane then anchors on the next word.
+  task automatic plan_anchor_edge();
+    int first;
+    int earlier;
+    int total;
+    int target;
+    first = preamble_start + TAPS * normal_periods;
+    if (read_sample_of(first) % SAMPLES != 0)
+      fail("the inverted period does not start a word");
+    forced[first - TAPS + 1] = 10;
+
+    earlier = 0;
+    total = 0;
+    for (int k = 0; k < SAMPLES; k++) begin
+      earlier += magnitude(forced.exists(first - TAPS + k) ? forced[first - TAPS + k] : signal_at(first - TAPS + k));
+      total += magnitude(signal_at(first + k));
+    end
+    target = 2 * earlier + 64;
+
+    // Share the difference over the word's samples, keeping their signs
+    for (int k = 0; k < SAMPLES; k++) begin
+      int x;
+      int step;
+      x = signal_at(first + k);
+      step = (target - total) / (SAMPLES - k);
+      if (magnitude(x) + step > 120)
+        step = 120 - magnitude(x);
+      if (magnitude(x) + step < 4)
+        step = 4 - magnitude(x);
+      forced[first + k] = x < 0 ? x - step : x + step;
+      total += step;
+    end
+    if (total != target)
+      fail($sformatf("inverted word magnitude %0d, wanted %0d", total, target));
+    $display("lane_tb: inverted word at read sample %0d, magnitude %0d against %0d a period before",
+             read_sample_of(first), total, earlier);
+  endtask
+
   // A burst cut after a number of periods stops before its probe, so the lane gives up
   // its anchor and searches again.
   task automatic run_burst(input string name, input int window_code, input int start_delay, input int blank,
@@ -356,8 +695,8 @@ module lane_tb;
     rev_seen = -1;
     sum_count = 0;
     blank_periods = blank;
-    normal_periods = 6;
-    total_periods = 6 + 1 + 8 + 32 * (window_code + 1) + 35 + (window_code == 0 ? 17 : 0);
+    normal_periods = lead_periods;
+    total_periods = lead_periods + 1 + 8 + 32 * (window_code + 1) + 35 + (window_code == 0 ? 17 : 0);
     if (cut_periods > 0)
       total_periods = cut_periods;
     next_cycle();
@@ -366,6 +705,10 @@ module lane_tb;
     search.open_search(cfg);
     searching = 1'b1;
     preamble_start = SAMPLES * (lane_word + 4) + start_delay;
+    if (anchor_edge)
+      plan_anchor_edge();
+    if (outcome == OUTCOME_DERIVED)
+      outcome = close_early ? OUTCOME_DERIVED : cut_periods > 0 ? OUTCOME_RESTART : OUTCOME_REVERSAL;
     wait_cycles = (TAPS * total_periods) / SAMPLES + 60;
     if (cut_periods > 0)
       wait_cycles = 200;
@@ -385,10 +728,14 @@ module lane_tb;
 
     // Compare the ports with the model
     checks++;
-    if (!close_early && cut_periods == 0 && !search.reversed)
+    if (outcome == OUTCOME_REVERSAL && !search.reversed)
       fail($sformatf("%s: the model found no reversal", name));
-    if (cut_periods > 0 && search.restarts == 0)
-      fail($sformatf("%s: the model did not search again", name));
+    if (outcome == OUTCOME_RESTART && (search.restarts == 0 || search.reversed))
+      fail($sformatf("%s: the model did not give up its anchor", name));
+    if (outcome == OUTCOME_NONE && (search.restarts != 0 || search.reversed || search.anchored))
+      fail($sformatf("%s: the model found an anchor", name));
+    if (probe_mode != PROBE_PLAIN && !probe_placed)
+      fail($sformatf("%s: no probe was placed", name));
     if (search.reversed) begin
       if (word_offset < 0 && rev_seen >= 0 && (rev_seen - search.n_rev) % SAMPLES == 0)
         word_offset = int'(((rev_seen - search.n_rev) & 16'hFFFF) / SAMPLES);
@@ -422,12 +769,21 @@ module lane_tb;
           fail($sformatf("%s: sum %0d is %0d, expected %0d", name, i, sums_seen[i], $signed(search.sums()[i])));
       end
     end
+    plain_shape();
   endtask
 
+  function automatic int modulo(input int value, input int base);
+    return ((value % base) + base) % base;
+  endfunction
+
   initial begin
+    string test;
+    int    delay;
+    if (!$value$plusargs("test=%s", test))
+      test = "stream";
     for (int j = 0; j < TEMPLATES; j++) begin
-      templates[j] = {$urandom(), $urandom()};
-      templates[j] = templates[j] & {TAPS{1'b1}};
+      for (int i = 0; i < TAPS; i++)
+        templates[j][i] = random_range(0, 1) == 1;
     end
     weight[0] = 8;
     weight[1] = 3;
@@ -436,7 +792,7 @@ module lane_tb;
     search = new();
 
     // Release the resets
-    $display("lane_tb: reset");
+    $display("lane_tb: %s, reset", test);
     repeat (20) next_cycle();
     lane_rst_n <= 1'b1;
     core_rst_n <= 1'b1;
@@ -452,15 +808,59 @@ module lane_tb;
     swap_to(-8, 150, 0, 1'b1);
     repeat (20) next_cycle();
 
-    run_burst("normal", 1, 7, 0, 1'b0);
-    run_burst("late detection", 0, 19, 3, 1'b0);
-    run_burst("late detection, other offset", 0, 3, 3, 1'b0);
-    swap_to(4, 128, 21, 1'b0);
-    repeat (10) next_cycle();
-    run_burst("skewed", 0, 28, 1, 1'b0);
-    run_burst("longest window", 3, 30, 2, 1'b0);
-    run_burst("closed early", 0, 11, 0, 1'b1);
-    run_burst("cut before the probe", 1, 5, 0, 1'b0, 8);
+    if (test == "stream") begin
+      run_burst("normal", 1, 7, 0, 1'b0);
+      run_burst("late detection", 0, 19, 3, 1'b0);
+      run_burst("late detection, other offset", 0, 3, 3, 1'b0);
+      swap_to(4, 128, 21, 1'b0);
+      repeat (10) next_cycle();
+      run_burst("skewed", 0, 28, 1, 1'b0);
+      run_burst("longest window", 3, 30, 2, 1'b0);
+      run_burst("closed early", 0, 11, 0, 1'b1);
+      run_burst("cut before the probe", 1, 5, 0, 1'b0, 8);
+    end else if (test == "probe_dc") begin
+      // Move the probe's mean between bursts
+      for (int i = 0; i < 4; i++) begin
+        late_period = 9;
+        late_dc = (i % 2) ? -36 : 40;
+        run_burst($sformatf("probe dc %0d", late_dc), i % 2, 5 + 9 * i, 0, 1'b0);
+      end
+    end else if (test == "threshold") begin
+      // Miss the threshold by one score step in the last period before the reversal
+      noise = 0;
+      set_threshold_edge();
+      lead_periods = 4;
+      flip_period = 3;
+      outcome = OUTCOME_NONE;
+      delay = modulo(4 - skew_now - (TAPS * (flip_period + 1) - 1), SAMPLES);
+      run_burst("threshold edge", 0, delay, 1, 1'b0, 20);
+    end else if (test == "probe_edge") begin
+      // Probes at the edge of the energy test, then with dc
+      for (int i = 0; i < 4; i++) begin
+        noise = 0;
+        probe_mode = (i % 2) ? PROBE_FAIL : PROBE_PASS;
+        outcome = (i % 2) ? OUTCOME_RESTART : OUTCOME_REVERSAL;
+        late_period = 9;
+        late_dc = i < 2 ? 0 : (i % 2) ? -30 : 30;
+        run_burst($sformatf("probe %0d at the energy edge, dc %0d", i, late_dc), 0, 7 + 8 * i, 0, 1'b0);
+      end
+    end else if (test == "reversal_edge") begin
+      // Reversal tests that pass with no margin or fail by one
+      for (int i = 0; i < 4; i++) begin
+        noise = 0;
+        set_reversal_edge(i % 2 == 0);
+        outcome = (i % 2) ? OUTCOME_RESTART : OUTCOME_REVERSAL;
+        run_burst($sformatf("reversal test %0d at the threshold", i), 0, 3 + 11 * i, 0, 1'b0);
+      end
+    end else if (test == "anchor_edge") begin
+      // Inverted word just too loud for the test against the period before
+      noise = 0;
+      anchor_edge = 1'b1;
+      delay = modulo(-TAPS * lead_periods - skew_now, SAMPLES);
+      run_burst("loud inverted word", 0, delay, 0, 1'b0);
+    end else begin
+      fail($sformatf("unknown test %s", test));
+    end
 
     if (errors == 0) begin
       $display("lane_tb: %0d passed, 0 failed", checks);
