@@ -91,3 +91,15 @@ from = ["lane_rst_n*"]
 to = ["u_lane*.lane_rst_n"]
 modes = ["func"]
 reason = "each lane reset passes straight to its partition, whose own sign-off checks the reset synchronizers inside"
+
+# Mutant model
+# Burst control writes each lane weight with an indexed part-select whose base
+# follows the step. The mutant model, read and written back as Verilog, turns that
+# write into a part-select at a negative offset of a 6-bit word, which the
+# simulator reads as zero, so only weight 0 is ever written and no run passes
+# with no mutant on. Synthesis reads the write as the RTL does (the synthesized
+# netlist keeps all 60 weight bits and matches the RTL in simulation), so the
+# module is simulated as written (runs/top_mutants_1.rst).
+[[mutants.keep]]
+module = "bacq_burst"
+reason = "the mutant model of its weight write, a part-select at a negative offset, reads as zero in the simulator, so no run passes with no mutant on; synthesis and the RTL agree on it"
