@@ -77,7 +77,7 @@ top_levels_1,2026-12-25,bacq_top,signoff,,,,,,,,34a67de,--only levels on the top
 lane_rebuild_1,2026-12-26,bacq_lane,gds,6.4,0,4.8,,0,,,945d5ef,the lane flow on a new machine (lane RTL unchanged since lane_hooks_1); flow routed setup +6.4 ps at SS and hold +4.8 ps at FF by the router's extraction; the partition of top_reset_1
 top_rtl_2_rebuild,2026-12-26,bacq_top,gds,6.6,0,7.2,,0,174783,22659,945d5ef,the top flow on a new machine before the reset repair: the same figures as top_rtl_2 (10009 cells back to LVT)
 top_gates_trial,2026-12-26,bacq_top,eco_setup,-141.1,-1632.8,7.4,,,180620,23078,52b8ffd,trial not committed: all five port qualifiers gated with the core_rst_n pin and bounded to 550 and 700 ps; equalizer ports' path from the pin 535 ps against 394 ps required; stitch guard raised to 2800 and shift bound set to the shift period in the same trial (runs/top_reset_1.rst)
-top_reset_1,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,304dda7,reset repair (52b8ffd 2b770b5): placed -31.6 ps; routed ECO +2.3 ps; setup ECO +12.0 ps; threshold ECO +6.6 ps (303 cells to SLVT; top SLVT 20.8%); chains of at most 2762 flops; routed-level gate passes (+6.6 ps SS, hold +5.0 ps FF); final DEF MD5 895ffa1e
+top_reset_1,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,304dda7,"reset repair (52b8ffd 2b770b5): placed -31.6 ps; routed ECO +2.3 ps; setup ECO +12.0 ps; threshold ECO +6.6 ps (303 cells to SLVT; top SLVT 20.8%); chains of at most 2762 flops; routed-level gate passes (+6.6 ps SS, hold +5.0 ps FF); final DEF MD5 895ffa1e"
 detection_probe_1,2026-12-26,bacq_top,bench,,,,,,,,79fb08a,make detection on the RTL of 945d5ef (seeds 1 to 6): rotation 10 to 12 of 12 bursts bad; noise 0 to 4 of 10 grants refined; rotation_dc 0 to 20 of 30 bad; listed misses (runs/detection_probe_1.rst)
 lane_signoff_6,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,5f22a70,whole run with --record after the reset repair (the lane's sign-off reads every RTL file and the top bench) from 07:03 to 07:44; SIGNOFF PASS: 26 passed; figures unchanged from lane_signoff_5; an earlier start beside the top's run was ended by the machine running out of memory
 top_reset_2,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,d2cba68,top_reset_1 with the slew ECO in shift mode: one driver on the scan_out[0] chain BUFx2 to BUFx12f; routed-level gate +6.6 ps SS setup and +5.0 ps FF hold; sign-off electrical 13 of 13 (--only electrical); two general-repair trials not kept (35.7 ps short at the store; 8117 nets); final DEF MD5 deec082e
@@ -87,6 +87,23 @@ top_reset_2_rebuild,2026-12-26,bacq_top,gds,6.6,0,5.0,,0,174884,22364,aa62afe,th
 detection_limit_1,2026-12-26,bacq_top,model,,,,,,,,7190356,model/detection_limit.py on the stimulus of the rotated bursts (1000 bursts a condition): another phase at or above the template phase's sign metric in 3.5% of lanes without noise; the best sign-only phase decision misses 1.5 to 1.9% of lanes; raw samples at 7 phases 0.05 to 0.07% (runs/detection_limit_1.rst)
 top_views_1,2026-12-26,bacq_top,gds,-31.8,-31.8,5.7,,0,176442,22741,63b83db,trial not kept: the top from the floorplan with lane views from the DEF's extraction; mean register latency 603.7 ps (570.3 before); flat hold +4.7 ps at FF in both modes and skew 153.3 ps; core_rst_n to mac_grant_ready -31.8 ps (two shift hold buffers on the reset gate's output) and scan_in[11] into u_lane0 -4.4 ps in flat timing (runs/top_views_2.rst)
 top_views_2,2026-12-26,bacq_top,gds,1.1,0,7.2,,0,176446,22741,e74102f,top_views_1 from the hold stage with the scan_in bounds less the chain heads' latency and the shift sessions kept off the mac_grant_ready gate; routed-level gate +1.1 ps SS setup and +7.2 ps FF hold; SLVT 16.5%; final DEF MD5 a4cf10d7
-lane_signoff_7,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,851ed6d,whole run with --record after the detection run joined the bench lists, from 13:34 to 14:12; SIGNOFF OPEN: 22 passed; open bench gatesim coverage mutants on the failing detection run (pending rows); layout figures unchanged from lane_signoff_6
+lane_signoff_7,2026-12-26,bacq_lane,signoff,11.6,0,4.7,,0,,11580,851ed6d,"whole run with --record after the detection run joined the bench lists, from 13:34 to 14:12; SIGNOFF OPEN: 22 passed; open bench gatesim coverage mutants on the failing detection run (pending rows); layout figures unchanged from lane_signoff_6"
 checks_final_8,2026-12-26,bacq_top,check,1.1,,4.7,,,,,e74102f,make checks on top_views_2 with the top's sign-off netlist and SPEFs (--only electrical run) and lane_signoff_6's: 5 passed 3 failed (hierarchy skew 153.3 ps; lane utilization 62.8%; top chains 2762); flat hold +4.7 ps at FF in both modes
-top_signoff_10,2026-12-26,bacq_top,signoff,1.05,0,7.16,,0,165191,22413,e74102f,whole run with --record on top_views_2 from 14:15 to 15:41; SIGNOFF OPEN: 22 passed (sdc now passes with core_rst_n held in shift); open bench gatesim coverage mutants on the detection run, ir (7.01% VDD 7.04% VSS), constrained (partitions' scan_out in shift; tool: row), levels (lane open); power 305.5 mW
+top_signoff_10,2026-12-26,bacq_top,signoff,1.05,0,7.16,,0,165191,22413,e74102f,"whole run with --record on top_views_2 from 14:15 to 15:41; SIGNOFF OPEN: 22 passed (sdc now passes with core_rst_n held in shift); open bench gatesim coverage mutants on the detection run, ir (7.01% VDD 7.04% VSS), constrained (partitions' scan_out in shift; tool: row), levels (lane open); power 305.5 mW"
+lane_outline_110,2026-12-26,bacq_lane,gds,-35.7,,,,0,,,dded50b,trial not kept: the partition 110.43 um tall (strip 97.536 um) with the phase decision's RTL; placed utilization 61.7% but setup -35.7 ps after the routed repair (runs/lane_outline_1.rst)
+lane_ls_1,2026-12-26,bacq_lane,gds,9.4,0,2.9,,0,85580,13774,1f8636e,the partition with the least-squares phase decision at its 95.85 um outline from synthesis: gate setup +9.4 ps and hold +2.9 ps at FF; placed utilization 73.8% (listed); rebuilt byte for byte from a clean checkout (final DEF MD5 5b57005c)
+top_ls_parallel,2026-12-26,bacq_top,gds,-35,,,,,,,dded50b,"trial not kept: the top on lane_ls_1 with burst control's weight normalizer in parallel; 35 ps short on its adders after routing, and the threshold ECO stopped on a shift hold miss"
+top_ls_serial,2026-12-26,bacq_top,gds,-548,,,,,,,dded50b,trial not kept: the serial normalizer without the kept ready_base gate; mac_grant_valid to mac_grant_ready -548 ps after routing
+top_ls_skew_trial,2026-12-26,bacq_top,eco,2.3,0,-2.5,,,183364,23417,dded50b,trial not kept: the skew ECO with a hold bound of 12 ps delayed five clocks and left -2.5 ps of hold at FF on u_solver.norm_part[2][36]'s scan input; the bound is 18 ps
+top_ls_1,2026-12-26,bacq_top,gds,0.6,0,3.5,,0,183363,23417,1f8636e,trial not kept: the top from synthesis on lane_ls_1 with the serial normalizer and the skew ECO (four clocks delayed and the mac_grant_ready port buffer SLVT): gate setup +0.6 ps and hold +3.5 ps with the budgets read before the parasitics (-12.5 ps with the routed ones); rebuilt byte for byte from a clean checkout (final DEF MD5 7a4a753e)
+lane_signoff_8,2026-12-26,bacq_lane,signoff,9.68,0,3.0,,0,85580,13774,ad96a8e,whole run with --record on lane_ls_1 from 23:00 to 00:09; SIGNOFF FAIL: 25 passed; failed mutants (22 of 30 and 13 of 20; pending row); bench 12 of 12; coverage 99.7% lines 97.7% branches; static drop 0.47%; power 38.2 mW
+detection_rtl_1,2026-12-27,bacq_top,bench,,,,,,,,ad96a8e,the detection run on the sign-off bench's build at seeds 1 to 4: every owed burst exact (rotation 12 of 12 each seed; rotation_dc 15 22 18 29 owed); noise 10 of 10 missed; the same bench fails on dded50b's RTL (runs/detection_rtl_1.rst)
+top_signoff_11,2026-12-26,bacq_top,signoff,-13.1,-178.4,,,,,,1f8636e,whole run on top_ls_1 stopped after 40 minutes: slack failed setup/func/SS on 23 paths from eq_tap_in_data into u_store.in_data_q (worst -13.1 ps) that the flow read at +5.0 ps with port budgets picked before the parasitics; ir 7.04% VDD 7.46% VSS; no verdict (runs/top_ls_3.rst)
+top_ls_2,2026-12-27,bacq_top,gds,0.0,0,1.4,,61,183286,23411,1ad1a90,trial not kept: every routed stage read the constraints again over the DEF's extraction; the setup ECO's repairs of the eq_tap_in_data paths left 103 router violations in the store's input rows (61 in the final layout) and the finish stage refused it
+top_ls_3,2026-12-27,bacq_top,gds,2.1,0,3.5,,0,183365,23417,c5e5d64,the setup ECO with its earlier budgets and the later stages with the routed ones: 697 cells swapped; five clocks delayed and one scan input buffered; gate setup +2.1 ps and hold +3.5 ps; routed netlist proved equal; rebuilt from the floorplan byte for byte at c5e5d64 (final DEF MD5 2be1b7a7)
+lane_mutants_1,2026-12-27,bacq_lane,signoff,,,,,,,,225e0bd,sign-off's mutant check alone with the lane's unit bench as an extra bench (six runs at the phase decision's edges): 27 of 30 and 16 of 20 caught in 16 min 52 s
+top_signoff_12,2026-12-27,bacq_top,signoff,1.2,0,3.5,,,,,c5e5d64,"whole run on top_ls_3 from 01:43, ended out of memory at 02:27 beside the lane's run; passed lock size design structure placement grid equiv crossings bench (20 of 20) coverage lvs; mutants stopped: no run passed on the mutant model with no mutant on (runs/top_mutants_1.rst); no verdict"
+lane_signoff_9,2026-12-27,bacq_lane,signoff,,,,,,,,225e0bd,whole run with the unit bench from 02:20; passed up to slack and corners when the session ended; no verdict
+checks_final_9,2026-12-27,bacq_top,check,1.4,,2.9,,,542182,,c5e5d64,make checks on top_ls_3 and lane_ls_1 with sign-off's netlists and SPEFs: 6 passed 2 failed (lane utilization 74.7%; top chains 2771; both listed); hierarchy skew 99.8 ps now meets 120; core_clk insertion 566.5 ps; SLVT 17.1%
+top_mutants_1,2026-12-27,bacq_top,signoff,,,,,,,,1d76e7a,"sign-off's mutant check alone, in the tree and from a clean checkout: no run passes on the mutant model with no mutant on; burst control's indexed weight write reads as zero there; burst control goes under [[mutants.keep]]"
+top_signoff_13,2026-12-27,bacq_top,signoff,,,,,,,,8237660,"whole run on top_ls_3 with burst control kept in the mutant model, from 05:08; ended out of memory at 06:24 beside the lane's run, after slack (42 of 42) bench (20 of 20) coverage power gatesim (24 of 24) rtl and ir (7.04% VDD 7.46% VSS, listed) had run; no verdict"
