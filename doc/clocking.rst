@@ -63,19 +63,25 @@ registers beside it, so the early edge gives setup to the long paths. The forwar
 lane clocks keep no buffer between their pins and the partitions, because the ADC
 budgets count from the clock at the pin.
 
+After routing, the top's skew ECO may delay single registers that end near their
+setup limit by one BUFx4 in front of the clock pin, about 15 ps. It does so only
+where the register's own paths out keep 20 ps, its inputs keep 18 ps of hold and
+its clock arrives no more than 10 ps after the mean, so the port rule above still
+holds. Five registers are delayed in the present layout (run top_ls_3), among
+them mac_grant_ready's.
+
 The hierarchy's skew target is split between the levels. Inside a partition the
 registers spread over at most 60 ps around L\ :sub:`p`. If the top keeps its own
 sinks and every partition pin arrival plus L\ :sub:`p` within another 60 ps band, the
 spread over the whole hierarchy stays within 120 ps. The insertion budget splits the
 same way, so the arrival at a partition pin plus L\ :sub:`p` must not exceed 650 ps.
 
-The routed hierarchy misses the 120 ps: flat timing with sign-off's parasitics puts
-the top's registers at 490.2 to 590.4 ps, the partitions' at 520.7 to 561.3 ps and
-the SRAM clock pins at 437.1 to 508.8 ps (153.3 ps, ``checks_final_8``). The SRAM
-pins are early on purpose, so that their read data reach the far registers in time;
-without them the spread is 100.2 ps. The partition's views are timed from the
-extraction of its final DEF, as sign-off is, so L\ :sub:`p` in them (a clock tree
-path of 191 to 224 ps at SS) is the partition's real latency, and the top's tree
+The routed hierarchy meets the 120 ps: flat timing with sign-off's parasitics puts
+the top's registers at 460.1 to 526.0 ps, the partitions' at 462.9 to 527.7 ps and
+the SRAM clock pins at 427.9 to 477.7 ps (99.8 ps, ``checks_final_9``). The SRAM
+pins are early on purpose, so that their read data reach the far registers in time.
+The partition's views are timed from the extraction of its final DEF, as sign-off
+is, so L\ :sub:`p` in them is the partition's real latency, and the top's tree
 balances its registers against the partitions' own.
 
 Each lane tree starts at its partition's north edge, right under the top's lane pin,

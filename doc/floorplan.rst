@@ -34,6 +34,12 @@ top cells, placed      156,185 cells with taps, after repair                   1
 top utilization        (18,837 + 13 x 1,404.5) / (174,688 - 4 x 18,840)        37.3%
 =====================  ======================================================  ====================
 
+The table derives the outline from the partition placed before the phase decision.
+With the phase decision the placed partition holds about 13,670 um2 of cells and
+taps, 73.8% of the same core (run lane_ls_1). The outline was kept, because taller
+partitions on the same die missed setup (design review, row D10), and the
+utilization stands open.
+
 The strip is taller than the SRAMs need because the row band over the SRAM block
 carries the horizontal tracks that the east-bound nets need (see Track count). With
 the strip fixed, the 4:1 outline sets the partitions' shape.

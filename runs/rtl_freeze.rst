@@ -60,6 +60,14 @@ Changes after the freeze
   with the core_rst_n pin and is 0 at an edge that the reset leads by 550 ps. The
   bench's ahb_reset and core_reset runs take the cases and fail on the RTL before
   the repair. The top's layout with it is ``top_reset_2``.
+- Each lane's phase is now decided by least squares on its 8-bit samples after
+  sign detection (``8164b39``; specification, Peak search and detection; design
+  review rows D1 to D11). Under random polarization rotations some lanes had
+  locked to a phase other than the template's, and noise alone was refined. The
+  bench's detection run fails on the RTL before it and passes after it at seeds 1
+  to 4 (``runs/detection_rtl_1.rst``). The partition grows by about a fifth, and
+  burst control gains the serial normalizer of the weights. The layouts with it
+  are ``lane_ls_1`` and ``top_ls_3``.
 
 Known weaknesses at the freeze
 ------------------------------
@@ -68,6 +76,7 @@ Known weaknesses at the freeze
   so the reversal position and the refined skew are off by that sidelobe's
   distance. The reference model behaves the same, so the bench passes; it weakens
   the answer to review finding R1. The ``mixing`` run's threshold of 400 sits close
-  to the weakest mix's peak (450 already misses).
+  to the weakest mix's peak (450 already misses). The phase decision after the
+  freeze mends this.
 - Three reads past the end of an array give x in the RTL (``bacq_fit``,
   ``bacq_burst``, ``bacq_ahb``); the proofs accept any netlist value there.

@@ -21,9 +21,9 @@ mutants:
 	done
 
 # Preamble detection runs
-# These runs are listed misses of the present peak search. Sign-off runs them with
-# seed 1 as the parts of its detection run, and this target runs each alone over
-# more seeds. It fails when any run fails or ends without a verdict.
+# Sign-off runs rotation, noise and rotation_dc with seed 1 as the parts of its
+# detection run, and this target runs each alone over more seeds. It fails when
+# any run fails or ends without a verdict.
 ifeq ($(origin run_sim),undefined)
 -include tools/tools.mk
 endif
