@@ -349,32 +349,49 @@ Status
 ------
 
 The floorplan and scan settings checks of both levels and the message model of the
-store protocol have been written. Eleven of the twelve runs pass on the RTL at both
-levels and print samples_per_cycle 128, refine_latency_cycles 46 and
-seed_latency_cycles 9. The detection run fails, because preamble detection under
-random rotations and on noise is a listed miss of the present RTL (run
-detection_probe_1). The twelve runs take 11 to 13 seconds of simulation together.
-Sign-off's coverage, mutant and gatesim checks need every run to pass, so they fail
-at the detection run while that miss stays open. The other eleven runs alone reach
-the line and branch coverage below.
+store protocol have been written. All twelve runs pass on the RTL at both levels and
+print samples_per_cycle 128, refine_latency_cycles 46 and seed_latency_cycles 9. In
+the detection run at seed 1 all 12 rotation bursts and the 15 owed rotation_dc
+bursts are refined with every lane at its reversal, and all 10 grants of noise are
+missed; seeds 2 to 4 give the same (run detection_rtl_1). The twelve runs take about
+15 seconds of simulation together. Coverage and mutants are those of the whole
+sign-off runs:
 
 =====================  ==============  ==============  ===================================
 level                  lines           branches        mutants caught (all, control)
 =====================  ==============  ==============  ===================================
-bacq_lane              100%            97.9%           27 of 30, 16 of 20
-bacq_top               99.4%           97.9%           27 of 30, 14 of 20
+bacq_lane              99.7%           99.1%           27 of 30, 16 of 20
+bacq_top               99.3%           97.8%           24 of 30, 11 of 20
 =====================  ==============  ==============  ===================================
 
-Both levels reach the bar of 26 mutants over all modules. Three survive at each
-level. At the lane, the reset value of swap_q and the tie order of the peak tree are,
-by reasoning, equivalent (swap_q's extra mark copies a value that the same reset has just cleared,
-and every metric term is even, so bit 0 never decides a comparison). A hit counter
-that reads its neighbour shows only when the stream goes invalid in mid-search, which
-the bench's model does not follow, and stays a gap of the bench. At the top, a search
-step that the load overrides in the same cycle is, by reasoning, equivalent. A clock gate's test pin
-and a lost reset of ready_q were proved equivalent by sign-off's proof step in one run
-and counted as survivors in a later run whose proof step ran out of memory. The top's
-control logic is at 14 of 20, exactly at its bar. The
-uncovered branches are the same-cycle load and swap of the lane's coefficients, which
-burst control never issues. Unit testbenches of single modules, such as the solver,
-supplement the runs above.
+At the lane the system bench alone reaches 97.7% of branches and catches 22 of 30
+and 13 of 20 mutants (against bars of 85% and 70%), because its bursts
+lie far from the phase decision's edges: a change in the decision's scale search,
+mean or energy rarely moves the chosen rotation or the acceptance. The lane's unit
+testbench (``tests/unit/lane_tb.sv``) counts for the lane's coverage and mutants.
+Its six runs build bursts at those edges and compare the lane's reports at its
+ports against the reference model: probe dc that alternates between bursts,
+probes within 8 energy units of the acceptance edge, a threshold one score step
+above a period's metric, reversal tests that pass with no margin or fail by one,
+and an inverted word just too loud for the anchor. With it the lane catches 27 of 30 and 16 of 20
+(run lane_signoff_10). Sign-off does not count an extra bench at a release, so a
+release of the lane misses both mutant bars until the system bench reaches these
+edges too. The lane's survivors are a bit of a check sum in the correlation, the
+hit counter's read address, the history's write address, search_enable held at 1,
+and three changes to the scale search's test of whether a probe fits. The
+top misses both mutant bars (run top_signoff_14, a listed miss): its mutant model
+holds the partitions too, and eight of its nine control survivors and three of its
+six others lie in them, most in the phase decision. Burst control carries no mutant
+there, because the model of its weight write does not run as written
+(runs/top_mutants_1.rst).
+
+At the lane the uncovered lines and branches are the accumulators' second wrap of
+the rotation amount, which no rotation needs, and a window that ends before the
+lane's report, which the timing of a detection never allows. At the top the same two
+stay uncovered, with the same-cycle load and swap of the lane's coefficients, which
+burst control never issues, and eleven more branches that were not reviewed one by
+one: the default arms of three case statements, a refine of zero weight in burst
+control, the solver's skew spread over its limit, and else arms in the AHB slave's
+commit launch and load, in burst control's state commit and in the store's grant
+and record arbitration (run top_signoff_14). Unit testbenches of single modules, such as the solver and
+the lane, supplement the runs above.
