@@ -93,6 +93,7 @@ package bacq_stimulus_pkg;
     real    quad_phase [2];
     int     lane_skew [LANES];
     real    noise_sigma;
+    int     idle_noise;
     tx_burst bursts [$];
     int     cursor [LANES];
 
@@ -117,6 +118,7 @@ package bacq_stimulus_pkg;
       quad_phase[0] = 0.0;
       quad_phase[1] = 0.0;
       noise_sigma   = 4.0;
+      idle_noise    = 0;
     endfunction
 
     // Impairments of each lane
@@ -338,7 +340,17 @@ package bacq_stimulus_pkg;
              m < burst.start + CORRELATOR_TAPS * burst.quiet_periods;
     endfunction
 
+    // Whether sample m of a lane lies in a burst, once lane_signal has moved to it
+    function bit in_burst(int lane, longint m);
+      tx_burst burst;
+      if (cursor[lane] >= bursts.size()) return 0;
+      burst = bursts[cursor[lane]];
+      return burst.present && m >= burst.start && m < burst.start + burst.samples;
+    endfunction
+
     // ADC word w of a lane: 32 samples, skewed, offset, scaled, noisy, saturated
+    // With idle_noise set, a sample outside every burst is drawn uniformly from
+    // -idle_noise to +idle_noise LSB instead, with no dc.
     function word_t lane_word(int lane, longint w);
       word_t word;
       real value;
@@ -350,6 +362,7 @@ package bacq_stimulus_pkg;
         value = lane_gain[lane] * lane_signal(lane, m) + lane_dc[lane];
         noise = noise_sigma * random.normal();
         if (!quiet(lane, m)) value += noise;
+        if (idle_noise > 0 && !in_burst(lane, m)) value = real'(random.range(-idle_noise, idle_noise));
         level = longint'($floor(value + 0.5));
         if (level > 127) level = 127;
         if (level < -128) level = -128;

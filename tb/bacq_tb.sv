@@ -1053,7 +1053,7 @@ module bacq_tb;
       search[lane].take_word(settled, raw, corrected);
       if (burst.tx != null) begin
         note_periods(burst, lane, settled, int'(st.skew[lane]),
-                     taken_before >= 2 && !anchored_before && search[lane].restart_cycle != settled);
+                     taken_before >= 2);
       end
       if (search[lane].restart_cycle == settled) begin
         $display("[%0d] burst %0d lane %0d: no reversal after the anchor word read in cycle %0d (share %0.3f, S %0d %0d %0d), searching again from the word read in cycle %0d",
@@ -1708,7 +1708,7 @@ module bacq_tb;
   // Queue a burst and its grant; the preamble reaches every lane 4 words after S0
   function automatic burst_record plan_burst(longint swap_read, int onu, int length, int search_cycles,
                                              int k_periods, int lead_periods, int payload_symbols,
-                                             real alpha, real theta, real amplitude);
+                                             real alpha, real theta, real amplitude, int late_words = 0);
     burst_record b;
     longint start;
     longint lane_start;
@@ -1724,7 +1724,7 @@ module bacq_tb;
     end
 
     // Start at any sample of a word, so that the peaks move over every offset
-    start += random.range(0, SAMPLES - 1);
+    start += random.range(0, SAMPLES - 1) + SAMPLES * longint'(late_words);
     b.tx = source.add_burst(start, lead_periods, k_periods, payload_symbols, alpha, theta, amplitude);
     b.swap_read = swap_read;
     return b;
@@ -2812,8 +2812,9 @@ module bacq_tb;
   // Detection parts, each judged over its own bursts
   localparam int PART_ROTATION    = 0;
   localparam int PART_ROTATION_DC = 1;
-  localparam int PART_NOISE       = 2;
-  localparam int PARTS            = 3;
+  localparam int PART_QUIET       = 2;
+  localparam int PART_NOISE       = 3;
+  localparam int PARTS            = 4;
 
   bit part_started [PARTS];
   int part_first [PARTS];
@@ -2826,6 +2827,7 @@ module bacq_tb;
     case (part)
       PART_ROTATION: return "rotation";
       PART_ROTATION_DC: return "rotation_dc";
+      PART_QUIET: return "quiet";
       default: return "noise";
     endcase
   endfunction
@@ -2870,6 +2872,7 @@ module bacq_tb;
     case (part)
       PART_ROTATION: test_rotation();
       PART_ROTATION_DC: test_rotation_dc();
+      PART_QUIET: test_quiet();
       default: test_noise();
     endcase
     part_end[part] = burst_count;
@@ -2880,6 +2883,7 @@ module bacq_tb;
   task automatic test_detection();
     run_part(PART_ROTATION);
     run_part(PART_ROTATION_DC);
+    run_part(PART_QUIET);
     run_part(PART_NOISE);
   endtask
 
@@ -2922,6 +2926,52 @@ module bacq_tb;
     rotated_bursts(30, 70);
     wait_bursts_done(7000);
     check_counts("rotation_dc");
+  endtask
+
+  // Search of the integration guide's rule: the word that holds the latest lane's last
+  // inverted sample is read in cycle S0 + search - 80
+  function automatic int rule_search(burst_record b);
+    longint last;
+    longint read;
+    last = b.tx.start + b.tx.reversal_offset();
+    read = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((last + source.lane_skew[lane]) / SAMPLES + lane_latency(lane) > read)
+        read = (last + source.lane_skew[lane]) / SAMPLES + lane_latency(lane);
+    end
+    return int'(read - b.swap_read + 80);
+  endfunction
+
+  // R1 and S2 with a quiet time before each burst
+  // Each burst of the rotation part comes 8 to 64 words later, and until its
+  // preamble every lane carries idle noise of up to 20 LSB, on which lanes detect
+  // and anchor. The search keeps the guide's rule, REPORT_MARGIN + 1 cycles over its
+  // shortest, since the bench cannot predict a report within that margin of the
+  // deadline.
+  task automatic test_quiet();
+    config_t cfg;
+    burst_record b;
+    longint s0;
+    int late;
+    source.noise_sigma = 2.0;
+    source.idle_noise = 20;
+    for (int lane = 0; lane < LANES; lane++) source.lane_skew[lane] = random.range(0, 30);
+    make_configuration(400, 1, 64, 1024, cfg);
+    bring_up(cfg);
+    s0 = cycle + 40;
+    for (int i = 0; i < 12; i++) begin
+      late = random.range(8, 64);
+      b = plan_burst(s0, 90 + i, 180 + late, 0, 1, 6, payload_for(180, 1, 6), real'(random.range(0, 89)),
+                     real'(random.range(0, 359)), 40.0, late);
+      b.search = rule_search(b) + REPORT_MARGIN + 1;
+      b.use_defaults = 1;
+      $display("[%0d] quiet: burst %0d sent %0d words late, search %0d", cycle, b.id, late, b.search);
+      offer_grant(b, s0 - 120, 0);
+      s0 += 180 + late;
+    end
+    wait_bursts_done(5000);
+    source.idle_noise = 0;
+    check_counts("quiet");
   endtask
 
   // S2: grants of an ONU that sends nothing, on noise of up to 20 LSB
@@ -3494,6 +3544,7 @@ module bacq_tb;
       "control": test_control();
       "rotation": run_part(PART_ROTATION);
       "rotation_dc": run_part(PART_ROTATION_DC);
+      "quiet": run_part(PART_QUIET);
       "noise": run_part(PART_NOISE);
       "detection": test_detection();
       default: fail($sformatf("unknown test %s", test_name));
