@@ -10,13 +10,13 @@ module bacq_correlator
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
   output logic [OFFSETS*TEMPLATES*9-1:0]       terms,
   output logic                                 terms_valid,
-  output logic [9*SAMPLES-1:0]                 held_signs
+  output logic [9*SAMPLES-1:0]                 recent_signs
 );
 
   localparam int TAPS = CORRELATOR_TAPS;
   localparam int PART = 15;
   localparam int PARTS = TAPS / PART;
-  localparam int HISTORY_WORDS = 10;
+  localparam int HISTORY_WORDS = 9;
 
   logic [SAMPLES-1:0]   history [HISTORY_WORDS];
   logic [3*SAMPLES-1:0] window;
@@ -25,9 +25,8 @@ module bacq_correlator
   logic [1:0]           taken;
 
   // Keep the sign history
-  // The first two words serve this correlator. Once the anchor is found the
-  // clock stops, and words 1 to 9 hold the signs around the inverted period
-  // for the reversal test.
+  // The first two words serve this correlator. The reversal test copies all
+  // nine in the cycle its anchor is found.
   always_ff @(posedge clk) begin
     history[0] <= signs;
     for (int i = 1; i < HISTORY_WORDS; i++)
@@ -36,8 +35,8 @@ module bacq_correlator
 
   assign window = {signs, history[0], history[1]};
   always_comb begin
-    for (int i = 0; i < 9; i++)
-      held_signs[SAMPLES*(8 - i) +: SAMPLES] = history[1 + i];
+    for (int i = 0; i < HISTORY_WORDS; i++)
+      recent_signs[SAMPLES*(8 - i) +: SAMPLES] = history[i];
   end
 
   // Match each template and count the three parts

@@ -97,7 +97,7 @@ module bacq_lane
   logic                     clear;
   logic [OFFSETS*TEMPLATES*9-1:0] terms;
   logic                     terms_valid;
-  logic [9*SAMPLES-1:0]     held_signs;
+  logic [9*SAMPLES-1:0]     recent_signs;
   logic                     reversed;
   logic                     window_start;
   logic                     restart;
@@ -280,7 +280,7 @@ module bacq_lane
     .templates    (templates),
     .terms        (terms),
     .terms_valid  (terms_valid),
-    .held_signs   (held_signs)
+    .recent_signs (recent_signs)
   );
 
   bacq_anchor u_anchor (
@@ -295,6 +295,7 @@ module bacq_lane
     .phase_clk     (phase_clk),
     .rst_n         (rst_n),
     .search_active (search_active),
+    .cancel        (window_start),
     .start         (phase_start),
     .in_data       (raw_data),
     .templates     (templates),
@@ -316,7 +317,7 @@ module bacq_lane
     .word_index       (word_index),
     .terms            (terms),
     .terms_valid      (terms_valid),
-    .held_signs       (held_signs),
+    .recent_signs     (recent_signs),
     .templates        (templates),
     .threshold        (threshold),
     .reversed         (reversed),

@@ -11,7 +11,7 @@ module bacq_peak
   input  logic [10:0]                          word_index,
   input  logic [OFFSETS*TEMPLATES*9-1:0]       terms,
   input  logic                                 terms_valid,
-  input  logic [9*SAMPLES-1:0]                 held_signs,
+  input  logic [9*SAMPLES-1:0]                 recent_signs,
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
   input  logic [THRESHOLD_BITS-1:0]            threshold,
   input  logic                                 reversed,
@@ -45,8 +45,10 @@ module bacq_peak
   logic        detected;
   logic        anchored;
   logic        anchor_hit;
+  logic [1:0]  anchor_guard;
   logic        rev_found;
   logic [10:0] anchor_word;
+  logic [9*SAMPLES-1:0] held_signs;
 
   logic [10:0] score_threshold;
   logic [10:0] score_q [OFFSETS];
@@ -89,14 +91,19 @@ module bacq_peak
   logic        verdict;
   logic [1:0]  verdict_step;
 
-  // Run the search clock from the marked word until the anchor is found
+  // Run the search clock from the marked word until the reversal is reported
   // The gate opens in the cycle the first search word leaves the correction,
-  // so that word enters the sign history at the clearing edge. A restart
-  // opens it the same way. Once the anchor is found the history holds the
-  // sign words c_a - 4 to c_a + 5, which the reversal test reads.
-  assign clear = search_active && (search_open_mark || restart);
-  assign search_enable = clear || (search_active && running && !anchored);
-  assign anchor_hit = enable_q && search_active && running && !anchored && reversed && (detected || detect_q);
+  // so that word enters the sign history at the clearing edge.
+  assign clear = search_active && search_open_mark;
+  assign search_enable = clear || (search_active && running && !rev_found);
+
+  // Take every reversed word after the detection as an anchor
+  // A new anchor ends the attempt in progress at whatever step it has reached,
+  // so a detection on the noise before a burst cannot hold the lane past the
+  // burst's own inverted period. The three words after an anchor are skipped,
+  // because the period after the inverted one is reversed as well.
+  assign anchor_hit = enable_q && search_active && running && !rev_found && reversed && anchor_guard == '0
+                      && (detected || detect_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,6 +111,7 @@ module bacq_peak
       running <= 1'b0;
       detected <= 1'b0;
       anchored <= 1'b0;
+      anchor_guard <= '0;
       window_start <= 1'b0;
     end else begin
       enable_q <= search_enable;
@@ -112,18 +120,26 @@ module bacq_peak
         running <= clear;
         detected <= 1'b0;
         anchored <= 1'b0;
+        anchor_guard <= '0;
       end else begin
         if (enable_q && detect_q)
           detected <= 1'b1;
-        if (anchor_hit)
+        if (anchor_hit) begin
           anchored <= 1'b1;
+          anchor_guard <= 2'd3;
+        end else if (anchor_guard != '0) begin
+          anchor_guard <= anchor_guard - 2'd1;
+        end
       end
     end
   end
 
+  // Copy the sign words c_a - 4 to c_a + 4 for the reversal test
   always_ff @(posedge clk) begin
-    if (anchor_hit)
+    if (anchor_hit) begin
       anchor_word <= word_index - 11'(ANCHOR_LATENCY);
+      held_signs <= recent_signs;
+    end
   end
 
   // Sum the metric terms into a score
@@ -231,11 +247,12 @@ module bacq_peak
     base_phase = 6'(phase);
   end
 
+  // A decision that ends in the cycle after a new anchor is the old attempt's
   always_ff @(posedge clk) begin
-    if (!rst_n || !search_active || clear) begin
+    if (!rst_n || !search_active || clear || anchor_hit) begin
       check_active <= 1'b0;
       check_step <= '0;
-    end else if (phase_done && anchored) begin
+    end else if (phase_done && anchored && !window_start) begin
       check_active <= 1'b1;
       check_step <= '0;
       check_start <= 9'(base_phase) + 9'd7;
@@ -255,7 +272,7 @@ module bacq_peak
     check_source <= held_padded[SAMPLES*check_start[7:5] +: 3*SAMPLES];
     check_shift <= check_start[4:0];
     source_step <= check_step;
-    if (!rst_n || !search_active || clear)
+    if (!rst_n || !search_active || clear || anchor_hit)
       source_valid <= 1'b0;
     else
       source_valid <= check_active;
@@ -276,7 +293,7 @@ module bacq_peak
         check_part_q[j][i] <= count_ones(check_window[PART*i +: PART] ^ templates[TAPS*j + PART*i +: PART]);
     end
     part_step <= source_step;
-    if (!rst_n || !search_active || clear)
+    if (!rst_n || !search_active || clear || anchor_hit)
       part_valid <= 1'b0;
     else
       part_valid <= source_valid;
@@ -297,7 +314,7 @@ module bacq_peak
       end
     end
     correlation_step <= part_step;
-    if (!rst_n || !search_active || clear)
+    if (!rst_n || !search_active || clear || anchor_hit)
       correlation_valid <= 1'b0;
     else
       correlation_valid <= part_valid;
@@ -309,7 +326,7 @@ module bacq_peak
   // makes S there about twice minus the metric, and about 0 a period either
   // side. Each R is kept with the limit already added.
   always_ff @(posedge clk) begin
-    if (!rst_n || !search_active || clear) begin
+    if (!rst_n || !search_active || clear || anchor_hit) begin
       verdict_due <= 1'b0;
     end else begin
       verdict_due <= correlation_valid && correlation_step == 3'd4;
@@ -324,7 +341,7 @@ module bacq_peak
     end
   end
 
-  // Report the candidate with the smallest S, or search again
+  // Report the candidate with the smallest S, or end the attempt
   always_comb begin
     logic signed [16:0] least;
     least = margin[0];
@@ -345,12 +362,12 @@ module bacq_peak
       restart <= 1'b0;
       rev_found <= 1'b0;
     end else begin
-      rev_valid <= verdict_due && verdict && !rev_found;
-      report <= verdict_due && verdict && !rev_found;
-      restart <= verdict_due && !verdict && !rev_found;
+      rev_valid <= verdict_due && verdict && !rev_found && !anchor_hit;
+      report <= verdict_due && verdict && !rev_found && !anchor_hit;
+      restart <= verdict_due && !verdict && !rev_found && !anchor_hit;
       if (clear && search_open_mark)
         rev_found <= 1'b0;
-      else if (verdict_due && verdict)
+      else if (verdict_due && verdict && !anchor_hit)
         rev_found <= 1'b1;
     end
   end

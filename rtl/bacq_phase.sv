@@ -7,6 +7,7 @@ module bacq_phase
   input  logic                                 phase_clk,
   input  logic                                 rst_n,
   input  logic                                 search_active,
+  input  logic                                 cancel,
   input  logic                                 start,
   input  logic [WORD_BITS-1:0]                 in_data,
   input  logic [TEMPLATES*CORRELATOR_TAPS-1:0] templates,
@@ -102,8 +103,9 @@ module bacq_phase
   assign issue = 6'(step - 7'(FIRST_ISSUE));
   assign phase_enable = start || busy;
 
+  // A new anchor cancels the decision in progress a cycle before it starts again
   always_ff @(posedge clk) begin
-    if (!rst_n || !search_active) begin
+    if (!rst_n || !search_active || cancel) begin
       busy <= 1'b0;
       step <= '0;
       done <= 1'b0;

@@ -47,6 +47,11 @@ package bacq_model_pkg;
   localparam int PROBE_AFTER_ANCHOR        = 10;
   localparam int SHORT_WINDOW_AFTER_ANCHOR = 34;
 
+  // Cycles from a word's deskew output until its anchor is found, and words after an
+  // anchor that cannot start another attempt
+  localparam int ANCHOR_AFTER_DESKEW = 8;
+  localparam int ANCHOR_GUARD_WORDS  = 3;
+
   // Outcomes of a tap record
   typedef enum int {
     RECORD_COMMITTED,
@@ -544,8 +549,9 @@ package bacq_model_pkg;
   endfunction
 
   // Estimator of one lane over its deskewed stream
-  // Words are counted by their read cycle, and the report and restart happen in the
-  // same count.
+  // Words are counted by their read cycle, and the report happens in the same count.
+  // After the detection every reversed word outside the guard of the last anchor
+  // starts an attempt, and ends the one in progress unless that one has reported.
   class lane_search;
     localparam int RING = 2048;
 
@@ -574,12 +580,14 @@ package bacq_model_pkg;
     longint  n_rev;
     longint  turns [3];
     longint  report_due;
-    longint  restart_word;
-    longint  restart_cycle;
+    longint  verdict_due;
+    longint  ended_cycle;
     longint  dropped_anchor_word;
     real     dropped_share;
     longint  dropped_turns [3];
     int      restarts;
+    int      attempts;
+    int      ended_attempts;
     logic [CORRELATOR_TAPS-1:0] history;
     int      counters [CORRELATOR_TAPS];
     logic signed [7:0] raw_ring [RING];
@@ -592,7 +600,10 @@ package bacq_model_pkg;
       open = 0;
       history = '0;
       restarts = 0;
-      restart_cycle = -1;
+      attempts = 0;
+      ended_attempts = 0;
+      dropped_anchor_word = -1;
+      ended_cycle = -1;
       clear();
     endfunction
 
@@ -619,7 +630,7 @@ package bacq_model_pkg;
       n_rev = 0;
       turns = '{0, 0, 0};
       report_due = -1;
-      restart_word = -1;
+      verdict_due = -1;
       for (int i = 0; i < CORRELATOR_TAPS; i++) begin
         counters[i] = 0;
         folded[i] = 0;
@@ -635,7 +646,10 @@ package bacq_model_pkg;
       probe_weights(cfg, weights, scale);
       open = 1;
       restarts = 0;
-      restart_cycle = -1;
+      attempts = 0;
+      ended_attempts = 0;
+      dropped_anchor_word = -1;
+      ended_cycle = -1;
       clear();
     endfunction
 
@@ -666,14 +680,14 @@ package bacq_model_pkg;
         return;
       end
 
-      // Search again from this word when the last detection was given up
-      if (cycle == restart_word) begin
+      // An attempt without a reversal ends at its verdict
+      if (cycle == verdict_due && report_due < 0) begin
         dropped_anchor_word = anchor_word;
         dropped_share = share();
         dropped_turns = turns;
-        clear();
         restarts++;
-        restart_cycle = cycle;
+        ended_cycle = cycle;
+        verdict_due = -1;
       end
 
       found = 0;
@@ -708,7 +722,7 @@ package bacq_model_pkg;
         end
       end
 
-      if (detected && !anchored && cycle > detect_word) test_anchor(cycle);
+      if (detected && cycle > detect_word && may_anchor(cycle)) test_anchor(cycle);
       if (found && !detected) begin
         detected = 1;
         n_det = best_n;
@@ -756,12 +770,29 @@ package bacq_model_pkg;
         earlier += previous < 0 ? -longint'(previous) - 1 : longint'(previous);
       end
       if (2 * changed > 3 * unchanged && 2 * earlier >= changed + unchanged) begin
+        if (anchored && verdict_due >= 0) ended_attempts++;
         anchored = 1;
+        attempts++;
         anchor_word = cycle;
         probe_word = cycle + PROBE_AFTER_ANCHOR;
         window_word = cycle + (window_periods() == 1 ? SHORT_WINDOW_AFTER_ANCHOR : PROBE_AFTER_ANCHOR);
         window_last_word = window_word + 45 * window_periods() - 1;
+        verdict_due = cycle + DESKEW_OUT_CYCLES + REPORT_AFTER_ANCHOR;
+        decided = 0;
+        accepted = 0;
+        report_due = -1;
+        turns = '{0, 0, 0};
+        for (int i = 0; i < CORRELATOR_TAPS; i++) folded[i] = 0;
       end
+    endfunction
+
+    // A word can anchor outside the last anchor's guard, while no report is due by
+    // the cycle its anchor would be found
+    function bit may_anchor(longint cycle);
+      if (reversed) return 0;
+      if (anchored && cycle <= anchor_word + ANCHOR_GUARD_WORDS) return 0;
+      if (report_due >= 0 && cycle + DESKEW_OUT_CYCLES + ANCHOR_AFTER_DESKEW >= report_due) return 0;
+      return 1;
     endfunction
 
     // Fold the window onto one period, by sample distance from its start
@@ -808,9 +839,6 @@ package bacq_model_pkg;
           report_due = anchor_word + DESKEW_OUT_CYCLES + REPORT_AFTER_ANCHOR;
         end
       end
-
-      // Otherwise the word leaving the correction in the report cycle starts a new search
-      if (report_due < 0) restart_word = anchor_word + DESKEW_OUT_CYCLES + REPORT_AFTER_ANCHOR - CORRECT_OUT_CYCLES;
     endfunction
 
     // M(n): the metric of the window ending at n

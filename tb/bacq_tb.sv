@@ -1008,7 +1008,7 @@ module bacq_tb;
     state_t st;
     bit     all_known;
     int     taken_before;
-    bit     anchored_before;
+    int     attempts_before;
     settled = read_cycle - RESOLVE_DEPTH;
     burst = burst_at(settled);
     if (burst == null || burst.closed || burst.undetermined) return;
@@ -1047,18 +1047,21 @@ module bacq_tb;
       raw = deskew_word(window_words[0], window_words[1], window_words[2], int'(st.skew[lane]));
       corrected = correct_word(raw, st.dc[lane], st.gain[lane]);
 
-      // Correlations are valid from the third word taken until the anchor stops them
+      // Correlations are valid from the third word taken
       taken_before = search[lane].words_taken;
-      anchored_before = search[lane].anchored;
+      attempts_before = search[lane].attempts;
       search[lane].take_word(settled, raw, corrected);
       if (burst.tx != null) begin
-        note_periods(burst, lane, settled, int'(st.skew[lane]),
-                     taken_before >= 2);
+        note_periods(burst, lane, settled, int'(st.skew[lane]), taken_before >= 2);
       end
-      if (search[lane].restart_cycle == settled) begin
-        $display("[%0d] burst %0d lane %0d: no reversal after the anchor word read in cycle %0d (share %0.3f, S %0d %0d %0d), searching again from the word read in cycle %0d",
+      if (search[lane].attempts != attempts_before) begin
+        $display("[%0d] burst %0d lane %0d: anchor word read in cycle %0d (attempt %0d)", cycle, burst.id, lane,
+                 settled, search[lane].attempts);
+      end
+      if (search[lane].ended_cycle == settled) begin
+        $display("[%0d] burst %0d lane %0d: no reversal after the anchor word read in cycle %0d (share %0.3f, S %0d %0d %0d)",
                  cycle, burst.id, lane, search[lane].dropped_anchor_word, search[lane].dropped_share,
-                 search[lane].dropped_turns[0], search[lane].dropped_turns[1], search[lane].dropped_turns[2], settled);
+                 search[lane].dropped_turns[0], search[lane].dropped_turns[1], search[lane].dropped_turns[2]);
       end
       if (search[lane].reversal_cycle == settled) begin
         burst.positions[lane] = POS_BITS'(search[lane].n_rev);
@@ -1154,10 +1157,10 @@ module bacq_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         if (search[lane].reversed) continue;
         if (!search[lane].detected) begin
-          $display("[%0d] burst %0d lane %0d: not detected by the deadline (%0d restarts)", cycle, burst.id,
+          $display("[%0d] burst %0d lane %0d: not detected by the deadline (%0d attempts without a reversal)", cycle, burst.id,
                    lane, search[lane].restarts);
         end else begin
-          $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), anchor word %0s, no report by the deadline (%0d restarts)",
+          $display("[%0d] burst %0d lane %0d: detected at n %0d (metric %0d), anchor word %0s, no report by the deadline (%0d attempts without a reversal)",
                    cycle, burst.id, lane, search[lane].n_det, search[lane].metric_det,
                    search[lane].anchored ? $sformatf("read in cycle %0d", search[lane].anchor_word) : "not found",
                    search[lane].restarts);

@@ -361,8 +361,8 @@ module lane_tb;
     search.take_word(word_of(t), raw_word, corrected_word);
     if (probe_mode != PROBE_PLAIN && !probe_placed && search.anchored && !search.decided)
       place_probe();
-    if (search.restart_cycle == word_of(t))
-      $display("lane_tb: no reversal after the anchor word read in cycle %0d, searching again", read_cycle_of(search.dropped_anchor_word));
+    if (search.ended_cycle == word_of(t))
+      $display("lane_tb: no reversal after the anchor word read in cycle %0d", read_cycle_of(search.dropped_anchor_word));
   endtask
 
   // Step to the next cycle
@@ -684,8 +684,8 @@ module lane_tb;
              read_sample_of(first), total, earlier);
   endtask
 
-  // A burst cut after a number of periods stops before its probe, so the lane gives up
-  // its anchor and searches again.
+  // A burst cut after a number of periods stops before its probe, so the lane's attempt
+  // ends without a report.
   task automatic run_burst(input string name, input int window_code, input int start_delay, input int blank,
                            input bit close_early, input int cut_periods = 0);
     int wait_cycles;
@@ -730,8 +730,8 @@ module lane_tb;
     checks++;
     if (outcome == OUTCOME_REVERSAL && !search.reversed)
       fail($sformatf("%s: the model found no reversal", name));
-    if (outcome == OUTCOME_RESTART && (search.restarts == 0 || search.reversed))
-      fail($sformatf("%s: the model did not give up its anchor", name));
+    if (outcome == OUTCOME_RESTART && (search.restarts + search.ended_attempts == 0 || search.reversed))
+      fail($sformatf("%s: the model did not end its attempt", name));
     if (outcome == OUTCOME_NONE && (search.restarts != 0 || search.reversed || search.anchored))
       fail($sformatf("%s: the model found an anchor", name));
     if (probe_mode != PROBE_PLAIN && !probe_placed)
