@@ -331,13 +331,17 @@ changed plan was reviewed again against the requirements. These are its cases.
        R of the inverted one nearly cancel.
      - Reversal; run detection_ls_1 (noise candidates)
    * - D6
-     - A lane that detects on noise cannot detect for about 78 cycles, so a burst
-       whose preamble starts in that time is missed.
-     - moderate
-     - None in the design: keeping a second search running would double the
-       correlator's state. The integration guide states the blind time, and the
-       threshold sets how often noise detects.
-     - open
+     - A lane that detects on the quiet noise before a burst anchors there and is
+       blind for about 70 words, so a burst whose preamble starts in that time is
+       missed. With the search set by the integration guide's rule and 8 to 64
+       words of noise within 20 LSB ahead of the preamble, 3 to 11 of 12 bursts a
+       run were missed at a threshold of 400.
+     - serious
+     - The search runs until the lane reports. After the detection every reversed
+       word outside a guard of three words after the latest anchor starts an
+       attempt and ends the one in progress. The reversal test keeps its own copy
+       of the nine sign words, so the correlator never stops.
+     - Timing and attempts; the detection run's quiet part; run detection_ls_2
    * - D7
      - Weights floored to 6 bits against the largest entry become indefinite for
        template sets with two nearly equal templates, and a clean lane carrying one
@@ -377,4 +381,16 @@ changed plan was reviewed again against the requirements. These are its cases.
      - A reversed word also needs the samples one period before to carry at least
        half its magnitude.
      - Anchor; the detection run's rotation part
+   * - D12
+     - A lane that anchored on noise just before a burst took its probe from the
+       burst and accepted the burst's phase, then tested candidates placed from the
+       noise anchor. One of them reached the reversal limit, so the lane reported
+       450 samples early, the solver clamped its skew, and the wrong state was
+       committed to the ONU's record.
+     - serious
+     - When the probe of a noise anchor lies on the burst, the burst's own anchor
+       follows within 22 words and ends that attempt long before its verdict in
+       cycle 78.
+     - Timing and attempts; the detection run's quiet part
+
 

@@ -269,7 +269,7 @@ K      periods  symbols  time
 4      178      4,984    178 ns
 =====  =======  =======  ======
 
-A lane that detects on noise decides its phase before it searches again, and from
-its anchor to the first word of the new search, about 78 cycles, it cannot detect.
-A preamble that begins in that time is missed, and the threshold sets how often
-noise detects.
+A lane can detect and anchor on the receiver's noise between S0 and the preamble.
+The burst's own inverted period ends any such attempt, so the search field can
+cover whatever quiet time the burst's arrival needs, as long as the MAC's rule
+(S0 + search - 80) holds for the latest lane.

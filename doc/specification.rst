@@ -217,8 +217,9 @@ the two have different signs (negative means below 0). With ``|x|`` the ones'
 complement magnitude (x, or -x - 1 for a negative x), let A_c be the sum of ``|x[n]|``
 over the changed samples of word c and U_c the sum over the others, and let B_c be
 the sum of ``|x[n - 45]|`` over the word, the magnitudes one period before. Word c
-is reversed when ``2 * A_c > 3 * U_c`` and ``2 * B_c >= A_c + U_c``. The anchor word
-``c_a`` is the first reversed word after ``c_det``. The second condition keeps the
+is reversed when ``2 * A_c > 3 * U_c`` and ``2 * B_c >= A_c + U_c``. Each reversed
+word after ``c_det`` starts an attempt with that word as its anchor word ``c_a``
+(Timing and attempts). The second condition keeps the
 start of a burst that follows quiet noise, whose samples change sign against the
 noise, from passing for the inverted period after a detection on that noise.
 
@@ -281,29 +282,44 @@ The reversal index ``n_rev`` is the candidate with the smallest S, the first on 
 provided that ``S <= -floor(threshold / 2)``. At the template phase the inverted window
 is the negative of its neighbours on both sides, so S at the end of the inverted
 period is about twice minus the metric, while a period either side it is about 0.
-The limit keeps windows of noise from passing for the inverted period. The candidates and their neighbours lie in the sign
-words ``c_a - 4`` to ``c_a + 4``, which the correlator holds once the anchor is found.
+The limit keeps windows of noise from passing for the inverted period. The candidates
+and their neighbours lie in the sign words ``c_a - 4`` to ``c_a + 4``, which the unit
+copies from the correlator's history when the anchor is found.
 
-Timing and restart
-^^^^^^^^^^^^^^^^^^
+Timing and attempts
+^^^^^^^^^^^^^^^^^^^
 
 Counted from the cycle in which word c_a leaves the deskew unit:
 
 ======  ===============================================================
 cycle   event
 ======  ===============================================================
-8       anchor found; the correlator stops
+8       anchor found; the sign words c_a - 4 to c_a + 4 are copied
 10      first probe word leaves the deskew unit
 17      rotation 0 scored, then one more rotation each cycle
 68      decided rotation and its acceptance known
-78      rev_valid with rev_pos = n_rev, or the restart
+78      rev_valid with rev_pos = n_rev, or the attempt ends
 ======  ===============================================================
 
-When r* is not accepted or no candidate reverses, the lane reports nothing for this
-detection. It stops its window, clears its hit counters and searches again, with the
-word that leaves the correction in cycle 78 as the first word taken, exactly as when
-the search opens. From the anchor to that word the lane does not search, so a
-detection on noise blinds it for about 70 words.
+The search runs from its opening until the lane reports. The correlator and the
+anchor test see every word, and the detection holds until the search closes. Every
+reversed word after c_det starts an attempt, except words c_a + 1 to c_a + 3 of the
+latest attempt, because the period after the inverted one is reversed too. A new
+attempt ends the one in progress at whatever step it has reached, and the probe,
+the phase, the candidates and the window are all taken from the new anchor. An
+attempt that would report in cycle 78 is therefore ended by anchor words up to
+c_a + 69. After rev_valid the lane takes no more anchors. An attempt whose rotation
+is not accepted, or whose candidates do not reverse, ends in cycle 78 without a
+report and sends no sums.
+
+Before a burst a lane can detect and anchor on the receiver's noise, and its probe
+can lie on the burst while its candidates lie in the noise. About one word in seven
+of quiet noise is reversed (run detection_ls_1), so an attempt on noise is mostly
+ended by a later noise word, and the burst's own inverted period ends any attempt
+still in progress, since it lies at least 8 words after the burst's first sample and
+so outside every guard. Within the pattern no word is reversed, so nothing ends the
+burst's own attempt. The quiet time between S0 and the preamble is therefore limited
+only by the search field (Redondo-BurstAcq integration guide, MAC).
 
 Accumulators
 ~~~~~~~~~~~~
