@@ -4,6 +4,7 @@ module bacq_correlator
   import bacq_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 detect_clk,
   input  logic                                 clear,
   input  logic [SAMPLES-1:0]                   signs,
   input  logic                                 in_valid,
@@ -40,8 +41,10 @@ module bacq_correlator
   end
 
   // Match each template and count the three parts
-  // Offset k ends at window sample 64 + k, so its taps start at 20 + k.
-  always_ff @(posedge clk) begin
+  // Offset k ends at window sample 64 + k, so its taps start at 20 + k. The
+  // matching runs on a clock that stops at the detection, after which only the
+  // history serves.
+  always_ff @(posedge detect_clk) begin
     for (int k = 0; k < OFFSETS; k++) begin
       for (int j = 0; j < TEMPLATES; j++) begin
         for (int i = 0; i < PARTS; i++)
@@ -53,7 +56,7 @@ module bacq_correlator
   // Add the parts and form the metric term
   // The term is h * (h + 1) with h = (|C| - 1) / 2, so that the metric is
   // 4 * (sum of terms) + 4 and needs no squares further on.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detect_clk) begin
     for (int k = 0; k < OFFSETS; k++) begin
       for (int j = 0; j < TEMPLATES; j++)
         terms[9*(TEMPLATES*k + j) +: 9] <= metric_term(6'(part_q[k][j][0]) + 6'(part_q[k][j][1]) + 6'(part_q[k][j][2]));
@@ -63,7 +66,7 @@ module bacq_correlator
   // Mark correlations valid from the third word taken
   // clear comes with the first word of the search, which enters the history
   // at the same edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detect_clk) begin
     if (clear) begin
       taken <= 2'd1;
       partial_valid <= 1'b0;

@@ -60,11 +60,13 @@ module bacq_lane
   logic                     config_clk;
   logic                     shadow_clk;
   logic                     search_clk;
+  logic                     detect_clk;
   logic                     window_clk;
   logic                     phase_clk;
   logic                     config_enable;
   logic                     shadow_enable;
   logic                     search_enable;
+  logic                     detect_enable;
   logic                     window_enable;
   logic                     phase_enable;
 
@@ -141,6 +143,13 @@ module bacq_lane
     .enable      (search_enable),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
+  );
+
+  bacq_clock_gate u_detect_gate (
+    .clk         (core_clk),
+    .enable      (detect_enable),
+    .test_enable (scan_en),
+    .gated_clk   (detect_clk)
   );
 
   bacq_clock_gate u_window_gate (
@@ -274,6 +283,7 @@ module bacq_lane
 
   bacq_correlator u_correlator (
     .clk          (search_clk),
+    .detect_clk   (detect_clk),
     .clear        (clear),
     .signs        (signs),
     .in_valid     (corrected_valid),
@@ -310,7 +320,7 @@ module bacq_lane
 
   bacq_peak u_peak (
     .clk              (core_clk),
-    .search_clk       (search_clk),
+    .detect_clk       (detect_clk),
     .rst_n            (rst_n),
     .search_active    (search_active),
     .search_open_mark (corrected_open),
@@ -325,6 +335,7 @@ module bacq_lane
     .phase_accepted   (phase_accepted),
     .phase_rotation   (phase_rotation),
     .search_enable    (search_enable),
+    .detect_enable    (detect_enable),
     .clear            (clear),
     .window_start     (window_start),
     .restart          (restart),

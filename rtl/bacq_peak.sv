@@ -4,7 +4,7 @@ module bacq_peak
   import bacq_pkg::*;
 (
   input  logic                                 clk,
-  input  logic                                 search_clk,
+  input  logic                                 detect_clk,
   input  logic                                 rst_n,
   input  logic                                 search_active,
   input  logic                                 search_open_mark,
@@ -19,6 +19,7 @@ module bacq_peak
   input  logic                                 phase_accepted,
   input  logic [5:0]                           phase_rotation,
   output logic                                 search_enable,
+  output logic                                 detect_enable,
   output logic                                 clear,
   output logic                                 window_start,
   output logic                                 restart,
@@ -97,6 +98,9 @@ module bacq_peak
   assign clear = search_active && search_open_mark;
   assign search_enable = clear || (search_active && running && !rev_found);
 
+  // Run the correlator's matching and the hit counters until the detection
+  assign detect_enable = clear || (search_active && running && !detected);
+
   // Take every reversed word after the detection as an anchor
   // A new anchor ends the attempt in progress at whatever step it has reached,
   // so a detection on the noise before a burst cannot hold the lane past the
@@ -146,7 +150,7 @@ module bacq_peak
   // The metric is 4 * score + 4, so the threshold is scaled to the score.
   assign score_threshold = (threshold == '0) ? '0 : 11'((threshold - 13'd1) >> 2);
 
-  always_ff @(posedge search_clk) begin
+  always_ff @(posedge detect_clk) begin
     for (int k = 0; k < OFFSETS; k++) begin
       logic [10:0] sum;
       sum = (11'(terms[9*(TEMPLATES*k) +: 9]) + 11'(terms[9*(TEMPLATES*k + 1) +: 9]))
@@ -156,7 +160,7 @@ module bacq_peak
     end
   end
 
-  always_ff @(posedge search_clk) begin
+  always_ff @(posedge detect_clk) begin
     if (clear)
       score_valid <= 1'b0;
     else
@@ -179,7 +183,7 @@ module bacq_peak
     end
   end
 
-  always_ff @(posedge search_clk) begin
+  always_ff @(posedge detect_clk) begin
     for (int q = 0; q < TAPS; q++) begin
       if (clear)
         counter[q] <= 2'd0;
@@ -196,7 +200,7 @@ module bacq_peak
       level2[i] = larger(level1[2*i], level1[2*i + 1]);
   end
 
-  always_ff @(posedge search_clk) begin
+  always_ff @(posedge detect_clk) begin
     for (int i = 0; i < 8; i++) begin
       eight_q[i] <= level2[i];
       if (clear)
@@ -211,7 +215,7 @@ module bacq_peak
       level4[i] = larger(level3[2*i], level3[2*i + 1]);
   end
 
-  always_ff @(posedge search_clk) begin
+  always_ff @(posedge detect_clk) begin
     for (int i = 0; i < 2; i++) begin
       two_q[i] <= level4[i];
       if (clear)
@@ -222,7 +226,7 @@ module bacq_peak
   assign winner = larger(two_q[0], two_q[1]);
 
   // Keep only the first detection
-  always_ff @(posedge search_clk) begin
+  always_ff @(posedge detect_clk) begin
     detect_offset_q <= winner.offset;
     if (clear) begin
       detect_q <= 1'b0;
