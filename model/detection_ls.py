@@ -20,7 +20,13 @@ MINV_BITS = 24
 ACCEPT_FACTOR = 2
 SCORE_SHIFT = 18
 THRESHOLDS = (400, 1000)
-RESTART_WORDS = 75
+# An attempt's verdict falls 78 cycles after its anchor word leaves the deskew unit and a
+# later anchor is found 8 cycles after its word leaves it, so a later word ends an attempt
+# that would report only up to c_a + 69. The three words after an anchor start no attempt.
+VERDICT_CYCLES = 78
+ANCHOR_CYCLES = 8
+LAST_ENDING_WORD = VERDICT_CYCLES - ANCHOR_CYCLES - 1
+ANCHOR_GUARD_WORDS = 3
 PREAMBLE_LATER_PERIODS = 8 + 32 + 35 + 17
 NOISE_KINDS = (("gauss 4", "normal", 4.0), ("gauss 20", "normal", 20.0), ("uniform 20", "uniform", 20.0))
 
@@ -167,10 +173,11 @@ def circular_distance(first, second):
     return min(step, TAPS - step)
 
 
-# Find the first detection after start_word
-def first_detection(metric, limit, start_word):
+# Find the detection: the first word in which a phase hits in three successive periods
+# The counters count from the third word of the search, which opens with word 0.
+def first_detection(metric, limit):
     hits = metric >= limit
-    ends = np.arange(max(32 * (start_word + 2) + 2 * TAPS, TAPS - 1), len(metric))
+    ends = np.arange(64 + 2 * TAPS, len(metric))
     if len(ends) == 0:
         return None
     recurring = hits[ends] & hits[ends - TAPS] & hits[ends - 2 * TAPS]
@@ -182,41 +189,47 @@ def first_detection(metric, limit, start_word):
     return int(in_word[np.argmax(metric[in_word])])
 
 
-# Run one lane's search to its report
-def run_search(levels, signs, metric, reversed_flags, limit, lane_model):
+# Decide the phase on the probe of an anchor word and test its candidates
+# Give the reversal index it would report, or None, and whether the probe was accepted.
+def attempt_verdict(levels, signs, c_a, limit, lane_model):
     turned, template_sums, weights, scale, k_periods, templates = lane_model
-    start_word = 0
+    m = 32 * (c_a + PROBE_WORD)
+    probe = (levels[m:m + TAPS] + levels[m + TAPS:m + 2 * TAPS])[None, :]
+    score, energy, shift, _ = probe_scores(probe, turned, template_sums, weights)
+    decided = int(np.argmax(score[0]))
+    accepted, _ = accept(score[0, decided], energy[0], shift[0], scale, k_periods)
+    if not accepted:
+        return None, False
+    points = candidates(c_a, decided)
+    return reversal_choice(points, [reversal_sum(signs, templates, n) for n in points], limit), True
+
+
+# Run one lane's search to its report
+# The lane detects once. Every later reversed word outside the guard of the latest anchor
+# starts an attempt and ends the one in progress, unless that one would report and the
+# word comes after c_a + 69. Attempts are listed as (c_a, accepted, n_rev it would report).
+def run_search(levels, signs, metric, reversed_flags, limit, lane_model):
+    n_det = first_detection(metric, limit)
+    if n_det is None:
+        return None, "no detection", None, []
     attempts = []
-    restarts = 0
-    while True:
-        n_det = first_detection(metric, limit, start_word)
-        if n_det is None:
-            return None, "no detection", attempts, restarts
-        later = np.nonzero(reversed_flags[n_det // 32 + 1:])[0]
-        if len(later) == 0:
-            attempts.append((n_det, None))
-            return None, "no anchor", attempts, restarts
-        c_a = n_det // 32 + 1 + int(later[0])
-        attempts.append((n_det, c_a))
-
-        # Decide the phase on the probe
-        m = 32 * (c_a + PROBE_WORD)
-        if m + 2 * TAPS > len(levels):
-            return None, "end of preamble", attempts, restarts
-        probe = (levels[m:m + TAPS] + levels[m + TAPS:m + 2 * TAPS])[None, :]
-        score, energy, shift, _ = probe_scores(probe, turned, template_sums, weights)
-        decided = int(np.argmax(score[0]))
-        accepted, _ = accept(score[0, decided], energy[0], shift[0], scale, k_periods)
-
-        # Test the candidates, or restart
-        # The restart takes the word that leaves the correction in cycle 78, which is word c_a + 75.
-        points = candidates(c_a, decided)
-        if accepted:
-            n_rev = reversal_choice(points, [reversal_sum(signs, templates, n) for n in points], limit)
-            if n_rev is not None:
-                return n_rev, "report", attempts, restarts
-        start_word = c_a + RESTART_WORDS
-        restarts += 1
+    for c in np.nonzero(reversed_flags[n_det // 32 + 1:])[0] + n_det // 32 + 1:
+        c = int(c)
+        if attempts:
+            c_a, _, n_rev = attempts[-1]
+            if c <= c_a + ANCHOR_GUARD_WORDS:
+                continue
+            if n_rev is not None and c > c_a + LAST_ENDING_WORD:
+                break
+        if 32 * (c + PROBE_WORD) + 2 * TAPS > len(levels):
+            return None, "end of preamble", n_det, attempts
+        n_rev, accepted = attempt_verdict(levels, signs, c, limit, lane_model)
+        attempts.append((c, accepted, n_rev))
+    if not attempts:
+        return None, "no anchor", n_det, attempts
+    if attempts[-1][2] is None:
+        return None, "no report", n_det, attempts
+    return attempts[-1][2], "report", n_det, attempts
 
 
 def main():
@@ -227,9 +240,18 @@ def main():
     parser.add_argument("--dc", type=float, default=0.0)
     parser.add_argument("--window", type=int, default=1, choices=(1, 2, 3, 4), help="window factor K")
     parser.add_argument("--probes", type=int, default=25, help="noise probes a burst for each noise kind")
-    parser.add_argument("--gap", type=int, default=64, help="words of quiet noise before the burst")
+    parser.add_argument("--gap", default="64",
+                        help="words of quiet noise before the burst, or LOW-HIGH to draw them uniformly a burst")
+    parser.add_argument("--idle", type=int, default=0,
+                        help="idle noise in the gap, integers drawn uniformly from -IDLE to +IDLE with no dc "
+                             "(0: the condition's noise and the lane's dc)")
     arguments = parser.parse_args()
     k_periods = arguments.window
+    gap_low, _, gap_high = arguments.gap.partition("-")
+    gap_low = int(gap_low)
+    gap_high = int(gap_high) if gap_high else gap_low
+    gap_text = f"{gap_low}" if gap_low == gap_high else f"{gap_low} to {gap_high}"
+    idle_text = f"idle noise within ±{arguments.idle} LSB" if arguments.idle > 0 else "the condition's noise"
 
     cases = ("late", "early")
     detect_back = {"late": TAPS, "early": 4 * TAPS}
@@ -238,6 +260,8 @@ def main():
     no_anchor = {case: 0 for case in cases}
     words_before = 0
     words_after = 0
+    ending_words = {case: 0 for case in cases}
+    ending_reach = []
     anchors_differ = 0
     wrong_phase = {case: 0 for case in cases}
     rejected = {case: 0 for case in cases}
@@ -270,7 +294,17 @@ def main():
     quiet_early = {limit: 0 for limit in THRESHOLDS}
     quiet_anchor_gap = {limit: 0 for limit in THRESHOLDS}
     quiet_spans = {limit: [] for limit in THRESHOLDS}
-    quiet_restarted = {limit: 0 for limit in THRESHOLDS}
+    quiet_attempts = {limit: [] for limit in THRESHOLDS}
+    quiet_attempts_before = {limit: [] for limit in THRESHOLDS}
+    quiet_ended = {limit: {} for limit in THRESHOLDS}
+    quiet_ending = {limit: [] for limit in THRESHOLDS}
+    quiet_ended_real = {limit: 0 for limit in THRESHOLDS}
+    quiet_no_real = {limit: 0 for limit in THRESHOLDS}
+    quiet_checked = {limit: 0 for limit in THRESHOLDS}
+    quiet_reach = {limit: LAST_ENDING_WORD for limit in THRESHOLDS}
+    quiet_pattern_words = {limit: 0 for limit in THRESHOLDS}
+    quiet_past_end = {limit: 0 for limit in THRESHOLDS}
+    gaps = []
     quiet_outcome = {(group, limit, outcome): 0 for group in ("all", "gap", "before")
                      for limit in THRESHOLDS for outcome in outcomes}
     quiet_places = {limit: {} for limit in THRESHOLDS}
@@ -282,11 +316,11 @@ def main():
     start_count = 0
     start_reversed = 0
     quiet_details = []
-    quiet_shown = {"no detection": 0, "no anchor": 0, "end of preamble": 0}
+    quiet_shown = {}
 
     print(f"detection_ls: {arguments.bursts} bursts, noise {arguments.noise} LSB, dc up to {arguments.dc} LSB, "
           f"lane gain 0.8 to 1.2, K = {k_periods}, thresholds {THRESHOLDS[0]} and {THRESHOLDS[1]}, "
-          f"seed {arguments.seed}, quiet gap {arguments.gap} words", flush=True)
+          f"seed {arguments.seed}, quiet gap {gap_text} words of {idle_text}", flush=True)
     for burst in range(arguments.bursts):
         if burst % 100 == 0:
             print(f"  burst {burst} of {arguments.bursts}", file=sys.stderr, flush=True)
@@ -324,6 +358,8 @@ def main():
         long_symbols = np.concatenate([-pattern if p == LEAD_PERIODS else pattern for p in range(long_periods)],
                                       axis=1)
         lane_model = (turned, template_sums, weights, scale, k_periods, templates)
+        gap = gap_low if gap_low == gap_high else int(quiet_random.integers(gap_low, gap_high + 1))
+        gaps.append(gap)
 
         bad = {key: False for key in failed_bursts}
         gap_bad = {limit: False for limit in THRESHOLDS}
@@ -382,6 +418,12 @@ def main():
                 c_a = c_det + 1 + int(later[0])
                 anchors[case] = c_a
                 spans[case].append(n_end - 32 * c_a)
+
+                # Count reversed words after the anchor's guard, which would end its attempt,
+                # in the words that lie wholly in the periods built
+                stop = min(c_a + LAST_ENDING_WORD + 1, burst_end // 32)
+                ending_words[case] += int(reversed_flags[c_a + ANCHOR_GUARD_WORDS + 1:stop].sum())
+                ending_reach.append(stop - 1 - c_a)
 
                 # Fold the probe and score every rotation
                 m = 32 * (c_a + PROBE_WORD)
@@ -443,12 +485,16 @@ def main():
                 anchors_differ += 1
 
             # Place the burst after a quiet gap
-            gap_first = 32 * arguments.gap + offset
+            # With --idle the gap holds the bench's idle noise, integers drawn uniformly within
+            # the bound with no dc and no gain; otherwise the condition's noise and the lane's dc.
+            gap_first = 32 * gap + offset
             gap_end = gap_first + TAPS * (LEAD_PERIODS + 1) - 1
             gap_length = gap_first + long_periods * TAPS
             waves = np.array([component(long_symbols[c], np.arange(gap_length) - gap_first) for c in range(4)])
             raw = (gain * AMPLITUDE * (mix[lane] @ waves) + dc
                    + arguments.noise * quiet_random.standard_normal(gap_length))
+            if arguments.idle > 0:
+                raw[:gap_first] = quiet_random.integers(-arguments.idle, arguments.idle + 1, gap_first)
             gap_levels = np.clip(np.floor(raw + 0.5), -128, 127).astype(np.int64)
             gap_signs = np.where(gap_levels >= 0, 1, -1)
             gap_metric = np.zeros(gap_length, np.int64)
@@ -468,24 +514,58 @@ def main():
                                      f"{32 * c - gap_first}, A {moved[c]} U {kept[c]} B {before[c]}")
 
             # Follow the search at each threshold
+            # An anchor counts as on the inverted period or later when its word ends at or after
+            # the period's first sample; the first such attempt is the real one.
+            inverted_first = gap_end - TAPS + 1
             for limit in THRESHOLDS:
-                n_rev, reason, attempts, restarts = run_search(gap_levels, gap_signs, gap_metric, gap_flags,
-                                                               limit, lane_model)
+                n_rev, reason, n_det, attempts = run_search(gap_levels, gap_signs, gap_metric, gap_flags,
+                                                            limit, lane_model)
                 groups = ["all"]
-                n_det, c_a = attempts[0] if attempts else (None, None)
                 if n_det is not None and n_det < gap_first + 3 * TAPS - 1:
                     quiet_early[limit] += 1
                 if n_det is not None and n_det < gap_first:
                     groups.append("gap")
-                    if c_a is not None:
-                        quiet_spans[limit].append(gap_end - 32 * c_a)
-                if c_a is not None and 32 * c_a + 31 < gap_end - TAPS + 1:
+                if attempts and 32 * attempts[0][0] + 31 < inverted_first:
                     groups.append("before")
-                    quiet_anchor_gap[limit] += 32 * c_a + 31 < gap_first
-                quiet_restarted[limit] += restarts > 0
+                    quiet_anchor_gap[limit] += 32 * attempts[0][0] + 31 < gap_first
+                if n_det is not None:
+                    quiet_attempts[limit].append(len(attempts))
+                    quiet_attempts_before[limit].append(sum(1 for c, _, _ in attempts
+                                                            if 32 * c + 31 < inverted_first))
+
+                # Attempts that would have reported but were ended by a later anchor, and the
+                # words from each to the anchor that ended it
+                for (c, _, would), (ender, _, _) in zip(attempts[:-1], attempts[1:]):
+                    if would is not None:
+                        place = "n_end" if would == gap_end else f"{would - gap_end:+d}"
+                        quiet_ended[limit][place] = quiet_ended[limit].get(place, 0) + 1
+                        quiet_ending[limit].append(ender - c)
+                        quiet_ended_real[limit] += 32 * ender + 31 >= inverted_first
+
+                # Reversed words after the real anchor's guard, up to its verdict
+                real = [c for c, _, _ in attempts if 32 * c + 31 >= inverted_first]
+                if n_det is not None and not real:
+                    quiet_no_real[limit] += 1
+                    later = [int(c) for c in np.nonzero(gap_flags)[0]
+                             if c > n_det // 32 and 32 * c + 31 >= inverted_first]
+                    real = later[:1]
+                if real:
+                    stop = min(real[0] + LAST_ENDING_WORD + 1, gap_length // 32)
+                    quiet_checked[limit] += 1
+                    quiet_reach[limit] = min(quiet_reach[limit], stop - 1 - real[0])
+                    for c in np.nonzero(gap_flags[real[0] + ANCHOR_GUARD_WORDS + 1:stop])[0]:
+                        quiet_pattern_words[limit] += 1
+                        quiet_details.append(f"threshold {limit} burst {burst} lane {lane}: reversed word "
+                                             f"c_a + {int(c) + ANCHOR_GUARD_WORDS + 1} after the real anchor "
+                                             f"(n_end - 32*c_a {gap_end - 32 * real[0]})")
+
                 gap_bad[limit] |= n_rev != gap_end
+                if n_rev is not None:
+                    c_a = attempts[-1][0]
+                    quiet_past_end[limit] += c_a + LAST_ENDING_WORD >= gap_length // 32
                 if n_rev == gap_end:
                     outcome = "n_end"
+                    quiet_spans[limit].append(gap_end - 32 * c_a)
                 elif n_rev is not None:
                     outcome = "elsewhere"
                     place = f"{n_rev - gap_end:+d}"
@@ -495,18 +575,18 @@ def main():
                     quiet_reasons[limit][reason] = quiet_reasons[limit].get(reason, 0) + 1
                 for group in groups:
                     quiet_outcome[group, limit, outcome] += 1
-                early_miss = outcome == "none" and len(groups) > 1 and len(quiet_details) < 60
-                other_miss = outcome == "none" and len(groups) == 1 and quiet_shown[reason] < 3
-                if other_miss:
-                    quiet_shown[reason] += 1
-                if outcome == "elsewhere" or early_miss or other_miss:
-                    steps = ", ".join(f"(n_det {n - gap_first:+d}, "
-                                      f"n_end - 32*c_a {'none' if c is None else gap_end - 32 * c})"
-                                      for n, c in attempts)
-                    quiet_details.append(f"threshold {limit} burst {burst} lane {lane}: dc {dc:+.2f}, "
-                                         f"offset {offset}, {reason}"
+                shown = quiet_shown.get((limit, reason), 0)
+                if outcome == "elsewhere" or (outcome == "none" and shown < 20):
+                    quiet_shown[limit, reason] = shown + 1
+                    steps = ", ".join(f"(n_end - 32*c_a {gap_end - 32 * c}, "
+                                      f"{'accepted' if accepted else 'refused'}, "
+                                      f"{'none' if would is None else f'n_rev - n_end {would - gap_end:+d}'})"
+                                      for c, accepted, would in attempts)
+                    quiet_details.append(f"threshold {limit} burst {burst} lane {lane}: gap {gap} words, "
+                                         f"dc {dc:+.2f}, offset {offset}, {reason}"
                                          f"{'' if n_rev is None else f' at n_end {n_rev - gap_end:+d}'}, "
-                                         f"attempts relative to the burst start: {steps if steps else 'none'}")
+                                         f"n_det {'none' if n_det is None else f'{n_det - gap_first:+d}'} "
+                                         f"from the burst start, attempts: {steps if steps else 'none'}")
         for key in failed_bursts:
             failed_bursts[key] += bad[key]
         for limit in THRESHOLDS:
@@ -558,6 +638,9 @@ def main():
               f"outside 13 to 65 {outside}, no anchor {no_anchor[case]}")
     print(f"detection_ls: reversed words in the pattern before the inverted period {words_before}, "
           f"after the period that follows it {words_after}")
+    print(f"detection_ls: reversed words from c_a + {ANCHOR_GUARD_WORDS + 1} to c_a + {LAST_ENDING_WORD} "
+          f"(built to c_a + {min(ending_reach)} to {max(ending_reach)}), late {ending_words['late']}, "
+          f"early {ending_words['early']}")
     print(f"detection_ls: lanes whose late and early anchors differ {anchors_differ}")
     print(f"detection_ls: window start after n_end {min(window_starts)} to {max(window_starts)}")
     for case in cases:
@@ -589,25 +672,44 @@ def main():
     print(f"detection_ls: exact least-squares share on the preamble {min(exact_preamble):.3f} to "
           f"{max(exact_preamble):.3f}")
     print(f"detection_ls: largest magnitudes, beta {widths[0]}, a {widths[1]}, score {widths[2]}, E {widths[3]}")
-    print(f"detection_ls: gap {arguments.gap} words, reversed words of noise alone {gap_words_reversed} of "
-          f"{gap_words}, reversed burst words that start before its sample 45 {start_reversed} of {start_count}")
+    print(f"detection_ls: gap {gap_text} words (mean {float(np.mean(gaps)):.1f}) of {idle_text}, reversed words of "
+          f"noise alone {gap_words_reversed} of {gap_words}, reversed burst words that start before its sample 45 "
+          f"{start_reversed} of {start_count}")
     for limit in THRESHOLDS:
-        span = quiet_spans[limit]
+        title = f"detection_ls: gap {gap_text} words, threshold {limit:4d}"
         detected = sum(quiet_outcome["gap", limit, outcome] for outcome in outcomes)
         anchored = sum(quiet_outcome["before", limit, outcome] for outcome in outcomes)
-        print(f"detection_ls: gap {arguments.gap} words, threshold {limit:4d}: first detection with a window in "
-              f"the gap {quiet_early[limit]}, ending in the gap {detected}, n_end - 32*c_a after it "
-              f"{f'{min(span)} to {max(span)}' if span else 'none'}; first anchor before the inverted period "
-              f"{anchored} (in the gap {quiet_anchor_gap[limit]}); lanes that restarted {quiet_restarted[limit]}")
-        for group, title in (("all", "all lanes"), ("gap", "first detection ending in the gap"),
-                             ("before", "first anchor before the inverted period")):
+        counts = quiet_attempts[limit]
+        before = quiet_attempts_before[limit]
+        print(f"{title}: first detection with a window in the gap {quiet_early[limit]}, ending in the gap "
+              f"{detected}; first anchor before the inverted period {anchored} (in the gap "
+              f"{quiet_anchor_gap[limit]})")
+        print(f"{title}: attempts a detecting lane {float(np.mean(counts)) if counts else 0:.2f} mean, "
+              f"{max(counts, default=0)} max, lanes with more than one {sum(1 for n in counts if n > 1)}; "
+              f"before the inverted period {float(np.mean(before)) if before else 0:.2f} mean, "
+              f"{max(before, default=0)} max")
+        for group, name in (("all", "all lanes"), ("gap", "first detection ending in the gap"),
+                            ("before", "first anchor before the inverted period")):
             counts = ", ".join(f"{outcome} {quiet_outcome[group, limit, outcome]}" for outcome in outcomes)
-            print(f"detection_ls: gap {arguments.gap} words, threshold {limit:4d}, {title:39s} reports {counts}")
+            print(f"{title}, {name:39s} reports {counts}")
         places = ", ".join(f"{place}: {count}" for place, count in sorted(quiet_places[limit].items()))
         reasons = ", ".join(f"{reason}: {count}" for reason, count in sorted(quiet_reasons[limit].items()))
-        print(f"detection_ls: gap {arguments.gap} words, threshold {limit:4d}, reports elsewhere "
-              f"{places if places else 'none'}; no report {reasons if reasons else 'none'}; failed bursts "
-              f"{quiet_failed_bursts[limit]}")
+        print(f"{title}, reports elsewhere {places if places else 'none'}; no report "
+              f"{reasons if reasons else 'none'}; failed bursts {quiet_failed_bursts[limit]}")
+        span = quiet_spans[limit]
+        ended = ", ".join(f"{place}: {count}" for place, count in sorted(quiet_ended[limit].items()))
+        print(f"{title}, n_end - 32*c_a of the attempts reporting n_end "
+              f"{f'{min(span)} to {max(span)}' if span else 'none'}; "
+              f"reports whose words to c_a + {LAST_ENDING_WORD} pass the periods built {quiet_past_end[limit]}; "
+              f"attempts ended that would have reported {ended if ended else 'none'}")
+        if quiet_ending[limit]:
+            print(f"{title}, of these ended by the real anchor or a later one {quiet_ended_real[limit]}, words from "
+                  f"the attempt's anchor to the one that ended it {min(quiet_ending[limit])} to "
+                  f"{max(quiet_ending[limit])} (at most {LAST_ENDING_WORD})")
+        print(f"{title}, real anchors (the first on the inverted period or later) {quiet_checked[limit]}, "
+              f"lanes without such an attempt {quiet_no_real[limit]}, reversed words from c_a + "
+              f"{ANCHOR_GUARD_WORDS + 1} to c_a + "
+              f"{min(quiet_reach[limit], LAST_ENDING_WORD)} {quiet_pattern_words[limit]}")
     for line in start_details:
         print(f"detection_ls: gap reversed burst word {line}")
     for line in quiet_details:
