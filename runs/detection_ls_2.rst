@@ -6,7 +6,7 @@ in every lane whose search opens on quiet noise, as in the quiet part of the ben
 detection run. In that search the lane detects once. Every later reversed word starts
 a new attempt and ends the one in progress, except the three words after the latest
 anchor. A new anchor no longer ends an attempt that would report once its word lies
-past ``c_a + 69``. ``model/detection_ls.py`` (9d831ba) now follows this search in
+past ``c_a + 69``. ``model/detection_ls.py`` (0ae2e26) now follows this search in
 place of the restart 75 words after a failed anchor. It evaluates the stimulus
 definition and the specification's integer arithmetic, not the RTL.
 

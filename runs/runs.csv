@@ -109,4 +109,4 @@ top_mutants_1,2026-12-27,bacq_top,signoff,,,,,,,,1d76e7a,"sign-off's mutant chec
 top_signoff_13,2026-12-27,bacq_top,signoff,,,,,,,,8237660,"whole run on top_ls_3 with burst control kept in the mutant model, from 05:08; ended out of memory at 06:24 beside the lane's run, after slack (42 of 42) bench (20 of 20) coverage power gatesim (24 of 24) rtl and ir (7.04% VDD 7.46% VSS, listed) had run; no verdict"
 lane_signoff_10,2026-12-27,bacq_lane,signoff,9.68,0,3.0,,0,85580,13774,8237660,"whole run with --record on lane_ls_1 with the unit bench as an extra bench, from 06:04 to 07:21; SIGNOFF PASS: 26 passed; mutants 27 of 30 and 16 of 20 (22 and 13 by the system bench alone, which binds at a release); coverage 99.7% lines 99.1% branches; static drop 0.47%; power 38.2 mW"
 top_signoff_14,2026-12-27,bacq_top,signoff,1.2,0,3.5,,0,172110,23088,8237660,"whole run with --record on top_ls_3, alone, from 07:22 to 09:20; SIGNOFF FAIL: 26 passed; failed mutants (24 of 30 and 11 of 20, burst control kept; now a pending row); open ir (7.04% VDD 7.46% VSS) and constrained (tool: row); bench 20 of 20; gatesim 24 of 24; coverage 99.3% lines 97.8% branches; power 328.5 mW"
-detection_ls_2,2026-12-27,bacq_top,model,,,,,,,,9d831ba,"model/detection_ls.py with the lane search of 97d9a71 (one detection; every reversed word outside the three after the latest anchor starts an attempt) in place of the restart: quiet condition of 8 to 64 words of idle noise within ±20 LSB (seeds 9 to 12, 15,992 lanes) every lane reports n_end at 400 with 1.5 attempts a lane (at most 11) and no burst fails; 64-word gap failed bursts at 400 0 0 0 1 against 854 414 0 297 with the restart; no lane reports another index; noise passes both tests in 1 probe in 7,900 at 400 (runs/detection_ls_2.rst)"
+detection_ls_2,2026-12-27,bacq_top,model,,,,,,,,0ae2e26,"model/detection_ls.py with the lane search of 97d9a71 (one detection; every reversed word outside the three after the latest anchor starts an attempt) in place of the restart: quiet condition of 8 to 64 words of idle noise within ±20 LSB (seeds 9 to 12, 15,992 lanes) every lane reports n_end at 400 with 1.5 attempts a lane (at most 11) and no burst fails; 64-word gap failed bursts at 400 0 0 0 1 against 854 414 0 297 with the restart; no lane reports another index; noise passes both tests in 1 probe in 7,900 at 400 (runs/detection_ls_2.rst)"
