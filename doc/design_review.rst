@@ -394,3 +394,51 @@ changed plan was reviewed again against the requirements. These are its cases.
      - Timing and attempts; the detection run's quiet part
 
 
+
+Review of the search that runs until the report
+-----------------------------------------------
+
+A lane that detected on the quiet noise before a burst was blind for about 70 words,
+and could report from candidates in that noise (D6, D12). The lane now takes every
+reversed word after the detection as a new anchor, which ends the attempt in
+progress. That changed the architecture, so the changed plan was reviewed again.
+These are its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - With 60 leading periods and a burst sent 51 words late, a lane anchored on
+       the noise before it, took its probe from the leading periods and accepted
+       the burst's phase. The
+       burst's own first reversed word came 86 words after that anchor, past the
+       69 in which it could end the attempt, so the lane reported from a noise
+       candidate 2,745 samples early and its clamped skew was committed. 42 or
+       more leading periods let this happen.
+     - serious
+     - The preamble carries 6 to 36 leading periods, with which the burst's own
+       anchor always comes within 65 words of such a noise anchor. A later burst
+       arrival is covered by the search field.
+     - Templates and the preamble, Timing and attempts; the detection run's
+       quiet_long part (36 leading periods)
+   * - Q2
+     - The testbench noted at most 16 periods of a burst, so a burst with more
+       leading periods was never owed its reversal, and the run of Q1 passed.
+     - minor
+     - The bench notes 40 periods, more than the preamble's 37 leading and
+       inverted periods.
+     - the detection run's quiet_long part
+   * - Q3
+     - The correlator, about 30,000 cells a lane, ran until the report, about 93
+       cycles of every 200-cycle burst of the workload instead of 23.
+     - moderate
+     - The correlator's matching and the hit counters run on a clock gate of
+       their own that closes at the detection. Only the sign history and the
+       anchor test run on until the report.
+     - the workload's power in the sign-off of both levels

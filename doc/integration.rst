@@ -233,7 +233,7 @@ tpl_0 to tpl_3 that the host programs. The transmitter sends, in order:
 ===========================  =========================================
 periods of 28 symbols        content
 ===========================  =========================================
-6 or more                    the pattern
+6 to 36                      the pattern
 1                            the pattern with every symbol negated
 43 + 32 K, and 17 more       the pattern
 for K = 1
@@ -247,7 +247,12 @@ after sample 64 of burst word 0 as deskewed (its first valid correlation) and be
 the inverted period. Otherwise the metric, which does not see the sign, can detect on
 the inverted period, and the lane then either still finds the inverted period's end
 or misses the burst. With P leading periods the preamble may therefore start up to
-45 (P - 3) - 20 samples before burst word 0 (115 samples with 6 periods).
+45 (P - 3) - 20 samples before burst word 0 (115 samples with 6 periods). A burst
+that may arrive later is covered by the search field, not by more leading periods.
+More than 36 leading periods must not be sent, because a lane that anchors on the
+noise just before such a burst can take its probe from the leading periods and
+report before the burst's own inverted period arrives (Redondo-BurstAcq
+specification, Timing and attempts).
 
 The window ends no later than about 340 + 1,440 K samples after the inverted period
 for K of 2 to 4, and 1,110 + 1,440 K for K = 1, whose window starts later so that the

@@ -152,7 +152,7 @@ preamble is, in template periods of 45 samples:
 =========  ===========================  ===========================================
 periods    content                      purpose
 =========  ===========================  ===========================================
-6 or more  the pattern                  detection (three periods must recur)
+6 to 36    the pattern                  detection (three periods must recur)
 1          the pattern inverted         skew reference
 8          the pattern                  anchor and probe, the window starts
 32 K       the pattern                  rest of the window, K = 1 to 4
@@ -320,6 +320,15 @@ still in progress, since it lies at least 8 words after the burst's first sample
 so outside every guard. Within the pattern no word is reversed, so nothing ends the
 burst's own attempt. The quiet time between S0 and the preamble is therefore limited
 only by the search field (Redondo-BurstAcq integration guide, MAC).
+
+This rests on the bound of 36 leading periods. The probe of an anchor word c ends
+with sample 32 c + 409, so a noise anchor whose probe reaches the burst lies at most
+409 samples before the burst's first sample. The burst's own anchor lies at most
+45 P + 62 samples after that sample (n_end - 32 c_a was never below -18 in run
+detection_ls_1). With P = 36 the two anchors are at most 65 words apart, so the
+burst's anchor ends the noise attempt before its verdict. With 60 leading periods
+an attempt whose probe lay on the leading periods reported from its noise
+candidates, about 2,800 samples early.
 
 Accumulators
 ~~~~~~~~~~~~

@@ -17,7 +17,7 @@ module bacq_tb;
   localparam int UNKNOWN_WORD   = -2;
   localparam int MARGINAL_THRESHOLDS [3] = '{1750, 1950, 2300};
   localparam int REPORT_MARGIN  = 3;
-  localparam int PERIOD_NOTES   = 16;
+  localparam int PERIOD_NOTES   = 40;
 
   // Lead of core_rst_n before a core edge that clears mac_grant_ready at that edge, in ns
   localparam real RESET_LEAD_MAC = 0.55;
@@ -2816,8 +2816,9 @@ module bacq_tb;
   localparam int PART_ROTATION    = 0;
   localparam int PART_ROTATION_DC = 1;
   localparam int PART_QUIET       = 2;
-  localparam int PART_NOISE       = 3;
-  localparam int PARTS            = 4;
+  localparam int PART_QUIET_LONG  = 3;
+  localparam int PART_NOISE       = 4;
+  localparam int PARTS            = 5;
 
   bit part_started [PARTS];
   int part_first [PARTS];
@@ -2831,6 +2832,7 @@ module bacq_tb;
       PART_ROTATION: return "rotation";
       PART_ROTATION_DC: return "rotation_dc";
       PART_QUIET: return "quiet";
+      PART_QUIET_LONG: return "quiet_long";
       default: return "noise";
     endcase
   endfunction
@@ -2875,7 +2877,8 @@ module bacq_tb;
     case (part)
       PART_ROTATION: test_rotation();
       PART_ROTATION_DC: test_rotation_dc();
-      PART_QUIET: test_quiet();
+      PART_QUIET: test_quiet(6);
+      PART_QUIET_LONG: test_quiet(36);
       default: test_noise();
     endcase
     part_end[part] = burst_count;
@@ -2887,6 +2890,7 @@ module bacq_tb;
     run_part(PART_ROTATION);
     run_part(PART_ROTATION_DC);
     run_part(PART_QUIET);
+    run_part(PART_QUIET_LONG);
     run_part(PART_NOISE);
   endtask
 
@@ -2950,31 +2954,34 @@ module bacq_tb;
   // preamble every lane carries idle noise of up to 20 LSB, on which lanes detect
   // and anchor. The search keeps the guide's rule, REPORT_MARGIN + 1 cycles over its
   // shortest, since the bench cannot predict a report within that margin of the
-  // deadline.
-  task automatic test_quiet();
+  // deadline. The long part sends the most leading periods that the guide allows,
+  // whose inverted period lies furthest from an anchor on the noise before them.
+  task automatic test_quiet(int lead_periods);
     config_t cfg;
     burst_record b;
     longint s0;
     int late;
+    int length;
     source.noise_sigma = 2.0;
     source.idle_noise = 20;
     for (int lane = 0; lane < LANES; lane++) source.lane_skew[lane] = random.range(0, 30);
     make_configuration(400, 1, 64, 1024, cfg);
     bring_up(cfg);
     s0 = cycle + 40;
+    length = 180 + (CORRELATOR_TAPS * (lead_periods - 6) + SAMPLES - 1) / SAMPLES;
     for (int i = 0; i < 12; i++) begin
       late = random.range(8, 64);
-      b = plan_burst(s0, 90 + i, 180 + late, 0, 1, 6, payload_for(180, 1, 6), real'(random.range(0, 89)),
-                     real'(random.range(0, 359)), 40.0, late);
+      b = plan_burst(s0, 90 + i, length + late, 0, 1, lead_periods, payload_for(length, 1, lead_periods),
+                     real'(random.range(0, 89)), real'(random.range(0, 359)), 40.0, late);
       b.search = rule_search(b) + REPORT_MARGIN + 1;
       b.use_defaults = 1;
       $display("[%0d] quiet: burst %0d sent %0d words late, search %0d", cycle, b.id, late, b.search);
       offer_grant(b, s0 - 120, 0);
-      s0 += 180 + late;
+      s0 += length + late;
     end
-    wait_bursts_done(5000);
+    wait_bursts_done(6000);
     source.idle_noise = 0;
-    check_counts("quiet");
+    check_counts(lead_periods == 6 ? "quiet" : "quiet_long");
   endtask
 
   // S2: grants of an ONU that sends nothing, on noise of up to 20 LSB
@@ -3548,6 +3555,7 @@ module bacq_tb;
       "rotation": run_part(PART_ROTATION);
       "rotation_dc": run_part(PART_ROTATION_DC);
       "quiet": run_part(PART_QUIET);
+      "quiet_long": run_part(PART_QUIET_LONG);
       "noise": run_part(PART_NOISE);
       "detection": test_detection();
       default: fail($sformatf("unknown test %s", test_name));
