@@ -768,12 +768,14 @@ module bacq_burst
   // Run the configuration commit
   // The commit waits until no burst holds the shadows and no grant is in
   // flight, then loads the held configuration and shifts the chain into every
-  // lane before it answers.
-  assign commit_pending = commit != CFG_IDLE && commit != CFG_DRAIN;
-
+  // lane before it answers. commit_pending marks the states from CFG_WAIT to
+  // CFG_DONE in a register of its own, so that the grant's ready decision at
+  // the MAC port does not reach back to the state register, which sits with the
+  // chain.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       commit         <= CFG_IDLE;
+      commit_pending <= 1'b0;
       beat           <= '0;
       cfg_load       <= 1'b0;
       cmd_done       <= 1'b0;
@@ -785,7 +787,8 @@ module bacq_burst
       case (commit)
         CFG_IDLE: begin
           if (cmd_req && cmd_kind == 2'd0) begin
-            commit <= CFG_WAIT;
+            commit         <= CFG_WAIT;
+            commit_pending <= 1'b1;
           end
         end
         CFG_WAIT: begin
@@ -809,8 +812,9 @@ module bacq_burst
           end
         end
         CFG_DONE: begin
-          cmd_done <= 1'b1;
-          commit   <= CFG_DRAIN;
+          cmd_done       <= 1'b1;
+          commit         <= CFG_DRAIN;
+          commit_pending <= 1'b0;
         end
         CFG_DRAIN: begin
           if (!cmd_req) begin
@@ -818,7 +822,8 @@ module bacq_burst
           end
         end
         default: begin
-          commit <= CFG_IDLE;
+          commit         <= CFG_IDLE;
+          commit_pending <= 1'b0;
         end
       endcase
     end
