@@ -153,21 +153,26 @@ twelve, the most that the sign-off takes.
        threshold 0 right after it, whose search starts from cleared hit counters.
      - S6
    * - detection
-     - Preamble detection in three parts, each from power-up. The rotation part sends
+     - Preamble detection in five parts, each from power-up. The rotation part sends
        12 bursts at random polarization rotations and carrier phases, A = 40 LSB and
        2 LSB of noise, at a threshold of 400. The rotation_dc part sends 30 such bursts
-       with lane dc of up to 6 LSB and 3 LSB of noise at 1,000. The noise part offers
-       10 grants without a burst on noise of up to 20 LSB at 400, and runs last
-       because it can end at the error limit. A rotated burst is owed the exact
+       with lane dc of up to 6 LSB and 3 LSB of noise at 1,000. The quiet part sends
+       the rotation part's bursts 8 to 64 words later, with idle noise drawn
+       uniformly from -20 to +20 LSB on every lane until the preamble, and a search
+       that keeps the integration guide's rule with 4 cycles to spare (the bench
+       does not predict a report within 3 cycles of the deadline). The quiet_long
+       part does the same with 36 leading periods, the most that the guide allows.
+       The noise part offers 10 grants without a burst on noise of up to 20 LSB at
+       400, and runs last because it can end at the error limit. A rotated burst is owed the exact
        reversal where, at each lane's template phase, three successive leading periods
        reach the threshold, no later leading period reverses there and the inverted
        period does. Every owed burst must be refined with every lane reversed exactly
        at the end of its inverted period, and every grant without a burst must be
        closed as missed at its deadline. Each part is judged
        over its own bursts and prints its own figures, and a part that never started
-       fails the run. ``+test=rotation``, ``+test=rotation_dc`` and ``+test=noise`` run
-       one part alone.
-     - R1, S2, D1, D2, D5, D11
+       fails the run. ``+test=rotation``, ``+test=rotation_dc``, ``+test=quiet``,
+       ``+test=quiet_long`` and ``+test=noise`` run one part alone.
+     - R1, S2, D1, D2, D5, D6, D11, D12, Q1
 
 The store protocol is also model-checked outside CI (``make model``), with two ONUs in
 a model of the messages and a model of the store pipeline, cycle by cycle
