@@ -227,6 +227,8 @@ module bacq_tb;
 
   // Bench state
   string        test_name;
+  int           first_part;
+  int           last_part;
   int           seed;
   real          core_period;
   real          lane_half [LANES];
@@ -2813,6 +2815,8 @@ module bacq_tb;
   endtask
 
   // Detection parts, each judged over its own bursts
+  // The detection run takes them in this order. Noise runs last, because its
+  // part can end at the error limit.
   localparam int PART_ROTATION    = 0;
   localparam int PART_ROTATION_DC = 1;
   localparam int PART_QUIET       = 2;
@@ -2879,15 +2883,6 @@ module bacq_tb;
       default: test_noise();
     endcase
     part_end[part] = burst_count;
-  endtask
-
-  // R1 and S2 in one run
-  // Noise runs last, because its part can end at the error limit.
-  task automatic test_detection();
-    run_part(PART_ROTATION);
-    run_part(PART_ROTATION_DC);
-    run_part(PART_QUIET);
-    run_part(PART_NOISE);
   endtask
 
   // Rotated bursts at A = 40 with default seeds, every polarization angle and carrier phase
@@ -3467,6 +3462,8 @@ module bacq_tb;
     expected_lost = 0;
     tap_out_ready_rate = 0.8;
     tap_in_valid_rate = 0.7;
+    first_part = -1;
+    last_part = -1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.711111;
@@ -3545,13 +3542,20 @@ module bacq_tb;
       "tap_handshake": test_tap_handshake();
       "taps": test_taps();
       "control": test_control();
-      "rotation": run_part(PART_ROTATION);
-      "rotation_dc": run_part(PART_ROTATION_DC);
-      "quiet": run_part(PART_QUIET);
-      "noise": run_part(PART_NOISE);
-      "detection": test_detection();
+      "rotation": first_part = PART_ROTATION;
+      "rotation_dc": first_part = PART_ROTATION_DC;
+      "quiet": first_part = PART_QUIET;
+      "noise": first_part = PART_NOISE;
+      "detection": begin
+        first_part = 0;
+        last_part = PARTS - 1;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Run the detection parts from one call, which the simulator then builds once
+    if (first_part >= 0 && last_part < 0) last_part = first_part;
+    for (int part = first_part; part >= 0 && part <= last_part; part++) run_part(part);
     finished = 1;
     report();
     $finish;
