@@ -70,6 +70,8 @@ package bacq_stimulus_pkg;
     longint tail_from;
     bit     tail_lane [LANES];
     int     tail [LANES][CORRELATOR_TAPS];
+    bit     drawn_lane [LANES];
+    int     drawn [LANES][$];
     int     symbols [4][$];
     real    mixing [4][4];
     longint samples;
@@ -259,6 +261,7 @@ package bacq_stimulus_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         burst.polarity[lane] = 1;
         burst.tail_lane[lane] = 0;
+        burst.drawn_lane[lane] = 0;
       end
       periods = burst.preamble_periods();
       for (int c = 0; c < 4; c++) begin
@@ -301,6 +304,8 @@ package bacq_stimulus_pkg;
       burst = bursts[cursor[lane]];
       if (m < burst.start || !burst.present) return 0.0;
       r = m - burst.start;
+      // A drawn lane takes its levels as given, sample by sample
+      if (burst.drawn_lane[lane] && r < burst.drawn[lane].size()) return real'(burst.drawn[lane][r]);
       // A lane with a tail repeats its pattern by template phase from tail_from on
       if (burst.tail_lane[lane] && burst.tail_from >= 0 && r >= burst.tail_from) begin
         return real'(burst.tail[lane][r % CORRELATOR_TAPS]);
