@@ -168,6 +168,16 @@ module bacq_tb;
     bit               period_valid [LANES][PERIOD_NOTES];
     int               period_metric [LANES][PERIOD_NOTES];
     longint           period_turn [LANES][PERIOD_NOTES];
+    string            edge_case;
+    bit               edge_refined;
+    bit               edge_report [LANES];
+    bit               edge_probe [LANES];
+    longint           edge_energy [LANES];
+    int               edge_shift [LANES];
+    bit               decision_seen [LANES];
+    longint           decision_energy [LANES];
+    int               decision_shift [LANES];
+    bit               decision_accepted [LANES];
 
     function new(int burst_id);
       id = burst_id;
@@ -188,9 +198,19 @@ module bacq_tb;
       abandoned = 0;
       wait_for_ready = 0;
       threshold = 0;
+      edge_case = "";
+      edge_refined = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         reversal_known[lane] = 0;
         reversal_error[lane] = 0;
+        edge_report[lane] = 0;
+        edge_probe[lane] = 0;
+        edge_energy[lane] = 0;
+        edge_shift[lane] = 0;
+        decision_seen[lane] = 0;
+        decision_energy[lane] = 0;
+        decision_shift[lane] = 0;
+        decision_accepted[lane] = 0;
         for (int p = 0; p < PERIOD_NOTES; p++) begin
           period_seen[lane][p] = 0;
           period_valid[lane][p] = 0;
@@ -1055,6 +1075,12 @@ module bacq_tb;
       search[lane].take_word(settled, raw, corrected);
       if (burst.tx != null) begin
         note_periods(burst, lane, settled, int'(st.skew[lane]), taken_before >= 2);
+      end
+      if (search[lane].decided && !burst.decision_seen[lane]) begin
+        burst.decision_seen[lane] = 1;
+        burst.decision_energy[lane] = search[lane].energy;
+        burst.decision_shift[lane] = search[lane].probe_shift;
+        burst.decision_accepted[lane] = search[lane].accepted;
       end
       if (search[lane].attempts != attempts_before) begin
         $display("[%0d] burst %0d lane %0d: anchor word read in cycle %0d (attempt %0d)", cycle, burst.id, lane,
@@ -2820,8 +2846,9 @@ module bacq_tb;
   localparam int PART_ROTATION    = 0;
   localparam int PART_ROTATION_DC = 1;
   localparam int PART_QUIET       = 2;
-  localparam int PART_NOISE       = 3;
-  localparam int PARTS            = 4;
+  localparam int PART_EDGES       = 3;
+  localparam int PART_NOISE       = 4;
+  localparam int PARTS            = 5;
 
   bit part_started [PARTS];
   int part_first [PARTS];
@@ -2835,6 +2862,7 @@ module bacq_tb;
       PART_ROTATION: return "rotation";
       PART_ROTATION_DC: return "rotation_dc";
       PART_QUIET: return "quiet";
+      PART_EDGES: return "edges";
       default: return "noise";
     endcase
   endfunction
@@ -2880,6 +2908,7 @@ module bacq_tb;
       PART_ROTATION: test_rotation();
       PART_ROTATION_DC: test_rotation_dc();
       PART_QUIET: test_quiet();
+      PART_EDGES: test_edges();
       default: test_noise();
     endcase
     part_end[part] = burst_count;
@@ -3003,6 +3032,777 @@ module bacq_tb;
     end
     check_counts("noise");
   endtask
+
+  // Edge bursts
+  // Each lane of an edge burst is drawn sample by sample with its own component's
+  // template signs and no noise, so that every metric, anchor sum and probe energy
+  // is known before the burst is sent.
+  localparam int EDGE_PLAIN     = 0;
+  localparam int EDGE_PROBE     = 1;
+  localparam int EDGE_LOUD      = 2;
+  localparam int EDGE_CHANGE    = 3;
+  localparam int EDGE_THRESHOLD = 4;
+  localparam int EDGE_REVERSAL  = 5;
+
+  localparam int EDGE_SIZE      = 24;
+  localparam int EDGE_LEAD      = 6;
+  localparam int EDGE_LENGTH    = 200;
+  localparam int EDGE_SLACK     = 24;
+  localparam int EDGE_BASE      = 1200;
+  localparam int EDGE_DC        = 20;
+  localparam int EDGE_WINDOW    = 4;
+
+  typedef struct packed {
+    int                         kind;
+    bit                         pass;
+    int                         shift;
+    int                         peak;
+    int                         dc;
+    logic [CORRELATOR_TAPS-1:0] mask;
+  } edge_plan_t;
+
+  // Arithmetic of the edge bursts
+  class edge_math;
+
+    // Template signs of a component, with the phases of a mask inverted
+    static function automatic void pattern(config_t cfg, int component, logic [CORRELATOR_TAPS-1:0] mask,
+                                           output int signs [CORRELATOR_TAPS]);
+      int taps;
+      taps = CORRELATOR_TAPS;
+      for (int i = 0; i < taps; i++) begin
+        signs[i] = template_value(cfg, component, i);
+        if (mask[i]) signs[i] = -signs[i];
+      end
+    endfunction
+
+    // Metric of the window over one period of signs, starting at a rotation
+    static function automatic int metric(config_t cfg, int signs [CORRELATOR_TAPS], int rotation);
+      int taps;
+      int total;
+      int c;
+      taps = CORRELATOR_TAPS;
+      total = 0;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        c = 0;
+        for (int i = 0; i < taps; i++) c += signs[(i + rotation) % taps] * template_value(cfg, j, i);
+        total += c * c;
+      end
+      return total;
+    endfunction
+
+    // Largest metric of a component's pattern away from its template phase
+    static function automatic int sidelobe(config_t cfg, int component);
+      int signs [CORRELATOR_TAPS];
+      int largest;
+      int value;
+      int taps;
+      taps = CORRELATOR_TAPS;
+      pattern(cfg, component, '0, signs);
+      largest = 0;
+      for (int rotation = 1; rotation < taps; rotation++) begin
+        value = metric(cfg, signs, rotation);
+        if (value > largest) largest = value;
+      end
+      return largest;
+    endfunction
+
+    // Invert one phase at a time, each the one that lowers the metric most, until
+    // the metric is at most the limit and at least the given number are inverted
+    static function automatic logic [CORRELATOR_TAPS-1:0] lower_metric(config_t cfg, int component, int limit,
+                                                                       int least);
+      logic [CORRELATOR_TAPS-1:0] mask;
+      int signs [CORRELATOR_TAPS];
+      int current;
+      int best;
+      int best_phase;
+      int value;
+      int taps;
+      taps = CORRELATOR_TAPS;
+      mask = '0;
+      pattern(cfg, component, mask, signs);
+      current = metric(cfg, signs, 0);
+      while (current > limit || $countones(mask) < least) begin
+        best = -1;
+        best_phase = -1;
+        for (int phase = 0; phase < taps; phase++) begin
+          if (mask[phase]) continue;
+          pattern(cfg, component, mask | (CORRELATOR_TAPS'(1) << phase), signs);
+          value = metric(cfg, signs, 0);
+          if (best_phase < 0 || value < best) begin
+            best = value;
+            best_phase = phase;
+          end
+        end
+        if (best_phase < 0 || best >= current) return mask;
+        mask[best_phase] = 1'b1;
+        current = best;
+      end
+      return mask;
+    endfunction
+
+    // Distance of a probe's energy from the edge of the acceptance test, from the
+    // probe's template sums, total and sum of squares
+    // The failing edge is the least energy with E 2^18 at or above the fitted limit,
+    // and the passing edge is one below it.
+    static function automatic longint edge_gap(config_t cfg, int weights [TEMPLATES][TEMPLATES], int scale,
+                                               int shift, bit pass, longint sums [TEMPLATES], longint total,
+                                               longint squares, output longint energy, output longint target);
+      longint mean;
+      longint beta [TEMPLATES];
+      longint fitted;
+      longint score;
+      mean = (1457 * total + (longint'(1) <<< 15)) >>> 16;
+      energy = squares - mean * total;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        beta[j] = (sums[j] - mean * (2 * $countones(cfg.templates[j]) - CORRELATOR_TAPS)) >>> (shift + 3);
+      end
+      score = 0;
+      for (int j = 0; j < TEMPLATES; j++) begin
+        fitted = 0;
+        for (int k = 0; k < TEMPLATES; k++) fitted += longint'(weights[j][k]) * beta[k];
+        score += beta[j] * (fitted >>> 3);
+      end
+      target = 0;
+      if (score <= 0) return longint'(1) <<< 40;
+      fitted = (2 * longint'(int'(cfg.window) + 1) * score) <<< (scale + 2 * shift);
+      target = (fitted + (longint'(1) <<< 18) - 1) >>> 18;
+      if (pass) target--;
+      return energy > target ? energy - target : target - energy;
+    endfunction
+
+    // Folded probe by template phase at the acceptance edge, with its peak pinned
+    // so that it needs the given shift
+    // Half the phases start loud around twice the dc. Each step then takes the move
+    // that closes most of the distance to the edge: one value by 1 or 3, or two
+    // values of phases with equal template signs in opposite directions, which
+    // leaves every template sum and so the score alone. A random step breaks a
+    // stall.
+    static function automatic bit design_probe(config_t cfg, int weights [TEMPLATES][TEMPLATES], int scale,
+                                               int signs [CORRELATOR_TAPS], int shift, int peak, int dc,
+                                               bit pass, random_source random,
+                                               output longint probe [CORRELATOR_TAPS], output longint energy);
+      int     low [CORRELATOR_TAPS];
+      int     high [CORRELATOR_TAPS];
+      int     values [TEMPLATES][CORRELATOR_TAPS];
+      bit     same [CORRELATOR_TAPS][CORRELATOR_TAPS];
+      longint sums [TEMPLATES];
+      longint trial_sums [TEMPLATES];
+      longint total;
+      longint squares;
+      int     band_low;
+      int     band_high;
+      int     pinned;
+      int     level;
+      int     best_first;
+      int     best_second;
+      int     best_step;
+      int     phase;
+      int     rotation;
+      int     found;
+      longint gap;
+      longint trial;
+      longint best;
+      longint target;
+      longint score;
+      bit     accepted;
+      int     taps;
+      taps = CORRELATOR_TAPS;
+
+      // Keep every value in the shift's band and on its phase's sign
+      band_low = -(1 << (5 + shift));
+      band_high = (1 << (5 + shift)) - 1;
+      if (band_high > 254) band_high = 254;
+      for (int i = 0; i < taps; i++) begin
+        low[i] = signs[i] > 0 ? 0 : band_low;
+        high[i] = signs[i] > 0 ? band_high : -2;
+        for (int j = 0; j < TEMPLATES; j++) values[j][i] = template_value(cfg, j, i);
+      end
+      for (int i = 0; i < taps; i++) begin
+        for (int k = 0; k < taps; k++) begin
+          same[i][k] = i != k;
+          for (int j = 0; j < TEMPLATES; j++) if (values[j][i] != values[j][k]) same[i][k] = 0;
+        end
+      end
+
+      pinned = -1;
+      for (int tries = 0; tries < 1000 && pinned < 0; tries++) begin
+        phase = random.range(0, taps - 1);
+        if ((signs[phase] > 0) == (peak >= 0)) pinned = phase;
+      end
+      if (pinned < 0) return 0;
+
+      level = band_high - 2 * dc < 2 * dc - band_low ? band_high - 2 * dc : 2 * dc - band_low;
+      level = 3 * level / 4;
+      for (int i = 0; i < taps; i++) begin
+        probe[i] = 2 * dc + (random.range(0, 1) ? signs[i] * level : 0);
+        if (probe[i] < low[i]) probe[i] = low[i];
+        if (probe[i] > high[i]) probe[i] = high[i];
+      end
+      probe[pinned] = peak;
+
+      total = 0;
+      squares = 0;
+      for (int j = 0; j < TEMPLATES; j++) sums[j] = 0;
+      for (int i = 0; i < taps; i++) begin
+        total += probe[i];
+        squares += probe[i] * probe[i];
+        for (int j = 0; j < TEMPLATES; j++) sums[j] += values[j][i] * probe[i];
+      end
+      gap = edge_gap(cfg, weights, scale, shift, pass, sums, total, squares, energy, target);
+
+      for (int walk = 0; walk < 3000 && gap != 0; walk++) begin
+        best = gap;
+        best_first = -1;
+        best_second = -1;
+        best_step = 0;
+        for (int i = 0; i < taps; i++) begin
+          if (i == pinned) continue;
+          for (int d = -3; d <= 3; d += 2) begin
+            if (probe[i] + d < low[i] || probe[i] + d > high[i]) continue;
+            for (int j = 0; j < TEMPLATES; j++) trial_sums[j] = sums[j] + values[j][i] * d;
+            trial = edge_gap(cfg, weights, scale, shift, pass, trial_sums, total + d,
+                             squares + 2 * d * probe[i] + d * d, energy, target);
+            if (trial < best) begin
+              best = trial;
+              best_first = i;
+              best_second = -1;
+              best_step = d;
+            end
+
+            // The same step against a phase of equal template signs
+            for (int k = i + 1; k < taps; k++) begin
+              if (!same[i][k] || k == pinned || probe[k] - d < low[k] || probe[k] - d > high[k]) continue;
+              trial = edge_gap(cfg, weights, scale, shift, pass, sums, total,
+                               squares + 2 * d * (probe[i] - probe[k]) + 2 * d * d, energy, target);
+              if (trial < best) begin
+                best = trial;
+                best_first = i;
+                best_second = k;
+                best_step = d;
+              end
+            end
+          end
+        end
+
+        if (best_first < 0) begin
+          best_first = random.range(0, taps - 1);
+          best_second = -1;
+          best_step = random.range(-3, 3);
+          if (best_first == pinned || probe[best_first] + best_step < low[best_first] ||
+              probe[best_first] + best_step > high[best_first]) best_step = 0;
+        end
+        squares += 2 * best_step * probe[best_first] + best_step * best_step;
+        probe[best_first] += best_step;
+        if (best_second >= 0) begin
+          squares += -2 * best_step * probe[best_second] + best_step * best_step;
+          probe[best_second] -= best_step;
+        end else begin
+          total += best_step;
+          for (int j = 0; j < TEMPLATES; j++) sums[j] += values[j][best_first] * best_step;
+        end
+        gap = edge_gap(cfg, weights, scale, shift, pass, sums, total, squares, energy, target);
+      end
+      if (gap != 0) return 0;
+
+      // The whole decision must take rotation 0 as built
+      decide_probe(cfg, weights, scale, probe, energy, rotation, score, found, accepted);
+      return rotation == 0 && found == shift && accepted == pass && energy == target;
+    endfunction
+
+    // Magnitudes of n samples that add up to a total, each at most 127, spread at random
+    static function automatic void spread(int count, int total, random_source random, output int sizes [SAMPLES]);
+      int from;
+      int to;
+      int amount;
+      for (int k = 0; k < SAMPLES; k++) sizes[k] = 0;
+      for (int k = 0; k < count; k++) sizes[k] = total / count + (k < total % count ? 1 : 0);
+      for (int moves = 0; moves < 4 * count && count > 1; moves++) begin
+        from = random.range(0, count - 1);
+        to = random.range(0, count - 1);
+        amount = random.range(0, sizes[from]);
+        if (sizes[to] + amount > 127) amount = 127 - sizes[to];
+        sizes[from] -= amount;
+        sizes[to] += amount;
+      end
+    endfunction
+
+    static function automatic int level(int sign, int size);
+      return sign > 0 ? size : -size - 1;
+    endfunction
+
+    static function automatic edge_plan_t plain();
+      edge_plan_t plan;
+      plan.kind = EDGE_PLAIN;
+      plan.pass = 1;
+      plan.shift = 0;
+      plan.peak = 0;
+      plan.dc = 0;
+      plan.mask = '0;
+      return plan;
+    endfunction
+
+    static function automatic edge_plan_t plan(int kind, bit pass);
+      edge_plan_t result;
+      result = plain();
+      result.kind = kind;
+      result.pass = pass;
+      return result;
+    endfunction
+
+    // A probe whose peak needs the shift: the top or bottom of the shift's band, or
+    // just outside the band below
+    static function automatic edge_plan_t probe_plan(bit pass, int shift, int variant, int dc);
+      edge_plan_t result;
+      result = plan(EDGE_PROBE, pass);
+      result.shift = shift;
+      result.dc = dc;
+      case (variant % 4)
+        0: result.peak = shift == 3 ? 254 : (1 << (5 + shift)) - 1;
+        1: result.peak = -(1 << (5 + shift));
+        2: result.peak = shift == 0 ? 30 : 1 << (4 + shift);
+        default: result.peak = shift == 0 ? -31 : -(1 << (4 + shift)) - 1;
+      endcase
+      return result;
+    endfunction
+
+    // Folded probe of a lane by template phase: the plain pattern, or one at the edge
+    static function automatic bit place_probe(config_t cfg, int weights [TEMPLATES][TEMPLATES], int scale,
+                                              int lane, edge_plan_t plan, random_source random,
+                                              output longint probe [CORRELATOR_TAPS], output longint energy);
+      int signs [CORRELATOR_TAPS];
+      bit found;
+      pattern(cfg, lane, '0, signs);
+      energy = 0;
+      if (plan.kind != EDGE_PROBE) begin
+        for (int i = 0; i < CORRELATOR_TAPS; i++) probe[i] = 2 * level(signs[i], EDGE_SIZE);
+        return 1;
+      end
+      found = 0;
+      for (int tries = 0; tries < 4 && !found; tries++) begin
+        found = design_probe(cfg, weights, scale, signs, plan.shift, plan.peak, plan.dc, plan.pass, random, probe,
+                             energy);
+      end
+      return found;
+    endfunction
+
+    // Anchor sums of the straddling word: A of its inverted samples, U of the others,
+    // B of the samples a period before
+    // The loud test is 2 A > 3 U and the change test 2 B >= A + U. The edge under test
+    // passes with no margin or fails by one, and the other keeps a wide margin.
+    static function automatic void anchor_sums(edge_plan_t plan, int kept_samples, random_source random,
+                                               output int changed, output int kept, output int earlier);
+      if (plan.kind == EDGE_LOUD) begin
+        kept = 2 * random.range(10 * kept_samples, 20 * kept_samples) + (plan.pass ? 1 : 0);
+        changed = (3 * kept + (plan.pass ? 1 : 0)) / 2;
+        earlier = (changed + kept) / 2 + random.range(60, 300);
+      end else begin
+        kept = random.range(5 * kept_samples, 15 * kept_samples);
+        changed = random.range(3 * kept / 2 + 200, 3 * kept / 2 + 600);
+        if (((changed + kept) % 2 == 0) != plan.pass) changed++;
+        earlier = (changed + kept) / 2;
+      end
+    endfunction
+
+    // Draw one lane of an edge burst over its preamble
+    // A sample that changes sign against the one a period before is set to level 0
+    // or -1, magnitude 0, wherever the plan wants no reversed word, so that no other
+    // word can anchor. From four periods after the inverted one the lane repeats
+    // its probe, split over two periods.
+    static function automatic void draw(config_t cfg, tx_burst tx, int lane, edge_plan_t plan, int straddle,
+                                        longint probe [CORRELATOR_TAPS], random_source random,
+                                        output int changed, output int kept, output int earlier);
+      int lead;
+      int length;
+      int inverted;
+      int tail_from;
+      int word_start;
+      int period;
+      int phase;
+      int sizes [SAMPLES];
+      int signs [];
+      int magnitudes [];
+      bit loud [];
+      int levels [];
+      int taps;
+      taps = CORRELATOR_TAPS;
+
+      lead = tx.lead_periods;
+      length = taps * int'(tx.preamble_periods());
+      inverted = taps * lead;
+      tail_from = inverted + 4 * taps;
+      signs = new[length];
+      magnitudes = new[length];
+      loud = new[length];
+      levels = new[length];
+      changed = 0;
+      kept = 0;
+      earlier = 0;
+
+      // Template signs, the inverted period, and the plan's inverted phases
+      for (int r = 0; r < length; r++) begin
+        period = r / taps;
+        phase = r % taps;
+        signs[r] = template_value(cfg, lane, phase);
+        magnitudes[r] = EDGE_SIZE;
+        if (plan.kind == EDGE_THRESHOLD && period == lead - 1 && plan.mask[phase]) signs[r] = -signs[r];
+        if (plan.kind == EDGE_REVERSAL && period >= lead - 2 && period <= lead + 2 && plan.mask[phase]) begin
+          signs[r] = -signs[r];
+        end
+        if (period == lead) signs[r] = -signs[r];
+        loud[r] = period == lead;
+
+        // Only three periods of pattern before the inverted one
+        if (plan.kind == EDGE_THRESHOLD && period < lead - 3) begin
+          signs[r] = random.sign();
+          magnitudes[r] = 0;
+        end
+      end
+
+      // Straddling word at the edge of the anchor test, the only one that can anchor
+      if (plan.kind == EDGE_LOUD || plan.kind == EDGE_CHANGE) begin
+        word_start = inverted - straddle;
+        for (int r = inverted; r < inverted + taps; r++) loud[r] = r < word_start + SAMPLES;
+        anchor_sums(plan, straddle, random, changed, kept, earlier);
+        spread(SAMPLES - straddle, changed, random, sizes);
+        for (int k = 0; k < SAMPLES - straddle; k++) magnitudes[inverted + k] = sizes[k];
+        spread(straddle, kept, random, sizes);
+        for (int k = 0; k < straddle; k++) magnitudes[word_start + k] = sizes[k];
+        spread(SAMPLES, earlier, random, sizes);
+        for (int k = 0; k < SAMPLES; k++) magnitudes[word_start - taps + k] = sizes[k];
+      end
+
+      for (int r = 0; r < length; r++) begin
+        if (r >= tail_from) begin
+          phase = r % taps;
+          levels[r] = ((r - tail_from) / taps) % 2 == 0 ? int'(probe[phase] >>> 1)
+                                                        : int'(probe[phase] - (probe[phase] >>> 1));
+        end else begin
+          levels[r] = level(signs[r], magnitudes[r]);
+        end
+      end
+      for (int r = taps; r < length; r++) begin
+        if ((levels[r] < 0) != (levels[r - taps] < 0) && !loud[r]) levels[r] = levels[r] < 0 ? -1 : 0;
+      end
+
+      tx.drawn[lane].delete();
+      for (int r = 0; r < length; r++) tx.drawn[lane].push_back(levels[r]);
+      tx.drawn_lane[lane] = 1;
+    endfunction
+  endclass
+
+  // One planned edge burst, with the threshold and window it needs
+  class edge_request;
+    string      name;
+    edge_plan_t plans [LANES];
+    int         straddle;
+    int         threshold;
+    int         k_periods;
+
+    static function automatic edge_request make(string name, edge_plan_t plans [LANES], int straddle,
+                                                int threshold = 0, int k_periods = 1);
+      edge_request request;
+      request = new();
+      request.name = name;
+      request.plans = plans;
+      request.straddle = straddle;
+      request.threshold = threshold;
+      request.k_periods = k_periods;
+      return request;
+    endfunction
+  endclass
+
+  edge_request edge_requests [$];
+  int          edge_weights [TEMPLATES][TEMPLATES];
+  int          edge_scale;
+  int          edge_sidelobe;
+  int          edge_least;
+  int          edge_base;
+  longint      edge_s0;
+  int          edge_count;
+
+  // Probes at the acceptance edge, with every shift and with dc
+  function automatic void plan_acceptance();
+    edge_plan_t plans [LANES];
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int lane = 0; lane < LANES; lane++) plans[lane] = edge_math::probe_plan(1, shift, lane + shift, 0);
+      edge_requests.push_back(edge_request::make($sformatf("probes passing with no margin at shift %0d", shift), plans,
+                                                 random.range(0, 31)));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+      plans[lane] = edge_math::probe_plan(0, lane, lane + 1, 0);
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d probe failing by one at shift %0d", lane, lane),
+                                                 plans, random.range(0, 31)));
+    end
+
+    // Probe means moved by dc
+    for (int shift = 2; shift < 4; shift++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plans[lane] = edge_math::probe_plan(1, shift, lane + 2 * shift, (lane + shift) % 2 ? -EDGE_DC : EDGE_DC);
+      end
+      edge_requests.push_back(edge_request::make($sformatf("probes with dc passing with no margin at shift %0d", shift),
+                                                 plans, random.range(0, 31)));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+      plans[lane] = edge_math::probe_plan(0, 2 + lane % 2, lane + 3, lane < 2 ? EDGE_DC : -EDGE_DC);
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d probe with dc failing by one", lane), plans,
+                                                 random.range(0, 31)));
+    end
+  endfunction
+
+  // Words at the edges of the anchor's loud and change tests
+  function automatic void plan_anchors();
+    edge_plan_t plans [LANES];
+    for (int turn = 0; turn < 2; turn++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plans[lane] = edge_math::plan((lane + turn) % 2 ? EDGE_CHANGE : EDGE_LOUD, 1);
+      end
+      edge_requests.push_back(edge_request::make("anchor words passing with no margin", plans, 5 + 2 * turn));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = EDGE_LOUD; kind <= EDGE_CHANGE; kind++) begin
+        for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+        plans[lane] = edge_math::plan(kind, 0);
+        edge_requests.push_back(edge_request::make($sformatf("lane %0d anchor word failing the %0s test by one", lane,
+                                                             kind == EDGE_LOUD ? "loud" : "change"),
+                                                   plans, 3 + lane + 2 * kind));
+      end
+    end
+  endfunction
+
+  // Detection threshold at the metric of one lane's last pattern period, then one above it
+  // That period has the fewest phases inverted that take its metric below every
+  // other lane's, and only three pattern periods come before the inverted one, so
+  // a miss there puts the detection after the inverted period, where no word can
+  // anchor.
+  function automatic void plan_thresholds();
+    edge_plan_t plans [LANES];
+    int         signs [CORRELATOR_TAPS];
+    int         edge_metric;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+      plans[lane] = edge_math::plan(EDGE_THRESHOLD, 1);
+      plans[lane].mask = edge_math::lower_metric(cfg_core, lane, edge_least - 1, 1);
+      edge_math::pattern(cfg_core, lane, plans[lane].mask, signs);
+      edge_metric = edge_math::metric(cfg_core, signs, 0);
+      $display("[%0d] edges: lane %0d last pattern period with %0d phases inverted, metric %0d", cycle, lane,
+               $countones(plans[lane].mask), edge_metric);
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d threshold at its metric", lane), plans,
+                                                 random.range(0, 31), edge_metric));
+      plans[lane].pass = 0;
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d threshold one above its metric", lane), plans,
+                                                 random.range(0, 31), edge_metric + 1));
+    end
+  endfunction
+
+  // Reversal limit at S, then one step past it
+  // Around the inverted period the lane's pattern has phases inverted until its
+  // metric M is at most a quarter of every lane's, so that S = -2 M there, and the
+  // threshold is set to 4 M, or 4 M + 2.
+  function automatic void plan_reversals();
+    edge_plan_t plans [LANES];
+    int         signs [CORRELATOR_TAPS];
+    int         near;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+      plans[lane] = edge_math::plan(EDGE_REVERSAL, 1);
+      plans[lane].mask = edge_math::lower_metric(cfg_core, lane, (edge_least - 2) / 4, 1);
+      edge_math::pattern(cfg_core, lane, plans[lane].mask, signs);
+      near = edge_math::metric(cfg_core, signs, 0);
+      $display("[%0d] edges: lane %0d near the inverted period with %0d phases inverted, metric %0d, S %0d", cycle,
+               lane, $countones(plans[lane].mask), near, -2 * near);
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d reversal at its limit", lane), plans,
+                                                 random.range(0, 31), 4 * near));
+      plans[lane].pass = 0;
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d reversal one step past its limit", lane), plans,
+                                                 random.range(0, 31), 4 * near + 2));
+    end
+  endfunction
+
+  // Probes at the acceptance edge with the longest window
+  function automatic void plan_window();
+    edge_plan_t plans [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      plans[lane] = edge_math::probe_plan(1, lane, lane + 2, lane < 2 ? 0 : lane % 2 ? EDGE_DC : -EDGE_DC);
+    end
+    edge_requests.push_back(edge_request::make($sformatf("probes passing with no margin, K %0d", EDGE_WINDOW), plans,
+                                               random.range(0, 31), edge_base, EDGE_WINDOW));
+    for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+    plans[1] = edge_math::probe_plan(0, 2, 1, -EDGE_DC);
+    edge_requests.push_back(edge_request::make($sformatf("lane 1 probe failing by one, K %0d", EDGE_WINDOW), plans,
+                                               random.range(0, 31), edge_base, EDGE_WINDOW));
+  endfunction
+
+  // Commit the threshold and window of the next request once the bursts before it are done
+  task automatic edge_configuration(edge_request request);
+    config_t cfg;
+    int      threshold;
+    threshold = request.threshold > 0 ? request.threshold : int'(cfg_core.threshold);
+    if (threshold != int'(cfg_core.threshold) || request.k_periods != int'(cfg_core.window) + 1) begin
+      if (threshold <= edge_sidelobe) fail($sformatf("edges: threshold %0d at or below a sidelobe", threshold));
+      wait_bursts_done(EDGE_LENGTH * (edge_count + 4));
+      if (request.k_periods != int'(cfg_core.window) + 1) begin
+        make_configuration(threshold, request.k_periods, 64, 1024, cfg);
+        write_configuration(cfg, 1'b1);
+      end else begin
+        cfg = cfg_core;
+        cfg.threshold = 13'(threshold);
+        cfg_written = cfg;
+        ahb_write(REG_THRESHOLD, 32'(threshold));
+      end
+      commit_configuration();
+      edge_s0 = cycle + 40;
+      edge_count = 0;
+    end
+    probe_weights(cfg_core, edge_weights, edge_scale);
+  endtask
+
+  // Send one edge burst; its inverted period starts the given number of samples into a word
+  task automatic edge_burst(edge_request request);
+    burst_record b;
+    bit          refined;
+    longint      probe [CORRELATOR_TAPS];
+    longint      energy;
+    int          changed;
+    int          kept;
+    int          earlier;
+    int          length;
+    int          k_periods;
+    edge_plan_t  plan;
+    k_periods = request.k_periods;
+    length = EDGE_LENGTH + (k_periods > 1 ? 32 * k_periods : 0);
+    b = plan_burst(edge_s0, 130 + edge_count % 100, length, 0, k_periods, EDGE_LEAD,
+                   payload_for(length, k_periods, EDGE_LEAD), 0.0, 0.0, real'(EDGE_SIZE));
+    b.use_defaults = 1;
+    b.tx.start = SAMPLES * (b.tx.start / SAMPLES + 1)
+               + ((request.straddle - CORRELATOR_TAPS * EDGE_LEAD) % SAMPLES + SAMPLES) % SAMPLES;
+    b.tx.quiet_periods = int'(b.tx.preamble_periods());
+
+    // The search must outlast a window that ends after the report
+    b.search = rule_search(b) + EDGE_SLACK + (k_periods > 1 ? CORRELATOR_TAPS * k_periods - 70 : 0);
+    b.edge_case = request.name;
+    $display("[%0d] edges: burst %0d, %0s", cycle, b.id, request.name);
+    refined = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan = request.plans[lane];
+      if (!edge_math::place_probe(cfg_core, edge_weights, edge_scale, lane, plan, random, probe, energy)) begin
+        fail($sformatf("edges: no probe at the acceptance edge for lane %0d of burst %0d", lane, b.id));
+      end else if (plan.kind == EDGE_PROBE) begin
+        $display("[%0d] edges: lane %0d probe %0s at shift %0d, peak %0d, dc %0d: energy %0d", cycle, lane,
+                 plan.pass ? "passing with no margin" : "failing by one", plan.shift, plan.peak, plan.dc, energy);
+      end
+      edge_math::draw(cfg_core, b.tx, lane, plan, request.straddle, probe, random, changed, kept, earlier);
+      if (plan.kind == EDGE_LOUD || plan.kind == EDGE_CHANGE) begin
+        $display("[%0d] edges: lane %0d word across the inverted period: A %0d, U %0d, B %0d (2A - 3U %0d, 2B - A - U %0d)",
+                 cycle, lane, changed, kept, earlier, 2 * changed - 3 * kept, 2 * earlier - changed - kept);
+      end
+      b.edge_report[lane] = plan.pass;
+      b.edge_probe[lane] = plan.kind == EDGE_PROBE;
+      b.edge_energy[lane] = energy;
+      b.edge_shift[lane] = plan.shift;
+      refined &= plan.pass;
+    end
+    b.edge_refined = refined;
+    offer_grant(b, edge_count == 0 ? edge_s0 - 30 : edge_s0 - 150, 0);
+    edge_s0 += length;
+    edge_count++;
+  endtask
+
+  // Phase decision edges: acceptance and shift, anchor, threshold, reversal limit and window
+  task automatic test_edges();
+    config_t cfg;
+    int      signs [CORRELATOR_TAPS];
+    int      value;
+    make_configuration(EDGE_BASE, 1, 64, 1024, cfg);
+
+    // Every threshold must lie above the sidelobes and at most at every lane's metric
+    edge_least = 0;
+    edge_sidelobe = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      edge_math::pattern(cfg, lane, '0, signs);
+      value = edge_math::metric(cfg, signs, 0);
+      if (lane == 0 || value < edge_least) edge_least = value;
+      value = edge_math::sidelobe(cfg, lane);
+      if (value > edge_sidelobe) edge_sidelobe = value;
+    end
+    if (edge_sidelobe >= EDGE_BASE) cfg.threshold = 13'((edge_sidelobe + edge_least) / 2);
+    edge_base = int'(cfg.threshold);
+    bring_up(cfg);
+    $display("[%0d] edges: least lane metric %0d, largest sidelobe %0d", cycle, edge_least, edge_sidelobe);
+    if (edge_sidelobe >= edge_base || edge_base > edge_least) begin
+      fail($sformatf("edges: no threshold between the sidelobe %0d and the lanes' metric %0d", edge_sidelobe,
+                     edge_least));
+    end
+
+    plan_acceptance();
+    plan_anchors();
+    plan_thresholds();
+    plan_reversals();
+    plan_window();
+    edge_s0 = cycle + 40;
+    edge_count = 0;
+    while (edge_requests.size() > 0) begin
+      edge_configuration(edge_requests[0]);
+      edge_burst(edge_requests.pop_front());
+    end
+    wait_bursts_done(EDGE_LENGTH * (edge_count + 4));
+    check_counts("edges");
+  endtask
+
+  // Judge the edge bursts of the part: each must end as it was built
+  // A lane built to pass must report and one built to fail must not, and a designed
+  // probe must be decided with the energy and shift it was built for.
+  function automatic void judge_edges(int first, int last);
+    int    sent;
+    int    wrong;
+    int    unjudged;
+    bit    bad;
+    string outcome;
+    string detail;
+    burst_record judged [$];
+    part_bursts(first, last, judged);
+    sent = 0;
+    wrong = 0;
+    unjudged = 0;
+    foreach (judged[i]) begin
+      if (judged[i].edge_case == "") continue;
+      sent++;
+      if (judged[i].refined_swap < 0 && !judged[i].deadline_missed) begin
+        unjudged++;
+        $display("edges: burst %0d (%0s) still open", judged[i].id, judged[i].edge_case);
+        continue;
+      end
+      outcome = judged[i].refined_swap >= 0 ? "refined" : "missed";
+      bad = (judged[i].refined_swap >= 0) != judged[i].edge_refined;
+      detail = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (judged[i].reversal_known[lane] != judged[i].edge_report[lane]) begin
+          bad = 1;
+          detail = {detail, $sformatf("; lane %0d %0s", lane,
+                                      judged[i].reversal_known[lane] ? "reported" : "did not report")};
+        end
+        if (judged[i].edge_probe[lane] &&
+            (!judged[i].decision_seen[lane] || judged[i].decision_energy[lane] != judged[i].edge_energy[lane] ||
+             judged[i].decision_shift[lane] != judged[i].edge_shift[lane] ||
+             judged[i].decision_accepted[lane] != judged[i].edge_report[lane])) begin
+          bad = 1;
+          detail = {detail, $sformatf("; lane %0d probe energy %0d shift %0d %0s, built for %0d at shift %0d", lane,
+                                      judged[i].decision_energy[lane], judged[i].decision_shift[lane],
+                                      judged[i].decision_accepted[lane] ? "accepted" : "rejected",
+                                      judged[i].edge_energy[lane], judged[i].edge_shift[lane])};
+        end
+      end
+      if (bad) wrong++;
+      $display("edges: burst %0d (%0s) %0s%0s%0s", judged[i].id, judged[i].edge_case, outcome,
+               bad ? ", not as built" : " as built", detail);
+    end
+    $display("FIGURE edges_bursts %0d", sent);
+    $display("FIGURE edges_wrong_bursts %0d", wrong);
+    $display("FIGURE edges_unjudged_bursts %0d", unjudged);
+    if (wrong > 0) fail($sformatf("%0d of %0d edge bursts did not end as built", wrong, sent));
+    if (finished && unjudged > 0) fail($sformatf("%0d edge bursts were still open when the part ended", unjudged));
+  endfunction
 
   // Whether a burst's deadline has passed the estimators
   function automatic bit deadline_passed(burst_record b);
@@ -3545,6 +4345,7 @@ module bacq_tb;
       "rotation": first_part = PART_ROTATION;
       "rotation_dc": first_part = PART_ROTATION_DC;
       "quiet": first_part = PART_QUIET;
+      "edges": first_part = PART_EDGES;
       "noise": first_part = PART_NOISE;
       "detection": begin
         first_part = 0;
@@ -3592,6 +4393,7 @@ module bacq_tb;
       if (test_name != "detection" && test_name != part_name(part)) continue;
       if (!part_started[part]) fail($sformatf("%s: the part did not run", part_name(part)));
       else if (part == PART_NOISE) judge_noise(part_first[part], part_last(part));
+      else if (part == PART_EDGES) judge_edges(part_first[part], part_last(part));
       else judge_reversals(part_name(part), part_first[part], part_last(part));
     end
     if (!finished) errors++;
