@@ -21,15 +21,15 @@ mutants:
 	done
 
 # Preamble detection runs
-# Sign-off runs rotation, rotation_dc, quiet, quiet_long and noise with seed 1 as
-# the parts of its detection run, and this target runs each alone over more seeds. It fails
+# Sign-off runs rotation, rotation_dc, quiet, quiet_long, edges and noise with
+# seed 1 as the parts of its detection run, and this target runs each alone over more seeds. It fails
 # when any run fails or ends without a verdict.
 ifeq ($(origin run_sim),undefined)
 -include tools/tools.mk
 endif
 
 DETECTION := $(BUILD)/detection
-DETECTION_TESTS ?= rotation rotation_dc quiet quiet_long noise
+DETECTION_TESTS ?= rotation rotation_dc quiet quiet_long edges noise
 DETECTION_SEEDS ?= 1 2 3
 
 .PHONY: detection
