@@ -113,6 +113,39 @@ proc assign_parts {block rules passes} {
 }
 assign_parts $block $register_parts 12
 
+# Keep the grant's ready decision in the west part
+# mac_grant_valid joins the decision at its last gate, and the gates before it
+# also read the store's registers in the east part. The vote gave some of them
+# the east part, and the decision crossed the die twice (top_ls_4 and top_ls_5).
+# The gates of its fan-in up to registers, ports and nets of more than 8 pins
+# go with its register.
+set cone {}
+foreach inst [$block getInsts] {
+  if {[string match {u_burst.mac_grant_ready*} [string map {\\ {}} [$inst getName]]]} { lappend cone $inst }
+}
+set frontier $cone
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 8} { continue }
+      foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} { continue }
+        set driver [$pin getInst]
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master getType] eq "BLOCK" || $driver in $cone} { continue }
+        lappend cone $driver
+        lappend next $driver
+      }
+    }
+  }
+  set frontier $next
+}
+foreach inst $cone { set part_of($inst) west }
+puts "place: [llength $cone] cells of the grant's ready decision kept in the west part"
+
 # Hold every part's cells in its region
 # A region is closed to every cell outside it, so cells of no part go to the
 # SRAM channels and the row band over the SRAM block.
