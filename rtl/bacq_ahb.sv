@@ -542,7 +542,11 @@ module bacq_ahb
   logic                  config_enable;
 
   // Start a command once the core is free
-  assign command_start = core_rst_n && !command_active && command_toggle_c != command_ack_c;
+  // The reset is left out of the start, which loads the 140 command registers:
+  // the reset of command_active alone keeps a command from starting, and the
+  // command registers are read only while it is set. Through the core reset's
+  // tree the start reached u_ahb.cmd_wdata 20 to 69 ps late at SS (top_ls_6).
+  assign command_start = !command_active && command_toggle_c != command_ack_c;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
