@@ -68,6 +68,20 @@ Changes after the freeze
   to 4 (``runs/detection_rtl_1.rst``). The partition grows by about a fifth, and
   burst control gains the serial normalizer of the weights. The layouts with it
   are ``lane_ls_1`` and ``top_ls_3``.
+- A lane's search now runs until its report (``97d9a71``, ``9865d41``;
+  specification, Timing and attempts; design review rows D6, D12 and Q1 to Q3).
+  A lane that detected and anchored on the quiet noise between S0 and the
+  preamble was blind for about 70 words and could report from candidates in
+  that noise, so 3 to 11 of 12 bursts a run of the detection run's quiet part
+  were missed or reported early. Every reversed word after the detection now
+  starts an attempt and ends the one in progress, the preamble carries at most 36
+  leading periods, and the correlator's matching stops at the detection. The
+  quiet and quiet_long parts fail before the change and pass after it.
+- Two small changes at the top serve its layout on the new partition views.
+  Burst control keeps commit_pending in a register of its own (``007f413``), and
+  a command's start in the AHB slave no longer waits on the core reset
+  (``21ed44f``), whose tree had fed the enable of the 140 command registers.
+  Both keep the cycle behaviour at the ports, and every bench run passes.
 
 Known weaknesses at the freeze
 ------------------------------
