@@ -131,6 +131,35 @@ if {$step eq "edit"} {
   # Put a clock buffer in front of each chosen register
   use_extraction_rules [file join $platform_dir rcx_patterns.rules]
   global_route -start_incremental
+
+  # Size up the weak buffers of paths beyond the clock's reach
+  # A buffer that the routed repair put on a long wire can be too small once the
+  # wire is routed. On top_ls_7 two BUFx2 drove the wires of a path into SRAM 12
+  # at slews of 106 and 170 ps, and the path ended 38.0 ps short. Each buffer
+  # below BUFx6f on a path that misses by more than eco_skew_margin, whose output
+  # slew exceeds eco_size_slew, takes the BUFx6f of its threshold, and the
+  # legalizer and the router make room for it.
+  set eco_size_slew 80
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -scenes ss_func -group_path_count 50 \
+    -endpoint_path_count 1 -slack_max [expr {-$eco_skew_margin}]] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
+      if {[get_property $pin slew_max] < $eco_size_slew} { continue }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt] || $drive >= 6} { continue }
+      set inst [$block findInst [get_full_name $cell]]
+      if {[$inst isDoNotTouch]} { continue }
+      set slew [get_property $pin slew_max]
+      replace_cell $cell BUFx6f_ASAP7_75t_$vt
+      incr resized
+      puts [format "flow: %s, slew %.1f ps on the path to %s, %s to BUFx6f_ASAP7_75t_%s" [$inst getName] \
+        $slew [get_full_name [get_property $path endpoint]] $master $vt]
+    }
+  }
+  puts "flow: skew ECO sized up $resized buffers"
   set master [[ord::get_db] findMaster $eco_skew_buffer]
   set index 0
   foreach cell_name $delayed {
