@@ -110,3 +110,13 @@ top_signoff_13,2026-12-27,bacq_top,signoff,,,,,,,,8237660,"whole run on top_ls_3
 lane_signoff_10,2026-12-27,bacq_lane,signoff,9.68,0,3.0,,0,85580,13774,8237660,"whole run with --record on lane_ls_1 with the unit bench as an extra bench, from 06:04 to 07:21; SIGNOFF PASS: 26 passed; mutants 27 of 30 and 16 of 20 (22 and 13 by the system bench alone, which binds at a release); coverage 99.7% lines 99.1% branches; static drop 0.47%; power 38.2 mW"
 top_signoff_14,2026-12-27,bacq_top,signoff,1.2,0,3.5,,0,172110,23088,8237660,"whole run with --record on top_ls_3, alone, from 07:22 to 09:20; SIGNOFF FAIL: 26 passed; failed mutants (24 of 30 and 11 of 20, burst control kept; now a pending row); open ir (7.04% VDD 7.46% VSS) and constrained (tool: row); bench 20 of 20; gatesim 24 of 24; coverage 99.3% lines 97.8% branches; power 328.5 mW"
 detection_ls_2,2026-12-27,bacq_top,model,,,,,,,,0ae2e26,"model/detection_ls.py with the lane search of 97d9a71 (one detection; every reversed word outside the three after the latest anchor starts an attempt) in place of the restart: quiet condition of 8 to 64 words of idle noise within ±20 LSB (seeds 9 to 12, 15,992 lanes) every lane reports n_end at 400 with 1.5 attempts a lane (at most 11) and no burst fails; 64-word gap failed bursts at 400 0 0 0 1 against 854 414 0 297 with the restart; no lane reports another index; noise passes both tests in 1 probe in 7,900 at 400 (runs/detection_ls_2.rst)"
+detection_rtl_2,2026-12-27,bacq_top,bench,,,,,,,,9865d41,"the detection run's quiet part alone at seeds 1 to 12: on 57da62a's RTL every burst owed and 3 to 11 of 12 a run bad (2 to 10 missed; early reports of 405 to 630 samples); on 9865d41's RTL every owed burst exact; quiet_long (36 leading periods) passes at seeds 1 to 6 and fails with 60 (runs/detection_rtl_2.rst)"
+lane_ls_2,2026-12-27,bacq_lane,gds,3.4,0,1.2,,0,86312,14014,9865d41,"the partition with the search that runs until the report, from synthesis at its 95.85 um outline: gate setup +3.4 ps and hold +1.2 ps at FF; utilization 75.0% placed (listed); final DEF MD5 eb12a357 (runs/lane_ls_2.rst)"
+lane_signoff_11,2026-12-27,bacq_lane,signoff,3.6,0,1.2,,0,93526,14014,6d2e67b,"whole run with --record on lane_ls_2 from 14:55 to 16:16; SIGNOFF PASS: 26 passed; mutants 27 of 30 and 16 of 20 with the unit bench; coverage 99.7% lines 99.1% branches; static drop 0.51% VDD 0.50% VSS; power 41.0 mW (38.2 before)"
+lane_mutants_2,2026-12-27,bacq_lane,signoff,,,,,,,,ce562f8,"sign-off's mutant check alone on the lane with the system bench only (the edges part in the detection run; a scratch configuration without the unit bench): 26 of 30 (86.7%) and 18 of 20 (90%) caught, both bars met; 8 min 19 s"
+top_ls_4,2026-12-27,bacq_top,gds,-19.3,,5.8,,0,176327,,9865d41,"trial not kept: the top on lane_ls_2 with the flow of top_ls_3: gate setup -19.3 ps at SS from u_burst.commit[0] to mac_grant_ready through 20 buffers (runs/top_ls_8.rst)"
+top_ls_5,2026-12-27,bacq_top,eco,-193.2,-8441.4,0.9,,,178148,,007f413,"trial not kept: commit_pending in a register; a gate of the ready decision placed in the east part, -193.2 ps at SS from u_store.slot_valid[0] to mac_grant_ready; stopped after the threshold ECO"
+top_ls_6,2026-12-27,bacq_top,gds,-19.8,-69.8,3.4,,0,174768,,2dfde7c,"trial not kept: the ready decision's fan-in kept in the west part; placed -71.9 ps; gate setup -19.8 ps at SS from the core reset into u_ahb.cmd_wdata's enable"
+top_ls_6_resize,2026-12-27,bacq_top,eco,-68.8,-1098.4,,,,175063,,2dfde7c,"trial not kept: a second setup ECO round from the extraction of the first; its estimate read -6.0 ps, its routed wires -68.8 ps on the same ends"
+top_ls_7,2026-12-27,bacq_top,gds,-38.0,-38.0,7.0,,0,181964,,21ed44f,"trial not kept: a command's start without the core reset; one end short at SS, SRAM 12's write data through two BUFx2 of the routed repair at slews of 106 and 170 ps"
+top_ls_8,2026-12-27,bacq_top,gds,5.0,0,7.0,,0,181964,,5486800,"the skew ECO sizes up weak buffers on paths beyond a clock delay's reach (two BUFx2 to BUFx6f): gate setup +5.0 ps at SS and hold +7.0 ps at FF, shift setup +330.3 ps; final DEF MD5 65cffcfe (runs/top_ls_8.rst)"
