@@ -33,7 +33,7 @@ seed   owed    bad bursts, before        worst early report   bad bursts, after
 =====  ======  ========================  ===================  ==================
 
 After the change every owed burst of every seed was refined with each lane at the
-end of its inverted period. Lanes took up to 10 attempts on the idle noise before
+end of its inverted period. Lanes took up to 11 attempts on the idle noise before
 the burst's own anchor ended the last of them.
 
 The quiet_long part sends the same bursts with 36 leading periods, the most that

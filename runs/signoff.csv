@@ -4,6 +4,22 @@ bacq_lane,bench_noise_missed_grants,10
 bacq_lane,bench_noise_refined_grants,0
 bacq_lane,bench_noise_reversed_grants,0
 bacq_lane,bench_noise_unjudged_grants,0
+bacq_lane,bench_quiet_bad_bursts,0
+bacq_lane,bench_quiet_bad_lanes,0
+bacq_lane,bench_quiet_bursts,12
+bacq_lane,bench_quiet_long_bad_bursts,0
+bacq_lane,bench_quiet_long_bad_lanes,0
+bacq_lane,bench_quiet_long_bursts,12
+bacq_lane,bench_quiet_long_missed_bursts,0
+bacq_lane,bench_quiet_long_owed_bursts,12
+bacq_lane,bench_quiet_long_owed_missed_bursts,0
+bacq_lane,bench_quiet_long_unjudged_bursts,0
+bacq_lane,bench_quiet_long_worst_reversal_error,0
+bacq_lane,bench_quiet_missed_bursts,0
+bacq_lane,bench_quiet_owed_bursts,12
+bacq_lane,bench_quiet_owed_missed_bursts,0
+bacq_lane,bench_quiet_unjudged_bursts,0
+bacq_lane,bench_quiet_worst_reversal_error,0
 bacq_lane,bench_refine_latency_cycles,46
 bacq_lane,bench_rotation_bad_bursts,0
 bacq_lane,bench_rotation_bad_lanes,0
@@ -23,19 +39,19 @@ bacq_lane,bench_rotation_unjudged_bursts,0
 bacq_lane,bench_rotation_worst_reversal_error,0
 bacq_lane,bench_samples_per_cycle,128
 bacq_lane,bench_seed_latency_cycles,9
-bacq_lane,cell_area_um2,13774.1
+bacq_lane,cell_area_um2,14014.2
 bacq_lane,core_area_um2,18525.6
 bacq_lane,die_area_um2,18840.3
 bacq_lane,excepted_endpoints,542
 bacq_lane,exceptions,12
-bacq_lane,hold_slack_ns,0.003005
+bacq_lane,hold_slack_ns,0.001248
 bacq_lane,max_delays_ns,0.711
 bacq_lane,period_ns,0.711111
-bacq_lane,power_mw,38.1519
-bacq_lane,setup_slack_ns,0.00968
-bacq_lane,synth_cells,85580
-bacq_lane,timed_endpoints,51188
-bacq_lane,wire_length_um,520933
+bacq_lane,power_mw,40.9732
+bacq_lane,setup_slack_ns,0.003586
+bacq_lane,synth_cells,86312
+bacq_lane,timed_endpoints,52222
+bacq_lane,wire_length_um,515691
 bacq_top,bench_noise_grants,10
 bacq_top,bench_noise_missed_grants,10
 bacq_top,bench_noise_refined_grants,0
