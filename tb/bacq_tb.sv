@@ -3060,6 +3060,7 @@ module bacq_tb;
 
   typedef struct packed {
     int                         kind;
+    int                         component;
     bit                         pass;
     int                         shift;
     int                         peak;
@@ -3339,6 +3340,7 @@ module bacq_tb;
     static function automatic edge_plan_t plain();
       edge_plan_t plan;
       plan.kind = EDGE_PLAIN;
+      plan.component = -1;
       plan.pass = 1;
       plan.shift = 0;
       plan.peak = 0;
@@ -3402,9 +3404,11 @@ module bacq_tb;
         changed = (3 * kept + (plan.pass ? 1 : 0)) / 2;
         earlier = (changed + kept) / 2 + random.range(60, 300);
       end else begin
-        kept = random.range(5 * kept_samples, 15 * kept_samples);
-        changed = random.range(3 * kept / 2 + 200, 3 * kept / 2 + 600);
-        if (((changed + kept) % 2 == 0) != plan.pass) changed++;
+        // A and U end in four zero bits when the test passes, and U in four one
+        // bits when it fails, so that a changed low bit of either sum moves the
+        // word across the edge.
+        kept = 16 * random.range(5 * kept_samples / 16, 15 * kept_samples / 16) + (plan.pass ? 0 : 15);
+        changed = 16 * random.range((3 * kept / 2 + 200) / 16, (3 * kept / 2 + 600) / 16);
         earlier = (changed + kept) / 2;
       end
     endfunction
@@ -3448,7 +3452,7 @@ module bacq_tb;
       for (int r = 0; r < length; r++) begin
         period = r / taps;
         phase = r % taps;
-        signs[r] = template_value(cfg, lane, phase);
+        signs[r] = template_value(cfg, plan.component >= 0 ? plan.component : lane, phase);
         magnitudes[r] = EDGE_SIZE;
         if (plan.kind == EDGE_THRESHOLD && period == lead - 1 && plan.mask[phase]) signs[r] = -signs[r];
         if (plan.kind == EDGE_REVERSAL && period >= lead - 2 && period <= lead + 2 && plan.mask[phase]) begin
@@ -3623,6 +3627,26 @@ module bacq_tb;
       plans[lane].pass = 0;
       edge_requests.push_back(edge_request::make($sformatf("lane %0d reversal one step past its limit", lane), plans,
                                                  random.range(0, 31), 4 * near + 2));
+    end
+
+    // The same with each lane carrying the next lane's component, so that the
+    // check sums of the lane's own template see a pattern that it does not match
+    for (int lane = 0; lane < LANES; lane++) begin
+      int component;
+      component = (lane + 1) % LANES;
+      for (int other = 0; other < LANES; other++) plans[other] = edge_math::plain();
+      plans[lane] = edge_math::plan(EDGE_REVERSAL, 1);
+      plans[lane].component = component;
+      plans[lane].mask = edge_math::lower_metric(cfg_core, component, (edge_least - 2) / 4, 1);
+      edge_math::pattern(cfg_core, component, plans[lane].mask, signs);
+      near = edge_math::metric(cfg_core, signs, 0);
+      $display("[%0d] edges: lane %0d with component %0d near the inverted period, metric %0d, S %0d", cycle,
+               lane, component, near, -2 * near);
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d reversal of component %0d at its limit", lane,
+                                                           component), plans, random.range(0, 31), 4 * near));
+      plans[lane].pass = 0;
+      edge_requests.push_back(edge_request::make($sformatf("lane %0d reversal of component %0d one step past its limit",
+                                                           lane, component), plans, random.range(0, 31), 4 * near + 2));
     end
   endfunction
 
