@@ -153,7 +153,7 @@ twelve, the most that the sign-off takes.
        threshold 0 right after it, whose search starts from cleared hit counters.
      - S6
    * - detection
-     - Preamble detection in five parts, each from power-up. The rotation part sends
+     - Preamble detection in six parts, each from power-up. The rotation part sends
        12 bursts at random polarization rotations and carrier phases, A = 40 LSB and
        2 LSB of noise, at a threshold of 400. The rotation_dc part sends 30 such bursts
        with lane dc of up to 6 LSB and 3 LSB of noise at 1,000. The quiet part sends
@@ -162,8 +162,16 @@ twelve, the most that the sign-off takes.
        that keeps the integration guide's rule with 4 cycles to spare (the bench
        does not predict a report within 3 cycles of the deadline). The quiet_long
        part does the same with 36 leading periods, the most that the guide allows.
-       The noise part offers 10 grants without a burst on noise of up to 20 LSB at
-       400, and runs last because it can end at the error limit. A rotated burst is owed the exact
+       The edges part sends 50 noiseless bursts drawn sample by sample, each of
+       which puts one lane at an edge of the phase decision: a probe whose fit
+       passes the acceptance test with no margin or fails it by one, at each
+       scale and with dc; an anchor word at the edge of the loud or the change
+       test; a threshold at the metric of the last leading period, or one above
+       it; a reversal sum at its limit, or one step past it, also with the lane
+       carrying another lane's component. Each edge is put on every lane in
+       turn, and each burst must end as it was built, refined or missed, with
+       the decision that its probe was built for. The noise part offers 10 grants without a burst on noise of up to
+       20 LSB at 400, and runs last because it can end at the error limit. A rotated burst is owed the exact
        reversal where, at each lane's template phase, three successive leading periods
        reach the threshold, no later leading period reverses there and the inverted
        period does. Every owed burst must be refined with every lane reversed exactly
@@ -171,7 +179,8 @@ twelve, the most that the sign-off takes.
        closed as missed at its deadline. Each part is judged
        over its own bursts and prints its own figures, and a part that never started
        fails the run. ``+test=rotation``, ``+test=rotation_dc``, ``+test=quiet``,
-       ``+test=quiet_long`` and ``+test=noise`` run one part alone.
+       ``+test=quiet_long``, ``+test=edges`` and ``+test=noise`` run one part
+       alone.
      - R1, S2, D1, D2, D5, D6, D11, D12, Q1
 
 The store protocol is also model-checked outside CI (``make model``), with two ONUs in
