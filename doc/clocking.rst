@@ -67,8 +67,8 @@ After routing, the top's skew ECO may delay single registers that end near their
 setup limit by one BUFx4 in front of the clock pin, about 15 ps. It does so only
 where the register's own paths out keep 20 ps, its inputs keep 18 ps of hold and
 its clock arrives no more than 10 ps after the mean, so the port rule above still
-holds. Five registers are delayed in the present layout (run top_ls_3), among
-them mac_grant_ready's.
+holds. No register is delayed in the present layout (run top_ls_8), since none
+ended within 3 ps of its limit there.
 
 The hierarchy's skew target is split between the levels. Inside a partition the
 registers spread over at most 60 ps around L\ :sub:`p`. If the top keeps its own

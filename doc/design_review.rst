@@ -365,7 +365,7 @@ changed plan was reviewed again against the requirements. These are its cases.
      - Probe and phase decision
    * - D10
      - The phase decision unit adds about a fifth to the partition's cell area, so
-       the partition's placed cells fill about 74% of its core against 62%.
+       the partition's placed cells fill about 75% of its core against 62%.
      - serious
      - None that holds timing yet: partitions 110.43 and 115.83 um tall on the same
        die held the cells at 62%, but missed setup by 36 and 28 ps after the routed

@@ -35,8 +35,8 @@ top utilization        (18,837 + 13 x 1,404.5) / (174,688 - 4 x 18,840)        3
 =====================  ======================================================  ====================
 
 The table derives the outline from the partition placed before the phase decision.
-With the phase decision the placed partition holds about 13,670 um2 of cells and
-taps, 73.8% of the same core (run lane_ls_1). The outline was kept, because taller
+With the phase decision and the search that runs until the report, the placed
+partition fills 75.0% of the same core (run lane_ls_2). The outline was kept, because taller
 partitions on the same die missed setup (design review, row D10), and the
 utilization stands open.
 
