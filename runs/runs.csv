@@ -121,5 +121,5 @@ top_ls_6_resize,2026-12-27,bacq_top,eco,-68.8,-1098.4,,,,175063,,2dfde7c,"trial 
 top_ls_7,2026-12-27,bacq_top,gds,-38.0,-38.0,7.0,,0,181964,,21ed44f,"trial not kept: a command's start without the core reset; one end short at SS, SRAM 12's write data through two BUFx2 of the routed repair at slews of 106 and 170 ps"
 top_ls_8,2026-12-27,bacq_top,gds,5.0,0,7.0,,0,181964,,5486800,"the skew ECO sizes up weak buffers on paths beyond a clock delay's reach (two BUFx2 to BUFx6f): gate setup +5.0 ps at SS and hold +7.0 ps at FF, shift setup +330.3 ps; final DEF MD5 65cffcfe (runs/top_ls_8.rst)"
 top_mutants_2,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"sign-off's mutant check alone on top_ls_8 with the edges part in the detection run: 24 of 30 (80%, missed) and 15 of 20 (75%, met) caught in 19 min 40 s; survivors include a bit of lane 0's anchor sum and a bit of lane 2's reversal check sum"
-top_signoff_15,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"whole run on top_ls_8 from 16:58, ended out of memory after 9 minutes (lock to crossings passed) while bench simulations ran beside it; no verdict"
+top_signoff_15,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"whole run on top_ls_8 from 17:08, ended out of memory after 9 minutes (lock to crossings passed) while bench simulations ran beside it; no verdict"
 top_mutants_3,2026-12-27,bacq_top,signoff,,,,,,,,1b82199,"sign-off's mutant check alone with the anchor's change test at controlled low bits and the reversal limits with other lanes' components: 25 of 30 (83.3%, missed by one) and 16 of 20 (80%, met) caught in 16 min 48 s; a changed bit of lane 0's anchor sum is caught now, a bit of lane 2's reversal check sum still survives"
