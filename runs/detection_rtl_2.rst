@@ -39,6 +39,8 @@ the burst's own anchor ended the last of them.
 The quiet_long part sends the same bursts with 36 leading periods, the most that
 the guide allows. It passed at seeds 1 to 6. With 60 leading periods (a scratch
 copy of the bench) it failed at seeds 1 to 3, with 1 to 3 of 12 bursts reported
-about 2,800 samples early (design review, Q1). The whole detection run, with the
+about 2,800 samples early (design review, Q1). The edges part, whose 50 noiseless
+bursts each put one lane at an edge of the phase decision, ended every burst as it
+was built at seeds 1 to 6 (at commit ``7532214``). The whole detection run, with the
 edges part, passed at seeds 1 to 4, and every other bench run passed. The
 sign-off runs of both levels take the detection run at seed 1.

@@ -11,55 +11,44 @@ cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 
 
 ![Routed top bacq_top with its four lane partitions and the north port buffers](runs/bacq_top_layout.png)
 
-The picture is the routed top (844.56 x 211.138 um) of run `top_ls_3`, which the
-flow at this commit builds, with the four partitions along the north edge and the
-SRAM row in the middle of the southern strip. The routed partition alone (run
+The picture is the routed top (844.56 x 211.138 um) of run `top_ls_3`, the layout
+before the present one, with the four partitions along the north edge and the SRAM
+row in the middle of the southern strip. The routed partition alone (run
 `lane_ls_1`) is in `runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
-commits. The lane is `lane_ls_1` with its whole run `lane_signoff_10`, and the top is
-`top_ls_3` with its whole run `top_signoff_14` and the project's checks
-`checks_final_9`. The lane's sign-off reads every RTL file, since the top's bench
-tests it. *gate* marks a figure of the project's routed-level gate, timed from the
-DEF's extraction, *flow* one from the layout flow, and *check* one of the project's
-checks. The rest are sign-off's. Both layouts come from the flow at commit `c5e5d64`,
-which this commit builds unchanged: clean checkouts rebuilt both final DEFs byte for
-byte (`runs/top_ls_3.rst`).
+commits. The lane is `lane_ls_2` with its whole run `lane_signoff_11`, and the top is
+`top_ls_8`, which the flow at this commit builds from commit `5486800` on. The top's
+whole sign-off on `top_ls_8` has not finished at this commit: two whole runs ran out
+of memory (`top_signoff_15`, `top_signoff_16`), so its figures are those of the
+routed-level gate and of sign-off's mutant check alone (`top_mutants_3`); the last
+whole run of the top is `top_signoff_14`, on `top_ls_3`. The lane's sign-off reads
+every RTL file, since the top's bench tests it. *gate* marks a figure of the
+project's routed-level gate, timed from the DEF's extraction, *flow* one from the
+layout flow, and *check* one of the project's checks; the project's checks were last
+run on `top_ls_3` and `lane_ls_1` (`checks_final_9`). The rest are sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 128 samples/cycle | 128 | bench workload, every CI run |
 | refine latency | 48 cycles | 46 | bench workload |
 | seed latency | 9 cycles | 9 | bench workload |
-| bench runs | all pass | 12 of 12 at both levels, and the lane's 6 unit runs | lane_signoff_10, top_signoff_14 |
-| preamble detection under random rotation, on noise | every owed burst with each lane at its reversal, noise missed | seed 1: rotation 12 of 12 owed bursts exact, rotation_dc 15 of 15, noise 10 of 10 grants missed; seeds 2 to 4 alike | lane_signoff_10, top_signoff_14 (run `detection`); detection_rtl_1 |
-| coverage, lines and branches | 90% | lane 99.7% and 99.1% (97.7% by the system bench alone), top 99.3% and 97.8% | lane_signoff_10, top_signoff_14 |
-| mutants caught, all / control | 85% / 70% | lane 27 of 30 / 16 of 20 (22 / 13 by the system bench alone, missed at a release), top 24 of 30 / 11 of 20 (missed) | lane_signoff_10, top_signoff_14 |
-| lane setup / hold, SS, TT and FF, both modes | >= 0 | +9.7 ps / +3.0 ps | lane_signoff_10 |
-| lane static IR drop | 0.8% | 0.47% VDD, 0.46% VSS | lane_signoff_10 |
-| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 passed | lane_signoff_10 |
-| top setup / hold, SS, TT and FF, both modes | >= 0 | +1.2 ps (func SS) / +3.5 ps (FF) | top_signoff_14 |
-| top slew, load and fanout | Liberty and SDC limits | within every limit; worst slew 259 ps of 320 ps | top_signoff_14 |
-| mac_grant_ready low at an edge that core_rst_n leads by 550 ps | bounded | 171.7 ps against 174 ps at SS *check* | checks_final_9 |
-| top power at the workload | | 328.5 mW with the partitions | top_signoff_14 |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed mutants (since listed); open ir and constrained | top_signoff_14 |
-| top routed-level gate | pass | pass: setup +2.1 ps, hold +3.5 ps *gate* | top_ls_3 |
-| top port buffers, router DRC | every port, 0 | every port, 0 *flow* | top_ls_3 |
-| top static IR drop | 1.2% | 7.04% VDD, 7.46% VSS (missed) | top_signoff_14 |
-| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup +1.4 ps SS, +65.7 ps FF; hold +12.6 ps SS, +2.9 ps FF (func); shift setup +333.2 / +610.6 ps *check* | checks_final_9 |
-| core_clk insertion from the corner pin | 650 ps | 566.5 ps *check* | checks_final_9 |
-| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 99.8 ps / 17.3 ps *check* | checks_final_9 |
-| lane clock insertion / skew | 380 ps / 60 ps | 182.4 ps / 9.4 ps *check* | checks_final_9 |
-| Gray buses, spread / delay | 250 ps / 711 ps | 6.1 ps / 126.3 ps at SS *check* | checks_final_9 |
-| SLVT share | 28% | 17.1% of the design (lane 17.2%, top 16.9%) *check* | checks_final_9 |
-| netlists equal to the RTL | proved | top and lane, synthesized and routed | CI `prove_*`; lane_signoff_10 and top_signoff_14 equiv |
-| utilization, lane / top | 62% | lane 74.7% (missed), top 40.5% *check* | checks_final_9 |
-| channels between partitions | 10 um | 7.776 um *check* | checks_final_9 |
-| scan chains | 8 per level, 2,000 flops each | 8 a level, every chain shifts; lane 1,583 to 1,590 flops, top up to 2,771 (missed) *check* | checks_final_9 |
-| four-state run after reset | no unknown control output | none unknown *check* | checks_final_9 |
-| placed cells in all | about 315,000 | 542,182 (92,518 a partition, 172,110 top) | checks_final_9 |
+| bench runs | all pass | 12 of 12 at both levels, and the lane's 6 unit runs | lane_signoff_11 |
+| preamble detection under random rotation, after quiet noise, on noise | every owed burst with each lane at its reversal, noise missed | seed 1: rotation 12 of 12 owed bursts exact, rotation_dc 15 of 15, quiet 12 of 12, quiet_long 12 of 12, noise 10 of 10 grants missed; the quiet part at seeds 1 to 12 alike; the edges part's 50 bursts end as built at seeds 1 to 6 | lane_signoff_11 (run `detection`); detection_rtl_2 |
+| coverage, lines and branches | 90% | lane 99.7% and 99.1% | lane_signoff_11 |
+| mutants caught, all / control | 85% / 70% | lane 27 of 30 / 16 of 20 (26 / 18 by the system bench alone, which meets both bars at a release), top 25 of 30 (missed) / 16 of 20 | lane_signoff_11, lane_mutants_2, top_mutants_3 |
+| lane setup / hold, SS, TT and FF, both modes | >= 0 | +3.6 ps / +1.2 ps | lane_signoff_11 |
+| lane static IR drop | 0.8% | 0.51% VDD, 0.50% VSS | lane_signoff_11 |
+| lane power at the workload | | 41.0 mW | lane_signoff_11 |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 passed | lane_signoff_11 |
+| top routed-level gate, setup / hold, SS and FF, both modes | >= 0 | +5.0 ps (func SS) / +7.0 ps (FF); shift setup +330.3 ps *gate* | top_ls_8 |
+| top port buffers, router DRC | every port, 0 | every port, 0 *flow* | top_ls_8 |
+| top whole sign-off | SIGNOFF PASS | not finished on top_ls_8; on top_ls_3 SIGNOFF FAIL (mutants, since listed) | top_signoff_14 |
+| top static IR drop | 1.2% | 7.04% VDD, 7.46% VSS on top_ls_3 (missed) | top_signoff_14 |
+| utilization, lane | 62% | 76.0% (missed; 75.0% at placement) | lane_signoff_11 |
+| placed cells in all | about 315,000 | about 545,000 (93,526 a partition; the top about 171,000) | lane_signoff_11, top_ls_8 |
 
 ## What is closed and what is open
 
@@ -69,27 +58,33 @@ through clock trees, routing, routed ECOs, fill, GDS and timing views with no ro
 violation, a buffer on every port of both levels, proofs of both levels' synthesized
 and routed netlists against the RTL, and a CI that takes both levels through
 detailed routing and gates them. Preamble detection places every lane of every
-burst that the specification owes its reversals: sign detection finds the preamble,
-and each lane's phase is then decided by least squares on its 8-bit samples, so no
-grant of noise alone is refined in the detection run. At the ports, hresetn alone
-does not disturb the core's side, a commit cut by hresetn loads the configuration
-that it carried, and mac_grant_ready is 0 at every edge that core_rst_n leads by
-550 ps. The lane is signed off (SIGNOFF PASS). The top meets setup and hold at SS, TT and FF in both modes, passes its bench, the netlists' simulation, coverage, DRC and LVS, and flat timing of the hierarchy meets setup and hold with a core_clk skew of 99.8 ps.
+burst that the specification owes its reversals, also when the search opens on
+quiet noise before the burst: the lane's search runs until its report, and every
+reversed word after the detection starts an attempt that ends the one in progress,
+so a detection on that noise neither blinds the lane nor commits candidates from it.
+No grant of noise alone is refined. At the ports, hresetn alone does not disturb
+the core's side, a commit cut by hresetn loads the configuration that it carried,
+and mac_grant_ready is 0 at every edge that core_rst_n leads by 550 ps. The lane is
+signed off (SIGNOFF PASS), and its system bench alone meets its mutant bars. The
+top's routed layout meets setup and hold at SS and FF in both modes by the
+routed-level gate.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- The top's mutant check misses its bars: 24 of 30 and 11 of 20 caught against 85%
-  and 70% (`top_signoff_14`; 29 of 30 and 15 of 20 before the phase decision).
-  Most survivors lie in the partitions' phase decision, whose edges the system
-  bench's bursts pass with wide margins (`runs/top_signoff_14.rst`).
+- The top's whole sign-off on the present layout has not finished (see above).
+- The top's mutant check catches 25 of 30 against 85% (`top_mutants_3`); control
+  logic meets its bar with 16 of 20. Two of the five survivors leave the behaviour
+  unchanged (a partition's anchored flag, which a decision never finds clear, and
+  the test pin of the AHB slave's configuration clock gate, whose registers have
+  their own load enable), and three are not reached by any run: a solver search
+  step, a digit of a store slot timer, and a bit of one template's check sum in
+  lane 2's reversal test, which the edges part catches in the simulator but which
+  survives in sign-off's run.
 - Preamble detection keeps limits of its own, stated in the integration guide and
-  the design review (rows D6 and D7): a lane that detects on noise is blind for
-  about 78 cycles, so a burst whose preamble starts then is missed, and a long
-  quiet search before the burst makes that likelier (the model's evaluation,
-  `runs/detection_ls_1.rst`); at K = 1 the preamble needs 17 more periods; and
-  template sets whose templates agree in nearly every phase lose precision in the
-  6-bit weights. The MAC must keep the search open at least 80 cycles past the
-  burst's first word.
+  the design review: the preamble carries 6 to 36 leading periods (row Q1), at K = 1
+  it needs 17 more periods, and template sets whose templates agree in nearly every
+  phase lose precision in the 6-bit weights (row D7). The MAC must keep the search
+  open at least 80 cycles past the burst's first word.
 - The equalizer ports (eq_tap_in_ready, eq_tap_out_valid, eq_sample_valid,
   eq_sample_burst) are 0 from the second edge of a core reset, not the first: the
   east edge lies about 1 mm from the core_rst_n pin, and a trial layout took 535 ps
@@ -97,34 +92,37 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   mac_grant_ready is 0 at an edge that core_rst_n leads by 550 ps, so a grant
   offered in the cycle in which core_rst_n falls less than 550 ps before the edge
   can still be taken and lost.
-- Top static drop: 7.04% VDD, 7.46% VSS against 1.2% (`top_signoff_14`). A denser grid on the store
-  (`runs/top_rtl_1.rst`, `runs/top_grid_3.rst`) pushed the clock tree later and cost
-  setup across the logic, so the grid stays as drawn; the drop needs another
-  approach.
+- Top static drop: 7.04% VDD, 7.46% VSS against 1.2% on `top_ls_3` (`top_signoff_14`).
+  A denser grid on the store (`runs/top_rtl_1.rst`, `runs/top_grid_3.rst`) pushed the
+  clock tree later and cost setup across the logic, so the grid stays as drawn; the
+  drop needs another approach.
 - The 32 scan_out ports of the partitions are untimed in shift mode at the top,
   because sign-off takes one Liberty view per corner for a macro, the partition's
   functional view, whose scan_out pins have no arc (a `tool:` row, tried again with
   signoff 1.6d in `top_signoff_14`). The flat timing check times them in shift.
-- Thin margins: the top's setup at SS is +1.2 ps and its hold at FF
-  +3.5 ps, and flat timing keeps +1.4 ps of setup at SS (eq_tap_in_data into the store's input registers) and +2.9 ps of hold at FF; mac_grant_ready's reset gate keeps 2.3 ps of its 174 ps bound.
-- The top's scan chains hold up to 2,771 flops against the plan's 2,000,
-  because the top has over 22,000 flops for its eight chains. Every chain shifts.
-- The lane's utilization is 74.7% after routing against 62% (73.8% at placement),
-  because the phase decision adds about a fifth of the lane's area. Taller partitions on the
+- Thin margins: the lane's hold at FF keeps +1.2 ps and its setup +3.6 ps, and the
+  top's gate +5.0 ps of setup. Flat timing of the hierarchy and the other project
+  checks have not been run on the present layouts.
+- The lane's power at the workload rose from 38.2 to 41.0 mW with the new search:
+  the search clock now runs until the report for the sign history and the anchor
+  test, and the 288 flops of the reversal test's copy of the sign words load from
+  the free core clock with an enable (`runs/lane_ls_2.rst`).
+- The top's scan chains hold up to 2,771 flops against the plan's 2,000 on
+  `top_ls_3`, because the top has over 22,000 flops for its eight chains.
+- The lane's utilization is 76.0% at sign-off against 62% (75.0% at placement),
+  because the phase decision adds about a fifth of the lane's area and the
+  reversal test's copy of the sign words 288 flops more. Taller partitions on the
   same die met 62% but missed setup (`runs/lane_outline_1.rst`).
-- The size is about 542,000 placed cells against the first plan's 315,000.
+- The size is about 545,000 placed cells against the first plan's 315,000; before
+  the phase decision it was about 462,000.
 - Burst control's unit testbench (`tests/unit/burst_tb.sv`) checks the
   configuration chain and the weights against the reference model, but no make
   target runs it; it was run by hand in the simulator.
-- The lane meets the mutant bars only with its unit testbench
-  (`tests/unit/lane_tb.sv`), which sign-off counts as an extra bench but not at a
-  release; the system bench alone catches 22 of 30 and 13 of 20 (73.3% and 65% against 85% and 70%, `lane_signoff_10`), because its bursts lie
-  far from the phase decision's edges.
 - The top's mutant check simulates burst control as written and places no mutant
   in it: the mutant model turns the weight normalizer's indexed write into a
   part-select at a negative offset, which the simulator reads as zero, so no run
   passed there with no mutant on. The RTL and the synthesized netlist agree on the
-  write, and the netlists' simulation passes every run (`runs/top_mutants_1.rst`).
+  write (`runs/top_mutants_1.rst`).
 - The reference model writes the anchor's sample magnitudes out in line: returned
   from a class function, they were lost in the sign-off bench's build, so every
   run failed there while the other simulator passed.
@@ -134,17 +132,21 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   constraints again over that extraction, as sign-off does, since the port budgets
   count from the routed mean clock arrival; the setup ECO keeps its earlier
   budgets, because with the routed ones its repairs did not route clean
-  (`runs/top_ls_3.rst`).
+  (`runs/top_ls_3.rst`). Buffers that the routed repair puts on long wires can be
+  too small once routed, so the skew ECO sizes them up (`runs/top_ls_8.rst`).
 - The flow's message on the router's violations after each routing step prints an
   empty count, because the check command reports the count without returning it.
   The finish stage and the routed-level gate count the final DRC report instead.
 - The [power] entry of the top's locked limits adds 4.0 mW to each SRAM's Liberty
   power (3.9 mW), so sign-off counts about 7.9 mW an SRAM where the requirements give
   4 mW; this raises the top's power and static drop figures.
+- A clean checkout has not rebuilt the present layouts byte for byte in this round.
 
 The RTL was frozen at commit `7ce1eb9` (`runs/rtl_freeze.rst`); the store's outbound
-tap pair (`14e4426`), the reset repair and the lanes' phase decision (`8164b39`) are
-the changes since, each for a reason that the record gives.
+tap pair (`14e4426`), the reset repair, the lanes' phase decision (`8164b39`), the
+search that runs until the report (`97d9a71`, `9865d41`) and two changes at the top
+for its layout (`007f413`, `21ed44f`) are the changes since, each for a reason that
+the record gives.
 
 ## Using the repository
 
@@ -164,7 +166,7 @@ is not committed.
 | `make signoff` | every level from a clean checkout to GDS, the full sign-off and the project checks |
 | `make checks` | the project's own checks (`doc/checks.rst`) |
 | `make model` | the store protocol models (needs rumur; not in CI) |
-| `make detection` | the parts of the bench run `detection` (`rotation`, `noise`, `rotation_dc`) alone over seeds 1 to 3 in the simulator (not in CI) |
+| `make detection` | the parts of the bench run `detection` (`rotation`, `rotation_dc`, `quiet`, `quiet_long`, `edges`, `noise`) alone over seeds 1 to 3 in the simulator (not in CI) |
 
 CI runs `.ci/run`, which installs what it uses and runs `make ci`.
 
