@@ -76,9 +76,11 @@ sinks and every partition pin arrival plus L\ :sub:`p` within another 60 ps band
 spread over the whole hierarchy stays within 120 ps. The insertion budget splits the
 same way, so the arrival at a partition pin plus L\ :sub:`p` must not exceed 650 ps.
 
-The routed hierarchy meets the 120 ps: flat timing with sign-off's parasitics puts
-the top's registers at 460.1 to 526.0 ps, the partitions' at 462.9 to 527.7 ps and
-the SRAM clock pins at 427.9 to 477.7 ps (99.8 ps, ``checks_final_9``). The SRAM
+The routed hierarchy misses the 120 ps by 8.3 ps: flat timing with sign-off's
+parasitics puts the top's registers at 462.2 to 556.8 ps, the partitions' at 495.7
+to 535.6 ps and the SRAM clock pins at 428.4 to 495.7 ps (128.3 ps,
+``checks_final_10``). The latest are the store's commit beat registers. On the
+layout before (``checks_final_9``) the spread was 99.8 ps. The SRAM
 pins are early on purpose, so that their read data reach the far registers in time.
 The partition's views are timed from the extraction of its final DEF, as sign-off
 is, so L\ :sub:`p` in them is the partition's real latency, and the top's tree

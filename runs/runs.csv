@@ -123,3 +123,4 @@ top_ls_8,2026-12-27,bacq_top,gds,5.0,0,7.0,,0,181964,,5486800,"the skew ECO size
 top_mutants_2,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"sign-off's mutant check alone on top_ls_8 with the edges part in the detection run: 24 of 30 (80%, missed) and 15 of 20 (75%, met) caught in 19 min 40 s; survivors include a bit of lane 0's anchor sum and a bit of lane 2's reversal check sum"
 top_signoff_15,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"whole run on top_ls_8 from 17:08, ended out of memory after 9 minutes (lock to crossings passed) while bench simulations ran beside it; no verdict"
 top_mutants_3,2026-12-27,bacq_top,signoff,,,,,,,,1b82199,"sign-off's mutant check alone with the anchor's change test at controlled low bits and the reversal limits with other lanes' components: 25 of 30 (83.3%, missed by one) and 16 of 20 (80%, met) caught in 16 min 48 s; a changed bit of lane 0's anchor sum is caught now, a bit of lane 2's reversal check sum still survives"
+checks_final_10,2026-12-27,bacq_top,check,3.4,,1.2,,,544813,,1b82199,"make checks on top_ls_8 and lane_ls_2 with sign-off's netlists and SPEFs: 5 passed 3 failed (hierarchy skew 128.3 ps against 120, the store's commit beat registers latest; lane utilization 76.0%; top chains 2771; the last two listed); flat setup +3.4 ps SS, hold +1.2 ps FF; SLVT 20.8% (runs/checks_final_10.rst)"
