@@ -8,8 +8,8 @@ fakeram_256x128 SRAMs in the southern strip. The ADC lanes enter from the north,
 2x2 equalizer sits on the east, and the PON MAC and the AHB-Lite fabric connect on the
 south. The core clock and reset enter at the southwest corner.
 
-The outline is 844.56 x 211.138 um and holds about 542,000 placed cells, of which
-each partition holds about 92,500 (runs lane_ls_1 and top_ls_3). The exact outline, pin positions and pin layers are given in the floorplan document
+The outline is 844.56 x 211.138 um and holds about 545,000 placed cells, of which
+each partition holds about 93,500 (runs lane_ls_2 and top_ls_8). The exact outline, pin positions and pin layers are given in the floorplan document
 (Redondo-BurstAcq floorplan). The block uses M1 to M7, so chip wiring can cross it on
 M8 and above.
 

@@ -400,9 +400,10 @@ CORRELATOR_TAPS is 45, one whole template period, since 45 samples carry exactly
 symbols. A correlator shorter than the period would still peak once a period, but
 with fewer samples it loses processing gain (16 taps give up 4.5 dB), and detection
 at burst-mode SNR is what the preamble is for, so the length is not traded for area.
-At 45 taps synthesis gives 85,580 cells a lane and 100,377 at the top. The routed
-layouts hold about 542,000 placed cells in all (92,500 a lane and 172,100 at the
-top, taps and fill aside) against the 315,000 of the first plan. The largest units
+At 45 taps synthesis gives 86,312 cells a lane and 100,382 at the top. The routed
+layouts hold about 545,000 placed cells in all (93,526 a lane and 170,709 at the
+top, taps and fill aside; run checks_final_10) against the 315,000 of the first
+plan. The largest units
 are the correlator (about 30,000 cells a lane) and the solver (about 45,000), and
 the phase decision adds about a fifth to the lane's cell area.
 
