@@ -124,3 +124,5 @@ top_mutants_2,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"sign-off's mutant chec
 top_signoff_15,2026-12-27,bacq_top,signoff,,,,,,,,f95234f,"whole run on top_ls_8 from 17:08, ended out of memory after 9 minutes (lock to crossings passed) while bench simulations ran beside it; no verdict"
 top_mutants_3,2026-12-27,bacq_top,signoff,,,,,,,,1b82199,"sign-off's mutant check alone with the anchor's change test at controlled low bits and the reversal limits with other lanes' components: 25 of 30 (83.3%, missed by one) and 16 of 20 (80%, met) caught in 16 min 48 s; a changed bit of lane 0's anchor sum is caught now, a bit of lane 2's reversal check sum still survives"
 checks_final_10,2026-12-27,bacq_top,check,3.4,,1.2,,,544813,,1b82199,"make checks on top_ls_8 and lane_ls_2 with sign-off's netlists and SPEFs: 5 passed 3 failed (hierarchy skew 128.3 ps against 120, the store's commit beat registers latest; lane utilization 76.0%; top chains 2771; the last two listed); flat setup +3.4 ps SS, hold +1.2 ps FF; SLVT 20.8% (runs/checks_final_10.rst)"
+top_signoff_16,2026-12-27,bacq_top,signoff,,,,,,,,1b82199,"whole run on top_ls_8 from 18:02, alone; ended out of memory after 6 minutes, when the run's own process (18 GB), two proofs (16 and 13 GB) and the timing sessions ran at once; no verdict"
+top_signoff_17,2026-12-27,bacq_top,signoff,4.3,0,7.0,,0,170709,23185,0b23916,"whole run with --record on top_ls_8 from 18:23 to 20:07 with 24 GB of swap; SIGNOFF OPEN: 26 passed; open mutants (25 of 30, control 16 of 20 met), ir (6.94% VDD 7.49% VSS) and constrained (tool: row); bench 20 of 20; gatesim 24 of 24; coverage 99.2% lines 97.8% branches; power 339.7 mW (runs/top_signoff_17.rst)"
