@@ -20,20 +20,20 @@ with 24 GB of swap on the machine, of which it used up to 6 GB.
 Every check that fails stands on a pending row. Against the last whole run of the
 layout before:
 
-============================  ==================  ==================
-figure                        top_signoff_14      top_signoff_17
-============================  ==================  ==================
-layout                        top_ls_3            top_ls_8
-verdict                       FAIL (mutants)      OPEN
-setup, worst (func SS)        +1.2 ps             +4.3 ps
-hold, worst (FF)              +3.5 ps             +7.0 ps
-static drop VDD / VSS         7.04% / 7.46%       6.94% / 7.49%
-power at the workload         328.5 mW            339.7 mW
-cells placed, top             172,110             170,709
-coverage, lines / branches    99.3% / 97.8%       99.2% / 97.8%
-mutants, all / control        24 of 30 / 11 of 20 25 of 30 / 16 of 20
-worst slew                    259 ps of 320 ps    273 ps of 320 ps
-============================  ==================  ==================
+============================  ====================  ====================
+figure                        top_signoff_14        top_signoff_17
+============================  ====================  ====================
+layout                        top_ls_3              top_ls_8
+verdict                       FAIL (mutants)        OPEN
+setup, worst (func SS)        +1.2 ps               +4.3 ps
+hold, worst (FF)              +3.5 ps               +7.0 ps
+static drop VDD / VSS         7.04% / 7.46%         6.94% / 7.49%
+power at the workload         328.5 mW              339.7 mW
+cells placed, top             172,110               170,709
+coverage, lines / branches    99.3% / 97.8%         99.2% / 97.8%
+mutants, all / control        24 of 30 / 11 of 20   25 of 30 / 16 of 20
+worst slew                    259 ps of 320 ps      273 ps of 320 ps
+============================  ====================  ====================
 
 The bench (20 items, the detection run with its quiet, quiet_long and edges parts
 among them), the netlists' simulation (24 of 24), DRC, LVS, equivalence, the
