@@ -365,39 +365,33 @@ Status
 The floorplan and scan settings checks of both levels and the message model of the
 store protocol have been written. All twelve runs pass on the RTL at both levels and
 print samples_per_cycle 128, refine_latency_cycles 46 and seed_latency_cycles 9. In
-the detection run at seed 1 all 12 rotation bursts and the 15 owed rotation_dc
-bursts are refined with every lane at its reversal, and all 10 grants of noise are
-missed; seeds 2 to 4 give the same (run detection_rtl_1). The twelve runs take about
-15 seconds of simulation together. Coverage and mutants are those of the whole
-sign-off runs:
+the detection run at seed 1 all 12 rotation bursts, the 15 owed rotation_dc bursts
+and all 12 bursts of the quiet and quiet_long parts are refined with every lane at
+its reversal, every edge burst ends as it was built, and all 10 grants of noise are
+missed. The quiet part fails on the RTL before the search that runs until the report
+and passes after it at seeds 1 to 12 (run detection_rtl_2). Coverage and mutants are
+those of the whole sign-off runs:
 
 =====================  ==============  ==============  ===================================
 level                  lines           branches        mutants caught (all, control)
 =====================  ==============  ==============  ===================================
 bacq_lane              99.7%           99.1%           27 of 30, 16 of 20
-bacq_top               99.3%           97.8%           24 of 30, 11 of 20
+bacq_top               99.2%           97.8%           25 of 30, 16 of 20
 =====================  ==============  ==============  ===================================
 
-At the lane the system bench alone reaches 97.7% of branches and catches 22 of 30
-and 13 of 20 mutants (against bars of 85% and 70%), because its bursts
-lie far from the phase decision's edges: a change in the decision's scale search,
-mean or energy rarely moves the chosen rotation or the acceptance. The lane's unit
-testbench (``tests/unit/lane_tb.sv``) counts for the lane's coverage and mutants.
-Its six runs build bursts at those edges and compare the lane's reports at its
-ports against the reference model: probe dc that alternates between bursts,
-probes within 8 energy units of the acceptance edge, a threshold one score step
-above a period's metric, reversal tests that pass with no margin or fail by one,
-and an inverted word just too loud for the anchor. With it the lane catches 27 of 30 and 16 of 20
-(run lane_signoff_10). Sign-off does not count an extra bench at a release, so a
-release of the lane misses both mutant bars until the system bench reaches these
-edges too. The lane's survivors are a bit of a check sum in the correlation, the
-hit counter's read address, the history's write address, search_enable held at 1,
-and three changes to the scale search's test of whether a probe fits. The
-top misses both mutant bars (run top_signoff_14, a listed miss): its mutant model
-holds the partitions too, and eight of its nine control survivors and three of its
-six others lie in them, most in the phase decision. Burst control carries no mutant
-there, because the model of its weight write does not run as written
-(runs/top_mutants_1.rst).
+The lane's figures count its unit testbench (``tests/unit/lane_tb.sv``), an extra
+bench that sign-off does not count at a release (run lane_signoff_11). The system
+bench alone catches 26 of 30 and 18 of 20 of the lane's mutants, which meets both
+bars (run lane_mutants_2), since the detection run's edges part takes the phase
+decision's edges. The top misses its bar over all mutants by one (run
+top_signoff_17, a listed miss). Of its five survivors, the anchored flag of a
+partition's peak search and the test pin of the AHB slave's configuration clock
+gate leave the behaviour unchanged, and a solver search step, a digit of a store
+slot timer and a bit of one template's check sum in lane 2's reversal test are not
+reached. The last one fails the edges part in the simulator, with the same change
+made by hand in lane 2 for each template, and survives in sign-off's run; the
+difference has not been found. Burst control carries no mutant there, because the
+model of its weight write does not run as written (runs/top_mutants_1.rst).
 
 At the lane the uncovered lines and branches are the accumulators' second wrap of
 the rotation amount, which no rotation needs, and a window that ends before the
@@ -407,5 +401,5 @@ burst control never issues, and eleven more branches that were not reviewed one 
 one: the default arms of three case statements, a refine of zero weight in burst
 control, the solver's skew spread over its limit, and else arms in the AHB slave's
 commit launch and load, in burst control's state commit and in the store's grant
-and record arbitration (run top_signoff_14). Unit testbenches of single modules, such as the solver and
+and record arbitration (runs top_signoff_14 and top_signoff_17). Unit testbenches of single modules, such as the solver and
 the lane, supplement the runs above.

@@ -11,44 +11,52 @@ cycle to the equalizer, and keeps a 1,664-bit record for each of 256 ONUs in 13 
 
 ![Routed top bacq_top with its four lane partitions and the north port buffers](runs/bacq_top_layout.png)
 
-The picture is the routed top (844.56 x 211.138 um) of run `top_ls_3`, the layout
-before the present one, with the four partitions along the north edge and the SRAM
-row in the middle of the southern strip. The routed partition alone (run
-`lane_ls_1`) is in `runs/bacq_lane_layout.png`.
+The picture is the routed top (844.56 x 211.138 um) of run `top_ls_8`, which the
+flow at this commit builds, with the four partitions along the north edge and the
+SRAM row in the middle of the southern strip. The routed partition alone (run
+`lane_ls_2`) is in `runs/bacq_lane_layout.png`.
 
 ## Targets and results
 
 The figures come from the runs named, which `runs/runs.csv` lists with their
 commits. The lane is `lane_ls_2` with its whole run `lane_signoff_11`, and the top is
-`top_ls_8`, which the flow at this commit builds from commit `5486800` on. The top's
-whole sign-off on `top_ls_8` has not finished at this commit: two whole runs ran out
-of memory (`top_signoff_15`, `top_signoff_16`), so its figures are those of the
-routed-level gate and of sign-off's mutant check alone (`top_mutants_3`); the last
-whole run of the top is `top_signoff_14`, on `top_ls_3`. The lane's sign-off reads
-every RTL file, since the top's bench tests it. *gate* marks a figure of the
+`top_ls_8` with its whole run `top_signoff_17` and the project's checks
+`checks_final_10`; the flow builds both from commit `5486800` on. The lane's sign-off
+reads every RTL file, since the top's bench tests it. *gate* marks a figure of the
 project's routed-level gate, timed from the DEF's extraction, *flow* one from the
-layout flow, and *check* one of the project's checks; the project's checks were last
-run on `top_ls_3` and `lane_ls_1` (`checks_final_9`). The rest are sign-off's.
+layout flow, and *check* one of the project's checks. The rest are sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 128 samples/cycle | 128 | bench workload, every CI run |
 | refine latency | 48 cycles | 46 | bench workload |
 | seed latency | 9 cycles | 9 | bench workload |
-| bench runs | all pass | 12 of 12 at both levels, and the lane's 6 unit runs | lane_signoff_11 |
-| preamble detection under random rotation, after quiet noise, on noise | every owed burst with each lane at its reversal, noise missed | seed 1: rotation 12 of 12 owed bursts exact, rotation_dc 15 of 15, quiet 12 of 12, quiet_long 12 of 12, noise 10 of 10 grants missed; the quiet part at seeds 1 to 12 alike; the edges part's 50 bursts end as built at seeds 1 to 6 | lane_signoff_11 (run `detection`); detection_rtl_2 |
-| coverage, lines and branches | 90% | lane 99.7% and 99.1% | lane_signoff_11 |
-| mutants caught, all / control | 85% / 70% | lane 27 of 30 / 16 of 20 (26 / 18 by the system bench alone, which meets both bars at a release), top 25 of 30 (missed) / 16 of 20 | lane_signoff_11, lane_mutants_2, top_mutants_3 |
+| bench runs | all pass | 12 of 12 at both levels, and the lane's 6 unit runs | lane_signoff_11, top_signoff_17 |
+| preamble detection under random rotation, after quiet noise, on noise | every owed burst with each lane at its reversal, noise missed | seed 1: rotation 12 of 12 owed bursts exact, rotation_dc 15 of 15, quiet 12 of 12, quiet_long 12 of 12, noise 10 of 10 grants missed; the quiet part at seeds 1 to 12 alike; the edges part's 50 bursts end as built at seeds 1 to 6 | lane_signoff_11, top_signoff_17 (run `detection`); detection_rtl_2 |
+| coverage, lines and branches | 90% | lane 99.7% and 99.1%, top 99.2% and 97.8% | lane_signoff_11, top_signoff_17 |
+| mutants caught, all / control | 85% / 70% | lane 27 of 30 / 16 of 20 (26 / 18 by the system bench alone, which meets both bars at a release), top 25 of 30 (missed) / 16 of 20 | lane_signoff_11, lane_mutants_2, top_signoff_17 |
 | lane setup / hold, SS, TT and FF, both modes | >= 0 | +3.6 ps / +1.2 ps | lane_signoff_11 |
 | lane static IR drop | 0.8% | 0.51% VDD, 0.50% VSS | lane_signoff_11 |
-| lane power at the workload | | 41.0 mW | lane_signoff_11 |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 passed | lane_signoff_11 |
-| top routed-level gate, setup / hold, SS and FF, both modes | >= 0 | +5.0 ps (func SS) / +7.0 ps (FF); shift setup +330.3 ps *gate* | top_ls_8 |
+| top setup / hold, SS, TT and FF, both modes | >= 0 | +4.3 ps (func SS) / +7.0 ps (FF) | top_signoff_17 |
+| top slew, load and fanout | Liberty and SDC limits | within every limit; worst slew 273 ps of 320 ps | top_signoff_17 |
+| power at the workload | | top 339.7 mW with the partitions; a partition 41.0 mW | top_signoff_17, lane_signoff_11 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open mutants, ir and constrained, each on its pending row | top_signoff_17 |
+| top routed-level gate | pass | pass: setup +5.0 ps, hold +7.0 ps *gate* | top_ls_8 |
 | top port buffers, router DRC | every port, 0 | every port, 0 *flow* | top_ls_8 |
-| top whole sign-off | SIGNOFF PASS | not finished on top_ls_8; on top_ls_3 SIGNOFF FAIL (mutants, since listed) | top_signoff_14 |
-| top static IR drop | 1.2% | 7.04% VDD, 7.46% VSS on top_ls_3 (missed) | top_signoff_14 |
-| utilization, lane | 62% | 76.0% (missed; 75.0% at placement) | lane_signoff_11 |
-| placed cells in all | about 315,000 | about 545,000 (93,526 a partition; the top about 171,000) | lane_signoff_11, top_ls_8 |
+| top static IR drop | 1.2% | 6.94% VDD, 7.49% VSS (missed) | top_signoff_17 |
+| flat timing of the hierarchy, SS and FF, both modes | >= 0 | setup +3.4 ps SS, +74.8 ps FF; hold +6.5 ps SS, +1.2 ps FF (func); shift setup +329.2 / +620.3 ps *check* | checks_final_10 |
+| core_clk insertion from the corner pin | 650 ps | 592.6 ps *check* | checks_final_10 |
+| core_clk skew, hierarchy / in a partition | 120 ps / 60 ps | 128.3 ps (missed) / 14.6 ps *check* | checks_final_10 |
+| lane clock insertion / skew | 380 ps / 60 ps | 203.8 ps / 9.6 ps *check* | checks_final_10 |
+| Gray buses, spread | 250 ps | 62.3 ps at SS *check* | checks_final_10 |
+| SLVT share | 28% | 20.8% of the design (lane 18.9%, top 25.0%) *check* | checks_final_10 |
+| netlists equal to the RTL | proved | top and lane, synthesized and routed | CI `prove_*`; lane_signoff_11 and top_signoff_17 equiv |
+| utilization, lane / top | 62% | lane 76.0% (missed), top 40.6% *check* | checks_final_10 |
+| channels between partitions | 10 um | 7.776 um *check* | checks_final_10 |
+| scan chains | 8 per level, 2,000 flops each | 8 a level, every chain shifts; lane 1,617 to 1,622 flops, top up to 2,771 (missed) *check* | checks_final_10 |
+| four-state run after reset | no unknown control output | none unknown *check* | checks_final_10 |
+| placed cells in all | about 315,000 | 544,813 (93,526 a partition, 170,709 top) | checks_final_10 |
 
 ## What is closed and what is open
 
@@ -66,13 +74,18 @@ No grant of noise alone is refined. At the ports, hresetn alone does not disturb
 the core's side, a commit cut by hresetn loads the configuration that it carried,
 and mac_grant_ready is 0 at every edge that core_rst_n leads by 550 ps. The lane is
 signed off (SIGNOFF PASS), and its system bench alone meets its mutant bars. The
-top's routed layout meets setup and hold at SS and FF in both modes by the
-routed-level gate.
+top's whole sign-off is OPEN only on its pending rows: it meets setup and hold at
+SS, TT and FF in both modes, passes its bench, the netlists' simulation, coverage,
+DRC and LVS, and its control mutants meet their bar. Flat timing of the hierarchy
+meets setup and hold at SS and FF in both modes.
 
 Open, and listed in `signoff/pending` where sign-off judges them:
 
-- The top's whole sign-off on the present layout has not finished (see above).
-- The top's mutant check catches 25 of 30 against 85% (`top_mutants_3`); control
+- The hierarchy's core_clk skew is 128.3 ps against 120 ps (`checks_final_10`): the
+  store's commit beat registers are clocked up to 556.8 ps while the SRAM clock pins
+  stay early on purpose (428.4 ps). The layout before met it with 99.8 ps; no clock
+  ECO was tried on the present one.
+- The top's mutant check catches 25 of 30 against 85% (`top_signoff_17`); control
   logic meets its bar with 16 of 20. Two of the five survivors leave the behaviour
   unchanged (a partition's anchored flag, which a decision never finds clear, and
   the test pin of the AHB slave's configuration clock gate, whose registers have
@@ -92,29 +105,32 @@ Open, and listed in `signoff/pending` where sign-off judges them:
   mac_grant_ready is 0 at an edge that core_rst_n leads by 550 ps, so a grant
   offered in the cycle in which core_rst_n falls less than 550 ps before the edge
   can still be taken and lost.
-- Top static drop: 7.04% VDD, 7.46% VSS against 1.2% on `top_ls_3` (`top_signoff_14`).
+- Top static drop: 6.94% VDD, 7.49% VSS against 1.2% (`top_signoff_17`; 7.01% and
+  7.04% before the phase decision, so VSS is worse by 0.45 point).
   A denser grid on the store (`runs/top_rtl_1.rst`, `runs/top_grid_3.rst`) pushed the
   clock tree later and cost setup across the logic, so the grid stays as drawn; the
   drop needs another approach.
 - The 32 scan_out ports of the partitions are untimed in shift mode at the top,
   because sign-off takes one Liberty view per corner for a macro, the partition's
   functional view, whose scan_out pins have no arc (a `tool:` row, tried again with
-  signoff 1.6d in `top_signoff_14`). The flat timing check times them in shift.
-- Thin margins: the lane's hold at FF keeps +1.2 ps and its setup +3.6 ps, and the
-  top's gate +5.0 ps of setup. Flat timing of the hierarchy and the other project
-  checks have not been run on the present layouts.
+  signoff 1.6d in `top_signoff_17`). The flat timing check times them in shift.
+- Thin margins: the lane's hold at FF keeps +1.2 ps, and so does flat timing of the
+  hierarchy; the lane's setup keeps +3.6 ps and the top's +4.3 ps.
 - The lane's power at the workload rose from 38.2 to 41.0 mW with the new search:
   the search clock now runs until the report for the sign history and the anchor
   test, and the 288 flops of the reversal test's copy of the sign words load from
   the free core clock with an enable (`runs/lane_ls_2.rst`).
-- The top's scan chains hold up to 2,771 flops against the plan's 2,000 on
-  `top_ls_3`, because the top has over 22,000 flops for its eight chains.
+- The top's scan chains hold up to 2,771 flops against the plan's 2,000, because the
+  top has over 22,000 flops for its eight chains. Every chain shifts.
 - The lane's utilization is 76.0% at sign-off against 62% (75.0% at placement),
   because the phase decision adds about a fifth of the lane's area and the
   reversal test's copy of the sign words 288 flops more. Taller partitions on the
   same die met 62% but missed setup (`runs/lane_outline_1.rst`).
-- The size is about 545,000 placed cells against the first plan's 315,000; before
-  the phase decision it was about 462,000.
+- The size is 544,813 placed cells against the first plan's 315,000; before the
+  phase decision it was about 462,000.
+- The whole sign-off of the top needs more than the machine's 47 GB at 4 jobs: two
+  runs ran out of memory, and `top_signoff_17` ran with 24 GB of swap added by hand
+  (it used up to 6 GB).
 - Burst control's unit testbench (`tests/unit/burst_tb.sv`) checks the
   configuration chain and the weights against the reference model, but no make
   target runs it; it was run by hand in the simulator.
