@@ -69,7 +69,8 @@ golden_x=free
 if grep -qE '^x ' "$proof/in/findings.txt"; then
   golden_x=dont_care
   echo "prove: the RTL gives x, any netlist value accepted there:"
-  grep -E '^warning .*can pass the end' "$proof/in/findings.txt" | sed 's/^warning /prove:   /; s/: this read.*//'
+  grep -E '^x ' "$proof/in/findings.txt" | sed 's/^x /prove:   /'
+  { grep -E '^warning .*can pass the end' "$proof/in/findings.txt" || true; } | sed 's/^warning /prove:   /; s/: this read.*//'
 fi
 
 # Copy the netlist without layout-only cells
